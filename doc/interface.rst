@@ -1,0 +1,485 @@
+Lockstep Compare Unit Interface
+===============================
+
+1 Port Groups
+-------------
+
+The block has 2,789 signal pins. Each interface group is placed on one edge, with the leading core's ports on the
+west, the trailing core's on the east, L2 on the south, and the ring, alarm, clocks, resets and scan on the north.
+The table gives the pin count of each group.
+
+=====  ========================  ====
+Edge   Group                     Pins
+=====  ========================  ====
+west   leading core in           641
+west   leading core out          411
+east   trailing core in          641
+east   trailing core out         411
+south  store release             230
+south  load release              106
+south  from L2                   269
+north  ring                      40
+north  alarm                     2
+north  clocks, resets and test   38
+=====  ========================  ====
+
+Cycles, sequence numbers and the internal resets are defined in the Lockstep Compare Unit Specification, section
+2. Every output except ``scan_out`` comes from a register, and every core-domain input is sampled by a register.
+
+2 Ports
+-------
+
+2.1 Clocks, Resets and Test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock, reset and test ports are listed below. The budgets of the scan ports apply in shift mode, and in
+functional mode ``scan_en`` and ``test_mode`` are held low.
+
+==========  ===  =====  ========  ========  ==================================================================
+Port        Dir  Width  Clock     Budget    Meaning
+==========  ===  =====  ========  ========  ==================================================================
+core_clk    in   1                          core clock, 850 MHz in func, 100 MHz in shift
+ring_clk    in   1                          ring clock, 200 MHz and asynchronous to core_clk, 100 MHz in shift
+rst_n       in   1      async               core-domain reset, active low
+ring_rst_n  in   1      async               ring-domain reset, active low
+scan_en     in   1      both      3.0 ns    scan shift enable, also the test enable of the clock gates
+test_mode   in   1      both      3.0 ns    high in test, bypasses both reset synchronizers
+scan_in     in   16     both      3.0 ns    chain inputs, chains 0 to 14 on core_clk, chain 15 on ring_clk
+scan_out    out  16     both      3.0 ns    chain outputs, tied low in the RTL and driven by the chains after stitching
+==========  ===  =====  ========  ========  ==================================================================
+
+2.2 Leading Core
+~~~~~~~~~~~~~~~~
+
+The leading core's ports are on the west edge.
+
+==============  ===  =====  ========  ======  ===========================================================================
+Port            Dir  Width  Clock     Budget  Meaning
+==============  ===  =====  ========  ======  ===========================================================================
+lead_rb_valid   in   1      core_clk  530 ps  retire bundle valid
+lead_rb_data    in   640    core_clk  530 ps  retire bundle, laid out as in the Specification, section 3
+lead_stall      out  1      core_clk  640 ps  stall, section 3.1
+lead_rd_valid   out  1      core_clk  470 ps  read return valid
+lead_rd_id      out  8      core_clk  470 ps  load id of the return
+lead_rd_data    out  256    core_clk  470 ps  read data
+lead_rs_flush   out  1      core_clk  470 ps  flush, high for one cycle at a rollback
+lead_rs_valid   out  1      core_clk  470 ps  restore beat valid
+lead_rs_last    out  1      core_clk  470 ps  final beat, which carries the resume PC and status
+lead_rs_idx0    out  7      core_clk  470 ps  slot 0 index, an even register, 96 for the resume PC, or 127 for an empty slot
+lead_rs_data0   out  64     core_clk  470 ps  slot 0 value
+lead_rs_idx1    out  7      core_clk  470 ps  slot 1 index, an odd register, 97 for the resume status, or 127 for an empty slot
+lead_rs_data1   out  64     core_clk  470 ps  slot 1 value
+==============  ===  =====  ========  ======  ===========================================================================
+
+2.3 Trailing Core
+~~~~~~~~~~~~~~~~~
+
+The trailing core's ports are on the east edge, with the same names under the prefix ``trail_``, the same widths
+and the same budgets. Each trailing output repeats the leading output of the same name exactly STAGGER cycles
+later, with the one exception of ``trail_stall`` given in section 3.1.
+
+==============  ===  =====  ========  ======  ===========================================================================
+Port            Dir  Width  Clock     Budget  Meaning
+==============  ===  =====  ========  ======  ===========================================================================
+trail_rb_valid  in   1      core_clk  530 ps  retire bundle valid
+trail_rb_data   in   640    core_clk  530 ps  retire bundle
+trail_stall     out  1      core_clk  640 ps  stall
+trail_rd_valid  out  1      core_clk  470 ps  read return valid
+trail_rd_id     out  8      core_clk  470 ps  load id of the return
+trail_rd_data   out  256    core_clk  470 ps  read data
+trail_rs_flush  out  1      core_clk  470 ps  flush
+trail_rs_valid  out  1      core_clk  470 ps  restore beat valid
+trail_rs_last   out  1      core_clk  470 ps  final beat
+trail_rs_idx0   out  7      core_clk  470 ps  slot 0 index
+trail_rs_data0  out  64     core_clk  470 ps  slot 0 value
+trail_rs_idx1   out  7      core_clk  470 ps  slot 1 index
+trail_rs_data1  out  64     core_clk  470 ps  slot 1 value
+==============  ===  =====  ========  ======  ===========================================================================
+
+2.4 L2
+~~~~~~
+
+The L2 ports are on the south edge. Store link k carries lane k, and load link k carries load slot k of the
+bundle.
+
+==============  ===  =====  ========  ======  ===========================================================================
+Port            Dir  Width  Clock     Budget  Meaning
+==============  ===  =====  ========  ======  ===========================================================================
+l2_st0_valid    out  1      core_clk  470 ps  store valid on link 0
+l2_st0_addr     out  40     core_clk  470 ps  store address
+l2_st0_data     out  64     core_clk  470 ps  store data
+l2_st0_be       out  8      core_clk  470 ps  byte enables
+l2_st0_attr     out  2      core_clk  470 ps  attributes, bit 0 for device memory
+l2_st1_valid    out  1      core_clk  470 ps  store valid on link 1
+l2_st1_addr     out  40     core_clk  470 ps  store address
+l2_st1_data     out  64     core_clk  470 ps  store data
+l2_st1_be       out  8      core_clk  470 ps  byte enables
+l2_st1_attr     out  2      core_clk  470 ps  attributes
+l2_ld0_valid    out  1      core_clk  470 ps  load valid on link 0
+l2_ld0_addr     out  40     core_clk  470 ps  load address
+l2_ld0_size     out  2      core_clk  470 ps  load size, carried from the bundle
+l2_ld0_attr     out  2      core_clk  470 ps  attributes, bit 0 for device memory
+l2_ld0_id       out  8      core_clk  470 ps  load id
+l2_ld1_valid    out  1      core_clk  470 ps  load valid on link 1
+l2_ld1_addr     out  40     core_clk  470 ps  load address
+l2_ld1_size     out  2      core_clk  470 ps  load size
+l2_ld1_attr     out  2      core_clk  470 ps  attributes
+l2_ld1_id       out  8      core_clk  470 ps  load id
+l2_credit_st    in   2      core_clk  590 ps  store credit pulses, bit k for store link k
+l2_credit_ld    in   2      core_clk  590 ps  load credit pulses, bit k for load link k
+l2_rd_valid     in   1      core_clk  590 ps  read return valid
+l2_rd_id        in   8      core_clk  590 ps  load id of the return
+l2_rd_data      in   256    core_clk  590 ps  read data
+==============  ===  =====  ========  ======  ===========================================================================
+
+2.5 Ring and Alarm
+~~~~~~~~~~~~~~~~~~
+
+The ring and alarm ports are on the north edge.
+
+==============  ===  =====  ========  ======  =====================================================================
+Port            Dir  Width  Clock     Budget  Meaning
+==============  ===  =====  ========  ======  =====================================================================
+ring_in_valid   in   1      ring_clk  2.5 ns  ring flit valid
+ring_in_data    in   16     ring_clk  2.5 ns  ring flit
+ring_out_valid  out  1      ring_clk  2.5 ns  ring flit valid, one ring_clk cycle after the input
+ring_out_data   out  16     ring_clk  2.5 ns  ring flit
+ring_node_id    in   6      ring_clk  2.5 ns  node number, a static tie-off at the die level
+alarm_p         out  1      core_clk  420 ps  two-rail alarm, true rail
+alarm_n         out  1      core_clk  420 ps  two-rail alarm, complement rail
+==============  ===  =====  ========  ======  =====================================================================
+
+2.6 Output Values
+~~~~~~~~~~~~~~~~~
+
+Every data output is 0 in each cycle in which its valid is 0. This holds for ``rd_id`` and ``rd_data`` under
+``rd_valid``, for the ``rs`` indices, data and ``rs_last`` under ``rs_valid``, for the fields of each store and
+load link under its valid, and for ``ring_out_data`` under ``ring_out_valid``. During a reset of its domain each
+stall output is 1, ``alarm_p`` and ``alarm_n`` are 0 and 1, and every valid, flush and last output is 0. Nothing
+is defined before the first reset has acted, and outputs are checked from the cycle after the internal reset has
+been active for one full cycle.
+
+3 Core Interface
+----------------
+
+3.1 Retire Bundles and Stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each core delivers at most one bundle per cycle on ``rb_valid`` and ``rb_data``. A core may deliver a bundle in
+cycle t only if its stall pin was low in cycle t-3, so it delivers at most three bundles after its stall pin
+rises. The block accepts every bundle that the core delivers under this rule. A leading bundle at the pins in
+cycle t is dropped if the state in cycle t+1 is INIT, ROLLBACK or RESTORE, which discards the bundles that a core
+skids after a flush.
+
+``trail_stall`` repeats ``lead_stall`` STAGGER cycles later, except at a mismatch that leads to a rollback and at
+an alarm. Both stall pins are then high in the same cycle, at the latency given in the Specification, section 5.5.
+
+3.2 Read Return
+~~~~~~~~~~~~~~~
+
+A return at the L2 pins in cycle t appears on ``lead_rd_valid``, ``lead_rd_id`` and ``lead_rd_data`` in cycle t+2,
+and on the trailing ports STAGGER cycles later, unless its id is stale (section 7.8). A return is not
+flow-controlled, and the core must take it in the cycle it appears.
+
+3.3 Flush and Restore
+~~~~~~~~~~~~~~~~~~~~~
+
+At a rollback ``rs_flush`` is high for one cycle. The core then discards its work in flight and waits for the
+restore. Each of the 96 registers arrives exactly once in a beat, in an order chosen by the block, and the beats
+need not be in consecutive cycles. Slot 0 carries even registers and slot 1 odd registers. The final beat has
+``rs_last`` set and carries index 96 with the resume PC in slot 0 and index 97 with the resume status (the retire
+status of the last committed bundle, zero-extended) in slot 1. The core resumes at the resume PC once its stall
+pin falls. The resume PC is the next PC of the last committed bundle, or 0, the reset vector, when no interval has
+committed since the last core-domain reset.
+
+4 L2 Interface
+--------------
+
+4.1 Store Release
+~~~~~~~~~~~~~~~~~
+
+A store is released on link k when its valid is high, and each store takes one store credit of its link. Stores
+are released in program order. A bundle's two stores are released in the same cycle, with link 0 older than link
+1, and at most one bundle's stores are released per cycle. The L2 must apply stores in release order, and link 0
+before link 1 within a cycle. A store that had a double-bit error is still released with its uncorrected data, and
+the alarm is raised.
+
+4.2 Load Release
+~~~~~~~~~~~~~~~~
+
+A load is released on link k when its valid is high, and each load takes one load credit of its link, reserved
+when its bundle is popped. A fresh load is at the pins in the cycle after its bundle is popped. A deferred load is
+at the pins at least one cycle after the last older store and before every younger store (section 7). A device
+load (attr bit 0 set) is released only after its bundle has committed.
+
+4.3 Credits
+~~~~~~~~~~~
+
+Each bit of ``l2_credit_st`` and ``l2_credit_ld`` is a one-cycle pulse that returns one credit to its link. The L2
+grants at most 16 credits per link. The block's counters start at 0 after a core-domain reset, and the L2 returns
+its full credit count as pulses after the reset (section 9).
+
+4.4 Read Return from L2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The L2 returns each released load exactly once on ``l2_rd_valid``, ``l2_rd_id`` and ``l2_rd_data``, in any order.
+The block accepts a return in every cycle outside reset.
+
+5 Ring Interface
+----------------
+
+5.1 Flits and Packets
+~~~~~~~~~~~~~~~~~~~~~
+
+The ring carries 16-bit flits with a valid. Every node forwards every flit one ``ring_clk`` cycle later. A packet
+is two consecutive valid flits, a header and then a data flit. Each node counts valid flits as header and data in
+turn from its ring-domain reset. The header is laid out as the table gives.
+
+=======  =====================================================================================
+Bits     Contents
+=======  =====================================================================================
+[15:10]  node number
+[9:8]    operation, 0 read, 1 write, 2 read response, 3 write response
+[7]      data parity, the XOR of the 16 data bits (even parity)
+[6:0]    register address
+=======  =====================================================================================
+
+A packet whose node number differs from ``ring_node_id``, or whose operation is 2 or 3, passes unchanged. For a
+read addressed to the node, the header goes out with operation 2 and with the parity of the register value, and
+the data flit is replaced by the register value. For a write addressed to the node, the register takes the data
+flit and the header's parity bit, the header goes out with operation 3, and the data flit passes unchanged. A read
+takes the register value in the cycle of its header, so the outgoing parity and data agree even if the snapshot
+changes between the two flits. A read or write addressed to the node is always answered with operation 2 or 3,
+also at an unmapped or read-only address.
+
+5.2 Registers
+~~~~~~~~~~~~~
+
+The node's registers are 16 bits wide. The four read-write registers live in the ring domain and hold a parity bit
+each, whose reset value is the parity of the register's reset value. The read-only registers return the snapshot
+of the core domain's values taken at the last handshake (Specification, section 13). The read-write registers
+store only their listed bits and the parity bit as sent, so a write that sets an unlisted bit with correct parity
+over all 16 bits leaves a parity mismatch and raises CFGPARITY. Unlisted bits and other addresses read 0, and
+writes to other addresses and to read-only registers are ignored. The recorder registers are reset with the core
+domain alone, and the snapshot reads 0 after a ring-domain reset until the next handshake.
+
+=======  ===============  ======  ======  ==============================================================================
+Address  Name             Access  Reset   Fields
+=======  ===============  ======  ======  ==============================================================================
+0x00     CONTROL          rw      0x0002  [1:0] interval (0 for 16, 1 for 32, 2 and 3 for 48), [2] hold request, [3] close request, [4] inject enable
+0x01     INJ_MASK         rw      0       [8:0] mask of fields 0 to 8
+0x02     INJ_BIT          rw      0       [4:0] bit index within each selected field
+0x03     INJ_PERIOD       rw      0       [15:0] injection period in core_clk cycles, 0 for none
+0x08     STATUS           ro              [2:0] controller state, [3] alarm, [7:4] alarm cause code
+0x09     FIRST_ERROR      ro      0       [3:0] code of the first error of any code after reset, [13:4] its field mismatch vector (fields 0 to 9)
+0x0A     FIRST_SEQ        ro      0       [15:0] valid, non-injected results taken before the cycle of the first error, wrapping
+0x0B     MISMATCH_COUNT   ro      0       unexpected mismatches, the alarming second one included, saturating
+0x0C     CORRECTED_COUNT  ro      0       corrected codewords, up to six per cycle, saturating
+0x0D     SELFTEST_COUNT   ro      0       self-test passes, saturating
+=======  ===============  ======  ======  ==============================================================================
+
+5.3 Error Codes
+~~~~~~~~~~~~~~~
+
+The error codes in STATUS and FIRST_ERROR are listed below. Code 1 is recorded but raises no alarm.
+
+====  =========  ===================================================================================
+Code  Name       Cause
+====  =========  ===================================================================================
+1     MISMATCH   first unexpected mismatch, which starts a rollback
+2     SECOND     second unexpected mismatch before the next clean close
+3     SELFTEST   a self-test result other than the expected one
+4     DBE        double-bit error in a store release or in a log read
+5     CPARITY    parity error of the committed state read for a restore
+6     CFGPARITY  parity error of a configuration register or of its core-domain copy
+7     PROTOCOL   skid FIFO overflow
+====  =========  ===================================================================================
+
+6 Alarm
+-------
+
+The alarm is two-rail, from two separate flops. The table gives its encoding.
+
+=======  =======  ====================================
+alarm_p  alarm_n  Meaning
+=======  =======  ====================================
+0        1        no alarm
+1        0        alarm
+0        0        fault of the alarm path
+1        1        fault of the alarm path
+=======  =======  ====================================
+
+An alarm taken in cycle t shows at the pins from t+1 and stays until a core-domain reset.
+
+7 Requests That Meet
+--------------------
+
+This section gives the outcome wherever two requests meet on one address or resource, or states that their order
+is free.
+
+7.1 A Load Against Held Stores
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A load whose line may hold a store that the block still holds is deferred. It is sent only when every older store
+has been released, and it reaches the L2 pins at least one cycle after the last older store. A load whose line
+holds no store in the block is sent at once, and it may pass older stores to other lines, whose order against it
+is free. Because the L2 answers a load with the newest store before it at its pins (section 9), every load returns
+the newest older store to its address. Loads of one bundle never need that bundle's stores, which are younger.
+
+7.2 A Deferred Load Against a Younger Store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No store younger than a deferred load is released while the load waits. The younger store reaches the L2 pins at
+least two cycles after the load.
+
+7.3 Device Loads
+~~~~~~~~~~~~~~~~
+
+A device load waits until its bundle has committed and every older store has been released. Device loads leave the
+deferred-load queue one per cycle in program order, so device loads and device stores reach the L2 in program
+order. A rollback never reissues a device load. The data of a load that returns after its bundle has committed is
+lost at a later rollback, and no replay of it is built (Lockstep Compare Unit Design Review, S4). A rollback also
+discards every deferred load, those of committed bundles included, and these are not sent again (Design Review,
+D10).
+
+7.4 The Two Store Links in One Cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two stores in one cycle always belong to one bundle, and link 0 is older. Where both write one address, the bytes
+of link 1 are newest.
+
+7.5 The Load Links and the Deferred Queue in One Cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two fresh loads in one cycle belong to one bundle, and their order is free. When a pop releases a fresh load on a
+link, a deferred load for that link waits a cycle. A deferred load and a fresh load on different links in one
+cycle are both sent, and their order is free, because a fresh load is never a device load and never shares a line
+with a held store.
+
+7.6 A Credit Against Its Use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit pulse and a release or pop that takes a credit of the same link in one cycle are both counted. A
+discarded deferred load returns its load credit at the rollback.
+
+7.7 Credits Against a Reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit pulse at the pins in a cycle in which the core-domain reset is active is lost, and the counters hold 0
+until the first cycle after the reset. Because the L2 ends share ``rst_n``, the L2 forgets its grants at the same
+time and returns its full credit count after the reset (section 9), so the counts on both sides agree.
+
+7.8 A Read Return Against a Rollback
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every id outstanding at the end of the ROLLBACK cycle becomes stale. A return whose id is stale in the cycle in
+which it is at the L2 pins is dropped toward both cores. A return at the pins up to and including the ROLLBACK
+cycle is still forwarded and clears its id, which then does not become stale. It reaches the leading core up to
+two cycles after the flush pulse (the trailing core likewise, STAGGER cycles later), and the core drops a return
+for a load that it has flushed. A load sent and a return of the same id in one cycle leave the id outstanding.
+
+7.9 A Reissued Load Against an Old Return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RESTORE ends only when no id is stale, which is when the L2 has returned every load outstanding at the rollback. A
+load reissued after the restore can therefore never take an old return, even with the same id.
+
+7.10 Store Release Against a Rollback or an Alarm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Committed stores keep draining in every state, during ROLLBACK, RESTORE and HOLD included. Stores of the open and
+closing intervals are discarded at a rollback and never reach the L2.
+
+7.11 A Restore Read Against the Apply
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register is read for a restore only when no pending pass still has to write it, so every restore beat carries
+the register's committed value.
+
+7.12 A Ring Access Against a Core-Domain Reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring keeps running while the core domain is in reset. A write to a configuration register is taken at once in
+the ring domain and reaches the core domain at the first handshake after the reset. A read of a read-only register
+during the reset returns values from before the reset, and the first handshake after the reset brings the reset
+values.
+
+7.13 A Mismatch Against a Commit, a Hold Request or an Alarm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A commit and a first mismatch in one cycle both take effect. The committed interval's stores become releasable,
+and the rollback returns to the new committed boundary with the second-mismatch flag set. A rollback decision
+takes precedence over a ring hold request in the same cycle, and the hold takes effect once RESTORE has returned
+to RUN. An alarm takes precedence over both, so no flush is issued and both stall pins rise at once.
+
+7.14 Ring Flits Against a Ring-Domain Reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flits at the pins during a ring-domain reset are ignored and not forwarded. After the reset the next valid flit is
+taken as a header, so a packet cut by the reset is lost.
+
+8 Resets
+--------
+
+8.1 Core-Domain Reset Alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the core domain is in reset, both stall pins are high, every valid, flush and last output is 0, and the
+alarm pins read no alarm. Bundles, credit pulses and read returns at the pins are ignored. Every store, load, log
+entry and interval that the block holds is discarded, because a reset is not a rollback. The error recorder is
+cleared and the configuration copy returns to its defaults. The ring domain keeps running (section 7.12).
+
+After the reset the controller spends 48 cycles in INIT, writing zero to all 96 registers of the committed state,
+and enters RUN. ``lead_stall`` then falls as soon as the counters can cover a worst-case bundle, which needs at
+least one credit on each load link, and ``trail_stall`` falls STAGGER cycles later. The configuration copy is
+refreshed from the ring at the first handshake.
+
+8.2 Ring-Domain Reset Alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the ring domain is in reset, ``ring_out_valid`` is 0 and ring input flits are ignored. The configuration
+registers return to their reset values in both domains. The core domain keeps running, and its copy takes the
+reset values at the next handshake, which may come while the ring domain is still in reset. A hold or close
+request set before the reset is then withdrawn, inject enable clears and the interval returns to 48. Reads of the
+read-only registers return 0 until the first handshake after the reset.
+
+8.3 First Access After Each Reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the first cycle in which each access takes effect, with u the first cycle in which the reset pin
+is high again and R0 = u+2 the first cycle with the internal reset inactive. Ring cycles count on ``ring_clk``.
+
+======================================  ==================================================================
+Access                                  First cycle
+======================================  ==================================================================
+credit pulse counted                    at the pins in R0
+read return accepted                    at the pins in R0
+leading bundle accepted                 at the pins in R0+47, the last INIT cycle
+``lead_stall`` low                      R0+48, once each load link holds a credit
+``trail_stall`` low                     STAGGER cycles after ``lead_stall``
+first bundle from a core                three cycles after its stall pin is first low
+ring flit taken after a ring reset      at the pins in the ring domain's cycle R0
+======================================  ==================================================================
+
+9 Integration Rules
+-------------------
+
+The rules below bind the logic around the block.
+
+* ``rst_n`` stays low for at least four ``ring_clk`` cycles (20 ns, 18 ``core_clk`` cycles), so that the
+  configuration handshake is never cut while a copy is taken.
+* At power-up ``rst_n`` is released only after ``ring_rst_n`` has acted, so that no parity error of the
+  uninitialized ring domain reaches the core domain.
+* The L2 ends of the credit links are reset by the same ``rst_n`` as the block. The L2 sends no credit pulse
+  before R0, then returns its full credit count as pulses, and grants at most 16 credits per link.
+* The L2 applies stores in release order, link 0 before link 1 in one cycle, and answers each load with the newest
+  store before it at its pins.
+* The L2 returns every load that it accepts, and none that a reset has cut off. The block takes one return per
+  cycle against two load links, so the L2 should return a load credit no earlier than the load's data.
+* ``ring_node_id`` is tied off at the die level to a number that is unique on its ring, and is timed as a ring
+  input.
+* ``scan_en`` and ``test_mode`` are held low in functional operation.
+* Each core follows the skid rule of section 3.1, discards its work in flight on ``rs_flush``, and drops a return
+  for a load that it has flushed.
+* The M7 band over the middle third of the block is left to the top level. Its coordinates are given in the
+  Lockstep Compare Unit Integration Notes, section 3.

@@ -1,0 +1,926 @@
+Lockstep Compare Unit Specification
+===================================
+
+1 Design
+--------
+
+The lockstep compare unit (``lcu``) sits between the two cores of one lockstep pair of a four-pair automotive
+safety processor. It is hardened once as a flat ASAP7 block and placed four times on the die. The leading core
+runs STAGGER cycles ahead of the trailing core. Every signal that the block drives toward the trailing core is the
+leading core's copy delayed by exactly STAGGER cycles, so a fault-free trailing core repeats the leading core's
+retire stream STAGGER cycles later.
+
+Each core delivers one 640-bit retire bundle per cycle. The block compares every trailing bundle on arrival with
+the leading bundle that arrived STAGGER cycles earlier. The stores and register writebacks of a leading bundle
+enter the store buffer and the writeback log when the bundle leaves its skid buffer. They count as committed only
+when every bundle of their checkpoint interval has compared clean and the interval has closed. Committed stores
+are then released to L2 over two credit links, and the log is applied to a committed copy of the 96 architectural
+registers. On a mismatch the block stalls and flushes both cores, discards the open interval and streams the
+committed state back to both. A second mismatch before the next checkpoint closes raises the two-rail alarm.
+
+The two-rail alarm, the self-test that finds latent faults in the checker and the parity on the configuration
+registers follow *A flexible microcontroller architecture for fail-safe and fail-operational systems*, section 3.
+The checkpoint and restore of core state follow *An Approach to Cost-Efficient Fault Tolerance in Inherently
+Redundant Fail-Operational Systems*, section IV.
+
+The block is one level. It is not partitioned, because the bundle compare and the stall recurrence both span the
+full width of the block, and a partition boundary would cut the one-cycle stall loop. The base revision is signed
+off as ``lcu``. The revision with the device-store change of section 14 is a second sign-off configuration of the
+same level, ``lcu_eco``.
+
+1.1 Stagger
+~~~~~~~~~~~
+
+The stagger is the package parameter ``lcu_pkg::STAGGER``, with the legal values 1, 2 and 3. Every rule in this
+specification holds for any legal value. Each cycle of stagger holds about 1,050 flops (bundle, read return and
+restore stream) and moves about 2,000 cells. The value is set once, after the first synthesis, to the one whose
+cell count comes nearest the planned 47,000 cells.
+
+.. important::
+
+   STAGGER = 2. This is the planned value and stands until the first synthesis decides
+   (to be filled from run N).
+
+After a core-domain reset and after a restore, the leading stall falls first and the trailing stall STAGGER cycles
+later, which sets up the stagger.
+
+1.2 Units
+~~~~~~~~~
+
+The RTL has one module per unit. The table lists the units and their main storage.
+
+=================  ========================  ====================================================================
+Unit               Module                    Storage
+=================  ========================  ====================================================================
+Ingress            lcu_ingress               leading ingress register and 4-entry skid FIFO, trailing ingress register
+Stagger            lcu_stagger, lcu_delay    STAGGER stages of the leading bundle, delay lines toward the trailing core
+Compare            lcu_compare, lcu_trc      operand stage, two-rail trees, field mismatch register
+Controller         lcu_ctrl                  state, sequence numbers, interval record, counters, stall and alarm flops
+Store buffer       lcu_stbuf                 4 x fakeregfile_128x64, order FIFO in flops
+Load queue         lcu_ldq                   deferred-load queue, address filter, outstanding and stale id tables
+Writeback log      lcu_wblog                 3 x fakeregfile_128x64, written masks, apply pipeline
+Committed state    lcu_cstate                2 x fakeregfile_64x64, 96 parity flops, resume PC and status
+Ring node          lcu_ring                  ring hop, configuration registers with parity, ring side of the handshake
+Configuration      lcu_cfg_core              core-domain configuration copy, core side of the handshake
+Error recorder     lcu_recorder              first-error record, saturating counters
+=================  ========================  ====================================================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers ``lcu_sram_128x64``, ``lcu_sram_64x64``,
+``lcu_clkgate``, ``lcu_sync`` and ``lcu_reset_sync``. All nine macros are two-clock register files with both clock
+pins on ``core_clk``.
+
+2 Conventions
+-------------
+
+Cycle t is the ``core_clk`` period that ends with rising edge t+1, and every register updates at the end of a
+cycle. An input at the pins in cycle t is sampled at the end of cycle t. An output at the pins in cycle t comes
+straight from a register loaded at the end of cycle t-1. Every output except ``scan_out`` is driven by a register,
+and no path runs from an input to an output inside the block. Counter values in a condition are start-of-cycle
+values unless the text says otherwise.
+
+Every leading bundle that the ingress accepts (section 5.1) takes the next 8-bit sequence number. The text orders
+bundles by these numbers as in the table below. Held stores and deferred loads can lie more than 128 bundles back
+when store-less bundles keep popping while the L2 withholds store credits, so a compare of sequence numbers modulo
+256 would give wrong answers. The RTL therefore keeps each such order as a recorded position or a flag, which
+section 9.2 gives, and every rule below is exact.
+
+======  ===========================================================================
+Name    Meaning
+======  ===========================================================================
+P       sequence number of the next bundle to pop
+S       first bundle of the open interval
+E       end of the closing interval (exclusive)
+C       every bundle before C has compared clean
+K       committed boundary, the bundle after the last bundle of the last committed interval
+======  ===========================================================================
+
+A reset in the text means the synchronized internal reset of the domain concerned.
+
+3 Retire Bundle
+---------------
+
+The table gives the bundle layout on ``lead_rb_data`` and ``trail_rb_data``, with each field's index in the
+mismatch vector. Sub-fields are listed from the least significant bit.
+
+=====  =====  ===========  ===================================================================================
+Field  Index  Bits         Contents
+=====  =====  ===========  ===================================================================================
+pc0    0      [63:0]       PC of the first instruction retired in the bundle
+pc1    1      [127:64]     next PC, the PC of the instruction after the bundle's last retired instruction in program order (the target of a taken branch)
+wb0    2      [199:128]    en [128], idx [135:129], data [199:136]
+wb1    3      [271:200]    en [200], idx [207:201], data [271:208]
+st0    4      [386:272]    en [272], attr [274:273], be [282:275], addr [322:283], data [386:323]
+st1    5      [501:387]    en [387], attr [389:388], be [397:390], addr [437:398], data [501:438]
+ld0    6      [554:502]    en [502], attr [504:503], size [506:505], id [514:507], addr [554:515]
+ld1    7      [607:555]    en [555], attr [557:556], size [559:558], id [567:560], addr [607:568]
+flags  8      [639:608]    retire status, compared whole, not interpreted by the block
+valid  9      (rb_valid)   the bundle valid of each side
+=====  =====  ===========  ===================================================================================
+
+Every field is compared. Where a side's valid is low, its whole operand is zero. Where the enable of a writeback,
+store or load field is low, the rest of that field is forced to zero on that side before the compare, and the
+enable itself is compared.
+
+Program order inside a bundle is ld0, ld1, wb0, wb1, st0, st1. A bundle's loads therefore never need its own
+stores, and wb1 is newer than wb0 when both write one register. Attribute bit 0 marks device memory, and attribute
+bit 1 is carried without being interpreted, as are the load size and the store byte enables.
+
+A register index of 96 to 127 is a core fault. It is compared like any other field, and the log and the committed
+state treat such a writeback as disabled. Ignoring them keeps every write inside the 96 architectural registers.
+
+4 Clocks, Resets and Test
+-------------------------
+
+4.1 Clocks
+~~~~~~~~~~
+
+The block has two clocks. The table gives their periods by mode.
+
+==========  ===================================  ==========  ============================================
+Clock       func                                 shift       Contents
+==========  ===================================  ==========  ============================================
+core_clk    1.176 ns (850 MHz)                   10 ns       everything except the ring node
+ring_clk    5.0 ns (200 MHz), asynchronous       10 ns       ring hop, configuration registers, ring read path
+==========  ===================================  ==========  ============================================
+
+Signals cross between the domains in two places. The configuration copy travels from the ring domain to the core
+domain, and the recorder and status values travel back, through one toggle handshake with holding registers
+(section 13). The ring-side parity error reaches the core domain through a two-flop synchronizer. Each reset pin
+has its own synchronizer in its own domain (section 4.2).
+
+4.2 Resets
+~~~~~~~~~~
+
+The resets are ``rst_n`` for the core domain and ``ring_rst_n`` for the ring domain, both active low. Each passes
+an ``lcu_reset_sync`` of two plain flops (s1 loads the pin, s2 loads s1) in its own domain, and the internal reset
+is the inverse of s2. If ``rst_n`` is low at the pins in cycle t, the internal reset is active from cycle t+2. If
+``rst_n`` is first high again in cycle u, the internal reset is inactive from cycle R0 = u+2. The pin may be
+asserted asynchronously, but the internal reset acts synchronously, because the ASAP7 scan flops have no
+asynchronous reset. Every control register loads its reset value at the end of each cycle in which the internal
+reset is active. Data-path registers have no reset. With ``test_mode`` high the synchronizer is bypassed and the
+internal reset follows the pin, so scan controls it. The ring domain behaves alike on ``ring_clk``.
+
+After each core-domain reset the controller spends 48 cycles in INIT (section 12.2) before it enters RUN. What a
+reset of each domain alone does at the ports is given in the Lockstep Compare Unit Interface, section 8.
+
+4.3 Scan and Clock Gating
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Full scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``, with ``scan_en`` and ``test_mode``. Chains 0 to
+14 hold ``core_clk`` flops and chain 15 holds ``ring_clk`` flops, so no chain mixes clocks and no lockup latch is
+needed. No chain ends on the first stage of a synchronizer. The chains are stitched by location after placement,
+and the RTL ties ``scan_out`` low. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``lcu_clkgate``, with their
+test enable on ``scan_en``. They gate the data registers that load only with a valid bundle, read return or beat.
+
+5 Ingress, Pop and the Stall Loop
+---------------------------------
+
+5.1 Leading Ingress and Skid FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The leading ingress register (LIN) loads the pin valid every cycle and the bundle only when the pin valid is high.
+Behind it the skid FIFO (SKID) holds four bundles. It needs four entries, not three, because LIN also feeds the
+stagger line and loads every cycle, so LIN cannot hold a bundle, and the four places must hold the bundle whose
+pop failed and the three bundles that the core skids.
+
+The head in cycle t is the oldest SKID entry if SKID is not empty, else LIN if its valid is high. At the end of
+the cycle a valid LIN bundle that was not popped is pushed into SKID, and a head taken from SKID and popped leaves
+it. A LIN bundle is accepted, and takes its sequence number, in the cycle in which it is popped or pushed. If SKID
+holds four bundles and nothing leaves it, the LIN bundle is lost and the alarm is raised with cause PROTOCOL.
+
+In INIT, ROLLBACK and RESTORE, SKID is emptied and the LIN bundle is dropped every cycle, so the bundles that the
+cores skid after a flush are discarded. In HOLD no pop takes place, and LIN still pushes into SKID.
+
+5.2 Pop
+~~~~~~~
+
+A pop takes the resources that the head bundle needs, as the table lists.
+
+=========================  ================================================================================
+Resource                   Taken when
+=========================  ================================================================================
+one log entry              wb0.en or wb1.en is set, whatever idx holds
+one slot in lane k         st k.en is set (k = 0, 1)
+one load credit, link k    ld k.en is set
+one deferred-queue place   for each enabled load, whether it is deferred or not (only a deferred load keeps it)
+=========================  ================================================================================
+
+The head is popped in cycle t when it is valid, the state is RUN, the log, each lane, each load link and the
+deferred queue have what it needs, and the open interval has room, which means open_count < N or closing_fix
+(section 6.2). At most one bundle pops per cycle. A pop writes the bundle's stores into their lanes, writes its
+log entry, and releases or defers its loads (section 9).
+
+5.3 Leading Stall
+~~~~~~~~~~~~~~~~~
+
+``lead_stall`` is a register. The value for cycle t+1 is computed in cycle t from the state after cycle t, and it
+is high if any of these hold:
+
+* the core reset is active in t, or the state in t+1 is not RUN
+* SKID holds a bundle after this cycle's pop and push
+* after this cycle's pops, releases, credits and frees, the counters cannot cover a worst-case bundle, which needs
+  one log entry, one slot in each lane, one credit on each load link and two deferred-queue places
+* the open interval will hold N bundles in t+1 while a closing record exists
+* the self-test stall request (section 7.3) is active in t+1
+
+A core skids by at most three bundles, counted from the first cycle in which its stall pin is high. A pop can fail
+only in a cycle whose stall pin is already high, so a core that skids three bundles never overflows SKID.
+
+The counters, the pop, the next occupancy and the next stall form one recurrence that must settle in one clock. It
+is the critical path of the block and keeps at least 60 ps of setup slack in the base revision, because the change
+of section 14 adds a term to it. Any restructuring of it must stay cycle-exact against the reference model.
+
+5.4 Trailing Stall
+~~~~~~~~~~~~~~~~~~
+
+``trail_stall`` is ``lead_stall`` delayed by a shift register of STAGGER stages. On entry to ROLLBACK and on an
+alarm every stage is set to 1 at the end of the cycle in which the controller takes the decision, so both stall
+pins are high in the same next cycle. In reset every stage is 1. A ring hold request and the self-test stall
+request use the ordinary path, so the trailing core stalls STAGGER cycles after the leading core.
+
+5.5 Compare
+~~~~~~~~~~~
+
+The trailing ingress register (TIN) loads the pin valid every cycle and the bundle when the valid is high. The
+leading operand is LIN delayed by the STAGGER stages of the stagger line, whose stages load their valid every
+cycle and their data only when the valid entering them is high. The table gives the compare pipeline, counted from
+the cycle in which a trailing bundle is at the pins.
+
+=====  ==========================================================================================================
+Cycle  Action
+=====  ==========================================================================================================
+0      trailing bundle at the pins, loaded into TIN at the end of the cycle
+1      TIN meets the leading bundle from the last stagger stage for masking, injection and the first four two-rail levels, registered on both rails
+2      remaining two-rail levels, one rail pair per field, result valid and injected tag registered at the end
+3      controller reads the field mismatch register and, on a mismatch, sets both stall registers
+4      both stall pins high
+=====  ==========================================================================================================
+
+Each bit pair enters the reduction as (l, not r). A checker cell of two AO22 gates gives ``z0 = a0&b0 | a1&b1``
+and ``z1 = a0&b1 | a1&b0``, and ``lcu_trc`` instantiates the two kit cells by name so that synthesis keeps them. A
+field mismatches when its two rails are equal. The widest field (a store, 115 bits) needs seven levels. The result
+valid is the OR of the two valids and the injection, and field 9 compares the two valids.
+
+The compare never waits on flow control, so the latency of four cycles holds whatever SKID holds. The trailing
+bundle is not kept after the compare, and the trailing side needs no skid storage.
+
+In cycle 3 a valid result without injection and with no mismatching field increments C. Results are taken only in
+RUN and in HOLD by ring, and are ignored in every other state.
+
+6 Checkpoint Intervals
+----------------------
+
+6.1 Interval State
+~~~~~~~~~~~~~~~~~~
+
+A checkpoint interval holds N bundles. N is 16, 32 or 48 from CONTROL[1:0] of the core-domain configuration copy.
+An interval takes the value configured in the cycle of its first pop, so a new N takes effect for the next
+interval that opens. The open interval starts at S and holds open_count popped bundles. At most one closing record
+exists. It holds the end E, the log range, the lane allocation positions, the order-FIFO position, the 96-bit mask
+of written registers, the entry count, and the resume PC and status, which are pc1 and flags of bundle E-1.
+
+6.2 Fixing the End of an Interval
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+closing_fix is true in cycle t when the state is RUN or HOLD by ring, no closing record exists, open_count > 0,
+and either open_count = N or a close request is active. At the end of t the bundles popped before t become the
+closing record with E = P, and a bundle popped in t is the first of the new open interval. A close request is the
+OR of the terms in the table.
+
+==============  ==============================================================================================
+Term            Active when
+==============  ==============================================================================================
+ring            CONTROL[3] is set in the core-domain copy
+device load     the deferred-load queue holds a device load of the open interval (its open flag is set)
+idle            16 consecutive cycles have passed without a pop while open_count > 0
+device store    ECO revision only, section 14
+==============  ==============================================================================================
+
+The idle counter is cleared by a pop and while the open interval is empty. The idle term keeps stores from waiting
+on retirement that has stopped. With no apply pass running, no older store waiting and credits available, the
+store of the last popped bundle reaches the L2 pins 20 + B cycles after its pop, where B is the number of bundles
+with stores in its interval up to and including its own (16 idle cycles, the fix, the commit, then one bundle per
+cycle and two cycles to the pins). A running apply pass delays the commit by its remaining cycles.
+
+A normal deferred load requests no close. It waits for its older stores, which are released after the interval
+closes by its size or by the idle term. Only a device load, which also needs its own bundle committed, closes the
+interval early.
+
+6.3 Commit
+~~~~~~~~~~
+
+The closing interval commits in cycle t when a closing record exists, C >= E, the state is RUN or HOLD by ring,
+and the apply accepts it. The apply accepts a record when no pass is running, or when a pass is running, no pass
+is queued and the record holds at most four log entries. At the end of t:
+
+* the stores of bundles before E become releasable (the lane and order-FIFO commit positions advance)
+* the log range becomes an apply pass, running or queued, with the record's mask as its pending mask
+* the resume PC and resume status registers, each with a parity bit, take the record's values
+* K becomes E, the second-mismatch flag is cleared and the closing record is released
+
+A commit while a pass runs was added for the change of section 14. A device store closes its interval at once,
+often while the previous interval is being applied, and without the queued pass that close would wait for the
+apply and hold the device write anyway. The restore bound is checked with both passes pending (section 11.4).
+
+7 Controller
+------------
+
+7.1 States
+~~~~~~~~~~
+
+The controller has five states in a 3-bit encoding. HOLD carries a cause bit, ring or alarm.
+
+==========  ====  ==================================================  ==========================================
+State       Code  Entered                                             Left
+==========  ====  ==================================================  ==========================================
+INIT        0     after each core-domain reset                        to RUN after 48 cycles
+RUN         1     from INIT, RESTORE, or HOLD by ring                 on a mismatch, an alarm or a hold request
+HOLD        2     on an alarm, or on a ring hold request in RUN       by core reset (alarm), to RUN (ring)
+ROLLBACK    3     on an unexpected mismatch                           to RESTORE after exactly one cycle
+RESTORE     4     from ROLLBACK                                       to RUN by the rule of section 11.3
+==========  ====  ==================================================  ==========================================
+
+7.2 Compare Results
+~~~~~~~~~~~~~~~~~~~
+
+In RUN and in HOLD by ring the controller takes the result in the field mismatch register as the table gives. In
+other states results are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Result
+     - Outcome
+   * - injected, equal to INJ_MASK on fields 0 to 8, valid field equal
+     - self-test pass, counted, nothing else
+   * - injected, any other value
+     - alarm SELFTEST
+   * - valid, not injected, no field mismatching
+     - clean, C increments
+   * - valid, not injected, a field mismatching, second-mismatch flag clear
+     - unexpected mismatch, ROLLBACK at the end of the cycle, flag set, mismatch counted, first error recorded
+   * - valid, not injected, a field mismatching, second-mismatch flag set
+     - alarm SECOND
+
+A first mismatch in the cycle of a commit still sets the second-mismatch flag, because the mismatching bundle
+belongs to the new interval. A rollback decision takes precedence over a ring hold request in the same cycle, and
+an alarm takes precedence over both, so an alarm in the cycle of a rollback decision enters HOLD and issues no
+flush.
+
+7.3 Self-Test Injection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Self-test is set up through CONTROL[4] (inject enable), INJ_MASK[8:0], INJ_BIT[4:0] and INJ_PERIOD[15:0]. A period
+counter runs from 0 to INJ_PERIOD while inject enable is set and the state is RUN. When it reaches a non-zero
+INJ_PERIOD the injection is armed and the counter restarts from 0, so an arm comes every INJ_PERIOD+1 such cycles.
+The counter keeps counting while armed, and clearing inject enable does not clear an arm. An armed injection fires
+in the first RUN cycle in which both compare operands are invalid (TIN and the last stagger stage both hold no
+bundle). In that cycle bit INJ_BIT above the field's LSB of the trailing operand is inverted in each field that
+INJ_MASK selects, the result carries the injected tag, and the arm is cleared. The result is checked against
+INJ_MASK as configured in the result cycle.
+
+If the counter reaches INJ_PERIOD again while the injection is still armed, the self-test stall request rises and
+stays until the injection fires. When the counter reaches INJ_PERIOD in the cycle in which the injection fires, a
+new arm is set and no stall request rises. Note that lowering INJ_PERIOD below the running count delays the next
+arm until the 16-bit counter wraps, 65,536 cycles later.
+
+Injecting into a compared bundle would lose the real compare of the injected bits for that bundle. Injection is
+therefore limited to cycles with no bundle on either side, where both operands are known to be zero, so an
+expected mismatch never hides a real one. The stall request makes such a cycle occur when the cores retire without
+a gap.
+
+7.4 Alarm
+~~~~~~~~~
+
+The alarm is raised on a second unexpected mismatch before the next clean close (SECOND), on a wrong self-test
+result (SELFTEST), on a double-bit error in a store release or a log read (DBE), on a parity error of the
+committed state read for a restore (CPARITY), on a parity error of a configuration register or of its core-domain
+copy (CFGPARITY), and on a skid FIFO overflow (PROTOCOL). The error codes are listed in the Lockstep Compare Unit
+Interface, section 5.3.
+
+On an alarm in cycle t the state becomes HOLD by alarm at the end of t, both stall pins are high from t+1, and
+``alarm_p`` and ``alarm_n`` are 1 and 0 from t+1 until a core-domain reset. The two outputs come from two separate
+flops. In HOLD by alarm no result is taken and no interval commits, while committed stores keep draining and the
+apply keeps running. Alarms are taken in every state, INIT included, and an alarm ends INIT.
+
+When several errors occur in one cycle, STATUS shows the lowest alarm code, and the recorder takes MISMATCH if a
+first mismatch is among them, else the lowest alarm code. A field vector is recorded for MISMATCH, SECOND and
+SELFTEST only.
+
+7.5 Hold by Ring
+~~~~~~~~~~~~~~~~
+
+With CONTROL[2] set in the core-domain copy, the state goes from RUN to HOLD by ring at the end of the cycle. Pops
+stop, so the leading stall rises by the ordinary path and the trailing stall STAGGER cycles later. Compares, clean
+counts, commits and releases go on, and a hold of more than 16 cycles closes the open interval by the idle term.
+When CONTROL[2] is clear the state returns to RUN at the end of the cycle. Because both cores stall in their
+stagger, any number of holds in one interval cause no mismatch.
+
+8 Store Buffer and Release
+--------------------------
+
+8.1 Lanes
+~~~~~~~~~
+
+Lane k holds 128 entries in two macros, the low words in ``u_stk_lo`` and the high words in ``u_stk_hi``
+(``u_st0_lo`` and ``u_st0_hi`` for lane 0). An entry holds 114 bits {data[63:0], addr[39:0], be[7:0], attr[1:0]},
+with attr[0] at bit 0, as two (64,57) SEC-DED words. Word 0 holds bits [56:0] and word 1 holds bits [113:57]. Each
+codeword is {check[6:0], data[56:0]}, so data bit j of a word is macro bit j.
+
+Both codes, (64,57) here and (80,72) in the log, are Hsiao codes. Data column j of the check matrix is the j-th
+value of odd weight 3 or more, in order of weight and then of value. The 7-bit code uses all 57 such values, and
+the 8-bit code the 56 values of weight 3 and then the 16 smallest of weight 5. Check bit r is the XOR of the data
+bits whose column has bit r set. A syndrome equal to a data column or to a single check bit is a single error,
+which is corrected, and any other non-zero syndrome is a double error, whose data pass uncorrected. An all-zero
+word encodes to an all-zero codeword.
+
+Each lane has an allocation pointer, a commit pointer and a release pointer, and has lane_free = 128 - (alloc -
+release) free slots. A pop with store k enabled writes the store at the allocation pointer of lane k and advances
+it. The order FIFO in flops holds 256 entries of {sequence number, lane 0 used, lane 1 used} and gains an entry on
+each pop that has a store. It needs 256 entries because bundles with one store each, in alternating lanes, fill
+both lanes with 256 bundles.
+
+8.2 Release
+~~~~~~~~~~~
+
+The head entry of the order FIFO is released in cycle c when it is committed, every lane that it used has a store
+credit, and the order rule of section 9.3 does not block it. At most one bundle, with both its stores, is released
+per cycle. Releases go on in every state except reset, so committed stores always drain. The table gives the
+release pipeline.
+
+=====  ============================================================================================
+Cycle  Action
+=====  ============================================================================================
+c      release decided, store credits taken, macros read
+c+1    words decoded and corrected, filter decremented, ``l2_st`` registers loaded at the end
+c+2    stores at the pins, both links in one cycle for a two-store bundle
+=====  ============================================================================================
+
+A single-bit error is corrected and counted per codeword, so up to four store words and two log words can count in
+one cycle. A double-bit error raises the alarm with cause DBE, and the store is still presented with its
+uncorrected data. At a rollback each lane's allocation pointer returns to its commit pointer and the order FIFO's
+tail returns to its commit position.
+
+8.3 Credits
+~~~~~~~~~~~
+
+Store credit counter k gains one on each ``l2_credit_st[k]`` pulse and loses one when a release takes it. Load
+credit counter k gains one on each ``l2_credit_ld[k]`` pulse, loses one when a pop takes it, and gains one when a
+deferred load that holds it is discarded. The counters are 5 bits wide and start at 0 after a core-domain reset.
+
+9 Loads
+-------
+
+9.1 Fresh and Deferred Loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An enabled load k of a popped bundle is deferred when its attr[0] is set or when the filter may hold a store to
+its line. Otherwise it is a fresh load, whose ``l2_ld`` k registers load at the end of the pop cycle, so it is at
+the pins in the next cycle.
+
+Every device load is deferred until its bundle has committed. A device read issued before its bundle commits could
+be repeated by a rollback. With the wait for the commit, a rollback never reissues a device read, and a device
+read from a wrong address of a faulty core is caught by the compare first. The data of any load that returns after
+its bundle has committed is still lost at a later rollback, because the restore carries no load data. The Lockstep
+Compare Unit Design Review lists this as open (S4).
+
+9.2 Deferred-Load Queue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The deferred-load queue (DQ) is a FIFO of eight entries, with dq_free = 8 - occupancy. Within one pop ld0 is
+pushed before ld1. Each entry holds the load (slot, addr, size, attr, id) and three marks of its place in program
+order. The first is the order-FIFO tail position at its push, taken before the same pop appends its own stores.
+The second is an open flag, set at the push and cleared at the next fix. The third is a committed flag, which a
+commit sets for every entry whose open flag is clear. The head is sent in cycle c when all of these hold:
+
+* every store of an older bundle has been released, which means that the order-FIFO head has reached the position
+  recorded at the push and no store release was decided in cycle c-1, so the last older store is at the L2 pins no
+  later than cycle c and the load follows in c+1
+* a device load's committed flag is set
+* the state is not ROLLBACK, whose end discards every entry
+* the pop in cycle c does not release a fresh load on the same link
+
+The head goes to the ``l2_ld`` link of its slot and is at the pins in c+1. At most one entry is sent per cycle.
+The recorded position lets the order rule below hold back younger stores. Without it a deferred load could be sent
+after a younger store to its address and return that store's value.
+
+9.3 Order Rule
+~~~~~~~~~~~~~~
+
+While the DQ is not empty, the order-FIFO head is not released once it has reached the position recorded by the DQ
+head, so no younger store passes an older deferred load. At a rollback every DQ entry is discarded and its load
+credit returned.
+
+9.4 Address Filter
+~~~~~~~~~~~~~~~~~~
+
+The filter has 1,024 counters of 2 bits, indexed by addr[15:6] of 64-byte lines. A counter gains one for each
+store written at a pop (both lanes may add to one counter in one cycle) and loses one for each store whose release
+data is decoded, in cycle c+1 of its release and by the decoded address. A counter saturates at 3, and a saturated
+counter no longer decrements. A load may match when the start-of-cycle counter of its line is not zero. The whole
+filter is cleared at the end of every cycle that starts with both lanes empty, and a pop in that cycle adds its
+stores after the clear. The filter therefore never misses a held store, and a saturated line stays marked until
+the lanes drain. Stores discarded at a rollback are not subtracted, and RESTORE returns to RUN only after such a
+clear.
+
+9.5 Outstanding Load Ids
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block keeps an outstanding table and a stale table of 256 bits each, indexed by load id. A load that is sent,
+fresh or from the DQ, sets its outstanding bit at the end of its send decision cycle. A return with
+``l2_rd_valid`` in cycle t whose id is stale is dropped toward both cores and clears the stale bit. Any other
+return clears the outstanding bit and is forwarded, with ``lead_rd`` at the pins in t+2 and ``trail_rd`` STAGGER
+cycles later. A return whose id is neither outstanding nor stale is forwarded too. At ROLLBACK every outstanding
+id becomes stale and the outstanding table is cleared. RESTORE returns to RUN only when no id is stale, so a
+reissued load never takes an old return.
+
+10 Writeback Log and Apply
+--------------------------
+
+10.1 Log Entries
+~~~~~~~~~~~~~~~~
+
+The log holds 128 entries in three macros. An entry is allocated on a pop with wb0.en or wb1.en set. It holds two
+(80,72) SEC-DED words. Word k protects {data_k[63:0], idx_k[6:0], en_k}, with en at bit 0, idx at bits 7:1 and
+data at bits 71:8, and its codeword is {check[7:0], data[71:0]}. The table gives the macro layout.
+
+========  =============================
+Macro     Contents
+========  =============================
+u_log0    word0[63:0]
+u_log1    {word1[47:0], word0[79:64]}
+u_log2    {32'b0, word1[79:48]}
+========  =============================
+
+log_free is 128 less the entries allocated and not yet freed. Entries are freed when their apply pass ends, and
+the open and closing entries are freed at a rollback. The 96-bit written mask of the open interval gains the idx
+of each popped enabled writeback below 96. It moves into the closing record at closing_fix and becomes the pass's
+pending mask (PEND) at the commit.
+
+Each entry has two live bits, one per slot, in flops. A last-writer table of 96 entries (entry index, slot and a
+valid bit) points at the newest writer of each register in the open interval, and every valid bit clears at
+closing_fix. On a pop with a writeback to idx below 96, the live bit of the previous writer of idx in the open
+interval clears, the table points at the new writer, and the new slot's live bit sets. Because wb1 follows wb0,
+wb0 is dead at once when both write one register. A slot with en low or idx of 96 or more is never live. Each
+register written in an interval therefore has exactly one live slot.
+
+10.2 Apply
+~~~~~~~~~~
+
+A pass reads its entries that hold a live slot, newest first, and skips the others at no cost, so it writes each
+pending register once. The table gives its pipeline.
+
+=====  =====  ===================================================================================================
+Stage  Cycle  Action
+=====  =====  ===================================================================================================
+R      c      read the newest unread live entry of the pass when M is free or empties in c
+M      c+1    decode and correct the entry (a double-bit error raises DBE), move it into Q at the end if Q is free or empties
+Q      q      push a write for each live slot, slot 1 first
+W      any    each bank queue writes its head to its macro at address idx >> 1 in every cycle that it starts non-empty, and PEND[idx] clears and the parity flop is written at the end of that cycle
+=====  =====  ===================================================================================================
+
+A commit of a range with no log entries still makes a pass, which ends at the end of its first cycle. The two bank
+queues hold four writes each, bank 0 for even and bank 1 for odd registers. Q empties in cycle q only when, for
+each bank, the start-of-cycle occupancy plus the pushes into it is at most four, and otherwise holds. A pass ends
+at the end of the first cycle that starts with no unread live entry, M and Q empty, and both bank queues empty.
+Its entries are freed then, and a queued pass becomes the running pass with its first read in the next cycle. The
+apply runs in every state except reset, and a rollback does not stop it.
+
+Register r is ready for a restore in cycle c when PEND[r] is clear in both the running and the queued pass.
+
+11 Rollback and Restore
+-----------------------
+
+11.1 Rollback
+~~~~~~~~~~~~~
+
+ROLLBACK is entered at the end of the cycle in which the controller takes an unexpected mismatch (cycle 3 of
+section 5.5) and lasts exactly one cycle (cycle 4). Both stall pins are high from cycle 4. ``lead_rs_flush`` is
+high in cycle 4 only, and ``trail_rs_flush`` STAGGER cycles later. At the end of cycle 4:
+
+* the open and closing intervals are discarded (lane allocation and order FIFO back to commit, log allocation back
+  to the committed end, written masks cleared)
+* the DQ is discarded with its credits returned, and every outstanding id becomes stale
+* P, C and S take the value of K, SKID is emptied, and the idle counter and the self-test arm and period counter
+  are cleared
+* the state becomes RESTORE
+
+The apply passes, running and queued, are kept.
+
+11.2 Restore Beats
+~~~~~~~~~~~~~~~~~~
+
+Beats are selected from cycle 5. In each cycle the selector picks the lowest-numbered even register that is ready
+and not yet sent, and the same for odd registers. If it finds one, the macros are read at address idx >> 1 and the
+beat is issued. The ``lead_rs`` registers load at the end of the next cycle, with the data from the macros and its
+parity checked (an error raises CPARITY). Slot 0 carries the even register and slot 1 the odd one, and a slot with
+no register carries idx 127 and data 0. After all 96 registers are sent, one more beat carries idx0 = 96 with the
+resume PC and idx1 = 97 with the resume status (the flags of the last committed bundle, zero-extended), and sets
+``lead_rs_last``. The ``trail_rs`` outputs repeat the ``lead_rs`` outputs STAGGER cycles later.
+
+Without the final beat the cores would have no PC to resume from. It gives them the resume PC, defined as pc1 of
+the last committed bundle (its next PC), and that bundle's status.
+
+11.3 End of Restore
+~~~~~~~~~~~~~~~~~~~
+
+RESTORE ends, with RUN from the next cycle, in the first cycle that starts with the final beat at the leading pins
+or earlier, no load id stale, and the filter cleared. A last stale id or a filter clear in cycle t therefore
+allows the end from t+1. With nothing else pending, a final beat issued in cycle c is at the leading pins in c+2,
+the state is RUN from c+3 and ``lead_stall`` is low from c+3, unless a resource term of section 5.3 holds it. The
+trailing stall falls STAGGER cycles later.
+
+11.4 Restore Timing
+~~~~~~~~~~~~~~~~~~~
+
+The restore figure counts from the first cycle of ROLLBACK to the cycle in which the final beat is at the trailing
+pins, both included. Its limit is given in section 17. The table gives the timeline with no apply pending, counted
+as in section 5.5.
+
+=====================  =============================================================
+Cycle                  Event
+=====================  =============================================================
+3                      mismatch taken, flush and stall registers set
+4                      ROLLBACK, both stall pins high, ``lead_rs_flush`` at the pins
+5 to 52                48 register beats selected
+53                     final beat selected
+55                     final beat at the leading pins
+55 + STAGGER           final beat at the trailing pins
+=====================  =============================================================
+
+The restore figure is then 52 + STAGGER cycles. With an apply pending, a register that the pass writes in cycle w
+(counted as above) is ready in w+1, and if it is the last register to become ready the figure is w + 1 + STAGGER.
+At a rollback at most two passes are pending, a running pass of up to 48 entries, which can start its reads as
+late as cycle 4, and a queued pass of at most four entries. The Lockstep Compare Unit Design Review, finding D1,
+gives a writeback pattern for which the figure exceeds its limit. The measured worst case is
+to be filled from run N.
+
+12 Committed State
+------------------
+
+12.1 Storage
+~~~~~~~~~~~~
+
+The 96 registers are kept in two 64x64 macros, register r at address r >> 1 of ``u_cs_even`` for even r and of
+``u_cs_odd`` for odd r. One even-parity flop per register is written with every committed-state write and checked
+on each restore read. The resume PC and resume status registers carry a parity bit each, checked when the final
+beat is read, and a parity error of either raises CPARITY.
+
+12.2 Initialization
+~~~~~~~~~~~~~~~~~~~
+
+After each core-domain reset the state is INIT for exactly 48 cycles, R0 to R0+47. In cycle R0+i the macros write
+registers 2i and 2i+1 at address i with the value 0, and their parity flops are set to match. The resume PC and
+resume status are 0, and the cores treat a restore of PC 0 as their reset vector. Both stall pins stay high
+through INIT, and RUN begins at R0+48.
+
+Without INIT a rollback before the first commit would restore unknown values with unknown parity.
+
+13 Ring Node and Configuration
+------------------------------
+
+The ring node forwards every flit one ``ring_clk`` cycle later and answers packets that carry its node number. The
+packet format and the register map are given in the Lockstep Compare Unit Interface, section 5. The four
+configuration registers (CONTROL, INJ_MASK, INJ_BIT, INJ_PERIOD) live in the ring domain with a parity bit each,
+and their parity is checked continuously. A ring-side error reaches the core domain through a two-flop
+synchronizer and raises CFGPARITY.
+
+The core domain works from a copy of the four registers with their parity, checked continuously as well. The copy
+and the ring's snapshot of the recorder and status values are exchanged by one toggle handshake, as the table
+gives.
+
+=========  ===========================================  ==================================================
+Side       Acts when                                    Action
+=========  ===========================================  ==================================================
+core       synchronized ack equals req                  copy loads the ring holding register, core holding register loads recorder and status, req toggles
+ring       synchronized req differs from ack            snapshot loads the core holding register, ring holding register loads the configuration, ack takes the synchronized req
+=========  ===========================================  ==================================================
+
+Each holding register is stable whenever the other side samples it. Ring reads of the status and recorder
+registers return the snapshot. The ring-side parity error register loads at the end of every ``ring_clk`` cycle
+with the OR of the four register checks, and reaches the controller through two ``core_clk`` flops. The check of
+the core copy is combinational, so the controller sees a bad copy in the first cycle after the copy loads.
+
+A ring-domain reset returns the configuration to its defaults in both domains. The ring holding register takes the
+defaults during the reset, and the core copy follows through the handshake, possibly while the ring domain is
+still in reset. Keeping the last copy instead would need handshake state without a defined value at power-up.
+
+The error recorder lives in the core domain and is reset with it alone. It keeps the first error's code, field
+vector and compared-bundle count, and saturating counts of unexpected mismatches, corrected codewords and
+self-test passes (Lockstep Compare Unit Interface, section 5.2).
+
+14 ECO Revision
+---------------
+
+The ECO revision adds one close-request term. A store with attr[0] set in the open interval that has compared
+clean closes the checkpoint at once, so device writes are no longer held for the whole interval. The term joins
+the close request of section 6.2, and the release follows through the existing commit path. The change awaits the
+customer's approval of the revised safety concept, so the base revision ships without it and both revisions are
+delivered.
+
+The ECO is made after netlist freeze as a script on the frozen routed database, with the RTL and test changes as
+patches in ``eco/``. The clock tree stays frozen and at most 250 cells may be added or moved. New flops join
+existing clock leaves and scan chains. Spare gates and spare flops, already on the clock tree and in the scan
+chains, are placed beside the controller and the store-buffer pointers at floorplan time. The ECO revision is
+proved equivalent to the patched RTL and signed off against the same limits.
+
+15 Floorplan
+------------
+
+15.1 Outline
+~~~~~~~~~~~~
+
+The core is a rectangle whose north-south side is 1.6 times its east-west side, sized for 46% utilization of
+standard cells and macros. The figure is low because the block is wire-bound and holds macros. The table derives
+the planned outline.
+
+==================================  =================  ==========================================
+Item                                Value              Derivation
+==================================  =================  ==========================================
+store buffer and log macros         1,966.3 um²        7 x 8.36 um x 33.60 um
+committed-state macros              468.2 um²          2 x 8.36 um x 28.00 um
+standard cells                      7,000 um²          estimate for about 40,000 cells
+cells and macros                    9,434 um²          sum
+core area                           20,510 um²         sum / 0.46
+east-west side                      113.2 um           sqrt(20,510 / 1.6)
+north-south side                    181.2 um           1.6 x 113.2
+==================================  =================  ==========================================
+
+The first synthesis gives the real standard-cell area, and the outline joins the specification's limits at RTL
+freeze. The outline from synthesis is to be filled from run N.
+
+15.2 Regions
+~~~~~~~~~~~~
+
+The regions follow the data flow, as the table gives.
+
+=============  =====================================================================================================
+Region         Contents
+=============  =====================================================================================================
+west third     leading ingress, skid FIFO and stagger line flowing east, leading output registers along the west edge
+middle third   compare trees, controller and the stall loop
+east third     trailing ingress register, trailing delay lines and output registers along the east edge
+south          store-buffer macros near the store pins with release and ECC logic between, log and committed-state macros in a row above, load release toward the south-west, read return in the south middle
+north strip    ring node, configuration, recorder, synchronizers, alarm flops
+=============  =====================================================================================================
+
+Macros stay in R0 or MY, so that their pins, all on the left edge on M4, face the logic they serve. Channels are
+left for pin access and carry soft placement blockages. Each macro input needs room for about five hold buffers,
+because the macro pins need about 50 ps of hold at every corner.
+
+15.3 Pins
+~~~~~~~~~
+
+Each port group is placed on one edge. Bit i of ``lead_rb_data`` and of ``trail_rb_data`` are at the same height
+on the west and east edges, so both copies of a bit meet at the compare on one horizontal line, and the outputs to
+the two cores are mirrored alike. On the west and east edges the inputs are on M6 and the outputs on M4, each
+group spread over the full height of the core. North and south pins are on M5, and no pin is on M7. Pins of one
+layer stand at least two tracks apart. The table compares the pins of each edge and layer with the tracks that the
+edge offers at the planned outline.
+
+===========  =====  ======  =====  ======  ===========
+Edge         Pins   Length  Layer  Tracks  Tracks used
+===========  =====  ======  =====  ======  ===========
+west in      641    181 um  M6     2,831   23%
+west out     411    181 um  M4     3,775   11%
+east in      641    181 um  M6     2,831   23%
+east out     411    181 um  M4     3,775   11%
+south        605    113 um  M5     2,358   26%
+north        80     113 um  M5     2,358   3%
+===========  =====  ======  =====  ======  ===========
+
+Every edge stays below the half of its tracks that the two-track spacing allows. The south edge is ordered from
+west to east as the load links, store link 0, the credits and the read return, and store link 1. The north edge
+holds the ring, the alarm, the clocks and the resets in its middle, with ``core_clk`` at the centre, and the scan
+pairs, ``scan_in[k]`` beside ``scan_out[k]``, on both sides.
+
+15.4 Layers and the M7 Band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry power. The top level reserves a third of the M7 tracks for the pair's L2
+buses, which cross over the block between the cores. The block leaves that third free as one routing obstruction
+on M7 over the middle third of the die width, at full height, with both ends on the 64 nm M7 grid. The die adds a
+margin of 2.16 um to each side of the core, so at the planned outline the die is 117.5 um wide and the band runs
+from x = 39.2 um to x = 78.3 um, 612 of the 1,836 vertical M7 tracks. South pins in the band use M5. The M7 power
+straps stand only in the west and east thirds, so no power shape or via crosses the band, and M6 carries the
+supply current across it.
+
+15.5 Power Grid
+~~~~~~~~~~~~~~~
+
+The grid is built from M1 to M9, with the block's supply pins VDD and VSS on M9. The table gives its straps.
+
+=====  ========  ========  ==================================================================
+Layer  Width     Pitch     Where
+=====  ========  ========  ==================================================================
+M1     18 nm     0.54 um   followpins on every row
+M2     18 nm     0.54 um   followpins on every row
+M5     0.12 um   4.32 um   whole core, and at 2.16 um over each macro to reach its M4 bars
+M6     0.288 um  8.64 um   whole core
+M7     0.544 um  8.64 um   west and east thirds only, clear of the band
+M8     1.6 um    17.28 um  whole core
+M9     1.6 um    17.28 um  whole core, the supply pins
+=====  ========  ========  ==================================================================
+
+The straps are sized for the IR-drop limit of 3% per rail, with 2 mW for each SRAM (18 mW for the nine macros).
+The derivation of the pitch from the block's current is to be filled from run N.
+
+16 Budgets
+----------
+
+16.1 Targets
+~~~~~~~~~~~~
+
+The table gives the specification's timing and physical limits.
+
+==================================  ==========================================================
+Item                                Limit
+==================================  ==========================================================
+setup                               SS (0.63 V, 100 C) with 5% OCV
+hold                                SS and FF
+clock uncertainty                   35 ps for setup, 8 ps for hold
+scan shift                          100 MHz on both clocks
+Vt mix                              SLVT at most 35% of cells, LVT unrestricted
+static IR drop                      at most 3% per rail, 2 mW for each SRAM
+cells                               about 47,000 planned, at most 94,000
+==================================  ==========================================================
+
+16.2 Cycle Budget
+~~~~~~~~~~~~~~~~~
+
+At the slow corner a scan flop gives about 57 ps from clock to output and needs 29 ps of setup. Of the 1,176 ps
+period, 1,055 ps remain after these and 35 ps of uncertainty, and about 1,000 ps after the 5% derate, for logic
+and wire. An AO22 level of the two-rail tree takes about 37 ps. The seven levels of the widest field would fit one
+cycle, but the 640 operand bits converge from both sides of the block, so the masking, the injection and four
+levels take cycle 1 and the remaining levels take cycle 2. The stall loop has one cycle and keeps the 60 ps of
+slack given in section 5.3. An SRAM read takes 218 ps from clock to output in the typical-only macro model, so
+figures that rest on it are estimates.
+
+16.3 Port Budgets
+~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the port registers, with a minimum external delay of zero.
+Every port path is registered inside the block, because no input-to-output path fits one period. The table gives
+each budget with the time left inside the block before the derate, after the uncertainty and the flop's setup or
+clock-to-output time.
+
+=======================================  ==================  ===========
+Path                                     External delay      Inside
+=======================================  ==================  ===========
+retire bundles in                        530 ps              582 ps
+L2 read return and credits in            590 ps              522 ps
+stalls out                               640 ps              444 ps
+store and load release out               470 ps              614 ps
+restore and read data out                470 ps              614 ps
+alarm out                                420 ps              664 ps
+ring in                                  2.5 ns              2.44 ns
+ring out                                 2.5 ns              2.41 ns
+scan in and out, shift mode              3.0 ns              6.9 ns
+=======================================  ==================  ===========
+
+Inputs driven with a minimum delay of zero need hold buffers on their paths, which the cell estimate includes.
+
+16.4 Cell Estimate
+~~~~~~~~~~~~~~~~~~
+
+At STAGGER = 2 the estimate is about 10,000 flops, each mapped by ASAP7 with an inverter, about 17,000 other logic
+cells and about 3,000 hold buffers on the inputs with zero minimum delay and on the macro inputs, about 40,000
+cells in all. Each stagger cycle adds about 2,100. The estimate is below the planned 47,000 even at STAGGER = 3,
+so the first synthesis decides both STAGGER and the corrected planned size. The estimate leaves out the address
+filter (2,048 flops), the last-writer table (864 flops) and the live bits (256 flops) of the log, about 3,200
+flops in all with their logic (Design Review, D7). The synthesized count is to be filled from run N.
+
+17 Performance and Verification Figures
+---------------------------------------
+
+The sustained workload offers a bundle from each core in every cycle. Each bundle has two writebacks to uniformly
+random registers and two stores, and one bundle in four has a load, all at uniformly random addresses. The L2
+returns credits at the full release rate, and the interval is the default of 48. In it the block must accept at
+least 990 bundles per 1,000 cycles and release two stores per cycle. At intervals of 16 and 32 the apply can take
+longer than the interval, so the rate there is lower. The rate at 16 is to be filled from run N.
+
+The table gives the figures that the testbench measures on the block's own outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 10 14
+
+   * - Figure
+     - Definition
+     - Limit
+     - Planned
+   * - bench_bundles_per_kcycle
+     - leading bundles accepted per 1,000 cycles in the steady window of the sustained workload
+     - >= 990
+     - not derived, see Design Review D2 and D3
+   * - bench_max_stall_latency_cycles
+     - first cycle with both stall pins high, less the cycle in which the mismatching trailing bundle is at the pins
+     - <= 5
+     - 4
+   * - bench_max_restore_cycles
+     - first cycle of ROLLBACK to the final beat at the trailing pins, both included
+     - <= 72
+     - 52 + STAGGER with no apply pending, open for some patterns (D1)
+
+The measured figures are to be filled from run N.
