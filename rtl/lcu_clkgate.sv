@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------------------
+// lcu_clkgate.sv : integrated clock gate wrapper
+// ----------------------------------------------------------------------------
+
+module lcu_clkgate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  (* keep *)
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
