@@ -9,7 +9,7 @@ package lcu_pkg;
   // ----------------------------------------------------------------------------
 
   // Legal values are 1 to 3
-  localparam int STAGGER        = 2;
+  localparam int STAGGER        = 1;
 
   localparam int BUNDLE_WIDTH   = 640;
   localparam int FIELD_COUNT    = 10;

@@ -1,0 +1,446 @@
+// ----------------------------------------------------------------------------
+// lcu_ldq.sv : load release, deferred-load queue and read return
+// ----------------------------------------------------------------------------
+
+module lcu_ldq
+  import lcu_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+
+  input  logic                          pop,
+  input  logic [1:0][LD_WIDTH-1:0]      head_load,
+  input  logic [1:0]                    head_load_enable,
+  input  logic [1:0]                    head_load_device,
+  input  logic [1:0][9:0]               head_load_line,
+  input  logic [1:0]                    head_store_enable,
+  input  logic [1:0][9:0]               head_store_line,
+  input  logic                          fix,
+  input  logic                          commit,
+  input  logic                          rollback,
+
+  input  logic [8:0]                    order_head,
+  input  logic [8:0]                    order_tail,
+  input  logic                          release_now,
+  input  logic                          lanes_empty,
+  input  logic [1:0]                    filter_release,
+  input  logic [1:0][9:0]               filter_release_line,
+
+  input  logic [1:0]                    l2_credit_ld,
+  input  logic                          l2_rd_valid,
+  input  logic [LOAD_ID_WIDTH-1:0]      l2_rd_id,
+  input  logic [READ_WIDTH-1:0]         l2_rd_data,
+
+  output logic                          release_block,
+  output logic [1:0]                    credit_room_if_pop,
+  output logic [1:0]                    credit_room_if_keep,
+  output logic [1:0]                    queue_room_if_pop,
+  output logic [1:0]                    queue_room_if_keep,
+  output logic                          deferred_open,
+  output logic                          stale_any,
+  output logic                          filter_pending,
+
+  output logic [1:0]                    l2_ld_valid,
+  output logic [1:0][39:0]              l2_ld_addr,
+  output logic [1:0][1:0]               l2_ld_size,
+  output logic [1:0][1:0]               l2_ld_attr,
+  output logic [1:0][LOAD_ID_WIDTH-1:0] l2_ld_id,
+
+  output logic                          lead_rd_valid,
+  output logic [LOAD_ID_WIDTH-1:0]      lead_rd_id,
+  output logic [READ_WIDTH-1:0]         lead_rd_data
+);
+
+  localparam int LINES      = 1024;
+  localparam int IDS        = 1 << LOAD_ID_WIDTH;
+  localparam int QUEUE      = 8;
+  localparam int LOAD_BITS  = LD_WIDTH - 1;
+
+  // ----------------------------------------------------------------------------
+  // Counting filter
+  // ----------------------------------------------------------------------------
+
+  // A counter holds the number of buffered bundles with a store in its line and
+  // saturates at 3. A cycle that starts with both lanes empty clears every counter,
+  // and the pop of that cycle adds its stores to the cleared filter.
+  logic [1:0]       filter_count [LINES];
+  logic [LINES-1:0] filter_nonzero;
+  logic [LINES-1:0] filter_up;
+  logic [LINES-1:0] filter_down;
+
+  function automatic logic [LINES-1:0] line_select(input logic [9:0] line);
+    logic [31:0] high;
+    logic [31:0] low;
+
+    high = 32'd1 << line[9:5];
+    low  = 32'd1 << line[4:0];
+    for (int group = 0; group < 32; group++) begin
+      line_select[32*group +: 32] = {32{high[group]}} & low;
+    end
+  endfunction
+
+  assign filter_up   = (line_select(head_store_line[0]) & {LINES{pop & head_store_enable[0]}})
+                     | (line_select(head_store_line[1]) & {LINES{pop & head_store_enable[1]}});
+  assign filter_down = (line_select(filter_release_line[0]) & {LINES{filter_release[0]}})
+                     | (line_select(filter_release_line[1]) & {LINES{filter_release[1]}});
+
+  for (genvar line = 0; line < LINES; line++) begin : g_filter
+    logic [1:0] count;
+
+    assign count = filter_count[line];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        filter_count[line] <= 2'd0;
+      end else if (lanes_empty) begin
+        filter_count[line] <= {1'b0, filter_up[line]};
+      end else if (count != 2'd3) begin
+        filter_count[line] <= count + {1'b0, filter_up[line]} - {1'b0, filter_down[line]};
+      end
+    end
+
+    assign filter_nonzero[line] = count != 2'd0;
+  end
+
+  // RESTORE waits for a clear after the rollback decision
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      filter_pending <= 1'b0;
+    end else begin
+      filter_pending <= (filter_pending | rollback) & ~lanes_empty;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Loads of the head bundle
+  // ----------------------------------------------------------------------------
+
+  logic [1:0] load_enable;
+  logic [1:0] deferred;
+  logic [1:0] fresh;
+  logic [1:0] defer;
+
+  assign load_enable = head_load_enable;
+
+  // The lookup is an AND-OR over the two halves of the decoded line, so no select
+  // bit of the stall forecast drives hundreds of multiplexers
+  function automatic logic line_hit(input logic [9:0] line, input logic [LINES-1:0] nonzero);
+    logic [31:0] high;
+    logic [31:0] low;
+    logic [31:0] group_hit;
+
+    high = 32'd1 << line[9:5];
+    low  = 32'd1 << line[4:0];
+    for (int group = 0; group < 32; group++) begin
+      group_hit[group] = |(nonzero[32*group +: 32] & low);
+    end
+    return |(group_hit & high);
+  endfunction
+
+  logic [1:0] may_match;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_head
+    assign may_match[slot] = line_hit(head_load_line[slot], filter_nonzero);
+    assign deferred[slot]  = head_load_device[slot] | may_match[slot];
+    assign fresh[slot]     = load_enable[slot] & ~deferred[slot];
+    assign defer[slot]     = load_enable[slot] & deferred[slot];
+  end
+
+  logic [1:0] credit_taken;
+
+  assign credit_taken = load_enable & {2{pop}};
+
+  // ----------------------------------------------------------------------------
+  // Deferred-load queue
+  // ----------------------------------------------------------------------------
+
+  logic [QUEUE-1:0]     queue_valid;
+  logic [QUEUE-1:0]     queue_slot;
+  logic [QUEUE-1:0]     queue_open;
+  logic [QUEUE-1:0]     queue_committed;
+  logic [QUEUE-1:0]     queue_device;
+  logic [LOAD_BITS-1:0] queue_load [QUEUE];
+  logic [8:0]           queue_order [QUEUE];
+  logic [2:0]           queue_read;
+  logic [2:0]           queue_write;
+
+  logic [3:0]           queue_count;
+  logic [LOAD_BITS-1:0] first_load;
+  logic                 first_slot;
+  logic [8:0]           first_order;
+  logic                 older_stores;
+  logic                 send_ready;
+  logic                 send_if_pop;
+  logic                 send;
+  logic [1:0]           push_count;
+
+  always_comb begin
+    queue_count = 4'd0;
+    for (int entry = 0; entry < QUEUE; entry++) begin
+      queue_count = queue_count + {3'd0, queue_valid[entry]};
+    end
+  end
+
+  assign first_load   = queue_load[queue_read];
+  assign first_slot   = queue_slot[queue_read];
+  assign first_order  = queue_order[queue_read];
+  assign older_stores = first_order != order_head;
+
+  // A store release and a deferred send exclude each other through the order position
+  assign release_block = queue_valid[queue_read] & ~older_stores;
+
+  logic release_previous;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_previous <= 1'b0;
+    end else begin
+      release_previous <= release_now;
+    end
+  end
+
+  // Device loads wait for their bundle's commit
+  assign send_ready = queue_valid[queue_read]
+                    & ~older_stores
+                    & ~release_previous
+                    & (~queue_device[queue_read] | queue_committed[queue_read])
+                    & ~rollback;
+
+  assign send_if_pop = send_ready & ~fresh[first_slot];
+  assign send        = pop ? send_if_pop : send_ready;
+  assign push_count  = {1'b0, defer[0]} + {1'b0, defer[1]};
+
+  always_ff @(posedge clk) begin
+    if (reset | rollback) begin
+      queue_valid <= '0;
+      queue_read  <= 3'd0;
+      queue_write <= 3'd0;
+    end else begin
+      queue_read <= queue_read + {2'd0, send};
+
+      if (pop) begin
+        queue_write <= queue_write + {1'b0, push_count};
+      end
+
+      for (int entry = 0; entry < QUEUE; entry++) begin
+        if (send & (queue_read == entry[2:0])) begin
+          queue_valid[entry] <= 1'b0;
+        end
+      end
+
+      if (pop & |defer) begin
+        queue_valid[queue_write] <= 1'b1;
+      end
+
+      if (pop & &defer) begin
+        queue_valid[queue_write + 3'd1] <= 1'b1;
+      end
+    end
+  end
+
+  // Entries pushed in a fix cycle belong to the new open interval
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < QUEUE; entry++) begin
+      if (fix) begin
+        queue_open[entry] <= 1'b0;
+      end
+
+      if (commit & ~queue_open[entry]) begin
+        queue_committed[entry] <= 1'b1;
+      end
+    end
+
+    if (pop & |defer) begin
+      queue_slot[queue_write]      <= ~defer[0];
+      queue_device[queue_write]    <= defer[0] ? head_load_device[0] : head_load_device[1];
+      queue_load[queue_write]      <= defer[0] ? head_load[0][LD_WIDTH-1:1] : head_load[1][LD_WIDTH-1:1];
+      queue_order[queue_write]     <= order_tail;
+      queue_open[queue_write]      <= 1'b1;
+      queue_committed[queue_write] <= 1'b0;
+    end
+
+    if (pop & &defer) begin
+      queue_slot[queue_write + 3'd1]      <= 1'b1;
+      queue_device[queue_write + 3'd1]    <= head_load_device[1];
+      queue_load[queue_write + 3'd1]      <= head_load[1][LD_WIDTH-1:1];
+      queue_order[queue_write + 3'd1]     <= order_tail;
+      queue_open[queue_write + 3'd1]      <= 1'b1;
+      queue_committed[queue_write + 3'd1] <= 1'b0;
+    end
+  end
+
+  // Only a device load asks for an early close, because it waits for its own commit
+  assign deferred_open = |(queue_valid & queue_open & queue_device);
+
+  // Places after this cycle. The result after a pop is formed for every outcome of
+  // the two filter lookups, which then only select it.
+  logic [3:0]      occupied_if_keep;
+  logic [3:0][1:0] room_by_match;
+
+  assign occupied_if_keep   = rollback ? 4'd0 : queue_count - {3'd0, send_ready};
+  assign queue_room_if_keep = {occupied_if_keep < 4'd7, occupied_if_keep < 4'd8};
+
+  for (genvar outcome = 0; outcome < 4; outcome++) begin : g_room
+    logic [1:0] outcome_defer;
+    logic [1:0] outcome_fresh;
+    logic       outcome_send;
+    logic [3:0] occupied;
+
+    assign outcome_defer = load_enable & (head_load_device | outcome[1:0]);
+    assign outcome_fresh = load_enable & ~(head_load_device | outcome[1:0]);
+    assign outcome_send  = send_ready & ~outcome_fresh[first_slot];
+    assign occupied      = queue_count - {3'd0, outcome_send}
+                         + {3'd0, outcome_defer[0]} + {3'd0, outcome_defer[1]};
+
+    assign room_by_match[outcome] = {occupied < 4'd7, occupied < 4'd8};
+  end
+
+  assign queue_room_if_pop = room_by_match[may_match];
+
+  // ----------------------------------------------------------------------------
+  // Load credits
+  // ----------------------------------------------------------------------------
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_credit
+    logic [4:0] credit;
+    logic [3:0] returned;
+
+    always_comb begin
+      returned = 4'd0;
+      for (int entry = 0; entry < QUEUE; entry++) begin
+        returned = returned + {3'd0, queue_valid[entry] & (queue_slot[entry] == slot[0])};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        credit <= 5'd0;
+      end else if (rollback) begin
+        credit <= credit + {4'd0, l2_credit_ld[slot]} + {1'b0, returned};
+      end else begin
+        credit <= credit + {4'd0, l2_credit_ld[slot]} - {4'd0, credit_taken[slot]};
+      end
+    end
+
+    assign credit_room_if_keep[slot] = (credit != 5'd0) | l2_credit_ld[slot] | (rollback & (returned != 4'd0));
+    assign credit_room_if_pop[slot]  = (credit > {4'd0, load_enable[slot]})
+                                     | (l2_credit_ld[slot] & ((credit != 5'd0) | ~load_enable[slot]));
+  end
+
+  // ----------------------------------------------------------------------------
+  // Load release
+  // ----------------------------------------------------------------------------
+
+  logic [1:0] send_valid;
+  logic [1:0] fresh_send;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_release
+    logic                 queue_slot_send;
+    logic [LOAD_BITS-1:0] load;
+
+    assign fresh_send[slot] = pop & fresh[slot];
+    assign queue_slot_send  = send & (first_slot == slot[0]);
+    assign load             = fresh_send[slot] ? head_load[slot][LD_WIDTH-1:1] : first_load;
+    assign send_valid[slot] = fresh_send[slot] | queue_slot_send;
+
+    always_ff @(posedge clk) begin
+      l2_ld_valid[slot] <= send_valid[slot] & ~reset;
+
+      if (send_valid[slot] & ~reset) begin
+        l2_ld_attr[slot] <= load[LD_ATTR-1 +: 2];
+        l2_ld_size[slot] <= load[LD_SIZE-1 +: 2];
+        l2_ld_id[slot]   <= load[LD_ID-1 +: LOAD_ID_WIDTH];
+        l2_ld_addr[slot] <= load[LD_ADDR-1 +: 40];
+      end else begin
+        l2_ld_attr[slot] <= '0;
+        l2_ld_size[slot] <= '0;
+        l2_ld_id[slot]   <= '0;
+        l2_ld_addr[slot] <= '0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Outstanding and stale load ids
+  // ----------------------------------------------------------------------------
+
+  logic [IDS-1:0] outstanding;
+  logic [IDS-1:0] stale;
+  logic           returning;
+  logic           forward;
+
+  assign returning = l2_rd_valid & ~reset;
+  assign forward   = returning & ~stale[l2_rd_id];
+  assign stale_any = |stale;
+
+  // The sends of a cycle are taken into the table one cycle later from the release
+  // registers, which hold exactly those sends. The table and those registers together
+  // always equal the outstanding set, and the late send decision stays off these flops.
+  for (genvar id = 0; id < IDS; id++) begin : g_id
+    logic returned_here;
+    logic sent_before;
+    logic held;
+
+    assign returned_here = returning & (l2_rd_id == id[LOAD_ID_WIDTH-1:0]);
+    assign sent_before   = (l2_ld_valid[0] & (l2_ld_id[0] == id[LOAD_ID_WIDTH-1:0]))
+                         | (l2_ld_valid[1] & (l2_ld_id[1] == id[LOAD_ID_WIDTH-1:0]));
+    assign held          = outstanding[id] | sent_before;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        outstanding[id] <= 1'b0;
+        stale[id]       <= 1'b0;
+      end else begin
+        outstanding[id] <= ~rollback & held & ~returned_here;
+        stale[id]       <= (stale[id] | (rollback & held)) & ~returned_here;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Read return toward the leading core
+  // ----------------------------------------------------------------------------
+
+  localparam int GROUP_WIDTH = 128;
+
+  logic                     return_valid;
+  logic [LOAD_ID_WIDTH-1:0] return_id;
+  logic [READ_WIDTH-1:0]    return_data;
+
+  always_ff @(posedge clk) begin
+    return_valid <= forward;
+    return_id    <= l2_rd_id;
+  end
+
+  for (genvar group = 0; group < READ_WIDTH / GROUP_WIDTH; group++) begin : g_return
+    logic                   return_clk;
+    logic [GROUP_WIDTH-1:0] slice;
+
+    lcu_clkgate u_gate (
+      .clk       (clk),
+      .enable    (l2_rd_valid),
+      .scan_en   (scan_en),
+      .gated_clk (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      slice <= l2_rd_data[group*GROUP_WIDTH +: GROUP_WIDTH];
+    end
+
+    assign return_data[group*GROUP_WIDTH +: GROUP_WIDTH] = slice;
+  end
+
+  always_ff @(posedge clk) begin
+    lead_rd_valid <= return_valid & ~reset;
+
+    if (return_valid & ~reset) begin
+      lead_rd_id   <= return_id;
+      lead_rd_data <= return_data;
+    end else begin
+      lead_rd_id   <= '0;
+      lead_rd_data <= '0;
+    end
+  end
+
+endmodule
