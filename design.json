@@ -77,7 +77,9 @@
       "+test=reset",
       "+test=hold",
       "+test=order",
-      "+test=credit"
+      "+test=credit",
+      "+test=protocol",
+      "+test=filter"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,1025 @@
+# ----------------------------------------------------------------------------
+# lcu_scenarios.py : testbench runs of the lockstep compare unit
+# ----------------------------------------------------------------------------
+
+from model.lcu_env import ProtocolError, REGISTERS, RING_PERIOD_PS, RING_OFFSET_PS, CORE_PERIOD_PS
+
+# Ring register map
+CONTROL = 0x00
+INJ_MASK = 0x01
+INJ_BIT = 0x02
+INJ_PERIOD = 0x03
+STATUS = 0x08
+FIRST_ERROR = 0x09
+FIRST_SEQ = 0x0A
+MISMATCH_COUNT = 0x0B
+CORRECTED_COUNT = 0x0C
+SELFTEST_COUNT = 0x0D
+
+REGISTER_MAP = (CONTROL, INJ_MASK, INJ_BIT, INJ_PERIOD, FIRST_ERROR, FIRST_SEQ, MISMATCH_COUNT,
+                CORRECTED_COUNT, SELFTEST_COUNT)
+
+INTERVAL_16 = 0
+INTERVAL_32 = 1
+INTERVAL_48 = 2
+HOLD = 1 << 2
+CLOSE = 1 << 3
+INJECT = 1 << 4
+
+# Alarm cause codes
+SECOND = 2
+SELFTEST = 3
+DBE = 4
+CPARITY = 5
+CFGPARITY = 6
+PROTOCOL = 7
+
+# Bundle bit positions used by faults
+PC0_BIT = 0
+ST0_DATA_BIT = 272 + 51
+FLAGS_BIT = 608
+LD0_ADDR_BIT = 502 + 13
+
+
+# ----------------------------------------------------------------------------
+# Bundle contents
+# ----------------------------------------------------------------------------
+
+def writeback(rng, registers=REGISTERS):
+    return (rng.randrange(registers), rng.getrandbits(64))
+
+
+def store(rng, attr=0, address=None):
+    if address is None:
+        address = rng.getrandbits(37) << 3
+    return (attr, rng.randrange(1, 256), address, rng.getrandbits(64))
+
+
+def load(rng, attr=0, address=None, size=None):
+    if size is None:
+        size = rng.randrange(4)
+    if address is None:
+        address = rng.getrandbits(40)
+    return (attr, size, address >> size << size)
+
+
+def full_bundle(rng, load_slot=None, registers=REGISTERS):
+    loads = [None, None]
+    if load_slot is not None:
+        loads[load_slot] = load(rng)
+    return {"wb": (writeback(rng, registers), writeback(rng, registers)),
+            "st": (store(rng), store(rng)), "ld": tuple(loads)}
+
+
+def workload_bundle(rng, position):
+    # A load in one bundle of four, on either link
+    load_slot = rng.randrange(2) if position % 4 == 3 else None
+    return full_bundle(rng, load_slot)
+
+
+def sparse_bundle(rng):
+    parts = {}
+    if rng.random() < 0.7:
+        parts["wb"] = (writeback(rng) if rng.random() < 0.8 else None,
+                       writeback(rng) if rng.random() < 0.5 else None)
+    if rng.random() < 0.5:
+        parts["st"] = (store(rng, attr=rng.randrange(4)) if rng.random() < 0.7 else None,
+                       store(rng, attr=rng.randrange(4)) if rng.random() < 0.5 else None)
+    if rng.random() < 0.3:
+        parts["ld"] = (load(rng, attr=rng.randrange(2) * 2) if rng.random() < 0.6 else None,
+                       load(rng) if rng.random() < 0.4 else None)
+    parts["gap"] = rng.choice((0, 0, 0, 0, 1, 2, 5))
+    return parts
+
+
+# ----------------------------------------------------------------------------
+# Base run
+# ----------------------------------------------------------------------------
+
+class Scenario:
+    """A run: program, configuration and a script that advances one step per core cycle."""
+
+    name = None
+    title = ""
+    cycles = 2000
+    window = None
+    node_id = 0x15
+    junk_rate = 0.125
+    reset_noise = False
+    flushes = 0
+    alarms = 0
+
+    def __init__(self):
+        self.l2 = {"store_delay": 3, "load_delay": 3, "latency": (6, 14)}
+        self.notes = []
+        self.steps = None
+        self.env = None
+
+    def maker(self, program, position):
+        return workload_bundle(program.rng, position)
+
+    def setup(self, env):
+        # The core domain leaves reset only after the ring reset has acted, because the
+        # ring side's parity error crosses into the core domain from power-up on
+        env.ring_reset(0, 3)
+        env.core_reset(0, 16)
+
+    def script(self, env):
+        return None
+
+    def core_row(self, env, row):
+        if self.env is None:
+            self.env = env
+            self.steps = self.script(env)
+        if self.steps is not None:
+            try:
+                next(self.steps)
+            except StopIteration:
+                self.steps = None
+
+    def ring_row(self, env, ring_row):
+        pass
+
+    def core_observe(self, env, row, out):
+        pass
+
+    def finish(self, env):
+        if self.steps is not None:
+            raise ProtocolError("%s: the script did not reach its end" % self.name)
+        flushes = len(env.events["flush"])
+        if flushes != self.flushes:
+            raise ProtocolError("%s: %d rollbacks, %d planned" % (self.name, flushes, self.flushes))
+        if len(env.events["alarm"]) != self.alarms:
+            raise ProtocolError("%s: %d alarms, %d planned" % (self.name, len(env.events["alarm"]), self.alarms))
+
+    # Script steps
+
+    def note(self, text):
+        self.notes.append("cycle %d: %s" % (self.env.row, text))
+
+    def wait_rows(self, count):
+        for _ in range(count):
+            yield
+
+    def wait_until(self, condition):
+        while not condition():
+            yield
+
+    def wait_clean(self):
+        # Until no unexpected mismatch is held against the open interval
+        env = self.env
+        yield from self.wait_until(lambda: not env.model.second_flag and env.cores[1].mode == "run"
+                                   and env.cores[0].mode == "run")
+
+    def wait_resume(self, after):
+        env = self.env
+        yield from self.wait_until(lambda: any(side == "trail" and row > after
+                                               for side, row, _ in env.events["resume"]))
+
+    def wait_alarm(self, after):
+        env = self.env
+        yield from self.wait_until(lambda: any(row > after for row in env.events["alarm"]))
+
+    def wait_trail_delivery(self):
+        env = self.env
+        yield from self.wait_until(lambda: env.cores[1].next_delivery(env.row) is not None)
+
+    def trail_fault(self, mask):
+        env = self.env
+        trail = env.cores[1]
+        position = trail.position
+        occurrence = trail.occurrence.get(position, 0) + 1
+        env.program.add_fault("trail", position, mask, occurrence)
+        self.note("fault in the trailing copy of bundle %d" % position)
+        return position
+
+    def recover(self, cause=None):
+        # Read every register once the snapshot has caught up, then a core reset clears the alarm
+        env = self.env
+        yield from self.wait_rows(40)
+        if cause is None:
+            expect = lambda value: value >> 3 & 1
+        else:
+            expect = lambda value: value >> 3 & 1 and value >> 4 & 0xF == cause
+        env.ring.read(STATUS, time_ps=env.row * CORE_PERIOD_PS, expect=expect)
+        for address in REGISTER_MAP:
+            env.ring.read(address, time_ps=env.row * CORE_PERIOD_PS)
+        yield from self.wait_until(lambda: env.ring.idle())
+        yield from self.wait_rows(20)
+        env.core_reset(env.row + 1, 4)
+        yield from self.wait_rows(8)
+        yield from self.wait_until(lambda: env.cores[0].mode == "run" and env.cores[0].position > 20)
+
+    @staticmethod
+    def ring_row_after(row):
+        time_ps = row * CORE_PERIOD_PS
+        ring_row = 0
+        while max(0, (ring_row - 1) * RING_PERIOD_PS + RING_OFFSET_PS) < time_ps:
+            ring_row += 1
+        return ring_row
+
+    @staticmethod
+    def lane_address(program, position, lane):
+        count = sum(1 for bundle in program.bundles[:position] if bundle.st[lane] is not None)
+        return count % 128
+
+    @staticmethod
+    def log_address(program, position):
+        count = sum(1 for bundle in program.bundles[:position]
+                    if bundle.wb[0] is not None or bundle.wb[1] is not None)
+        return count % 128
+
+
+# ----------------------------------------------------------------------------
+# Sustained workload
+# ----------------------------------------------------------------------------
+
+class Workload(Scenario):
+    name = "workload"
+    title = "sustained traffic at interval 48"
+    cycles = 3000
+    window = (800, 2800)
+
+    def __init__(self):
+        super().__init__()
+        self.l2 = {"store_delay": 3, "load_delay": 3, "latency": (8, 24)}
+
+
+class Interval16(Workload):
+    name = "interval16"
+    title = "sustained traffic at interval 16, then changes of the interval in mid-traffic"
+    cycles = 2100
+    window = (500, 1500)
+
+    def setup(self, env):
+        super().setup(env)
+        env.ring.write(CONTROL, INTERVAL_16)
+        env.ring.read(CONTROL, time_ps=200 * CORE_PERIOD_PS, expect=INTERVAL_16)
+
+    def script(self, env):
+        ring = env.ring
+        yield from self.wait_rows(1500)
+        for control in (INTERVAL_32, 3, INTERVAL_16, INTERVAL_48, INTERVAL_32, INTERVAL_16):
+            ring.write(CONTROL, control, time_ps=env.row * CORE_PERIOD_PS)
+            yield from self.wait_rows(97)
+
+
+# ----------------------------------------------------------------------------
+# Stall latency with the skid FIFO holding 0 to 3 bundles, then a second mismatch
+# ----------------------------------------------------------------------------
+
+class Latency(Scenario):
+    name = "latency"
+    title = "stall latency with 0 to 3 bundles in the skid FIFO, second mismatch"
+    cycles = 2200
+    flushes = 5
+    alarms = 1
+
+    def maker(self, program, position):
+        # A load on link 0 in every bundle, so withheld load credits stop the pops
+        return full_bundle(program.rng, load_slot=0)
+
+    def script(self, env):
+        trail = env.cores[1]
+        yield from self.wait_rows(200)
+        for level in range(4):
+            yield from self.wait_clean()
+            start = env.row
+            if level:
+                env.l2.hold_credits("load", 0, start, start + 30)
+            yield from self.wait_until(lambda: trail.next_delivery(env.row) is not None
+                                       and env.skid_count() == level and env.row > start + 5)
+            self.trail_fault(1 << (PC0_BIT + 4 + level))
+            self.note("%d bundles in the skid FIFO" % level)
+            yield from self.wait_resume(env.row)
+            yield from self.wait_rows(120)
+
+        # Second mismatch, with the first replayed bundle failing again before any close. The
+        # ring close request is held, so every bundle closes its own interval and passes queue,
+        # but an interval with no bundle must never close and clear the second-mismatch flag.
+        env.ring.write(CONTROL, INTERVAL_48 | CLOSE, time_ps=env.row * CORE_PERIOD_PS)
+        yield from self.wait_rows(80)
+        yield from self.wait_clean()
+        yield from self.wait_trail_delivery()
+        self.trail_fault(1 << FLAGS_BIT)
+        first = env.row
+        yield from self.wait_resume(first)
+        resume = [position for side, row, position in env.events["resume"] if side == "trail"][-1]
+        env.program.add_fault("trail", resume, 1 << (ST0_DATA_BIT + 7),
+                              trail.occurrence.get(resume, 0) + 1)
+        self.note("second fault in the replay of bundle %d" % resume)
+        yield from self.wait_alarm(first)
+        yield from self.recover(SECOND)
+
+
+# ----------------------------------------------------------------------------
+# Skid FIFO overflow
+# ----------------------------------------------------------------------------
+
+class Protocol(Scenario):
+    name = "protocol"
+    title = "skid FIFO overflow by a core pair that skids four bundles"
+    cycles = 900
+    alarms = 1
+
+    def script(self, env):
+        ring = env.ring
+        yield from self.wait_rows(250)
+        # A ring hold stops the pops, and the fourth skid bundle finds the FIFO full
+        for core in env.cores:
+            core.skid = 4
+        ring.write(CONTROL, INTERVAL_48 | HOLD, time_ps=env.row * CORE_PERIOD_PS)
+        start = env.row
+        yield from self.wait_alarm(start)
+        self.note("skid FIFO overflow")
+        for core in env.cores:
+            core.skid = 3
+        ring.write(CONTROL, INTERVAL_48, time_ps=env.row * CORE_PERIOD_PS)
+        yield from self.recover(PROTOCOL)
+
+
+# ----------------------------------------------------------------------------
+# Rollback right after a close, and with slow loads outstanding
+# ----------------------------------------------------------------------------
+
+class Rollback(Scenario):
+    name = "rollback"
+    title = "rollback after a close, in a closing interval and with slow loads outstanding"
+    cycles = 2400
+    flushes = 3
+
+    def __init__(self):
+        super().__init__()
+        self.stale_ids = 0
+        self.both_loads = None
+
+    def maker(self, program, position):
+        # Each interval whose apply runs beside a restore writes every register of one bank,
+        # so the first beats carry only the other bank while the apply starts
+        rng = program.rng
+        bundle = full_bundle(rng, load_slot=0 if position >= 280 else None)
+        if self.both_loads is not None and position >= self.both_loads:
+            bundle["ld"] = (load(rng), load(rng))
+        if 96 <= position < 144 or 240 <= position < 288:
+            bank = 0 if position < 144 else 1
+            step = 2 * (position % 48)
+            bundle["wb"] = tuple((2 * ((step + slot) % 48) + bank, rng.getrandbits(64)) for slot in (0, 1))
+        return bundle
+
+    def script(self, env):
+        lead, trail = env.cores
+        model = env.model
+        # The first bundle after the third interval fails, and its result comes in the cycle
+        # after the commit, so the restore runs beside the whole apply of that interval
+        yield from self.wait_rows(100)
+        env.program.add_fault("trail", 144, 1 << (PC0_BIT + 9))
+        yield from self.wait_until(lambda: trail.position > 144)
+        yield from self.wait_resume(env.row)
+        resume = env.events["resume"][-1][2]
+        if resume != 144:
+            raise ProtocolError("rollback: resumed at bundle %d, expected 144" % resume)
+
+        # Bundle 239, the last of its interval, fails after that interval is fixed, so the resume
+        # PC and status come from the commit before it and not from the closing record
+        env.program.add_fault("trail", 239, 1 << (FLAGS_BIT + 30), trail.occurrence.get(239, 0) + 1)
+        yield from self.wait_until(lambda: trail.position > 239)
+        yield from self.wait_rows(3)
+        if model.closing is None or model.closing["end"] != 240:
+            raise ProtocolError("rollback: bundle 239 was not in the closing interval")
+        yield from self.wait_resume(env.row)
+        resume = env.events["resume"][-1][2]
+        if resume != 192:
+            raise ProtocolError("rollback: resumed at bundle %d, expected 192" % resume)
+
+        # Wrong load address from the leading core, with slow returns outstanding
+        yield from self.wait_until(lambda: lead.next_delivery(env.row) == 280)
+        env.l2.latency = (80, 90)
+        yield from self.wait_until(lambda: lead.next_delivery(env.row) == 288)
+        env.program.add_fault("lead", 288, 1 << (LD0_ADDR_BIT + 20), lead.occurrence.get(288, 0) + 1)
+        self.note("the leading core sends the load of bundle 288 to a wrong address")
+        yield from self.wait_resume(env.row)
+        self.note("resumed at bundle %d" % env.events["resume"][-1][2])
+
+        # Rollbacks 16 bundles apart with two slow loads in every bundle, until every load id
+        # has been stale once. The close request is held, so each rollback discards only the
+        # bundles from the faulty one on.
+        env.ring.write(CONTROL, INTERVAL_48 | CLOSE, time_ps=env.row * CORE_PERIOD_PS)
+        env.l2.latency = (60, 70)
+        self.both_loads = len(env.program.bundles)
+        yield from self.wait_rows(60)
+        while bin(self.stale_ids).count("1") < 256:
+            if self.flushes >= 16:
+                raise ProtocolError("rollback: load ids never stale: %s"
+                                    % [ident for ident in range(256) if not self.stale_ids >> ident & 1])
+            start = lead.position
+            yield from self.wait_until(lambda: lead.position >= start + 16)
+            yield from self.wait_clean()
+            yield from self.wait_trail_delivery()
+            self.trail_fault(1 << (PC0_BIT + 40))
+            self.flushes += 1
+            yield from self.wait_resume(env.row)
+        env.ring.write(CONTROL, INTERVAL_48, time_ps=env.row * CORE_PERIOD_PS)
+        env.l2.latency = (6, 12)
+        self.note("%d rollbacks in all" % self.flushes)
+
+    def core_observe(self, env, row, out):
+        self.stale_ids |= env.model.stale
+
+
+# ----------------------------------------------------------------------------
+# Self-test injection
+# ----------------------------------------------------------------------------
+
+class SelfTest(Scenario):
+    name = "selftest"
+    title = "self-test injections, then a wrong result in an injected cycle"
+    cycles = 2400
+    alarms = 1
+
+    def maker(self, program, position):
+        if position < 200:
+            return sparse_bundle(program.rng)
+        return workload_bundle(program.rng, position)
+
+    def setup(self, env):
+        super().setup(env)
+        ring = env.ring
+        ring.write(INJ_MASK, 0x1FF)
+        ring.write(INJ_BIT, 0)
+        ring.write(INJ_PERIOD, 12)
+        ring.write(CONTROL, INTERVAL_48 | INJECT)
+
+    def script(self, env):
+        ring = env.ring
+        yield from self.wait_rows(250)
+        ring.write(INJ_MASK, 0x0A5, time_ps=env.row * CORE_PERIOD_PS)
+        ring.write(INJ_BIT, 31, time_ps=env.row * CORE_PERIOD_PS)
+        yield from self.wait_rows(200)
+        ring.write(INJ_MASK, 0x000, time_ps=env.row * CORE_PERIOD_PS)
+        yield from self.wait_rows(100)
+        ring.write(INJ_MASK, 0x100, time_ps=env.row * CORE_PERIOD_PS)
+        ring.write(INJ_BIT, 17, time_ps=env.row * CORE_PERIOD_PS)
+        yield from self.wait_rows(150)
+
+        # A long period, then one below the running count, which arms at once
+        ring.write(INJ_PERIOD, 1000, time_ps=env.row * CORE_PERIOD_PS)
+        yield from self.wait_rows(150)
+        ring.write(INJ_PERIOD, 9, time_ps=env.row * CORE_PERIOD_PS)
+        yield from self.wait_rows(60)
+        ring.read(SELFTEST_COUNT, time_ps=env.row * CORE_PERIOD_PS, expect=lambda value: value >= 20)
+
+        # Every bit index into every field; a pass counted three cycles after the copy changed
+        # was injected with the new index
+        model = env.model
+        ring.write(INJ_MASK, 0x1FF, time_ps=env.row * CORE_PERIOD_PS)
+        ring.write(INJ_PERIOD, 3, time_ps=env.row * CORE_PERIOD_PS)
+        for bit in range(32):
+            ring.write(INJ_BIT, bit, time_ps=env.row * CORE_PERIOD_PS)
+            yield from self.wait_until(lambda: model.copy_regs[1:4] == (0x1FF, bit, 3))
+            yield from self.wait_rows(3)
+            passes = model.selftest_count
+            yield from self.wait_until(lambda: model.selftest_count > passes)
+        ring.write(INJ_PERIOD, 9, time_ps=env.row * CORE_PERIOD_PS)
+
+        # Change the mask while injections fire, until a result meets the other mask
+        start = env.row
+        toggle = 0
+        while not any(row > start for row in env.events["alarm"]):
+            if ring.idle():
+                toggle ^= 1
+                ring.write(INJ_MASK, 0x003 if toggle else 0x00C, time_ps=env.row * CORE_PERIOD_PS)
+            yield
+        self.note("self-test alarm")
+        ring.write(CONTROL, INTERVAL_48, time_ps=env.row * CORE_PERIOD_PS)
+        yield from self.recover(SELFTEST)
+
+
+# ----------------------------------------------------------------------------
+# ECC and parity
+# ----------------------------------------------------------------------------
+
+class Ecc(Scenario):
+    name = "ecc"
+    title = "store and log ECC, committed-state and configuration parity"
+    cycles = 2600
+    flushes = 2
+    alarms = 4
+
+    def __init__(self):
+        super().__init__()
+        self.tagged = (None, None)
+        self.all_live = False
+
+    def maker(self, program, position):
+        # Outside the log sweep registers 94 and 95 are never written, so an upset there survives
+        # until a restore reads it. Registers 92 and 93 belong to the tagged bundle alone, which
+        # keeps both slots of its log entry live, so the apply reads the entry.
+        rng = program.rng
+        if self.tagged == (program, position):
+            writebacks = ((92, rng.getrandbits(64)), (93, rng.getrandbits(64)))
+        elif self.all_live:
+            # Any 48 bundles in a row write each register once, so every slot stays live
+            register = 2 * (position % 48)
+            writebacks = ((register, rng.getrandbits(64)), (register + 1, rng.getrandbits(64)))
+        else:
+            writebacks = (writeback(rng, 92), writeback(rng, 92))
+        return {"wb": writebacks, "st": (store(rng), store(rng)), "ld": (None, None)}
+
+    def upset(self, tag, address_of, mask):
+        # Hit the entry of the next leading bundle a few cycles after it is written
+        env = self.env
+        lead = env.cores[0]
+        yield from self.wait_until(lambda: lead.next_delivery(env.row) is not None)
+        position = lead.position
+        address = address_of(env.program, position)
+        yield from self.wait_rows(8)
+        env.flip(env.row, tag, address, mask)
+        self.note("upset of %s entry %d, mask %#x, bundle %d" % (tag, address, mask, position))
+        return position
+
+    def log_upset(self, mask):
+        # Tag the first bundle not yet made, and hit its log entry after the pop
+        env = self.env
+        program = env.program
+        lead = env.cores[0]
+        position = len(program.bundles)
+        self.tagged = (program, position)
+        yield from self.wait_until(lambda: lead.position > position)
+        address = self.log_address(program, position)
+        yield from self.wait_rows(8)
+        env.flip(env.row, "log0", address, mask)
+        self.note("upset of log0 entry %d, mask %#x, bundle %d" % (address, mask, position))
+
+    def store_sweep(self):
+        # One single error at every codeword bit of both words of both lanes, each in an entry
+        # of its own, so every column of every store decoder corrects once
+        env = self.env
+        model = env.model
+        flipped = [0, 0]
+        for batch in range(4):
+            yield from self.wait_until(lambda: all(
+                model.lane_alloc[lane] - max(model.lane_release[lane] + 4, flipped[lane]) > 17 for lane in (0, 1)))
+            for lane in (0, 1):
+                first = max(model.lane_release[lane] + 4, flipped[lane])
+                for index in range(16):
+                    bit = 16 * batch + index
+                    address = (first + index) % 128
+                    env.flip(env.row, "st%d_lo" % lane, address, 1 << bit)
+                    env.flip(env.row, "st%d_hi" % lane, address, 1 << (63 - bit))
+                flipped[lane] = first + 16
+            yield from self.wait_rows(24)
+        self.note("store decoder sweep done")
+
+    def log_sweep(self):
+        # One single error at every codeword bit of both log words, each in an entry of its
+        # own, in open intervals whose slots are all live
+        env = self.env
+        model = env.model
+        lead = env.cores[0]
+        self.all_live = True
+        start = len(env.program.bundles)
+        yield from self.wait_until(lambda: lead.position > start)
+        flipped = start
+        for batch in range(5):
+            yield from self.wait_until(lambda: model.log_alloc - max(model.open_log_start, flipped) > 17)
+            first = max(model.open_log_start, flipped)
+            for index in range(16):
+                bit = 16 * batch + index
+                address = (first + index) % 128
+                if bit < 64:
+                    env.flip(env.row, "log0", address, 1 << bit)
+                else:
+                    env.flip(env.row, "log1", address, 1 << (bit - 64))
+                if bit < 48:
+                    env.flip(env.row, "log1", address, 1 << (bit + 16))
+                else:
+                    env.flip(env.row, "log2", address, 1 << (bit - 48))
+            flipped = first + 16
+        yield from self.wait_until(lambda: model.open_log_start >= flipped)
+        self.all_live = False
+        self.note("log decoder sweep done")
+
+    def script(self, env):
+        ring = env.ring
+        lead = env.cores[0]
+        yield from self.wait_until(lambda: lead.position >= 70)
+
+        # Store lanes with a data bit, a check bit, then a double error
+        yield from self.upset("st0_lo", lambda program, p: self.lane_address(program, p, 0), 1 << 20)
+        yield from self.wait_rows(40)
+        yield from self.upset("st1_hi", lambda program, p: self.lane_address(program, p, 1), 1 << 60)
+        yield from self.wait_rows(120)
+        ring.read(CORRECTED_COUNT, time_ps=env.row * CORE_PERIOD_PS, expect=2)
+        yield from self.wait_rows(60)
+        yield from self.store_sweep()
+        yield from self.wait_rows(150)
+        ring.read(CORRECTED_COUNT, time_ps=env.row * CORE_PERIOD_PS, expect=2 + 256)
+        position = yield from self.upset("st1_hi", lambda program, p: self.lane_address(program, p, 1), 0x3 << 30)
+        env.l2.corrupt_stores.add((position, 1))
+        yield from self.wait_alarm(env.row - 10)
+        yield from self.recover(DBE)
+
+        # Single error in a log register index, shown by the next restore
+        yield from self.wait_until(lambda: lead.position >= 70)
+        yield from self.log_upset(1 << 2)
+        yield from self.wait_rows(150)
+        ring.read(CORRECTED_COUNT, time_ps=env.row * CORE_PERIOD_PS, expect=1)
+        yield from self.wait_clean()
+        yield from self.wait_trail_delivery()
+        self.trail_fault(1 << (PC0_BIT + 2))
+        yield from self.wait_resume(env.row)
+        yield from self.wait_rows(100)
+        yield from self.log_sweep()
+        yield from self.wait_rows(200)
+        ring.read(CORRECTED_COUNT, time_ps=env.row * CORE_PERIOD_PS, expect=1 + 160)
+
+        # Double error in a log register index
+        yield from self.log_upset(0x3 << 3)
+        yield from self.wait_alarm(env.row - 10)
+        yield from self.recover(DBE)
+
+        # Committed-state parity error, found by the restore
+        yield from self.wait_rows(30)
+        env.flip(env.row, "cs_odd", 47, 1 << 11)
+        self.note("upset of register 95 in the committed state")
+        yield from self.wait_rows(20)
+        yield from self.wait_trail_delivery()
+        self.trail_fault(1 << (FLAGS_BIT + 3))
+        yield from self.wait_alarm(env.row)
+        yield from self.recover(CPARITY)
+
+        # Configuration parity from a write with bad parity
+        yield from self.wait_rows(30)
+        ring.write(INJ_BIT, 0x5, time_ps=env.row * CORE_PERIOD_PS, bad_parity=True)
+        self.note("configuration write with bad parity")
+        yield from self.wait_alarm(env.row)
+        ring.write(INJ_BIT, 0x5, time_ps=env.row * CORE_PERIOD_PS)
+        yield from self.recover(CFGPARITY)
+
+
+# ----------------------------------------------------------------------------
+# Each reset alone in mid-traffic
+# ----------------------------------------------------------------------------
+
+class Reset(Scenario):
+    name = "reset"
+    title = "core and ring resets alone in mid-traffic"
+    cycles = 1600
+    reset_noise = True
+
+    def __init__(self):
+        super().__init__()
+        self.l2 = {"store_delay": 5, "load_delay": 4, "latency": (20, 40)}
+
+    def maker(self, program, position):
+        return full_bundle(program.rng, load_slot=position % 2)
+
+    def setup(self, env):
+        super().setup(env)
+        # Ring traffic throughout, also while the core domain is in reset
+        for start in range(300, 1500, 30):
+            env.ring.read(STATUS if start % 60 else MISMATCH_COUNT, time_ps=start * CORE_PERIOD_PS)
+        env.ring.write(CONTROL, INTERVAL_32, time_ps=320 * CORE_PERIOD_PS)
+        env.core_reset(500, 6)
+
+        # Ring reset alone, with an access in its first cycle after the reset ends
+        ring_start = self.ring_row_after(900)
+        env.ring_reset(ring_start, 3)
+        env.ring.read(CONTROL, ring_row=ring_start + 3 + 2, expect=INTERVAL_48)
+        env.ring.write(CONTROL, INTERVAL_16, time_ps=1100 * CORE_PERIOD_PS)
+
+        # A core reset in test mode, where the reset synchroniser is bypassed
+        env.test_mode.append((1330, 1360))
+        env.core_reset(1340, 6)
+
+    def finish(self, env):
+        super().finish(env)
+        if len(env.epochs) < 4:
+            raise ProtocolError("reset: a core reset did not start a new epoch")
+
+
+# ----------------------------------------------------------------------------
+# Two ring holds in one interval, register map
+# ----------------------------------------------------------------------------
+
+class Hold(Scenario):
+    name = "hold"
+    title = "two ring holds in one interval, register map"
+    cycles = 1300
+
+    def maker(self, program, position):
+        # A bundle every other cycle and no loads, so only the holds stop the pops and
+        # one interval spans both holds
+        bundle = full_bundle(program.rng)
+        bundle["gap"] = 1
+        return bundle
+
+    def setup(self, env):
+        super().setup(env)
+        ring = env.ring
+        early = 100 * CORE_PERIOD_PS
+        for address in (CONTROL, INJ_MASK, INJ_BIT, INJ_PERIOD, 0x04, STATUS, FIRST_ERROR, FIRST_SEQ,
+                        MISMATCH_COUNT, CORRECTED_COUNT, SELFTEST_COUNT, 0x0E, 0x7F):
+            ring.read(address, time_ps=early)
+        ring.write(INJ_MASK, 0x1FF, time_ps=early)
+        ring.write(INJ_BIT, 0x1F, time_ps=early)
+        ring.write(INJ_PERIOD, 0xFFFF, time_ps=early)
+        ring.write(0x05, 0x1234, time_ps=early)
+        ring.write(STATUS, 0x00FF, time_ps=early)
+        for address in (INJ_MASK, INJ_BIT, INJ_PERIOD, 0x05, STATUS):
+            ring.read(address, time_ps=early)
+        ring.write(INJ_MASK, 0, time_ps=early)
+        ring.write(INJ_BIT, 0, time_ps=early)
+        ring.write(INJ_PERIOD, 0, time_ps=early)
+
+        # Packets for other nodes, and answers, pass unchanged
+        ring.raw(0x3F, 0, CONTROL, 0, time_ps=early)
+        ring.raw(0x00, 1, CONTROL, 0xFFFF, time_ps=early)
+        ring.raw(self.node_id, 2, CONTROL, 0x5555, time_ps=early)
+        ring.raw(self.node_id, 3, CONTROL, 0xAAAA, time_ps=early)
+
+    def script(self, env):
+        ring = env.ring
+        lead = env.cores[0]
+        yield from self.wait_rows(400)
+
+        # Two holds inside one interval. A hold lasts one handshake round when its release
+        # follows at once, shorter than the idle close, so the interval stays open.
+        model = env.model
+        while True:
+            yield from self.wait_until(lambda: model.open_count == 1 and env.ring.idle())
+            opened = model.seq_start
+            holds = 0
+            while holds < 2 and model.seq_start == opened:
+                ring.write(CONTROL, INTERVAL_48 | HOLD, time_ps=env.row * CORE_PERIOD_PS)
+                ring.write(CONTROL, INTERVAL_48, time_ps=env.row * CORE_PERIOD_PS)
+                start = env.row
+                yield from self.wait_until(lambda: env.row > start + 30 or model.state == 2)
+                if model.state == 2:
+                    holds += 1
+                    yield from self.wait_until(lambda: model.state == 1)
+            if holds == 2 and model.seq_start == opened:
+                break
+        self.note("two holds inside the interval opened at sequence %d" % opened)
+
+        # Close request, then the other interval lengths
+        yield from self.wait_rows(100)
+        ring.write(CONTROL, INTERVAL_32 | CLOSE, time_ps=env.row * CORE_PERIOD_PS)
+        yield from self.wait_rows(40)
+        ring.write(CONTROL, INTERVAL_32, time_ps=env.row * CORE_PERIOD_PS)
+        yield from self.wait_rows(200)
+        ring.write(CONTROL, 3, time_ps=env.row * CORE_PERIOD_PS)
+        yield from self.wait_rows(100)
+        ring.read(CONTROL, time_ps=env.row * CORE_PERIOD_PS, expect=3)
+        ring.read(STATUS, time_ps=env.row * CORE_PERIOD_PS, expect=lambda value: value & 0xF == 1)
+
+
+# ----------------------------------------------------------------------------
+# Load ordering against held stores
+# ----------------------------------------------------------------------------
+
+class Order(Scenario):
+    name = "order"
+    title = "loads against held stores, device accesses, idle close"
+    cycles = 1500
+    idle_store = 520
+    idle_bound = 120
+
+    def __init__(self):
+        super().__init__()
+        self.plan = None
+        self.deepest_queue = 0
+
+    def core_observe(self, env, row, out):
+        self.deepest_queue = max(self.deepest_queue, len(env.model.dq))
+
+    def maker(self, program, position):
+        rng = program.rng
+        if self.plan is None:
+            self.plan = self._plan(rng)
+        if position in self.plan:
+            parts = dict(self.plan[position])
+            parts.setdefault("wb", (writeback(rng), None))
+            return parts
+        # Filler with writebacks and stores far from the addresses under test; address bit 15
+        # stays low, so the filler never shares a filter line with the saturation cases
+        filler = 0x80_0000_0000 | rng.getrandbits(20) << 3
+        return {"wb": (writeback(rng), writeback(rng)),
+                "st": (store(rng, address=filler & ~(1 << 15)), None),
+                "gap": rng.choice((0, 0, 0, 1))}
+
+    def _plan(self, rng):
+        base = 0x12_3456_7000
+        device = 0x40_0000_1000
+        plan = {}
+        # Store then load to one address inside an interval
+        plan[70] = {"st": (store(rng, address=base), None)}
+        plan[71] = {"ld": (load(rng, address=base, size=3), None)}
+        # Loads on both links, to lines of both lanes and to free lines
+        plan[80] = {"st": (store(rng, address=base + 0x40), store(rng, address=base + 0x80))}
+        plan[81] = {"ld": (load(rng, address=base + 0x80, size=2), load(rng, address=base + 0x48, size=1))}
+        plan[82] = {"ld": (load(rng, address=base + 0x1000), load(rng, address=base + 0x2000))}
+        # Device store then device load
+        plan[150] = {"st": (store(rng, attr=1, address=device), None)}
+        plan[152] = {"ld": (load(rng, attr=1, address=device, size=3), None)}
+        # A younger store after a deferred load to the same address
+        plan[230] = {"st": (None, store(rng, address=base + 0x100))}
+        plan[231] = {"ld": (None, load(rng, address=base + 0x100, size=3))}
+        plan[232] = {"st": (store(rng, address=base + 0x100), None)}
+        plan[233] = {"ld": (load(rng, address=base + 0x100, size=3), None)}
+        # A device load alone waits until its bundle has compared clean and committed
+        plan[300] = {"ld": (None, load(rng, attr=1, address=device + 0x20, size=2))}
+        # Device load behind a held device load
+        plan[360] = {"ld": (load(rng, attr=1, address=device + 0x40), load(rng, attr=3, address=device + 0x80))}
+        # Enough deferred loads to fill the queue
+        for offset in range(6):
+            plan[420 + 2 * offset] = {"st": (store(rng, address=base + 0x200 + 0x40 * offset), None)}
+            plan[421 + 2 * offset] = {"ld": (load(rng, address=base + 0x200 + 0x40 * offset),
+                                             load(rng, address=base + 0x208 + 0x40 * offset))}
+        # Three held bundles saturate one filter line, which then stays may-match after their
+        # release; two bundles with both stores in another line count two, not four
+        saturated = 0x20_0000_8000
+        counted = 0x20_0000_8400
+        plan[370] = {"st": (store(rng, address=saturated), store(rng, address=saturated + 8))}
+        plan[371] = {"st": (None, store(rng, address=saturated + 0x10))}
+        plan[372] = {"st": (store(rng, address=saturated + 0x18), None)}
+        plan[376] = {"st": (store(rng, address=counted), store(rng, address=counted + 0x20))}
+        plan[377] = {"st": (store(rng, address=counted + 0x28), store(rng, address=counted + 0x30))}
+        plan[445] = {"ld": (load(rng, address=saturated + 0x20), None)}
+        plan[447] = {"ld": (None, load(rng, address=counted + 0x8))}
+        # Retirement stops right after a store
+        plan[self.idle_store] = {"st": (store(rng, address=base + 0x3000), None)}
+        plan[self.idle_store + 1] = {"gap": 200}
+        return plan
+
+    def finish(self, env):
+        super().finish(env)
+        delivered = env.cores[0].delivered_row.get((self.idle_store, 1))
+        arrived = env.l2.store_rows.get((self.idle_store, 0))
+        if delivered is None or arrived is None:
+            raise ProtocolError("order: the store before the idle period never reached L2")
+        self.notes.append("the store before the idle period reached L2 %d cycles after it retired"
+                          % (arrived - delivered))
+        if arrived - delivered > self.idle_bound:
+            raise ProtocolError("order: the idle close took %d cycles" % (arrived - delivered))
+        if self.deepest_queue < 4:
+            raise ProtocolError("order: the deferred-load queue never filled")
+
+
+# ----------------------------------------------------------------------------
+# Every filter line
+# ----------------------------------------------------------------------------
+
+class Filter(Scenario):
+    name = "filter"
+    title = "a store held and then a load in every filter line, with the ring close request held"
+    cycles = 2400
+    flushes = 1
+    first = 30
+    lines = 1024
+
+    def __init__(self):
+        super().__init__()
+        self.deferred_lines = set()
+
+    @staticmethod
+    def line_address(rng, line, size=3):
+        return (rng.getrandbits(24) << 16 | line << 6 | rng.getrandbits(6)) >> size << size
+
+    def maker(self, program, position):
+        rng = program.rng
+        step = position - self.first
+        if not 0 <= step <= self.lines // 2:
+            return workload_bundle(rng, position)
+        # Stores in lines 2i and 2i+1, loads in the lines of the bundle before; a writeback in
+        # one bundle of three keeps the closed intervals small, so apply passes queue
+        stores = (None, None)
+        if step < self.lines // 2:
+            stores = tuple(store(rng, address=self.line_address(rng, 2 * step + slot)) for slot in (0, 1))
+        loads = (None, None)
+        if step:
+            loads = tuple(load(rng, address=self.line_address(rng, 2 * step - 2 + slot), size=2) for slot in (0, 1))
+        writebacks = (writeback(rng), None) if step % 3 == 0 else (None, None)
+        return {"wb": writebacks, "st": stores, "ld": loads}
+
+    def setup(self, env):
+        super().setup(env)
+        env.ring.write(CONTROL, INTERVAL_48 | CLOSE)
+
+    def script(self, env):
+        lead = env.cores[0]
+        yield from self.wait_until(lambda: lead.position > self.first + self.lines // 2 + 8)
+
+        # A rollback with the close request still held, while passes queue
+        yield from self.wait_clean()
+        yield from self.wait_trail_delivery()
+        self.trail_fault(1 << (PC0_BIT + 33))
+        yield from self.wait_resume(env.row)
+        yield from self.wait_rows(60)
+
+    def core_observe(self, env, row, out):
+        for _, _, address, _, attr, *_ in env.model.dq:
+            if not attr & 1:
+                self.deferred_lines.add((address >> 6) & (self.lines - 1))
+
+    def finish(self, env):
+        super().finish(env)
+        self.notes.append("loads deferred in %d of %d filter lines" % (len(self.deferred_lines), self.lines))
+        if len(self.deferred_lines) < self.lines:
+            raise ProtocolError("filter: lines never deferred: %s"
+                                % sorted(set(range(self.lines)) - self.deferred_lines)[:20])
+
+
+# ----------------------------------------------------------------------------
+# Credits, lanes and skid
+# ----------------------------------------------------------------------------
+
+class Credit(Scenario):
+    name = "credit"
+    title = "the log, each lane and load link and the deferred-load queue run out while the core skids"
+    cycles = 2200
+
+    def __init__(self):
+        super().__init__()
+        self.phase = "log"
+        self.recent = []
+        self.low = {}
+
+    # Stores keep address bit 13 low and free loads keep it high, so the filter never
+    # matches them and only the withheld credits stop the pops
+    @staticmethod
+    def store_address(rng):
+        return (rng.getrandbits(37) << 3) & ~(1 << 13)
+
+    @staticmethod
+    def load_address(rng):
+        return rng.getrandbits(40) | 1 << 13
+
+    def maker(self, program, position):
+        rng = program.rng
+        phase = self.phase
+        stores = [None, None]
+        loads = [None, None]
+        if phase in ("lane0", "lane1"):
+            stores[int(phase[-1])] = store(rng, address=self.store_address(rng))
+        elif phase == "log":
+            pass
+        else:
+            stores = [store(rng, address=self.store_address(rng)), store(rng, address=self.store_address(rng))]
+        if phase in ("load0", "load1"):
+            loads[int(phase[-1])] = load(rng, address=self.load_address(rng))
+        elif phase == "queue" and self.recent:
+            loads = [load(rng, address=self.recent[0]), load(rng, address=self.recent[-1])]
+        elif phase == "all":
+            loads = [load(rng, address=self.load_address(rng)), load(rng, address=self.load_address(rng))]
+        self.recent = [item[2] for item in stores if item is not None]
+        if phase == "log":
+            # Any 48 bundles in a row write all 96 registers once, which makes every apply pass
+            # read 48 entries and take longer than its interval took to fill
+            register = 2 * (position % 48)
+            writebacks = ((register, rng.getrandbits(64)), (register + 1, rng.getrandbits(64)))
+        else:
+            writebacks = (writeback(rng), writeback(rng))
+        return {"wb": writebacks, "st": tuple(stores), "ld": tuple(loads)}
+
+    def script(self, env):
+        l2 = env.l2
+        steps = (
+            ("log", lambda row: None, 350),
+            ("lane0", lambda row: l2.hold_credits("store", 0, row + 20, row + 260), 300),
+            ("lane1", lambda row: l2.hold_credits("store", 1, row + 20, row + 260), 300),
+            ("load0", lambda row: l2.hold_credits("load", 0, row + 20, row + 80), 150),
+            ("load1", lambda row: l2.hold_credits("load", 1, row + 20, row + 80), 150),
+            ("queue", lambda row: None, 200),
+            ("all", lambda row: [l2.hold_credits(kind, link, row + 20, row + 120)
+                                 for kind in ("store", "load") for link in (0, 1)], 250),
+        )
+        yield from self.wait_rows(120)
+        for phase, hold, length in steps:
+            self.phase = phase
+            self.note("phase %s" % phase)
+            hold(env.row)
+            yield from self.wait_rows(length)
+
+    def core_observe(self, env, row, out):
+        model = env.model
+        free = {
+            "log": 128 - (model.log_alloc - model.log_freed),
+            "lane0": 128 - (model.lane_alloc[0] - model.lane_release[0]),
+            "lane1": 128 - (model.lane_alloc[1] - model.lane_release[1]),
+            "load0": model.ld_credit[0],
+            "load1": model.ld_credit[1],
+            "queue": model.dq_entries - len(model.dq),
+            "skid": 4 - len(model.skid),
+        }
+        for key, value in free.items():
+            self.low[key] = min(self.low.get(key, value), value)
+
+    def finish(self, env):
+        super().finish(env)
+        self.notes.append("least free: " + " ".join("%s %d" % item for item in sorted(self.low.items())))
+        if any(value > 0 for value in self.low.values()):
+            raise ProtocolError("credit: not every resource ran out")
+
+
+SCENARIOS = (Workload, Interval16, Latency, Rollback, SelfTest, Ecc, Reset, Hold, Order, Credit, Protocol, Filter)
