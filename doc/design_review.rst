@@ -4,17 +4,21 @@ Lockstep Compare Unit Design Review
 1 Scope
 -------
 
-The plan was reviewed before any design work against the requirements alone. The plan's review worked concrete
-cases through the plan in three passes (ordinary operation, limits and mode changes, budgets) and reported only
-faults that it could show. The plan was then fixed. A second review of the micro-architecture found six more cases
-(S1 to S6). Findings from later work are entered in section 3 as they appear. Run names are those of the
-testbench, and a run marked planned does not exist yet.
+The plan was reviewed before any design work against the requirements alone. The review worked concrete cases
+through the plan in three passes (ordinary operation, limits and mode changes, budgets) and reported only faults
+that it could show, and the plan was then fixed. A second review of the micro-architecture found six more cases
+(S1 to S6). Later findings came from working the rules of the specification through concrete cases (D), from the
+model checks (F), from the testbench (R2-1 and R2-2) and from the synthesis and placement runs (P).
 
-2 Findings
-----------
+Each row gives the failing case, its severity, its status with the fix or the reason for none, and the test or run
+that covers it. Sections named are those of the Lockstep Compare Unit Specification. A test is named as the
+testbench run ``test=NAME``, ``make model`` names the model checks of section 17.4, and other runs are recorded
+flow runs.
 
-The table gives each finding with its failing case, its severity, the fix or the reason for none, and the test or
-run that covers it. Sections named are those of the Lockstep Compare Unit Specification.
+2 Findings of the Plan's Review
+-------------------------------
+
+The table gives the findings of the plan's review.
 
 .. list-table::
    :header-rows: 1
@@ -23,140 +27,84 @@ run that covers it. Sections named are those of the Lockstep Compare Unit Specif
    * - ID
      - Failing case
      - Severity
-     - Fix, or reason for none
+     - Status and fix
      - Covered by
    * - O1
-     - Bundle j stores 5 to 0x1000 and bundle j+1 loads 0x1000. The load went to L2 right after its pop while
-       the store waited in its lane for the close, so both cores read the old value and the compare could not
-       see it. A device load after a device store failed the same way.
+     - Bundle j stores to 0x1000 and bundle j+1 loads 0x1000. The load went to L2 at once while the store waited
+       for the close, so both cores read the old value. A device load after a device store failed alike.
      - high
-     - An address filter tracks held stores. A load that may match one waits in a deferred-load queue and leaves
-       after the older stores, and a device load also requests an early close (sections 6.2 and 9.1 to 9.4). The
-       queue places join the worst-case bundle of the stall.
-     - test=order, make model (lcu_msgs, planned)
+     - Fixed. An address filter tracks held stores, and a load that may match one waits in the deferred-load
+       queue until the older stores are released (sections 9.1 to 9.4).
+     - test=order, test=filter, make model (lcu_msgs)
    * - O2
-     - In a credit gap the stall fell as soon as the head bundle fitted, so the skid FIFO stayed at three
-       bundles and the next gap lost one.
+     - In a credit gap the stall fell as soon as the head bundle fitted, so the skid FIFO stayed full and the
+       next gap lost a bundle.
      - high
-     - The stall stays high while the skid FIFO holds a bundle, and is forecast as in L2 (section 5.3).
-     - test=credit, test=latency, make model (lcu_pipe, planned)
+     - Fixed. The stall stays high while the skid FIFO holds a bundle (section 5.3).
+     - test=credit, test=latency, make model (lcu_pipe)
    * - O3
-     - A core writes a mailbox and a doorbell at bundle 10 of an interval and then stops retiring. The interval
-       never fills, the stores are never released and the pair hangs.
+     - A core writes a mailbox and a doorbell and then stops retiring. The interval never fills and the stores
+       are never released.
      - high
-     - An interval closes after 16 cycles without a pop, and also on a deferred device load or a ring request
-       (section 6.2).
-     - test=order
+     - Fixed. An interval closes after 16 cycles without a pop (section 6.2).
+     - test=order (65 cycles measured, bound 120)
    * - L1
-     - A faulty core loads with id 0x21 from a wrong address that misses in L2. After the rollback a reissued
-       load with id 0x21 takes the old return, both cores read wrong data and the compare passes.
+     - After a rollback a reissued load with the same id takes the return of the old load, and the compare
+       passes on wrong data.
      - high
-     - Outstanding ids become stale at a rollback, stale returns are dropped toward both cores, and RESTORE
-       ends only when no id is stale (section 9.5).
-     - test=rollback
+     - Fixed. Outstanding ids become stale at a rollback, stale returns are dropped, and RESTORE ends only when
+       no id is stale (section 9.5).
+     - test=rollback, make model (lcu_msgs)
    * - L2
-     - With the stall set in the cycle in which a pop fails, the failing bundle, the bundle at the pins and
-       three skid bundles need five places against four, and one bundle is lost on both sides.
+     - With the stall set in the cycle of a failed pop, the failing bundle, the bundle at the pins and three
+       skid bundles need five places against four.
      - high
-     - The stall for the next cycle is computed from the state after this cycle, the skid is counted from the
-       first stalled cycle, and the skid FIFO has four entries (sections 5.1 and 5.3).
-     - make model (lcu_pipe, planned), test=credit
+     - Fixed. The stall is forecast from the state after the cycle, and the skid FIFO has four entries
+       (sections 5.1 and 5.3).
+     - test=credit, test=protocol, make model (lcu_pipe), make model-broken
    * - L3
-     - A ring hold stalled both cores in the same cycle. After the release the trailing bundles came two
-       cycles late, the compare saw a mismatch with no fault, and a second hold raised the alarm.
+     - A ring hold stalled both cores in one cycle, so the trailing bundles came late after the release and the
+       compare saw a false mismatch.
      - high
-     - A ring hold uses the ordinary stall path. Only a mismatch or an alarm stalls both cores at once
-       (sections 5.4 and 7.5).
+     - Fixed. A ring hold uses the ordinary stall path (sections 5.4 and 7.5).
      - test=hold
    * - L4
-     - A credit pulse that arrives while the core domain alone is in reset is lost, so the counters either
-       overrun the L2 queue or lose a credit for good.
+     - A credit pulse that arrives while the core domain alone is in reset is lost, so the counts drift.
      - high
-     - The L2 ends share ``rst_n``, the counters start at zero, and the L2 returns its credits after the reset.
-       This is an integration rule.
+     - Fixed as an integration rule. The L2 ends share ``rst_n`` and return their credits after the reset.
      - test=reset
    * - L5
-     - The log code covered only the data, so a flipped index bit wrote one register's value into another
-       without an error.
+     - The log code covered only the data, so a flipped index bit wrote one register's value into another.
      - medium
-     - Each writeback (enable, index, data) is one (80,72) SEC-DED word (section 10.1).
+     - Fixed. Each writeback (enable, index, data) is one (80,72) SEC-DED word (section 10.1).
      - test=ecc
    * - B1
-     - The compare sat behind the skid FIFOs, so a trailing bundle that waited three cycles there reached the
-       stall pins after seven cycles against five.
+     - A trailing bundle that waited three cycles in a skid FIFO reached the stall pins after seven cycles
+       against five.
      - high
-     - Each trailing bundle is compared on arrival with the delayed leading bundle, and the trailing side has
-       no skid storage (section 5.5).
-     - test=latency, goal bench_max_stall_latency_cycles
+     - Fixed. Each trailing bundle is compared on arrival, and the trailing side has no skid storage (section
+       5.5).
+     - test=latency, goal bench_max_stall_latency_cycles (4)
    * - B2
-     - The restore waited for the pending log apply and then streamed, about 105 cycles against 72.
+     - The restore waited for the pending apply and then streamed, about 105 cycles against 72.
      - high
-     - The restore runs beside the pending apply, registers that the apply will not touch first, and the
-       interval is at most 48 bundles (sections 10.2 and 11). See also D1.
-     - test=rollback, goal bench_max_restore_cycles
+     - Fixed. The restore runs beside the pending apply, and the interval is at most 48 bundles (section 11).
+     - test=rollback, goal bench_max_restore_cycles (56)
    * - B3
-     - At intervals of 16 and 32 the apply took longer than the interval, giving 760 to 940 bundles per 1,000
-       cycles.
+     - At intervals of 16 and 32 the apply took longer than the interval.
      - medium
-     - The interval is 16, 32 or 48 with 48 the default. The rate of 990 is required at 48 and the lower
-       rates are stated (section 17). See also D2.
-     - test=workload, goal bench_bundles_per_kcycle, test=interval16
+     - Fixed. The rate of 990 is required at the default of 48, and the lower rates are stated (section 17.1).
+     - test=interval16 (706), test=workload
    * - B4
      - The cell estimate left out about 3,000 hold buffers, so the choice of STAGGER rested on a wrong total.
      - low
-     - The estimate includes them (section 16.4), and the first synthesis decides STAGGER.
-     - first synthesis, to be filled from run N
-   * - S1
-     - The restore streams the 96 registers, but nothing tells the cores where to resume.
-     - high
-     - A final beat carries the resume PC, defined as pc1 of the last committed bundle (its next PC), and that
-       bundle's flags as the resume status (section 11.2).
-     - test=rollback, test=latency
-   * - S2
-     - Bundle j loads A and is deferred behind an older store to A, and bundle j+1 stores to A. If the younger
-       store is released before the load is sent, the load returns the younger value.
-     - high
-     - Each deferred load records its place in the store order. Older stores are released first, and no younger
-       store passes a deferred load (sections 9.2 and 9.3).
-     - test=order, make model (lcu_msgs, planned)
-   * - S3
-     - A mismatch before the first commit after a reset restores registers that were never written, with
-       unknown values and parity.
-     - high
-     - INIT writes all 96 registers to 0 with their parity for 48 cycles after each core reset, with both
-       stalls high (section 12.2).
-     - none yet, a run with a mismatch before the first commit after a reset is planned
-   * - S4
-     - A device load goes to L2 before its bundle is compared. A later mismatch in the interval rolls both
-       cores back and the device is read twice. A wrong device address from a faulty core also reaches the
-       device.
-     - high
-     - Partly fixed. Every device load waits in the deferred-load queue until its bundle has committed, so a
-       rollback never reissues it and a wrong address is caught first (section 9.1). Still open is that the data of any load returned after its bundle has committed is lost at a later rollback, and no replay of a device
-       load's data is built.
-     - test=order for the fixed part, none for the open part
-   * - S5
-     - With the ECO a device store closes its interval at once, but the commit still waits for the previous
-       interval's apply, so the device write is held anyway.
-     - medium
-     - A close may commit while a pass runs when no pass is queued and it holds at most four log entries. It
-       becomes a queued pass, and the restore bound is checked with both passes pending (sections 6.3 and
-       11.4).
-     - ECO revision bench run (planned)
-   * - S6
-     - Self-test inverts bits of a real compared bundle and expects exactly those fields to mismatch, so a
-       real fault in an injected field of that bundle is hidden.
-     - high
-     - Injection takes place only in compare cycles with no bundle on either side, whose operands are known to
-       be zero. An ordinary stall makes such a cycle when none occurs within a period (section 7.3).
-     - test=selftest
+     - Fixed. STAGGER was chosen from the first synthesis (section 1.1).
+     - run 00-first-synthesis
 
-3 Later Findings
-----------------
+3 Findings of the Second Review
+-------------------------------
 
-The findings below came up after the second review, while the rules of the specification were worked through
-concrete cases and the RTL, the reference model and the testbench were written. Those fixed in the specification
-name the section.
+The table gives the cases of the second review.
 
 .. list-table::
    :header-rows: 1
@@ -165,76 +113,186 @@ name the section.
    * - ID
      - Failing case
      - Severity
-     - Fix, or reason for none
+     - Status and fix
+     - Covered by
+   * - S1
+     - The restore streams the 96 registers, but nothing tells the cores where to resume.
+     - high
+     - Fixed. A final beat carries the resume PC and status of the last committed bundle (section 11.2).
+     - test=rollback, test=latency
+   * - S2
+     - A deferred load is sent after a younger store to its address and returns the younger value.
+     - high
+     - Fixed. No younger store passes a deferred load (sections 9.2 and 9.3).
+     - test=order, make model (lcu_msgs)
+   * - S3
+     - A mismatch before the first commit after a reset restores registers that were never written.
+     - high
+     - Fixed. INIT writes all 96 registers to 0 with their parity after each core reset (section 12.2).
+     - test=ecc (restores of registers that only INIT wrote)
+   * - S4
+     - A device load reaches L2 before its bundle is compared, and a rollback reads the device twice.
+     - high
+     - Partly fixed. Device loads wait for their bundle's commit (section 9.1). The replay of load data after a
+       later rollback is open (F4).
+     - test=order for the fixed part
+   * - S5
+     - With the ECO a device store closes its interval at once, but the commit still waits for the previous
+       apply.
+     - medium
+     - Fixed. A close of at most four log entries may commit as a queued pass, and the restore bound is
+       derived with both passes pending (sections 6.3 and 11.4).
+     - test=filter (queued passes, then a rollback)
+   * - S6
+     - Self-test inverts bits of a real bundle, so a real fault in an injected field is hidden.
+     - high
+     - Fixed. Injection takes place only in idle compare cycles, forced by a stall when none occurs (section
+       7.3).
+     - test=selftest
+
+4 Later Findings
+----------------
+
+The table gives the findings from working the specification's rules through concrete cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Status and fix
      - Covered by
    * - D1
-     - An interval of 48 bundles writes the 48 odd registers in its first 24 bundles and the 48 even registers in
-       its last 24, two per bundle. Every entry is live. The apply reads one entry per cycle, and each entry
-       pushes two writes into one bank queue of four that drains one write per cycle, so the pass takes about 97
-       cycles. A mismatch right after this interval commits gives a restore figure of about 100 cycles, against
-       72.
+     - An interval writes the odd registers in its first 24 bundles and the even ones in its last 24. Read
+       newest first, each entry fills one bank queue, the pass takes about 97 cycles, and the restore about 100.
      - high
-     - Open. The apply has to keep both bank queues busy, for example by reading ahead to an entry for the idle
-       bank, or the restore has to take pending registers from the log.
-     - none yet, test=rollback with this pattern is planned
+     - Fixed. The apply reads the oldest entry with a live slot in the less busy bank, so a pass of 48 bundles
+       ends within about 52 cycles (section 10.2).
+     - test=rollback (48 live writes in one bank). Both passes pending with one bank is not run.
    * - D2
-     - With a writeback in every bundle, an apply that reads every log entry needs 48 read cycles for an interval
-       of 48 bundles, three to drain and one to end, and the next pass reads first two cycles later. An interval
-       then takes at least 53 cycles, and the rate is at most about 906 bundles per 1,000 cycles against 990.
+     - An apply that reads every log entry needs at least 53 cycles for 48 bundles, which caps the rate near
+       906.
      - high
-     - Live bits and a last-writer table let a pass read only entries that hold the newest writeback of some
-       register (section 10).
-     - test=workload, goal bench_bundles_per_kcycle
+     - Fixed. Live bits let a pass read only entries that hold the newest writeback of a register (section
+       10.1).
+     - test=workload
    * - D3
-     - In the sustained workload the lanes hold about 200 stores over 256 filter lines, so about half of the
-       loads may match and are deferred. Each deferred load requested an early close, so intervals closed after
-       a few bundles, and the workload ran at about 700 bundles per 1,000 cycles.
+     - With 256 filter lines about half the loads were deferred, each forced an early close, and the workload
+       ran at about 700.
      - high
-     - The filter has 1,024 saturating 2-bit counters and is cleared whenever both lanes are empty, the queue
-       has eight entries, and only a deferred device load requests an early close (sections 6.2, 9.2 and 9.4).
-     - test=workload, goal bench_bundles_per_kcycle
-   * - D4
-     - Bundles with one store each, in alternating lanes, fill both lanes with 256 bundles that hold stores. An
-       order FIFO of 128 entries overflows.
-     - medium
-     - The order FIFO has 256 entries (section 8.1).
-     - none yet
+     - Partly fixed. The filter has 1,024 lines, the queue eight entries, and only device loads close early
+       (sections 6.2, 9.2 and 9.4). The rest is P1.
+     - test=workload, test=order, test=filter
    * - D5
-     - While the L2 withholds store credits, store-less bundles keep popping, so held stores and deferred loads
-       lie more than 128 sequence numbers back and compares of sequence numbers modulo 256 give wrong answers.
+     - While store credits are withheld, held stores can lie more than 128 bundles back, and modular sequence
+       compares fail.
      - high
-     - Each deferred load records the order-FIFO position at its push and carries open and committed flags, so
-       every order test is exact (sections 2 and 9.2).
-     - none yet
-   * - D6
-     - A deferred load sent in the ROLLBACK cycle is released while the end of that cycle discards its entry,
-       returns its credit and clears the outstanding table, so the credit is counted twice and the return is not
-       marked stale.
-     - medium
-     - No deferred load is sent in the ROLLBACK cycle (section 9.2).
-     - test=latency
-   * - D7
-     - The cell estimate leaves out the address filter, the last-writer table and the live bits of the log,
-       about 3,200 flops with their logic.
-     - low
-     - The first synthesis gives the count (section 16.4).
-     - first synthesis, to be filled from run N
+     - Fixed. Deferred loads record the order-FIFO position and carry open and committed flags (sections 2 and
+       9.2).
+     - none
    * - D8
-     - A core reset shorter than about three ``ring_clk`` cycles can drop the handshake request while the ring
-       side still acts on the old one, so the core may copy the ring holding register while it changes. The copy
-       then usually fails its parity and raises CFGPARITY.
+     - A core reset of less than three ``ring_clk`` cycles can cut the handshake, so the copy may be torn.
      - medium
-     - Integration rule: ``rst_n`` stays low for at least four ``ring_clk`` cycles (Interface, section 9).
-     - none yet
+     - Fixed as an integration rule. ``rst_n`` stays low for at least four ``ring_clk`` cycles.
+     - none
    * - D9
-     - If the core domain leaves reset before the ring reset has acted, the ring side's parity error from
-       power-up crosses into the core domain and raises CFGPARITY.
+     - If the core domain leaves reset before the ring reset has acted, the power-up parity error raises
+       CFGPARITY.
      - medium
-     - Integration rule: ``rst_n`` is released only after ``ring_rst_n`` has acted (Interface, section 9).
+     - Fixed as an integration rule. ``ring_rst_n`` acts for at least three ``ring_clk`` cycles before ``rst_n``
+       is released.
      - every run, which starts in this order
-   * - D10
-     - At a rollback the deferred-load queue is discarded whole, including loads of bundles that have
-       committed. Those loads are not replayed, and their data never reaches the cores.
+
+5 Model-Checking Findings
+-------------------------
+
+The table gives the faults that the model checks of section 17.4 found in the rules as first written. Where a later
+finding above describes the same fault, its ID is given in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Status and fix
+     - Covered by
+   * - F1 (D4)
+     - Bundles with one store each, in alternating lanes, fill both lanes with 256 bundles and overflow an order
+       FIFO of 128.
+     - medium
+     - Fixed. The order FIFO has 256 entries (section 8.1).
+     - make model (lcu_msgs, reduced size). No testbench run withholds store credits over 129 such bundles.
+   * - F2
+     - A return at L2 in the decision or ROLLBACK cycle is forwarded and reaches the core after its flush.
+     - medium
+     - Fixed as an interface rule. The core discards its loads at the flush and ignores returns for ids it
+       does not hold (section 9.5).
+     - test=rollback, whose core model follows the rule
+   * - F3 (D6)
+     - A deferred load sent in the ROLLBACK cycle is neither outstanding nor stale afterwards, so its return
+       reaches a flushed core or a reissued load.
+     - medium
+     - Fixed. No deferred load is sent in the ROLLBACK cycle (section 9.2).
+     - test=latency, make model (lcu_msgs)
+   * - F4 (D10)
+     - A load of a committed bundle still deferred or at L2 at a rollback is discarded or made stale, and the
+       cores never receive its data.
      - high
-     - Open, together with the open part of S4.
-     - none yet
+     - Open. Keeping such loads through a rollback needs a core interface change, and holding the commit back
+       needs a new rule for device loads (section 9.1).
+     - none
+   * - F5
+     - A core that retires after its last restore beat while RESTORE waits for a stale load loses the bundle.
+     - medium
+     - Fixed as an interface rule. A core presents no bundle after a flush until its stall pin has been low.
+     - make model (lcu_pipe), and the testbench's core model in every run
+
+6 Testbench and Flow Findings
+-----------------------------
+
+The table gives the findings of the testbench runs and the results that miss the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Status and fix
+     - Covered by
+   * - R2-1
+     - The 2-bit filter counters clear only when both lanes are empty, which sustained traffic never gives, so
+       saturated counters accumulate and the rate falls with the length of the run.
+     - high
+     - Open. Counters of 3 bits remove the decay in the reference model (section 17.1).
+     - test=workload for its window, the reference model for long runs (852)
+   * - R2-2
+     - Each deferred-load send costs two store-release cycles on a release path that the workload loads fully,
+       so the held stores grow.
+     - high
+     - Open. Releasing the order-FIFO head in the cycle of the send would save one of the two (section 17.1).
+     - test=workload
+   * - P1
+     - The workload runs at 936 bundles per 1,000 cycles against 990.
+     - high
+     - Open. The causes are R2-1 and R2-2.
+     - test=workload, goal bench_bundles_per_kcycle
+   * - P2 (D7)
+     - The committed RTL synthesizes to 84,699 cells, about 1.8 times the planned 47,000, mostly for the filter,
+       the live bits and the last-writer table.
+     - medium
+     - Open and recorded. The plan's figure is an estimate, and the count stays below the ceiling of 94,000
+       (section 16.4).
+     - runs 00-first-synthesis and 03-placement
+   * - P3
+     - The stall loop keeps 3.9 ps of setup slack from a load credit input to ``u_ctrl.lead_stall``, against the
+       60 ps kept for the ECO term.
+     - high
+     - Open. Registering the credit pulses at the pins would remove the input delay from the loop, with one
+       cycle more of credit delay (section 5.3).
+     - run 03-placement

@@ -13,9 +13,10 @@ The block is placed in R0. A pair whose leading core lies to the east takes the 
 and east edges and keeps the bundle bits of the two edges at equal heights. Other orientations would turn the L2
 pins away from the south and are not used.
 
-The planned core is 113.2 um wide and 181.2 um tall (Lockstep Compare Unit Specification, section 15.1), and the
-die adds 2.16 um on each side, 117.5 um by 185.5 um. The die outline of the final abstract is
-to be filled from run N.
+At the floorplan of run 03-placement the core is 132.192 um wide and 211.680 um tall (Lockstep Compare Unit
+Specification, section 15.1), and the die adds 2.16 um on each side, 136.512 um by 216.000 um. The outline follows
+the synthesized area, so it can still change with the RTL until RTL freeze, when it joins the specification's
+limits. The die outline of the final abstract is not yet measured.
 
 2 Pins and Edges
 ----------------
@@ -45,35 +46,42 @@ two cores. The block leaves a band of M7 free for them, and the abstract carries
 north-south in ASAP7, so the band suits the top's buses directly.
 
 The band covers the middle third of the die width at full height, with both ends on the 64 nm M7 grid. At the
-planned outline it runs from x = 39.2 um to x = 78.3 um of the die, which gives the top 612 of the 1,836 M7 tracks
-over the block. The band's coordinates in the final abstract are to be filled from run N. South pins inside the
-band are on M5. No power via of the block crosses the band, and the block's M7 power straps stand only in the west
-and east thirds.
+floorplan of run 03-placement it runs from x = 45.504 um to x = 91.008 um of the die, which gives the top 711 of
+the 2,133 M7 tracks over the block. The band's coordinates in the final abstract are not yet measured. South pins
+inside the band are on M5. No power via of the block (V6 or V7) lies in the band, the block's M7 power straps stand
+only in the west and east thirds, and its M8 and M9 straps cross above the band.
 
 4 Power
 -------
 
-The block's supply pins VDD and VSS are M9 straps 1.6 um wide at a pitch of 17.28 um, and M8 and M9 carry only
-power. The top connects to them from its bumps or its own grid above the block. Each SRAM is budgeted at 2 mW,
-which is 18 mW for the nine macros of one instance. The power of the standard cells at the sustained workload is
-to be filled from run N.
+The block's supply pins VDD and VSS are full-height M9 straps 1.16 um wide, at a pitch of 4.32 um between two
+straps of one net, and M8 and M9 carry only power. The top connects to them from its bumps or its own grid above
+the block. Each SRAM is budgeted at 2 mW, which is 18 mW for the nine macros of one instance. On the netlist of run
+02-first-clock-tree, with the clock tree built and an input activity of 0.2, the standard cells drew 57 mW at the
+typical corner, 75 mW with the SRAMs. That figure is an estimate, and the power at the activity of the sustained
+workload is not yet measured.
 
-The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. The drop of the
-top's grid up to the block's M9 pins and the block's own drop from those pins must together stay within 3%. The
-block's own drop is to be filled from run N, and the top's share is 3% less that figure.
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. The block keeps
+1.5% per rail for its own grid, from its M9 pins down, and the top keeps the other 1.5% for its grid up to those
+pins. The database of run 02-first-clock-tree gave 1.36% on VDD and 1.73% on VSS at the typical corner, so VSS is
+0.2 points over the block's share (Lockstep Compare Unit Specification, section 15.5). The drop of the final block
+is not yet measured.
 
 5 Clocks, Resets and Test
 -------------------------
 
 ``core_clk`` runs at 850 MHz and ``ring_clk`` at 200 MHz, asynchronous to each other. Both run at 100 MHz in scan
 shift. The clock latency of the block's tree, which the top balances against its own registers, is given by the
-block's timing model and is to be filled from run N.
+block's timing model. It is not yet measured on the final block. The first clock tree, built on an earlier netlist
+in run 02-first-clock-tree, put the flop clock pins between 351 ps and 375 ps at SS, and the port registers between
+351 ps and 389 ps around a mean of 363 ps.
 
 ``rst_n`` and ``ring_rst_n`` may be asserted asynchronously and are synchronized inside the block. At power-up
-``ring_rst_n`` must act before ``rst_n`` is released, and every core-domain reset lasts at least four ``ring_clk``
-cycles (Interface, section 9). The L2 ends of the credit links must be reset by the same ``rst_n``. The ring is a
-daisy chain from ``ring_out`` of one node to ``ring_in`` of the next. Its budget gives 2.5 ns of the 5 ns ring
-cycle to each side of the block edge, so the top times a path between two instances from their timing models.
+``ring_rst_n`` is held low for at least three ``ring_clk`` cycles before ``rst_n`` is released, and every
+core-domain reset lasts at least four ``ring_clk`` cycles (Lockstep Compare Unit Interface, section 9). The L2
+ends of the credit links must be reset by the same ``rst_n``. The ring is a daisy chain from ``ring_out`` of one
+node to ``ring_in`` of the next. Its budget gives 2.5 ns of the 5 ns ring cycle to each side of the block edge, so
+the top times a path between two instances from their timing models.
 
 Each instance has 16 scan chains, ``scan_in[k]`` to ``scan_out[k]``, with the pins of a chain side by side on the
 north edge. Chains 0 to 14 are on ``core_clk`` and chain 15 is on ``ring_clk``. ``scan_en`` and ``test_mode`` are
@@ -88,19 +96,19 @@ as a fault of the alarm path (Interface, section 6).
 The rules that the logic around the block must follow are given in the Lockstep Compare Unit Interface, section 9.
 The table says where the top level checks each of them.
 
-============================================================  ==============================================
-Rule                                                          Checked in
-============================================================  ==============================================
-``rst_n`` low for at least four ``ring_clk`` cycles           reset controller of the die
-``rst_n`` released after ``ring_rst_n`` has acted             reset controller of the die
-L2 credit ends reset by the block's ``rst_n``                 top netlist
-no credit pulse before R0, at most 16 credits per link        L2 configuration and the top's testbench
-stores applied in release order, link 0 first                 L2 design
-every accepted load returned once                             L2 design
-``ring_node_id`` tied off, unique on its ring                 top netlist
-``scan_en`` and ``test_mode`` low in functional mode          top constraints
-cores follow the skid, flush and restore rules                core integration and the top's testbench
-============================================================  ==============================================
+==============================================================  ========================================
+Rule                                                            Checked in
+==============================================================  ========================================
+``rst_n`` low for at least four ``ring_clk`` cycles             reset controller of the die
+``rst_n`` released after three ``ring_clk`` cycles of reset     reset controller of the die
+L2 credit ends reset by the block's ``rst_n``                   top netlist
+no credit pulse before R0, at most 16 credits per link          L2 configuration and the top's testbench
+accesses ordered by their cycle at the L2 pins, link 0 first    L2 design
+every accepted load returned once                               L2 design
+``ring_node_id`` tied off, unique on its ring                   top netlist
+``scan_en`` and ``test_mode`` low in functional mode            top constraints
+cores follow the skid, flush, return and restart rules          core integration and the top's testbench
+==============================================================  ========================================
 
 7 Hand-off Views
 ----------------
@@ -119,5 +127,6 @@ SDC        the block's constraints for the func and shift modes
 =========  ========================================================================================
 
 The register files of the kit have no layout, so the GDS holds empty cells in their place, and figures that rest
-on their typical-only timing model are estimates. The make target and the file names of the views are
-to be filled from run N. The sign-off status of each revision is to be filled from run N.
+on their typical-only timing model are estimates. The Makefile builds the GDS of the base revision from the
+finished database. The targets for the LEF, Liberty, SPEF and SDC views and for the ECO revision are not yet
+written. Neither revision has been routed or signed off yet.

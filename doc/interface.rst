@@ -169,7 +169,8 @@ Each core delivers at most one bundle per cycle on ``rb_valid`` and ``rb_data``.
 cycle t only if its stall pin was low in cycle t-3, so it delivers at most three bundles after its stall pin
 rises. The block accepts every bundle that the core delivers under this rule. A leading bundle at the pins in
 cycle t is dropped if the state in cycle t+1 is INIT, ROLLBACK or RESTORE, which discards the bundles that a core
-skids after a flush.
+skids after a flush. After ``rs_flush`` a core presents no valid bundle until its stall pin has been low, also once
+it holds the final restore beat, because RESTORE can last beyond that beat while a stale load is still at L2.
 
 ``trail_stall`` repeats ``lead_stall`` STAGGER cycles later, except at a mismatch that leads to a rollback and at
 an alarm. Both stall pins are then high in the same cycle, at the latency given in the Specification, section 5.5.
@@ -180,6 +181,9 @@ an alarm. Both stall pins are then high in the same cycle, at the latency given 
 A return at the L2 pins in cycle t appears on ``lead_rd_valid``, ``lead_rd_id`` and ``lead_rd_data`` in cycle t+2,
 and on the trailing ports STAGGER cycles later, unless its id is stale (section 7.8). A return is not
 flow-controlled, and the core must take it in the cycle it appears.
+
+Returns can reach a core up to two cycles after its ``rs_flush``. The core discards every outstanding load at the
+flush and ignores a return whose id it holds no load for, so such a return never reaches its state.
 
 3.3 Flush and Restore
 ~~~~~~~~~~~~~~~~~~~~~
@@ -211,6 +215,9 @@ A load is released on link k when its valid is high, and each load takes one loa
 when its bundle is popped. A fresh load is at the pins in the cycle after its bundle is popped. A deferred load is
 at the pins at least one cycle after the last older store and before every younger store (section 7). A device
 load (attr bit 0 set) is released only after its bundle has committed.
+
+A load and a store to the same address never reach the L2 pins in the same cycle, so the L2 sees their order from
+the cycles of arrival alone.
 
 4.3 Credits
 ~~~~~~~~~~~
@@ -337,10 +344,10 @@ least two cycles after the load.
 
 A device load waits until its bundle has committed and every older store has been released. Device loads leave the
 deferred-load queue one per cycle in program order, so device loads and device stores reach the L2 in program
-order. A rollback never reissues a device load. The data of a load that returns after its bundle has committed is
-lost at a later rollback, and no replay of it is built (Lockstep Compare Unit Design Review, S4). A rollback also
-discards every deferred load, those of committed bundles included, and these are not sent again (Design Review,
-D10).
+order. A rollback never reissues a device load. A rollback discards every deferred load, those of committed
+bundles included, and marks every outstanding load stale, and the block sends neither again. The data of a load
+that has not reached the cores at a rollback is therefore lost to them, and no replay of it is built (Lockstep
+Compare Unit Design Review, S4 and F4).
 
 7.4 The Two Store Links in One Cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,18 +475,20 @@ The rules below bind the logic around the block.
 
 * ``rst_n`` stays low for at least four ``ring_clk`` cycles (20 ns, 18 ``core_clk`` cycles), so that the
   configuration handshake is never cut while a copy is taken.
-* At power-up ``rst_n`` is released only after ``ring_rst_n`` has acted, so that no parity error of the
-  uninitialized ring domain reaches the core domain.
+* At power-up ``ring_rst_n`` is held low for at least three ``ring_clk`` cycles, and ``rst_n`` is released only
+  after that, so that no parity error of the uninitialized ring domain reaches the core domain.
 * The L2 ends of the credit links are reset by the same ``rst_n`` as the block. The L2 sends no credit pulse
   before R0, then returns its full credit count as pulses, and grants at most 16 credits per link.
-* The L2 applies stores in release order, link 0 before link 1 in one cycle, and answers each load with the newest
-  store before it at its pins.
+* The L2 orders accesses by the cycle in which they reach its pins. It applies stores in release order, link 0
+  before link 1 in one cycle, and answers each load with the newest store that reached its pins in an earlier
+  cycle.
 * The L2 returns every load that it accepts, and none that a reset has cut off. The block takes one return per
   cycle against two load links, so the L2 should return a load credit no earlier than the load's data.
 * ``ring_node_id`` is tied off at the die level to a number that is unique on its ring, and is timed as a ring
   input.
 * ``scan_en`` and ``test_mode`` are held low in functional operation.
-* Each core follows the skid rule of section 3.1, discards its work in flight on ``rs_flush``, and drops a return
-  for a load that it has flushed.
+* Each core follows the skid rule of section 3.1, discards its work in flight and its outstanding loads on
+  ``rs_flush``, ignores a return whose id it holds no load for, and presents no bundle after a flush until its
+  stall pin has been low.
 * The M7 band over the middle third of the block is left to the top level. Its coordinates are given in the
   Lockstep Compare Unit Integration Notes, section 3.

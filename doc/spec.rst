@@ -32,14 +32,22 @@ same level, ``lcu_eco``.
 ~~~~~~~~~~~
 
 The stagger is the package parameter ``lcu_pkg::STAGGER``, with the legal values 1, 2 and 3. Every rule in this
-specification holds for any legal value. Each cycle of stagger holds about 1,050 flops (bundle, read return and
-restore stream) and moves about 2,000 cells. The value is set once, after the first synthesis, to the one whose
-cell count comes nearest the planned 47,000 cells.
+specification holds for any legal value. The value was set once, after the first synthesis, to the one whose cell
+count came nearest the planned 47,000 cells. The table gives the counts of that synthesis (run
+00-first-synthesis), which was made from the RTL before the log live bits, the 1,024-line filter and the
+eight-entry deferred-load queue went in.
 
-.. important::
+=======  =================  ======
+STAGGER  Cells with macros  Flops
+=======  =================  ======
+1        57,170             11,772
+2        60,306             12,824
+3        62,938             13,876
+=======  =================  ======
 
-   STAGGER = 2. This is the planned value and stands until the first synthesis decides
-   (to be filled from run N).
+Each cycle of stagger holds 1,052 flops (bundle, read return and restore stream) and moves about 2,900 cells,
+against the plan's estimate of about 2,000. All three values lie above 47,000 and STAGGER = 1 lies nearest, so
+the block is built with STAGGER = 1.
 
 After a core-domain reset and after a restore, the leading stall falls first and the trailing stall STAGGER cycles
 later, which sets up the stagger.
@@ -56,9 +64,9 @@ Ingress            lcu_ingress               leading ingress register and 4-entr
 Stagger            lcu_stagger, lcu_delay    STAGGER stages of the leading bundle, delay lines toward the trailing core
 Compare            lcu_compare, lcu_trc      operand stage, two-rail trees, field mismatch register
 Controller         lcu_ctrl                  state, sequence numbers, interval record, counters, stall and alarm flops
-Store buffer       lcu_stbuf                 4 x fakeregfile_128x64, order FIFO in flops
-Load queue         lcu_ldq                   deferred-load queue, address filter, outstanding and stale id tables
-Writeback log      lcu_wblog                 3 x fakeregfile_128x64, written masks, apply pipeline
+Store buffer       lcu_stbuf                 4 x fakeregfile_128x64, 256-entry order FIFO in flops
+Load queue         lcu_ldq                   8-entry deferred-load queue, 1,024-line address filter, outstanding and stale id tables
+Writeback log      lcu_wblog                 3 x fakeregfile_128x64, live bits, last-writer table, written masks, apply pipeline
 Committed state    lcu_cstate                2 x fakeregfile_64x64, 96 parity flops, resume PC and status
 Ring node          lcu_ring                  ring hop, configuration registers with parity, ring side of the handshake
 Configuration      lcu_cfg_core              core-domain configuration copy, core side of the handshake
@@ -189,7 +197,10 @@ it. A LIN bundle is accepted, and takes its sequence number, in the cycle in whi
 holds four bundles and nothing leaves it, the LIN bundle is lost and the alarm is raised with cause PROTOCOL.
 
 In INIT, ROLLBACK and RESTORE, SKID is emptied and the LIN bundle is dropped every cycle, so the bundles that the
-cores skid after a flush are discarded. In HOLD no pop takes place, and LIN still pushes into SKID.
+cores skid after a flush are discarded. In HOLD no pop takes place, and LIN still pushes into SKID. A core that
+has been flushed presents no bundle until its stall pin has been low (Lockstep Compare Unit Interface, section
+3.1), because RESTORE can outlast the final restore beat while a stale load is outstanding, and a bundle
+delivered then would be dropped.
 
 5.2 Pop
 ~~~~~~~
@@ -229,6 +240,12 @@ only in a cycle whose stall pin is already high, so a core that skids three bund
 The counters, the pop, the next occupancy and the next stall form one recurrence that must settle in one clock. It
 is the critical path of the block and keeps at least 60 ps of setup slack in the base revision, because the change
 of section 14 adds a term to it. Any restructuring of it must stay cycle-exact against the reference model.
+
+In the placement of run 03-placement the worst path into ``u_ctrl.lead_stall`` starts at the load credit input
+``l2_credit_ld[1]`` (590 ps input delay) and passes the credit terms of the forecast, with 3.9 ps of slack at SS.
+That is short of the 60 ps and is open (Lockstep Compare Unit Design Review, P3). Registering the credit pulses at
+the pins would remove the input delay from the loop, but it delays every credit by one cycle, which the reference
+model must follow.
 
 5.4 Trailing Stall
 ~~~~~~~~~~~~~~~~~~
@@ -300,7 +317,9 @@ The idle counter is cleared by a pop and while the open interval is empty. The i
 on retirement that has stopped. With no apply pass running, no older store waiting and credits available, the
 store of the last popped bundle reaches the L2 pins 20 + B cycles after its pop, where B is the number of bundles
 with stores in its interval up to and including its own (16 idle cycles, the fix, the commit, then one bundle per
-cycle and two cycles to the pins). A running apply pass delays the commit by its remaining cycles.
+cycle and two cycles to the pins). A running apply pass delays the commit by its remaining cycles. The testbench
+measures 65 cycles from the last pop to the store at the pins in run order, where retirement stops right after a
+store, and checks a bound of 120.
 
 A normal deferred load requests no close. It waits for its older stores, which are released after the interval
 closes by its size or by the idle term. Only a device load, which also needs its own bundle committed, closes the
@@ -364,26 +383,30 @@ other states results are ignored.
      - alarm SECOND
 
 A first mismatch in the cycle of a commit still sets the second-mismatch flag, because the mismatching bundle
-belongs to the new interval. A rollback decision takes precedence over a ring hold request in the same cycle, and
-an alarm takes precedence over both, so an alarm in the cycle of a rollback decision enters HOLD and issues no
-flush.
+belongs to the new interval. The flag set by a rollback is cleared by the first commit after it, which can come
+some cycles after RESTORE has ended, so a second mismatch in the replayed bundles before that commit raises the
+alarm. A rollback decision takes precedence over a ring hold request in the same cycle, and an alarm takes
+precedence over both, so an alarm in the cycle of a rollback decision enters HOLD and issues no flush.
 
 7.3 Self-Test Injection
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Self-test is set up through CONTROL[4] (inject enable), INJ_MASK[8:0], INJ_BIT[4:0] and INJ_PERIOD[15:0]. A period
-counter runs from 0 to INJ_PERIOD while inject enable is set and the state is RUN. When it reaches a non-zero
-INJ_PERIOD the injection is armed and the counter restarts from 0, so an arm comes every INJ_PERIOD+1 such cycles.
-The counter keeps counting while armed, and clearing inject enable does not clear an arm. An armed injection fires
-in the first RUN cycle in which both compare operands are invalid (TIN and the last stagger stage both hold no
-bundle). In that cycle bit INJ_BIT above the field's LSB of the trailing operand is inverted in each field that
-INJ_MASK selects, the result carries the injected tag, and the arm is cleared. The result is checked against
-INJ_MASK as configured in the result cycle.
+counter runs while inject enable is set and the state is RUN. In a cycle in which the counter is equal to or above
+a non-zero INJ_PERIOD the injection is armed and the counter restarts from 0, so an arm comes every INJ_PERIOD+1
+such cycles, and lowering INJ_PERIOD below the running count arms at once. The counter keeps counting while armed,
+and clearing inject enable does not clear an arm. An armed injection fires in the first RUN cycle in which both
+compare operands are invalid (TIN and the last stagger stage both hold no bundle). In that cycle bit INJ_BIT above
+the field's LSB of the trailing operand is inverted in each field that INJ_MASK selects, the result carries the
+injected tag, and the arm is cleared. The result is checked against INJ_MASK as configured in the result cycle.
 
 If the counter reaches INJ_PERIOD again while the injection is still armed, the self-test stall request rises and
 stays until the injection fires. When the counter reaches INJ_PERIOD in the cycle in which the injection fires, a
-new arm is set and no stall request rises. Note that lowering INJ_PERIOD below the running count delays the next
-arm until the 16-bit counter wraps, 65,536 cycles later.
+new arm is set and no stall request rises.
+
+In a fault-free block an injected result always equals INJ_MASK. SELFTEST can therefore be raised from the pins
+only by changing INJ_MASK between an injection (cycle 1) and the check of its result (cycle 3), which the testbench
+does to reach the check.
 
 Injecting into a compared bundle would lose the real compare of the injected bits for that bundle. Injection is
 therefore limited to cycles with no bundle on either side, where both operands are known to be zero, so an
@@ -402,7 +425,8 @@ Interface, section 5.3.
 On an alarm in cycle t the state becomes HOLD by alarm at the end of t, both stall pins are high from t+1, and
 ``alarm_p`` and ``alarm_n`` are 1 and 0 from t+1 until a core-domain reset. The two outputs come from two separate
 flops. In HOLD by alarm no result is taken and no interval commits, while committed stores keep draining and the
-apply keeps running. Alarms are taken in every state, INIT included, and an alarm ends INIT.
+apply keeps running. Alarms are taken in every state, INIT included, and an alarm ends INIT. A commit in the cycle
+of an alarm still takes place, and the state then becomes HOLD by alarm.
 
 When several errors occur in one cycle, STATUS shows the lowest alarm code, and the recorder takes MISMATCH if a
 first mismatch is among them, else the lowest alarm code. A field vector is recorded for MISMATCH, SECOND and
@@ -481,9 +505,12 @@ the pins in the next cycle.
 
 Every device load is deferred until its bundle has committed. A device read issued before its bundle commits could
 be repeated by a rollback. With the wait for the commit, a rollback never reissues a device read, and a device
-read from a wrong address of a faulty core is caught by the compare first. The data of any load that returns after
-its bundle has committed is still lost at a later rollback, because the restore carries no load data. The Lockstep
-Compare Unit Design Review lists this as open (S4).
+read from a wrong address of a faulty core is caught by the compare first.
+
+At a rollback every deferred load is discarded, those of committed bundles included, and every outstanding load
+becomes stale. A load whose data has not reached the cores when a rollback happens is therefore lost to them,
+because the cores resume after its bundle when that bundle has committed, and the restore carries no load data.
+This weakness is open (Lockstep Compare Unit Design Review, S4 and F4).
 
 9.2 Deferred-Load Queue
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,7 +528,8 @@ commit sets for every entry whose open flag is clear. The head is sent in cycle 
 * the state is not ROLLBACK, whose end discards every entry
 * the pop in cycle c does not release a fresh load on the same link
 
-The head goes to the ``l2_ld`` link of its slot and is at the pins in c+1. At most one entry is sent per cycle.
+The head goes to the ``l2_ld`` link of its slot and is at the pins in c+1. At most one entry is sent per cycle,
+and a load deferred in cycle c is not sent from the DQ in the same cycle.
 The recorded position lets the order rule below hold back younger stores. Without it a deferred load could be sent
 after a younger store to its address and return that store's value.
 
@@ -515,14 +543,23 @@ credit returned.
 9.4 Address Filter
 ~~~~~~~~~~~~~~~~~~
 
-The filter has 1,024 counters of 2 bits, indexed by addr[15:6] of 64-byte lines. A counter gains one for each
-store written at a pop (both lanes may add to one counter in one cycle) and loses one for each store whose release
-data is decoded, in cycle c+1 of its release and by the decoded address. A counter saturates at 3, and a saturated
-counter no longer decrements. A load may match when the start-of-cycle counter of its line is not zero. The whole
-filter is cleared at the end of every cycle that starts with both lanes empty, and a pop in that cycle adds its
-stores after the clear. The filter therefore never misses a held store, and a saturated line stays marked until
-the lanes drain. Stores discarded at a rollback are not subtracted, and RESTORE returns to RUN only after such a
-clear.
+The filter has 1,024 counters of 2 bits, indexed by addr[15:6] of 64-byte lines. A counter counts the held bundles
+that have at least one enabled store whose address selects it. A pop adds one to each distinct counter that its
+bundle's stores select, and the decode of a released bundle, in cycle c+1 of its release, subtracts one from each
+distinct counter that its decoded store addresses select. Two stores of one bundle in different lines with the same
+index therefore add one. A load may match when the start-of-cycle counter of its line is not zero.
+
+A counter saturates at 3 and then stays at 3. In one cycle a counter with the start value v, u increments and d
+decrements becomes 3 if v is 3, and min(3, v + u - d) otherwise. The whole filter is cleared at the end of every
+cycle that starts with both lanes empty. In such a cycle the decrements are dropped, because a released store can
+still be in decode while both lanes are empty, and a pop in that cycle adds its stores to the cleared filter. The
+filter therefore never misses a held store, and a saturated line stays marked until the lanes drain. Stores
+discarded at a rollback are not subtracted. RESTORE returns to RUN only after a clear in the ROLLBACK cycle or
+later.
+
+Under sustained traffic the lanes are never both empty, so saturated counters accumulate, and the share of loads
+that may match grows with the length of the run. This is open (Lockstep Compare Unit Design Review, R2-1), and
+section 17.1 gives its effect on the rate.
 
 9.5 Outstanding Load Ids
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,9 +568,16 @@ The block keeps an outstanding table and a stale table of 256 bits each, indexed
 fresh or from the DQ, sets its outstanding bit at the end of its send decision cycle. A return with
 ``l2_rd_valid`` in cycle t whose id is stale is dropped toward both cores and clears the stale bit. Any other
 return clears the outstanding bit and is forwarded, with ``lead_rd`` at the pins in t+2 and ``trail_rd`` STAGGER
-cycles later. A return whose id is neither outstanding nor stale is forwarded too. At ROLLBACK every outstanding
-id becomes stale and the outstanding table is cleared. RESTORE returns to RUN only when no id is stale, so a
-reissued load never takes an old return.
+cycles later. A return whose id is neither outstanding nor stale is forwarded too. The stale lookup uses the
+start-of-cycle table, and a send and a return of one id in one cycle leave the id outstanding. At the end of the
+ROLLBACK cycle every outstanding id becomes stale and the outstanding table is cleared. RESTORE returns to RUN only
+when no id is stale, so a reissued load never takes an old return.
+
+A return at the L2 pins in the decision cycle or in the ROLLBACK cycle is still forwarded and clears its
+outstanding bit, so it reaches the leading core up to two cycles after ``lead_rs_flush``, and the trailing core
+likewise. The core discards every outstanding load at the flush and ignores a return whose id it holds no load for
+(Lockstep Compare Unit Interface, section 3.2). Dropping these returns inside the block instead would need the
+stale marking one cycle earlier and a clear of both return stages.
 
 10 Writeback Log and Apply
 --------------------------
@@ -560,23 +604,34 @@ pending mask (PEND) at the commit.
 
 Each entry has two live bits, one per slot, in flops. A last-writer table of 96 entries (entry index, slot and a
 valid bit) points at the newest writer of each register in the open interval, and every valid bit clears at
-closing_fix. On a pop with a writeback to idx below 96, the live bit of the previous writer of idx in the open
-interval clears, the table points at the new writer, and the new slot's live bit sets. Because wb1 follows wb0,
-wb0 is dead at once when both write one register. A slot with en low or idx of 96 or more is never live. Each
-register written in an interval therefore has exactly one live slot.
+closing_fix and at the end of the ROLLBACK cycle. On a pop with a writeback to idx below 96, the live bit of the
+previous writer of idx in the open interval clears, the table points at the new writer, and the new slot's live bit
+sets. Because wb1 follows wb0, wb0 is dead at once when both write one register. A slot with en low or idx of 96
+or more is never live. Each register written in an interval therefore has exactly one live slot.
+
+A pop in a fix cycle belongs to the new interval and is looked up in the cleared table, so it never clears a live
+bit of the closing interval. The clear at a rollback keeps a pointer into a discarded entry from clearing a live
+bit of a new entry at the same log index. Each entry also keeps, beside each live bit, the bank of the slot's
+register (idx[0]).
 
 10.2 Apply
 ~~~~~~~~~~
 
-A pass reads its entries that hold a live slot, newest first, and skips the others at no cost, so it writes each
-pending register once. The table gives its pipeline.
+A pass reads only its entries that hold a live slot and skips the others at no cost, so it writes each pending
+register once. In every R-stage cycle it reads the oldest unread entry, in range order from the pass's first
+entry, that has a live slot in the preferred bank, or else the oldest unread entry with a live slot in the other
+bank. The preferred bank is the odd bank when the even bank queue holds more writes than the odd one at the start
+of the cycle, and the even bank otherwise. Because each register has one live slot per pass, the read order does
+not change the result, and this order keeps both bank queues busy. A pass with L live entries, E live slots in the
+even bank and O in the odd bank ends within about max(L, E, O) + 4 cycles of its first read, which is at most
+about 52 cycles for an interval of 48 bundles. The table gives the pipeline.
 
 =====  =====  ===================================================================================================
 Stage  Cycle  Action
 =====  =====  ===================================================================================================
-R      c      read the newest unread live entry of the pass when M is free or empties in c
+R      c      read the live entry chosen by the bank rule when M is free or empties in c
 M      c+1    decode and correct the entry (a double-bit error raises DBE), move it into Q at the end if Q is free or empties
-Q      q      push a write for each live slot, slot 1 first
+Q      q      push a write for each live slot, slot 1 first, except a slot whose decoded idx is 96 or more, which can only follow a double-bit error
 W      any    each bank queue writes its head to its macro at address idx >> 1 in every cycle that it starts non-empty, and PEND[idx] clears and the parity flop is written at the end of that cycle
 =====  =====  ===================================================================================================
 
@@ -626,9 +681,10 @@ the last committed bundle (its next PC), and that bundle's status.
 ~~~~~~~~~~~~~~~~~~~
 
 RESTORE ends, with RUN from the next cycle, in the first cycle that starts with the final beat at the leading pins
-or earlier, no load id stale, and the filter cleared. A last stale id or a filter clear in cycle t therefore
-allows the end from t+1. With nothing else pending, a final beat issued in cycle c is at the leading pins in c+2,
-the state is RUN from c+3 and ``lead_stall`` is low from c+3, unless a resource term of section 5.3 holds it. The
+or earlier, no load id stale, and the filter cleared. The first term is a flag, set when the ``lead_rs`` registers
+load the final beat and cleared on entry to ROLLBACK. A last stale id or a filter clear in cycle t therefore allows
+the end from t+1. With nothing else pending, a final beat issued in cycle c is at the leading pins in c+2, the
+state is RUN from c+3 and ``lead_stall`` is low from c+3, unless a resource term of section 5.3 holds it. The
 trailing stall falls STAGGER cycles later.
 
 11.4 Restore Timing
@@ -652,9 +708,14 @@ Cycle                  Event
 The restore figure is then 52 + STAGGER cycles. With an apply pending, a register that the pass writes in cycle w
 (counted as above) is ready in w+1, and if it is the last register to become ready the figure is w + 1 + STAGGER.
 At a rollback at most two passes are pending, a running pass of up to 48 entries, which can start its reads as
-late as cycle 4, and a queued pass of at most four entries. The Lockstep Compare Unit Design Review, finding D1,
-gives a writeback pattern for which the figure exceeds its limit. The measured worst case is
-to be filled from run N.
+late as cycle 4, and a queued pass of at most four entries. With the read order of section 10.2 the running pass
+ends by about cycle 56. The queued pass holds at most eight writes, and if all of them fall in one bank it ends
+about 12 cycles later. The last register is then ready by about cycle 69, and the figure is about 70 cycles at
+STAGGER = 1, within the limit by a small margin. The testbench does not run this case with both passes pending.
+
+The testbench measures 53 cycles with no apply pending (runs latency, ecc and filter) and 56 cycles at worst (run
+rollback), where the restore runs beside the whole apply of an interval whose 48 live writes all fall in the even
+bank.
 
 12 Committed State
 ------------------
@@ -702,9 +763,18 @@ registers return the snapshot. The ring-side parity error register loads at the 
 with the OR of the four register checks, and reaches the controller through two ``core_clk`` flops. The check of
 the core copy is combinational, so the controller sees a bad copy in the first cycle after the copy loads.
 
+The data synchronizers of the handshake (req into the ring domain, ack and the ring-side parity error into the
+core domain) have no reset and sample in every cycle, reset included. The core holding register has no reset
+either and keeps its value through a core-domain reset. The snapshot is a ring-domain register, so a core-domain
+reset alone does not clear it, and the first handshake after that reset refreshes it with the recorder's reset
+values.
+
 A ring-domain reset returns the configuration to its defaults in both domains. The ring holding register takes the
 defaults during the reset, and the core copy follows through the handshake, possibly while the ring domain is
-still in reset. Keeping the last copy instead would need handshake state without a defined value at power-up.
+still in reset. Keeping the last copy instead would need handshake state without a defined value at power-up. At
+power-up the ring-domain reset must act before the core-domain reset is released, because the ring-side parity
+error of the uninitialized registers would otherwise reach the core domain and raise CFGPARITY (Lockstep Compare
+Unit Interface, section 9).
 
 The error recorder lives in the core domain and is reset with it alone. It keeps the first error's code, field
 vector and compared-bundle count, and saturating counts of unexpected mismatches, corrected codewords and
@@ -721,8 +791,10 @@ delivered.
 
 The ECO is made after netlist freeze as a script on the frozen routed database, with the RTL and test changes as
 patches in ``eco/``. The clock tree stays frozen and at most 250 cells may be added or moved. New flops join
-existing clock leaves and scan chains. Spare gates and spare flops, already on the clock tree and in the scan
-chains, are placed beside the controller and the store-buffer pointers at floorplan time. The ECO revision is
+existing clock leaves and scan chains. Two groups of spare cells are placed at floorplan time, one at the centre
+of the controller's registers and one at the centre of the registers that drive the store macros' address pins.
+Each group holds six scan flops on ``core_clk``, already in the scan chains with their data input tied low, and
+14 gates (three NAND2, three NOR2, two INV, two AO22, two OAI21 and two BUF) with tied inputs. The ECO revision is
 proved equivalent to the patched RTL and signed off against the same limits.
 
 15 Floorplan
@@ -732,23 +804,26 @@ proved equivalent to the patched RTL and signed off against the same limits.
 ~~~~~~~~~~~~
 
 The core is a rectangle whose north-south side is 1.6 times its east-west side, sized for 46% utilization of
-standard cells and macros. The figure is low because the block is wire-bound and holds macros. The table derives
-the planned outline.
+standard cells and macros. The figure is low because the block is wire-bound and holds macros. The floorplan takes
+the areas from the synthesized netlist, and the table derives the outline of the netlist of run 03-placement.
 
-==================================  =================  ==========================================
+==================================  =================  ===============================================
 Item                                Value              Derivation
-==================================  =================  ==========================================
+==================================  =================  ===============================================
 store buffer and log macros         1,966.3 um²        7 x 8.36 um x 33.60 um
 committed-state macros              468.2 um²          2 x 8.36 um x 28.00 um
-standard cells                      7,000 um²          estimate for about 40,000 cells
-cells and macros                    9,434 um²          sum
-core area                           20,510 um²         sum / 0.46
-east-west side                      113.2 um           sqrt(20,510 / 1.6)
-north-south side                    181.2 um           1.6 x 113.2
-==================================  =================  ==========================================
+standard cells                      10,457.2 um²       synthesis, 84,699 cells with the macros
+cells and macros                    12,891.6 um²       sum
+core area                           28,025 um²         sum / 0.46
+east-west side                      132.192 um         sqrt(area / 1.6), down to a multiple of 0.432 um
+north-south side                    211.680 um         1.6 x east-west, up to a multiple of 2.16 um
+==================================  =================  ===============================================
 
-The first synthesis gives the real standard-cell area, and the outline joins the specification's limits at RTL
-freeze. The outline from synthesis is to be filled from run N.
+The east-west side is a multiple of the site width and of the M5 pitch, and the north-south side a multiple of the
+row height and of the M4 pitch. The core is then 27,982.4 um² with an aspect of 1.601 and 46.1% utilization, and
+the die adds 2.16 um on every side, 136.512 um by 216.000 um. After placement and repair, with port buffers, tap
+cells, spares and repair buffers, the utilization is 53.0%. The plan's outline of about 113 um by 181 um rested on
+the cell estimate of section 16.4. The outline joins the specification's limits at RTL freeze.
 
 15.2 Regions
 ~~~~~~~~~~~~
@@ -758,16 +833,41 @@ The regions follow the data flow, as the table gives.
 =============  =====================================================================================================
 Region         Contents
 =============  =====================================================================================================
-west third     leading ingress, skid FIFO and stagger line flowing east, leading output registers along the west edge
-middle third   compare trees, controller and the stall loop
-east third     trailing ingress register, trailing delay lines and output registers along the east edge
-south          store-buffer macros near the store pins with release and ECC logic between, log and committed-state macros in a row above, load release toward the south-west, read return in the south middle
+west third     leading ingress, skid FIFO and stagger line flowing east, leading output registers along the west edge, the lane 0 store macros and the committed-state macros
+middle third   compare trees, controller and the stall loop, load release and read return toward the south, no macro
+east third     trailing ingress register, trailing delay lines and output registers along the east edge, the lane 1 store macros and the log macros
 north strip    ring node, configuration, recorder, synchronizers, alarm flops
 =============  =====================================================================================================
 
-Macros stay in R0 or MY, so that their pins, all on the left edge on M4, face the logic they serve. Channels are
-left for pin access and carry soft placement blockages. Each macro input needs room for about five hold buffers,
-because the macro pins need about 50 ps of hold at every corner.
+The macros stand in pairs, each pair centred in its third and facing across a channel of about 10.6 um. The first
+row stands above the core's south edge by 9% of the core height, at least 14 um, which leaves room for the release
+and ECC logic between the store macros and the south pins. The table gives the arrangement, with the lower left
+corner of each macro in die coordinates from run 03-placement.
+
+==========  ======  ===  ===========  ==================
+Macro       Third   Row  Orientation  Corner (um)
+==========  ======  ===  ===========  ==================
+u_st0_lo    west    1    MY           10.368, 21.600
+u_st0_hi    west    1    R0           29.376, 21.600
+u_cs_even   west    2    MY           10.368, 62.640
+u_cs_odd    west    2    R0           29.376, 62.640
+u_st1_lo    east    1    MY           98.928, 21.600
+u_st1_hi    east    1    R0           118.368, 21.600
+u_log0      east    2    MY           98.928, 62.640
+u_log1      east    2    R0           118.368, 62.640
+u_log2      east    3    MY           98.928, 103.680
+==========  ======  ===  ===========  ==================
+
+The plan put the log and committed-state macros in one row in the middle of the block. An analysis of a stub of the
+block with that row gave 55.7 mV (8.0%) of static drop at the log macros, because no power via may cross the M7
+band (section 15.4) and their current could leave only sideways on M6. The macros were therefore moved to the west
+and east thirds (run 01-first-placement), which brought the stub to 27.1 mV with the same grid and to 5.9 mV with
+the grid of section 15.5.
+
+Macros stay in R0 or MY, so that their pins, all on the left edge on M4, face the channel and the logic they serve.
+The channels carry soft placement blockages, which keep the placer out and let repair and hold buffers in. Each
+macro input needs room for about five hold buffers, because the macro pins need about 50 ps of hold at every
+corner.
 
 15.3 Pins
 ~~~~~~~~~
@@ -775,56 +875,85 @@ because the macro pins need about 50 ps of hold at every corner.
 Each port group is placed on one edge. Bit i of ``lead_rb_data`` and of ``trail_rb_data`` are at the same height
 on the west and east edges, so both copies of a bit meet at the compare on one horizontal line, and the outputs to
 the two cores are mirrored alike. On the west and east edges the inputs are on M6 and the outputs on M4, each
-group spread over the full height of the core. North and south pins are on M5, and no pin is on M7. Pins of one
-layer stand at least two tracks apart. The table compares the pins of each edge and layer with the tracks that the
-edge offers at the planned outline.
+group spread evenly from 1 um inside the core corners. North and south pins are on M5, and no pin is on M7. Pins
+of one layer stand at least two tracks apart. The table compares the pins of each edge and layer with the tracks
+that the edge offers.
 
-===========  =====  ======  =====  ======  ===========
-Edge         Pins   Length  Layer  Tracks  Tracks used
-===========  =====  ======  =====  ======  ===========
-west in      641    181 um  M6     2,831   23%
-west out     411    181 um  M4     3,775   11%
-east in      641    181 um  M6     2,831   23%
-east out     411    181 um  M4     3,775   11%
-south        605    113 um  M5     2,358   26%
-north        80     113 um  M5     2,358   3%
-===========  =====  ======  =====  ======  ===========
+===========  =====  ========  =====  ======  ===========
+Edge         Pins   Length    Layer  Tracks  Tracks used
+===========  =====  ========  =====  ======  ===========
+west in      641    211.7 um  M6     3,307   19%
+west out     411    211.7 um  M4     4,410   9%
+east in      641    211.7 um  M6     3,307   19%
+east out     411    211.7 um  M4     4,410   9%
+south        605    132.2 um  M5     2,754   22%
+north        80     132.2 um  M5     2,754   3%
+===========  =====  ========  =====  ======  ===========
 
 Every edge stays below the half of its tracks that the two-track spacing allows. The south edge is ordered from
 west to east as the load links, store link 0, the credits and the read return, and store link 1. The north edge
-holds the ring, the alarm, the clocks and the resets in its middle, with ``core_clk`` at the centre, and the scan
-pairs, ``scan_in[k]`` beside ``scan_out[k]``, on both sides.
+holds the ring, the alarm, the clocks and the resets in its middle at a pitch of 0.192 um, with ``core_clk`` at the
+centre, and the scan pairs, ``scan_in[k]`` beside ``scan_out[k]``, chains 0 to 7 to the west and 8 to 15 to the
+east.
 
 15.4 Layers and the M7 Band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals use M1 to M7, and M8 and M9 carry power. The top level reserves a third of the M7 tracks for the pair's L2
 buses, which cross over the block between the cores. The block leaves that third free as one routing obstruction
-on M7 over the middle third of the die width, at full height, with both ends on the 64 nm M7 grid. The die adds a
-margin of 2.16 um to each side of the core, so at the planned outline the die is 117.5 um wide and the band runs
-from x = 39.2 um to x = 78.3 um, 612 of the 1,836 vertical M7 tracks. South pins in the band use M5. The M7 power
-straps stand only in the west and east thirds, so no power shape or via crosses the band, and M6 carries the
-supply current across it.
+on M7 from a third to two thirds of the die width, at full height, with both ends on the 64 nm M7 grid. At the
+floorplan of run 03-placement the band runs from x = 45.504 um to x = 91.008 um of the die, 711 of the 2,133
+vertical M7 tracks. South pins in the band use M5. The M7 power straps stand only in the west and east thirds, so
+no power shape or via (V6 or V7) lies in the band, and M6 carries the supply current across it. The M8 and M9
+straps cross above the band through V8 only.
 
 15.5 Power Grid
 ~~~~~~~~~~~~~~~
 
-The grid is built from M1 to M9, with the block's supply pins VDD and VSS on M9. The table gives its straps.
+The grid is built from M1 to M9, with the block's supply pins VDD and VSS on M9. The table gives its straps, with
+the pitch between two straps of one net.
 
-=====  ========  ========  ==================================================================
+=====  ========  ========  ====================================================================
 Layer  Width     Pitch     Where
-=====  ========  ========  ==================================================================
+=====  ========  ========  ====================================================================
 M1     18 nm     0.54 um   followpins on every row
 M2     18 nm     0.54 um   followpins on every row
-M5     0.12 um   4.32 um   whole core, and at 2.16 um over each macro to reach its M4 bars
-M6     0.288 um  8.64 um   whole core
-M7     0.544 um  8.64 um   west and east thirds only, clear of the band
-M8     1.6 um    17.28 um  whole core
-M9     1.6 um    17.28 um  whole core, the supply pins
-=====  ========  ========  ==================================================================
+M5     0.12 um   2.16 um   whole core, and over each macro to reach its M4 supply bars
+M6     0.288 um  4.32 um   whole core
+M7     0.288 um  4.32 um   west and east thirds only, clear of the band
+M8     1.16 um   4.32 um   whole core
+M9     1.16 um   4.32 um   whole core, the supply pins
+=====  ========  ========  ====================================================================
 
-The straps are sized for the IR-drop limit of 3% per rail, with 2 mW for each SRAM (18 mW for the nine macros).
-The derivation of the pitch from the block's current is to be filled from run N.
+The IR-drop limit is 3% per rail, 21.0 mV at the 0.70 V of the power corner. The drops of the block and of the top
+level add, so the block's own grid is held to 1.5% (10.5 mV) and the top keeps the other 1.5%. The nine SRAMs are
+budgeted at 2 mW each, 18 mW in all. A stub of the block (27,900 cells with the nine macros) drew 2.3 uA/um² of
+cell area at an input activity of 0.2, so the full block draws about 2.4 uA/um² of cells.
+
+No V6 or V7 may lie in the band, so every cell in the middle third is fed sideways along M6 from the M7 straps at
+the band edges. An M6 strap of pitch p fed from one end over half the band width L drops J p r L² / 2. With
+J = 2.4 uA/um², p = 4.32 um, r = 1.32 ohm/um for a 0.288 um strap and L = 19 um, this is 2.5 mV, and every other
+level of the grid adds 0.02 to 0.2 mV by the same formula. The band path is therefore the one to size, and the
+pitch of the M7 straps in the side thirds and of M8 and M9, which feed the band edges, decides the drop. The table
+gives the worst VDD drop of the stub for the main grids tried (OpenROAD, typical corner, 2 mW per macro), with
+width and pitch in um.
+
+============  ==========  ===========  ===========  ===========  ===============
+Grid          M5          M6           M7           M8 and M9    Worst drop
+============  ==========  ===========  ===========  ===========  ===============
+first         0.12, 4.32  0.288, 8.64  0.544, 8.64  1.6, 17.28   27.1 mV (3.9%)
+denser M5-M7  0.12, 2.16  0.288, 4.32  0.544, 4.32  1.6, 17.28   8.8 mV
+denser M8-M9  0.12, 2.16  0.288, 4.32  0.544, 4.32  1.6, 4.32    5.7 mV
+as built      0.12, 2.16  0.288, 4.32  0.288, 4.32  1.16, 4.32   5.9 mV (0.85%)
+============  ==========  ===========  ===========  ===========  ===============
+
+M8 and M9 carry no signals, so they are made dense at no routing cost. They are 1.16 um wide because straps of
+1.0 um and wider need 1.0 um spacing over a long parallel run, which 1.6 um straps at this pitch would break. On
+the full netlist of run 02-first-clock-tree, with the clock tree built and an input activity of 0.2, the block drew
+57 mW of cells and 18 mW of SRAMs, and the worst drop was 9.5 mV (1.36%) on VDD and 12.1 mV (1.73%) on VSS, at the
+typical corner. VSS exceeds the block's share of 1.5% by 0.2 points, and M6 straps of 0.416 um would bring it back
+if the top level needs the margin. These figures rest on the typical-only SRAM model and an earlier netlist, so they
+are estimates. The drop of the final block with the activity of the sustained workload is not yet measured.
 
 16 Budgets
 ----------
@@ -881,46 +1010,200 @@ scan in and out, shift mode              3.0 ns              6.9 ns
 
 Inputs driven with a minimum delay of zero need hold buffers on their paths, which the cell estimate includes.
 
-16.4 Cell Estimate
-~~~~~~~~~~~~~~~~~~
+16.4 Cell Count
+~~~~~~~~~~~~~~~
 
-At STAGGER = 2 the estimate is about 10,000 flops, each mapped by ASAP7 with an inverter, about 17,000 other logic
-cells and about 3,000 hold buffers on the inputs with zero minimum delay and on the macro inputs, about 40,000
-cells in all. Each stagger cycle adds about 2,100. The estimate is below the planned 47,000 even at STAGGER = 3,
-so the first synthesis decides both STAGGER and the corrected planned size. The estimate leaves out the address
-filter (2,048 flops), the last-writer table (864 flops) and the live bits (256 flops) of the log, about 3,200
-flops in all with their logic (Design Review, D7). The synthesized count is to be filled from run N.
+The plan estimated about 10,000 flops at STAGGER = 2, each mapped by ASAP7 with an inverter, about 17,000 other
+logic cells and about 3,000 hold buffers on the inputs with zero minimum delay and on the macro inputs, about
+40,000 cells in all, and about 2,100 more for each stagger cycle. The first synthesis (run 00-first-synthesis)
+gave 60,306 cells at STAGGER = 2 (section 1.1). The estimate had left out the four-entry skid FIFO (2,304 flops),
+the load filter and the order FIFO.
 
-17 Performance and Verification Figures
----------------------------------------
+The RTL as committed adds the log live bits, the last-writer table, the bank-balanced apply and the 1,024-line
+filter, about 27,000 cells in all. Its synthesis at STAGGER = 1 (run 03-placement) gives 84,699 cells with the
+macros, of which 13,217 are flops and 8,947 buffers and ties, and an SLVT share of 11.9%. The table gives the flops
+of the larger units and the cells of the two largest.
+
+==============  ============  ======  ==================================================================
+Unit            Cells         Flops   Main contents
+==============  ============  ======  ==================================================================
+lcu_ldq         about 24,400  3,742   1,024-line filter with its line decoders and two lookups, load tables, deferred queue
+lcu_wblog       about 15,600  2,661   live bits, last-writer table, apply search
+lcu_ingress                   3,621   ingress registers and skid FIFO
+lcu_stbuf                     857     pointers, order FIFO, release pipeline
+lcu_cstate                    646     parity flops, restore selector, resume PC and status
+lcu_stagger                   641     stagger line of the leading bundle
+==============  ============  ======  ==================================================================
+
+The block is therefore about 1.8 times the planned 47,000 cells. The planned figure was an estimate, and the count
+stays below the specification's ceiling of 94,000 cells. The difference from the plan is recorded as open
+(Lockstep Compare Unit Design Review, P2).
+
+16.5 Timing and Size Results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the figures of the latest run against their limits. They come from the placement of run
+03-placement with ideal clocks and placement parasitics, and the register files are timed by their typical-only
+view with a 10% derate, so every figure is an estimate.
+
+==================================  ====================  ==============================
+Figure                              Limit                 Run 03-placement
+==================================  ====================  ==============================
+cells with the macros               94,000                84,699 (synthesis)
+SLVT share                          35%                   11.9% (synthesis)
+core                                aspect 1.6            132.192 um x 211.680 um (1.601)
+utilization                         46% at floorplan      46.1%, 53.0% after placement
+setup WNS at SS                     0 ps                  -44.4 ps
+setup TNS at SS                     0 ns                  -1.32 ns
+stall loop slack at SS              60 ps                 3.9 ps
+hold WNS at FF                      0 ps                  -0.1 ps
+==================================  ====================  ==============================
+
+The worst setup path runs from a log macro to the error recorder, through the macro read, the (80,72) syndrome and
+the count of up to six corrected words into ``u_recorder.corrected_count``. A register stage ahead of that add
+would close it and moves the count by one cycle. The clock tree, routing, extracted timing and sign-off of this
+netlist are not yet measured.
+
+17 Performance and Verification
+-------------------------------
+
+17.1 Sustained Workload
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The sustained workload offers a bundle from each core in every cycle. Each bundle has two writebacks to uniformly
 random registers and two stores, and one bundle in four has a load, all at uniformly random addresses. The L2
 returns credits at the full release rate, and the interval is the default of 48. In it the block must accept at
-least 990 bundles per 1,000 cycles and release two stores per cycle. At intervals of 16 and 32 the apply can take
-longer than the interval, so the rate there is lower. The rate at 16 is to be filled from run N.
+least 990 bundles per 1,000 cycles and release two stores per cycle.
 
-The table gives the figures that the testbench measures on the block's own outputs.
+The block falls short, and the shortfall is open (Lockstep Compare Unit Design Review, P1). Run workload measures
+936 bundles per 1,000 cycles over cycles 800 to 2799, in the RTL and in the reference model alike. Every loss comes
+from deferred loads, for two reasons. First, the saturated filter counters accumulate (section 9.4), so the share
+of loads that may match rises from about 17% in the testbench window to about 31% late in a run, and the reference
+model gives 852 over cycles 10,000 to 19,999. Second, the store release path releases at most one bundle per cycle,
+exactly what the workload offers, and every deferred-load send costs two release cycles, one after the last older
+release and one in the cycle of the send. The held stores then grow until the lanes are nearly full.
+
+A study on the reference model found that counters of 3 bits remove the decay, and that a second filter or a
+larger one brings the rate above 990 only in the testbench window. A rate of 990 over a long run also needs release
+headroom, for example releasing the order-FIFO head in the cycle in which the deferred load is sent.
+
+At intervals of 16 and 32 the apply can take longer than the interval, so the rate there is lower. Run interval16
+measures 706 bundles per 1,000 cycles at an interval of 16 over cycles 500 to 1499, and the reference model gives
+about 875 at 32 without loads.
+
+17.2 Measured Figures
+~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the figures that the testbench measures on the block's own outputs, at STAGGER = 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 46 10 14
+   :widths: 26 44 10 20
 
    * - Figure
      - Definition
      - Limit
-     - Planned
+     - Measured
    * - bench_bundles_per_kcycle
      - leading bundles accepted per 1,000 cycles in the steady window of the sustained workload
      - >= 990
-     - not derived, see Design Review D2 and D3
+     - 936 (run workload), open
    * - bench_max_stall_latency_cycles
      - first cycle with both stall pins high, less the cycle in which the mismatching trailing bundle is at the pins
      - <= 5
-     - 4
+     - 4 (every run with a mismatch)
    * - bench_max_restore_cycles
      - first cycle of ROLLBACK to the final beat at the trailing pins, both included
      - <= 72
-     - 52 + STAGGER with no apply pending, open for some patterns (D1)
+     - 56 (run rollback), 53 with no apply pending
 
-The measured figures are to be filled from run N.
+17.3 Testbench
+~~~~~~~~~~~~~~
+
+The self-checking testbench drives the block from vectors that the reference model writes for each run, at the
+STAGGER of the package, and compares every core-domain and ring-domain output in every cycle from the third cycle
+after the first reset. While it writes the vectors, the generator also checks that every load returns the newest
+older store, that stores reach L2 once each in program order, that no link receives more requests than the credits
+it granted, that restores carry the committed registers, PC and status, and that read returns arrive only for
+outstanding ids. The core model of the testbench skids exactly three bundles, discards its outstanding loads at a
+flush and presents no bundle after a flush until its stall pin has been low. Every alarm is followed by a ring
+read of every register and a core reset. The table lists the runs.
+
+==========  ======  ====================================================================================================
+Run         Cycles  Contents
+==========  ======  ====================================================================================================
+workload    3,000   sustained workload at interval 48, rate over cycles 800 to 2799
+interval16  2,100   the same traffic at interval 16, rate over cycles 500 to 1499, then the interval changed every 97 cycles
+latency     2,200   rollbacks with 0 to 3 bundles in the skid FIFO, then a second mismatch in the first replayed bundle (SECOND)
+rollback    2,400   a mismatch right after a commit, a mismatch in the last bundle of a closing interval, a wrong load address with slow returns, then rollbacks until every load id has been stale once
+selftest    2,400   injections at several masks and bit indices, INJ_PERIOD lowered below the count, every bit into every field, INJ_MASK changed before a check (SELFTEST)
+ecc         2,600   single errors at every codeword bit of the store and log words, a store double error, index errors in a live log entry, CPARITY, CFGPARITY
+reset       1,600   a core reset alone in mid-traffic with noise on the inputs, a ring reset alone with a read in its first cycle, a core reset in test mode
+hold        1,300   every register read and written, packets for other nodes, two ring holds in one interval, close request, intervals 32 and 48
+order       1,500   store then load, device store then device load, a younger store after a deferred load, a full deferred-load queue, a saturated filter line, idle close
+credit      2,200   the log, each lane, each load link and the deferred-load queue run out in turn, then all at once
+protocol    900     both cores skid four bundles into a ring hold, so the skid FIFO overflows (PROTOCOL)
+filter      2,400   a load deferred on a held store in every one of the 1,024 filter lines, queued apply passes, then a rollback
+==========  ======  ====================================================================================================
+
+All twelve runs pass with zero mismatches against the reference model, with 99.7% of lines and branches covered.
+
+17.4 Model Checking
+~~~~~~~~~~~~~~~~~~~
+
+The ordering and replay rules of sections 5, 6, 9 and 11 were checked with two Murphi models before the RTL was
+written. ``make model`` generates, compiles and runs both with rumur, with 4 threads, stuttering deadlock detection
+and a time-out of 300 s per model, and it fails on a failed property, a deadlock, a time-out or a missing result.
+Progress is checked by an invariant that drives every reachable state back to an idle RUN state within a bound, with
+no new bundles and an environment that answers at once. ``make model-broken`` runs the pipeline model with the
+plan's three-entry skid FIFO and must fail with a skid FIFO overflow. The table gives the last results.
+
+============================  ============  ===========  =====  ===============================
+Model                         States        Rules fired  Time   Result
+============================  ============  ===========  =====  ===============================
+lcu_msgs                      233,187       1,367,957    62 s   no error
+lcu_pipe                      278,089       9,131,121    85 s   no error
+lcu_pipe, 3-entry skid FIFO   about 10,000               1 s    skid FIFO overflow, as intended
+============================  ============  ===========  =====  ===============================
+
+``make model`` takes about 3 minutes in all. Each of 17 rules was also removed in turn on a copy of a model, and
+every removal was caught.
+
+The message model, ``lcu_msgs``, follows the block cycle by cycle through the store lanes, the order FIFO, the
+release decision and its two-stage pipeline, the store and load credits, the pop needs, the open and closing
+interval with a close request from the DQ and from idle, the filter, the DQ with its send conditions and order rule,
+device loads, the outstanding and stale tables with the read-return path, and the ROLLBACK and RESTORE exit. It
+checks that stores reach L2 in program order, that every load sees every older store to its address and no younger
+one, that a device load leaves only from a committed bundle, that no credit, lane, FIFO or queue overflows, that
+the filter covers every held store and never goes below zero, that no id is in flight twice, and that no stale
+return reaches a core. It leaves out the following, to stay within the time-out.
+
+* Each lane has one entry and the order FIFO two, the ratio of the block's 256 entries to two lanes of 128. With
+  two-entry lanes the model passed 9 million states in 10 minutes.
+* One load slot and its link, one memory address and one device address, an interval of two bundles, and a DQ of
+  two entries.
+* The L2 takes each store and returns its credit at once. Only loads wait at L2 for an arbitrary time.
+* The compare and the apply are one commit event allowed whenever a closing interval exists, and a ring close
+  request acts like the idle request.
+* RESTORE lasts at least 3 cycles instead of at least 49, which is longer than every pipeline in the model.
+* One rollback, no alarm, HOLD, reset or INIT, credit counters that start full, and no log, ECC, trailing core or
+  ECO term.
+* The model marks ids stale in the decision cycle and drops the returns already on their way to the core, so that
+  no return follows a flush. The block instead forwards those returns and the core drops them (section 9.5), which
+  the testbench checks.
+
+The pipeline model, ``lcu_pipe``, follows sections 5.1 to 5.3 cycle by cycle, with the ingress register, the
+four-entry skid FIFO, the pop with its fit and interval terms, and the stall forecast, in RUN, HOLD by ring,
+ROLLBACK and RESTORE. Four resources are taken at a pop and freed in any subset in any cycle (one log entry, one
+slot of lane 0, two credits of load link 0 and three DQ places against a worst case of two), and the core skids at
+most three bundles from its first stalled cycle. The model checks that the skid FIFO never overflows, that no
+bundle is lost, duplicated or popped out of order, that no pop fails in a cycle whose stall pin was low, and that
+only the bundles that a flush cancels are dropped. It leaves out the self-test stall term, which only raises the
+stall, lane 1 and load link 1, which follow the rules of lane 0 and link 0, INIT and reset, HOLD after an alarm,
+and the trailing side. It allows at most one controller event per cycle.
+
+The models found four faults in the rules as first written and one gap in the core's contract, which the Lockstep
+Compare Unit Design Review lists as F1 to F5 with their fixes. The rules that the models had to fix where the text
+was silent are stated in this specification and in the Lockstep Compare Unit Interface. These are the order of
+accesses at the L2 by the cycle in which they reach its pins, the core's discard of its loads at a flush, the
+filter clear taking priority over a decrement, and a deferred load never sent in the cycle of its deferral.
