@@ -1,0 +1,166 @@
+# ------------------------------------------------------------------------------
+# Makefile : flow stages, checks and hand-off of lcu
+# ------------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD_DIR    ?= build/lcu
+THREADS      := 4
+OPENROAD     := openroad -exit -no_init -threads $(THREADS)
+PYTHON       ?= python3
+KLAYOUT_PY   ?= $(or $(PYTHON_EXE),python3)
+FLOW_SDC     ?= constraints/lcu_func.sdc
+NETLIST      ?= $(BUILD_DIR)/1_synth.v
+SCAN         ?= 1
+SIGNOFF      := signoff run signoff/lcu.toml
+
+export FLOW_HOME
+
+.DEFAULT_GOAL := place
+
+# ------------------------------------------------------------------------------
+# Staleness by content
+# ------------------------------------------------------------------------------
+
+# $(call stage_hash,FILES,SETTINGS) rewrites the target only when the sha256 of
+# the files and the settings text changes. A stage output depends on its hash
+# file, never on the dates of its sources, because a fresh checkout gives every
+# source a new date.
+define stage_hash
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.in
+@echo '$(2)' >> $@.in
+@sha256sum < $@.in | cut -d' ' -f1 > $@.new
+@rm -f $@.in
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include flow/synth.mk
+include flow/checks.mk
+include flow/ci.mk
+include model/murphi/murphi.mk
+
+# ------------------------------------------------------------------------------
+# Physical stages
+# ------------------------------------------------------------------------------
+
+STAGE_COMMON := flow/lib/flow.tcl flow/lcu/setup.tcl $(FLOW_SDC) $(wildcard constraints/*.tcl) \
+                $(if $(filter 1,$(SCAN)),flow/lcu/scan.tcl)
+STAGE_SETTINGS := sdc=$(FLOW_SDC) scan=$(SCAN) threads=$(THREADS) openroad=$(shell openroad -version)
+STAGE_ENV := FLOW_BUILD=$(BUILD_DIR) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SCAN=$(SCAN)
+
+# $(call run_stage,SCRIPT,LOG,EXTRA ENVIRONMENT)
+define run_stage
+@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+@echo "$(1) -> $(BUILD_DIR)/logs/$(2).log"
+@$(STAGE_ENV) $(3) timeout 14400 $(OPENROAD) $(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 \
+  || { tail -20 $(BUILD_DIR)/logs/$(2).log; exit 1; }
+endef
+
+.PHONY: floorplan place cts route finish gds
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/layout.png
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/2_floorplan.hash: $(NETLIST) FORCE
+	$(call stage_hash,$(NETLIST) $(STAGE_COMMON) flow/lcu/floorplan.tcl flow/lcu/pdn.tcl,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash
+	$(call run_stage,flow/lcu/floorplan.tcl,2_floorplan)
+
+$(BUILD_DIR)/3_place.hash: $(BUILD_DIR)/2_floorplan.hash FORCE
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/place.tcl,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/3_place_gp.odb: $(BUILD_DIR)/3_place.hash | $(BUILD_DIR)/2_floorplan.odb
+	$(call run_stage,flow/lcu/place.tcl,3_place_gp,FLOW_PLACE_STOP=global)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.hash | $(BUILD_DIR)/2_floorplan.odb
+	$(call run_stage,flow/lcu/place.tcl,3_place)
+
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/3_place.odb scripts/layout_picture.py
+	$(KLAYOUT_PY) scripts/layout_picture.py $(BUILD_DIR)/3_place.def $@
+
+$(BUILD_DIR)/4_cts.hash: $(BUILD_DIR)/3_place.hash FORCE
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/clock.tcl,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.hash | $(BUILD_DIR)/3_place.odb
+	$(call run_stage,flow/lcu/clock.tcl,4_cts)
+
+$(BUILD_DIR)/5_route.hash: $(BUILD_DIR)/4_cts.hash FORCE
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/route.tcl,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash | $(BUILD_DIR)/4_cts.odb
+	$(call run_stage,flow/lcu/route.tcl,5_route)
+
+$(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/5_route.hash FORCE
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/finish.tcl,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.hash | $(BUILD_DIR)/5_route.odb
+	$(call run_stage,flow/lcu/finish.tcl,6_final)
+
+# The register files have no layout. Their cells stay empty in the GDS, as
+# GDS_ALLOW_EMPTY lets them.
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=lcu -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/6_gds.log; exit 1; }
+	mv $@.partial $@
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+.PHONY: ci-place check-gate check-floorplan early
+
+# CI runs the flow through global placement and holds it to the gate, the
+# floorplan targets and the early sign-off.
+PLACED ?= $(BUILD_DIR)/3_place
+
+ci-place: $(BUILD_DIR)/3_place_gp.odb
+	$(MAKE) --no-print-directory -k check-gate check-floorplan early PLACED=$(BUILD_DIR)/3_place_gp
+
+check-gate:
+	$(PYTHON) scripts/check_gate.py --odb $(PLACED).odb --sdc $(FLOW_SDC) --build $(BUILD_DIR)
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --record $(BUILD_DIR)/reports/floorplan.json \
+	  --lef-dir $(PLATFORM_DIR)/lef
+
+early: $(PLACED).odb
+	$(SIGNOFF) --early $< --out $(BUILD_DIR)/signoff-early
+
+# ------------------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------------------
+
+.PHONY: bench-local
+
+bench-local:
+	$(SIGNOFF) --only design,bench --out $(BUILD_DIR)/signoff-bench
+
+# ------------------------------------------------------------------------------
+# Housekeeping
+# ------------------------------------------------------------------------------
+
+.PHONY: clean
+
+clean:
+	rm -rf $(BUILD_DIR)

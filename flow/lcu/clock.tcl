@@ -1,0 +1,220 @@
+# ------------------------------------------------------------------------------
+# clock.tcl : clock tree, macro clock pins and hold repair
+# ------------------------------------------------------------------------------
+
+source flow/lib/flow.tcl
+set stage_input [flow_env FLOW_BUILD]/3_place.odb
+source flow/lcu/setup.tcl
+stage_begin cts
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ------------------------------------------------------------------------------
+
+# The tree builder puts the register files on a macro tree of their own, which
+# clocks them well ahead of the flops and costs hold buffers. Their clock pins
+# are taken off before the tree is built and hung on the register tree after.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName]/$pin has no clock net"
+    }
+    dict set macro_clocks [$inst getName] [$net getName]
+    $iterm disconnect
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+set buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ------------------------------------------------------------------------------
+
+# Each macro gets a buffer of its own beside its clock pins, fed from the net
+# one level above the nearest leaf of its clock. The macro is then clocked
+# about as late as the flops around it, with a sharp edge, instead of at the
+# end of a long leaf wire. The two clock pins load 50 fF, so the buffer is the
+# largest one: a BUFx4f gave them 160 ps of slew.
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend below [$out getNet]
+          }
+        }
+      }
+    }
+    if {[llength $below] == 0} {
+      lappend leaves $net
+    } else {
+      lappend pending {*}$below
+    }
+  }
+  return $leaves
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+dict for {macro root_name} $macro_clocks {
+  set inst [$block findInst $macro]
+  set pin_box [[$inst findITerm rclk] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set best ""
+  set best_distance 1e18
+  foreach net [leaf_nets [$block findNet $root_name]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $root_name for $macro"
+  }
+  set parent [[[$best getInst] findITerm A] getNet]
+
+  # The buffer stands 1.5 um outside the pin edge, on the channel side
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set bx [expr {double([$box xMax]) / $dbu + 1.5}]
+  } else {
+    set bx [expr {double([$box xMin]) / $dbu - 1.5}]
+  }
+  set pins {}
+  foreach pin {rclk wclk} {
+    [$inst findITerm $pin] connect $parent
+    lappend pins [get_pins -of_objects [get_cells $macro] -filter "name == $pin"]
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$parent getName]] -load_pins $pins \
+    -location [list $bx [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
+  puts "macro clock $macro on [$parent getName] through clkbuf_macro_$index"
+  incr index
+}
+
+# ------------------------------------------------------------------------------
+# Constraints with the built tree
+# ------------------------------------------------------------------------------
+
+# Port budgets now count from the mean clock arrival at the registers
+set ::clock_tree_built 1
+source [flow_env FLOW_SDC]
+set_propagated_clock [all_clocks]
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew > $build/reports/cts_skew.rpt
+report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
+
+# Port registers against the mean arrival
+proc clock_arrival {pins} {
+  set values {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  return $values
+}
+
+set core_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match *DF* [get_property [get_cells -of_objects $pin] ref_name]] &&
+      "core_clk" in [get_name [get_property $pin clocks]]} {
+    lappend core_pins $pin
+    set core_register([get_full_name $pin]) 1
+  }
+}
+set all_arrivals [clock_arrival $core_pins]
+set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+
+# Scan and test ports reach every flop and are left out
+set functional_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_name $port]] && [get_name $port] ne "test_mode"} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+set port_pins {}
+foreach pin [concat [get_fanout -from $functional_inputs -endpoints_only -flat] \
+    [get_fanin -to $functional_outputs -startpoints_only -flat]] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+  if {$clock_pin ne "" && [info exists core_register([get_full_name $clock_pin])]} {
+    lappend port_pins $clock_pin
+  }
+}
+set port_arrivals [lsort -real [clock_arrival [lsort -unique $port_pins]]]
+set out [open $build/reports/cts_port_registers.rpt w]
+puts $out "register_mean_ps       [format %.1f $mean]"
+puts $out "port_registers         [llength $port_arrivals]"
+puts $out "port_earliest_ps       [format %.1f [lindex $port_arrivals 0]]"
+puts $out "port_latest_ps         [format %.1f [lindex $port_arrivals end]]"
+close $out
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Hold is repaired at both corners. The hold buffers (HB*xp67) are let in for
+# this step alone, because they give the most delay for their area.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+report_stage_timing cts
+report_stage_area cts
+stage_save 4_cts.odb

@@ -1,0 +1,43 @@
+# ------------------------------------------------------------------------------
+# finish.tcl : filler, parasitics and the final views
+# ------------------------------------------------------------------------------
+
+source flow/lib/flow.tcl
+set ::clock_tree_built 1
+set stage_input [flow_env FLOW_BUILD]/5_route.odb
+source flow/lcu/setup.tcl
+stage_begin finish
+
+# ------------------------------------------------------------------------------
+# Filler
+# ------------------------------------------------------------------------------
+
+# Decap is left out after routing, because it can break spacing to the wires.
+# Each threshold flavour needs fillers of its own implant.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_sdc -no_timestamp $build/6_final.sdc
+stage_save 6_final.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef -corner ss $build/6_final.spef
+read_spef -corner ff $build/6_final.spef
+
+report_stage_timing final
+report_stage_area final

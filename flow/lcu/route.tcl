@@ -1,0 +1,56 @@
+# ------------------------------------------------------------------------------
+# route.tcl : global route, repair, detailed route and antennas
+# ------------------------------------------------------------------------------
+
+source flow/lib/flow.tcl
+set ::clock_tree_built 1
+set stage_input [flow_env FLOW_BUILD]/4_cts.odb
+source flow/lcu/setup.tcl
+stage_begin route
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# M2 and M3 lose more capacity than the stock 0.25 to the cell pins. M7 keeps
+# two thirds of its tracks, since its middle third is a blockage already.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing route_global
+
+# ------------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage_timing route_repaired
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# The kit has no antenna rules, so check_antennas reports and repairs nothing
+# here. It stays in the flow to read any rule a later kit release adds.
+detailed_route -output_drc $build/reports/route_drc.rpt \
+  -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $build/reports/route_antennas.rpt
+
+stage_save 5_route.odb
