@@ -23,6 +23,23 @@ name = "shift"
 sdc  = ["constraints/lcu_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Scan ports in the functional mode
+# ------------------------------------------------------------------------------
+
+# The locked budgets name the scan ports in the shift mode only. In func the
+# scan enable is held at 0, so no path runs through them; they keep the
+# shift mode's rule of 30% of the period, here of core_clk.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.353]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.353]
+
+# ------------------------------------------------------------------------------
 # Register files
 # ------------------------------------------------------------------------------
 
