@@ -11,7 +11,7 @@ CI_DIR ?= build/ci
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status &
+	@( $(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status ) &
 	@$(MAKE) --no-print-directory -k ci-flow; true
 	@while [ ! -f $(CI_DIR)/function.status ]; do sleep 5; done
 	@tail -40 $(CI_DIR)/function.log

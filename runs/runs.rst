@@ -1,0 +1,77 @@
+Runs of lcu
+===========
+
+The table lists every run that decided something, newest last. Timing is at SS with 5% OCV; clocks are ideal
+before the clock tree, and the register files are timed by a typical-only view, so every slack is an estimate.
+Each run has a record in its folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit of the RTL
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Size
+   * - 00-first-synthesis
+     - before 90470b0
+     - synthesis
+     - +75.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 60,306 cells (STAGGER 2)
+   * - 01-first-placement
+     - before 90470b0
+     - placement, global route
+     - -16.2
+     - -0.28
+     - -0.1 (FF, ideal)
+     - 0
+     - not run
+     - 69,801 cells, 52.6%
+   * - 02-first-clock-tree
+     - before 90470b0
+     - clock tree
+     - -51.3
+     - -1.38
+     - met at SS and FF
+     - not run
+     - not run
+     - 79,514 cells, 57.7%
+   * - 03-placement
+     - 90470b0
+     - placement
+     - -44.4
+     - -1.32
+     - +8.1 (SS), -0.1 (FF, ideal)
+     - not run
+     - not run
+     - 84,699 synthesised, 96,051 placed, 53.0%
+   * - 04-throughput-study
+     - 92551aa
+     - reference model only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 05-function-signoff
+     - 90470b0
+     - sign-off function checks
+     -
+     -
+     -
+     -
+     -
+     - 12 bench runs, zero mismatches
+
+Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
+1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are
+clocked, which the present flow scripts keep. Detailed routing has not finished on any netlist yet.
