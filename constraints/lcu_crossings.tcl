@@ -16,7 +16,8 @@ proc crossing_registers {pattern} {
   return $registers
 }
 
-set synchronisers [crossing_registers {*.meta*_reg}]
+set core_synchronisers [crossing_registers {u_cfg_core.u_sync.meta*_reg}]
+set ring_synchronisers [crossing_registers {u_ring.u_sync.meta*_reg}]
 set core_copy     [crossing_registers {u_cfg_core.control*_reg u_cfg_core.inj_*_reg}]
 set ring_snapshot [crossing_registers {u_ring.snapshot*_reg}]
 
@@ -27,8 +28,8 @@ set ring_snapshot [crossing_registers {u_ring.snapshot*_reg}]
 # Acknowledge toggle and ring-side parity error into their two-flop
 # synchronisers on core_clk. The clocks are asynchronous, so only the delay is
 # bounded and the hold check has no meaning.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $synchronisers
-set_false_path -hold -from [get_clocks ring_clk] -to $synchronisers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $core_synchronisers
+set_false_path -hold -from [get_clocks ring_clk] -to $core_synchronisers
 
 # Ring holding register into the core configuration copy. The copy loads only
 # after the synchronised acknowledge, while the holding register stands still.
@@ -40,8 +41,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to $core_copy
 # ------------------------------------------------------------------------------
 
 # Request toggle into its two-flop synchroniser on ring_clk
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $synchronisers
-set_false_path -hold -from [get_clocks core_clk] -to $synchronisers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $ring_synchronisers
+set_false_path -hold -from [get_clocks core_clk] -to $ring_synchronisers
 
 # Core holding register into the ring snapshot. The snapshot loads only after
 # the synchronised request, while the holding register stands still.
