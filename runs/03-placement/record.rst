@@ -25,6 +25,9 @@ load tables, deferred queue), ``u_ingress`` 3,621 (ingress registers and skid FI
 ``u_stbuf`` 857, ``u_cstate`` 646, ``u_stagger`` 641. The block is about 1.8 times the planned 47,000 cells,
 below the ceiling of 94,000.
 
+A second synthesis of the same inputs (same stage hash, in a fresh clone for the CI trial) gave 83,415 cells with
+the macros and 12.6% SLVT, so the ABC step does not repeat exactly here; the cause has not been looked for.
+
 Floorplan and placement
 -----------------------
 
