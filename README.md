@@ -1,12 +1,13 @@
 # LCU: lockstep compare unit
 
 The lockstep compare unit (`lcu`) sits between the two cores of one lockstep pair of a four-pair automotive
-safety processor. It compares the trailing core's 640-bit retire bundle with the leading core's, one cycle
-(STAGGER = 1) later, through two-rail checker trees; holds each store in an ECC-protected store buffer until the
-checkpoint that covers it closes; keeps a writeback log and the committed state of the 96 architectural registers
-in nine register-file macros; and on a mismatch flushes both cores and streams the committed state back. A second
-mismatch within one checkpoint interval raises the two-rail alarm. It is one flat ASAP7 block at 850 MHz
-(SS, 0.63 V, 100 C), hardened once and placed four times on the die.
+safety processor. It compares each 640-bit retire bundle of the trailing core with the leading core's bundle of
+one cycle earlier (STAGGER = 1) through two-rail checker trees. Stores wait in an ECC-protected store buffer until
+the checkpoint that covers them closes. Register writebacks go to a log, which is applied at each checkpoint to a
+committed copy of the 96 architectural registers; buffer, log and copy sit in register-file macros. On a mismatch the block flushes both cores and streams the committed
+state back to them. A second mismatch within one checkpoint interval raises the two-rail alarm. The block is one
+flat ASAP7 design at 850 MHz (SS, 0.63 V, 100 C) with nine register files, hardened once and placed four times on
+the die.
 
 <img src="runs/03-placement/layout.png" alt="placed lcu" width="240">
 
@@ -60,7 +61,8 @@ The test command, which continuous integration runs through `.ci/run`:
 It runs `signoff run signoff/lcu.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its
 failing case, synthesis, the flow through global placement with its gate (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies), the floorplan check, `signoff run --early` on the placed
-database, and the scan-chain check. Its last line counts the steps that passed and failed.
+database, and the scan-chain check. Its last line counts the steps that passed and failed. It takes about
+45 minutes on this machine, against an aim of 20.
 
 ## Build
 
