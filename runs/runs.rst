@@ -71,6 +71,15 @@ Each run has a record in its folder.
      -
      -
      - 12 bench runs, zero mismatches
+   * - 06-ci-trial
+     - 90470b0
+     - global placement (CI)
+     - not reported
+     -
+     -
+     -
+     -
+     - 83,415 synthesised, 52.9%
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
 1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are

@@ -61,8 +61,8 @@ The test command, which continuous integration runs through `.ci/run`:
 It runs `signoff run signoff/lcu.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its
 failing case, synthesis, the flow through global placement with its gate (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies), the floorplan check, `signoff run --early` on the placed
-database, and the scan-chain check. Its last line counts the steps that passed and failed. It takes about
-45 minutes on this machine, against an aim of 20.
+database, and the scan-chain check. Its last line counts the steps that passed and failed. It took 36 minutes
+on this machine (run 06-ci-trial), against an aim of 20.
 
 ## Build
 
