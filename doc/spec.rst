@@ -24,7 +24,8 @@ The checkpoint and restore of core state follow *An Approach to Cost-Efficient F
 Redundant Fail-Operational Systems*, section IV.
 
 The block is one level. It is not partitioned, because the bundle compare and the stall recurrence both span the
-full width of the block, and a partition boundary would cut the one-cycle stall loop. The base revision is signed
+full width of the block, and a partition boundary would cut the one-cycle stall loop. With one level there is no
+flat timing across a hierarchy to check, and the block's own sign-off timing is its whole timing. The base revision is signed
 off as ``lcu``. The revision with the device-store change of section 14 is a second sign-off configuration of the
 same level, ``lcu_eco``.
 
