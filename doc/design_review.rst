@@ -291,8 +291,10 @@ The table gives the findings of the testbench runs and the results that miss the
      - runs 00-first-synthesis and 03-placement
    * - P3
      - The stall loop keeps 3.9 ps of setup slack from a load credit input to ``u_ctrl.lead_stall``, against the
-       60 ps kept for the ECO term.
+       60 ps kept for the ECO term. The alarm path from a macro read through the SEC-DED decode ends at the same
+       register.
      - high
-     - Open. Registering the credit pulses at the pins would remove the input delay from the loop, with one
-       cycle more of credit delay (section 5.3).
-     - run 03-placement
+     - Fixed in the RTL. The credit pulses are registered at the pins, with one cycle more of credit delay, and
+       the decode and parity errors are registered before the controller, with the alarm one cycle later
+       (sections 5.3, 7.4 and 8.3). The margin is to be measured after routing.
+     - run 03-placement, before the fix

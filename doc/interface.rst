@@ -206,7 +206,7 @@ A store is released on link k when its valid is high, and each store takes one s
 are released in program order. A bundle's two stores are released in the same cycle, with link 0 older than link
 1, and at most one bundle's stores are released per cycle. The L2 must apply stores in release order, and link 0
 before link 1 within a cycle. A store that had a double-bit error is still released with its uncorrected data, and
-the alarm is raised.
+the alarm pins rise in the next cycle.
 
 4.2 Load Release
 ~~~~~~~~~~~~~~~~
@@ -223,8 +223,9 @@ the cycles of arrival alone.
 ~~~~~~~~~~~
 
 Each bit of ``l2_credit_st`` and ``l2_credit_ld`` is a one-cycle pulse that returns one credit to its link. The L2
-grants at most 16 credits per link. The block's counters start at 0 after a core-domain reset, and the L2 returns
-its full credit count as pulses after the reset (section 9).
+grants at most 16 credits per link. Each pulse is registered at the pins, and its credit is counted one cycle
+later (section 7.6). The block's counters start at 0 after a core-domain reset, and the L2 returns its full credit
+count as pulses after the reset (section 9).
 
 4.4 Read Return from L2
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,9 +280,9 @@ Address  Name             Access  Reset   Fields
 0x03     INJ_PERIOD       rw      0       [15:0] injection period in core_clk cycles, 0 for none
 0x08     STATUS           ro              [2:0] controller state, [3] alarm, [7:4] alarm cause code
 0x09     FIRST_ERROR      ro      0       [3:0] code of the first error of any code after reset, [13:4] its field mismatch vector (fields 0 to 9)
-0x0A     FIRST_SEQ        ro      0       [15:0] valid, non-injected results taken before the cycle of the first error, wrapping
+0x0A     FIRST_SEQ        ro      0       [15:0] valid, non-injected results taken before the cycle in which the first error is recorded, wrapping
 0x0B     MISMATCH_COUNT   ro      0       unexpected mismatches, the alarming second one included, saturating
-0x0C     CORRECTED_COUNT  ro      0       corrected codewords, up to six per cycle, saturating
+0x0C     CORRECTED_COUNT  ro      0       corrected codewords, up to six per cycle, counted at the end of the cycle after their decode, saturating
 0x0D     SELFTEST_COUNT   ro      0       self-test passes, saturating
 =======  ===============  ======  ======  ==============================================================================
 
@@ -316,7 +317,9 @@ alarm_p  alarm_n  Meaning
 1        1        fault of the alarm path
 =======  =======  ====================================
 
-An alarm taken in cycle t shows at the pins from t+1 and stays until a core-domain reset.
+An alarm taken in cycle t shows at the pins from t+1 and stays until a core-domain reset. DBE and CPARITY are taken
+in the cycle after the check that finds them, so they show at the pins two cycles after the check, and they are
+recorded in the cycle in which they are taken.
 
 7 Requests That Meet
 --------------------
@@ -366,15 +369,17 @@ with a held store.
 7.6 A Credit Against Its Use
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A credit pulse and a release or pop that takes a credit of the same link in one cycle are both counted. A
-discarded deferred load returns its load credit at the rollback.
+A credit pulse at the pins in cycle t is counted at the end of t+1, together with any release or pop in t+1 that
+takes a credit of the same link. Releases and pops read the start-of-cycle counters, so the returned credit can
+first be taken in t+2. A discarded deferred load returns its load credit at the end of the ROLLBACK cycle.
 
 7.7 Credits Against a Reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A credit pulse at the pins in a cycle in which the core-domain reset is active is lost, and the counters hold 0
-until the first cycle after the reset. Because the L2 ends share ``rst_n``, the L2 forgets its grants at the same
-time and returns its full credit count after the reset (section 9), so the counts on both sides agree.
+A credit pulse at the pins in a cycle in which the core-domain reset is active, or in the cycle before the reset
+becomes active, is lost. The first pulse that counts is one at the pins in R0, counted at the end of R0+1. Because
+the L2 ends share ``rst_n``, the L2 forgets its grants at the same time and returns its full credit count after the
+reset (section 9), so the counts on both sides agree.
 
 7.8 A Read Return Against a Rollback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,7 +422,10 @@ values.
 A commit and a first mismatch in one cycle both take effect. The committed interval's stores become releasable,
 and the rollback returns to the new committed boundary with the second-mismatch flag set. A rollback decision
 takes precedence over a ring hold request in the same cycle, and the hold takes effect once RESTORE has returned
-to RUN. An alarm takes precedence over both, so no flush is issued and both stall pins rise at once.
+to RUN. An alarm takes precedence over both, so no flush is issued and both stall pins rise at once. A DBE or
+CPARITY error found in the cycle of the rollback decision is taken one cycle later (section 6), so the flush is
+issued and the rollback runs, and at the end of the ROLLBACK cycle the state enters HOLD by alarm instead of
+RESTORE.
 
 7.14 Ring Flits Against a Ring-Domain Reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,10 +439,11 @@ taken as a header, so a packet cut by the reset is lost.
 8.1 Core-Domain Reset Alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the core domain is in reset, both stall pins are high, every valid, flush and last output is 0, and the
-alarm pins read no alarm. Bundles, credit pulses and read returns at the pins are ignored. Every store, load, log
-entry and interval that the block holds is discarded, because a reset is not a rollback. The error recorder is
-cleared and the configuration copy returns to its defaults. The ring domain keeps running (section 7.12).
+While the core domain is in reset, both stall pins are high, every valid, flush and last output is 0, and the alarm
+pins read no alarm. Bundles, credit pulses and read returns at the pins are ignored, and a credit pulse in the
+cycle before the reset is lost as well (section 7.7). Every store, load, log entry and interval that the block
+holds is discarded, because a reset is not a rollback. The error recorder is cleared and the configuration copy
+returns to its defaults. The ring domain keeps running (section 7.12).
 
 After the reset the controller spends 48 cycles in INIT, writing zero to all 96 registers of the committed state,
 and enters RUN. ``lead_stall`` then falls as soon as the counters can cover a worst-case bundle, which needs at
@@ -459,10 +468,10 @@ is high again and R0 = u+2 the first cycle with the internal reset inactive. Rin
 ======================================  ==================================================================
 Access                                  First cycle
 ======================================  ==================================================================
-credit pulse counted                    at the pins in R0
+credit pulse accepted                   at the pins in R0, counted at the end of R0+1
 read return accepted                    at the pins in R0
 leading bundle accepted                 at the pins in R0+47, the last INIT cycle
-``lead_stall`` low                      R0+48, once each load link holds a credit
+``lead_stall`` low                      R0+48, if each load link has had a credit pulse at the pins by R0+46
 ``trail_stall`` low                     STAGGER cycles after ``lead_stall``
 first bundle from a core                three cycles after its stall pin is first low
 ring flit taken after a ring reset      at the pins in the ring domain's cycle R0

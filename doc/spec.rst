@@ -230,8 +230,9 @@ is high if any of these hold:
 
 * the core reset is active in t, or the state in t+1 is not RUN
 * SKID holds a bundle after this cycle's pop and push
-* after this cycle's pops, releases, credits and frees, the counters cannot cover a worst-case bundle, which needs
-  one log entry, one slot in each lane, one credit on each load link and two deferred-queue places
+* after this cycle's pops, releases, frees and registered credit pulses (section 8.3), the counters cannot cover
+  a worst-case bundle, which needs one log entry, one slot in each lane, one credit on each load link and two
+  deferred-queue places
 * the open interval will hold N bundles in t+1 while a closing record exists
 * the self-test stall request (section 7.3) is active in t+1
 
@@ -242,11 +243,12 @@ The counters, the pop, the next occupancy and the next stall form one recurrence
 is the critical path of the block and keeps at least 60 ps of setup slack in the base revision, because the change
 of section 14 adds a term to it. Any restructuring of it must stay cycle-exact against the reference model.
 
-In the placement of run 03-placement the worst path into ``u_ctrl.lead_stall`` starts at the load credit input
-``l2_credit_ld[1]`` (590 ps input delay) and passes the credit terms of the forecast, with 3.9 ps of slack at SS.
-That is short of the 60 ps and is open (Lockstep Compare Unit Design Review, P3). Registering the credit pulses at
-the pins would remove the input delay from the loop, but it delays every credit by one cycle, which the reference
-model must follow.
+In the placement of run 03-placement the worst path into ``u_ctrl.lead_stall`` started at the load credit input
+``l2_credit_ld[1]`` (590 ps input delay) and passed the credit terms of the forecast, with 3.9 ps of slack at SS,
+short of the 60 ps. The credit pulses are therefore registered at the pins, which takes the input delay out of the
+loop and delays every credit by one cycle (section 8.3). For the same reason the decode and parity errors of the
+store release, the log apply and the restore pass a register before the controller (section 7.4). The margin is
+to be measured after routing (Lockstep Compare Unit Design Review, P3).
 
 5.4 Trailing Stall
 ~~~~~~~~~~~~~~~~~~
@@ -384,10 +386,11 @@ other states results are ignored.
      - alarm SECOND
 
 A first mismatch in the cycle of a commit still sets the second-mismatch flag, because the mismatching bundle
-belongs to the new interval. The flag set by a rollback is cleared by the first commit after it, which can come
-some cycles after RESTORE has ended, so a second mismatch in the replayed bundles before that commit raises the
-alarm. A rollback decision takes precedence over a ring hold request in the same cycle, and an alarm takes
-precedence over both, so an alarm in the cycle of a rollback decision enters HOLD and issues no flush.
+belongs to the new interval. The flag set by a rollback is cleared by the first commit after it, which can come some
+cycles after RESTORE has ended, so a second mismatch in the replayed bundles before that commit raises the alarm. A
+rollback decision takes precedence over a ring hold request in the same cycle, and an alarm takes precedence over
+both, so an alarm in the cycle of a rollback decision enters HOLD and issues no flush. This holds for DBE and
+CPARITY in the cycle in which they are taken, one cycle after their check (section 7.4).
 
 7.3 Self-Test Injection
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,9 +432,16 @@ flops. In HOLD by alarm no result is taken and no interval commits, while commit
 apply keeps running. Alarms are taken in every state, INIT included, and an alarm ends INIT. A commit in the cycle
 of an alarm still takes place, and the state then becomes HOLD by alarm.
 
+DBE and CPARITY are taken one cycle after the check that finds them, because each check's error passes a register
+before the controller. An error found in cycle t therefore moves the state to HOLD by alarm at the end of t+1, and
+the alarm pins and both stall pins are high from t+2. An error found in the cycle that decides a rollback does not
+stop it. ROLLBACK follows with its flush and discards, and at the end of the ROLLBACK cycle the state becomes HOLD
+by alarm instead of RESTORE. The other causes are taken in the cycle in which they occur.
+
 When several errors occur in one cycle, STATUS shows the lowest alarm code, and the recorder takes MISMATCH if a
-first mismatch is among them, else the lowest alarm code. A field vector is recorded for MISMATCH, SECOND and
-SELFTEST only.
+first mismatch is among them, else the lowest alarm code. A DBE or CPARITY error counts here in the cycle in which
+it is taken, and FIRST_SEQ then holds the compared-bundle count at the start of that cycle. A field vector is
+recorded for MISMATCH, SECOND and SELFTEST only.
 
 7.5 Hold by Ring
 ~~~~~~~~~~~~~~~~
@@ -478,14 +488,15 @@ release pipeline.
 Cycle  Action
 =====  ============================================================================================
 c      release decided, store credits taken, macros read
-c+1    words decoded and corrected, filter decremented, ``l2_st`` registers loaded at the end
-c+2    stores at the pins, both links in one cycle for a two-store bundle
+c+1    words decoded and corrected, filter decremented, ``l2_st`` registers loaded and decode errors registered at the end
+c+2    stores at the pins, both links in one cycle for a two-store bundle, a double-bit error taken as DBE
+c+3    after a double-bit error, alarm and both stall pins high
 =====  ============================================================================================
 
-A single-bit error is corrected and counted per codeword, so up to four store words and two log words can count in
-one cycle. A double-bit error raises the alarm with cause DBE, and the store is still presented with its
-uncorrected data. At a rollback each lane's allocation pointer returns to its commit pointer and the order FIFO's
-tail returns to its commit position.
+A single-bit error is corrected and counted per codeword at the end of the cycle after the decode, so up to four
+store words and two log words can count in one cycle. A double-bit error raises the alarm with cause DBE, and the
+store is still presented with its uncorrected data. At a rollback each lane's allocation pointer returns to its
+commit pointer and the order FIFO's tail returns to its commit position.
 
 8.3 Credits
 ~~~~~~~~~~~
@@ -493,6 +504,12 @@ tail returns to its commit position.
 Store credit counter k gains one on each ``l2_credit_st[k]`` pulse and loses one when a release takes it. Load
 credit counter k gains one on each ``l2_credit_ld[k]`` pulse, loses one when a pop takes it, and gains one when a
 deferred load that holds it is discarded. The counters are 5 bits wide and start at 0 after a core-domain reset.
+
+The four credit inputs are registered at the pins for the timing of the stall loop (section 5.3). A pulse at the
+pins in cycle t is counted at the end of t+1, and the leading stall computed in t+1 sees it. Pops and releases read
+the start-of-cycle counters, so the credit can first be taken in t+2. A pulse in a cycle in which the core-domain
+reset is active, or in the cycle before one, is lost. The credit of a discarded deferred load is counted at the end
+of the ROLLBACK cycle.
 
 9 Loads
 -------
@@ -631,7 +648,7 @@ about 52 cycles for an interval of 48 bundles. The table gives the pipeline.
 Stage  Cycle  Action
 =====  =====  ===================================================================================================
 R      c      read the live entry chosen by the bank rule when M is free or empties in c
-M      c+1    decode and correct the entry (a double-bit error raises DBE), move it into Q at the end if Q is free or empties
+M      c+1    decode and correct the entry (a double-bit error is taken as DBE in c+2), move it into Q at the end if Q is free or empties
 Q      q      push a write for each live slot, slot 1 first, except a slot whose decoded idx is 96 or more, which can only follow a double-bit error
 W      any    each bank queue writes its head to its macro at address idx >> 1 in every cycle that it starts non-empty, and PEND[idx] clears and the parity flop is written at the end of that cycle
 =====  =====  ===================================================================================================
@@ -660,7 +677,7 @@ high in cycle 4 only, and ``trail_rs_flush`` STAGGER cycles later. At the end of
 * the DQ is discarded with its credits returned, and every outstanding id becomes stale
 * P, C and S take the value of K, SKID is emptied, and the idle counter and the self-test arm and period counter
   are cleared
-* the state becomes RESTORE
+* the state becomes RESTORE, or HOLD by alarm if an alarm is taken in the ROLLBACK cycle (section 7.4)
 
 The apply passes, running and queued, are kept.
 
@@ -670,10 +687,11 @@ The apply passes, running and queued, are kept.
 Beats are selected from cycle 5. In each cycle the selector picks the lowest-numbered even register that is ready
 and not yet sent, and the same for odd registers. If it finds one, the macros are read at address idx >> 1 and the
 beat is issued. The ``lead_rs`` registers load at the end of the next cycle, with the data from the macros and its
-parity checked (an error raises CPARITY). Slot 0 carries the even register and slot 1 the odd one, and a slot with
-no register carries idx 127 and data 0. After all 96 registers are sent, one more beat carries idx0 = 96 with the
-resume PC and idx1 = 97 with the resume status (the flags of the last committed bundle, zero-extended), and sets
-``lead_rs_last``. The ``trail_rs`` outputs repeat the ``lead_rs`` outputs STAGGER cycles later.
+parity checked (an error is taken as CPARITY in the cycle after the check). Slot 0 carries the even register and
+slot 1 the odd one, and a slot with no register carries idx 127 and data 0. After all 96 registers are sent, one
+more beat carries idx0 = 96 with the resume PC and idx1 = 97 with the resume status (the flags of the last committed
+bundle, zero-extended), and sets ``lead_rs_last``. The ``trail_rs`` outputs repeat the ``lead_rs`` outputs STAGGER
+cycles later.
 
 Without the final beat the cores would have no PC to resume from. It gives them the resume PC, defined as pc1 of
 the last committed bundle (its next PC), and that bundle's status.
@@ -1060,10 +1078,10 @@ stall loop slack at SS              60 ps                 3.9 ps
 hold WNS at FF                      0 ps                  -0.1 ps
 ==================================  ====================  ==============================
 
-The worst setup path runs from a log macro to the error recorder, through the macro read, the (80,72) syndrome and
-the count of up to six corrected words into ``u_recorder.corrected_count``. A register stage ahead of that add
-would close it and moves the count by one cycle. The clock tree, routing, extracted timing and sign-off of this
-netlist are not yet measured.
+In that run the worst setup path ran from a log macro to the error recorder, through the macro read, the (80,72)
+syndrome and the count of up to six corrected words into ``u_recorder.corrected_count``. The corrections now pass a
+register ahead of that add and are counted one cycle later (section 8.2). The clock tree, routing, extracted timing
+and sign-off of this netlist are not yet measured.
 
 17 Performance and Verification
 -------------------------------

@@ -195,6 +195,8 @@ class LcuModel:
         self.order_commit = 0
         self.st_credit = [0, 0]
         self.ld_credit = [0, 0]
+        self.credit_st_in = 0
+        self.credit_ld_in = 0
         self.release_stage = None
         self.st_out = (None, None)
         self.ld_out = (None, None)
@@ -234,6 +236,8 @@ class LcuModel:
         self.corrected_count = 0
         self.selftest_count = 0
         self.compared_count = 0
+        self.corrected_in = 0
+        self.decode_errors = ()
 
         # configuration copy and handshake, core side
         self.req = 0
@@ -359,7 +363,11 @@ class LcuModel:
         if handshake:
             hold_values = self.recorder_values()
 
+        # decode errors registered last cycle
         errors = {}
+        for code in self.decode_errors:
+            errors[code] = 0
+        found = set()
         corrected = 0
         if cfg_error_sync2 or self.copy_bad:
             errors[CODE_CFGPARITY] = 0
@@ -397,7 +405,7 @@ class LcuModel:
         beat = self.restore_stage
         if beat is not None:
             if beat[5]:
-                errors[CODE_CPARITY] = 0
+                found.add(CODE_CPARITY)
             lead_rs_next = beat[:5]
 
         # store release, decode
@@ -412,12 +420,12 @@ class LcuModel:
                     low, fixed, bad = STORE_CODE.decode(low, low_error)
                     corrected += fixed
                     if bad:
-                        errors[CODE_DBE] = 0
+                        found.add(CODE_DBE)
                 if high_error:
                     high, fixed, bad = STORE_CODE.decode(high, high_error)
                     corrected += fixed
                     if bad:
-                        errors[CODE_DBE] = 0
+                        found.add(CODE_DBE)
                 entry = low | (high << 57)
                 addr = (entry >> 10) & MASK40
                 st_out_next[lane] = (addr, entry >> 50, (entry >> 2) & 0xFF, entry & 3)
@@ -604,7 +612,7 @@ class LcuModel:
                     if events is not None:
                         corrected += events[0]
                         if events[1]:
-                            errors[CODE_DBE] = 0
+                            found.add(CODE_DBE)
                         self.apply_m_events = None
                     if apply_q is None or q_consumed:
                         m_consumed = True
@@ -699,9 +707,11 @@ class LcuModel:
                     self.alarm_code = min(alarm_codes)
                     figures["alarm_code"] = self.alarm_code
                     figures["alarm_cycle"] = now
-        if corrected:
-            self.corrected_count = min(self.corrected_count + corrected, SATURATE)
-            figures["corrected"] += corrected
+        if self.corrected_in:
+            self.corrected_count = min(self.corrected_count + self.corrected_in, SATURATE)
+            figures["corrected"] += self.corrected_in
+        self.corrected_in = corrected
+        self.decode_errors = tuple(sorted(found))
 
         # filter: a cycle that starts with both lanes empty clears it, saturated counters hold
         if lanes_empty:
@@ -800,14 +810,16 @@ class LcuModel:
             ld_out_next[dq_send[DQ_SLOT]] = tuple(dq_send[2:6])
             self.outstanding |= 1 << dq_send[DQ_ID]
 
-        # credits
-        credit = pins["l2_credit_st"]
+        # credits, registered at the ports
+        credit = self.credit_st_in
+        self.credit_st_in = pins["l2_credit_st"] & 3
         if credit:
             if credit & 1:
                 st_credit[0] = (st_credit[0] + 1) & 31
             if credit & 2:
                 st_credit[1] = (st_credit[1] + 1) & 31
-        credit = pins["l2_credit_ld"]
+        credit = self.credit_ld_in
+        self.credit_ld_in = pins["l2_credit_ld"] & 3
         if credit:
             if credit & 1:
                 ld_credit[0] = (ld_credit[0] + 1) & 31

@@ -406,6 +406,24 @@ module lcu
   );
 
   // ----------------------------------------------------------------------------
+  // Credit inputs
+  // ----------------------------------------------------------------------------
+
+  // Credit pulses are counted one cycle after the pins to keep the input off the stall loop
+  logic [1:0] store_credit;
+  logic [1:0] load_credit;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      store_credit <= 2'b00;
+      load_credit  <= 2'b00;
+    end else begin
+      store_credit <= l2_credit_st;
+      load_credit  <= l2_credit_ld;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Store buffer
   // ----------------------------------------------------------------------------
 
@@ -432,7 +450,7 @@ module lcu
     .fix                 (fix),
     .commit              (commit),
     .rollback            (rollback),
-    .l2_credit_st        (l2_credit_st),
+    .l2_credit_st        (store_credit),
     .release_block       (release_block),
     .lane_room_if_pop    (lane_room_if_pop),
     .lane_room_if_keep   (lane_room_if_keep),
@@ -492,7 +510,7 @@ module lcu
     .lanes_empty         (lanes_empty),
     .filter_release      (filter_release),
     .filter_release_line (filter_release_line),
-    .l2_credit_ld        (l2_credit_ld),
+    .l2_credit_ld        (load_credit),
     .l2_rd_valid         (l2_rd_valid),
     .l2_rd_id            (l2_rd_id),
     .l2_rd_data          (l2_rd_data),

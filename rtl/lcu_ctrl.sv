@@ -184,6 +184,24 @@ module lcu_ctrl
   // Alarm causes
   // ----------------------------------------------------------------------------
 
+  // Decode and parity errors raise the alarm one cycle after their check, so the
+  // macro read and decode end at these flops instead of the stall register
+  logic store_dbe_late;
+  logic log_dbe_late;
+  logic parity_error_late;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      store_dbe_late    <= 1'b0;
+      log_dbe_late      <= 1'b0;
+      parity_error_late <= 1'b0;
+    end else begin
+      store_dbe_late    <= store_dbe;
+      log_dbe_late      <= log_dbe;
+      parity_error_late <= restore_parity_error;
+    end
+  end
+
   logic cause_second;
   logic cause_dbe;
   logic cause_protocol;
@@ -192,11 +210,11 @@ module lcu_ctrl
   logic first_mismatch;
 
   assign cause_second   = unexpected & second_flag;
-  assign cause_dbe      = store_dbe | log_dbe;
+  assign cause_dbe      = store_dbe_late | log_dbe_late;
   assign cause_protocol = overflow_if_keep & ~pop;
 
   // Every cause but the skid overflow is independent of the pop
-  assign alarm_base = cause_second | selftest_fail | cause_dbe | restore_parity_error | cfg_parity_error;
+  assign alarm_base = cause_second | selftest_fail | cause_dbe | parity_error_late | cfg_parity_error;
   assign alarm_now  = alarm_base | cause_protocol;
 
   assign first_mismatch = unexpected & ~second_flag;
@@ -216,7 +234,7 @@ module lcu_ctrl
       alarm_code = ERR_SELFTEST;
     end else if (cause_dbe) begin
       alarm_code = ERR_DBE;
-    end else if (restore_parity_error) begin
+    end else if (parity_error_late) begin
       alarm_code = ERR_CPARITY;
     end else if (cfg_parity_error) begin
       alarm_code = ERR_CFGPARITY;

@@ -26,14 +26,25 @@ module lcu_recorder
   output logic [15:0]                selftest_count
 );
 
-  logic [15:0] compared_count;
-  logic [3:0]  corrected_events;
-  logic [16:0] corrected_sum;
+  logic [15:0]                compared_count;
+  logic [CORRECT_SOURCES-1:0] corrected_late;
+  logic [3:0]                 corrected_events;
+  logic [16:0]                corrected_sum;
+
+  // Corrections are counted one cycle after the decode, which keeps the macro
+  // read and decode out of the count's adder
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      corrected_late <= '0;
+    end else begin
+      corrected_late <= corrected;
+    end
+  end
 
   always_comb begin
     corrected_events = '0;
     for (int source = 0; source < CORRECT_SOURCES; source++) begin
-      corrected_events += 4'(corrected[source]);
+      corrected_events += 4'(corrected_late[source]);
     end
   end
 

@@ -40,6 +40,8 @@ module lcu_secded_dec57
 
   assign data         = received ^ data_hit;
   assign single_error = |data_hit | |check_hit;
-  assign double_error = |syndrome & ~single_error;
+
+  // All 64 odd-weight syndromes are columns, so any even non-zero one is a double error
+  assign double_error = |syndrome & ~(^syndrome);
 
 endmodule
