@@ -8,7 +8,7 @@ SHELL        := /bin/bash
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD_DIR    ?= build/lcu
-THREADS      := 4
+THREADS      ?= 4
 OPENROAD     := openroad -exit -no_init -threads $(THREADS)
 PYTHON       ?= python3
 KLAYOUT_PY   ?= $(or $(PYTHON_EXE),python3)
@@ -63,11 +63,12 @@ define run_stage
   || { tail -20 $(BUILD_DIR)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan place cts route finish gds
+.PHONY: floorplan place cts groute route finish gds
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/layout.png
 cts: $(BUILD_DIR)/4_cts.odb
+groute: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
@@ -96,11 +97,17 @@ $(BUILD_DIR)/4_cts.hash: $(BUILD_DIR)/3_place.hash FORCE
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.hash | $(BUILD_DIR)/3_place.odb
 	$(call run_stage,flow/lcu/clock.tcl,4_cts)
 
-$(BUILD_DIR)/5_route.hash: $(BUILD_DIR)/4_cts.hash FORCE
-	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/route.tcl,$(STAGE_SETTINGS))
+$(BUILD_DIR)/5_1_grt.hash: $(BUILD_DIR)/4_cts.hash FORCE
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/groute.tcl,$(STAGE_SETTINGS))
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash | $(BUILD_DIR)/4_cts.odb
-	$(call run_stage,flow/lcu/route.tcl,5_route)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.hash | $(BUILD_DIR)/4_cts.odb
+	$(call run_stage,flow/lcu/groute.tcl,5_1_grt)
+
+$(BUILD_DIR)/5_route.hash: $(BUILD_DIR)/5_1_grt.hash FORCE
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/droute.tcl,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash | $(BUILD_DIR)/5_1_grt.odb
+	$(call run_stage,flow/lcu/droute.tcl,5_route)
 
 $(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/5_route.hash FORCE
 	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/finish.tcl,$(STAGE_SETTINGS))
@@ -128,7 +135,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: ci-place check-gate check-floorplan early
+.PHONY: ci-place check-gate check-floorplan early check-floorplan-bad scan-sim-bad
 
 # CI runs the flow through global placement and holds it to the gate, the
 # floorplan targets and the early sign-off.
@@ -146,6 +153,35 @@ check-floorplan:
 
 early: $(PLACED).odb
 	$(SIGNOFF) --early $< --out $(BUILD_DIR)/signoff-early
+
+# Status 1 is the expected failure; any other status means the case did not run
+check-floorplan-bad:
+	@status=0; $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan/bad_floorplan.def \
+	  --record tests/cases/floorplan/bad_floorplan.json --lef-dir $(PLATFORM_DIR)/lef || status=$$?; \
+	  test $$status -eq 1 || { echo "check-floorplan-bad: status $$status, expected 1"; exit 1; }
+
+scan-sim-bad: $(SCAN_DIR)/scan_netlist.v
+	@status=0; timeout 3600 $(PYTHON) scripts/scan_shift_sim.py $< --work $(SCAN_DIR)/sim-bad --break-chain 3 \
+	  || status=$$?; \
+	  test $$status -eq 1 || { echo "scan-sim-bad: status $$status, expected 1"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff signoff-own
+
+# From a clean checkout: synthesis to GDS, then the sign-off command and the
+# project's own checks of what it does not measure. Outside CI, since routing
+# alone takes hours.
+signoff: gds
+	$(MAKE) --no-print-directory -k signoff-own
+	$(SIGNOFF) --out $(BUILD_DIR)/signoff
+
+signoff-own:
+	$(MAKE) --no-print-directory xcheck xcheck-bad check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(BUILD_DIR)/6_final
+	$(MAKE) --no-print-directory scan-check scan-sim scan-sim-bad SCAN_DB=$(BUILD_DIR)/6_final.odb
 
 # ------------------------------------------------------------------------------
 # Testbench

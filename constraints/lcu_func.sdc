@@ -109,11 +109,13 @@ set_input_delay  {*}$ring -min 0    $ring_scan_in
 set_output_delay {*}$ring -max 1500 $ring_scan_out
 set_output_delay {*}$ring -min 0    $ring_scan_out
 
-# With scan_en free, the flow would time it from core_clk into the ring_clk
-# flops, two clocks without a common period. scan_en is static in functional
-# mode, and shift mode times those pins at 10 ns on both clocks.
+# With scan_en free, the flow would time it at the functional period into
+# every scan flop and clock gate, and into the ring_clk flops, two clocks
+# without a common period. scan_en is static in functional mode, and shift
+# mode times it at 10 ns on both clocks, so the flow keeps its hold checks only.
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
   set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ------------------------------------------------------------------------------

@@ -72,7 +72,7 @@ sdc-check: $(BUILD_DIR)/1_synth.v
 
 OPENROAD  ?= openroad -exit -no_init -threads 4
 SCAN_DB   ?= $(BUILD_DIR)/3_place.odb
-SCAN_DIR  := $(BUILD_DIR)/scan
+SCAN_DIR   = $(BUILD_DIR)/scan/$(notdir $(basename $(SCAN_DB)))
 
 $(SCAN_DIR)/scan_netlist.v: $(SCAN_DB)
 	@mkdir -p $(SCAN_DIR)

@@ -16,6 +16,7 @@ SUPPLY_PIN_LAYER = "M9"
 BAND_LAYER = "M7"
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5"}, "north": {"M5"}}
 MACRO_ORIENTS = {"N", "FN"}
+SLVT_SHARE = 0.35
 TECH_LEF = "asap7_tech_1x_201209.lef"
 CELL_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef", "fakeregfile_64x64.lef"]
@@ -331,6 +332,15 @@ def check(design, record, sizes):
     verdict("placed utilisation", UTILISATION - 0.02 <= placed <= 0.60,
             f"placed cells, taps and macros fill {100 * placed:.1f}% of the core")
     verdict("placed cells", not unplaced, f"{len(unplaced)} unplaced components {unplaced[:3]}")
+
+    # Threshold voltage mix, fillers and taps left out
+    logic = [component["master"] for component in design["components"]
+             if component["master"].endswith(("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL"))
+             and not component["master"].startswith(("FILLER", "DECAP", "TAPCELL"))]
+    slvt = sum(1 for master in logic if master.endswith("_SL"))
+    share = slvt / len(logic) if logic else 1.0
+    verdict("slvt share", bool(logic) and share <= SLVT_SHARE,
+            f"{slvt} of {len(logic)} cells SLVT ({100 * share:.1f}%), at most {100 * SLVT_SHARE:.0f}%")
 
     # Pins
     sides = {}

@@ -50,6 +50,17 @@ clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L \
 # about as late as the flops around it, with a sharp edge, instead of at the
 # end of a long leaf wire. The two clock pins load 50 fF, so the buffer is the
 # largest one: a BUFx4f gave them 160 ps of slew.
+# Leaves of the clock gates' own branch arrive about 190 ps before the
+# register leaves, so only leaves that clock flops are candidates.
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -71,7 +82,9 @@ proc leaf_nets {root} {
       }
     }
     if {[llength $below] == 0} {
-      lappend leaves $net
+      if {[drives_registers $net]} {
+        lappend leaves $net
+      }
     } else {
       lappend pending {*}$below
     }

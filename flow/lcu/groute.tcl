@@ -1,12 +1,12 @@
 # ------------------------------------------------------------------------------
-# route.tcl : global route, repair, detailed route and antennas
+# groute.tcl : global route and repair on its parasitics
 # ------------------------------------------------------------------------------
 
 source flow/lib/flow.tcl
 set ::clock_tree_built 1
 set stage_input [flow_env FLOW_BUILD]/4_cts.odb
 source flow/lcu/setup.tcl
-stage_begin route
+stage_begin groute
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -19,9 +19,9 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20
 
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/route_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_stage_timing route_global
+report_stage_timing groute
 
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -40,17 +40,12 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# The kit has no antenna rules, so this repairs nothing today. It stays to
+# act on any rule that a later kit release adds.
+repair_antennas -iterations 5 -ratio_margin 30
+
 estimate_parasitics -global_routing
-report_stage_timing route_repaired
-
-# ------------------------------------------------------------------------------
-# Detailed route
-# ------------------------------------------------------------------------------
-
-# The kit has no antenna rules, so check_antennas reports and repairs nothing
-# here. It stays in the flow to read any rule a later kit release adds.
-detailed_route -output_drc $build/reports/route_drc.rpt \
-  -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $build/reports/route_antennas.rpt
-
-stage_save 5_route.odb
+report_stage_timing groute_repaired
+report_stage_area groute
+stage_save 5_1_grt.odb

@@ -12,7 +12,7 @@ ROW ROW_1 asap7sc7p5t 1000 28730 FS DO 333 BY 1 STEP 54 0 ;
 COMPONENTS 3 ;
     - u_cs_even.u_macro fakeregfile_64x64 + FIXED ( 1000 1000 ) N ;
     - u_cs_odd.u_macro fakeregfile_64x64 + FIXED ( 5000 1500 ) S ;
-    - u_inv INVx1_ASAP7_75t_R + PLACED ( 12000 1000 ) N ;
+    - u_inv INVx1_ASAP7_75t_SL + PLACED ( 12000 1000 ) N ;
 END COMPONENTS
 PINS 6 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
