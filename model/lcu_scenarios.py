@@ -872,15 +872,22 @@ class Order(Scenario):
 
 class Filter(Scenario):
     name = "filter"
-    title = "a store held and then a load in every filter line, with the ring close request held"
-    cycles = 2400
+    title = "a load on a held store and on a saturated, drained line in every filter line, close request held"
+    cycles = 5600
     flushes = 1
     first = 30
     lines = 1024
+    drain_pairs = 24
 
     def __init__(self):
         super().__init__()
         self.deferred_lines = set()
+        self.sweep_first = None
+        self.wrapping_counts = [0] * self.lines
+        self.table = None
+        self.counts_start = None
+        self.queue_start = []
+        self.hold_lines = set()
 
     @staticmethod
     def line_address(rng, line, size=3):
@@ -888,6 +895,8 @@ class Filter(Scenario):
 
     def maker(self, program, position):
         rng = program.rng
+        if self.sweep_first is not None and position >= self.sweep_first:
+            return self.sweep_bundle(rng, position - self.sweep_first)
         step = position - self.first
         if not 0 <= step <= self.lines // 2:
             return workload_bundle(rng, position)
@@ -902,9 +911,37 @@ class Filter(Scenario):
         writebacks = (writeback(rng), None) if step % 3 == 0 else (None, None)
         return {"wb": writebacks, "st": stores, "ld": loads}
 
+    def sweep_bundle(self, rng, step):
+        # Three bundles in a row store to lines 2i and 2i+1 and saturate both. Once they have been
+        # released, a load in either line must still be deferred, because the lanes never drain
+        pairs = self.lines // 2
+        pair = step // 3
+        if pair >= pairs + self.drain_pairs:
+            return workload_bundle(rng, step)
+        stored = pair % pairs
+        stores = tuple(store(rng, address=self.line_address(rng, 2 * stored + slot)) for slot in (0, 1))
+        loads = (None, None)
+        loaded = pair - self.drain_pairs
+        if step % 3 == 0 and 0 <= loaded < pairs:
+            loads = tuple(load(rng, address=self.line_address(rng, 2 * loaded + slot), size=2) for slot in (0, 1))
+        return {"st": stores, "ld": loads}
+
     def setup(self, env):
         super().setup(env)
         env.ring.write(CONTROL, INTERVAL_48 | CLOSE)
+
+        # Counters that wrap instead of holding at 3 are kept beside the model's, so the run
+        # knows in which lines a counter that fails to hold would send a deferred load early
+        model = env.model
+        count_lines = model.count_lines
+        wrapping = self.wrapping_counts
+
+        def count_both(lines_of_bundle, step):
+            for index in {line & (self.lines - 1) for line in lines_of_bundle}:
+                wrapping[index] = (wrapping[index] + step) & 3
+            count_lines(lines_of_bundle, step)
+
+        model.count_lines = count_both
 
     def script(self, env):
         lead = env.cores[0]
@@ -917,17 +954,46 @@ class Filter(Scenario):
         yield from self.wait_resume(env.row)
         yield from self.wait_rows(60)
 
+        # Every line saturated and drained while the lanes stay busy
+        self.sweep_first = len(env.program.bundles)
+        self.note("saturation sweep from bundle %d" % self.sweep_first)
+        last = self.sweep_first + 3 * (self.lines // 2 + self.drain_pairs)
+        yield from self.wait_until(lambda: lead.position > last)
+        yield from self.wait_rows(60)
+
     def core_observe(self, env, row, out):
-        for _, _, address, _, attr, *_ in env.model.dq:
+        model = env.model
+        for _, _, address, _, attr, *_ in model.dq:
             if not attr & 1:
                 self.deferred_lines.add((address >> 6) & (self.lines - 1))
+
+        # A clear or a reset leaves no counter at 3
+        counters = model.filters[0]
+        if counters is not self.table:
+            self.table = counters
+            self.wrapping_counts[:] = counters
+
+        # Loads deferred by the last pop, against its start-of-cycle counters
+        for entry in model.dq:
+            if any(entry is old for old in self.queue_start):
+                continue
+            line = (entry[2] >> 6) & (self.lines - 1)
+            if not entry[4] & 1 and self.counts_start is not None and self.counts_start[line] == 0:
+                self.hold_lines.add(line)
+        self.queue_start = list(model.dq)
+        self.counts_start = list(self.wrapping_counts)
 
     def finish(self, env):
         super().finish(env)
         self.notes.append("loads deferred in %d of %d filter lines" % (len(self.deferred_lines), self.lines))
+        self.notes.append("loads deferred only by the hold at 3 in %d of %d filter lines"
+                          % (len(self.hold_lines), self.lines))
         if len(self.deferred_lines) < self.lines:
             raise ProtocolError("filter: lines never deferred: %s"
                                 % sorted(set(range(self.lines)) - self.deferred_lines)[:20])
+        if len(self.hold_lines) < self.lines:
+            raise ProtocolError("filter: lines whose hold at 3 no load tested: %s"
+                                % sorted(set(range(self.lines)) - self.hold_lines)[:20])
 
 
 # ----------------------------------------------------------------------------
