@@ -63,13 +63,14 @@ define run_stage
   || { tail -20 $(BUILD_DIR)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan place cts groute route finish gds
+.PHONY: floorplan place cts groute route eco finish gds
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/layout.png
 cts: $(BUILD_DIR)/4_cts.odb
 groute: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_2_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -109,10 +110,16 @@ $(BUILD_DIR)/5_route.hash: $(BUILD_DIR)/5_1_grt.hash FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash | $(BUILD_DIR)/5_1_grt.odb
 	$(call run_stage,flow/lcu/droute.tcl,5_route)
 
-$(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/5_route.hash FORCE
+$(BUILD_DIR)/5_2_eco.hash: $(BUILD_DIR)/5_route.hash FORCE
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco.tcl,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.hash | $(BUILD_DIR)/5_route.odb
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco)
+
+$(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/5_2_eco.hash FORCE
 	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/finish.tcl,$(STAGE_SETTINGS))
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.hash | $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.hash | $(BUILD_DIR)/5_2_eco.odb
 	$(call run_stage,flow/lcu/finish.tcl,6_final)
 
 # The register files have no layout. Their cells stay empty in the GDS, as

@@ -1162,7 +1162,7 @@ hold        1,300   every register read and written, packets for other nodes, tw
 order       1,500   store then load, device store then device load, a younger store after a deferred load, a full deferred-load queue, a saturated filter line, idle close
 credit      2,200   the log, each lane, each load link and the deferred-load queue run out in turn, then all at once
 protocol    900     both cores skid four bundles into a ring hold, so the skid FIFO overflows (PROTOCOL)
-filter      2,400   a load deferred on a held store in every one of the 1,024 filter lines, queued apply passes, then a rollback
+filter      5,600   a load deferred on a held store in every one of the 1,024 filter lines, queued apply passes, a rollback, then every line saturated by three held bundles and loaded from after they are released
 ==========  ======  ====================================================================================================
 
 All twelve runs pass with zero mismatches against the reference model, with 99.7% of lines and branches covered.

@@ -8,6 +8,10 @@ set stage_input [flow_env FLOW_BUILD]/4_cts.odb
 source flow/lcu/setup.tcl
 stage_begin groute
 
+# The stall loop keeps 60 ps of setup slack for the term the ECO adds to it,
+# so repair sees its register with that much more uncertainty.
+set_clock_uncertainty -setup 95 [get_pins u_ctrl.lead_stall_reg/CLK]
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
@@ -47,5 +51,6 @@ repair_antennas -iterations 5 -ratio_margin 30
 
 estimate_parasitics -global_routing
 report_stage_timing groute_repaired
+report_checks -path_delay max -to [get_pins u_ctrl.lead_stall_reg/D] -format full > $build/reports/groute_stall.rpt
 report_stage_area groute
 stage_save 5_1_grt.odb
