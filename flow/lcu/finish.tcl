@@ -23,6 +23,20 @@ global_connect
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
+# Names
+# ------------------------------------------------------------------------------
+
+# Verilog keeps nets and instances in one name space, so a net that shares its
+# name with an instance is renamed before the netlist is written.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "finish: net [$net getName] renamed [$net getName]_net"
+    $net rename "[$net getName]_net"
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 
