@@ -20,15 +20,12 @@ set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 
-proc extract_and_read {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  read_spef -corner ss $::build/$name.spef
-  read_spef -corner ff $::build/$name.spef
-}
-
-extract_and_read 5_2_eco_before
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_eco_before.spef
+read_spef -corner ss $build/5_2_eco_before.spef
+read_spef -corner ff $build/5_2_eco_before.spef
 report_stage_timing eco_before
+report_checks -path_delay max -to [get_pins u_ctrl.lead_stall_reg/D] -format full > $build/reports/eco_before_stall.rpt
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -78,8 +75,6 @@ if {[dict size $touched] > 0} {
 # Result
 # ------------------------------------------------------------------------------
 
-extract_and_read 5_2_eco
-report_stage_timing eco
-report_checks -path_delay max -to [get_pins u_ctrl.lead_stall_reg/D] -format full > $build/reports/eco_stall.rpt
+# The finish stage extracts the final wires and reports their timing
 report_stage_area eco
 stage_save 5_2_eco.odb

@@ -54,4 +54,5 @@ read_spef -corner ss $build/6_final.spef
 read_spef -corner ff $build/6_final.spef
 
 report_stage_timing final
+report_checks -path_delay max -to [get_pins u_ctrl.lead_stall_reg/D] -format full > $build/reports/final_stall.rpt
 report_stage_area final
