@@ -116,11 +116,15 @@ $(BUILD_DIR)/5_2_eco.hash: $(BUILD_DIR)/5_route.hash FORCE
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.hash | $(BUILD_DIR)/5_route.odb
 	$(call run_stage,flow/lcu/eco.tcl,5_2_eco)
 
-$(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/5_2_eco.hash FORCE
-	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/finish.tcl,$(STAGE_SETTINGS))
+# ECO=0 finishes the routed database as it is, leaving the ECO stage out
+ECO         ?= 1
+FINISH_FROM := $(if $(filter 1,$(ECO)),5_2_eco,5_route)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.hash | $(BUILD_DIR)/5_2_eco.odb
-	$(call run_stage,flow/lcu/finish.tcl,6_final)
+$(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/$(FINISH_FROM).hash FORCE
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/finish.tcl,$(STAGE_SETTINGS) from=$(FINISH_FROM))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.hash | $(BUILD_DIR)/$(FINISH_FROM).odb
+	$(call run_stage,flow/lcu/finish.tcl,6_final,FLOW_FINISH_FROM=$(FINISH_FROM))
 
 # The register files have no layout. Their cells stay empty in the GDS, as
 # GDS_ALLOW_EMPTY lets them.

@@ -4,7 +4,7 @@
 
 source flow/lib/flow.tcl
 set ::clock_tree_built 1
-set stage_input [flow_env FLOW_BUILD]/5_2_eco.odb
+set stage_input [flow_env FLOW_BUILD]/[flow_env FLOW_FINISH_FROM].odb
 source flow/lcu/setup.tcl
 stage_begin finish
 
