@@ -296,5 +296,7 @@ The table gives the findings of the testbench runs and the results that miss the
      - high
      - Fixed in the RTL. The credit pulses are registered at the pins, with one cycle more of credit delay, and
        the decode and parity errors are registered before the controller, with the alarm one cycle later
-       (sections 5.3, 7.4 and 8.3). The margin is to be measured after routing.
-     - run 03-placement, before the fix
+       (sections 5.3, 7.4 and 8.3). The worst path then runs from the log's end-of-pass detection, with 13.1 ps
+       at placement; repair from the clock tree on holds the stall register to 60 ps more uncertainty, and the
+       loop kept 60.2 ps at global route. Open until measured on extracted wires.
+     - run 03-placement, before the fix; runs 07-clock-tree and 08-route

@@ -247,8 +247,12 @@ In the placement of run 03-placement the worst path into ``u_ctrl.lead_stall`` s
 ``l2_credit_ld[1]`` (590 ps input delay) and passed the credit terms of the forecast, with 3.9 ps of slack at SS,
 short of the 60 ps. The credit pulses are therefore registered at the pins, which takes the input delay out of the
 loop and delays every credit by one cycle (section 8.3). For the same reason the decode and parity errors of the
-store release, the log apply and the restore pass a register before the controller (section 7.4). The margin is
-to be measured after routing (Lockstep Compare Unit Design Review, P3).
+store release, the log apply and the restore pass a register before the controller (section 7.4). With these
+registers the worst path into ``u_ctrl.lead_stall`` starts at the log's unread bits and runs through the
+end-of-pass detection and the log-free forecast. It kept 13.1 ps at placement (run 07-clock-tree). From the clock
+tree on, repair sees the stall register with 60 ps more setup uncertainty, and at global route the loop kept
+60.2 ps (run 08-route). The margin on extracted wires is not yet measured (Lockstep Compare Unit Design Review,
+P3).
 
 5.4 Trailing Stall
 ~~~~~~~~~~~~~~~~~~
@@ -824,25 +828,26 @@ proved equivalent to the patched RTL and signed off against the same limits.
 
 The core is a rectangle whose north-south side is 1.6 times its east-west side, sized for 46% utilization of
 standard cells and macros. The figure is low because the block is wire-bound and holds macros. The floorplan takes
-the areas from the synthesized netlist, and the table derives the outline of the netlist of run 03-placement.
+the areas from the synthesized netlist, and the table derives the outline of the netlist of run 07-clock-tree.
 
 ==================================  =================  ===============================================
 Item                                Value              Derivation
 ==================================  =================  ===============================================
 store buffer and log macros         1,966.3 um²        7 x 8.36 um x 33.60 um
 committed-state macros              468.2 um²          2 x 8.36 um x 28.00 um
-standard cells                      10,457.2 um²       synthesis, 84,699 cells with the macros
-cells and macros                    12,891.6 um²       sum
-core area                           28,025 um²         sum / 0.46
-east-west side                      132.192 um         sqrt(area / 1.6), down to a multiple of 0.432 um
-north-south side                    211.680 um         1.6 x east-west, up to a multiple of 2.16 um
+standard cells                      10,396.4 um²       synthesis, 83,086 cells with the macros
+cells and macros                    12,830.8 um²       sum
+core area                           27,893 um²         sum / 0.46
+east-west side                      132.192 um         sqrt(area / 1.6), to the nearest 0.432 um
+north-south side                    211.680 um         1.6 x east-west, to the nearest 2.16 um
 ==================================  =================  ===============================================
 
 The east-west side is a multiple of the site width and of the M5 pitch, and the north-south side a multiple of the
-row height and of the M4 pitch. The core is then 27,982.4 um² with an aspect of 1.601 and 46.1% utilization, and
-the die adds 2.16 um on every side, 136.512 um by 216.000 um. After placement and repair, with port buffers, tap
-cells, spares and repair buffers, the utilization is 53.0%. The plan's outline of about 113 um by 181 um rested on
-the cell estimate of section 16.4. The outline joins the specification's limits at RTL freeze.
+row height and of the M4 pitch. The core is then 27,982.4 um² with an aspect of 1.601 and 45.9% utilization, and
+the die adds 2.16 um on every side, 136.512 um by 216.000 um (29,486.6 um²). After placement and repair, with port
+buffers, tap cells, spares and repair buffers, the utilization is 52.9%, and 57.0% after the clock tree and hold
+repair. The plan's outline of about 113 um by 181 um rested on the cell estimate of section 16.4. The outline joins the
+specification's limits at RTL freeze, which waits for the first routed pass.
 
 15.2 Regions
 ~~~~~~~~~~~~
@@ -1061,27 +1066,26 @@ stays below the specification's ceiling of 94,000 cells. The difference from the
 16.5 Timing and Size Results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the figures of the latest run against their limits. They come from the placement of run
-03-placement with ideal clocks and placement parasitics, and the register files are timed by their typical-only
-view with a 10% derate, so every figure is an estimate.
+The table gives the figures of the latest runs against their limits. They come from the clock tree of run
+07-clock-tree (placement parasitics) and the global route of run 08-route (global-route parasitics), and the
+register files are timed by their typical-only view with a 10% derate, so every figure is an estimate.
 
-==================================  ====================  ==============================
-Figure                              Limit                 Run 03-placement
-==================================  ====================  ==============================
-cells with the macros               94,000                84,699 (synthesis)
-SLVT share                          35%                   11.9% (synthesis)
-core                                aspect 1.6            132.192 um x 211.680 um (1.601)
-utilization                         46% at floorplan      46.1%, 53.0% after placement
-setup WNS at SS                     0 ps                  -44.4 ps
-setup TNS at SS                     0 ns                  -1.32 ns
-stall loop slack at SS              60 ps                 3.9 ps
-hold WNS at FF                      0 ps                  -0.1 ps
-==================================  ====================  ==============================
+========================  ==================  =================================  ============================
+Figure                    Limit               Run 07-clock-tree                  Run 08-route, global route
+========================  ==================  =================================  ============================
+cells with the macros     94,000              83,086 (synthesis)                 104,814 (placed)
+SLVT share                35%                 9.9% (synthesis), 5.9%             6.6%
+core                      aspect 1.6          132.192 um x 211.680 um (1.601)    same
+utilization               46% at floorplan    45.9%, 56.6% after the tree        57.0%
+setup WNS at SS           0 ps                -0.2 ps                            -11.7 ps
+setup TNS at SS           0 ns                -0.0005 ns                         -0.26 ns
+stall loop slack at SS    60 ps               13.1 ps (placement)                60.2 ps
+hold WNS at SS and FF     0 ps                +10.1 ps, +8.9 ps                  +13.0 ps, +2.2 ps
+========================  ==================  =================================  ============================
 
-In that run the worst setup path ran from a log macro to the error recorder, through the macro read, the (80,72)
-syndrome and the count of up to six corrected words into ``u_recorder.corrected_count``. The corrections now pass a
-register ahead of that add and are counted one cycle later (section 8.2). The clock tree, routing, extracted timing
-and sign-off of this netlist are not yet measured.
+The remaining setup misses at global route are filter-counter updates from the store-buffer read into
+``u_ldq.filter_count``. Detailed routing of this netlist had not finished when this was written (run 08-route gives its
+progress), so extracted timing and sign-off are not yet measured.
 
 17 Performance and Verification
 -------------------------------

@@ -81,6 +81,25 @@ Each run has a record in its folder.
      -
      - 83,415 synthesised, 52.9%
 
+   * - 07-clock-tree
+     - 6094621
+     - clock tree (placement parasitics)
+     - -0.2
+     - -0.0005
+     - +10.1 (SS), +8.9 (FF)
+     - not run
+     - not run
+     - 83,086 synthesised, 104,139 after the tree, 56.6%
+   * - 08-route
+     - 6094621
+     - global route; detailed route first pass
+     - -11.7 (global route)
+     - -0.26
+     - +13.0 (SS), +2.2 (FF)
+     - 0 (global route)
+     - 31,253 after the first pass
+     - 104,814 cells, 57.0%
+
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
 1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are
-clocked, which the present flow scripts keep. Detailed routing has not finished on any netlist yet.
+clocked, which the present flow scripts keep. Runs 07 and 08 ran every stage at eight threads.
