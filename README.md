@@ -9,41 +9,45 @@ state back to them. A second mismatch within one checkpoint interval raises the 
 flat ASAP7 design at 850 MHz (SS, 0.63 V, 100 C) with nine register files, hardened once and placed four times on
 the die.
 
-<img src="runs/03-placement/layout.png" alt="placed lcu" width="240">
+<img src="runs/07-clock-tree/layout.png" alt="placed and clocked lcu" width="240">
 
-*Placed block, run 03-placement: flops light blue, other cells dark blue, register files grey, the M7 band kept
-for the top level green.*
+*Block after the clock tree, run 07-clock-tree: flops light blue, other cells dark blue, register files grey,
+the M7 band kept for the top level green.*
 
 ## Status
 
-Figures are from the runs named in the table, on the RTL of commit 90470b0 and the bench and model of commit
-92551aa. **The block is not signed off.** The design is placed, not yet clocked or routed in its present form, and
-no whole `signoff run` has been made. Register-file timing rests on the kit's typical-only view, so every timing
-figure is an estimate.
+Figures are from runs 07-clock-tree and 08-route on the RTL of commit 6094621 (flow scripts as of commit
+f54eeac), and from the function sign-off of the same RTL. **The block is not signed off.** It is placed,
+clocked and globally routed at full size. Detailed routing did not converge in the time the session had left
+(run 08-route), so there is no routed database, GDS or whole `signoff run` yet. Register-file timing rests on
+the kit's typical-only view, so every timing figure is an estimate.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -44.4 ps placed, ideal clocks | 03-placement | open |
-| Placement target of the trial netlist | slack >= -59 ps | -44.4 ps | 03-placement | met |
-| Stall loop margin kept for the ECO | >= 60 ps | 3.9 ps | 03-placement | open |
-| Hold at SS and FF | slack >= 0 | not measured after a clock tree | | open |
-| SLVT share of cells | <= 35% | 11.9% synthesised, 8.3% placed | 03-placement | met at placement |
+| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -0.2 ps after the tree, -11.7 ps at global route | 07-clock-tree, 08-route | open |
+| Stall loop margin kept for the ECO | >= 60 ps | 13.1 ps placed, 60.2 ps at global route | 07-clock-tree, 08-route | open until extracted |
+| Hold at SS and FF | slack >= 0 | +13.0 ps and +2.2 ps at global route | 08-route | open until extracted |
+| Routing on M1 to M7, no violation | 0 | 31,253 after the router's first pass, not converged | 08-route | open |
+| Global route overflow | 0 | 0 (38.3% of the capacity used) | 08-route | met |
+| SLVT share of cells | <= 35% | 9.9% synthesised, 6.6% at global route | 07-clock-tree, 08-route | met so far |
 | Static IR drop per rail | <= 3% | not measured on the block | | open |
-| Outline north-south / east-west | 1.6 | 1.601 (132.2 x 211.7 um core) | 03-placement | met |
-| Starting utilisation | 46% | 46.1% | 03-placement | met |
-| Mismatch to both stall pins | <= 5 cycles | 4 cycles | 05-function-signoff | met |
-| Rollback, first cycle to last trailing beat | <= 72 cycles | 56 cycles (worst run) | 05-function-signoff | met |
-| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 936 | 05-function-signoff | open |
-| Testbench against the reference model | zero mismatches | zero, 12 runs | 05-function-signoff | met |
-| Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 05-function-signoff | met |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 90.0% (three survivors listed) | 05-function-signoff | met |
-| Size | about 47,000 cells (estimate), ceiling 94,000 | 84,699 with the macros | 03-placement | recorded |
+| Outline north-south / east-west | 1.6 | 1.601 (132.192 x 211.680 um core) | 07-clock-tree | met |
+| Starting utilisation | 46% | 45.9% | 07-clock-tree | met |
+| Mismatch to both stall pins | <= 5 cycles | 4 cycles | 08-route, function checks | met |
+| Rollback, first cycle to last trailing beat | <= 72 cycles | 56 cycles (worst run) | 08-route, function checks | met |
+| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 936 | 08-route, function checks | open |
+| Testbench against the reference model | zero mismatches | zero, 12 runs | 08-route, function checks | met |
+| Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 08-route, function checks | met |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0% (two survivors, listed) | 08-route, function checks | met |
+| Size | about 47,000 cells (estimate), ceiling 94,000 | 83,086 synthesised with the macros | 07-clock-tree | met ceiling |
 
-Closed: specification, reference model, Murphi models of the messages and the ingress pipeline, full-size RTL,
-testbench, constraints by mode, synthesis, scan insertion, floorplan and placement. Open: the sustained rate (the
-load filter and the store release path, see `runs/04-throughput-study/record.rst`), the stall loop margin and the
-recorder path (`runs/03-placement/record.rst`), and clock tree, routing and sign-off of this netlist. The open items
-stand in `signoff/pending`.
+Closed: specification, reference model, Murphi models, full-size RTL, testbench with zero mismatches, coverage
+and mutants, constraints by mode, synthesis, scan insertion and stitching, floorplan, placement, clock tree
+with hold repair at SS and FF, global route without overflow. Open: detailed routing to zero violations, the
+ECO stage, the GDS and every sign-off item that rests on them, the sustained rate (`runs/04-throughput-study/record.rst`), the stall
+loop's margin on extracted wires, and the hand-off views. The RTL is not frozen yet: freeze waits for a
+routed pass without violations, and the outline (core 132.192 x 211.680 um, die 136.512 x 216.000 um,
+29,486.6 um²) is the one it will fix. The open items stand in `signoff/pending`.
 
 ## Tools
 
@@ -68,9 +72,15 @@ on this machine (run 06-ci-trial), against an aim of 20.
 
     make synth          # build/lcu/1_synth.v and the cell report
     make place          # floorplan, power grid, scan, placement and repair; build/lcu/layout.png
-    make cts route gds  # clock tree, routing and the GDS (scripts in flow/lcu/, not yet run on this netlist)
+    make cts groute     # clock tree and hold repair, global route and repair
+    make route eco      # detailed route, then repair on extracted wires with a partial reroute
+    make gds            # filler, final database, netlist, SPEF and SDC, and the GDS (ECO=0 skips the ECO stage)
+    make signoff        # from a clean checkout: everything above, the own checks and signoff run (not yet run through)
     make model          # the Murphi models (outside CI, a few minutes)
-    make scan-sim       # scan shift simulation through every chain
+    make scan-sim       # scan shift simulation through every chain (SCAN_DB= the database)
+
+Every stage is run at a fixed thread count (`THREADS`, 4 unless given; the runs in `runs/` name theirs), because
+the tools give the same result only at the same count.
 
 `build/` is a scratch folder; every stage is redone when the content of its inputs changes.
 
