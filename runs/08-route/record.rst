@@ -1,5 +1,5 @@
-Routing, finish and sign-off of the committed RTL
-================================================
+Routing of the committed RTL
+============================
 
 The run continued run 07-clock-tree on the RTL of commit 6094621 with global route and repair on its
 parasitics, then detailed route. Detailed routing did not converge within the session, so the ECO stage, the
