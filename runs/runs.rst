@@ -92,12 +92,12 @@ Each run has a record in its folder.
      - 83,086 synthesised, 104,139 after the tree, 56.6%
    * - 08-route
      - 6094621
-     - global route; detailed route first pass
+     - global route; detailed route, two passes
      - -11.7 (global route)
      - -0.26
      - +13.0 (SS), +2.2 (FF)
      - 0 (global route)
-     - 31,253 after the first pass
+     - 5,268 after two passes (31,253 after one)
      - 104,814 cells, 57.0%
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the

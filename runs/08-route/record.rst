@@ -47,15 +47,24 @@ minutes, which put convergence well past the time left in the session, so it was
         Completing 30% with 23838 violations.
         elapsed time = 00:18:49, memory = 32334.41 (MB).
 
-A second attempt (``make THREADS=8 DROUTE_THREADS=14 DROUTE_ITER=1 ECO=0 gds``) was meant to give a first
-routed database with the violations of a short run. At fourteen threads pin access took 6 minutes and the
-first pass 31 minutes (30.2 GB), with the same 31,253 violations as at eight threads. An end iteration of 1
-also runs the second pass, which had not finished when the session had to close, so no routed database, GDS or
-final netlist exists from this run::
+A second attempt (``make THREADS=8 DROUTE_THREADS=14 DROUTE_ITER=1 ECO=0 gds``) gave a first routed
+database with the violations of a short run. At fourteen threads pin access took 6 minutes and the first pass
+31 minutes (30.2 GB), with the same 31,253 violations as at eight threads. An end iteration of 1 also runs the
+second pass, which took 45 minutes more (36.3 GB peak) and left 5,268 violations, most of them spacing and
+end-of-line rules on M2 and M3::
 
-    [INFO DRT-0199]   Number of violations = 31253.
-    [INFO DRT-0267] cpu time = 06:45:15, elapsed time = 00:31:06, memory = 30177.91 (MB), peak = 32324.58 (MB)
-    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 5268.
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0    144      0     71      0     14      0      2      0
+    EOL                  0    303     60      0     84      0      3      0      0      0      0
+    Metal Spacing       54     65   1599      0    114      0      9      0      4      0      3
+    Recheck              5    153    117      0     17      0      1      0      0      0      0
+    Short                0    150     34      1    134      0      3      0      0      0      0
+    eolKeepOut           0   1524    256      0    332      0     12      0      0      0      0
+    Total wire length = 762605 um.
+
+The finish stage on that database (filler, final netlist, extraction) had just started when the session had to
+close, so no final database, GDS or extracted timing exists from this run.
 
 At this size the router's first passes decide the run time. The global-route adjustments (M2 0.50, M3 0.35,
 M4 to M7 0.20) leave M2 and M3 near half full; wider margins on M2 and M3 and a convergence run of its own,

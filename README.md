@@ -18,8 +18,8 @@ the M7 band kept for the top level green.*
 
 Figures are from runs 07-clock-tree and 08-route on the RTL of commit 6094621 (flow scripts as of commit
 f54eeac), and from the function sign-off of the same RTL. **The block is not signed off.** It is placed,
-clocked and globally routed at full size. Detailed routing did not converge in the time the session had left
-(run 08-route), so there is no routed database, GDS or whole `signoff run` yet. Register-file timing rests on
+clocked and globally routed at full size. Detailed routing ran two passes and left 5,268 violations (run 08-route);
+there is no final database, GDS or whole `signoff run` yet. Register-file timing rests on
 the kit's typical-only view, so every timing figure is an estimate.
 
 | Target (specification) | Limit | Measured | Run | State |
@@ -27,7 +27,7 @@ the kit's typical-only view, so every timing figure is an estimate.
 | Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -0.2 ps after the tree, -11.7 ps at global route | 07-clock-tree, 08-route | open |
 | Stall loop margin kept for the ECO | >= 60 ps | 13.1 ps placed, 60.2 ps at global route | 07-clock-tree, 08-route | open until extracted |
 | Hold at SS and FF | slack >= 0 | +13.0 ps and +2.2 ps at global route | 08-route | open until extracted |
-| Routing on M1 to M7, no violation | 0 | 31,253 after the router's first pass, not converged | 08-route | open |
+| Routing on M1 to M7, no violation | 0 | 5,268 after the router's second pass (31,253 after the first), not converged | 08-route | open |
 | Global route overflow | 0 | 0 (38.3% of the capacity used) | 08-route | met |
 | SLVT share of cells | <= 35% | 9.9% synthesised, 6.6% at global route | 07-clock-tree, 08-route | met so far |
 | Static IR drop per rail | <= 3% | not measured on the block | | open |
