@@ -280,7 +280,10 @@ The table gives the findings of the testbench runs and the results that miss the
    * - P1
      - The workload runs at 936 bundles per 1,000 cycles against 990.
      - high
-     - Open. The causes are R2-1 and R2-2.
+     - Open. The causes are R2-1 and R2-2. In the reference model, 3-bit counters with a send right after an
+       older release to another line, the head released in the cycle of the send and a link rule on the
+       leading stall reach 996 to 997 late in a long run, 992 with one seed, for about 1,053 flops (run
+       09-release-study). The RTL does not follow yet.
      - test=workload, goal bench_bundles_per_kcycle
    * - P2 (D7)
      - The committed RTL synthesizes to 84,699 cells, about 1.8 times the planned 47,000, mostly for the filter,

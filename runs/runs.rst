@@ -99,6 +99,15 @@ Each run has a record in its folder.
      - 0 (global route)
      - 5,268 after two passes (31,253 after one)
      - 104,814 cells, 57.0%
+   * - 09-release-study
+     - c74f0e2
+     - reference model only
+     -
+     -
+     -
+     -
+     -
+     -
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
 1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are
