@@ -16,10 +16,14 @@ set_clock_uncertainty -setup 95 [get_pins u_ctrl.lead_stall_reg/CLK]
 # Global route
 # ------------------------------------------------------------------------------
 
-# M2 and M3 lose more capacity than the stock 0.25 to the cell pins. M7 keeps
-# two thirds of its tracks, since its middle third is a blockage already.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
+# M2 and M3 lose more capacity than the stock 0.25 to the cell pins. With 0.50
+# and 0.35 here, detailed routing left 5,268 spacing and end-of-line violations
+# after two passes, most on M2 and M3 (run 08-route), so global route keeps
+# more of those two layers back and moves the demand up to M4 to M6, which
+# were a third full. M7 keeps two thirds of its tracks, since its middle third
+# is a blockage already.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.50
 set_global_routing_layer_adjustment M4-M7 0.20
 
 pin_access
