@@ -45,6 +45,7 @@ include flow/synth.mk
 include flow/checks.mk
 include flow/ci.mk
 include model/murphi/murphi.mk
+include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Physical stages
