@@ -5,6 +5,10 @@
 include = "signoff/lcu.limits.toml"
 design  = "design.json"
 
+# The block has about 105,000 placed cells, so every tool gets three times its
+# usual time-out
+patience = 3
+
 [files]
 synth = "build/lcu/1_synth.v"
 odb   = "build/lcu/6_final.odb"
