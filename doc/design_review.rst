@@ -269,21 +269,27 @@ The table gives the findings of the testbench runs and the results that miss the
      - The 2-bit filter counters clear only when both lanes are empty, which sustained traffic never gives, so
        saturated counters accumulate and the rate falls with the length of the run.
      - high
-     - Open. Counters of 3 bits remove the decay in the reference model (section 17.1).
-     - test=workload for its window, the reference model for long runs (852)
+     - Fixed in the specification. The counters have 3 bits and saturate at 7 (section 9.4), and the RTL follows
+       in the same change. In the reference model the rate no longer falls with the length of the run (section
+       17.1).
+     - test=workload for its window, test=filter for the hold at 7 in every line, test=order, the reference model
+       for long runs (992 to 997)
    * - R2-2
      - Each deferred-load send costs two store-release cycles on a release path that the workload loads fully,
        so the held stores grow.
      - high
-     - Open. Releasing the order-FIFO head in the cycle of the send would save one of the two (section 17.1).
-     - test=workload
+     - Fixed in the specification. A deferred load whose line differs from the stores of the last older bundle
+       may be sent right after their release (clear flag and last-stores index register, section 9.2), the
+       order-FIFO head may be released in the cycle of the send (section 9.3), and the send's link rule rests on
+       the leading stall (sections 5.2 and 9.2). A send then costs at most one release cycle. The RTL follows in
+       the same change.
+     - test=workload, test=order, test=filter, make model (lcu_msgs)
    * - P1
      - The workload runs at 936 bundles per 1,000 cycles against 990.
      - high
-     - Open. The causes are R2-1 and R2-2. In the reference model, 3-bit counters with a send right after an
-       older release to another line, the head released in the cycle of the send and a link rule on the
-       leading stall reach 996 to 997 late in a long run, 992 with one seed, for about 1,053 flops (run
-       09-release-study). The RTL does not follow yet.
+     - Fixed in the specification. The rules of R2-1 and R2-2 are specified, for about 1,053 flops, and the RTL
+       follows in the same change. The reference model gives 1,000 in the testbench window and 992 to 997 over
+       cycles 10,000 to 19,999, so the margin late in a run is thin (section 17.1, run 09-release-study).
      - test=workload, goal bench_bundles_per_kcycle
    * - P2 (D7)
      - The committed RTL synthesizes to 84,699 cells, about 1.8 times the planned 47,000, mostly for the filter,

@@ -213,8 +213,8 @@ the alarm pins rise in the next cycle.
 
 A load is released on link k when its valid is high, and each load takes one load credit of its link, reserved
 when its bundle is popped. A fresh load is at the pins in the cycle after its bundle is popped. A deferred load is
-at the pins at least one cycle after the last older store and before every younger store (section 7). A device
-load (attr bit 0 set) is released only after its bundle has committed.
+at the pins at least one cycle after every older store to its line and before every younger store (section 7). A
+device load (attr bit 0 set) is released only after its bundle has committed.
 
 A load and a store to the same address never reach the L2 pins in the same cycle, so the L2 sees their order from
 the cycles of arrival alone.
@@ -331,16 +331,18 @@ is free.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A load whose line may hold a store that the block still holds is deferred. It is sent only when every older store
-has been released, and it reaches the L2 pins at least one cycle after the last older store. A load whose line
-holds no store in the block is sent at once, and it may pass older stores to other lines, whose order against it
-is free. Because the L2 answers a load with the newest store before it at its pins (section 9), every load returns
-the newest older store to its address. Loads of one bundle never need that bundle's stores, which are younger.
+has been released, and it reaches the L2 pins at least one cycle after every older store to its 64-byte line. The
+stores of the last older bundle with stores can reach the pins in the same cycle as the load when each of them
+differs from the load in addr[15:6], and their order against the load is free. A load whose line holds no store in the block is sent
+at once, and it may pass older stores to other lines, whose order against it is free. Because the L2 answers a load
+with the newest store before it at its pins (section 9), every load returns the newest older store to its address.
+Loads of one bundle never need that bundle's stores, which are younger.
 
 7.2 A Deferred Load Against a Younger Store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No store younger than a deferred load is released while the load waits. The younger store reaches the L2 pins at
-least two cycles after the load.
+No store younger than a deferred load is released while the load waits. The oldest younger bundle with stores can
+be released in the cycle in which the load is sent, and its stores reach the L2 pins one cycle after the load.
 
 7.3 Device Loads
 ~~~~~~~~~~~~~~~~
@@ -361,10 +363,11 @@ of link 1 are newest.
 7.5 The Load Links and the Deferred Queue in One Cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two fresh loads in one cycle belong to one bundle, and their order is free. When a pop releases a fresh load on a
-link, a deferred load for that link waits a cycle. A deferred load and a fresh load on different links in one
-cycle are both sent, and their order is free, because a fresh load is never a device load and never shares a line
-with a held store.
+Two fresh loads in one cycle belong to one bundle, and their order is free. A deferred load and the next bundle
+to pop compete for a load link only when that bundle has a load on the deferred load's link. While ``lead_stall``
+is low the bundle pops and the deferred load waits. While ``lead_stall`` is high the deferred load is sent and the
+bundle waits for a later cycle. A deferred load and a fresh load on different links in one cycle are both sent,
+and their order is free, because a fresh load is never a device load and never shares a line with a held store.
 
 7.6 A Credit Against Its Use
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -66,7 +66,7 @@ Stagger            lcu_stagger, lcu_delay    STAGGER stages of the leading bundl
 Compare            lcu_compare, lcu_trc      operand stage, two-rail trees, field mismatch register
 Controller         lcu_ctrl                  state, sequence numbers, interval record, counters, stall and alarm flops
 Store buffer       lcu_stbuf                 4 x fakeregfile_128x64, 256-entry order FIFO in flops
-Load queue         lcu_ldq                   8-entry deferred-load queue, 1,024-line address filter, outstanding and stale id tables
+Load queue         lcu_ldq                   8-entry deferred-load queue, last-stores index register, 1,024-line address filter, outstanding and stale id tables
 Writeback log      lcu_wblog                 3 x fakeregfile_128x64, live bits, last-writer table, written masks, apply pipeline
 Committed state    lcu_cstate                2 x fakeregfile_64x64, 96 parity flops, resume PC and status
 Ring node          lcu_ring                  ring hop, configuration registers with parity, ring side of the handshake
@@ -217,10 +217,20 @@ one load credit, link k    ld k.en is set
 one deferred-queue place   for each enabled load, whether it is deferred or not (only a deferred load keeps it)
 =========================  ================================================================================
 
-The head is popped in cycle t when it is valid, the state is RUN, the log, each lane, each load link and the
-deferred queue have what it needs, and the open interval has room, which means open_count < N or closing_fix
-(section 6.2). At most one bundle pops per cycle. A pop writes the bundle's stores into their lanes, writes its
-log entry, and releases or defers its loads (section 9).
+The head is popped in cycle t when all of these hold:
+
+* the head is valid and the state is RUN
+* the log, each lane, each load link and the deferred queue have what it needs
+* the open interval has room, which means open_count < N or closing_fix (section 6.2)
+* no deferred load is sent in t on a link on which the head has an enabled load (section 9.2)
+
+At most one bundle pops per cycle. A pop writes the bundle's stores into their lanes, writes its log entry, and
+releases or defers its loads (section 9).
+
+The deferred-load send is decided from registers alone, ahead of the pop. While ``lead_stall`` is low, a send
+never takes a link on which the head has an enabled load, so the last term never stops a pop and the rule of
+section 5.3 holds. While ``lead_stall`` is high, a ready send takes its link and a head that loads on that link
+waits.
 
 5.3 Leading Stall
 ~~~~~~~~~~~~~~~~~
@@ -538,50 +548,78 @@ This weakness is open (Lockstep Compare Unit Design Review, S4 and F4).
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The deferred-load queue (DQ) is a FIFO of eight entries, with dq_free = 8 - occupancy. Within one pop ld0 is
-pushed before ld1. Each entry holds the load (slot, addr, size, attr, id) and three marks of its place in program
-order. The first is the order-FIFO tail position at its push, taken before the same pop appends its own stores.
-The second is an open flag, set at the push and cleared at the next fix. The third is a committed flag, which a
-commit sets for every entry whose open flag is clear. The head is sent in cycle c when all of these hold:
+pushed before ld1. Each entry holds the load (slot, addr, size, attr, id) and four marks, which the table lists.
 
-* every store of an older bundle has been released, which means that the order-FIFO head has reached the position
-  recorded at the push and no store release was decided in cycle c-1, so the last older store is at the L2 pins no
-  later than cycle c and the load follows in c+1
+==============  ==================================================================================================
+Mark            Value
+==============  ==================================================================================================
+position        the order-FIFO tail at the push, taken before the same pop appends its own stores
+open flag       set at the push, cleared at the next fix
+committed flag  set by a commit for every entry whose open flag is clear
+clear flag      set at the push when LSI is valid and the load's addr[15:6] differs from both indices in LSI
+==============  ==================================================================================================
+
+The last-stores index register (LSI) holds two 10-bit line indices and a valid bit. At the end of every pop of a
+bundle with at least one enabled store, the indices take addr[15:6] of st0 and of st1 and the valid bit is set. A
+bundle with one store writes its index into both. Pops without stores leave LSI unchanged. A core-domain reset
+and the end of the ROLLBACK cycle clear the valid bit, at the same edge at which the order-FIFO tail returns to
+its commit position. The clear flag reads LSI at the start of the pop cycle, so the popping bundle's own stores,
+which are younger than its loads, never count.
+
+The head is sent in cycle c when all of these hold:
+
+* the order-FIFO head has reached the position recorded at the push, so the release of every older bundle was
+  decided in c-1 or earlier
+* no store release was decided in c-1, or the entry's clear flag is set
 * a device load's committed flag is set
 * the state is not ROLLBACK, whose end discards every entry
-* the pop in cycle c does not release a fresh load on the same link
+* ``lead_stall`` is high in c, or the head bundle of section 5.1 has no enabled load on the entry's link (an empty
+  head has none)
 
 The head goes to the ``l2_ld`` link of its slot and is at the pins in c+1. At most one entry is sent per cycle,
-and a load deferred in cycle c is not sent from the DQ in the same cycle.
+and a load deferred in cycle c is not sent from the DQ in the same cycle. Every condition reads registers only,
+so the send does not depend on the pop or the release of the same cycle.
+
+A release decided in c-1 is at the L2 pins in c+1, beside the load. With the first condition true, that release
+can only be of the last bundle with stores popped before the load's bundle, whose indices LSI held at the push.
+The clear flag therefore lets the load go out beside it only when its line differs from both of that bundle's
+stores, and every earlier release is at the pins by c. LSI is cleared wherever the order FIFO is cut back, so it
+never names a bundle that was discarded.
+
 The recorded position lets the order rule below hold back younger stores. Without it a deferred load could be sent
 after a younger store to its address and return that store's value.
 
 9.3 Order Rule
 ~~~~~~~~~~~~~~
 
-While the DQ is not empty, the order-FIFO head is not released once it has reached the position recorded by the DQ
-head, so no younger store passes an older deferred load. At a rollback every DQ entry is discarded and its load
-credit returned.
+The order-FIFO head is not released in cycle c once it has reached the position recorded by the oldest DQ entry
+that is not sent in c, so no younger store passes an older deferred load. When the DQ head is sent in c, the
+second entry's position is the one that holds the release back, and the order-FIFO head may be released in the
+cycle of the send. Its stores are then at the pins in c+2, one cycle after the load. At a rollback every DQ entry
+is discarded and its load credit returned.
 
 9.4 Address Filter
 ~~~~~~~~~~~~~~~~~~
 
-The filter has 1,024 counters of 2 bits, indexed by addr[15:6] of 64-byte lines. A counter counts the held bundles
+The filter has 1,024 counters of 3 bits, indexed by addr[15:6] of 64-byte lines. A counter counts the held bundles
 that have at least one enabled store whose address selects it. A pop adds one to each distinct counter that its
 bundle's stores select, and the decode of a released bundle, in cycle c+1 of its release, subtracts one from each
 distinct counter that its decoded store addresses select. Two stores of one bundle in different lines with the same
 index therefore add one. A load may match when the start-of-cycle counter of its line is not zero.
 
-A counter saturates at 3 and then stays at 3. In one cycle a counter with the start value v, u increments and d
-decrements becomes 3 if v is 3, and min(3, v + u - d) otherwise. The whole filter is cleared at the end of every
+A counter saturates at 7 and then stays at 7. In one cycle a counter with the start value v, u increments and d
+decrements becomes 7 if v is 7, and min(7, v + u - d) otherwise. The whole filter is cleared at the end of every
 cycle that starts with both lanes empty. In such a cycle the decrements are dropped, because a released store can
 still be in decode while both lanes are empty, and a pop in that cycle adds its stores to the cleared filter. The
 filter therefore never misses a held store, and a saturated line stays marked until the lanes drain. Stores
 discarded at a rollback are not subtracted. RESTORE returns to RUN only after a clear in the ROLLBACK cycle or
 later.
 
-Under sustained traffic the lanes are never both empty, so saturated counters accumulate, and the share of loads
-that may match grows with the length of the run. This is open (Lockstep Compare Unit Design Review, R2-1), and
-section 17.1 gives its effect on the rate.
+Under sustained traffic the lanes are never both empty, so the filter is never cleared and a saturated counter
+stays at 7 for the rest of the run. A line saturates only when seven held bundles store to it, which random
+traffic rarely gives. In the sustained workload of section 17.1 the reference model defers about 8% of the loads
+over cycles 800 to 2799 and about 13% over cycles 10,000 to 19,999, against 18% and 32% with counters of 2 bits,
+whose saturated lines accumulated (Lockstep Compare Unit Design Review, R2-1).
 
 9.5 Outstanding Load Ids
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1059,7 +1097,12 @@ lcu_cstate                    646     parity flops, restore selector, resume PC 
 lcu_stagger                   641     stagger line of the leading bundle
 ==============  ============  ======  ==================================================================
 
-The block is therefore about 1.8 times the planned 47,000 cells. The planned figure was an estimate, and the count
+The rules of sections 9.2 to 9.4 add 1,056 flops to lcu_ldq: 1,024 for the third bit of the filter counters, 21
+for the last-stores index register, 8 for the clear flags of the DQ entries and 4 for the registered send
+conditions, less one flop that the earlier send rule needed. With them the RTL synthesises to 88,488 cells and
+14,286 flops, about 4,300 of the added cells in the wider counter updates.
+
+The block is therefore about 1.9 times the planned 47,000 cells. The planned figure was an estimate, and the count
 stays below the specification's ceiling of 94,000 cells. The difference from the plan is recorded as open
 (Lockstep Compare Unit Design Review, P2).
 
@@ -1098,17 +1141,27 @@ random registers and two stores, and one bundle in four has a load, all at unifo
 returns credits at the full release rate, and the interval is the default of 48. In it the block must accept at
 least 990 bundles per 1,000 cycles and release two stores per cycle.
 
-The block falls short, and the shortfall is open (Lockstep Compare Unit Design Review, P1). Run workload measures
-936 bundles per 1,000 cycles over cycles 800 to 2799, in the RTL and in the reference model alike. Every loss comes
-from deferred loads, for two reasons. First, the saturated filter counters accumulate (section 9.4), so the share
-of loads that may match rises from about 17% in the testbench window to about 31% late in a run, and the reference
-model gives 852 over cycles 10,000 to 19,999. Second, the store release path releases at most one bundle per cycle,
-exactly what the workload offers, and every deferred-load send costs two release cycles, one after the last older
-release and one in the cycle of the send. The held stores then grow until the lanes are nearly full.
+The reference model meets the target. Run workload gives 1,000 bundles and 2,000 stores per 1,000 cycles over
+cycles 800 to 2799. Late in a long run the margin is thin. Over cycles 10,000 to 19,999 of a run of 20,000 cycles
+the model gives the rates in the table, and every lost cycle is a stall on a full deferred-load queue.
 
-A study on the reference model found that counters of 3 bits remove the decay, and that a second filter or a
-larger one brings the rate above 990 only in the testbench window. A rate of 990 over a long run also needs release
-headroom, for example releasing the order-FIFO head in the cycle in which the deferred load is sent.
+====  =====================
+Seed  Bundles per kcycle
+====  =====================
+1000  996
+1     997
+2     992
+3     997
+====  =====================
+
+The store release path releases at most one bundle per cycle, exactly what the workload offers, so every release
+cycle that a deferred load costs is lost for good. Three rules keep that cost low. The 3-bit filter counters
+(section 9.4) keep saturated lines from accumulating, so fewer loads are deferred. A deferred load whose line
+differs from the stores released just before it may leave in the next cycle (section 9.2), and the order-FIFO head
+may be released in the cycle of the send (section 9.3), so a send costs at most one release cycle, where it cost
+two before. The link rule on the leading stall (section 5.2) lets the send and the release depend on registers
+alone. With counters of 2 bits and the earlier send rules, the RTL and the model gave 936 in the testbench window
+and the model gave 852 late in a run (Lockstep Compare Unit Design Review, P1, run 09-release-study).
 
 At intervals of 16 and 32 the apply can take longer than the interval, so the rate there is lower. Run interval16
 measures 706 bundles per 1,000 cycles at an interval of 16 over cycles 500 to 1499, and the reference model gives
@@ -1130,7 +1183,7 @@ The table gives the figures that the testbench measures on the block's own outpu
    * - bench_bundles_per_kcycle
      - leading bundles accepted per 1,000 cycles in the steady window of the sustained workload
      - >= 990
-     - 936 (run workload), open
+     - 1,000 (run workload)
    * - bench_max_stall_latency_cycles
      - first cycle with both stall pins high, less the cycle in which the mismatching trailing bundle is at the pins
      - <= 5
@@ -1157,16 +1210,16 @@ Run         Cycles  Contents
 ==========  ======  ====================================================================================================
 workload    3,000   sustained workload at interval 48, rate over cycles 800 to 2799
 interval16  2,100   the same traffic at interval 16, rate over cycles 500 to 1499, then the interval changed every 97 cycles
-latency     2,200   rollbacks with 0 to 3 bundles in the skid FIFO, then a second mismatch in the first replayed bundle (SECOND)
-rollback    2,400   a mismatch right after a commit, a mismatch in the last bundle of a closing interval, a wrong load address with slow returns, then rollbacks until every load id has been stale once
+latency     1,600   rollbacks with 0 to 3 bundles in the skid FIFO, then a second mismatch in the first replayed bundle (SECOND)
+rollback    2,200   a mismatch right after a commit, a mismatch in the last bundle of a closing interval, a wrong load address with slow returns, then rollbacks until every load id has been stale once
 selftest    2,400   injections at several masks and bit indices, INJ_PERIOD lowered below the count, every bit into every field, INJ_MASK changed before a check (SELFTEST)
 ecc         2,600   single errors at every codeword bit of the store and log words, a store double error, index errors in a live log entry, CPARITY, CFGPARITY
 reset       1,600   a core reset alone in mid-traffic with noise on the inputs, a ring reset alone with a read in its first cycle, a core reset in test mode
 hold        1,300   every register read and written, packets for other nodes, two ring holds in one interval, close request, intervals 32 and 48
-order       1,500   store then load, device store then device load, a younger store after a deferred load, a full deferred-load queue, a saturated filter line, idle close
-credit      2,200   the log, each lane, each load link and the deferred-load queue run out in turn, then all at once
-protocol    900     both cores skid four bundles into a ring hold, so the skid FIFO overflows (PROTOCOL)
-filter      5,600   a load deferred on a held store in every one of the 1,024 filter lines, queued apply passes, a rollback, then every line saturated by three held bundles and loaded from after they are released
+order       1,500   store then load, device store then device load, a younger store after a deferred load, a full deferred-load queue, a line saturated by seven bundles, a line whose double stores count once, idle close
+credit      2,000   the log, each lane, each load link and the deferred-load queue run out in turn, then all at once
+protocol    700     both cores skid four bundles into a ring hold, so the skid FIFO overflows (PROTOCOL)
+filter      5,880   a load deferred on a held store in every one of the 1,024 filter lines, queued apply passes, a rollback, then every line saturated by seven held bundles and loaded from, one link at a time, after they are released
 ==========  ======  ====================================================================================================
 
 All twelve runs pass with zero mismatches against the reference model, with 99.7% of lines and branches covered.
@@ -1184,22 +1237,23 @@ plan's three-entry skid FIFO and must fail with a skid FIFO overflow. The table 
 ============================  ============  ===========  =====  ===============================
 Model                         States        Rules fired  Time   Result
 ============================  ============  ===========  =====  ===============================
-lcu_msgs                      233,187       1,367,957    62 s   no error
+lcu_msgs                      261,931       1,625,483    186 s  no error
 lcu_pipe                      278,089       9,131,121    85 s   no error
 lcu_pipe, 3-entry skid FIFO   about 10,000               1 s    skid FIFO overflow, as intended
 ============================  ============  ===========  =====  ===============================
 
-``make model`` takes about 3 minutes in all. Each of 17 rules was also removed in turn on a copy of a model, and
-every removal was caught.
+``make model`` takes about 3 minutes in all. The lcu_msgs figure is of a run with 2 threads instead of 4. Each of 17
+rules was also removed in turn on a copy of a model, and every removal was caught. A copy of lcu_msgs that sets
+every clear flag fails within 62 states with a store and a load to one address at L2 in one cycle.
 
 The message model, ``lcu_msgs``, follows the block cycle by cycle through the store lanes, the order FIFO, the
 release decision and its two-stage pipeline, the store and load credits, the pop needs, the open and closing
-interval with a close request from the DQ and from idle, the filter, the DQ with its send conditions and order rule,
-device loads, the outstanding and stale tables with the read-return path, and the ROLLBACK and RESTORE exit. It
-checks that stores reach L2 in program order, that every load sees every older store to its address and no younger
-one, that a device load leaves only from a committed bundle, that no credit, lane, FIFO or queue overflows, that
-the filter covers every held store and never goes below zero, that no id is in flight twice, and that no stale
-return reaches a core. It leaves out the following, to stay within the time-out.
+interval with a close request from the DQ and from idle, the filter, the DQ with its send conditions, clear flag,
+last-stores register and order rule, device loads, the outstanding and stale tables with the read-return path, and
+the ROLLBACK and RESTORE exit. It checks that stores reach L2 in program order, that every load sees every older
+store to its address and no younger one, that a device load leaves only from a committed bundle, that no credit,
+lane, FIFO or queue overflows, that the filter covers every held store and never goes below zero, that no id is in
+flight twice, and that no stale return reaches a core. It leaves out the following, to stay within the time-out.
 
 * Each lane has one entry and the order FIFO two, the ratio of the block's 256 entries to two lanes of 128. With
   two-entry lanes the model passed 9 million states in 10 minutes.
@@ -1211,6 +1265,9 @@ return reaches a core. It leaves out the following, to stay within the time-out.
 * RESTORE lasts at least 3 cycles instead of at least 49, which is longer than every pipeline in the model.
 * One rollback, no alarm, HOLD, reset or INIT, credit counters that start full, and no log, ECC, trailing core or
   ECO term.
+* No stall. When a popped bundle loads on the link of a ready send, either the pop or the send takes the link,
+  which covers both outcomes of the link rule of section 5.2.
+* Filter counts without saturation, which at this size never reach 7.
 * The model marks ids stale in the decision cycle and drops the returns already on their way to the core, so that
   no return follows a flush. The block instead forwards those returns and the core drops them (section 9.5), which
   the testbench checks.
@@ -1219,11 +1276,12 @@ The pipeline model, ``lcu_pipe``, follows sections 5.1 to 5.3 cycle by cycle, wi
 four-entry skid FIFO, the pop with its fit and interval terms, and the stall forecast, in RUN, HOLD by ring,
 ROLLBACK and RESTORE. Four resources are taken at a pop and freed in any subset in any cycle (one log entry, one
 slot of lane 0, two credits of load link 0 and three DQ places against a worst case of two), and the core skids at
-most three bundles from its first stalled cycle. The model checks that the skid FIFO never overflows, that no
-bundle is lost, duplicated or popped out of order, that no pop fails in a cycle whose stall pin was low, and that
-only the bundles that a flush cancels are dropped. It leaves out the self-test stall term, which only raises the
-stall, lane 1 and load link 1, which follow the rules of lane 0 and link 0, INIT and reset, HOLD after an alarm,
-and the trailing side. It allows at most one controller event per cycle.
+most three bundles from its first stalled cycle. The model checks that the skid FIFO never overflows, that no bundle
+is lost, duplicated or popped out of order, that no pop fails in a cycle whose stall pin was low, and that only the
+bundles that a flush cancels are dropped. It leaves out the self-test stall term, which only raises the stall, the
+hold of a pop by a deferred-load send, which acts only while the stall is high (section 5.2), lane 1 and load link
+1, which follow the rules of lane 0 and link 0, INIT and reset, HOLD after an alarm, and the trailing side. It
+allows at most one controller event per cycle.
 
 The models found four faults in the rules as first written and one gap in the core's contract, which the Lockstep
 Compare Unit Design Review lists as F1 to F5 with their fixes. The rules that the models had to fix where the text

@@ -33,7 +33,8 @@ DQ_ENTRIES = 8
 DQ_STALL = 2
 QUEUE_ENTRIES = 4
 FILTER_FIELDS = ((6, 1024),)
-FILTER_MAX = 3
+FILTER_MAX = 7
+LINE_INDEX = 1023
 BANK_QUEUE_ENTRIES = 4
 REGISTERS = 96
 INIT_CYCLES = 48
@@ -59,6 +60,9 @@ DQ_ATTR = 4
 DQ_ID = 5
 DQ_OPEN = 6
 DQ_COMMITTED = 7
+DQ_CLEAR = 8
+
+LOAD_ENABLES = (502, 555)
 
 FIELD_SPANS = tuple((lsb, (1 << width) - 1) for _, lsb, width in FIELDS)
 INJECT_LSBS = tuple(lsb for _, lsb, _ in FIELDS)
@@ -88,8 +92,7 @@ class LcuModel:
     """One LCU. Call core_edge and ring_edge in time order, once per rising edge of each clock; core_outputs
     and ring_outputs give the pin values of the cycle that follows the last edge of that clock."""
 
-    def __init__(self, stagger=2, filter_fields=FILTER_FIELDS, close_on_deferred=False, dq_entries=DQ_ENTRIES,
-                 release_beside_send=False, filter_max=FILTER_MAX):
+    def __init__(self, stagger=2, filter_fields=FILTER_FIELDS, close_on_deferred=False, dq_entries=DQ_ENTRIES):
         if stagger not in (1, 2, 3):
             raise ValueError("stagger must be 1, 2 or 3")
         self.stagger = stagger
@@ -98,8 +101,6 @@ class LcuModel:
         self.filter_fields = tuple(filter_fields)
         self.close_on_deferred = close_on_deferred
         self.dq_entries = dq_entries
-        self.release_beside_send = release_beside_send
-        self.filter_max = filter_max
         self.ring = RingNode()
         self.cycle = 0
         self.test_mode = 0
@@ -201,6 +202,7 @@ class LcuModel:
         self.st_out = (None, None)
         self.ld_out = (None, None)
         self.dq = deque()
+        self.last_stores = None
         self.filters = [[0] * lines for _, lines in self.filter_fields]
         self.filter_pending = 0
         self.outstanding = 0
@@ -284,7 +286,7 @@ class LcuModel:
 
     def count_lines(self, lines_of_bundle, step):
         # distinct lines only, because both stores of a bundle count once
-        top = self.filter_max
+        top = FILTER_MAX
         for (shift, lines), counters in zip(self.filter_fields, self.filters):
             for index in {(line >> (shift - 6)) & (lines - 1) for line in lines_of_bundle}:
                 if counters[index] != top:
@@ -460,9 +462,28 @@ class LcuModel:
                         fix = True
                         break
 
+        # ----------------------------------------------------------------------------
+        # Deferred-load send decision
+        # ----------------------------------------------------------------------------
+
+        # The send is decided from registers alone, ahead of the pop. With the stall low the head
+        # pops and keeps its load links. With the stall high the send takes its link, and a head
+        # that loads on that link waits.
+        order_head = self.order_head
+        dq_send = None
+        link_taken = False
+        if dq and state != ROLLBACK:
+            entry = dq[0]
+            head_on_link = head is not None and (head >> LOAD_ENABLES[entry[DQ_SLOT]]) & 1
+            if (entry[DQ_ORDER] == order_head and (entry[DQ_COMMITTED] or not entry[DQ_ATTR] & 1)
+                    and (stage is None or entry[DQ_CLEAR])
+                    and (self.lead_stall or not head_on_link)):
+                dq_send = entry
+                link_taken = head_on_link
+
         # a low stall register already guarantees room for a worst-case bundle
         pop = False
-        if head is not None and running and (open_count < n_open or fix):
+        if head is not None and running and (open_count < n_open or fix) and not link_taken:
             has_wb = ((head >> 128) | (head >> 200)) & 1
             store0 = (head >> 272) & 1
             store1 = (head >> 387) & 1
@@ -487,8 +508,12 @@ class LcuModel:
                     attr = (load >> 1) & 3
                     addr = (load >> 13) & MASK40
                     if attr & 1 or self.may_match(addr >> 6):
+                        # A clear load may go out right after the release of the last older bundle with
+                        # stores, which reaches L2 beside it, so it must miss both of their line indices
+                        last = self.last_stores
+                        clear = last is not None and (addr >> 6) & LINE_INDEX not in last
                         deferred.append([self.order_tail, slot, addr, (load >> 3) & 3, attr, (load >> 5) & 255,
-                                         1, 0])
+                                         1, 0, int(clear)])
                     else:
                         fresh[slot] = (addr, (load >> 3) & 3, attr, (load >> 5) & 255)
 
@@ -504,25 +529,14 @@ class LcuModel:
             }
 
         # ----------------------------------------------------------------------------
-        # Deferred-load send decision
-        # ----------------------------------------------------------------------------
-
-        order_head = self.order_head
-        dq_send = None
-        if dq and state != ROLLBACK:
-            entry = dq[0]
-            if (entry[DQ_ORDER] == order_head and (entry[DQ_COMMITTED] or not entry[DQ_ATTR] & 1)
-                    and stage is None and fresh[entry[DQ_SLOT]] is None):
-                dq_send = entry
-
-        # ----------------------------------------------------------------------------
         # Store release decision
         # ----------------------------------------------------------------------------
 
         release = None
         if order_fifo and order_head < self.order_commit:
             order_seq, uses0, uses1 = order_fifo[0]
-            if self.release_beside_send and dq_send is not None:
+            # the head may leave beside the send it waited for, one cycle behind it at the pins
+            if dq_send is not None:
                 blocked = len(dq) > 1 and dq[1][DQ_ORDER] == order_head
             else:
                 blocked = dq and dq[0][DQ_ORDER] == order_head
@@ -773,6 +787,7 @@ class LcuModel:
                 if store1:
                     lines.add((head >> 398 & MASK40) >> 6)
                 self.count_lines(lines, 1)
+                self.last_stores = {line & LINE_INDEX for line in lines}
                 order_fifo.append((seq_pop, store0, store1))
                 self.order_tail += 1
             if load0:
@@ -1058,6 +1073,7 @@ class LcuModel:
         for entry in self.dq:
             self.ld_credit[entry[DQ_SLOT]] = (self.ld_credit[entry[DQ_SLOT]] + 1) & 31
         self.dq.clear()
+        self.last_stores = None
         self.last_writer = {}
         self.stale |= self.outstanding
         self.outstanding = 0

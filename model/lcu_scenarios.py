@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 from model.lcu_env import ProtocolError, REGISTERS, RING_PERIOD_PS, RING_OFFSET_PS, CORE_PERIOD_PS
+from model.lcu_model import FILTER_MAX
 
 # Ring register map
 CONTROL = 0x00
@@ -271,7 +272,7 @@ class Interval16(Workload):
 class Latency(Scenario):
     name = "latency"
     title = "stall latency with 0 to 3 bundles in the skid FIFO, second mismatch"
-    cycles = 2200
+    cycles = 1600
     flushes = 5
     alarms = 1
 
@@ -319,7 +320,7 @@ class Latency(Scenario):
 class Protocol(Scenario):
     name = "protocol"
     title = "skid FIFO overflow by a core pair that skids four bundles"
-    cycles = 900
+    cycles = 700
     alarms = 1
 
     def script(self, env):
@@ -345,7 +346,7 @@ class Protocol(Scenario):
 class Rollback(Scenario):
     name = "rollback"
     title = "rollback after a close, in a closing interval and with slow loads outstanding"
-    cycles = 2400
+    cycles = 2200
     flushes = 3
 
     def __init__(self):
@@ -836,15 +837,17 @@ class Order(Scenario):
             plan[420 + 2 * offset] = {"st": (store(rng, address=base + 0x200 + 0x40 * offset), None)}
             plan[421 + 2 * offset] = {"ld": (load(rng, address=base + 0x200 + 0x40 * offset),
                                              load(rng, address=base + 0x208 + 0x40 * offset))}
-        # Three held bundles saturate one filter line, which then stays may-match after their
-        # release; two bundles with both stores in another line count two, not four
+        # Seven held bundles saturate one filter line, which then stays may-match after their
+        # release; four bundles with both stores in another line count four, not eight
         saturated = 0x20_0000_8000
         counted = 0x20_0000_8400
-        plan[370] = {"st": (store(rng, address=saturated), store(rng, address=saturated + 8))}
-        plan[371] = {"st": (None, store(rng, address=saturated + 0x10))}
-        plan[372] = {"st": (store(rng, address=saturated + 0x18), None)}
-        plan[376] = {"st": (store(rng, address=counted), store(rng, address=counted + 0x20))}
-        plan[377] = {"st": (store(rng, address=counted + 0x28), store(rng, address=counted + 0x30))}
+        for step in range(7):
+            lanes = ((True, True), (False, True), (True, False))[step % 3]
+            plan[370 + step] = {"st": tuple(store(rng, address=saturated + 8 * ((2 * step + slot) % 8)) if used
+                                            else None for slot, used in enumerate(lanes))}
+        for step in range(4):
+            plan[377 + step] = {"st": (store(rng, address=counted + 0x10 * step),
+                                       store(rng, address=counted + 0x10 * step + 8))}
         plan[445] = {"ld": (load(rng, address=saturated + 0x20), None)}
         plan[447] = {"ld": (None, load(rng, address=counted + 0x8))}
         # Retirement stops right after a store
@@ -873,11 +876,12 @@ class Order(Scenario):
 class Filter(Scenario):
     name = "filter"
     title = "a load on a held store and on a saturated, drained line in every filter line, close request held"
-    cycles = 5600
+    cycles = 5880
     flushes = 1
     first = 30
     lines = 1024
     drain_pairs = 24
+    depth = FILTER_MAX
 
     def __init__(self):
         super().__init__()
@@ -912,33 +916,36 @@ class Filter(Scenario):
         return {"wb": writebacks, "st": stores, "ld": loads}
 
     def sweep_bundle(self, rng, step):
-        # Three bundles in a row store to lines 2i and 2i+1 and saturate both. Once they have been
-        # released, a load in either line must still be deferred, because the lanes never drain
+        # As many bundles in a row as the counter's top value store to lines 2i and 2i+1 and
+        # saturate both. Once they have been released, a load in either line must still be
+        # deferred, because the lanes never drain. The two loads go in different bundles, so
+        # each send can leave beside a store release.
         pairs = self.lines // 2
-        pair = step // 3
+        pair = step // self.depth
         if pair >= pairs + self.drain_pairs:
             return workload_bundle(rng, step)
         stored = pair % pairs
         stores = tuple(store(rng, address=self.line_address(rng, 2 * stored + slot)) for slot in (0, 1))
-        loads = (None, None)
+        loads = [None, None]
         loaded = pair - self.drain_pairs
-        if step % 3 == 0 and 0 <= loaded < pairs:
-            loads = tuple(load(rng, address=self.line_address(rng, 2 * loaded + slot), size=2) for slot in (0, 1))
-        return {"st": stores, "ld": loads}
+        slot = {0: 0, self.depth // 2: 1}.get(step % self.depth)
+        if slot is not None and 0 <= loaded < pairs:
+            loads[slot] = load(rng, address=self.line_address(rng, 2 * loaded + slot), size=2)
+        return {"st": stores, "ld": tuple(loads)}
 
     def setup(self, env):
         super().setup(env)
         env.ring.write(CONTROL, INTERVAL_48 | CLOSE)
 
-        # Counters that wrap instead of holding at 3 are kept beside the model's, so the run
-        # knows in which lines a counter that fails to hold would send a deferred load early
+        # Counters that wrap instead of holding at the top are kept beside the model's, so the
+        # run knows in which lines a counter that fails to hold would send a deferred load early
         model = env.model
         count_lines = model.count_lines
         wrapping = self.wrapping_counts
 
         def count_both(lines_of_bundle, step):
             for index in {line & (self.lines - 1) for line in lines_of_bundle}:
-                wrapping[index] = (wrapping[index] + step) & 3
+                wrapping[index] = (wrapping[index] + step) % (self.depth + 1)
             count_lines(lines_of_bundle, step)
 
         model.count_lines = count_both
@@ -957,7 +964,7 @@ class Filter(Scenario):
         # Every line saturated and drained while the lanes stay busy
         self.sweep_first = len(env.program.bundles)
         self.note("saturation sweep from bundle %d" % self.sweep_first)
-        last = self.sweep_first + 3 * (self.lines // 2 + self.drain_pairs)
+        last = self.sweep_first + self.depth * (self.lines // 2 + self.drain_pairs)
         yield from self.wait_until(lambda: lead.position > last)
         yield from self.wait_rows(60)
 
@@ -967,7 +974,7 @@ class Filter(Scenario):
             if not attr & 1:
                 self.deferred_lines.add((address >> 6) & (self.lines - 1))
 
-        # A clear or a reset leaves no counter at 3
+        # A clear or a reset leaves no counter at the top
         counters = model.filters[0]
         if counters is not self.table:
             self.table = counters
@@ -986,14 +993,14 @@ class Filter(Scenario):
     def finish(self, env):
         super().finish(env)
         self.notes.append("loads deferred in %d of %d filter lines" % (len(self.deferred_lines), self.lines))
-        self.notes.append("loads deferred only by the hold at 3 in %d of %d filter lines"
-                          % (len(self.hold_lines), self.lines))
+        self.notes.append("loads deferred only by the hold at %d in %d of %d filter lines"
+                          % (self.depth, len(self.hold_lines), self.lines))
         if len(self.deferred_lines) < self.lines:
             raise ProtocolError("filter: lines never deferred: %s"
                                 % sorted(set(range(self.lines)) - self.deferred_lines)[:20])
         if len(self.hold_lines) < self.lines:
-            raise ProtocolError("filter: lines whose hold at 3 no load tested: %s"
-                                % sorted(set(range(self.lines)) - self.hold_lines)[:20])
+            raise ProtocolError("filter: lines whose hold at %d no load tested: %s"
+                                % (self.depth, sorted(set(range(self.lines)) - self.hold_lines)[:20]))
 
 
 # ----------------------------------------------------------------------------
@@ -1003,7 +1010,7 @@ class Filter(Scenario):
 class Credit(Scenario):
     name = "credit"
     title = "the log, each lane and load link and the deferred-load queue run out while the core skids"
-    cycles = 2200
+    cycles = 2000
 
     def __init__(self):
         super().__init__()

@@ -332,6 +332,7 @@ module lcu
   logic [1:0] credit_room_if_keep;
   logic [1:0] queue_room_if_pop;
   logic [1:0] queue_room_if_keep;
+  logic       send_takes_link;
 
   logic       apply_ready;
   logic       deferred_open;
@@ -369,6 +370,7 @@ module lcu
     .credit_room_if_keep  (credit_room_if_keep),
     .queue_room_if_pop    (queue_room_if_pop),
     .queue_room_if_keep   (queue_room_if_keep),
+    .send_takes_link      (send_takes_link),
     .result_valid         (result_valid),
     .result_injected      (result_injected),
     .result_mismatch      (result_mismatch),
@@ -495,6 +497,8 @@ module lcu
     .reset               (core_reset),
     .scan_en             (scan_en),
     .pop                 (pop),
+    .lead_stall          (lead_stall),
+    .head_valid          (head_valid),
     .head_load           (head_load),
     .head_load_enable    (head_ld_en),
     .head_load_device    (head_ld_device),
@@ -515,6 +519,7 @@ module lcu
     .l2_rd_id            (l2_rd_id),
     .l2_rd_data          (l2_rd_data),
     .release_block       (release_block),
+    .send_takes_link     (send_takes_link),
     .credit_room_if_pop  (credit_room_if_pop),
     .credit_room_if_keep (credit_room_if_keep),
     .queue_room_if_pop   (queue_room_if_pop),

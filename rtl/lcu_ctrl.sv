@@ -34,6 +34,7 @@ module lcu_ctrl
   input  logic [1:0]             credit_room_if_keep,
   input  logic [1:0]             queue_room_if_pop,
   input  logic [1:0]             queue_room_if_keep,
+  input  logic                   send_takes_link,
 
   input  logic                   result_valid,
   input  logic                   result_injected,
@@ -155,8 +156,9 @@ module lcu_ctrl
               & (credit_room[1] | ~head_ld_en[1])
               & (queue_room[1] | (queue_room[0] & ~&head_ld_en) | ~|head_ld_en);
 
-  // With the state in RUN, the interval has room unless it is full and cannot be fixed
-  assign pop = head_valid & state_run & fits & (~open_full | ~closing_valid);
+  // With the state in RUN, the interval has room unless it is full and cannot be
+  // fixed. A deferred load sent in this cycle keeps its link from the head bundle.
+  assign pop = head_valid & state_run & fits & (~open_full | ~closing_valid) & ~send_takes_link;
 
   // ----------------------------------------------------------------------------
   // Compare results

@@ -10,6 +10,8 @@ module lcu_ldq
   input  logic                          scan_en,
 
   input  logic                          pop,
+  input  logic                          lead_stall,
+  input  logic                          head_valid,
   input  logic [1:0][LD_WIDTH-1:0]      head_load,
   input  logic [1:0]                    head_load_enable,
   input  logic [1:0]                    head_load_device,
@@ -33,6 +35,7 @@ module lcu_ldq
   input  logic [READ_WIDTH-1:0]         l2_rd_data,
 
   output logic                          release_block,
+  output logic                          send_takes_link,
   output logic [1:0]                    credit_room_if_pop,
   output logic [1:0]                    credit_room_if_keep,
   output logic [1:0]                    queue_room_if_pop,
@@ -62,9 +65,9 @@ module lcu_ldq
   // ----------------------------------------------------------------------------
 
   // A counter holds the number of buffered bundles with a store in its line and
-  // saturates at 3. A cycle that starts with both lanes empty clears every counter,
+  // saturates at 7. A cycle that starts with both lanes empty clears every counter,
   // and the pop of that cycle adds its stores to the cleared filter.
-  logic [1:0]       filter_count [LINES];
+  logic [2:0]       filter_count [LINES];
   logic [LINES-1:0] filter_nonzero;
   logic [LINES-1:0] filter_up;
   logic [LINES-1:0] filter_down;
@@ -85,22 +88,28 @@ module lcu_ldq
   assign filter_down = (line_select(filter_release_line[0]) & {LINES{filter_release[0]}})
                      | (line_select(filter_release_line[1]) & {LINES{filter_release[1]}});
 
+  // Both steps are formed from the counter alone, so the late decrement from the
+  // store decode only selects one of them
   for (genvar line = 0; line < LINES; line++) begin : g_filter
-    logic [1:0] count;
+    logic [2:0] count;
+    logic [2:0] count_up;
+    logic [2:0] count_down;
 
-    assign count = filter_count[line];
+    assign count      = filter_count[line];
+    assign count_up   = count + 3'd1;
+    assign count_down = count - 3'd1;
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        filter_count[line] <= 2'd0;
+        filter_count[line] <= 3'd0;
       end else if (lanes_empty) begin
-        filter_count[line] <= {1'b0, filter_up[line]};
-      end else if (count != 2'd3) begin
-        filter_count[line] <= count + {1'b0, filter_up[line]} - {1'b0, filter_down[line]};
+        filter_count[line] <= {2'b0, filter_up[line]};
+      end else if ((count != 3'd7) & (filter_up[line] != filter_down[line])) begin
+        filter_count[line] <= filter_up[line] ? count_up : count_down;
       end
     end
 
-    assign filter_nonzero[line] = count != 2'd0;
+    assign filter_nonzero[line] = count != 3'd0;
   end
 
   // RESTORE waits for a clear after the rollback decision
@@ -152,6 +161,39 @@ module lcu_ldq
   assign credit_taken = load_enable & {2{pop}};
 
   // ----------------------------------------------------------------------------
+  // Last bundle with stores
+  // ----------------------------------------------------------------------------
+
+  // A bundle with one store keeps its line in both indices
+  logic            last_stores_valid;
+  logic [1:0][9:0] last_stores_line;
+  logic            store_pop;
+  logic [1:0]      load_clear;
+
+  assign store_pop = pop & |head_store_enable;
+
+  always_ff @(posedge clk) begin
+    if (reset | rollback) begin
+      last_stores_valid <= 1'b0;
+    end else if (store_pop) begin
+      last_stores_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_pop) begin
+      last_stores_line[0] <= head_store_enable[0] ? head_store_line[0] : head_store_line[1];
+      last_stores_line[1] <= head_store_enable[1] ? head_store_line[1] : head_store_line[0];
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_clear
+    assign load_clear[slot] = last_stores_valid
+                            & (head_load_line[slot] != last_stores_line[0])
+                            & (head_load_line[slot] != last_stores_line[1]);
+  end
+
+  // ----------------------------------------------------------------------------
   // Deferred-load queue
   // ----------------------------------------------------------------------------
 
@@ -160,6 +202,7 @@ module lcu_ldq
   logic [QUEUE-1:0]     queue_open;
   logic [QUEUE-1:0]     queue_committed;
   logic [QUEUE-1:0]     queue_device;
+  logic [QUEUE-1:0]     queue_clear;
   logic [LOAD_BITS-1:0] queue_load [QUEUE];
   logic [8:0]           queue_order [QUEUE];
   logic [2:0]           queue_read;
@@ -167,13 +210,6 @@ module lcu_ldq
 
   logic [3:0]           queue_count;
   logic [LOAD_BITS-1:0] first_load;
-  logic                 first_slot;
-  logic [8:0]           first_order;
-  logic                 older_stores;
-  logic                 send_ready;
-  logic                 send_if_pop;
-  logic                 send;
-  logic [1:0]           push_count;
 
   always_comb begin
     queue_count = 4'd0;
@@ -182,91 +218,131 @@ module lcu_ldq
     end
   end
 
-  assign first_load   = queue_load[queue_read];
-  assign first_slot   = queue_slot[queue_read];
-  assign first_order  = queue_order[queue_read];
-  assign older_stores = first_order != order_head;
+  assign first_load = queue_load[queue_read];
 
-  // A store release and a deferred send exclude each other through the order position
-  assign release_block = queue_valid[queue_read] & ~older_stores;
+  // Send conditions of the first two entries, registered from the queue state
+  // after the previous cycle
+  logic [1:0] first_ready;
+  logic       first_at_order;
+  logic       second_at_order;
+  logic [1:0] send_link;
+  logic       send;
 
-  logic release_previous;
+  // With the stall low the head bundle pops and takes its load links, so the send
+  // leaves them alone. With the stall high the send goes first and the head
+  // bundle waits.
+  assign send_link = first_ready
+                   & {2{~rollback}}
+                   & ({2{lead_stall | ~head_valid}} | ~head_load_enable);
+  assign send      = |send_link;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      release_previous <= 1'b0;
-    end else begin
-      release_previous <= release_now;
-    end
+  // Only the pop reads this, and it needs RUN and a valid head of its own
+  assign send_takes_link = lead_stall & |(first_ready & head_load_enable);
+
+  // The order-FIFO head may follow a load sent in the same cycle, one cycle behind
+  // it at the pins, unless the second entry holds the same position
+  assign release_block = first_at_order & (~send | second_at_order);
+
+  // ----------------------------------------------------------------------------
+  // Queue state after this cycle
+  // ----------------------------------------------------------------------------
+
+  logic [1:0]       push_count;
+  logic [2:0]       second_write;
+  logic             first_push_slot;
+  logic [8:0]       order_head_next;
+  logic             tail_at_order;
+  logic [QUEUE-1:0] push_first;
+  logic [QUEUE-1:0] push_second;
+  logic [QUEUE-1:0] sent;
+
+  assign push_count      = {1'b0, defer[0]} + {1'b0, defer[1]};
+  assign second_write    = queue_write + 3'd1;
+  assign first_push_slot = ~defer[0];
+  assign order_head_next = release_now ? order_head + 9'd1 : order_head;
+  assign tail_at_order   = order_tail == order_head_next;
+
+  logic [QUEUE-1:0] valid_next;
+  logic [QUEUE-1:0] slot_next;
+  logic [QUEUE-1:0] open_next;
+  logic [QUEUE-1:0] committed_next;
+  logic [QUEUE-1:0] device_next;
+  logic [QUEUE-1:0] clear_next;
+  logic [QUEUE-1:0] at_order_next;
+  logic [QUEUE-1:0] ready_next;
+
+  // Entries pushed in a fix cycle belong to the new open interval
+  for (genvar entry = 0; entry < QUEUE; entry++) begin : g_next
+    logic pushed;
+
+    assign push_first[entry]  = pop & |defer & (queue_write == entry[2:0]);
+    assign push_second[entry] = pop & &defer & (second_write == entry[2:0]);
+    assign sent[entry]        = send & (queue_read == entry[2:0]);
+    assign pushed             = push_first[entry] | push_second[entry];
+
+    assign valid_next[entry]     = ~rollback & ((queue_valid[entry] & ~sent[entry]) | pushed);
+    assign slot_next[entry]      = pushed ? (push_second[entry] | first_push_slot) : queue_slot[entry];
+    assign device_next[entry]    = pushed ? head_load_device[slot_next[entry]] : queue_device[entry];
+    assign clear_next[entry]     = pushed ? load_clear[slot_next[entry]] : queue_clear[entry];
+    assign open_next[entry]      = pushed | (queue_open[entry] & ~fix);
+    assign committed_next[entry] = ~pushed & (queue_committed[entry] | (commit & ~queue_open[entry]));
+    assign at_order_next[entry]  = pushed ? tail_at_order : queue_order[entry] == order_head_next;
+
+    // Device loads wait for their bundle's commit
+    assign ready_next[entry] = valid_next[entry]
+                             & at_order_next[entry]
+                             & (~release_now | clear_next[entry])
+                             & (~device_next[entry] | committed_next[entry]);
   end
 
-  // Device loads wait for their bundle's commit
-  assign send_ready = queue_valid[queue_read]
-                    & ~older_stores
-                    & ~release_previous
-                    & (~queue_device[queue_read] | queue_committed[queue_read])
-                    & ~rollback;
+  logic [2:0] first_next;
+  logic [2:0] second_next;
 
-  assign send_if_pop = send_ready & ~fresh[first_slot];
-  assign send        = pop ? send_if_pop : send_ready;
-  assign push_count  = {1'b0, defer[0]} + {1'b0, defer[1]};
+  assign first_next  = queue_read + {2'd0, send};
+  assign second_next = first_next + 3'd1;
 
   always_ff @(posedge clk) begin
     if (reset | rollback) begin
-      queue_valid <= '0;
       queue_read  <= 3'd0;
       queue_write <= 3'd0;
     end else begin
-      queue_read <= queue_read + {2'd0, send};
+      queue_read <= first_next;
 
       if (pop) begin
         queue_write <= queue_write + {1'b0, push_count};
       end
-
-      for (int entry = 0; entry < QUEUE; entry++) begin
-        if (send & (queue_read == entry[2:0])) begin
-          queue_valid[entry] <= 1'b0;
-        end
-      end
-
-      if (pop & |defer) begin
-        queue_valid[queue_write] <= 1'b1;
-      end
-
-      if (pop & &defer) begin
-        queue_valid[queue_write + 3'd1] <= 1'b1;
-      end
     end
   end
 
-  // Entries pushed in a fix cycle belong to the new open interval
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUEUE; entry++) begin
-      if (fix) begin
-        queue_open[entry] <= 1'b0;
-      end
-
-      if (commit & ~queue_open[entry]) begin
-        queue_committed[entry] <= 1'b1;
-      end
+    if (reset) begin
+      queue_valid     <= '0;
+      first_ready     <= 2'b00;
+      first_at_order  <= 1'b0;
+      second_at_order <= 1'b0;
+    end else begin
+      queue_valid     <= valid_next;
+      first_ready     <= {slot_next[first_next], ~slot_next[first_next]} & {2{ready_next[first_next]}};
+      first_at_order  <= valid_next[first_next] & at_order_next[first_next];
+      second_at_order <= valid_next[second_next] & at_order_next[second_next];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_slot      <= slot_next;
+    queue_open      <= open_next;
+    queue_committed <= committed_next;
+    queue_device    <= device_next;
+    queue_clear     <= clear_next;
 
     if (pop & |defer) begin
-      queue_slot[queue_write]      <= ~defer[0];
-      queue_device[queue_write]    <= defer[0] ? head_load_device[0] : head_load_device[1];
-      queue_load[queue_write]      <= defer[0] ? head_load[0][LD_WIDTH-1:1] : head_load[1][LD_WIDTH-1:1];
-      queue_order[queue_write]     <= order_tail;
-      queue_open[queue_write]      <= 1'b1;
-      queue_committed[queue_write] <= 1'b0;
+      queue_load[queue_write]  <= defer[0] ? head_load[0][LD_WIDTH-1:1] : head_load[1][LD_WIDTH-1:1];
+      queue_order[queue_write] <= order_tail;
     end
 
     if (pop & &defer) begin
-      queue_slot[queue_write + 3'd1]      <= 1'b1;
-      queue_device[queue_write + 3'd1]    <= head_load_device[1];
-      queue_load[queue_write + 3'd1]      <= head_load[1][LD_WIDTH-1:1];
-      queue_order[queue_write + 3'd1]     <= order_tail;
-      queue_open[queue_write + 3'd1]      <= 1'b1;
-      queue_committed[queue_write + 3'd1] <= 1'b0;
+      queue_load[second_write]  <= head_load[1][LD_WIDTH-1:1];
+      queue_order[second_write] <= order_tail;
     end
   end
 
@@ -278,20 +354,15 @@ module lcu_ldq
   logic [3:0]      occupied_if_keep;
   logic [3:0][1:0] room_by_match;
 
-  assign occupied_if_keep   = rollback ? 4'd0 : queue_count - {3'd0, send_ready};
+  assign occupied_if_keep   = rollback ? 4'd0 : queue_count - {3'd0, send};
   assign queue_room_if_keep = {occupied_if_keep < 4'd7, occupied_if_keep < 4'd8};
 
   for (genvar outcome = 0; outcome < 4; outcome++) begin : g_room
     logic [1:0] outcome_defer;
-    logic [1:0] outcome_fresh;
-    logic       outcome_send;
     logic [3:0] occupied;
 
     assign outcome_defer = load_enable & (head_load_device | outcome[1:0]);
-    assign outcome_fresh = load_enable & ~(head_load_device | outcome[1:0]);
-    assign outcome_send  = send_ready & ~outcome_fresh[first_slot];
-    assign occupied      = queue_count - {3'd0, outcome_send}
-                         + {3'd0, outcome_defer[0]} + {3'd0, outcome_defer[1]};
+    assign occupied      = queue_count - {3'd0, send} + {3'd0, outcome_defer[0]} + {3'd0, outcome_defer[1]};
 
     assign room_by_match[outcome] = {occupied < 4'd7, occupied < 4'd8};
   end
@@ -336,13 +407,11 @@ module lcu_ldq
   logic [1:0] fresh_send;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_release
-    logic                 queue_slot_send;
     logic [LOAD_BITS-1:0] load;
 
     assign fresh_send[slot] = pop & fresh[slot];
-    assign queue_slot_send  = send & (first_slot == slot[0]);
     assign load             = fresh_send[slot] ? head_load[slot][LD_WIDTH-1:1] : first_load;
-    assign send_valid[slot] = fresh_send[slot] | queue_slot_send;
+    assign send_valid[slot] = fresh_send[slot] | send_link[slot];
 
     always_ff @(posedge clk) begin
       l2_ld_valid[slot] <= send_valid[slot] & ~reset;

@@ -66,11 +66,12 @@ type
   -- A rollback clears current and undefines seq, because the reissued
   -- bundles take the same numbers.
   Load : record
-    valid   : boolean;
-    addr    : Addr;
-    id      : Id;
-    seq     : Seq;
-    current : boolean;
+    valid      : boolean;
+    addr       : Addr;
+    id         : Id;
+    seq        : Seq;
+    current    : boolean;
+    other_line : boolean;
   end;
 
   ReadReturn : record
@@ -103,6 +104,7 @@ type
     ld_credit      : 0..LD_CREDITS;
     dq             : array [DqIndex] of Load;
     dq_count       : DqCount;
+    last_store     : array [Addr] of boolean;
     ld_out         : Load;
     outstanding    : array [Id] of boolean;
     stale          : array [Id] of boolean;
@@ -377,6 +379,7 @@ begin
   assert !sys.outstanding[load.id] & !sys.stale[load.id] "load id sent twice";
   assert !sys.ld_out.valid "two loads on the link in one cycle";
   sys.ld_out := load;
+  undefine sys.ld_out.other_line;
   sys.outstanding[load.id] := true;
 end;
 
@@ -387,17 +390,16 @@ var
   st_pins     : Release;
   ld_pins     : Load;
   lanes_empty : boolean;
-  dq_waiting  : boolean;
   fix         : boolean;
   head        : OrderEntry;
   decide      : boolean;
   decided     : Release;
   pop         : boolean;
-  fresh       : boolean;
   load        : Load;
   seq         : Seq;
   dq_head     : Load;
   send        : boolean;
+  waiting     : DqCount;
   shift       : Offset;
   rd          : ReadReturn;
 begin
@@ -417,10 +419,29 @@ begin
   undefine sys.ld_out;
   sys.ld_out.valid := false;
   lanes_empty := sys.lane[0].count = 0 & sys.lane[1].count = 0;
-  dq_waiting := sys.dq_count > 0;
   fix := closing_fix(sys, idle);
 
-  -- store release decision
+  -- Deferred-load send, from the start-of-cycle state. A popped bundle with a
+  -- load and a send share the one load link. The block gives the link to the
+  -- pop while the stall is low and to the send while it is high, so here
+  -- either may have it. A clear load may follow the release of the cycle
+  -- before, whose stores are in other lines.
+  send := false;
+  if sys.dq_count > 0 & sys.state = RUN then
+    dq_head := sys.dq[0];
+    send := (!sys.release_decode.valid | dq_head.other_line)
+            & !(b != NO_BUNDLE & field(b, 2) != 0)
+            & !(dq_head.addr = DEVICE & dq_head.seq >= 0);
+    for i: OrderIndex do
+      if i < sys.order_count & sys.order[i].seq < dq_head.seq then
+        send := false;
+      endif;
+    endfor;
+  endif;
+
+  -- Store release decision. The oldest entry that is not sent in this cycle
+  -- holds back the younger stores.
+  waiting := send ? 1 : 0;
   decide := false;
   undefine decided;
   decided.valid := false;
@@ -429,7 +450,7 @@ begin
     decide := head.seq < 0
               & (!head.used[0] | sys.st_credit[0] > 0)
               & (!head.used[1] | sys.st_credit[1] > 0)
-              & (sys.dq_count = 0 | head.seq < sys.dq[0].seq);
+              & (sys.dq_count <= waiting | head.seq < sys.dq[waiting].seq);
   endif;
   if decide then
     decided.valid := true;
@@ -458,9 +479,20 @@ begin
     undefine sys.order[sys.order_count];
   endif;
 
+  -- send, never of a load pushed in this cycle
+  if send then
+    send_load(sys, dq_head);
+    for i: DqIndex do
+      if i + 1 < sys.dq_count then
+        sys.dq[i] := sys.dq[i + 1];
+      endif;
+    endfor;
+    sys.dq_count := sys.dq_count - 1;
+    undefine sys.dq[sys.dq_count];
+  endif;
+
   -- pop
   pop := b != NO_BUNDLE;
-  fresh := false;
   if pop then
     seq := sys.next_pop;
     for k: Link do
@@ -492,11 +524,11 @@ begin
       load.current := true;
       sys.ld_credit := sys.ld_credit - 1;
       if load.addr = DEVICE | sys.filter[load.addr] != 0 then
+        load.other_line := (sys.last_store[0] | sys.last_store[1]) & !sys.last_store[load.addr];
         sys.dq[sys.dq_count] := load;
         sys.dq_count := sys.dq_count + 1;
       else
         send_load(sys, load);
-        fresh := true;
       endif;
     endif;
     for k: Link do
@@ -504,30 +536,12 @@ begin
         sys.filter[field(b, k) - 1] := sys.filter[field(b, k) - 1] + 1;
       endif;
     endfor;
+    if has_store(b) then
+      for a: Addr do
+        sys.last_store[a] := (field(b, 0) = a + 1) | (field(b, 1) = a + 1);
+      endfor;
+    endif;
     sys.next_pop := sys.next_pop + 1;
-  endif;
-
-  -- deferred-load queue head, never one pushed in this cycle
-  send := false;
-  if dq_waiting & sys.state = RUN then
-    dq_head := sys.dq[0];
-    send := !decide & !sys.release_decode.valid & !fresh
-            & !(dq_head.addr = DEVICE & dq_head.seq >= 0);
-    for i: OrderIndex do
-      if i < sys.order_count & sys.order[i].seq < dq_head.seq then
-        send := false;
-      endif;
-    endfor;
-  endif;
-  if send then
-    send_load(sys, dq_head);
-    for i: DqIndex do
-      if i + 1 < sys.dq_count then
-        sys.dq[i] := sys.dq[i + 1];
-      endif;
-    endfor;
-    sys.dq_count := sys.dq_count - 1;
-    undefine sys.dq[sys.dq_count];
   endif;
 
   -- interval fix
@@ -655,6 +669,9 @@ begin
       sys.ld_credit := sys.ld_credit + sys.dq_count;
       undefine sys.dq;
       sys.dq_count := 0;
+      for a: Addr do
+        sys.last_store[a] := false;
+      endfor;
       for i: Id do
         sys.core_id[i] := false;
       endfor;
@@ -736,6 +753,9 @@ begin
   m.release_out.valid := false;
   m.ld_credit := LD_CREDITS;
   m.dq_count := 0;
+  for a: Addr do
+    m.last_store[a] := false;
+  endfor;
   m.ld_out.valid := false;
   for i: Id do
     m.outstanding[i] := false;

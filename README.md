@@ -35,7 +35,7 @@ the kit's typical-only view, so every timing figure is an estimate.
 | Starting utilisation | 46% | 45.9% | 07-clock-tree | met |
 | Mismatch to both stall pins | <= 5 cycles | 4 cycles | 08-route, function checks | met |
 | Rollback, first cycle to last trailing beat | <= 72 cycles | 56 cycles (worst run) | 08-route, function checks | met |
-| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 936 | 08-route, function checks | open |
+| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 (936 before the release and send rules of run 09-release-study) | function checks of the new RTL | met |
 | Testbench against the reference model | zero mismatches | zero, 12 runs | 08-route, function checks | met |
 | Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 08-route, function checks | met |
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0% (two survivors, listed) | 08-route, function checks | met |
