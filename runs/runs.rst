@@ -108,6 +108,15 @@ Each run has a record in its folder.
      -
      -
      -
+   * - 10-release-rules
+     - 4bb2fe8
+     - function checks; placement trial at four threads
+     - -3.6
+     - -0.013
+     - +10.7 (SS), -0.1 (FF, ideal)
+     - not run
+     - not run
+     - 88,488 synthesised, 102,222 placed, 52.9%
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
 1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are

@@ -17,6 +17,7 @@ BAND_LAYER = "M7"
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5"}, "north": {"M5"}}
 MACRO_ORIENTS = {"N", "FN"}
 SLVT_SHARE = 0.35
+DIE_UM = (140.832, 222.480)
 TECH_LEF = "asap7_tech_1x_201209.lef"
 CELL_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef", "fakeregfile_64x64.lef"]
@@ -314,6 +315,9 @@ def check(design, record, sizes):
             f"supply pins on {record['supply_pin_layer']}")
 
     # Outline and utilisation
+    die_size = ((die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu)
+    verdict("outline frozen", all(abs(a - b) < 1e-3 for a, b in zip(die_size, DIE_UM)),
+            f"die {die_size[0]:.3f} x {die_size[1]:.3f} um, frozen {DIE_UM[0]:.3f} x {DIE_UM[1]:.3f} um")
     aspect = core_height / core_width
     verdict("outline aspect", abs(aspect - ASPECT) <= 0.02 * ASPECT,
             f"core {core_width:.2f} x {core_height:.2f} um, north-south / east-west = {aspect:.3f}")

@@ -14,9 +14,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ------------------------------------------------------------------------------
 
-# The core is sized from the synthesised netlist. Widths snap to 0.432 um
-# (sites and M5 tracks) and heights to 2.16 um (rows and M4 tracks), so that
-# macros placed on that grid have their M4 pins on track.
+# The outline was fixed at RTL freeze. It was sized for 46% utilisation of the
+# frozen RTL's synthesised cells and macros, and no longer follows the netlist.
+# Widths snap to 0.432 um (sites and M5 tracks) and heights to 2.16 um (rows
+# and M4 tracks), so that macros placed on that grid have their M4 pins on track.
 set utilisation 0.46
 set aspect      1.6
 set x_grid      0.432
@@ -35,9 +36,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilisation}]
-set core_width  [snap [expr {sqrt($core_area / $aspect)}] $x_grid]
-set core_height [snap [expr {$aspect * $core_width}] $y_grid]
+set core_width  136.512
+set core_height 218.160
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 set core_x0     $margin
