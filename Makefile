@@ -191,11 +191,11 @@ scan-sim-bad: $(SCAN_DIR)/scan_netlist.v
 
 .PHONY: signoff signoff-own
 
-# From a clean checkout: synthesis to GDS, then the sign-off command and the
-# project's own checks of what it does not measure. Outside CI, since routing
-# alone takes hours.
+# From a clean checkout: synthesis to GDS, the project's own checks of what
+# the sign-off command does not measure, the hand-off views, then the sign-off
+# command. Outside CI, since routing alone takes hours.
 signoff: gds
-	$(MAKE) --no-print-directory -k signoff-own
+	$(MAKE) --no-print-directory -k signoff-own views
 	$(SIGNOFF) --out $(BUILD_DIR)/signoff
 
 signoff-own:

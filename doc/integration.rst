@@ -127,6 +127,13 @@ SDC        the block's constraints for the func and shift modes
 =========  ========================================================================================
 
 The register files of the kit have no layout, so the GDS holds empty cells in their place, and figures that rest
-on their typical-only timing model are estimates. The Makefile builds the GDS of the base revision from the
-finished database. The targets for the LEF, Liberty, SPEF and SDC views and for the ECO revision are not yet
-written. Neither revision has been routed or signed off yet.
+on their typical-only timing model are estimates. ``make gds`` builds the GDS from the finished database, and
+``make views`` writes the other views into ``build/lcu/views`` and checks them against the netlist's ports, the
+M7 band and each other (``scripts/check_views.py``).
+
+The LEF abstract leaves the M7 band free of obstructions, so the top level can route over it. Each Liberty model
+is written without the ports' driving cells, because write_timing_model counts a driving cell into every arc of
+its port, and with only its own corner loaded, because the fast model otherwise takes the slow clock-to-output.
+The models hold the func mode, with ``scan_en`` and ``test_mode`` at 0, so those two ports have no arcs, and no
+model of the shift mode is written. The kit has one extraction model, so the SPEF of every corner is the same
+extraction. The target for the ECO revision is not yet written.

@@ -33,3 +33,5 @@ ci-flow:
 	$(call ci_step,synth,$(MAKE) --no-print-directory synth)
 	$(call ci_step,global-place,$(MAKE) --no-print-directory ci-place)
 	$(call ci_step,scan-check,$(MAKE) --no-print-directory scan-check SCAN_DB=$(BUILD_DIR)/3_place_gp.odb)
+	$(call ci_step,floorplan-bad,$(MAKE) --no-print-directory check-floorplan-bad)
+	$(call ci_step,views-bad,$(MAKE) --no-print-directory check-views-bad)

@@ -117,7 +117,20 @@ Each run has a record in its folder.
      - not run
      - not run
      - 88,488 synthesised, 102,222 placed, 52.9%
+   * - 11-full-pass
+     - 6094621
+     - global route; detailed route
+     - -32.5 (global route)
+     - -0.38
+     - +19.5 (SS), +8.4 (FF)
+     - 0 (global route)
+     - 3,080 after three passes (28,328 after one)
+     - 104,989 cells, 57.1%
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
 1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are
-clocked, which the present flow scripts keep. Runs 07 and 08 ran every stage at eight threads.
+clocked, which the present flow scripts keep. Runs 07, 08 and 11 ran every stage at eight threads.
+
+The RTL is frozen at commit 4bb2fe8, with the outline that 46% utilisation gives for it fixed at commit
+f4e0d5b: core 136.512 x 218.160 um, die 140.832 x 222.480 um (31,332.3 um2). Runs 07, 08 and 11 are of the
+RTL before the freeze, in its outline of 136.512 x 216.000 um.

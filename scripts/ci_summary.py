@@ -7,7 +7,8 @@
 import pathlib
 import sys
 
-EXPECTED = ["function", "reset-xcheck", "reset-xcheck-bad", "synth", "global-place", "scan-check"]
+EXPECTED = ["function", "reset-xcheck", "reset-xcheck-bad", "synth", "global-place", "scan-check", "floorplan-bad",
+            "views-bad"]
 
 
 def main(folder):

@@ -82,6 +82,8 @@ clocks::
 The worst paths run from the skid FIFO's read pointer to the log's live bits (-3.6 ps). The stall register keeps
 8.8 ps at placement, on the same path from the log's unread bits as before (13.1 ps on the previous RTL at eight
 threads). The worst filter-counter update misses by 0.2 ps. The floorplan check passes all 17 items on the
-placed trial, the frozen outline among them, and its bad case still fails.
+placed trial, the frozen outline among them, and its bad case still fails. The early sign-off run on the placed trial
+(``make early``) passed lock, placement, exceptions, constrained and sdc, with 61,028 timed endpoints and 14
+exceptions covering 508 endpoints.
 
 Not run on this RTL: the clock tree, routing and the whole sign-off, which the next full pass takes.

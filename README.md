@@ -16,38 +16,41 @@ the M7 band kept for the top level green.*
 
 ## Status
 
-Figures are from runs 07-clock-tree and 08-route on the RTL of commit 6094621 (flow scripts as of commit
-f54eeac), and from the function sign-off of the same RTL. **The block is not signed off.** It is placed,
-clocked and globally routed at full size. Detailed routing ran two passes and left 5,268 violations (run 08-route);
-there is no final database, GDS or whole `signoff run` yet. Register-file timing rests on
-the kit's typical-only view, so every timing figure is an estimate.
+**The block is not signed off.** The RTL is frozen at commit 4bb2fe8, with the outline fixed at commit f4e0d5b:
+core 136.512 x 218.160 um, die 140.832 x 222.480 um (31,332.3 um²), sized for 46% utilisation of that RTL's
+synthesised cells and macros at an aspect of 1.6 (run 10-release-rules). A later RTL change needs a reason from a
+report, a review finding or a failing test.
+
+The first full pass from synthesis to a routed database ran on the RTL before the freeze (commit 6094621, in its
+outline of 136.512 x 216.000 um), with the flow scripts of commit fa347e6 at eight threads (run 11-full-pass).
+The frozen RTL has passed the function checks and a placement trial (run 10-release-rules); its own full pass is
+next. Register-file timing rests on the kit's typical-only view, so every timing figure is an estimate.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -0.2 ps after the tree, -11.7 ps at global route | 07-clock-tree, 08-route | open |
-| Stall loop margin kept for the ECO | >= 60 ps | 13.1 ps placed, 60.2 ps at global route | 07-clock-tree, 08-route | open until extracted |
-| Hold at SS and FF | slack >= 0 | +13.0 ps and +2.2 ps at global route | 08-route | open until extracted |
-| Routing on M1 to M7, no violation | 0 | 5,268 after the router's second pass (31,253 after the first), not converged | 08-route | open |
-| Global route overflow | 0 | 0 (38.3% of the capacity used) | 08-route | met |
-| SLVT share of cells | <= 35% | 9.9% synthesised, 6.6% at global route | 07-clock-tree, 08-route | met so far |
+| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -32.5 ps at global route (previous RTL) | 11-full-pass | open |
+| Stall loop margin kept for the ECO | >= 60 ps | 73.3 ps at global route (previous RTL), 8.8 ps placed before the tree (frozen RTL) | 11-full-pass, 10-release-rules | open until extracted |
+| Hold at SS and FF | slack >= 0 | +19.5 ps and +8.4 ps at global route (previous RTL) | 11-full-pass | open until extracted |
+| Routing on M1 to M7, no violation | 0 | detailed route running | 11-full-pass | open |
+| Global route overflow | 0 | 0 (42.9% of the capacity used) | 11-full-pass | met |
+| SLVT share of cells | <= 35% | 7.3% at global route, 6.4% placed (frozen RTL) | 11-full-pass, 10-release-rules | met so far |
 | Static IR drop per rail | <= 3% | not measured on the block | | open |
-| Outline north-south / east-west | 1.6 | 1.601 (132.192 x 211.680 um core) | 07-clock-tree | met |
-| Starting utilisation | 46% | 45.9% | 07-clock-tree | met |
-| Mismatch to both stall pins | <= 5 cycles | 4 cycles | 08-route, function checks | met |
-| Rollback, first cycle to last trailing beat | <= 72 cycles | 56 cycles (worst run) | 08-route, function checks | met |
-| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 (936 before the release and send rules of run 09-release-study) | function checks of the new RTL | met |
-| Testbench against the reference model | zero mismatches | zero, 12 runs | 08-route, function checks | met |
-| Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 08-route, function checks | met |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0% (two survivors, listed) | 08-route, function checks | met |
-| Size | about 47,000 cells (estimate), ceiling 94,000 | 83,086 synthesised with the macros | 07-clock-tree | met ceiling |
+| Outline north-south / east-west | 1.6 | 1.598 (136.512 x 218.160 um core) | 10-release-rules | met |
+| Starting utilisation | 46% | 46.1% | 10-release-rules | met |
+| Mismatch to both stall pins | <= 5 cycles | 4 cycles | 10-release-rules, function checks | met |
+| Rollback, first cycle to last trailing beat | <= 72 cycles | 56 cycles (worst run) | 10-release-rules, function checks | met |
+| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 (936 before the release and send rules) | 10-release-rules, function checks | met |
+| Testbench against the reference model | zero mismatches | zero, 12 runs | 10-release-rules, function checks | met |
+| Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 10-release-rules, function checks | met |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0% (two survivors, listed) | 10-release-rules, function checks | met |
+| Size | about 47,000 cells (estimate), ceiling 94,000 | 88,488 synthesised with the macros | 10-release-rules | met ceiling |
 
-Closed: specification, reference model, Murphi models, full-size RTL, testbench with zero mismatches, coverage
-and mutants, constraints by mode, synthesis, scan insertion and stitching, floorplan, placement, clock tree
-with hold repair at SS and FF, global route without overflow. Open: detailed routing to zero violations, the
-ECO stage, the GDS and every sign-off item that rests on them, the sustained rate (`runs/04-throughput-study/record.rst`), the stall
-loop's margin on extracted wires, and the hand-off views. The RTL is not frozen yet: freeze waits for a
-routed pass without violations, and the outline (core 132.192 x 211.680 um, die 136.512 x 216.000 um,
-29,486.6 um²) is the one it will fix. The open items stand in `signoff/pending`.
+Closed: specification, reference model, Murphi models, full-size RTL with the release and send rules, testbench
+with zero mismatches, coverage and mutants, constraints by mode, synthesis, scan insertion and stitching,
+floorplan and frozen outline, placement, clock tree with hold repair at SS and FF, global route without overflow.
+Open: detailed routing to zero violations, the ECO stage on extracted wires, the GDS and every sign-off item that
+rests on them, the stall loop's margin on extracted wires, the hand-off views of a finished database, and the
+full pass of the frozen RTL. The open items stand in `signoff/pending`.
 
 ## Tools
 
@@ -65,7 +68,8 @@ The test command, which continuous integration runs through `.ci/run`:
 It runs `signoff run signoff/lcu.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its
 failing case, synthesis, the flow through global placement with its gate (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies), the floorplan check, `signoff run --early` on the placed
-database, and the scan-chain check. Its last line counts the steps that passed and failed. It took 36 minutes
+database, the scan-chain check, and the failing cases of the floorplan and view checks. Its last line counts the
+steps that passed and failed. It took 36 minutes
 on this machine (run 06-ci-trial), against an aim of 20.
 
 ## Build
@@ -75,6 +79,7 @@ on this machine (run 06-ci-trial), against an aim of 20.
     make cts groute     # clock tree and hold repair, global route and repair
     make route eco      # detailed route, then repair on extracted wires with a partial reroute
     make gds            # filler, final database, netlist, SPEF and SDC, and the GDS (ECO=0 skips the ECO stage)
+    make views          # LEF, Liberty for SS, FF and TT, SDC by mode, SPEF and netlist, and their check
     make signoff        # from a clean checkout: everything above, the own checks and signoff run (not yet run through)
     make model          # the Murphi models (outside CI, a few minutes)
     make scan-sim       # scan shift simulation through every chain (SCAN_DB= the database)
