@@ -146,10 +146,10 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD_DIR)
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=lcu -rd in_def=$(BUILD_DIR)/6_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/6_final.partial.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/6_gds.log; exit 1; }
-	mv $@.partial $@
+	mv $(BUILD_DIR)/6_final.partial.gds $@
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -147,6 +147,8 @@ def parse_routes(tokens, via_layers):
             index += 1
             layer = tokens[index]
             index += 1
+            if index < len(tokens) and tokens[index] in ("TAPER", "TAPERRULE"):
+                index += 1 if tokens[index] == "TAPER" else 2
             width = 0
             if index < len(tokens) and re.fullmatch(r"\d+", tokens[index]):
                 width = int(tokens[index])
