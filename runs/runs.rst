@@ -119,12 +119,12 @@ Each run has a record in its folder.
      - 88,488 synthesised, 102,222 placed, 52.9%
    * - 11-full-pass
      - 6094621
-     - global route; detailed route
-     - -32.5 (global route)
-     - -0.38
-     - +19.5 (SS), +8.4 (FF)
+     - GDS and sign-off (no ECO stage)
+     - -52.7 (extracted)
+     - -7.02
+     - +16.8 (SS), +3.6 (FF) in func; -19.2 (SS) in shift
      - 0 (global route)
-     - 3,080 after three passes (28,328 after one)
+     - 0 after eight router passes; DRC and LVS pass
      - 104,989 cells, 57.1%
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the

@@ -9,10 +9,10 @@ state back to them. A second mismatch within one checkpoint interval raises the 
 flat ASAP7 design at 850 MHz (SS, 0.63 V, 100 C) with nine register files, hardened once and placed four times on
 the die.
 
-<img src="runs/07-clock-tree/layout.png" alt="placed and clocked lcu" width="240">
+<img src="runs/11-full-pass/layout.png" alt="routed lcu" width="240">
 
-*Block after the clock tree, run 07-clock-tree: flops light blue, other cells dark blue, register files grey,
-the M7 band kept for the top level green.*
+*Routed block of the RTL before the freeze, run 11-full-pass: flops light blue, other cells dark blue, register
+files grey, the M7 band kept for the top level green.*
 
 ## Status
 
@@ -21,20 +21,24 @@ core 136.512 x 218.160 um, die 140.832 x 222.480 um (31,332.3 um²), sized for 4
 synthesised cells and macros at an aspect of 1.6 (run 10-release-rules). A later RTL change needs a reason from a
 report, a review finding or a failing test.
 
-The first full pass from synthesis to a routed database ran on the RTL before the freeze (commit 6094621, in its
+The first full pass from synthesis to a routed GDS ran on the RTL before the freeze (commit 6094621, in its
 outline of 136.512 x 216.000 um), with the flow scripts of commit fa347e6 at eight threads (run 11-full-pass).
-The frozen RTL has passed the function checks and a placement trial (run 10-release-rules); its own full pass is
-next. Register-file timing rests on the kit's typical-only view, so every timing figure is an estimate.
+Detailed routing converged to no violation, and `signoff` judged every check in both modes (func, shift) in
+partial runs: routing, DRC, LVS, grid, IR drop, power, equivalence, gate-level simulation and the function
+checks pass; setup on extracted wires (-52.7 ps), hold in the shift mode (-19.2 ps) and slew (43 pins) fail,
+because the ECO stage did not run. The frozen RTL has passed the function checks and a placement trial (run
+10-release-rules); its own full pass is next. Register-file timing rests on the kit's typical-only view, so
+every timing figure is an estimate.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -32.5 ps at global route (previous RTL) | 11-full-pass | open |
-| Stall loop margin kept for the ECO | >= 60 ps | 73.3 ps at global route (previous RTL), 8.8 ps placed before the tree (frozen RTL) | 11-full-pass, 10-release-rules | open until extracted |
-| Hold at SS and FF | slack >= 0 | +19.5 ps and +8.4 ps at global route (previous RTL) | 11-full-pass | open until extracted |
-| Routing on M1 to M7, no violation | 0 | detailed route running | 11-full-pass | open |
+| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -52.7 ps on extracted wires, 428 endpoints (previous RTL, no ECO stage) | 11-full-pass, sign-off | open |
+| Stall loop margin kept for the ECO | >= 60 ps | 53.6 ps on extracted wires, 73.3 ps at global route (previous RTL) | 11-full-pass | open |
+| Hold at SS and FF | slack >= 0 | func +16.8 and +3.6 ps; shift -19.2 ps at SS on `rst_n` (previous RTL) | 11-full-pass, sign-off | open |
+| Routing on M1 to M7, no violation | 0 | 0 after eight router passes; DRC and LVS pass (previous RTL) | 11-full-pass, sign-off | met |
 | Global route overflow | 0 | 0 (42.9% of the capacity used) | 11-full-pass | met |
-| SLVT share of cells | <= 35% | 7.3% at global route, 6.4% placed (frozen RTL) | 11-full-pass, 10-release-rules | met so far |
-| Static IR drop per rail | <= 3% | not measured on the block | | open |
+| SLVT share of cells | <= 35% | 7.7% routed (previous RTL), 6.8% placed (frozen RTL) | 11-full-pass, 10-release-rules | met |
+| Static IR drop per rail | <= 3% | 0.84% (estimate: register-file power from Liberty) | 11-full-pass, sign-off | met |
 | Outline north-south / east-west | 1.6 | 1.598 (136.512 x 218.160 um core) | 10-release-rules | met |
 | Starting utilisation | 46% | 46.1% | 10-release-rules | met |
 | Mismatch to both stall pins | <= 5 cycles | 4 cycles | 10-release-rules, function checks | met |
@@ -47,10 +51,11 @@ next. Register-file timing rests on the kit's typical-only view, so every timing
 
 Closed: specification, reference model, Murphi models, full-size RTL with the release and send rules, testbench
 with zero mismatches, coverage and mutants, constraints by mode, synthesis, scan insertion and stitching,
-floorplan and frozen outline, placement, clock tree with hold repair at SS and FF, global route without overflow.
-Open: detailed routing to zero violations, the ECO stage on extracted wires, the GDS and every sign-off item that
-rests on them, the stall loop's margin on extracted wires, the hand-off views of a finished database, and the
-full pass of the frozen RTL. The open items stand in `signoff/pending`.
+floorplan and frozen outline, placement, clock tree with hold repair at SS and FF, global and detailed routing
+without violation, GDS, the project's own checks on the routed database (floorplan targets, scan chains and
+scan shift simulation). Open: the ECO stage on extracted wires and with it setup, shift-mode hold and slew, the
+stall loop's margin on extracted wires, the hand-off views of a finished database, and the full pass of the
+frozen RTL. The open items stand in `signoff/pending`.
 
 ## Tools
 
