@@ -91,9 +91,12 @@ not tell the format from the partial file's name; with that fixed (commit 6769b7
 Sign-off
 --------
 
-``signoff run signoff/lcu.toml`` judged the pass in partial runs with ``--only`` side by side, each with its own
-``--out``, from a checkout of commit fa347e6 (the RTL of 6094621), so no single run gives the whole verdict.
-The table lists each check as the runs gave it.
+``signoff run signoff/lcu.toml`` judged the pass in five partial runs with ``--only`` (function, logic, layout and
+decks, timing and project, and the rtl check again), each with its own ``--out``, from a checkout of commit
+fa347e6 (the RTL of 6094621). Together they judged every check in both modes, func and shift, but no single run
+gives the whole verdict, and none recorded its figures. The timing run took 74 minutes, most of it in the
+port audit of the constraints; the layout run 29 minutes, with routing the longest. The table lists each check
+as the runs gave it.
 
 ===========  ========  ===========================================================================================
 Check        Result    Figures and notes
@@ -108,6 +111,7 @@ size         pass      83,077 synthesised cells
 equiv        pass      6 of 6, final netlist against the synthesised one with scan_en at 0
 structure    pass      6 of 6
 crossings    pass      7 of 7, 128 crossings
+rtl          error     killed for memory on this machine (below)
 frozen       n/a       the configuration freezes nothing
 placement    pass      4 of 4; 99,582 placed cells, 57.1%
 macros       pass      11 of 11
@@ -123,6 +127,17 @@ parasitics   pass      3 of 3
 slack        fail      setup -52.7 ps at SS in func (428 of 27,209 endpoints, -7.02 ns in all); hold -19.2 ps at
                        SS in shift (``rst_n`` into the core reset synchroniser, 1 endpoint), -14.7 at TT, -15.4 at FF
 electrical   fail      slew over 0.25 ns at 43 pins at SS (worst 0.331 ns), 9 at TT and 8 at FF, in both modes
+clocks       pass      16 of 16; latency 352 ps, skew 55 ps, port registers within 27 ps of the mean, clock slew
+                       59.4 ps at TT against 60
+sdc          pass      21 of 21
+constrained  pass      19 of 19; 56,804 timed endpoints
+exceptions   pass      3 of 3; 14 exceptions over 508 endpoints
+rebuilt      n/a       no committed view is listed
+levels       n/a       no hardened block
+goals        open      936 bundles per 1,000 cycles against 990, on the pending list of that commit; the frozen
+                       RTL measures 1,000 (run 10-release-rules); stall latency and restore pass
+faults       n/a       no project fault is listed
+record       error     runs/signoff.csv has no row yet; it is written by a whole run with ``--record``
 ===========  ========  ===========================================================================================
 
 The setup misses are those that the finish stage reported; the ECO stage that would repair them on the extracted
@@ -131,8 +146,15 @@ constraints only. The slew misses are on nets that the extracted wires made slow
 estimate, with no repair after routing. The register files' timing and power rest on typical-only views, so
 those figures are estimates.
 
-The rtl check crashed in the first run: its Yosys read of the final netlist was killed (status -9) while three
-other sign-off runs shared the memory, so it was started again alone.
+The rtl check could not run on this machine. In the first run its Yosys read of the final netlist was killed
+for memory (status -9, 21 GB) while three other sign-off runs shared the machine. Started again beside only the
+timing run (about 6 GB), the read passed at 28 GB, and then the check's own Python process grew to 43 GB and
+was killed for memory after 48 minutes::
+
+    [23034.026810] Out of memory: Killed process 11488 (python3) total-vm:44319756kB, anon-rss:43157824kB
+
+The check stays open as a tool limit in ``signoff/pending``. Gatesim (the bench on the final netlist) and equiv
+(the final netlist proved equal to the synthesised one) passed, and no own check stands in for it yet.
 
 Own checks
 ----------

@@ -24,9 +24,12 @@ report, a review finding or a failing test.
 The first full pass from synthesis to a routed GDS ran on the RTL before the freeze (commit 6094621, in its
 outline of 136.512 x 216.000 um), with the flow scripts of commit fa347e6 at eight threads (run 11-full-pass).
 Detailed routing converged to no violation, and `signoff` judged every check in both modes (func, shift) in
-partial runs: routing, DRC, LVS, grid, IR drop, power, equivalence, gate-level simulation and the function
-checks pass; setup on extracted wires (-52.7 ps), hold in the shift mode (-19.2 ps) and slew (43 pins) fail,
-because the ECO stage did not run. The frozen RTL has passed the function checks and a placement trial (run
+partial runs: routing, DRC, LVS, grid, IR drop, power, clocks, constraints, equivalence, gate-level simulation
+and the function checks pass; setup on extracted wires (-52.7 ps), hold in the shift mode (-19.2 ps) and slew
+(43 pins) fail, because the ECO stage did not run. The rtl check could not run: its process was killed for
+memory at 43 GB on this 48 GB machine, so that item stands in `signoff/pending` as a tool limit, with gate-level
+simulation and equivalence passed beside it and no own check in its place yet. No whole run has recorded
+`runs/signoff.csv` yet. The frozen RTL has passed the function checks and a placement trial (run
 10-release-rules); its own full pass is next. Register-file timing rests on the kit's typical-only view, so
 every timing figure is an estimate.
 
