@@ -171,5 +171,9 @@ Run on the final database:
   with no wrong bit, and with one scan input of chain 3 cut it fails on chain 3 as it should (12 minutes for the
   three).
 
-Not run: the hand-off views on this database, the four-state reset check (unchanged RTL, passed in run 08-route)
-and the ECO stage.
+- Hand-off views (``make -j3 THREADS=8 DROUTE_THREADS=11 ECO=0 views``, 4 minutes): the LEF abstract
+  (136.512 x 216.000 um, 2,789 signal pins and 2 supply pins, no M7 obstruction between 45.504 and 91.008 um),
+  Liberty models for SS, FF and TT (2,791 pins and 4,379 arcs by bit each), the func and shift SDC, the netlist
+  and the SPEF copies; ``scripts/check_views.py`` passed all ten views.
+
+Not run: the four-state reset check (unchanged RTL, passed in run 08-route) and the ECO stage.

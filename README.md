@@ -56,9 +56,9 @@ Closed: specification, reference model, Murphi models, full-size RTL with the re
 with zero mismatches, coverage and mutants, constraints by mode, synthesis, scan insertion and stitching,
 floorplan and frozen outline, placement, clock tree with hold repair at SS and FF, global and detailed routing
 without violation, GDS, the project's own checks on the routed database (floorplan targets, scan chains and
-scan shift simulation). Open: the ECO stage on extracted wires and with it setup, shift-mode hold and slew, the
-stall loop's margin on extracted wires, the hand-off views of a finished database, and the full pass of the
-frozen RTL. The open items stand in `signoff/pending`.
+scan shift simulation), and the hand-off views of that database. Open: the ECO stage on extracted wires and
+with it setup, shift-mode hold and slew, the stall loop's margin on extracted wires, the rtl check, and the full
+pass of the frozen RTL. The open items stand in `signoff/pending`.
 
 ## Tools
 
