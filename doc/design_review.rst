@@ -269,8 +269,8 @@ The table gives the findings of the testbench runs and the results that miss the
      - The 2-bit filter counters clear only when both lanes are empty, which sustained traffic never gives, so
        saturated counters accumulate and the rate falls with the length of the run.
      - high
-     - Fixed in the specification. The counters have 3 bits and saturate at 7 (section 9.4), and the RTL follows
-       in the same change. In the reference model the rate no longer falls with the length of the run (section
+     - Fixed in the specification and the RTL (run 10-release-rules). The counters have 3 bits and saturate at 7
+       (section 9.4). In the reference model the rate no longer falls with the length of the run (section
        17.1).
      - test=workload for its window, test=filter for the hold at 7 in every line, test=order, the reference model
        for long runs (992 to 997)
@@ -278,26 +278,26 @@ The table gives the findings of the testbench runs and the results that miss the
      - Each deferred-load send costs two store-release cycles on a release path that the workload loads fully,
        so the held stores grow.
      - high
-     - Fixed in the specification. A deferred load whose line differs from the stores of the last older bundle
-       may be sent right after their release (clear flag and last-stores index register, section 9.2), the
-       order-FIFO head may be released in the cycle of the send (section 9.3), and the send's link rule rests on
-       the leading stall (sections 5.2 and 9.2). A send then costs at most one release cycle. The RTL follows in
-       the same change.
+     - Fixed in the specification and the RTL (run 10-release-rules). A deferred load whose line differs from the
+       stores of the last older bundle may be sent right after their release (clear flag and last-stores index
+       register, section 9.2), the order-FIFO head may be released in the cycle of the send (section 9.3), and
+       the send's link rule rests on the leading stall (sections 5.2 and 9.2). A send then costs at most one
+       release cycle.
      - test=workload, test=order, test=filter, make model (lcu_msgs)
    * - P1
      - The workload runs at 936 bundles per 1,000 cycles against 990.
      - high
-     - Fixed in the specification. The rules of R2-1 and R2-2 are specified, for about 1,053 flops, and the RTL
-       follows in the same change. The reference model gives 1,000 in the testbench window and 992 to 997 over
+     - Fixed in the specification and the RTL. The rules of R2-1 and R2-2 add 1,056 flops, and the testbench
+       measures 1,000 in its window on the RTL (run 10-release-rules). The reference model gives 992 to 997 over
        cycles 10,000 to 19,999, so the margin late in a run is thin (section 17.1, run 09-release-study).
      - test=workload, goal bench_bundles_per_kcycle
    * - P2 (D7)
-     - The committed RTL synthesizes to 84,699 cells, about 1.8 times the planned 47,000, mostly for the filter,
+     - The committed RTL synthesizes to 88,488 cells, about 1.9 times the planned 47,000, mostly for the filter,
        the live bits and the last-writer table.
      - medium
      - Open and recorded. The plan's figure is an estimate, and the count stays below the ceiling of 94,000
        (section 16.4).
-     - runs 00-first-synthesis and 03-placement
+     - runs 00-first-synthesis, 03-placement and 10-release-rules
    * - P3
      - The stall loop keeps 3.9 ps of setup slack from a load credit input to ``u_ctrl.lead_stall``, against the
        60 ps kept for the ECO term. The alarm path from a macro read through the SEC-DED decode ends at the same
