@@ -13,10 +13,10 @@ The block is placed in R0. A pair whose leading core lies to the east takes the 
 and east edges and keeps the bundle bits of the two edges at equal heights. Other orientations would turn the L2
 pins away from the south and are not used.
 
-At the floorplan of run 03-placement the core is 132.192 um wide and 211.680 um tall (Lockstep Compare Unit
-Specification, section 15.1), and the die adds 2.16 um on each side, 136.512 um by 216.000 um. The outline follows
-the synthesized area, so it can still change with the RTL until RTL freeze, when it joins the specification's
-limits. The die outline of the final abstract is not yet measured.
+The outline was fixed at RTL freeze: the core is 136.512 um wide and 218.160 um tall (Lockstep Compare Unit
+Specification, section 15.1), and the die adds 2.16 um on each side, 140.832 um by 222.480 um. The abstract of
+the first routed pass (run 11-full-pass) has the outline of the RTL before the freeze, 136.512 um by 216.000 um;
+the abstract of the frozen RTL is not yet built.
 
 2 Pins and Edges
 ----------------

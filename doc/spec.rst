@@ -865,27 +865,28 @@ proved equivalent to the patched RTL and signed off against the same limits.
 ~~~~~~~~~~~~
 
 The core is a rectangle whose north-south side is 1.6 times its east-west side, sized for 46% utilization of
-standard cells and macros. The figure is low because the block is wire-bound and holds macros. The floorplan takes
-the areas from the synthesized netlist, and the table derives the outline of the netlist of run 07-clock-tree.
+standard cells and macros. The figure is low because the block is wire-bound and holds macros. The outline was
+derived from the synthesized netlist of the frozen RTL (run 10-release-rules), as the table shows, and is fixed
+from RTL freeze on.
 
 ==================================  =================  ===============================================
 Item                                Value              Derivation
 ==================================  =================  ===============================================
 store buffer and log macros         1,966.3 um²        7 x 8.36 um x 33.60 um
 committed-state macros              468.2 um²          2 x 8.36 um x 28.00 um
-standard cells                      10,396.4 um²       synthesis, 83,086 cells with the macros
-cells and macros                    12,830.8 um²       sum
-core area                           27,893 um²         sum / 0.46
-east-west side                      132.192 um         sqrt(area / 1.6), to the nearest 0.432 um
-north-south side                    211.680 um         1.6 x east-west, to the nearest 2.16 um
+standard cells                      11,302.7 um²       synthesis, 88,488 cells with the macros
+cells and macros                    13,737.1 um²       sum
+core area                           29,863 um²         sum / 0.46
+east-west side                      136.512 um         sqrt(area / 1.6), to the nearest 0.432 um
+north-south side                    218.160 um         1.6 x east-west, to the nearest 2.16 um
 ==================================  =================  ===============================================
 
 The east-west side is a multiple of the site width and of the M5 pitch, and the north-south side a multiple of the
-row height and of the M4 pitch. The core is then 27,982.4 um² with an aspect of 1.601 and 45.9% utilization, and
-the die adds 2.16 um on every side, 136.512 um by 216.000 um (29,486.6 um²). After placement and repair, with port
-buffers, tap cells, spares and repair buffers, the utilization is 52.9%, and 57.0% after the clock tree and hold
-repair. The plan's outline of about 113 um by 181 um rested on the cell estimate of section 16.4. The outline joins the
-specification's limits at RTL freeze, which waits for the first routed pass.
+row height and of the M4 pitch. The core is then 29,781.5 um² with an aspect of 1.598 and 46.1% utilization, and
+the die adds 2.16 um on every side, 140.832 um by 222.480 um (31,332.3 um²). A placement trial gave 52.9%
+utilization with port buffers, tap cells, spares and repair buffers. The RTL before the freeze had a core of
+132.192 um by 211.680 um and a die of 136.512 um by 216.000 um, which runs 07-clock-tree to 11-full-pass used. The
+plan's outline of about 113 um by 181 um rested on the cell estimate of section 16.4.
 
 15.2 Regions
 ~~~~~~~~~~~~
