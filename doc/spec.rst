@@ -1110,26 +1110,29 @@ stays below the specification's ceiling of 94,000 cells. The difference from the
 16.5 Timing and Size Results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the figures of the latest runs against their limits. They come from the clock tree of run
-07-clock-tree (placement parasitics) and the global route of run 08-route (global-route parasitics), and the
-register files are timed by their typical-only view with a 10% derate, so every figure is an estimate.
+The table gives the figures of the latest runs against their limits. Run 11-full-pass took the RTL before the
+freeze through routing, extraction and sign-off without the ECO stage, and run 10-release-rules placed the frozen
+RTL with ideal clocks. The register files are timed by their typical-only view with a 10% derate, so every figure
+is an estimate.
 
-========================  ==================  =================================  ============================
-Figure                    Limit               Run 07-clock-tree                  Run 08-route, global route
-========================  ==================  =================================  ============================
-cells with the macros     94,000              83,086 (synthesis)                 104,814 (placed)
-SLVT share                35%                 9.9% (synthesis), 5.9%             6.6%
-core                      aspect 1.6          132.192 um x 211.680 um (1.601)    same
-utilization               46% at floorplan    45.9%, 56.6% after the tree        57.0%
-setup WNS at SS           0 ps                -0.2 ps                            -11.7 ps
-setup TNS at SS           0 ns                -0.0005 ns                         -0.26 ns
-stall loop slack at SS    60 ps               13.1 ps (placement)                60.2 ps
-hold WNS at SS and FF     0 ps                +10.1 ps, +8.9 ps                  +13.0 ps, +2.2 ps
-========================  ==================  =================================  ============================
+========================  ==================  ======================================  =================================
+Figure                    Limit               Run 11-full-pass, extracted             Run 10-release-rules, placement
+========================  ==================  ======================================  =================================
+cells with the macros     94,000              83,086 (synthesis), 104,989 (routed)    88,488 (synthesis), 102,222
+SLVT share                35%                 7.7%                                    6.8%
+core                      aspect 1.6          132.192 um x 211.680 um (1.601)         136.512 um x 218.160 um (1.598)
+utilization               46% at floorplan    45.9%, 57.1% routed                     46.1%, 52.9% placed
+setup WNS at SS           0 ps                -52.7 ps (-32.5 at global route)        -3.6 ps
+setup TNS at SS           0 ns                -7.02 ns                                -0.013 ns
+stall loop slack at SS    60 ps               53.6 ps (73.3 at global route)          8.8 ps (placement)
+hold WNS at SS and FF     0 ps                +14.8 ps, +3.6 ps in func;              not measured
+                                              -19.2 ps in shift (SS)
+routing violations        0                   0                                       not routed
+========================  ==================  ======================================  =================================
 
-The remaining setup misses at global route are filter-counter updates from the store-buffer read into
-``u_ldq.filter_count``. Detailed routing of this netlist had not finished when this was written (run 08-route gives its
-progress), so extracted timing and sign-off are not yet measured.
+The setup misses on extracted wires run from the skid FIFO's side register into the deferred-load queue and from
+the log's bank counter into the live bits. The ECO stage, which repairs on extracted wires, has not run yet, and
+the flow repairs hold with the functional constraints only, which leaves the shift-mode miss on ``rst_n``.
 
 17 Performance and Verification
 -------------------------------
