@@ -2,7 +2,8 @@ First full pass of the previous RTL
 ===================================
 
 The build cache of runs 07 and 08 was lost, so the pass was rebuilt from synthesis on the RTL of commit
-6094621 with the flow scripts of commit fa347e6, every stage at eight threads. Synthesis, placement and the
+6094621 with the flow scripts of commit fa347e6, every stage at eight threads but detailed routing, which ran
+at eleven. Synthesis, placement and the
 clock tree gave the figures of run 07-clock-tree again to the picosecond (setup -0.2 ps, hold +10.1 and +8.9 ps
 after the tree, 104,139 cells). The register files are timed by their typical-only view with a 10% derate, so
 every timing figure is an estimate.
