@@ -38,7 +38,7 @@ every timing figure is an estimate.
 | Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -52.7 ps on extracted wires, 428 endpoints (previous RTL, no ECO stage) | 11-full-pass, sign-off | open |
 | Stall loop margin kept for the ECO | >= 60 ps | 53.6 ps on extracted wires, 73.3 ps at global route (previous RTL) | 11-full-pass | open |
 | Hold at SS and FF | slack >= 0 | func +14.8 and +3.6 ps; shift -19.2 ps at SS on `rst_n` (previous RTL) | 11-full-pass, sign-off | open |
-| Routing on M1 to M7, no violation | 0 | 0 after eight router passes; DRC and LVS pass (previous RTL) | 11-full-pass, sign-off | met |
+| Routing on M1 to M7, no violation | 0 | 0 after eight router passes; DRC (62 of 308 windows, as the tool samples) and LVS pass (previous RTL) | 11-full-pass, sign-off | met |
 | Global route overflow | 0 | 0 (42.9% of the capacity used) | 11-full-pass | met |
 | SLVT share of cells | <= 35% | 7.7% routed (previous RTL), 6.8% placed (frozen RTL) | 11-full-pass, 10-release-rules | met |
 | Static IR drop per rail | <= 3% | 0.84% (estimate: register-file power from Liberty) | 11-full-pass, sign-off | met |
