@@ -77,8 +77,8 @@ It runs `signoff run signoff/lcu.toml --only lock,design,bench,coverage,mutants`
 failing case, synthesis, the flow through global placement with its gate (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies), the floorplan check, `signoff run --early` on the placed
 database, the scan-chain check, and the failing cases of the floorplan and view checks. Its last line counts the
-steps that passed and failed. It took 36 minutes
-on this machine (run 06-ci-trial), against an aim of 20.
+steps that passed and failed. A trial from a fresh clone of commit e0f5bff with an empty HOME passed all
+eight steps in 34 minutes on this machine, against an aim of 20.
 
 ## Build
 
