@@ -122,3 +122,9 @@ max    = 5
 [[goal]]
 figure = "bench_max_restore_cycles"
 max    = 72
+
+# Outline fixed at RTL freeze: 46% starting utilization at a north-south to
+# east-west ratio of 1.6 gives a die of 140.832 x 222.480 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 31333
