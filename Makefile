@@ -119,11 +119,15 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash | $(BUILD_DIR)/5_1_grt.odb
 	@$(STAGE_ENV) FLOW_DROUTE_ITER=$(DROUTE_ITER) timeout 14400 openroad -exit -no_init -threads $(DROUTE_THREADS) \
 	  flow/lcu/droute.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/5_route.log; exit 1; }
 
+# The ECO stage repairs on extracted wires, first in the functional mode
+# (slew, setup, hold) and then in the shift mode (hold), each in a session of
+# its own because the two modes' constraints cannot share one.
 $(BUILD_DIR)/5_2_eco.hash: $(BUILD_DIR)/5_route.hash FORCE
-	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco.tcl,$(STAGE_SETTINGS))
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco.tcl constraints/lcu_shift.sdc,$(STAGE_SETTINGS))
 
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.hash | $(BUILD_DIR)/5_route.odb
-	$(call run_stage,flow/lcu/eco.tcl,5_2_eco)
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func,FLOW_ECO_FROM=5_route FLOW_ECO_TO=5_2_eco_func)
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift,FLOW_ECO_FROM=5_2_eco_func FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
 
 # ECO=0 finishes the routed database as it is, leaving the ECO stage out
 ECO         ?= 1

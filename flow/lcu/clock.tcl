@@ -145,6 +145,7 @@ dict for {macro root_name} $macro_clocks {
 # Port budgets now count from the mean clock arrival at the registers
 set ::clock_tree_built 1
 source [flow_env FLOW_SDC]
+flow_margins
 set_propagated_clock [all_clocks]
 
 detailed_placement
@@ -211,6 +212,7 @@ close $out
 # Repair
 # ------------------------------------------------------------------------------
 
+stall_reserve 1
 repair_design
 repair_timing -setup -repair_tns 100
 
@@ -219,6 +221,7 @@ repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
+stall_reserve 0
 
 detailed_placement
 check_placement -verbose

@@ -1,49 +1,73 @@
 # ------------------------------------------------------------------------------
-# eco.tcl : timing repair on the routed database
+# eco.tcl : repair on extracted wires of the routed database
 # ------------------------------------------------------------------------------
 
 source flow/lib/flow.tcl
 set ::clock_tree_built 1
-set stage_input [flow_env FLOW_BUILD]/5_route.odb
+set stage_input [flow_env FLOW_BUILD]/[flow_env FLOW_ECO_FROM].odb
 source flow/lcu/setup.tcl
-stage_begin eco
-
-# The stall loop keeps 60 ps of setup slack for the term the ECO adds to it,
-# so repair sees its register with that much more uncertainty.
-set_clock_uncertainty -setup 95 [get_pins u_ctrl.lead_stall_reg/CLK]
+set mode [expr {[string match *shift* [flow_env FLOW_SDC]] ? "shift" : "func"}]
+stage_begin eco_$mode
 
 set block [ord::get_db_block]
+
+# On extracted wires only the rerouted nets can still move, so 10 ps of the
+# slew limit is enough
+set_max_transition 240 [current_design]
 
 # ------------------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
 define_process_corner -ext_model_index 0 X
-
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_eco_before.spef
-read_spef -corner ss $build/5_2_eco_before.spef
-read_spef -corner ff $build/5_2_eco_before.spef
-report_stage_timing eco_before
-report_checks -path_delay max -to [get_pins u_ctrl.lead_stall_reg/D] -format full > $build/reports/eco_before_stall.rpt
+write_spef $build/5_2_eco_${mode}_before.spef
+read_spef -corner ss $build/5_2_eco_${mode}_before.spef
+read_spef -corner ff $build/5_2_eco_${mode}_before.spef
+report_stage_timing eco_${mode}_before
+report_checks -path_delay max -to [get_pins u_ctrl.lead_stall_reg/D] -format full > $build/reports/eco_${mode}_before_stall.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_${mode}_before_electrical.rpt
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
 # Every instance's master and place is kept, so the nets of what repair adds,
-# resizes or moves can be found afterwards and rerouted alone.
+# resizes or moves can be found afterwards and rerouted alone. The placed
+# cells are locked while the new ones are legalised, so that only new and
+# resized cells move.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_gate_cloning
+stall_reserve 1
+
+# Slew first, since the routed wires are longer than the estimates that the
+# earlier stages repaired against. The shift mode has the same wires and
+# limits, so it repairs hold only.
+if {$mode eq "func"} {
+  repair_design
+  repair_timing -setup -repair_tns 100 -skip_gate_cloning
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
+stall_reserve 0
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -59,7 +83,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [dict size $touched] nets to reroute"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to reroute"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -68,13 +92,19 @@ dict for {name net} $touched {
 global_route -end_incremental
 
 if {[dict size $touched] > 0} {
-  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build/reports/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 
-# The finish stage extracts the final wires and reports their timing
-report_stage_area eco
-stage_save 5_2_eco.odb
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_eco_${mode}_after.spef
+read_spef -corner ss $build/5_2_eco_${mode}_after.spef
+read_spef -corner ff $build/5_2_eco_${mode}_after.spef
+report_stage_timing eco_${mode}_after
+report_checks -path_delay max -to [get_pins u_ctrl.lead_stall_reg/D] -format full > $build/reports/eco_${mode}_after_stall.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_${mode}_after_electrical.rpt
+report_stage_area eco_$mode
+stage_save [flow_env FLOW_ECO_TO].odb

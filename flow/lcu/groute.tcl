@@ -8,9 +8,6 @@ set stage_input [flow_env FLOW_BUILD]/4_cts.odb
 source flow/lcu/setup.tcl
 stage_begin groute
 
-# The stall loop keeps 60 ps of setup slack for the term the ECO adds to it,
-# so repair sees its register with that much more uncertainty.
-set_clock_uncertainty -setup 95 [get_pins u_ctrl.lead_stall_reg/CLK]
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -35,6 +32,7 @@ report_stage_timing groute
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
 
+stall_reserve 1
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -45,6 +43,7 @@ repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
+stall_reserve 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

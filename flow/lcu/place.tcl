@@ -46,6 +46,7 @@ if {[llength $control] == 0 || [llength $pointers] == 0} {
 # Synthesis buffers go first, so that the timing-driven placer sizes the nets
 # itself. The spare buffers are dont_touch and stay.
 remove_buffers
+stall_reserve 1
 
 global_placement -timing_driven -routability_driven -density 0.62
 
@@ -105,6 +106,7 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100
+stall_reserve 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

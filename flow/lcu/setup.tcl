@@ -50,13 +50,31 @@ if {[file extension $stage_input] eq ".odb"} {
 
 source $platform/setRC.tcl
 
+# Clock nets are estimated on M5 instead of the platform's average of
+# 51 ohm/um, because the tree is routed on M5 and above. It keeps the
+# platform's M5 values.
+set_wire_rc -clock -layer M5
+
+# The platform's values made the estimates lighter than the extraction of a
+# routed run: setup -16 ps at placement and -33 ps at global route against
+# -53 ps extracted (run 12-wire-calibration). Scaled as below, both estimates
+# give the extracted wire capacitance and about the extracted slack on that
+# database.
+set_wire_rc -signal -resistance [expr {3.23151E-02 * 1.30}] -capacitance [expr {1.73323E-01 * 1.11}]
+foreach {layer r c} {
+  M2 4.62311E-02 1.84542E-01
+  M3 3.63251E-02 1.53955E-01
+  M4 2.03083E-02 1.89434E-01
+  M5 1.93005E-02 1.71593E-01
+  M6 1.18619E-02 1.76146E-01
+  M7 1.25311E-02 1.47030E-01
+} {
+  set_layer_rc -layer $layer -resistance [expr {$r * 1.55}] -capacitance [expr {$c * 0.92}]
+}
+
 # M8 and M9 have no resistance in the platform, which stops the drop analysis
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-
-# Clock nets are estimated on M5 instead of the platform's average of
-# 51 ohm/um, because the tree is routed on M5 and above.
-set_wire_rc -clock -layer M5
 
 # The floorplan stage sets the layers once it has made the tracks
 set signal_layers M2-M7
@@ -84,4 +102,5 @@ if {![info exists ::clock_tree_built]} {
 set ::scan_enable_free 1
 puts "constraints: begin [flow_env FLOW_SDC]"
 source [flow_env FLOW_SDC]
+flow_margins
 puts "constraints: end"

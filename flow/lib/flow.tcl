@@ -135,3 +135,26 @@ proc report_stage_area {label} {
   }
   close $out
 }
+
+# ------------------------------------------------------------------------------
+# Stall loop reserve
+# ------------------------------------------------------------------------------
+
+# The stall loop keeps 60 ps of setup slack for the term that the ECO adds to
+# it, so repair sees its register with that much more uncertainty. Reports
+# are written with the reserve taken off again.
+proc stall_reserve {on} {
+  set uncertainty [expr {$on ? 95 : 35}]
+  set_clock_uncertainty -setup $uncertainty [get_pins u_ctrl.lead_stall_reg/CLK]
+}
+
+# ------------------------------------------------------------------------------
+# Flow margins
+# ------------------------------------------------------------------------------
+
+# Routed wires gave up to 81 ps more slew than the estimates that repair had
+# met (43 pins over the 250 ps limit in run 11-full-pass), so the stages before
+# routing repair slew to 220 ps. The ECO stage sets its own margin.
+proc flow_margins {} {
+  set_max_transition 220 [current_design]
+}
