@@ -46,6 +46,7 @@ include flow/checks.mk
 include flow/ci.mk
 include model/murphi/murphi.mk
 include flow/views.mk
+include flow/equiv.mk
 
 # ------------------------------------------------------------------------------
 # Physical stages

@@ -89,7 +89,7 @@ The table gives the findings of the plan's review.
      - The restore waited for the pending apply and then streamed, about 105 cycles against 72.
      - high
      - Fixed. The restore runs beside the pending apply, and the interval is at most 48 bundles (section 11).
-     - test=rollback, goal bench_max_restore_cycles (56)
+     - test=rollback, goal bench_max_restore_cycles (66, with both passes pending)
    * - B3
      - At intervals of 16 and 32 the apply took longer than the interval.
      - medium
@@ -141,8 +141,11 @@ The table gives the cases of the second review.
        apply.
      - medium
      - Fixed. A close of at most four log entries may commit as a queued pass, and the restore bound is
-       derived with both passes pending (sections 6.3 and 11.4).
-     - test=filter (queued passes, then a rollback)
+       derived with both passes pending (sections 6.3 and 11.4). The worst case has the running pass read
+       first two cycles before ROLLBACK, since a later start leaves no cycle for the queued pass to close
+       and commit. With 48 even writes running and eight queued it measures 66 cycles against 72.
+     - test=filter (queued passes, then a rollback), test=rollback (worst case, goal
+       bench_max_restore_cycles)
    * - S6
      - Self-test inverts bits of a real bundle, so a real fault in an injected field is hidden.
      - high
@@ -170,7 +173,8 @@ The table gives the findings from working the specification's rules through conc
      - high
      - Fixed. The apply reads the oldest entry with a live slot in the less busy bank, so a pass of 48 bundles
        ends within about 52 cycles (section 10.2).
-     - test=rollback (48 live writes in one bank). Both passes pending with one bank is not run.
+     - test=rollback, with 48 live writes in one bank (56 cycles), and with a queued pass of eight more in
+       the same bank (66 cycles)
    * - D2
      - An apply that reads every log entry needs at least 53 cycles for 48 bundles, which caps the rate near
        906.
@@ -191,7 +195,8 @@ The table gives the findings from working the specification's rules through conc
      - high
      - Fixed. Deferred loads record the order-FIFO position and carry open and committed flags (sections 2 and
        9.2).
-     - none
+     - test=credit (deferred loads wait behind 244 older bundles with stores and while 189 later
+       bundles pop, and a held store 331 bundles back)
    * - D8
      - A core reset of less than three ``ring_clk`` cycles can cut the handshake, so the copy may be torn.
      - medium
@@ -225,7 +230,8 @@ finding above describes the same fault, its ID is given in parentheses.
        FIFO of 128.
      - medium
      - Fixed. The order FIFO has 256 entries (section 8.1).
-     - make model (lcu_msgs, reduced size). No testbench run withholds store credits over 129 such bundles.
+     - make model (lcu_msgs, reduced size), test=credit (store credits withheld while such bundles fill
+       the order FIFO to 256, then a drain in program order)
    * - F2
      - A return at L2 in the decision or ROLLBACK cycle is forwarded and reaches the core after its flush.
      - medium

@@ -768,15 +768,17 @@ Cycle                  Event
 
 The restore figure is then 52 + STAGGER cycles. With an apply pending, a register that the pass writes in cycle w
 (counted as above) is ready in w+1, and if it is the last register to become ready the figure is w + 1 + STAGGER.
-At a rollback at most two passes are pending, a running pass of up to 48 entries, which can start its reads as
-late as cycle 4, and a queued pass of at most four entries. With the read order of section 10.2 the running pass
-ends by about cycle 56. The queued pass holds at most eight writes, and if all of them fall in one bank it ends
-about 12 cycles later. The last register is then ready by about cycle 69, and the figure is about 70 cycles at
-STAGGER = 1, within the limit by a small margin. The testbench does not run this case with both passes pending.
+At a rollback at most two passes are pending, a running pass of up to 48 entries and a queued pass of at most
+four entries. The running pass starts its reads no later than two cycles before ROLLBACK when a queued pass is
+also pending, because the queued interval needs a cycle to close and one to commit after it. With the read order
+of section 10.2 and all 48 live writes of the running pass in one bank, that pass ends in about cycle 56, and
+the queued pass's eight writes to the same bank follow, so the last register is ready in cycle 64 and the figure
+is 65 + STAGGER = 66 cycles at STAGGER = 1.
 
-The testbench measures 53 cycles with no apply pending (runs latency, ecc and filter) and 56 cycles at worst (run
-rollback), where the restore runs beside the whole apply of an interval whose 48 live writes all fall in the even
-bank.
+The testbench measures 53 cycles with no apply pending (runs latency, ecc and filter), 56 cycles where the
+restore runs beside the whole apply of an interval whose 48 live writes all fall in the even bank, and
+66 cycles in the worst case above, which run rollback builds and checks at ROLLBACK. A sweep of the pause
+before the queued interval, from 0 to 8 cycles, gave 53 to 66 cycles, the worst at a pause of 3.
 
 12 Committed State
 ------------------
@@ -1195,7 +1197,7 @@ The table gives the figures that the testbench measures on the block's own outpu
    * - bench_max_restore_cycles
      - first cycle of ROLLBACK to the final beat at the trailing pins, both included
      - <= 72
-     - 56 (run rollback), 53 with no apply pending
+     - 66 (run rollback, both passes pending), 53 with no apply pending
 
 17.3 Testbench
 ~~~~~~~~~~~~~~

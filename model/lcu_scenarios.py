@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 from model.lcu_env import ProtocolError, REGISTERS, RING_PERIOD_PS, RING_OFFSET_PS, CORE_PERIOD_PS
-from model.lcu_model import FILTER_MAX
+from model.lcu_model import FILTER_MAX, ODD_REGISTERS, ROLLBACK
 
 # Ring register map
 CONTROL = 0x00
@@ -1095,4 +1095,244 @@ class Credit(Scenario):
             raise ProtocolError("credit: not every resource ran out")
 
 
-SCENARIOS = (Workload, Interval16, Latency, Rollback, SelfTest, Ecc, Reset, Hold, Order, Credit, Protocol, Filter)
+# ----------------------------------------------------------------------------
+# Restore beside both apply passes, every live write in the even bank
+# ----------------------------------------------------------------------------
+
+class RestoreWorst(Rollback):
+    """Rollback run, then a rollback with a running pass of 48 and a queued pass of 4 entries pending."""
+
+    title = ("rollback after a close, in a closing interval and with slow loads outstanding, "
+             "then a restore beside two pending apply passes in one bank")
+    cycles = 2330
+
+    # Interval Z writes all 96 registers, and its pass holds back the commit of interval A (the 48
+    # even registers). The pause before B lets A commit as Z's pass ends, two cycles before the
+    # mismatch of M, which is the latest start of a running pass that still leaves a cycle each for
+    # the fix and the commit of B (eight more even registers). B closes by its device loads, and
+    # they fill the deferred-load queue, so M waits in the skid FIFO outside every interval.
+    worst_gap = 3
+
+    def __init__(self):
+        super().__init__()
+        self.worst = None
+        self.worst_state = None
+        self.worst_running = None
+
+    def worst_plan(self, rng, start):
+        device = 0x40_0000_4000
+        # A pause longer than the idle close makes Z's first bundle open an interval
+        zone = start
+        plan = {}
+        for step in range(48):
+            plan[zone + step] = {"wb": ((2 * step, rng.getrandbits(64)), (2 * step + 1, rng.getrandbits(64)))}
+        plan[zone]["gap"] = 40
+        first = zone + 48
+        for step in range(48):
+            plan[first + step] = {"wb": ((2 * step, rng.getrandbits(64)), None)}
+        queued = first + 48
+        for step in range(4):
+            plan[queued + step] = {
+                "wb": tuple((4 * step + 2 * slot, rng.getrandbits(64)) for slot in (0, 1)),
+                "ld": tuple(load(rng, attr=1, address=device + 0x100 * step + 0x40 * slot, size=3)
+                            for slot in (0, 1)),
+            }
+        plan[queued]["gap"] = self.worst_gap
+        faulty = queued + 4
+        plan[faulty] = {"wb": ((0, rng.getrandbits(64)), None), "ld": (load(rng), None)}
+        return plan, {"z": zone, "a": first, "b": queued, "m": faulty}
+
+    def maker(self, program, position):
+        if self.worst is not None and position in self.worst[0]:
+            parts = dict(self.worst[0][position])
+            parts.setdefault("st", (None, None))
+            parts.setdefault("ld", (None, None))
+            return parts
+        return super().maker(program, position)
+
+    def script(self, env):
+        yield from super().script(env)
+        yield from self.wait_rows(20)
+        yield from self.wait_clean()
+        program = env.program
+        start = len(program.bundles) + 1
+        self.worst = self.worst_plan(program.rng, start)
+        positions = self.worst[1]
+        program.add_fault("trail", positions["m"], 1 << (PC0_BIT + 17))
+        self.flushes += 1
+        self.note("restore worst case planned from bundle %d" % start)
+        yield from self.wait_until(lambda: env.cores[1].position > positions["m"])
+        yield from self.wait_resume(env.row)
+        self.note("resumed at bundle %d" % env.events["resume"][-1][2])
+
+    def core_observe(self, env, row, out):
+        super().core_observe(env, row, out)
+        if self.worst is None or self.worst_state is not None:
+            return
+        model = env.model
+        passes = model.passes
+        if passes and (self.worst_running is None or passes[0] is not self.worst_running[1]):
+            self.worst_running = (row, passes[0])
+        if model.state == ROLLBACK and passes:
+            running, queued = (passes + [None, None])[:2]
+            self.worst_state = {
+                "rollback_row": row,
+                "running_commit_row": self.worst_running[0],
+                "running": None if running is None else (running[1] - running[0], bin(running[3]).count("1"),
+                                                         running[3] & ODD_REGISTERS),
+                "queued": None if queued is None else (queued[1] - queued[0], bin(queued[3]).count("1"),
+                                                       queued[3] & ODD_REGISTERS),
+            }
+
+    def finish(self, env):
+        super().finish(env)
+        state = self.worst_state
+        if state is None:
+            raise ProtocolError("rollback: the restore worst case never reached ROLLBACK")
+        lead = state["rollback_row"] - state["running_commit_row"]
+        self.notes.append("worst case: pass of %s and queued pass of %s (entries, pending registers, odd) "
+                          "pending at ROLLBACK, first read of the running pass %d cycles before it"
+                          % (state["running"], state["queued"], lead))
+        if state["running"] != (48, 48, 0) or state["queued"] != (4, 8, 0) or lead != 2:
+            raise ProtocolError("rollback: the restore worst case was not built (%s)" % state)
+
+
+# ----------------------------------------------------------------------------
+# Store credits withheld over both full lanes
+# ----------------------------------------------------------------------------
+
+class CreditWithheld(Credit):
+    """Credit run, then store credits withheld over 256 single-store bundles and 100 store-less ones."""
+
+    title = ("the log, each lane and load link and the deferred-load queue run out while the core skids, "
+             "then store credits withheld over both full lanes")
+    cycles = 2580
+    store_base = 0x30_0000_0000
+    device_base = 0x40_0000_8000
+    storeless_bundles = 100
+
+    def __init__(self):
+        super().__init__()
+        self.withheld = 0
+        self.storeless = 0
+        self.holds = []
+        self.deepest_order = 0
+        self.pushed = {}
+        self.oldest_load = 0
+        self.farthest_order = 0
+        self.oldest_store = 0
+        self.withheld_start = None
+
+    def withheld_store(self, index):
+        return self.store_base + 0x40 * index
+
+    def maker(self, program, position):
+        rng = program.rng
+        if self.phase == "withheld":
+            index = self.withheld
+            self.withheld += 1
+            stores = [None, None]
+            stores[index % 2] = store(rng, address=self.withheld_store(index))
+            loads = (None, None)
+            if index in (100, 240):
+                loads = (load(rng, address=self.withheld_store(index - 90), size=3), None)
+            elif index == 200:
+                loads = (None, load(rng, attr=1, address=self.device_base, size=3))
+            return {"wb": (writeback(rng), None), "st": tuple(stores), "ld": loads}
+        if self.phase == "settle":
+            return {"wb": (writeback(rng), None)}
+        if self.phase == "storeless":
+            index = self.storeless
+            self.storeless += 1
+            loads = (None, None)
+            if index == 5:
+                loads = (None, load(rng, address=self.withheld_store(250) + 8, size=2))
+            elif index % 8 == 3:
+                loads = (load(rng, address=self.load_address(rng) | 1 << 15), None)
+            return {"wb": (writeback(rng), writeback(rng)), "st": (None, None), "ld": loads}
+        if self.phase == "drain":
+            bundle = super().maker(program, position)
+            bundle["gap"] = 260 if self.storeless else 0
+            self.storeless = 0
+            return bundle
+        return super().maker(program, position)
+
+    def hold_stores(self, row):
+        for link in self.env.l2.store_links:
+            link.held.append((row, 1 << 40))
+            self.holds.append((link, len(link.held) - 1, row))
+
+    def release_stores(self, row):
+        for link, index, start in self.holds:
+            link.held[index] = (start, row)
+        self.holds = []
+
+    def script(self, env):
+        yield from super().script(env)
+        model = env.model
+
+        # Both lanes fill while no store credit returns
+        self.phase = "settle"
+        yield from self.wait_until(lambda: not model.order_fifo)
+        self.phase = "withheld"
+        self.note("phase withheld")
+        self.hold_stores(env.row)
+        yield from self.wait_until(lambda: len(model.order_fifo) == 256)
+        self.note("order FIFO holds 256 bundles")
+        yield from self.wait_rows(20)
+
+        # Sixteen releases make room, then store-less bundles pop far past the held stores
+        self.release_stores(env.row)
+        released = model.order_head
+        yield from self.wait_until(lambda: model.order_head >= released + 16)
+        self.hold_stores(env.row)
+        self.phase = "storeless"
+        self.note("phase storeless")
+        yield from self.wait_until(lambda: self.storeless >= self.storeless_bundles)
+
+        # Everything drains in program order, the deferred loads among the stores
+        self.phase = "drain"
+        yield from self.wait_rows(20)
+        self.release_stores(env.row)
+        self.note("phase drain")
+        yield from self.wait_until(lambda: not model.order_fifo and not model.dq)
+        self.note("order FIFO and deferred-load queue empty")
+
+    def core_observe(self, env, row, out):
+        super().core_observe(env, row, out)
+        model = env.model
+        self.deepest_order = max(self.deepest_order, len(model.order_fifo))
+        if self.phase not in ("settle", "withheld", "storeless", "drain"):
+            return
+        pops = model.figures["pops"]
+        present = {}
+        for entry in model.dq:
+            key = id(entry)
+            if key not in self.pushed:
+                self.pushed[key] = (pops, entry[0] - model.order_head)
+                self.farthest_order = max(self.farthest_order, entry[0] - model.order_head)
+            present[key] = self.pushed[key]
+            self.oldest_load = max(self.oldest_load, pops - self.pushed[key][0])
+        self.pushed = present
+        # Every bundle of the withheld phase holds one store, so the order-FIFO head
+        # gives the pop count of the oldest held store
+        if self.phase == "withheld" and self.withheld_start is None:
+            self.withheld_start = (pops, model.order_head)
+        if self.withheld_start is not None and model.order_fifo and self.phase != "drain":
+            first_pops, first_head = self.withheld_start
+            self.oldest_store = max(self.oldest_store, pops - first_pops - (model.order_head - first_head))
+
+    def finish(self, env):
+        super().finish(env)
+        self.notes.append("withheld store credits: order FIFO held %d bundles, a deferred load waited with %d "
+                          "older bundles with stores ahead and while %d bundles popped after it, a held store "
+                          "lay %d bundles back" % (self.deepest_order, self.farthest_order, self.oldest_load,
+                                                   self.oldest_store))
+        if self.deepest_order != 256:
+            raise ProtocolError("credit: the order FIFO never held 256 bundles")
+        if self.farthest_order <= 128 or self.oldest_load <= 128 or self.oldest_store <= 128:
+            raise ProtocolError("credit: no deferred load or held store lay more than 128 back")
+
+
+SCENARIOS = (Workload, Interval16, Latency, RestoreWorst, SelfTest, Ecc, Reset, Hold, Order, CreditWithheld, Protocol,
+             Filter)

@@ -19,14 +19,20 @@ set_max_transition 240 [current_design]
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
+# Each report reads the wires as they stand, extracted as the finish stage does
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_eco_${mode}_before.spef
-read_spef -corner ss $build/5_2_eco_${mode}_before.spef
-read_spef -corner ff $build/5_2_eco_${mode}_before.spef
-report_stage_timing eco_${mode}_before
-report_checks -path_delay max -to [get_pins u_ctrl.lead_stall_reg/D] -format full > $build/reports/eco_${mode}_before_stall.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_${mode}_before_electrical.rpt
+
+proc report_extracted {label} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/5_2_$label.spef
+  read_spef -corner ss $::build/5_2_$label.spef
+  read_spef -corner ff $::build/5_2_$label.spef
+  report_stage_timing $label
+  report_checks -path_delay max -to [get_pins u_ctrl.lead_stall_reg/D] -format full > $::build/reports/${label}_stall.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/reports/${label}_electrical.rpt
+}
+
+report_extracted eco_${mode}_before
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -99,12 +105,6 @@ if {[dict size $touched] > 0} {
 # Result
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_eco_${mode}_after.spef
-read_spef -corner ss $build/5_2_eco_${mode}_after.spef
-read_spef -corner ff $build/5_2_eco_${mode}_after.spef
-report_stage_timing eco_${mode}_after
-report_checks -path_delay max -to [get_pins u_ctrl.lead_stall_reg/D] -format full > $build/reports/eco_${mode}_after_stall.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_${mode}_after_electrical.rpt
+report_extracted eco_${mode}_after
 report_stage_area eco_$mode
 stage_save [flow_env FLOW_ECO_TO].odb
