@@ -8,7 +8,8 @@ The plan was reviewed before any design work against the requirements alone. The
 through the plan in three passes (ordinary operation, limits and mode changes, budgets) and reported only faults
 that it could show, and the plan was then fixed. A second review of the micro-architecture found six more cases
 (S1 to S6). Later findings came from working the rules of the specification through concrete cases (D), from the
-model checks (F), from the testbench (R2-1 and R2-2) and from the synthesis and placement runs (P).
+model checks (F), from the testbench (R2-1 and R2-2), from the synthesis and placement runs (P), and from
+the review of a proposed rule for loads at a rollback (K).
 
 Each row gives the failing case, its severity, its status with the fix or the reason for none, and the test or run
 that covers it. Sections named are those of the Lockstep Compare Unit Specification. A test is named as the
@@ -248,9 +249,14 @@ finding above describes the same fault, its ID is given in parentheses.
      - A load of a committed bundle still deferred or at L2 at a rollback is discarded or made stale, and the
        cores never receive its data.
      - high
-     - Open. Keeping such loads through a rollback needs a core interface change, and holding the commit back
-       needs a new rule for device loads (section 9.1).
-     - none
+     - Open. A rule that keeps the deferred and outstanding loads of committed bundles through the rollback
+       and makes stale only those of discarded bundles was written into the reference model and the message
+       model, which then passed, and was reviewed before any RTL (run 14-committed-loads). The review found
+       that the documents do not say how a load's data reaches the committed state, nor how a core names the
+       bundle it resumes at (K1 to K3), so the rule is not in this specification and the RTL is unchanged.
+       Holding the commit back until the interval's loads return was rejected, because a load deferred behind
+       a store of its own interval, and every device load, would wait for that commit.
+     - none in the testbench. Run 14-committed-loads keeps the model runs of the three cases.
    * - F5
      - A core that retires after its last restore beat while RESTORE waits for a stale load loses the bundle.
      - medium
@@ -315,3 +321,51 @@ The table gives the findings of the testbench runs and the results that miss the
        at placement; repair from the clock tree on holds the stall register to 60 ps more uncertainty, and the
        loop kept 60.2 ps at global route. Open until measured on extracted wires.
      - run 03-placement, before the fix; runs 07-clock-tree and 08-route
+
+7 Findings on a Proposed Rule for Loads at a Rollback
+-----------------------------------------------------
+
+The rule of run 14-committed-loads keeps the deferred and outstanding loads of committed bundles through a
+rollback (F4 and S4). It was worked through concrete cases before any RTL. Restore timing, the stall loop, the
+load credits, device loads and the fix and commit edge cases gave no failing case. The faults found lie in what
+the rule asks of the cores, and the table gives them. None is in this specification, since the rule is not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Status and fix
+     - Covered by
+   * - K1
+     - A core loops on one bundle (pc0 and pc1 both 0x1000) with a new load id in each pass. The passes with ids
+       0x10 and 0x11 have committed and those with 0x12 and 0x13 are discarded, all four still at L2. The final
+       beat gives the resume PC 0x1000, which every pass carries, so a rule that the core gives up the loads of
+       bundles at or after the resume PC names all four or none. A core that gives up 0x10 may reuse the id and
+       take the kept return, as in L1. A core that keeps 0x12 waits for a return that never comes.
+     - high
+     - Open. The resume point must be named as a bundle count, because a PC does not name a bundle (for example
+       a count of accepted bundles in the unused bits 63:32 of slot 1 of the final beat). The count must be
+       wider than the age of the oldest kept load, which can lie more than 128 bundles back.
+     - none
+   * - K2
+     - Committed bundle j loads r5 with id 0x30, and a mismatch is taken in cycle 3. A return in cycle 3 reaches
+       the leading core after its flush and counts as a kept load's data. A return in cycle 2 is at ``lead_rd``
+       together with ``lead_rs_flush`` and counts as before the flush, and the beat of r5 then writes the
+       committed value, which holds no load data, because the log takes only bundle writebacks and a load field
+       names no register. One cycle of L2 latency decides whether r5 keeps the load's data.
+     - high
+     - Open. The core interface must state how the data of a committed bundle's load reaches the committed state,
+       or survives the restore, for a return before, with and after the flush. This is the decision that F4
+       waits for.
+     - none
+   * - K3
+     - Committed bundle j loads r5 with id 0x20, still at L2 at a rollback, and the younger committed bundle j+1
+       writes r5 = 9 through wb0. The beat of r5 carries 9, but a rule that no beat may overwrite kept load data
+       leaves r5 with the load's data where program order gives 9. Both cores do the same, so no compare sees it.
+     - medium
+     - Open. The interface must forbid a core to retire a writeback to the register of an older load still at
+       L2, or let the beat win in that case.
+     - none
