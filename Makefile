@@ -47,6 +47,7 @@ include flow/ci.mk
 include model/murphi/murphi.mk
 include flow/views.mk
 include flow/equiv.mk
+include flow/eco.mk
 
 # ------------------------------------------------------------------------------
 # Physical stages

@@ -137,3 +137,35 @@ its port, and with only its own corner loaded, because the fast model otherwise 
 The models hold the func mode, with ``scan_en`` and ``test_mode`` at 0, so those two ports have no arcs, and no
 model of the shift mode is written. The kit has one extraction model, so the SPEF of every corner is the same
 extraction. The target for the ECO revision is not yet written.
+
+8 Revisions
+-----------
+
+Two revisions of the block are delivered, because the device-store change awaits the customer's approval of the
+revised safety concept. The base revision ``lcu`` is built from the frozen RTL by ``make``. The ECO revision
+``lcu_eco`` is the routed database of ``lcu`` after an ECO script, with its RTL change applied by ``make eco-rtl``
+as patches from ``eco/`` to a copy of the RTL under ``build/eco/``. The table lists what differs between them at the
+top level.
+
+======================  ===================================  ==============================================
+Item                    ``lcu``                              ``lcu_eco``
+======================  ===================================  ==============================================
+outline, pins, M7 band  sections 1 to 3                      the same, outline and pins held by sign-off
+clock tree              as built                             the same, new flops on existing leaves
+scan chains             16 (section 5)                       the same, new flops in existing chains
+cells                   as routed                            at most 250 added or moved
+function                Specification, sections 1 to 13      device stores close their interval
+                                                             (Specification, section 14)
+RTL                     ``rtl/``                             ``build/eco/rtl/``, the patched copy
+testbench vectors       ``tests/cases/``                     ``tests/cases/eco/`` for runs that differ,
+                                                             ``tests/cases/`` for the others
+design file             ``design.json``                      ``eco/design.json``
+sign-off configuration  ``signoff/lcu.toml``                 ``signoff/lcu_eco.toml``, the same limits
+build folder            ``build/lcu/``                       ``build/lcu_eco/``
+======================  ===================================  ==============================================
+
+The connection rules of section 6 and the port budgets hold for both revisions. Because the ports and the abstract
+are the same, the top level takes either revision by swapping the netlist, the timing models and the GDS. The
+timing models of each revision come from its own database, and the top is timed with those of the revision that it
+takes. A top-level testbench that checks the L2 pins cycle by cycle needs the expected values of its revision,
+because device stores reach L2 earlier in ``lcu_eco``.

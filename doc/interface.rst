@@ -233,6 +233,21 @@ count as pulses after the reset (section 9).
 The L2 returns each released load exactly once on ``l2_rd_valid``, ``l2_rd_id`` and ``l2_rd_data``, in any order.
 The block accepts a return in every cycle outside reset.
 
+4.5 Device Stores in the ECO Revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision (Specification, section 14) has the same ports, encodings, credit rules and release order as the
+base revision. Only the cycle in which a device store (attr bit 0 set) is released differs. Its bundle ends its
+checkpoint interval, and the interval commits in the cycle after the bundle compares clean. With no older store
+held, no apply pass in the way and store credits available, the store reaches the L2 pins 7 cycles after the
+trailing copy of its bundle is at the core pins, and each older bundle with stores still held adds one cycle.
+
+The cores see the shorter intervals in two ways. A rollback resumes after the last committed bundle, which is
+often a device store that has just compared clean, so less work is replayed. When device stores are frequent, the
+apply falls behind the short intervals and ``lead_stall`` rises more often (Specification, section 14.2, gives the
+rates). The skid, flush, restore and read-return rules are unchanged, and a restore still completes within 72
+cycles.
+
 5 Ring Interface
 ----------------
 

@@ -327,7 +327,7 @@ Term            Active when
 ring            CONTROL[3] is set in the core-domain copy
 device load     the deferred-load queue holds a device load of the open interval (its open flag is set)
 idle            16 consecutive cycles have passed without a pop while open_count > 0
-device store    ECO revision only, section 14
+device store    DEVICE_CLOSE is set, in the ECO revision only (section 14.1)
 ==============  ==============================================================================================
 
 The idle counter is cleared by a pop and while the open interval is empty. The idle term keeps stores from waiting
@@ -356,7 +356,7 @@ is queued and the record holds at most four log entries. At the end of t:
 
 A commit while a pass runs was added for the change of section 14. A device store closes its interval at once,
 often while the previous interval is being applied, and without the queued pass that close would wait for the
-apply and hold the device write anyway. The restore bound is checked with both passes pending (section 11.4).
+apply and hold the device write anyway. The restore bound is derived with both passes pending in section 14.3.
 
 7 Controller
 ------------
@@ -846,19 +846,197 @@ self-test passes (Lockstep Compare Unit Interface, section 5.2).
 14 ECO Revision
 ---------------
 
-The ECO revision adds one close-request term. A store with attr[0] set in the open interval that has compared
-clean closes the checkpoint at once, so device writes are no longer held for the whole interval. The term joins
-the close request of section 6.2, and the release follows through the existing commit path. The change awaits the
-customer's approval of the revised safety concept, so the base revision ships without it and both revisions are
-delivered.
+The ECO revision, ``lcu_eco``, adds one term to the close request of section 6.2. A store with attr[0] set ends
+its checkpoint interval at the bundle that carries it, and that interval commits in the cycle after the bundle
+has compared clean, so device writes are no longer held for the whole interval. The release then follows through
+the existing commit path, and the order, credit and filter rules are those of the base revision. The change awaits
+the customer's approval of the revised safety concept, so the base revision ships without it and both revisions
+are delivered. Every rule of the other sections holds in both revisions unless this section says otherwise.
+
+14.1 Device-Store Close Request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller holds one more flag, DEVICE_CLOSE, which is the device-store term of the close request. The table
+gives its value at the end of a cycle, with the first matching row taking effect.
+
+=================================================================================  ==========
+Cycle                                                                              Next value
+=================================================================================  ==========
+core-domain reset active, or the ROLLBACK cycle                                    0
+pops a bundle with st0.en and st0.attr[0] set, or with st1.en and st1.attr[0] set  1
+closing_fix, from any term                                                         0
+any other cycle                                                                    unchanged
+=================================================================================  ==========
+
+A bundle popped in a fix cycle belongs to the new open interval, so its device store sets the flag in the cycle
+whose fix clears it. The flag is a register, and the request is active from the cycle after the pop.
+
+Counted as in section 5.5 from the cycle in which the trailing copy of the bundle is at the pins, a device-store
+bundle pops in cycle 1 - STAGGER at the earliest, and its request is active from cycle 2 - STAGGER, before the
+compare result is taken in cycle 3. With no closing record the fix takes place in that cycle and E is the bundle
+after the device store. The interval then commits in cycle 4, the cycle after the clean result, when the apply
+accepts it (section 6.3). A bundle that waited in the skid FIFO can be compared before it pops, and its interval
+then commits in the second cycle after the pop. A device store whose bundle mismatches starts a rollback as any
+other mismatch, which discards both intervals and clears the flag.
+
+The request waits while a closing record exists, and it is taken in the first cycle after that record commits. E
+is then P of that cycle, so the interval also holds the bundles popped after the device store. The table gives the
+outcome where the request meets another close or an apply pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - another close term in the same cycle
+     - one fix, which also clears DEVICE_CLOSE
+   * - closing record waiting for its compare or its apply
+     - the fix follows in the cycle after that record commits, with E = P of that cycle
+   * - two device stores in consecutive bundles
+     - the first ends its interval at once, the second pops in that fix cycle, and its interval is fixed in cycle
+       5 of the first and commits once the bundles popped up to cycle 4 of the first have compared clean
+   * - apply pass running, none queued
+     - a record of at most four log entries commits as the queued pass, and a larger one waits for the running
+       pass to end
+   * - apply pass queued
+     - the record waits until the running pass ends and the queued pass starts, and then follows the row above
+
+14.2 Release Timing
+~~~~~~~~~~~~~~~~~~~
+
+With no older store held and store credits available, the release of a device store is decided in cycle 5 and its
+store is at the L2 pins in cycle 7 (section 8.2), 4 cycles after the compare result. Each older bundle with stores
+that is still held adds one cycle, because the order FIFO releases one bundle per cycle in program order. The
+second of two device stores in consecutive bundles commits in cycle 7 + STAGGER of the first, once the last bundle
+popped before its fix has compared clean. At STAGGER = 1 that record holds four bundles and commits as the queued
+pass, and its store is at the pins in cycle 10 of its own count.
+
+A device store whose interval holds more than four log entries while a pass of the previous interval runs waits for
+that pass, up to 52 cycles from its first read (section 10.2), and its release is then no earlier than in the base
+revision. In run ``device`` such a store comes eight bundles after an interval of 48 entries, whose pass makes its
+first read in cycle -3 of the device store and ends in cycle 48. The record then commits in cycle 49 and the store
+is at the pins in cycle 52.
+
+The table gives the cycles from the trailing copy of the bundle at the pins to its device store at the L2 pins, in
+run ``device`` (section 14.4) of the reference model at STAGGER = 1, for both revisions with the same stimulus. The
+ECO column is also the limit that the model checks in that run.
+
+======================================================================  ======  =========  ===
+Case                                                                    Bundle  Base       ECO
+======================================================================  ======  =========  ===
+after an idle close, no older store held                                20      40         7
+mid-traffic, 20 older bundles with stores in its interval               60      60         27
+first of two device stores in consecutive bundles                       80      40         7
+second of the two                                                       81      40         10
+eight log entries behind a running pass of 48 entries                   155     52         52
+four log entries behind a running pass of 48 entries, queued            227     43 (a)     7
+======================================================================  ======  =========  ===
+
+(a) In the base revision bundle 227 is still open at the rollback of bundle 228, so the figure is that of its
+replayed copy.
+
+The sustained workload of section 17.1 holds no device store, so its rate is the same in both revisions. Frequent
+device stores make short intervals, and a pass takes about four cycles more than its live entries (section 10.2),
+so the apply falls behind as at an interval of 16 (section 17.1). The log then fills, and the leading stall rises
+on its log term and on its deferred-queue term while deferred loads wait for commits. The table gives the rate of
+the reference model over cycles 800 to 2799 of that workload with a device store in lane 0 of every n-th bundle,
+against 1,000 bundles per 1,000 cycles in the base revision for every n.
+
+=======  ==================
+n        Bundles per kcycle
+=======  ==================
+48       1,000
+16       965
+4        965
+1        951
+=======  ==================
+
+14.3 Apply Passes and Restore Bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At most one interval waits for its apply in the ECO revision too (Lockstep Compare Unit Design Review, S5). The
+commit rule of section 6.3 admits a closing record only while no pass is queued, and a record of more than four log
+entries only while no pass runs. A short interval closed by a device store therefore adds no third pass. While a
+pass is queued the closing record waits, and while it waits the open interval cannot close, because only one
+closing record exists. At a rollback at most two passes are pending, a running pass of up to 48 entries and a
+queued pass of up to four entries, and the closing record and the open interval are discarded.
+
+The device store makes this case common, so the restore bound is derived with both passes pending, with cycles
+counted as in section 11.4 from the mismatching bundle (ROLLBACK in cycle 4).
+
+* No interval commits in ROLLBACK or RESTORE, so the queued pass commits in cycle 3 at the latest.
+* Its record was fixed at least one cycle before its commit, and only after the running pass had committed, so the
+  running pass committed by cycle 1 and makes its first read by cycle 2.
+* A pass of 48 entries ends within 52 cycles of its first read (section 10.2), here at the end of cycle 53.
+* The queued pass makes its first read in cycle 54. With its eight writes all in one bank, that bank queue writes
+  them from cycle 57 to cycle 64.
+* The last register is ready in cycle 65 and the final beat is selected in cycle 66. It is at the leading pins in
+  cycle 68 and at the trailing pins in cycle 68 + STAGGER.
+
+The restore figure is therefore at most 65 + STAGGER cycles, 66 at STAGGER = 1 and 68 at STAGGER = 3, within the
+72 cycles of section 17.2. Run ``device`` reaches this case with a running pass that writes all 96 registers and
+starts its reads in cycle 0, and a queued pass of eight writes to even registers. It measures 64 cycles, two less
+than the bound because the running pass starts two cycles earlier. The base revision measures 53 cycles with the
+same stimulus, because its device store does not close the interval, and the only pending pass writes the registers
+in ascending order ahead of the beats.
+
+14.4 Verification
+~~~~~~~~~~~~~~~~~
+
+The reference model takes the revision as an option (``LcuModel(eco=True)``), and ``model/gen_vectors.py --eco``
+runs the twelve runs of section 17.3 with the same seeds, and run ``device``. Of the twelve, only runs order and
+selftest carry device stores, so only their expected outputs differ from the base ones. The generator writes a
+run's vectors to ``tests/cases/eco/`` only when they differ from the base file below its comment lines, and removes
+the file there otherwise, so the other ten runs read the base vectors in ``tests/cases/``. The base vectors must
+therefore be generated first. The generator then checks that the ECO bench names each run once, as
+``+test=eco/NAME`` for vectors of its own and as ``+test=NAME`` for shared ones, and fails on any other entry.
+The table describes run ``device``.
+
+======  ======  ==================================================================================================
+Run     Cycles  Contents
+======  ======  ==================================================================================================
+device  900     device stores after an idle close, mid-traffic, in two consecutive bundles, behind a running pass and as a queued pass, then a mismatch in the next bundle, so the restore runs with both passes pending, and last a rollback while a device-store request waits behind a closing record
+======  ======  ==================================================================================================
+
+Each segment of the run follows an idle gap of at least 40 cycles, which closes the open interval in both
+revisions, so each segment starts a new interval at the same bundle. The model checks each figure of section 14.2
+against its ECO column. The testbench compares every store at the L2 pins in every cycle against the vectors, so
+RTL that passes run ``device`` has exactly these figures. The testbench prints no figure of its own for them.
+
+The last segment tests the clear of DEVICE_CLOSE in the ROLLBACK cycle. Bundles 250 to 297 write all 96
+registers, and the device store of bundle 305 closes the next interval, whose record of eight log entries waits
+for their pass. The device store of bundle 309 pops while that record waits, so the flag is set and held until
+bundle 311 mismatches. The rollback discards the record and the open interval, and the replay starts at bundle
+298, whose store reaches the L2 pins 14 cycles after its trailing copy, once the replayed bundle 305 has closed
+the interval again. If the flag survived the rollback, the first replayed bundle would close an interval of its
+own and its store would reach the pins 7 cycles earlier. The model checks that the flag is set and the record
+exists in that ROLLBACK cycle.
+
+The ECO design file, ``eco/design.json``, lists twelve runs, which is the most that one bench may hold. Run
+protocol, whose expected outputs equal the base revision's, runs the base vectors as an extra bench for coverage
+and mutants only. The frozen base RTL, run against these vectors, fails runs order, selftest and device at the
+first device store that the ECO revision releases earlier, and passes the other nine.
+
+14.5 Implementation
+~~~~~~~~~~~~~~~~~~~
 
 The ECO is made after netlist freeze as a script on the frozen routed database, with the RTL and test changes as
 patches in ``eco/``. The clock tree stays frozen and at most 250 cells may be added or moved. New flops join
 existing clock leaves and scan chains. Two groups of spare cells are placed at floorplan time, one at the centre
 of the controller's registers and one at the centre of the registers that drive the store macros' address pins.
 Each group holds six scan flops on ``core_clk``, already in the scan chains with their data input tied low, and
-14 gates (three NAND2, three NOR2, two INV, two AO22, two OAI21 and two BUF) with tied inputs. The ECO revision is
-proved equivalent to the patched RTL and signed off against the same limits.
+14 gates (three NAND2, three NOR2, two INV, two AO22, two OAI21 and two BUF) with tied inputs.
+
+The rule needs one flop for DEVICE_CLOSE, an AO22 for the device-store decode of the head bundle, the set and hold
+terms and one more input of the close request, about six cells of the controller's group. DEVICE_CLOSE is a
+register whose input takes the pop, so the stall recurrence of section 5.3 gains one register load on the pop. Its
+output reaches the fix and, through the registered open count and closing record, the stall forecast of the next
+cycle. No path runs from it into ``u_ctrl.lead_stall`` within one cycle, because the fix term of the closing
+record's hold condition is redundant (a fix requires no closing record) and synthesis removes it. A synthesis of
+the patched RTL gave 46 cells more than the base (88,534 against 88,488), most of them from the mapper's
+restructuring; the change itself maps to the flop, an inverter, an AO222 and an AND2. ``make eco-rtl`` copies ``rtl/`` to ``build/eco/`` and applies every patch in ``eco/``. The ECO revision is
+proved equivalent to the patched RTL and signed off with ``signoff/lcu_eco.toml`` against the same limits.
 
 15 Floorplan
 ------------

@@ -92,10 +92,14 @@ class LcuModel:
     """One LCU. Call core_edge and ring_edge in time order, once per rising edge of each clock; core_outputs
     and ring_outputs give the pin values of the cycle that follows the last edge of that clock."""
 
-    def __init__(self, stagger=2, filter_fields=FILTER_FIELDS, close_on_deferred=False, dq_entries=DQ_ENTRIES):
+    def __init__(self, stagger=2, filter_fields=FILTER_FIELDS, close_on_deferred=False, dq_entries=DQ_ENTRIES,
+                 eco=False):
         if stagger not in (1, 2, 3):
             raise ValueError("stagger must be 1, 2 or 3")
         self.stagger = stagger
+
+        # device-store close request of the ECO revision
+        self.eco = eco
 
         # alternatives for throughput studies; the defaults are the specified block
         self.filter_fields = tuple(filter_fields)
@@ -167,6 +171,7 @@ class LcuModel:
         self.open_count = 0
         self.n_open = interval_of(RW_RESET[0])
         self.idle = 0
+        self.device_close = 0
         self.closing = None
         self.second_flag = 0
         self.open_log_start = 0
@@ -453,7 +458,7 @@ class LcuModel:
 
         fix = False
         if closing is None and open_count and taking:
-            if open_count >= n_open or control & 8 or self.idle >= IDLE_CLOSE:
+            if open_count >= n_open or control & 8 or self.idle >= IDLE_CLOSE or self.device_close:
                 fix = True
             else:
                 every_load = self.close_on_deferred
@@ -916,6 +921,11 @@ class LcuModel:
         elif self.idle < IDLE_CLOSE:
             self.idle += 1
 
+        # a device store popped in a fix cycle belongs to the new interval, so its request survives the fix
+        if self.eco:
+            device_store = pop and ((store0 and (head >> 273) & 1) or (store1 and (head >> 388) & 1))
+            self.device_close = int(bool(device_store) or (self.device_close and not fix))
+
         if clean:
             self.seq_clean = (self.seq_clean + 1) & 255
 
@@ -1082,6 +1092,7 @@ class LcuModel:
         self.seq_start = self.seq_committed
         self.skid.clear()
         self.idle = 0
+        self.device_close = 0
         self.inject_count = 0
         self.inject_armed = 0
         self.inject_stall = 0

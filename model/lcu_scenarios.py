@@ -1334,5 +1334,127 @@ class CreditWithheld(Credit):
             raise ProtocolError("credit: no deferred load or held store lay more than 128 back")
 
 
+# ----------------------------------------------------------------------------
+# Device stores
+# ----------------------------------------------------------------------------
+
+class Device(Scenario):
+    name = "device"
+    title = ("device stores after idle, mid-traffic, back to back, behind a running apply and as a queued pass, "
+             "then a rollback while a device store waits behind a closing record")
+    cycles = 900
+    flushes = 2
+
+    # Each segment follows an idle gap, which closes the open interval in both revisions, so every
+    # segment opens a new interval at the same bundle. The last gap waits for the long passes.
+    gaps = {20: 40, 40: 40, 80: 40, 100: 40, 176: 80, 250: 40}
+
+    # (case, bundle, lane) of every device store measured
+    cases = (
+        ("after idle", 20, 0),
+        ("mid-traffic", 60, 1),
+        ("first of two", 80, 0),
+        ("second of two", 81, 1),
+        ("behind apply", 155, 0),
+        ("queued pass", 227, 0),
+    )
+    failing = 228
+
+    # Held request at a rollback. Bundles 250 to 297 write all 96 registers, so the record of
+    # 298 to 305 (closed by the device store of 305) waits for their pass. The device store of
+    # 309 then sets DEVICE_CLOSE, which holds until 311 fails and ROLLBACK clears it. The replay
+    # starts at 298 with its own store, which stays held until 305 closes the interval again.
+    held_zone = 250
+    held_devices = {305: 0, 309: 1}
+    held_failing = 311
+    held_first = 298
+
+    # Bounds of the ECO revision, from the trailing bundle at the pins to the store at the L2 pins
+    bounds = {"after idle": 7, "mid-traffic": 27, "first of two": 7, "second of two": 10,
+              "behind apply": 52, "queued pass": 7}
+
+    def __init__(self):
+        super().__init__()
+        self.held_rollback = None
+
+    def maker(self, program, position):
+        rng = program.rng
+        bundle = {"wb": (writeback(rng), writeback(rng)), "st": (store(rng), None)}
+        if 100 <= position < 148 or 176 <= position < 224:
+            # 48 bundles without stores write all 96 registers once, so their pass reads 48 entries
+            first = 100 if position < 148 else 176
+            register = 2 * (position - first)
+            bundle = {"wb": ((register, rng.getrandbits(64)), (register + 1, rng.getrandbits(64)))}
+        elif 148 <= position < 155:
+            bundle = {"wb": (writeback(rng), writeback(rng))}
+        elif 224 <= position < 228:
+            # Eight writes to even registers keep the queued pass busy after the long one ends
+            register = 4 * (position - 224)
+            bundle = {"wb": ((register, rng.getrandbits(64)), (register + 2, rng.getrandbits(64)))}
+        elif self.held_zone <= position < self.held_zone + 48:
+            register = 2 * (position - self.held_zone)
+            bundle = {"wb": ((register, rng.getrandbits(64)), (register + 1, rng.getrandbits(64)))}
+        for case, device, lane in self.cases:
+            if position == device:
+                stores = list(bundle.get("st", (None, None)))
+                stores[lane] = store(rng, attr=1 | rng.randrange(2) << 1, address=0x40_0000_2000 + 0x40 * position)
+                bundle["st"] = tuple(stores)
+        if position in self.held_devices:
+            stores = list(bundle["st"])
+            stores[self.held_devices[position]] = store(rng, attr=1, address=0x40_0000_2000 + 0x40 * position)
+            bundle["st"] = tuple(stores)
+        if position in self.gaps:
+            bundle["gap"] = self.gaps[position]
+        return bundle
+
+    def script(self, env):
+        trail = env.cores[1]
+        yield from self.wait_until(lambda: trail.position == self.failing)
+        self.trail_fault(1 << (PC0_BIT + 21))
+        yield from self.wait_resume(env.row)
+        self.note("resumed at bundle %d" % env.events["resume"][-1][2])
+
+        yield from self.wait_until(lambda: trail.position == self.held_failing)
+        self.trail_fault(1 << (PC0_BIT + 33))
+        yield from self.wait_resume(env.row)
+        self.note("resumed at bundle %d" % env.events["resume"][-1][2])
+
+    def core_observe(self, env, row, out):
+        model = env.model
+        if model.state == ROLLBACK and self.held_rollback is None and env.cores[1].position > self.held_failing:
+            self.held_rollback = (row, model.device_close, model.closing is not None)
+
+    def finish(self, env):
+        super().finish(env)
+        trail = env.cores[1]
+        if self.held_rollback is None:
+            raise ProtocolError("device: bundle %d never rolled back" % self.held_failing)
+        row, flag, closing = self.held_rollback
+        resume = env.events["resume"][-1][2]
+        compared = trail.delivered_row.get((self.held_first, trail.occurrence.get(self.held_first, 0)))
+        arrived = env.l2.store_rows.get((self.held_first, 0))
+        if compared is None or arrived is None:
+            raise ProtocolError("device: the store of bundle %d never reached L2" % self.held_first)
+        self.notes.append("rollback in cycle %d with DEVICE_CLOSE %d and a closing record %s, resumed at bundle %d, "
+                          "its store at the L2 pins %d cycles after its trailing bundle"
+                          % (row, flag, "waiting" if closing else "absent", resume, arrived - compared))
+        if env.model.eco and not (flag and closing and resume == self.held_first):
+            raise ProtocolError("device: no held device-store request at the rollback of bundle %d"
+                                % self.held_failing)
+        for case, position, lane in self.cases:
+            occurrence = trail.occurrence.get(position, 0)
+            compared = trail.delivered_row.get((position, occurrence))
+            arrived = env.l2.store_rows.get((position, lane))
+            if compared is None or arrived is None:
+                raise ProtocolError("device: the device store of bundle %d never reached L2" % position)
+            cycles = arrived - compared
+            self.notes.append("device store %-13s bundle %3d lane %d: trailing bundle at the pins in cycle %d, "
+                              "store at the L2 pins %d cycles later" % (case, position, lane, compared, cycles))
+            if env.model.eco and cycles > self.bounds[case]:
+                raise ProtocolError("device: the %s device store took %d cycles, bound %d"
+                                    % (case, cycles, self.bounds[case]))
+
+
 SCENARIOS = (Workload, Interval16, Latency, RestoreWorst, SelfTest, Ecc, Reset, Hold, Order, CreditWithheld, Protocol,
              Filter)
+ECO_SCENARIOS = (Device,)
