@@ -126,6 +126,24 @@ Each run has a record in its folder.
      - 0 (global route)
      - 0 after eight router passes; DRC and LVS pass
      - 104,989 cells, 57.1%
+   * - 12-wire-calibration
+     - 6094621 (run 11's database)
+     - estimates against extraction
+     - -52.7 extracted; -16.2 placement and -32.5 global-route estimates before, -50.5 and -50.6 after
+     - -7.03 extracted
+     -
+     -
+     -
+     -
+   * - 14-committed-loads
+     - 4bb2fe8 (study, not landed)
+     - reference and message models, review
+     -
+     -
+     -
+     -
+     -
+     -
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
 1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are
