@@ -107,15 +107,23 @@ $(BUILD_DIR)/5_1_grt.hash: $(BUILD_DIR)/4_cts.hash FORCE
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.hash | $(BUILD_DIR)/4_cts.odb
 	$(call run_stage,flow/lcu/groute.tcl,5_1_grt)
 
+# The shift mode's hold is repaired in a session of its own, because the two
+# modes' constraints cannot share one
+$(BUILD_DIR)/5_1_grt_shift.hash: $(BUILD_DIR)/5_1_grt.hash FORCE
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/hold_shift.tcl constraints/lcu_shift.sdc,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/5_1_grt_shift.odb: $(BUILD_DIR)/5_1_grt_shift.hash | $(BUILD_DIR)/5_1_grt.odb
+	$(call run_stage,flow/lcu/hold_shift.tcl,5_1_grt_shift,FLOW_SDC=constraints/lcu_shift.sdc)
+
 # Detailed routing runs alone, so it may take more threads than the other
 # stages. DROUTE_ITER=1 stops after the first pass, leaving its violations.
 DROUTE_THREADS ?= $(THREADS)
 DROUTE_ITER    ?= 64
 
-$(BUILD_DIR)/5_route.hash: $(BUILD_DIR)/5_1_grt.hash FORCE
+$(BUILD_DIR)/5_route.hash: $(BUILD_DIR)/5_1_grt_shift.hash FORCE
 	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/droute.tcl,$(STAGE_SETTINGS) droute=$(DROUTE_THREADS)/$(DROUTE_ITER))
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash | $(BUILD_DIR)/5_1_grt.odb
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash | $(BUILD_DIR)/5_1_grt_shift.odb
 	@mkdir -p $(BUILD_DIR)/logs
 	@echo "flow/lcu/droute.tcl -> $(BUILD_DIR)/logs/5_route.log"
 	@$(STAGE_ENV) FLOW_DROUTE_ITER=$(DROUTE_ITER) timeout 14400 openroad -exit -no_init -threads $(DROUTE_THREADS) \

@@ -4,7 +4,7 @@
 
 source flow/lib/flow.tcl
 set ::clock_tree_built 1
-set stage_input [flow_env FLOW_BUILD]/5_1_grt.odb
+set stage_input [flow_env FLOW_BUILD]/5_1_grt_shift.odb
 source flow/lcu/setup.tcl
 stage_begin droute
 

@@ -38,27 +38,37 @@ report_extracted eco_${mode}_before
 # Repair
 # ------------------------------------------------------------------------------
 
-# Every instance's master and place is kept, so the nets of what repair adds,
-# resizes or moves can be found afterwards and rerouted alone. The placed
-# cells are locked while the new ones are legalised, so that only new and
-# resized cells move.
+# Every instance's layout and place is kept, so the nets of what repair adds,
+# resizes or moves can be found afterwards and rerouted alone. A threshold
+# flavour is no change of layout: the three flavours of a cell share one
+# footprint and pin shapes, so a swap between them keeps every wire.
+proc layout_key {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} cell
+  return [list $cell {*}[$inst getLocation] [$inst getOrient]]
+}
+
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [layout_key $inst]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
 stall_reserve 1
 
-# Slew first, since the routed wires are longer than the estimates that the
-# earlier stages repaired against. The shift mode has the same wires and
-# limits, so it repairs hold only.
+# Setup is repaired by threshold swaps alone. Any other move needs new wires,
+# and detailed routing of a routed block of this size takes as long and as
+# much memory as the first routing (over 33 GB at four threads). Slew and hold
+# repair add cells where they must, and those nets are rerouted. Hold needs
+# no margin here, since these parasitics are the ones sign-off extracts. The
+# shift mode has the same wires and limits, so it repairs hold only.
 if {$mode eq "func"} {
   repair_design
-  repair_timing -setup -repair_tns 100 -skip_gate_cloning
+  repair_timing -setup -sequence vt_swap -repair_tns 100
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
 stall_reserve 0
 
@@ -76,10 +86,13 @@ foreach inst $locked {
 }
 
 set touched [dict create]
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [layout_key $inst]} {
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -89,7 +102,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to reroute"
+puts "eco: $swapped threshold swaps, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
+  [dict size $touched] nets to reroute"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
