@@ -213,7 +213,7 @@ signoff: gds
 	$(SIGNOFF) --out $(BUILD_DIR)/signoff
 
 signoff-own:
-	$(MAKE) --no-print-directory xcheck xcheck-bad check-floorplan-bad
+	$(MAKE) --no-print-directory xcheck xcheck-bad check-floorplan-bad rtl-equiv rtl-equiv-bad
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(BUILD_DIR)/6_final
 	$(MAKE) --no-print-directory scan-check scan-sim scan-sim-bad SCAN_DB=$(BUILD_DIR)/6_final.odb
 
