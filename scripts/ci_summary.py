@@ -8,7 +8,7 @@ import pathlib
 import sys
 
 EXPECTED = ["function", "reset-xcheck", "reset-xcheck-bad", "synth", "global-place", "scan-check", "floorplan-bad",
-            "views-bad"]
+            "views-bad", "mutant-proofs"]
 
 
 def main(folder):
