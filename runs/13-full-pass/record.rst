@@ -1,0 +1,108 @@
+Run 13: full pass of the frozen RTL with the calibrated wire model
+==================================================================
+
+The frozen RTL (commit 4bb2fe8, synthesis reused from the placement trial of run 10 by its content hash) went
+through the flow of commit 5439e51 at eight threads in the frozen outline, with the wire model of run 12, the
+stall-loop reserve from timing-driven placement on, and slew repaired to 220 ps before routing. From global
+route on it continued with the flow of commit 52296a4, which adds the shift-mode hold stage and the ECO stage
+that repairs setup by threshold swaps; detailed routing runs at eleven threads.
+
+Stages before routing
+---------------------
+
+.. list-table:: Setup at SS (ideal clocks at placement), hold at SS and FF, size
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS / TNS
+     - Hold WNS SS / FF
+     - Cells, utilisation
+   * - placement
+     - 52 min
+     - -40.4 ps / -33.2 ns
+     - +10.5 / -0.1 ps (ideal)
+     - 104,219, 53.7%
+   * - clock tree and hold repair
+     - 42 min
+     - -22.3 ps / -0.06 ns
+     - +15.7 / +9.7 ps
+     - 112,410, 57.2%
+   * - global route, before repair
+     - 
+     - -57.9 ps / -10.3 ns
+     - -22.4 / -40.0 ps
+     - 
+   * - global route, after repair
+     - 50 min
+     - -29.5 ps / -2.10 ns
+     - +18.6 / +6.9 ps
+     - 114,063, 57.8%, SLVT 8.9%
+   * - shift-mode hold (new stage)
+     - 5 min
+     - 
+     - shift: -52.6 / -39.1 ps before, +29.1 / +10.0 ps after (11 buffers)
+     - 
+
+Global route had no overflow (41.5% of the capacity, against 42.9% in run 11). The stall loop kept 79.7 ps at
+global route against the 60 ps reserve. The placement stage took 52 minutes against 28 in run 11, because
+repair works harder against the heavier wires (setup TNS -33.2 ns against -0.013 ns in the placement trial of
+run 10, which used the platform's values).
+
+Diagnosis at global route
+-------------------------
+
+The worst setup paths all start at a store-buffer register file and end at the filter counters, through the
+SEC-DED syndrome of the read word and the line decode of the filter:
+
+.. code-block:: text
+
+   375.61 ^ clkbuf_5_14__f_core_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+   435.99 ^ clkbuf_macro_539503/Y (BUFx12f_ASAP7_75t_L)
+   442.96 ^ u_stbuf.g_lane[1].g_macros.u_st1_lo.u_macro/rclk (fakeregfile_128x64)
+   682.76 v u_stbuf.g_lane[1].g_macros.u_st1_lo.u_macro/rdata_out[57] (fakeregfile_128x64)
+   ...
+   -29.52 slack (VIOLATED) at u_ldq.filter_count[1][480]_reg/D
+
+The register file is clocked at 443 ps, 60 ps after the mean register arrival of 383 ps, because its own clock
+buffer hangs below a leaf-level driver and drives the 50 fF of the two clock pins. The read path therefore
+loses 60 ps that the register-to-register paths keep. Taking the macro buffers' input one level higher in the
+tree would clock the register files near the mean arrival and give these paths the time back (write paths into
+the register files are short). That is the next change of the clock stage; it was not made in this run,
+because the run was already past the clock tree.
+
+Global-route hold at FF read -40 ps before repair, against +9.7 ps after the clock tree, between gated
+branches of the ingress and stagger registers (launch 219 ps, capture 292 ps). The calibration scales the
+layer resistance for every net, clock nets included, while the tree was built against the platform's M5 values,
+so part of that skew may be the estimate's. The repair added hold buffers against it. Whether the skew is real
+is decided on extracted wires below.
+
+Hold repair after the setup repair took setup from +0.3 ps (with the reserve) back to -29.5 ps, so the global
+route stage should end with a second setup pass.
+
+ECO stage, tried on run 11's routed database
+--------------------------------------------
+
+Before this run reached routing, the ECO stage was tried on run 11's routed database (flow of commit 5439e51,
+four threads). Its extraction gave exactly the sign-off figures (setup -52.7 ps, 7.03 ns; 42 pins over a slew
+of 240 ps). Slew repair inserted 57 buffers on 41 nets, full setup repair then reached +0.07 ps with 112
+resized cells and 17 pin swaps, and hold repair at a margin of 5 ps added five buffers. The partial reroute of
+402 nets then ran detailed routing over the whole block: after 22 minutes it was 20% through its first pass
+and had reached 33 GB, so it was stopped before the routing run of this pass could start beside it.
+
+.. code-block:: text
+
+   0* |  0 |   0 | 0 | 0 |  0 | +0.0% | -41.372 | -1265.7 | -3884.6 | 329 | u_ldq.queue_order\[3\]\[3\]_reg/D
+   final | 0 | 112 | 0 | 0 | 17 | +0.0% | 0.072 | -749.6 | 0.0 | 0 | u_ldq.queue_order\[0\]\[3\]_reg/D
+   Completing 20% with 0 violations.
+   elapsed time = 00:22:19, memory = 33471.39 (MB).
+
+Threshold swaps keep every wire, because the three flavours of a cell share their footprint and pin shapes.
+Repeated with swaps alone (repair_timing -sequence vt_swap), setup repair reached the same +0.07 ps with 142
+swaps, and only the 62 slew and hold buffers were left to route (116 nets). The ECO stage of commit 52296a4
+therefore repairs setup by swaps only, repairs hold to zero on the extracted wires, and runs detailed routing
+only when a cell was added or moved. The slew margin before routing is meant to leave it nothing to add.
+
+The shift-mode hold stage was tried on run 11's global-route database in the same way: 80 endpoints within
+its 10 ps margin, mostly scan inputs and the reset synchronisers' first stages, took 78 buffers, and hold
+went from -2.4 to +10.0 ps at FF on global-route wires.

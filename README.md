@@ -16,49 +16,65 @@ files grey, the M7 band kept for the top level green.*
 
 ## Status
 
-**The block is not signed off.** The RTL is frozen at commit 4bb2fe8, with the outline fixed at commit f4e0d5b:
-core 136.512 x 218.160 um, die 140.832 x 222.480 um (31,332.3 um²), sized for 46% utilisation of that RTL's
-synthesised cells and macros at an aspect of 1.6 (run 10-release-rules). A later RTL change needs a reason from a
-report, a review finding or a failing test.
+**The block is not signed off, and neither revision is.** The RTL is frozen at commit 4bb2fe8, with the outline
+fixed at commit f4e0d5b: core 136.512 x 218.160 um, die 140.832 x 222.480 um (31,332.3 um², now also a locked
+goal), sized for 46% utilisation at an aspect of 1.6 (run 10-release-rules).
 
-The first full pass from synthesis to a routed GDS ran on the RTL before the freeze (commit 6094621, in its
-outline of 136.512 x 216.000 um), with the flow scripts of commit fa347e6 at eight threads (run 11-full-pass).
-Detailed routing converged to no violation, and `signoff` judged every check in both modes (func, shift) in
-partial runs: routing, DRC, LVS, grid, IR drop, power, clocks, constraints, equivalence, gate-level simulation
-and the function checks pass; setup on extracted wires (-52.7 ps), hold in the shift mode (-19.2 ps) and slew
-(43 pins) fail, because the ECO stage did not run. The rtl check could not run: its process was killed for
-memory at 43 GB on this 48 GB machine, so that item stands in `signoff/pending` as a tool limit, with gate-level
-simulation and equivalence passed beside it and no own check in its place yet. No whole run has recorded
-`runs/signoff.csv` yet. The frozen RTL has passed the function checks and a placement trial (run
-10-release-rules); its own full pass is next. Register-file timing rests on the kit's typical-only view, so
-every timing figure is an estimate.
+**Open high-severity fault F4.** A load of a committed bundle that is still deferred or outstanding at L2 when a
+rollback happens is discarded or made stale, and the cores resume past it, so its destination register never
+receives the data; a committed device load is lost alike. A rule that keeps such loads through the rollback
+passed the reference and message models, but its review found that the core interface does not say how a
+load's data reaches the committed state (review rows K1 to K3). The rule therefore stays out of the
+specification and the RTL until that interface question is answered (run 14-committed-loads, review record
+rows F4, S4 and section 7).
+
+The first full pass ran on the RTL before the freeze (run 11-full-pass): routing without violation, and every
+sign-off check judged in partial runs, with setup (-52.7 ps), shift-mode hold (-19.2 ps) and slew (43 pins)
+failing. From that database the pre-route wire model was calibrated against the extraction (run
+12-wire-calibration), and two changes were tried there: the ECO stage closed setup on extracted wires by 142
+threshold swaps alone (-41.4 to +0.07 ps, no wire moved), and a shift-mode hold stage before detailed routing
+repaired `rst_n` (run 13-full-pass, section on the ECO stage). The frozen RTL's own full pass with these
+changes (run 13-full-pass) reached global route with no overflow, setup -29.5 ps, hold met and the stall loop
+at 79.7 ps; its detailed route was still running at the commit of this README. Register-file timing rests on the
+kit's typical-only view, so every timing figure is an estimate.
+
+The ECO revision (requirement 7: a device store that compares clean closes the checkpoint at once) is specified
+(specification section 14), modelled, and written as an RTL patch in `eco/` that `make eco-rtl` applies to a
+copy; its bench passes with zero mismatches. Its netlist ECO on the routed database is not yet made.
+
+The table gives the targets against the latest measured figures. Each figure names its run.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -52.7 ps on extracted wires, 428 endpoints (previous RTL, no ECO stage) | 11-full-pass, sign-off | open |
-| Stall loop margin kept for the ECO | >= 60 ps | 53.6 ps on extracted wires, 73.3 ps at global route (previous RTL) | 11-full-pass | open |
-| Hold at SS and FF | slack >= 0 | func +14.8 and +3.6 ps; shift -19.2 ps at SS on `rst_n` (previous RTL) | 11-full-pass, sign-off | open |
-| Routing on M1 to M7, no violation | 0 | 0 after eight router passes; DRC (62 of 308 windows, as the tool samples) and LVS pass (previous RTL) | 11-full-pass, sign-off | met |
-| Global route overflow | 0 | 0 (42.9% of the capacity used) | 11-full-pass | met |
-| SLVT share of cells | <= 35% | 7.7% routed (previous RTL), 6.8% placed (frozen RTL) | 11-full-pass, 10-release-rules | met |
-| Static IR drop per rail | <= 3% | 0.84% (estimate: register-file power from Liberty) | 11-full-pass, sign-off | met |
+| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -29.5 ps at global route (frozen RTL); -52.7 ps extracted, 428 endpoints (previous RTL) | 13-full-pass; 11-full-pass, sign-off | open |
+| Stall loop margin kept for the ECO | >= 60 ps | 79.7 ps at global route (frozen RTL); 53.6 ps extracted (previous RTL) | 13-full-pass; 11-full-pass | open |
+| Hold at SS and FF, both modes | slack >= 0 | +18.6 and +6.9 ps func, +29.1 and +10.0 ps shift at global route (frozen RTL); shift -19.2 ps extracted (previous RTL) | 13-full-pass; 11-full-pass, sign-off | open |
+| Slew | <= 250 ps | 43 pins over on extracted wires (previous RTL); repaired to 220 ps before routing since | 11-full-pass | open |
+| Routing on M1 to M7, no violation | 0 | 0 after eight router passes; DRC (62 of 308 windows, as the tool samples) and LVS pass (previous RTL) | 11-full-pass, sign-off | met (previous RTL) |
+| Global route overflow | 0 | 0 (41.5% of the capacity used) | 13-full-pass | met |
+| SLVT share of cells | <= 35% | 8.9% at global route | 13-full-pass | met |
+| Static IR drop per rail | <= 3% | 0.84% (estimate: register-file power from Liberty; previous RTL) | 11-full-pass, sign-off | met |
+| Die area | <= 31,333 um² | 31,332.3 um² | 10-release-rules | met |
 | Outline north-south / east-west | 1.6 | 1.598 (136.512 x 218.160 um core) | 10-release-rules | met |
 | Starting utilisation | 46% | 46.1% | 10-release-rules | met |
-| Mismatch to both stall pins | <= 5 cycles | 4 cycles | 10-release-rules, function checks | met |
-| Rollback, first cycle to last trailing beat | <= 72 cycles | 56 cycles (worst run) | 10-release-rules, function checks | met |
-| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 (936 before the release and send rules) | 10-release-rules, function checks | met |
-| Testbench against the reference model | zero mismatches | zero, 12 runs | 10-release-rules, function checks | met |
+| Mismatch to both stall pins | <= 5 cycles | 4 cycles | function checks of this commit | met |
+| Rollback, first cycle to last trailing beat | <= 72 cycles | 66 cycles (worst case, both apply passes pending) | function checks of this commit | met |
+| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 | function checks of this commit | met |
+| Testbench against the reference model | zero mismatches | zero, 12 runs in each revision | function checks of this commit | met |
 | Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 10-release-rules, function checks | met |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0% (two survivors, listed) | 10-release-rules, function checks | met |
-| Size | about 47,000 cells (estimate), ceiling 94,000 | 88,488 synthesised with the macros | 10-release-rules | met ceiling |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0%; survivor 94 proved equal, survivor 25 open | 10-release-rules, function checks | met |
+| Size | about 47,000 cells (estimate), ceiling 94,000 | 88,488 synthesised with the macros; ECO revision 88,534 | 10-release-rules | met ceiling |
+| ECO revision: device store, compare to release at L2 | | 7 cycles isolated, 40 in the base revision (model, matched cycle by cycle by the bench) | function checks of this commit | met |
 
 Closed: specification, reference model, Murphi models, full-size RTL with the release and send rules, testbench
-with zero mismatches, coverage and mutants, constraints by mode, synthesis, scan insertion and stitching,
-floorplan and frozen outline, placement, clock tree with hold repair at SS and FF, global and detailed routing
-without violation, GDS, the project's own checks on the routed database (floorplan targets, scan chains and
-scan shift simulation), and the hand-off views of that database. Open: the ECO stage on extracted wires and
-with it setup, shift-mode hold and slew, the stall loop's margin on extracted wires, the rtl check, and the full
-pass of the frozen RTL. The open items stand in `signoff/pending`.
+with zero mismatches, directed runs for the restore worst case (66 cycles) and for store credits withheld over
+more than 128 bundles, coverage and mutants, constraints by mode, synthesis, scan, floorplan and frozen outline,
+placement, clock tree, global route, and the ECO revision at RTL level. Open: F4; the frozen RTL's detailed
+route, ECO stage, sign-off and records (`runs/signoff.csv`); the netlist ECO of the ECO revision and its
+sign-off; mutant 25, which no run can tell apart (the counter it affects is cleared in the cycle after every
+reset, before any pop) and whose proof did not close; and the rtl check, which was killed for memory at 43 GB
+and for which `make rtl-equiv` (the RTL against the synthesised netlist, beside the command's passing equiv
+check) stands in. The open sign-off items stand in `signoff/pending`.
 
 ## Tools
 
@@ -76,20 +92,26 @@ The test command, which continuous integration runs through `.ci/run`:
 It runs `signoff run signoff/lcu.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and its
 failing case, synthesis, the flow through global placement with its gate (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies), the floorplan check, `signoff run --early` on the placed
-database, the scan-chain check, and the failing cases of the floorplan and view checks. Its last line counts the
+database, the scan-chain check, the failing cases of the floorplan and view checks, and the proofs of the
+surviving mutants with their failing case. Its last line counts the
 steps that passed and failed. A trial from a fresh clone of commit e0f5bff with an empty HOME passed all
-eight steps in 34 minutes on this machine, against an aim of 20.
+eight steps in 34 minutes on this machine, against an aim of 20; the ninth step, the mutant proofs, came later
+and takes seconds.
 
 ## Build
 
     make synth          # build/lcu/1_synth.v and the cell report
     make place          # floorplan, power grid, scan, placement and repair; build/lcu/layout.png
     make cts groute     # clock tree and hold repair, global route and repair
-    make route eco      # detailed route, then repair on extracted wires with a partial reroute
+    make route eco      # shift-mode hold repair, detailed route, then repair on extracted wires (threshold swaps;
+                        # a reroute only where slew or hold repair added cells)
     make gds            # filler, final database, netlist, SPEF and SDC, and the GDS (ECO=0 skips the ECO stage)
     make views          # LEF, Liberty for SS, FF and TT, SDC by mode, SPEF and netlist, and their check
     make signoff        # from a clean checkout: everything above, the own checks and signoff run (not yet run through)
     make model          # the Murphi models (outside CI, a few minutes)
+    make eco-rtl        # the ECO revision's RTL: rtl/ copied to build/eco and eco/*.patch applied
+    make rtl-equiv      # the RTL against the synthesised netlist (and rtl-equiv-bad, its failing case)
+    make equiv-mutants  # proofs of surviving mutants (and equiv-mutants-bad)
     make scan-sim       # scan shift simulation through every chain (SCAN_DB= the database)
 
 Every stage is run at a fixed thread count (`THREADS`, 4 unless given; the runs in `runs/` name theirs), because
@@ -108,6 +130,7 @@ the tools give the same result only at the same count.
 | `constraints/` | SDC by mode (func, shift) |
 | `flow/` | yosys and OpenROAD scripts, one file per stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits, the open items |
+| `signoff/` | sign-off configurations of both revisions, the locked limits, the open items |
+| `eco/` | the ECO revision: its RTL patch and its design file for the sign-off command |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records, layout pictures and report excerpts |
