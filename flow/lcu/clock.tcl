@@ -46,7 +46,7 @@ clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L \
 # ------------------------------------------------------------------------------
 
 # Each macro gets a buffer of its own beside its clock pins, fed from the net
-# one level above the nearest leaf of its clock. The macro is then clocked
+# two levels above the nearest leaf of its clock. The macro is then clocked
 # about as late as the flops around it, with a sharp edge, instead of at the
 # end of a long leaf wire. The two clock pins load 50 fF, so the buffer is the
 # largest one: a BUFx4f gave them 160 ps of slew.
@@ -118,6 +118,15 @@ dict for {macro root_name} $macro_clocks {
     error "no leaf of $root_name for $macro"
   }
   set parent [[[$best getInst] findITerm A] getNet]
+
+  # One level higher again, because the buffer's own 60 ps on the two clock
+  # pins came on top of the leaf level: in run 13-full-pass the register files
+  # were clocked 60 ps after the mean register arrival, which the read paths
+  # into the filter counters lost
+  set upper [$parent getFirstOutput]
+  if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+    set parent [[[$upper getInst] findITerm A] getNet]
+  }
 
   # The buffer stands 1.5 um outside the pin edge, on the channel side
   set box [$inst getBBox]

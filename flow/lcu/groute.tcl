@@ -48,6 +48,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Hold buffers and the reroute around them took setup from +0.3 to -29.5 ps
+# in run 13-full-pass, so setup is repaired once more on the new routes, by
+# threshold swaps, which move no cell and no wire
+estimate_parasitics -global_routing
+stall_reserve 1
+repair_timing -setup -sequence vt_swap -repair_tns 100
+stall_reserve 0
+
 # The kit has no antenna rules, so this repairs nothing today. It stays to
 # act on any rule that a later kit release adds.
 repair_antennas -iterations 5 -ratio_margin 30
