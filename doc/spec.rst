@@ -1291,28 +1291,30 @@ stays below the specification's ceiling of 94,000 cells. The difference from the
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the figures of the latest runs against their limits. Run 11-full-pass took the RTL before the
-freeze through routing, extraction and sign-off without the ECO stage, and run 10-release-rules placed the frozen
-RTL with ideal clocks. The register files are timed by their typical-only view with a 10% derate, so every figure
-is an estimate.
+freeze through routing, extraction and sign-off without the ECO stage. Run 13-full-pass took the frozen RTL to
+global route with the wire model calibrated against run 11's extraction (run 12-wire-calibration). The register
+files are timed by their typical-only view with a 10% derate, so every figure is an estimate.
 
 ========================  ==================  ======================================  =================================
-Figure                    Limit               Run 11-full-pass, extracted             Run 10-release-rules, placement
+Figure                    Limit               Run 11-full-pass, extracted             Run 13-full-pass, global route
 ========================  ==================  ======================================  =================================
-cells with the macros     94,000              83,086 (synthesis), 104,989 (routed)    88,488 (synthesis), 102,222
-SLVT share                35%                 7.7%                                    6.8%
+cells with the macros     94,000              83,086 (synthesis), 104,989 (routed)    88,488 (synthesis), 114,063
+SLVT share                35%                 7.7%                                    8.9%
 core                      aspect 1.6          132.192 um x 211.680 um (1.601)         136.512 um x 218.160 um (1.598)
-utilization               46% at floorplan    45.9%, 57.1% routed                     46.1%, 52.9% placed
-setup WNS at SS           0 ps                -52.7 ps (-32.5 at global route)        -3.6 ps
-setup TNS at SS           0 ns                -7.02 ns                                -0.013 ns
-stall loop slack at SS    60 ps               53.6 ps (73.3 at global route)          8.8 ps (placement)
-hold WNS at SS and FF     0 ps                +14.8 ps, +3.6 ps in func;              not measured
-                                              -19.2 ps in shift (SS)
-routing violations        0                   0                                       not routed
+utilization               46% at floorplan    45.9%, 57.1% routed                     46.1%, 57.8%
+setup WNS at SS           0 ps                -52.7 ps (-32.5 at global route)        -29.5 ps
+setup TNS at SS           0 ns                -7.02 ns                                -2.10 ns
+stall loop slack at SS    60 ps               53.6 ps (73.3 at global route)          79.7 ps
+hold WNS at SS and FF     0 ps                +14.8 ps, +3.6 ps in func;              +18.6 ps, +6.9 ps in func;
+                                              -19.2 ps in shift (SS)                  +29.1 ps, +10.0 ps in shift
+routing violations        0                   0                                       routing not finished
 ========================  ==================  ======================================  =================================
 
-The setup misses on extracted wires run from the skid FIFO's side register into the deferred-load queue and from
-the log's bank counter into the live bits. The ECO stage, which repairs on extracted wires, has not run yet, and
-the flow repairs hold with the functional constraints only, which leaves the shift-mode miss on ``rst_n``.
+On run 11's extracted wires the setup misses ran from the skid FIFO's side register into the deferred-load queue
+and from the log's bank counter into the live bits, and threshold swaps alone closed them (142 cells, no wire
+moved). At run 13's global route the worst paths run from the store-buffer register files through the read
+word's syndrome into the filter counters, because the register files were clocked 60 ps after the mean register
+arrival. The clock stage now takes their clock buffers from one level higher in the tree.
 
 17 Performance and Verification
 -------------------------------
