@@ -156,14 +156,19 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# $(call stream_gds,FOLDER) streams FOLDER/6_final.def with the cells' layouts
+define stream_gds
+$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --output $(1)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(1)
+GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=lcu -rd in_def=$(1)/6_final.def \
+  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(1)/6_final.partial.gds -rd tech_file=$(1)/klayout.lyt \
+  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_gds.log 2>&1 \
+  || { tail -20 $(1)/logs/6_gds.log; exit 1; }
+mv $(1)/6_final.partial.gds $(1)/6_final.gds
+endef
+
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD_DIR)
-	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=lcu -rd in_def=$(BUILD_DIR)/6_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/6_final.partial.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/logs/6_gds.log; exit 1; }
-	mv $(BUILD_DIR)/6_final.partial.gds $@
+	$(call stream_gds,$(BUILD_DIR))
 
 # ------------------------------------------------------------------------------
 # Checks

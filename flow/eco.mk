@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco.mk : patched RTL copy of the ECO revision
+# eco.mk : patched RTL, netlist and database of the ECO revision
 # ------------------------------------------------------------------------------
 
 ECO_DIR     ?= build/eco
@@ -35,3 +35,61 @@ $(ECO_DIR)/patched.txt: $(ECO_DIR)/rtl.hash
 	mv $(addprefix $(ECO_DIR)/work/,$(ECO_TREES)) $(ECO_DIR)/
 	rmdir $(ECO_DIR)/work
 	mv $@.partial $@
+
+# ------------------------------------------------------------------------------
+# Synthesized netlist
+# ------------------------------------------------------------------------------
+
+# The patched RTL goes through the base revision's synthesis script, which
+# keeps the same hook nets
+ECO_BUILD     ?= $(BUILD_DIR)_eco
+ECO_RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
+
+.PHONY: eco-synth eco-place eco-gds
+
+eco-synth: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/reports/synth_cells.rpt
+
+$(ECO_BUILD)/1_synth.hash: $(ECO_DIR)/patched.txt FORCE
+	$(call stage_hash,$(ECO_RTL_FILES) $(SYNTH_SCRIPTS),period=$(SYNTH_PERIOD_PS) yosys=$(shell $(YOSYS) -V))
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.hash
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_NETLIST=$@.partial SYNTH_REPORT_DIR=$(ECO_BUILD)/reports \
+	  SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  timeout 3600 $(YOSYS) -c flow/synth/lcu_synth.tcl > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
+	mv $@.partial $@
+
+$(ECO_BUILD)/reports/synth_cells.rpt: $(ECO_BUILD)/1_synth.v flow/synth/cell_report.py
+	$(PYTHON) flow/synth/cell_report.py $< --package $(ECO_DIR)/rtl/lcu_pkg.sv --output $@
+
+# ------------------------------------------------------------------------------
+# Edit of the frozen database
+# ------------------------------------------------------------------------------
+
+ECO_ENV := FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SCAN=$(SCAN)
+
+# $(call eco_edit,INPUT DATABASE,RESULT NAME)
+define eco_edit
+@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+@echo "flow/lcu/eco_device.tcl $(1) -> $(ECO_BUILD)/logs/$(2).log"
+@$(ECO_ENV) FLOW_ECO_BASE=$(1) FLOW_ECO_TO=$(2) timeout 14400 $(OPENROAD) flow/lcu/eco_device.tcl \
+  > $(ECO_BUILD)/logs/$(2).log 2>&1 || { tail -20 $(ECO_BUILD)/logs/$(2).log; exit 1; }
+endef
+
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/6_final.hash: $(BUILD_DIR)/6_final.hash FORCE
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_device.tcl,$(STAGE_SETTINGS))
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.hash | $(BUILD_DIR)/6_final.odb
+	$(call eco_edit,$(BUILD_DIR)/6_final.odb,6_final)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
+	$(call stream_gds,$(ECO_BUILD))
+
+# The same edit on the globally placed database, without routing, gives a
+# netlist for the equivalence check long before a routed database exists
+eco-place: ECO_ENV += FLOW_ECO_PLACED=1
+eco-place: $(BUILD_DIR)/3_place_gp.odb
+	$(call eco_edit,$<,3_place_eco)

@@ -36,6 +36,38 @@ read_slang --top $top {*}$::env(SYNTH_RTL)
 hierarchy -check -top $top
 yosys proc
 
+# ------------------------------------------------------------------------------
+# ECO hooks
+# ------------------------------------------------------------------------------
+
+# The device-store ECO is a script on the routed database that finds its taps
+# by name, so these nets are kept as wires through mapping. The device bit of
+# each head store gets a wire of its own, head_st_attr.
+set hooks {
+  u_ctrl.close_request
+  u_ctrl.pop
+  u_ctrl.fix
+  u_ctrl.rollback
+  u_ctrl.reset
+  u_ctrl.head_st_en
+}
+yosys select -assert-count [llength $hooks] {*}[lmap hook $hooks {string cat w: $hook}]
+
+set package [open [lsearch -inline $::env(SYNTH_RTL) *lcu_pkg.sv]]
+set package_text [read $package]
+close $package
+foreach constant {ST_WIDTH ST_ATTR} {
+  if {![regexp "localparam int $constant\\s*=\\s*(\\d+);" $package_text -> value]} {
+    error "$constant not found in the package"
+  }
+  set $constant $value
+}
+yosys add -wire head_st_attr 2
+yosys connect -set head_st_attr "head_store\[[expr {$ST_WIDTH + $ST_ATTR}]\],head_store\[$ST_ATTR\]"
+lappend hooks head_st_attr
+
+setattr -set keep 1 {*}[lmap hook $hooks {string cat w: $hook}]
+
 # Split the registers into single flops while each still drives its own RTL
 # variable, and name every flop after it. Passes that add an enable or a reset
 # replace a flop under a new name, so the name also goes into an attribute and
@@ -118,7 +150,15 @@ foreach pattern $logic_dont_use {
 # it met the period with ideal clocks where the yosys default script missed by
 # 324 ps, for 6% more cells.
 set abc_script $::env(PLATFORM_DIR)/../../scripts/abc_speed.script
-abc -D $::env(SYNTH_PERIOD_PS) -script $abc_script -constr $constraints {*}$abc_args
+
+# ABC would fold the close request into its readers and leave the kept net
+# without loads. The gate that drives it is mapped in a run of its own, so
+# every reader takes the request from that net and the ECO adds its term at
+# one place.
+yosys select -set close_gate w:u_ctrl.close_request %ci1 t:* %i
+yosys select -assert-count 1 @close_gate
+abc -D $::env(SYNTH_PERIOD_PS) -script $abc_script -constr $constraints {*}$abc_args * @close_gate %d
+abc -D $::env(SYNTH_PERIOD_PS) -script $abc_script -constr $constraints {*}$abc_args @close_gate
 
 setundef -zero
 splitnets
@@ -131,6 +171,39 @@ opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
+
+# ------------------------------------------------------------------------------
+# Hook names
+# ------------------------------------------------------------------------------
+
+# Placement removes every synthesis buffer and keeps the net on its input
+# side, so a hook name behind buffers moves to the net of the first gate
+proc selected {args} {
+  set names {}
+  foreach entry [split [string trim [tee -q -s result.string select -list {*}$args]] "\n"] {
+    lappend names [string range $entry [string first / $entry]+1 end]
+  }
+  return $names
+}
+
+yosys cd $top
+foreach hook $hooks {
+  foreach wire [selected w:$hook w:$hook\[*\] %u] {
+    set source $wire
+    while {[llength [set buffer [selected w:$source %ci1:+\[Y\] t:BUF* %i]]]} {
+      set source [lindex [selected [lindex $buffer 0] %ci1:+\[A\] w:* %i] 0]
+    }
+    if {$source eq $wire} {
+      continue
+    }
+    if {[string index $source 0] ne "\$"} {
+      error "hook $wire is buffered from the named net $source"
+    }
+    yosys rename -hide w:$wire
+    yosys rename $source $wire
+  }
+}
+yosys cd
 
 tee -o [file join $report_dir synth_check.rpt] check -assert -mapped
 set liberty_args {}
