@@ -1035,7 +1035,15 @@ output reaches the fix and, through the registered open count and closing record
 cycle. No path runs from it into ``u_ctrl.lead_stall`` within one cycle, because the fix term of the closing
 record's hold condition is redundant (a fix requires no closing record) and synthesis removes it. A synthesis of
 the patched RTL gave 46 cells more than the base (88,534 against 88,488), most of them from the mapper's
-restructuring; the change itself maps to the flop, an inverter, an AO222 and an AND2. ``make eco-rtl`` copies ``rtl/`` to ``build/eco/`` and applies every patch in ``eco/``. The ECO revision is
+restructuring; the change itself maps to the flop, an inverter, an AO222 and an AND2. ``make eco-rtl`` copies ``rtl/`` to ``build/eco/`` and applies every patch in ``eco/``.
+
+Synthesis keeps the nets that the edit taps as named wires in both revisions: the close request, pop, fix,
+rollback and reset of the controller, the head bundle's store enables and the device bits of its two stores
+(``head_st_attr``). The driver of the close request is mapped on its own, so that every reader takes the request
+from that one net. The edit (``flow/lcu/eco_device.tcl``) finds these nets and the controller's spare group by
+name, builds the rule from spare gates and one spare flop, whose clock and scan connections stay as they are, and
+moves the close request's readers to the new term. On a placed trial database it used eight spare gates and one
+spare flop and added or moved no cell. The ECO revision is
 proved equivalent to the patched RTL and signed off with ``signoff/lcu_eco.toml`` against the same limits.
 
 15 Floorplan
