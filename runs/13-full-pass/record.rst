@@ -106,3 +106,34 @@ only when a cell was added or moved. The slew margin before routing is meant to 
 The shift-mode hold stage was tried on run 11's global-route database in the same way: 80 endpoints within
 its 10 ps margin, mostly scan inputs and the reset synchronisers' first stages, took 78 buffers, and hold
 went from -2.4 to +10.0 ps at FF on global-route wires.
+
+Clock stage change, tried from this run's placement
+---------------------------------------------------
+
+The clock stage of commit 3ad0b15 takes the register files' clock buffers from one level higher in the tree
+(for example clknet_4_2_0 in place of clknet_5_4__leaf). It was run on this run's placed database at three
+threads, beside the detailed route, to judge it at the clock tree.
+
+.. list-table:: Clock-tree stage, setup at SS and hold
+   :header-rows: 1
+
+   * - Clock stage
+     - Setup before repair (WNS / TNS / endpoints)
+     - Setup after repair
+     - Hold SS / FF
+     - Cells
+   * - commit 5439e51 (this run, eight threads)
+     - -187.0 ps / -110.1 ns / 3,581
+     - -22.3 ps / -57.5 ps
+     - +15.7 / +9.7 ps
+     - 112,410
+   * - commit 3ad0b15 (three threads)
+     - -187.0 ps / -57.9 ns / 2,935
+     - -18.5 ps / -25.6 ps
+     - +16.6 / +9.7 ps
+     - 112,273
+
+The worst path before repair, into a clock gate's enable, is the same in both. After repair the store-buffer
+reads no longer miss; what is left is the log's bank counter into the live bits (u_wblog.bank_count[1] to
+u_wblog.m_live[0], -18.5 ps) and two read-pointer paths into the deferred-load queue (-3.9 and -1.5 ps). The
+thread counts differ, so the comparison is indicative only.
