@@ -135,6 +135,15 @@ Each run has a record in its folder.
      -
      -
      -
+   * - 13-full-pass
+     - 4bb2fe8
+     - global route; detailed route running (2,961 violations after three passes)
+     - -29.5 (global route)
+     - -2.10
+     - +18.6 (SS), +6.9 (FF) in func; +29.1 (SS), +10.0 (FF) in shift
+     - 0 (global route)
+     - not finished
+     - 114,063 cells, 57.8%
    * - 14-committed-loads
      - 4bb2fe8 (study, not landed)
      - reference and message models, review
@@ -147,8 +156,8 @@ Each run has a record in its folder.
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
 1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are
-clocked, which the present flow scripts keep. Runs 07, 08 and 11 ran every stage at eight threads, but detailed routing at fourteen in run 08 and at eleven in
-run 11.
+clocked, which the present flow scripts keep. Runs 07, 08, 11 and 13 ran every stage at eight threads, but detailed routing at fourteen in run 08
+and at eleven in runs 11 and 13.
 
 The RTL is frozen at commit 4bb2fe8, with the outline that 46% utilisation gives for it fixed at commit
 f4e0d5b: core 136.512 x 218.160 um, die 140.832 x 222.480 um (31,332.3 um2). Runs 07, 08 and 11 are of the
