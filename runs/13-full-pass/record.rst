@@ -137,3 +137,47 @@ The worst path before repair, into a clock gate's enable, is the same in both. A
 reads no longer miss; what is left is the log's bank counter into the live bits (u_wblog.bank_count[1] to
 u_wblog.m_live[0], -18.5 ps) and two read-pointer paths into the deferred-load queue (-3.9 and -1.5 ps). The
 thread counts differ, so the comparison is indicative only.
+
+Detailed route and extracted wires
+----------------------------------
+
+Detailed routing at eleven threads converged to no violation after seven passes in 2 h 32 min, with a peak of
+38.2 GB (30,002, 4,355, 2,961, 50, 10, 10, 0; run 11: 28,328, 4,083, 3,080, 48, 8, 6, 6, 0), and found no
+antenna violation.
+
+The ECO stage's extraction of the routed database, before any repair, gave these figures, against run 11's
+sign-off figures of the RTL before the freeze with the platform's wire model:
+
+.. list-table:: Extracted wires before the ECO stage, SS
+   :header-rows: 1
+
+   * - Figure
+     - Run 11 (sign-off)
+     - Run 13
+   * - setup WNS / TNS / endpoints
+     - -52.7 ps / -7.03 ns / 428
+     - -18.0 ps / -0.505 ns / 57
+   * - stall loop slack (60 ps kept)
+     - 53.6 ps
+     - 89.9 ps
+   * - hold WNS SS / FF (func)
+     - +16.8 / +3.6 ps
+     - +13.2 / +4.2 ps
+   * - pins over 250 ps of slew
+     - 43 (worst 331 ps)
+     - 7 (worst 337 ps)
+
+The worst setup paths now run from the log's bank counter into its unread and live bits
+(u_wblog.bank_count[5] to u_wblog.unread[48], -18.0 ps) and from the L2 read id into the outstanding-id table
+(l2_rd_id[7] to u_ldq.outstanding[119], -16.4 ps). The store-buffer reads that were worst at global route
+met on extracted wires.
+
+The calibration script of run 12, run on this database and its extraction, now finds the estimates pessimistic:
+the placement estimate gives -48.4 ps and the global-route estimate -32.8 ps against -18.0 ps extracted, with
+the wire capacitance within 1.7%. Part of that is expected, since repair closed the paths that the estimates
+showed, but the global-route resistance factor of 1.55 is the larger error (1.30 gives -21.0 ps there), so the
+next fit should use both databases.
+
+ECO stage: slew repair inserted 4 buffers and resized 2 cells for the 7 pins, 31 threshold swaps closed setup
+(WNS +0.006 ps with the 60 ps stall reserve), and no hold repair was needed. The 20 nets of the new buffers
+made the stage reroute the whole block (about 36 GB at eight threads).
