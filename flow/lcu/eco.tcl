@@ -59,12 +59,14 @@ stall_reserve 1
 
 # Setup is repaired by threshold swaps alone. Any other move needs new wires,
 # and detailed routing of a routed block of this size takes as long and as
-# much memory as the first routing (over 33 GB at four threads). Slew and hold
-# repair add cells where they must, and those nets are rerouted. Hold needs
-# no margin here, since these parasitics are the ones sign-off extracts. The
-# shift mode has the same wires and limits, so it repairs hold only.
+# much memory as the first routing: in run 13-full-pass a reroute for four
+# slew buffers reached 41 GB at eight threads and reported 1.3 million
+# violations after 11 minutes. Slew is therefore left to the margin before
+# routing and only reported here. Hold repair adds cells where it must, and
+# those nets are rerouted. Hold needs no margin here, since these parasitics
+# are the ones sign-off extracts. The shift mode has the same wires and
+# limits, so it repairs hold only.
 if {$mode eq "func"} {
-  repair_design
   repair_timing -setup -sequence vt_swap -repair_tns 100
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
