@@ -137,13 +137,13 @@ Each run has a record in its folder.
      -
    * - 13-full-pass
      - 4bb2fe8
-     - global route; detailed route running (2,961 violations after three passes)
-     - -29.5 (global route)
-     - -2.10
-     - +18.6 (SS), +6.9 (FF) in func; +29.1 (SS), +10.0 (FF) in shift
+     - GDS (no ECO stage, no sign-off run)
+     - -18.0 (extracted; -29.5 at global route)
+     - -0.505
+     - +13.2 (SS), +4.2 (FF) in func; +29.1 (SS), +10.0 (FF) in shift at global route
      - 0 (global route)
-     - not finished
-     - 114,063 cells, 57.8%
+     - 0 after seven router passes
+     - 114,074 cells, 57.8%
    * - 14-committed-loads
      - 4bb2fe8 (study, not landed)
      - reference and message models, review

@@ -181,3 +181,39 @@ next fit should use both databases.
 ECO stage: slew repair inserted 4 buffers and resized 2 cells for the 7 pins, 31 threshold swaps closed setup
 (WNS +0.006 ps with the 60 ps stall reserve), and no hold repair was needed. The 20 nets of the new buffers
 made the stage reroute the whole block (about 36 GB at eight threads).
+
+The stage was changed to leave slew to the margin before routing (commit ea238b3) and run again. Its 31
+threshold swaps closed setup again, with no cell added or moved, but six nets still counted as touched, so it
+began another whole-block reroute; it was stopped, because the session had no time left for it. The cells behind
+those six nets were not identified. The finish stage then ran on the routed database without the ECO stage
+(ECO=0), so the final database carries none of the swaps.
+
+Final database
+--------------
+
+.. list-table:: Run 13 final database (ECO=0), extracted wires
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS / TNS at SS
+     - -18.0 ps / -0.505 ns (57 endpoints)
+   * - stall loop slack at SS
+     - 89.9 ps (60 ps kept for the ECO term)
+   * - hold WNS SS / FF, func
+     - +13.2 / +4.2 ps
+   * - cells, utilisation, SLVT
+     - 114,074, 57.8%, 8.9%
+   * - floorplan check
+     - 17 of 17 pass (frozen outline included)
+   * - GDS
+     - streamed
+
+Not run on this database: the sign-off command (no time was left after routing), the scan checks and views. A
+make target of the scan check rebuilt the floorplan and began placement from the worktree, because the
+placement database was older than the floorplan's, and was stopped; the final database was not touched.
+
+Next: find why six nets count as touched after threshold swaps alone, then run the ECO stage, which closed
+setup on this database; hang the register files' clocks one level higher (commit 3ad0b15); refit the
+global-route resistance factor with both databases; rerun from synthesis with the nets that the functional
+ECO taps kept (commit f6bd09e).

@@ -9,10 +9,10 @@ state back to them. A second mismatch within one checkpoint interval raises the 
 flat ASAP7 design at 850 MHz (SS, 0.63 V, 100 C) with nine register files, hardened once and placed four times on
 the die.
 
-<img src="runs/11-full-pass/layout.png" alt="routed lcu" width="240">
+<img src="runs/13-full-pass/layout.png" alt="routed lcu" width="240">
 
-*Routed block of the RTL before the freeze, run 11-full-pass: flops light blue, other cells dark blue, register
-files grey, the M7 band kept for the top level green.*
+*Routed block of the frozen RTL, run 13-full-pass: flops light blue, other cells dark blue, register files grey,
+the M7 band kept for the top level green.*
 
 ## Status
 
@@ -28,15 +28,15 @@ load's data reaches the committed state (review rows K1 to K3). The rule therefo
 specification and the RTL until that interface question is answered (run 14-committed-loads, review record
 rows F4, S4 and section 7).
 
-The first full pass ran on the RTL before the freeze (run 11-full-pass): routing without violation, and every
-sign-off check judged in partial runs, with setup (-52.7 ps), shift-mode hold (-19.2 ps) and slew (43 pins)
-failing. From that database the pre-route wire model was calibrated against the extraction (run
-12-wire-calibration), and two changes were tried there: the ECO stage closed setup on extracted wires by 142
-threshold swaps alone (-41.4 to +0.07 ps, no wire moved), and a shift-mode hold stage before detailed routing
-repaired `rst_n` (run 13-full-pass, section on the ECO stage). The frozen RTL's own full pass with these
-changes (run 13-full-pass) reached global route with no overflow, setup -29.5 ps, hold met and the stall loop
-at 79.7 ps; its detailed route was still running at the commit of this README. Register-file timing rests on the
-kit's typical-only view, so every timing figure is an estimate.
+The frozen RTL went from synthesis to a routed GDS in run 13-full-pass (flow of commit 52296a4, eight threads,
+detailed routing at eleven), with the pre-route wire model calibrated against the extraction of run
+11-full-pass (run 12-wire-calibration) and a shift-mode hold stage before detailed routing. Detailed routing
+converged with no violation. On extracted wires setup misses by 18.0 ps at 57 endpoints (run 11: 52.7 ps at
+428), 7 pins exceed the slew limit (run 11: 43), hold is met, and the stall loop keeps 89.9 ps for the ECO term.
+The ECO stage closed setup on that database by 31 threshold swaps, but its partial reroute runs over the whole
+block, which failed once and had no time a second time, so the final database is finished without it. The
+sign-off command was not run on run 13's database; the last sign-off figures are run 11's. Register-file timing
+rests on the kit's typical-only view, so every timing figure is an estimate.
 
 The ECO revision (requirement 7: a device store that compares clean closes the checkpoint at once) is specified
 (specification section 14), modelled, and written as an RTL patch in `eco/` that `make eco-rtl` applies to a
@@ -46,13 +46,13 @@ The table gives the targets against the latest measured figures. Each figure nam
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -29.5 ps at global route (frozen RTL); -52.7 ps extracted, 428 endpoints (previous RTL) | 13-full-pass; 11-full-pass, sign-off | open |
-| Stall loop margin kept for the ECO | >= 60 ps | 79.7 ps at global route (frozen RTL); 53.6 ps extracted (previous RTL) | 13-full-pass; 11-full-pass | open |
-| Hold at SS and FF, both modes | slack >= 0 | +18.6 and +6.9 ps func, +29.1 and +10.0 ps shift at global route (frozen RTL); shift -19.2 ps extracted (previous RTL) | 13-full-pass; 11-full-pass, sign-off | open |
-| Slew | <= 250 ps | 43 pins over on extracted wires (previous RTL); repaired to 220 ps before routing since | 11-full-pass | open |
-| Routing on M1 to M7, no violation | 0 | 0 after eight router passes; DRC (62 of 308 windows, as the tool samples) and LVS pass (previous RTL) | 11-full-pass, sign-off | met (previous RTL) |
+| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -18.0 ps extracted, 57 endpoints, -0.505 ns (31 threshold swaps closed it in the ECO stage, not in the final database) | 13-full-pass | open |
+| Stall loop margin kept for the ECO | >= 60 ps | 89.9 ps extracted | 13-full-pass | met (flow extraction) |
+| Hold at SS and FF, both modes | slack >= 0 | func +13.2 and +4.2 ps extracted; shift +29.1 and +10.0 ps at global route; shift -19.2 ps at sign-off (previous RTL) | 13-full-pass; 11-full-pass, sign-off | open until signed off |
+| Slew | <= 250 ps | 7 pins over on extracted wires (worst 337 ps) | 13-full-pass | open |
+| Routing on M1 to M7, no violation | 0 | 0 after seven router passes (frozen RTL); DRC (62 of 308 windows, as the tool samples) and LVS pass (previous RTL) | 13-full-pass; 11-full-pass, sign-off | met |
 | Global route overflow | 0 | 0 (41.5% of the capacity used) | 13-full-pass | met |
-| SLVT share of cells | <= 35% | 8.9% at global route | 13-full-pass | met |
+| SLVT share of cells | <= 35% | 8.9% routed | 13-full-pass | met |
 | Static IR drop per rail | <= 3% | 0.84% (estimate: register-file power from Liberty; previous RTL) | 11-full-pass, sign-off | met |
 | Die area | <= 31,333 um² | 31,332.3 um² | 10-release-rules | met |
 | Outline north-south / east-west | 1.6 | 1.598 (136.512 x 218.160 um core) | 10-release-rules | met |
@@ -69,8 +69,9 @@ The table gives the targets against the latest measured figures. Each figure nam
 Closed: specification, reference model, Murphi models, full-size RTL with the release and send rules, testbench
 with zero mismatches, directed runs for the restore worst case (66 cycles) and for store credits withheld over
 more than 128 bundles, coverage and mutants, constraints by mode, synthesis, scan, floorplan and frozen outline,
-placement, clock tree, global route, and the ECO revision at RTL level. Open: F4; the frozen RTL's detailed
-route, ECO stage, sign-off and records (`runs/signoff.csv`); the netlist ECO of the ECO revision and its
+placement, clock tree, global and detailed routing of the frozen RTL, GDS, and the ECO revision at RTL level. Open:
+F4; setup and slew on the frozen RTL's extracted wires, the ECO stage's reroute, the sign-off run and its record
+(`runs/signoff.csv`); the netlist ECO of the ECO revision and its
 sign-off; mutant 25, which no run can tell apart (the counter it affects is cleared in the cycle after every
 reset, before any pop) and whose proof did not close; and the rtl check, which was killed for memory at 43 GB
 and for which `make rtl-equiv` (the RTL against the synthesised netlist, beside the command's passing equiv
