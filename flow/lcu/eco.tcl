@@ -66,8 +66,14 @@ stall_reserve 1
 # those nets are rerouted. Hold needs no margin here, since these parasitics
 # are the ones sign-off extracts. The shift mode has the same wires and
 # limits, so it repairs hold only.
+# The resizer counts a hold buffer (HB4xp67) and a plain buffer (BUFx4) as
+# threshold flavours of one cell, and swapped three hold buffers in run
+# 13-full-pass, which changes their layout. Hold buffers are kept as they are.
+set hold_buffers [get_cells -quiet -filter "ref_name =~ HB*"]
 if {$mode eq "func"} {
+  set_dont_touch $hold_buffers
   repair_timing -setup -sequence vt_swap -repair_tns 100
+  unset_dont_touch $hold_buffers
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
 repair_timing -hold -hold_margin 0

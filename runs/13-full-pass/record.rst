@@ -184,8 +184,11 @@ made the stage reroute the whole block (about 36 GB at eight threads).
 
 The stage was changed to leave slew to the margin before routing (commit ea238b3) and run again. Its 31
 threshold swaps closed setup again, with no cell added or moved, but six nets still counted as touched, so it
-began another whole-block reroute; it was stopped, because the session had no time left for it. The cells behind
-those six nets were not identified. The finish stage then ran on the routed database without the ECO stage
+began another whole-block reroute; it was stopped, because the session had no time left for it. A probe of the same
+repair on the routed database afterwards found the cause: the resizer counted three hold buffers (HB4xp67, R
+flavour) and BUFx4 in the SL flavour as flavours of one cell and swapped them, which changes their layout
+(for example hold47460, HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL, on the path from l2_rd_id). The ECO stage now
+keeps the hold buffers out of the swaps (commit of this record); it has not run since. The finish stage then ran on the routed database without the ECO stage
 (ECO=0), so the final database carries none of the swaps.
 
 Final database
@@ -213,7 +216,7 @@ Not run on this database: the sign-off command (no time was left after routing),
 make target of the scan check rebuilt the floorplan and began placement from the worktree, because the
 placement database was older than the floorplan's, and was stopped; the final database was not touched.
 
-Next: find why six nets count as touched after threshold swaps alone, then run the ECO stage, which closed
-setup on this database; hang the register files' clocks one level higher (commit 3ad0b15); refit the
+Next: run the ECO stage with the hold buffers kept out of the swaps, which should close setup on this database
+with no reroute; hang the register files' clocks one level higher (commit 3ad0b15); refit the
 global-route resistance factor with both databases; rerun from synthesis with the nets that the functional
 ECO taps kept (commit f6bd09e).
