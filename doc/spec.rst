@@ -1300,8 +1300,8 @@ stays below the specification's ceiling of 94,000 cells. The difference from the
 
 The table gives the figures of the latest runs against their limits. Run 11-full-pass took the RTL before the
 freeze through routing, extraction and sign-off without the ECO stage. Run 13-full-pass took the frozen RTL
-through routing and extraction, with the wire model calibrated against run 11's extraction (run
-12-wire-calibration), and finished it without the ECO stage; the sign-off command has not judged it. The register
+through routing, extraction and the ECO stage, with the wire model calibrated against run 11's extraction (run
+12-wire-calibration); the sign-off command has not judged it. The register
 files are timed by their typical-only view with a 10% derate, so every figure is an estimate.
 
 ========================  ==================  ======================================  =================================
@@ -1311,10 +1311,10 @@ cells with the macros     94,000              83,086 (synthesis), 104,989 (route
 SLVT share                35%                 7.7%                                    8.9%
 core                      aspect 1.6          132.192 um x 211.680 um (1.601)         136.512 um x 218.160 um (1.598)
 utilization               46% at floorplan    45.9%, 57.1% routed                     46.1%, 57.8% routed
-setup WNS at SS           0 ps                -52.7 ps (-32.5 at global route)        -18.0 ps (-29.5 at global route)
-setup TNS at SS           0 ns                -7.02 ns                                -0.505 ns
-stall loop slack at SS    60 ps               53.6 ps (73.3 at global route)          89.9 ps (79.7 at global route)
-hold WNS at SS and FF     0 ps                +14.8 ps, +3.6 ps in func;              +13.2 ps, +4.2 ps in func;
+setup WNS at SS           0 ps                -52.7 ps (-32.5 at global route)        +2.8 ps (-18.0 before ECO stage)
+setup TNS at SS           0 ns                -7.02 ns                                0 ns (-0.505 ns before)
+stall loop slack at SS    60 ps               53.6 ps (73.3 at global route)          90.0 ps (79.7 at global route)
+hold WNS at SS and FF     0 ps                +14.8 ps, +3.6 ps in func;              +13.2 ps, +4.3 ps in func;
                                               -19.2 ps in shift (SS)                  +29.1 ps, +10.0 ps in shift
                                                                                       (global route)
 pins over 250 ps slew     0                   43                                      7
@@ -1322,8 +1322,8 @@ routing violations        0                   0                                 
 ========================  ==================  ======================================  =================================
 
 On run 13's extracted wires the worst setup paths run from the log's bank counter into its unread and live bits
-and from the L2 read id into the outstanding-id table. In the ECO stage 31 threshold swaps closed them without
-moving a wire, but the stage's reroute did not finish, so the final database does not carry them. At run 13's
+and from the L2 read id into the outstanding-id table. The ECO stage closed them with 37 threshold swaps, without
+moving a wire. At run 13's
 global route the worst paths ran from the store-buffer register files into the filter counters, because the
 register files were clocked 60 ps after the mean register arrival. The clock stage now takes their clock buffers
 from one level higher in the tree.

@@ -137,10 +137,10 @@ Each run has a record in its folder.
      -
    * - 13-full-pass
      - 4bb2fe8
-     - GDS (no ECO stage, no sign-off run)
-     - -18.0 (extracted; -29.5 at global route)
-     - -0.505
-     - +13.2 (SS), +4.2 (FF) in func; +29.1 (SS), +10.0 (FF) in shift at global route
+     - GDS with the ECO stage (no sign-off run)
+     - +2.8 extracted (-18.0 before the ECO stage, -29.5 at global route)
+     - 0
+     - +13.2 (SS), +4.3 (FF) in func; shift met (ECO stage found nothing)
      - 0 (global route)
      - 0 after seven router passes
      - 114,074 cells, 57.8%

@@ -188,7 +188,7 @@ began another whole-block reroute; it was stopped, because the session had no ti
 repair on the routed database afterwards found the cause: the resizer counted three hold buffers (HB4xp67, R
 flavour) and BUFx4 in the SL flavour as flavours of one cell and swapped them, which changes their layout
 (for example hold47460, HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL, on the path from l2_rd_id). The ECO stage now
-keeps the hold buffers out of the swaps (commit of this record); it has not run since. The finish stage then ran on the routed database without the ECO stage
+keeps the hold buffers out of the swaps (commit 62cf1b2). The finish stage then ran on the routed database without the ECO stage
 (ECO=0), so the final database carries none of the swaps.
 
 Final database
@@ -216,7 +216,35 @@ Not run on this database: the sign-off command (no time was left after routing),
 make target of the scan check rebuilt the floorplan and began placement from the worktree, because the
 placement database was older than the floorplan's, and was stopped; the final database was not touched.
 
-Next: run the ECO stage with the hold buffers kept out of the swaps, which should close setup on this database
-with no reroute; hang the register files' clocks one level higher (commit 3ad0b15); refit the
+Next: the sign-off run on this database; slew at 7 pins; hang the register files' clocks one level higher (commit 3ad0b15); refit the
 global-route resistance factor with both databases; rerun from synthesis with the nets that the functional
 ECO taps kept (commit f6bd09e).
+
+ECO stage with the hold buffers kept out
+----------------------------------------
+
+The ECO stage of commit 62cf1b2 then ran on the routed database (the flow's stage hashes had been rewritten by a
+make target at four threads, so they were recomputed at eight and the databases' dates restored; no stage before
+the ECO stage ran again). 37 threshold swaps closed setup with no cell added or moved and no net rerouted, and
+the shift-mode pass found nothing to repair. The finish stage ran on its result (ECO=1).
+
+.. list-table:: Extracted wires, SS, before and after the ECO stage
+   :header-rows: 1
+
+   * - Figure
+     - Before (ECO=0 final)
+     - After (ECO=1 final)
+   * - setup WNS / TNS
+     - -18.0 ps / -0.505 ns
+     - +2.8 ps / 0 ns
+   * - stall loop slack
+     - 89.9 ps
+     - 90.0 ps
+   * - hold WNS SS / FF
+     - +13.2 / +4.2 ps
+     - +13.2 / +4.3 ps
+   * - pins over 250 ps of slew
+     - 7
+     - 7 (not repaired, see above)
+
+Not run on the final database: the sign-off command, the scan checks and the views.

@@ -31,11 +31,11 @@ rows F4, S4 and section 7).
 The frozen RTL went from synthesis to a routed GDS in run 13-full-pass (flow of commit 52296a4, eight threads,
 detailed routing at eleven), with the pre-route wire model calibrated against the extraction of run
 11-full-pass (run 12-wire-calibration) and a shift-mode hold stage before detailed routing. Detailed routing
-converged with no violation. On extracted wires setup misses by 18.0 ps at 57 endpoints (run 11: 52.7 ps at
-428), 7 pins exceed the slew limit (run 11: 43), hold is met, and the stall loop keeps 89.9 ps for the ECO term.
-The ECO stage closed setup on that database by 31 threshold swaps, but its partial reroute runs over the whole
-block, which failed once and had no time a second time, so the final database is finished without it. The
-sign-off command was not run on run 13's database; the last sign-off figures are run 11's. Register-file timing
+converged with no violation. On extracted wires setup missed by 18.0 ps at 57 endpoints (run 11: 52.7 ps at
+428); the ECO stage closed it with 37 threshold swaps and no wire moved, to +2.8 ps. Hold is met, the stall loop
+keeps 90.0 ps for the ECO term, and 7 pins still exceed the slew limit (run 11: 43), which the ECO stage does not
+repair because its buffers would need a reroute of the whole block. The sign-off command was not run on run 13's
+database (no time was left after routing); the last sign-off figures are run 11's. Register-file timing
 rests on the kit's typical-only view, so every timing figure is an estimate.
 
 The ECO revision (requirement 7: a device store that compares clean closes the checkpoint at once) is specified
@@ -46,9 +46,9 @@ The table gives the targets against the latest measured figures. Each figure nam
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -18.0 ps extracted, 57 endpoints, -0.505 ns (31 threshold swaps closed it in the ECO stage, not in the final database) | 13-full-pass | open |
-| Stall loop margin kept for the ECO | >= 60 ps | 89.9 ps extracted | 13-full-pass | met (flow extraction) |
-| Hold at SS and FF, both modes | slack >= 0 | func +13.2 and +4.2 ps extracted; shift +29.1 and +10.0 ps at global route; shift -19.2 ps at sign-off (previous RTL) | 13-full-pass; 11-full-pass, sign-off | open until signed off |
+| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +2.8 ps extracted after the ECO stage (-18.0 ps before it) | 13-full-pass, flow extraction | met in the flow, not signed off |
+| Stall loop margin kept for the ECO | >= 60 ps | 90.0 ps extracted | 13-full-pass | met (flow extraction) |
+| Hold at SS and FF, both modes | slack >= 0 | func +13.2 and +4.3 ps extracted; shift met (the ECO stage found nothing); shift -19.2 ps at sign-off (previous RTL) | 13-full-pass; 11-full-pass, sign-off | met in the flow, not signed off |
 | Slew | <= 250 ps | 7 pins over on extracted wires (worst 337 ps) | 13-full-pass | open |
 | Routing on M1 to M7, no violation | 0 | 0 after seven router passes (frozen RTL); DRC (62 of 308 windows, as the tool samples) and LVS pass (previous RTL) | 13-full-pass; 11-full-pass, sign-off | met |
 | Global route overflow | 0 | 0 (41.5% of the capacity used) | 13-full-pass | met |
@@ -70,8 +70,7 @@ Closed: specification, reference model, Murphi models, full-size RTL with the re
 with zero mismatches, directed runs for the restore worst case (66 cycles) and for store credits withheld over
 more than 128 bundles, coverage and mutants, constraints by mode, synthesis, scan, floorplan and frozen outline,
 placement, clock tree, global and detailed routing of the frozen RTL, GDS, and the ECO revision at RTL level. Open:
-F4; setup and slew on the frozen RTL's extracted wires, the ECO stage's reroute, the sign-off run and its record
-(`runs/signoff.csv`); the netlist ECO of the ECO revision and its
+F4; slew at 7 pins of the frozen RTL's extracted wires, the sign-off run and its record (`runs/signoff.csv`); the netlist ECO of the ECO revision and its
 sign-off; mutant 25, which no run can tell apart (the counter it affects is cleared in the cycle after every
 reset, before any pop) and whose proof did not close; and the rtl check, which was killed for memory at 43 GB
 and for which `make rtl-equiv` (the RTL against the synthesised netlist, beside the command's passing equiv
