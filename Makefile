@@ -8,7 +8,7 @@ SHELL        := /bin/bash
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD_DIR    ?= build/lcu
-THREADS      ?= 4
+THREADS      ?= 8
 OPENROAD     := openroad -exit -no_init -threads $(THREADS)
 PYTHON       ?= python3
 KLAYOUT_PY   ?= $(or $(PYTHON_EXE),python3)
@@ -117,7 +117,9 @@ $(BUILD_DIR)/5_1_grt_shift.odb: $(BUILD_DIR)/5_1_grt_shift.hash | $(BUILD_DIR)/5
 
 # Detailed routing runs alone, so it may take more threads than the other
 # stages. DROUTE_ITER=1 stops after the first pass, leaving its violations.
-DROUTE_THREADS ?= $(THREADS)
+# The defaults are the counts of the recorded runs: the stage hashes hold them,
+# so a make target run with other counts rebuilds the stages from there on.
+DROUTE_THREADS ?= 11
 DROUTE_ITER    ?= 64
 
 $(BUILD_DIR)/5_route.hash: $(BUILD_DIR)/5_1_grt_shift.hash FORCE
@@ -131,13 +133,17 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash | $(BUILD_DIR)/5_1_grt_shift
 
 # The ECO stage repairs on extracted wires, first in the functional mode
 # (slew, setup, hold) and then in the shift mode (hold), each in a session of
-# its own because the two modes' constraints cannot share one.
+# its own because the two modes' constraints cannot share one. Each mode
+# finds its threshold swaps in one session and applies them to the routed
+# database in the next, where no router can drop a wire.
 $(BUILD_DIR)/5_2_eco.hash: $(BUILD_DIR)/5_route.hash FORCE
-	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco.tcl constraints/lcu_shift.sdc,$(STAGE_SETTINGS))
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco.tcl flow/lib/wires.tcl constraints/lcu_shift.sdc,$(STAGE_SETTINGS))
 
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.hash | $(BUILD_DIR)/5_route.odb
-	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func,FLOW_ECO_FROM=5_route FLOW_ECO_TO=5_2_eco_func)
-	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift,FLOW_ECO_FROM=5_2_eco_func FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_route FLOW_ECO_TO=5_2_eco_func)
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_route FLOW_ECO_TO=5_2_eco_func)
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_2_eco_func FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_2_eco_func FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
 
 # ECO=0 finishes the routed database as it is, leaving the ECO stage out
 ECO         ?= 1
@@ -156,25 +162,27 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# $(call stream_gds,FOLDER) streams FOLDER/6_final.def with the cells' layouts
+# $(call stream_gds,FOLDER) streams FOLDER/6_final.def with the cells' layouts, after
+# merging the short wire ends that the DEF reader would cut
 define stream_gds
+$(PYTHON) scripts/def_wire_ends.py $(1)/6_final.def --output $(1)/6_final.stream.def
 $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --output $(1)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(1)
-GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=lcu -rd in_def=$(1)/6_final.def \
+GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=lcu -rd in_def=$(1)/6_final.stream.def \
   -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(1)/6_final.partial.gds -rd tech_file=$(1)/klayout.lyt \
   -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_gds.log 2>&1 \
   || { tail -20 $(1)/logs/6_gds.log; exit 1; }
 mv $(1)/6_final.partial.gds $(1)/6_final.gds
 endef
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb scripts/def_wire_ends.py
 	$(call stream_gds,$(BUILD_DIR))
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: ci-place check-gate check-floorplan early check-floorplan-bad scan-sim-bad
+.PHONY: ci-place check-gate check-floorplan early check-floorplan-bad scan-sim-bad check-wire-ends
 
 # CI runs the flow through global placement and holds it to the gate, the
 # floorplan targets and the early sign-off.
@@ -204,23 +212,54 @@ scan-sim-bad: $(SCAN_DIR)/scan_netlist.v
 	  || status=$$?; \
 	  test $$status -eq 1 || { echo "scan-sim-bad: status $$status, expected 1"; exit 1; }
 
+# The merge case has one short end to merge and four to keep (a via after
+# it, a step longer than the half width, a non-default rule, a patch before
+# it). A token that the script does not know must stop it.
+WIRE_ENDS_CASES := tests/cases/def_wire_ends
+
+check-wire-ends:
+	@mkdir -p $(BUILD_DIR)/wire_ends
+	@$(PYTHON) scripts/def_wire_ends.py $(WIRE_ENDS_CASES)/merge.def --output $(BUILD_DIR)/wire_ends/merge.def \
+	  | tee $(BUILD_DIR)/wire_ends/merge.log
+	@grep -q '^def_wire_ends: 1 short wire ends merged' $(BUILD_DIR)/wire_ends/merge.log
+	@! grep -q '( 1497 \* 0 )' $(BUILD_DIR)/wire_ends/merge.def
+	@for end in '( 3503 \* 0 ) VIA12' '( 5520 \* 0 )' '( 7497 \* 0 )' '( 9497 \* 0 )'; do \
+	  grep -q "$$end" $(BUILD_DIR)/wire_ends/merge.def || { echo "check-wire-ends: $$end was merged"; exit 1; }; \
+	done
+	@status=0; $(PYTHON) scripts/def_wire_ends.py $(WIRE_ENDS_CASES)/unknown_token.def \
+	  --output $(BUILD_DIR)/wire_ends/unknown_token.def || status=$$?; \
+	  test $$status -eq 1 || { echo "check-wire-ends: unknown token gave status $$status, expected 1"; exit 1; }
+	@echo "check-wire-ends: pass"
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff signoff-own
+.PHONY: signoff signoff-own signoff-own-eco
 
-# From a clean checkout: synthesis to GDS, the project's own checks of what
-# the sign-off command does not measure, the hand-off views, then the sign-off
-# command. Outside CI, since routing alone takes hours.
-signoff: gds
-	$(MAKE) --no-print-directory -k signoff-own views
-	$(SIGNOFF) --out $(BUILD_DIR)/signoff
+# From a clean checkout: synthesis to GDS of both revisions, the project's own
+# checks of what the sign-off command does not measure, the hand-off views,
+# then the sign-off command on each revision. Outside CI, since routing alone
+# takes hours.
+SIGNOFF_ECO := signoff run signoff/lcu_eco.toml
+
+signoff: gds eco-gds
+	$(MAKE) --no-print-directory -k signoff-own signoff-own-eco views
+	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_BUILD)
+	@status=0; \
+	  $(SIGNOFF) --out $(BUILD_DIR)/signoff || status=1; \
+	  $(SIGNOFF_ECO) --out $(ECO_BUILD)/signoff || status=1; \
+	  exit $$status
 
 signoff-own:
 	$(MAKE) --no-print-directory xcheck xcheck-bad check-floorplan-bad rtl-equiv rtl-equiv-bad
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(BUILD_DIR)/6_final
 	$(MAKE) --no-print-directory scan-check scan-sim scan-sim-bad SCAN_DB=$(BUILD_DIR)/6_final.odb
+
+signoff-own-eco:
+	$(MAKE) --no-print-directory eco-rtl-equiv eco-rtl-equiv-bad
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(ECO_BUILD)/6_final
+	$(MAKE) --no-print-directory scan-check scan-sim SCAN_DB=$(ECO_BUILD)/6_final.odb SCAN_DIR=$(ECO_BUILD)/scan/6_final
 
 # ------------------------------------------------------------------------------
 # Testbench

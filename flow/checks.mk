@@ -31,17 +31,19 @@ xcheck-bad:
 # Equivalence of the RTL and the synthesized netlist
 # ------------------------------------------------------------------------------
 
-RTL_EQUIV_DIR     ?= build/rtl_equiv
-RTL_EQUIV_NETLIST ?= $(BUILD_DIR)/1_synth.v
-RTL_EQUIV_ABC     ?= yosys-abc
-RTL_EQUIV_CASES   := $(basename $(notdir $(wildcard tests/cases/rtl_equiv/*.sed)))
+RTL_EQUIV_DIR      ?= build/rtl_equiv
+RTL_EQUIV_RTL      ?= $(RTL_FILES)
+RTL_EQUIV_NETLIST  ?= $(BUILD_DIR)/1_synth.v
+RTL_EQUIV_ABC      ?= yosys-abc
+RTL_EQUIV_CASE_DIR ?= tests/cases/rtl_equiv
+RTL_EQUIV_CASES    := $(basename $(notdir $(wildcard $(RTL_EQUIV_CASE_DIR)/*.sed)))
 
 # Status 1 is kept for a verdict of FAIL. A crash, a time-out or a log
 # without a verdict line gives status 2.
 define rtl_equiv_run
 mkdir -p $(2); \
 status=0; \
-EQUIV_RTL="$(RTL_FILES)" EQUIV_NETLIST=$(1) EQUIV_WORK=$(2) EQUIV_ABC=$(RTL_EQUIV_ABC) PLATFORM_DIR=$(PLATFORM_DIR) \
+EQUIV_RTL="$(RTL_EQUIV_RTL)" EQUIV_NETLIST=$(1) EQUIV_WORK=$(2) EQUIV_ABC=$(RTL_EQUIV_ABC) PLATFORM_DIR=$(PLATFORM_DIR) \
   timeout 1800 $(YOSYS) -c scripts/rtl_equiv.tcl > $(2)/rtl_equiv.log 2>&1 || status=$$?; \
 verdict=$$(grep -m1 '^rtl_equiv: ' $(2)/rtl_equiv.log || true); \
 echo "$${verdict:-rtl_equiv: no verdict, status $$status, see $(2)/rtl_equiv.log}"; \
@@ -58,11 +60,11 @@ rtl-equiv: $(RTL_EQUIV_NETLIST)
 # Each case edits one line of a copy of the netlist, and the check on that
 # copy must end in a verdict of FAIL
 rtl-equiv-bad: $(RTL_EQUIV_NETLIST)
-	@test -n "$(RTL_EQUIV_CASES)" || { echo "rtl-equiv-bad: no case in tests/cases/rtl_equiv"; exit 1; }
+	@test -n "$(RTL_EQUIV_CASES)" || { echo "rtl-equiv-bad: no case in $(RTL_EQUIV_CASE_DIR)"; exit 1; }
 	@for case in $(RTL_EQUIV_CASES); do \
 	  work=$(RTL_EQUIV_DIR)/$$case; \
 	  mkdir -p $$work; \
-	  sed -f tests/cases/rtl_equiv/$$case.sed $(RTL_EQUIV_NETLIST) > $$work/1_synth.v; \
+	  sed -f $(RTL_EQUIV_CASE_DIR)/$$case.sed $(RTL_EQUIV_NETLIST) > $$work/1_synth.v; \
 	  changed=$$(diff $(RTL_EQUIV_NETLIST) $$work/1_synth.v | grep -c '^>' || true); \
 	  if [ "$$changed" != 1 ]; then \
 	    echo "rtl-equiv-bad: case $$case changed $$changed lines, expected one"; exit 1; \

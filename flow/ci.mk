@@ -35,4 +35,5 @@ ci-flow:
 	$(call ci_step,scan-check,$(MAKE) --no-print-directory scan-check SCAN_DB=$(BUILD_DIR)/3_place_gp.odb)
 	$(call ci_step,floorplan-bad,$(MAKE) --no-print-directory check-floorplan-bad)
 	$(call ci_step,views-bad,$(MAKE) --no-print-directory check-views-bad)
+	$(call ci_step,wire-ends,$(MAKE) --no-print-directory check-wire-ends)
 	$(call ci_step,mutant-proofs,$(MAKE) --no-print-directory equiv-mutants equiv-mutants-bad)

@@ -40,28 +40,62 @@ $(ECO_DIR)/patched.txt: $(ECO_DIR)/rtl.hash
 # Synthesized netlist
 # ------------------------------------------------------------------------------
 
-# The patched RTL goes through the base revision's synthesis script, which
-# keeps the same hook nets
+# The ECO netlist is the base netlist with the gates of eco_device.tcl added on
+# the hook nets, so the equivalence check of the final netlist finds the same
+# structure on both sides. A resynthesis of the patched RTL restructures logic
+# far from the change, and against it the check left 3,430 registers undecided.
 ECO_BUILD     ?= $(BUILD_DIR)_eco
 ECO_RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
 
-.PHONY: eco-synth eco-place eco-gds
+.PHONY: eco-synth eco-resynth eco-place eco-gds
 
 eco-synth: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/reports/synth_cells.rpt
 
-$(ECO_BUILD)/1_synth.hash: $(ECO_DIR)/patched.txt FORCE
-	$(call stage_hash,$(ECO_RTL_FILES) $(SYNTH_SCRIPTS),period=$(SYNTH_PERIOD_PS) yosys=$(shell $(YOSYS) -V))
+# The script does not read the patch, but its gates are written from it, so a
+# new patch also makes a new netlist
+$(ECO_BUILD)/1_synth.hash: $(BUILD_DIR)/1_synth.v FORCE
+	$(call stage_hash,$< flow/synth/eco_netlist.py $(ECO_PATCHES),)
 
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.hash
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_NETLIST=$@.partial SYNTH_REPORT_DIR=$(ECO_BUILD)/reports \
-	  SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  timeout 3600 $(YOSYS) -c flow/synth/lcu_synth.tcl > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
+	$(PYTHON) flow/synth/eco_netlist.py $(BUILD_DIR)/1_synth.v --output $@.partial
 	mv $@.partial $@
 
-$(ECO_BUILD)/reports/synth_cells.rpt: $(ECO_BUILD)/1_synth.v flow/synth/cell_report.py
+$(ECO_BUILD)/reports/synth_cells.rpt: $(ECO_BUILD)/1_synth.v flow/synth/cell_report.py $(ECO_DIR)/patched.txt
+	@mkdir -p $(@D)
 	$(PYTHON) flow/synth/cell_report.py $< --package $(ECO_DIR)/rtl/lcu_pkg.sv --output $@
+
+# A full synthesis of the patched RTL through the base revision's script gives
+# the size of the ECO revision's RTL and is kept for that
+eco-resynth: $(ECO_BUILD)/1_resynth.v $(ECO_BUILD)/reports/resynth_cells.rpt
+
+$(ECO_BUILD)/1_resynth.hash: $(ECO_DIR)/patched.txt FORCE
+	$(call stage_hash,$(ECO_RTL_FILES) $(SYNTH_SCRIPTS),period=$(SYNTH_PERIOD_PS) yosys=$(shell $(YOSYS) -V))
+
+$(ECO_BUILD)/1_resynth.v: $(ECO_BUILD)/1_resynth.hash
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports/resynth
+	SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_NETLIST=$@.partial SYNTH_REPORT_DIR=$(ECO_BUILD)/reports/resynth \
+	  SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  timeout 3600 $(YOSYS) -c flow/synth/lcu_synth.tcl > $(ECO_BUILD)/logs/1_resynth.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/1_resynth.log; exit 1; }
+	mv $@.partial $@
+
+$(ECO_BUILD)/reports/resynth_cells.rpt: $(ECO_BUILD)/1_resynth.v flow/synth/cell_report.py
+	$(PYTHON) flow/synth/cell_report.py $< --package $(ECO_DIR)/rtl/lcu_pkg.sv --output $@
+
+# ------------------------------------------------------------------------------
+# Equivalence of the patched RTL and the ECO netlist
+# ------------------------------------------------------------------------------
+
+ECO_EQUIV := RTL_EQUIV_RTL="$(ECO_RTL_FILES)" RTL_EQUIV_NETLIST=$(ECO_BUILD)/1_synth.v \
+             RTL_EQUIV_DIR=$(ECO_BUILD)/rtl_equiv RTL_EQUIV_CASE_DIR=tests/cases/rtl_equiv_eco
+
+.PHONY: eco-rtl-equiv eco-rtl-equiv-bad
+
+eco-rtl-equiv: $(ECO_DIR)/patched.txt $(ECO_BUILD)/1_synth.v
+	@$(MAKE) --no-print-directory rtl-equiv $(ECO_EQUIV)
+
+eco-rtl-equiv-bad: $(ECO_DIR)/patched.txt $(ECO_BUILD)/1_synth.v
+	@$(MAKE) --no-print-directory rtl-equiv-bad $(ECO_EQUIV)
 
 # ------------------------------------------------------------------------------
 # Edit of the frozen database
@@ -80,12 +114,12 @@ endef
 eco-gds: $(ECO_BUILD)/6_final.gds
 
 $(ECO_BUILD)/6_final.hash: $(BUILD_DIR)/6_final.hash FORCE
-	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_device.tcl,$(STAGE_SETTINGS))
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_device.tcl flow/lib/wires.tcl,$(STAGE_SETTINGS))
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.hash | $(BUILD_DIR)/6_final.odb
 	$(call eco_edit,$(BUILD_DIR)/6_final.odb,6_final)
 
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb scripts/def_wire_ends.py
 	$(call stream_gds,$(ECO_BUILD))
 
 # The same edit on the globally placed database, without routing, gives a

@@ -5,7 +5,7 @@
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR    ?= build/lcu
-THREADS      ?= 4
+THREADS      ?= 8
 PYTHON       ?= python3
 
 VIEW_DIR     := $(BUILD_DIR)/views

@@ -8,7 +8,7 @@ import pathlib
 import sys
 
 EXPECTED = ["function", "reset-xcheck", "reset-xcheck-bad", "synth", "global-place", "scan-check", "floorplan-bad",
-            "views-bad", "mutant-proofs"]
+            "views-bad", "wire-ends", "mutant-proofs"]
 
 
 def main(folder):

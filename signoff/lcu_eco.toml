@@ -9,6 +9,9 @@ design  = "eco/design.json"
 # usual time-out
 patience = 3
 
+# The synthesized netlist is the base netlist with the ECO's gates added on the
+# hook nets (make eco-synth), so that equiv meets the same structure on both
+# sides; make eco-rtl-equiv proves it against the patched RTL
 [files]
 synth = "build/lcu_eco/1_synth.v"
 odb   = "build/lcu_eco/6_final.odb"

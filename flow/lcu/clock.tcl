@@ -151,14 +151,15 @@ dict for {macro root_name} $macro_clocks {
 # Constraints with the built tree
 # ------------------------------------------------------------------------------
 
-# Port budgets now count from the mean clock arrival at the registers
+# Port budgets now count from the mean clock arrival at the registers, found
+# on the placement parasitics of the built tree
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
 source [flow_env FLOW_SDC]
 flow_margins
 set_propagated_clock [all_clocks]
-
-detailed_placement
-estimate_parasitics -placement
 report_clock_skew > $build/reports/cts_skew.rpt
 report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
 

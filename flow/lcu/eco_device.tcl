@@ -5,6 +5,7 @@
 # FLOW_ECO_PLACED=1 runs the edit on a placed database as a trial. That has
 # no clock tree, so its clocks stay ideal and the routing steps are left out.
 source flow/lib/flow.tcl
+source flow/lib/wires.tcl
 set routed [expr {![flow_env FLOW_ECO_PLACED 0]}]
 set ::clock_tree_built $routed
 set stage_input [flow_env FLOW_ECO_BASE]
@@ -33,8 +34,15 @@ puts "eco_device: [expr {$routed ? {routed} : {placed}}] input [flow_env FLOW_EC
 
 define_process_corner -ext_model_index 0 X
 
+# Extraction orders every net's wires again and drops the router's patches,
+# so before the edit the base revision's own SPEF is read, and after it the
+# database is saved before it is extracted
 proc report_timing_now {label} {
-  if {$::routed} {
+  if {$::routed && $label eq "before"} {
+    set spef [file rootname [flow_env FLOW_ECO_BASE]].spef
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+  } elseif {$::routed} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::build/eco_device_$label.spef
     read_spef -corner ss $::build/eco_device_$label.spef
@@ -391,6 +399,8 @@ if {$routed} {
     filler_placement $fillers
   }
   global_connect
+
+  check_wires eco_device
 }
 
 # ------------------------------------------------------------------------------
@@ -404,24 +414,6 @@ foreach key {CLK SI SE QN readers} {
   }
 }
 puts "eco_device: [$flop getName] kept its clock, scan enable and scan neighbours"
-
-report_timing_now after
-report_checks -path_delay max -through [get_nets u_ctrl.close_request] -format full \
-  > $build/reports/eco_device_close_request.rpt
-report_checks -path_delay max -to [get_pins [$flop getName]/D] -format full \
-  > $build/reports/eco_device_flop.rpt
-
-set out [open $build/reports/eco_device_cells.rpt w]
-puts $out "input          [flow_env FLOW_ECO_BASE]"
-puts $out "routed         $routed"
-puts $out "cells_added    $cells_added"
-puts $out "cells_moved    $cells_moved"
-puts $out "device_close   [$flop getName]"
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $rewired] {
-  puts $out "rewired        [$inst getName] [[$inst getMaster] getName]"
-}
-close $out
-report_stage_area eco_device
 
 # ------------------------------------------------------------------------------
 # Views
@@ -441,3 +433,29 @@ write_def $build/$result.def
 write_verilog $build/$result.v
 write_sdc -no_timestamp $build/$result.sdc
 stage_save $result.odb
+
+# ------------------------------------------------------------------------------
+# Timing after the edit
+# ------------------------------------------------------------------------------
+
+report_timing_now after
+if {$routed} {
+  file copy -force $build/eco_device_after.spef $build/[flow_env FLOW_ECO_TO].spef
+}
+report_checks -path_delay max -through [get_nets u_ctrl.close_request] -format full \
+  > $build/reports/eco_device_close_request.rpt
+report_checks -path_delay max -to [get_pins [$flop getName]/D] -format full \
+  > $build/reports/eco_device_flop.rpt
+
+set out [open $build/reports/eco_device_cells.rpt w]
+puts $out "input          [flow_env FLOW_ECO_BASE]"
+puts $out "routed         $routed"
+puts $out "cells_added    $cells_added"
+puts $out "cells_moved    $cells_moved"
+puts $out "device_close   [$flop getName]"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $rewired] {
+  puts $out "rewired        [$inst getName] [[$inst getMaster] getName]"
+}
+close $out
+report_stage_area eco_device
+

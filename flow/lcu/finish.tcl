@@ -53,6 +53,10 @@ write_spef $build/6_final.spef
 read_spef -corner ss $build/6_final.spef
 read_spef -corner ff $build/6_final.spef
 
+# Port budgets from the extracted tree, as sign-off picks them
+source [flow_env FLOW_SDC]
+flow_margins
+
 report_stage_timing final
 report_checks -path_delay max -to [get_pins u_ctrl.lead_stall_reg/D] -format full > $build/reports/final_stall.rpt
 report_stage_area final

@@ -26,6 +26,13 @@ set_global_routing_layer_adjustment M4-M7 0.20
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Port budgets count from the register nearest the mean clock arrival, which
+# the SDC picks when it is read. Read at load time, before any parasitics, it
+# picked a register that the routed tree clocks late (run 15-full-pass), and
+# hold repair met input budgets about 10 ps easier than sign-off's.
+source [flow_env FLOW_SDC]
+flow_margins
 report_stage_timing groute
 
 # ------------------------------------------------------------------------------
@@ -43,6 +50,10 @@ repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
+# A hold buffer is a weak driver: in run 13-full-pass one that hold repair had
+# put on a long net drove it at 336 ps of slew once routed, the worst pin of
+# the block. The nets that hold buffers now drive are repaired for slew here.
+repair_design
 stall_reserve 0
 global_route -start_incremental
 detailed_placement

@@ -14,12 +14,18 @@ stage_begin hold_shift
 # there by 19 ps on extracted wires, so the shift mode gets its own repair
 # while the wires can still move freely.
 estimate_parasitics -global_routing
+
+# Port budgets from the global-route parasitics, as in the global-route stage
+source [flow_env FLOW_SDC]
+flow_margins
 report_stage_timing hold_shift_before
 
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
 repair_timing -hold -hold_margin 10
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
+# Slew of the nets that the new hold buffers drive, as in the global-route stage
+repair_design
 detailed_placement
 global_route -end_incremental
 
