@@ -136,7 +136,8 @@ is written without the ports' driving cells, because write_timing_model counts a
 its port, and with only its own corner loaded, because the fast model otherwise takes the slow clock-to-output.
 The models hold the func mode, with ``scan_en`` and ``test_mode`` at 0, so those two ports have no arcs, and no
 model of the shift mode is written. The kit has one extraction model, so the SPEF of every corner is the same
-extraction. The target for the ECO revision is not yet written.
+extraction. The ECO revision's views are written by the same rules into ``build/lcu_eco/views``
+(``make views BUILD_DIR=build/lcu_eco``, run by ``make signoff``).
 
 8 Revisions
 -----------
@@ -157,6 +158,9 @@ cells                   as routed                            at most 250 added o
 function                Specification, sections 1 to 13      device stores close their interval
                                                              (Specification, section 14)
 RTL                     ``rtl/``                             ``build/eco/rtl/``, the patched copy
+synthesised netlist     ``build/lcu/1_synth.v``              the base netlist with the edit's gates
+                                                             (``make eco-synth``), proved against the
+                                                             patched RTL by ``make eco-rtl-equiv``
 testbench vectors       ``tests/cases/``                     ``tests/cases/eco/`` for runs that differ,
                                                              ``tests/cases/`` for the others
 design file             ``design.json``                      ``eco/design.json``

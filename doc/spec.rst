@@ -1034,8 +1034,8 @@ register whose input takes the pop, so the stall recurrence of section 5.3 gains
 output reaches the fix and, through the registered open count and closing record, the stall forecast of the next
 cycle. No path runs from it into ``u_ctrl.lead_stall`` within one cycle, because the fix term of the closing
 record's hold condition is redundant (a fix requires no closing record) and synthesis removes it. A synthesis of
-the patched RTL gave 46 cells more than the base (88,534 against 88,488), most of them from the mapper's
-restructuring; the change itself maps to the flop, an inverter, an AO222 and an AND2. ``make eco-rtl`` copies ``rtl/`` to ``build/eco/`` and applies every patch in ``eco/``.
+the patched RTL gave 757 cells more than the base (89,135 against 88,378, both with the hook nets kept), most
+of them from the mapper's restructuring; the edit itself adds eight gates and one flop. ``make eco-rtl`` copies ``rtl/`` to ``build/eco/`` and applies every patch in ``eco/``.
 
 Synthesis keeps the nets that the edit taps as named wires in both revisions: the close request, pop, fix,
 rollback and reset of the controller, the head bundle's store enables and the device bits of its two stores
@@ -1043,8 +1043,23 @@ rollback and reset of the controller, the head bundle's store enables and the de
 from that one net. The edit (``flow/lcu/eco_device.tcl``) finds these nets and the controller's spare group by
 name, builds the rule from spare gates and one spare flop, whose clock and scan connections stay as they are, and
 moves the close request's readers to the new term. On a placed trial database it used eight spare gates and one
-spare flop and added or moved no cell. The ECO revision is
-proved equivalent to the patched RTL and signed off with ``signoff/lcu_eco.toml`` against the same limits.
+spare flop and added or moved no cell.
+
+The ECO revision's synthesized netlist is the base revision's netlist with the same eight gates and one flop
+added on the hook nets (``flow/synth/eco_netlist.py``, ``make eco-synth``), not a fresh synthesis of the patched
+RTL. A fresh synthesis (``make eco-resynth``, 89,135 cells against the base's 88,378) restructures logic far from
+the change, and against it the equivalence check of the final netlist left 3,430 register next states
+undecided. The proof of the ECO revision is therefore made in two steps, each seen to fail on a wrong edit:
+
+=====================================  ==========================================  ==================================
+Step                                   Check                                       Result on the placed trial
+=====================================  ==========================================  ==================================
+patched RTL against edited netlist     ``make eco-rtl-equiv`` (own check)          pass, 14,287 registers
+edited netlist against final netlist   sign-off equiv check of ``lcu_eco.toml``    pass, 14,293 of 14,293 registers
+=====================================  ==========================================  ==================================
+
+A wrong edit (the fix term of the hold condition left out, ``make eco-rtl-equiv-bad``) fails the first step at
+``u_ctrl.device_close_reg``. The ECO revision is signed off with ``signoff/lcu_eco.toml`` against the same limits.
 
 15 Floorplan
 ------------
@@ -1298,35 +1313,35 @@ stays below the specification's ceiling of 94,000 cells. The difference from the
 16.5 Timing and Size Results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the figures of the latest runs against their limits. Run 11-full-pass took the RTL before the
-freeze through routing, extraction and sign-off without the ECO stage. Run 13-full-pass took the frozen RTL
-through routing, extraction and the ECO stage, with the wire model calibrated against run 11's extraction (run
-12-wire-calibration); the sign-off command has not judged it. The register
-files are timed by their typical-only view with a 10% derate, so every figure is an estimate.
+The table gives the figures of the latest runs against their limits. Both took the frozen RTL through
+routing, extraction and the ECO stage, with the wire model calibrated against run 11's extraction (run
+12-wire-calibration). Run 15-full-pass adds the nets that the functional ECO taps, kept through synthesis, and
+the clock and ECO-stage changes that run 13 led to; its final database is the base revision's. The sign-off
+command's slack, electrical, drc and lvs checks pass on run 13's final database. The register files are timed
+by their typical-only view with a 10% derate, so every figure is an estimate.
 
 ========================  ==================  ======================================  =================================
-Figure                    Limit               Run 11-full-pass, extracted             Run 13-full-pass, extracted
+Figure                    Limit               Run 13-full-pass, extracted             Run 15-full-pass, extracted
 ========================  ==================  ======================================  =================================
-cells with the macros     94,000              83,086 (synthesis), 104,989 (routed)    88,488 (synthesis), 114,074
-SLVT share                35%                 7.7%                                    8.9%
-core                      aspect 1.6          132.192 um x 211.680 um (1.601)         136.512 um x 218.160 um (1.598)
-utilization               46% at floorplan    45.9%, 57.1% routed                     46.1%, 57.8% routed
-setup WNS at SS           0 ps                -52.7 ps (-32.5 at global route)        +2.8 ps (-18.0 before ECO stage)
-setup TNS at SS           0 ns                -7.02 ns                                0 ns (-0.505 ns before)
-stall loop slack at SS    60 ps               53.6 ps (73.3 at global route)          90.0 ps (79.7 at global route)
-hold WNS at SS and FF     0 ps                +14.8 ps, +3.6 ps in func;              +13.2 ps, +4.3 ps in func;
-                                              -19.2 ps in shift (SS)                  +29.1 ps, +10.0 ps in shift
-                                                                                      (global route)
-pins over 250 ps slew     0                   43                                      7
+cells with the macros     94,000              88,488 (synthesis), 114,074             88,378 (synthesis), 112,356
+SLVT share                35%                 8.9%                                    6.7%
+core                      aspect 1.6          136.512 um x 218.160 um (1.598)         136.512 um x 218.160 um (1.598)
+utilization               46% at floorplan    46.1%, 57.8% routed                     46.1%, 57.3% routed
+setup WNS at SS           0 ps                +0.01 ps (-18.0 before ECO stage)       +0.3 ps (-74.8 before ECO stage)
+setup TNS at SS           0 ns                0 ns (-0.505 ns before)                 0 ns (-12.4 ns before)
+stall loop slack at SS    60 ps               89.9 ps (79.7 at global route)          93.7 ps (112.8 at global route)
+hold WNS at SS and FF     0 ps                +13.2 ps, +4.2 ps in func;              +9.5 ps, +1.1 ps in func;
+                                              +13.2 ps, +7.3 ps in shift              +19.2 ps, +8.3 ps in shift
+pins over 250 ps slew     0                   0 (7 before ECO stage)                  0 (4 before ECO stage)
 routing violations        0                   0                                       0
 ========================  ==================  ======================================  =================================
 
-On run 13's extracted wires the worst setup paths run from the log's bank counter into its unread and live bits
-and from the L2 read id into the outstanding-id table. The ECO stage closed them with 37 threshold swaps, without
-moving a wire. At run 13's
-global route the worst paths ran from the store-buffer register files into the filter counters, because the
-register files were clocked 60 ps after the mean register arrival. The clock stage now takes their clock buffers
-from one level higher in the tree.
+On run 13's extracted wires the worst setup paths ran from the log's bank counter into its unread and live bits
+and from the L2 read id into the outstanding-id table. On run 15's they all start at the L2 read id, through a
+hold buffer that the shift-mode hold stage added after global route, which times only the shift mode. In both
+runs the ECO stage closed setup by threshold swaps (37 and 68) and the slew pins by SLVT swaps of their drivers,
+without moving a wire. Run 11-full-pass, of the RTL before the freeze, missed setup by 52.7 ps on extracted
+wires with the platform's wire model.
 
 17 Performance and Verification
 -------------------------------

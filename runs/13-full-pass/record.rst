@@ -248,3 +248,103 @@ the shift-mode pass found nothing to repair. The finish stage ran on its result 
      - 7 (not repaired, see above)
 
 Not run on the final database: the sign-off command, the scan checks and the views.
+
+Wires lost by the ECO stage
+---------------------------
+
+A sign-off run on the final database of the section above (lvs) found 106 of 110,062 nets open, for example
+``net35369 (place35370/Y on M1 at 92.215 130.986 um does not reach _083884_/A)``. The routed database had every
+net wired; the ECO stage's result had 106 nets with no wire at all, although the stage reported no net to
+reroute. The resizer routes the nets that it changes through the global router's incremental mode, and when
+that mode closes (inside ``repair_timing`` too) the router reroutes every net that it saw change and drops the
+net's detailed wires. The 37 threshold swaps had therefore cut the wires of every net on a swapped cell, and
+the extraction after the stage saw those nets with no parasitics, so its +2.8 ps was too good.
+
+The ECO stage now finds its swaps in one session and writes them to a list, and a second session applies the
+list to the routed database as it was read, with no router running. A repair
+that would add or move a cell stops the stage, since it needs new wires. Both sessions end with a check that
+every net with two pins or more has its wires, which failed on the old order (``eco: 127 nets have no wires:
+_000817_ _000819_ _005105_ ...``). Slew is now repaired by the same kind of swap: the driver of each net with a
+pin over the limit takes its SLVT flavour, which keeps the footprint.
+
+Rerun of the ECO stage and finish on this run's routed database (flow of commit 52296a4 with that ECO stage,
+eight threads):
+
+.. list-table:: Run 13, ECO stage with the wires kept, extracted, SS unless noted
+   :header-rows: 1
+
+   * - Figure
+     - Routed database
+     - After the ECO stage
+   * - setup WNS / TNS
+     - -18.0 ps / -0.505 ns (57 endpoints)
+     - +0.01 ps / 0 ns
+   * - hold WNS SS / FF, func
+     - +13.2 / +4.2 ps
+     - +13.2 / +4.2 ps
+   * - hold WNS SS / FF, shift
+     - 
+     - +13.2 / +7.3 ps
+   * - stall loop slack (60 ps kept)
+     - 89.9 ps
+     - 89.9 ps
+   * - pins over 240 ps of slew
+     - 7 (worst 337 ps)
+     - 0
+   * - swaps
+     - 
+     - 5 for slew, 37 for setup, none in shift
+   * - nets without wires
+     - 0
+     - 0
+   * - cells, SLVT share
+     - 114,074, 8.9%
+     - 114,074, 8.9%
+
+Run 13's earlier figures after the ECO stage (+2.8 ps setup, 7 slew pins) are withdrawn.
+
+An incremental detailed route of eight nets on this routed database, as the functional ECO will need, was
+measured at four threads: pin access took 20 minutes, and its first pass, which visits the whole block though
+it routes only nets without wires, was 20% done after another 19 minutes at 27.5 GB, and was stopped.
+
+Sign-off command on this database
+---------------------------------
+
+The sign-off command ran on the final database of the section above (flow of commit 52296a4 with the ECO
+stage of commit d521e41, not the flow of any one commit, so the run was not recorded), every check but the
+function group, rtl, frozen, clocks, sdc, constrained, exceptions and routing, at four cores. The last five
+were still running when the database was rebuilt under them and were stopped.
+
+.. list-table:: Sign-off checks on run 13's final database
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, structure, placement, equiv, crossings, grid, macros, corners, parasitics
+     - pass
+   * - power, ir, gatesim
+     - pass (ir 0.8% or less on both rails; gatesim 24 of 24)
+   * - slack
+     - pass in both modes at both corners; fails only on its pending row, which no longer has a miss
+   * - electrical
+     - pass; fails only on its pending row
+   * - lvs
+     - 6 of 7; gds/wires: five M2 places missing from the GDS
+   * - drc
+     - 2 of 8; V1.M2.EN.2 at 24,240 places, M3.S.6 1,308, M2.S.6 217, V1.S.3 4, M4.S.2 2, and gds/wires as lvs
+
+Both layout failures came from the flow, not the routing. The five missing places are short wire ends
+(``( 70680 * ) ( 70677 * 0 )``) that the GDS stream's DEF reader joins and cuts by 6 nm, each with a warning
+in the stream's log; the stream now merges them first (``scripts/def_wire_ends.py``, commit eeb6644). The
+DRC markers sit at stacked V1/V2 vias whose M2 is only the vias' pads: the routed database holds 190,272
+patches there (M2 stubs that meet the minimum area), and the ECO stage's extraction re-ordered every net's
+wires and dropped them before the stage saved its database. The ECO stage and the ECO edit now save before
+they extract (commit 9de9f37). With both fixes the final database keeps all 190,272 patches, the stream
+reports no joined path, lvs passes 7 of 7 and drc passes 3 of 3 (69 windows, as the command samples).
+
+.. code-block:: text
+
+   FAIL  drc          2 of 8 items passed, 3459 s
+           fail rule/V1.M2.EN.2: 24240 of 'enclosure of V1 by M2 on one side : 5nm' at (44.90, 133.19) ...
+   PASS  lvs          7 of 7 items passed, 382 s      (after the fixes)
+   PASS  drc          3 of 3 items passed, 1565 s     (after the fixes)

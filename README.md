@@ -9,9 +9,9 @@ state back to them. A second mismatch within one checkpoint interval raises the 
 flat ASAP7 design at 850 MHz (SS, 0.63 V, 100 C) with nine register files, hardened once and placed four times on
 the die.
 
-<img src="runs/13-full-pass/layout.png" alt="routed lcu" width="240">
+<img src="runs/15-full-pass/layout.png" alt="routed lcu" width="240">
 
-*Routed block of the frozen RTL, run 13-full-pass: flops light blue, other cells dark blue, register files grey,
+*Routed block of the frozen RTL, run 15-full-pass: flops light blue, other cells dark blue, register files grey,
 the M7 band kept for the top level green.*
 
 ## Status
@@ -28,32 +28,45 @@ load's data reaches the committed state (review rows K1 to K3). The rule therefo
 specification and the RTL until that interface question is answered (run 14-committed-loads, review record
 rows F4, S4 and section 7).
 
-The frozen RTL went from synthesis to a routed GDS in run 13-full-pass (flow of commit 52296a4, eight threads,
-detailed routing at eleven), with the pre-route wire model calibrated against the extraction of run
-11-full-pass (run 12-wire-calibration) and a shift-mode hold stage before detailed routing. Detailed routing
-converged with no violation. On extracted wires setup missed by 18.0 ps at 57 endpoints (run 11: 52.7 ps at
-428); the ECO stage closed it with 37 threshold swaps and no wire moved, to +2.8 ps. Hold is met, the stall loop
-keeps 90.0 ps for the ECO term, and 7 pins still exceed the slew limit (run 11: 43), which the ECO stage does not
-repair because its buffers would need a reroute of the whole block. The sign-off command was not run on run 13's
-database (no time was left after routing); the last sign-off figures are run 11's. Register-file timing
-rests on the kit's typical-only view, so every timing figure is an estimate.
+The frozen RTL went from synthesis to a routed GDS in run 15-full-pass (flow of commit 9de9f37, eight threads,
+detailed routing at eleven), with the nets that the functional ECO taps kept through synthesis. Detailed
+routing converged with no violation. On extracted wires setup missed by 74.8 ps, all on input paths from
+`l2_rd_id` through a hold buffer that the shift-mode hold stage had added; the ECO stage's 68 threshold swaps
+closed it to +0.3 ps with no wire moved, and one SLVT swap cleared the 4 slew pins. Hold is met in both modes,
+the stall loop keeps 93.7 ps for the ECO term, and the floorplan, scan-chain and scan-shift checks pass. The
+sign-off command ran on this database with every check but rtl and mutants (not recorded, since it was not a
+whole run): all pass, drc and lvs included, but slack, which finds hold missed by 8.7 ps at FF on 138 input
+endpoints (4 at SS, -5.1 ps) in both modes. The flow had read the SDC before any parasitics, so its port
+budgets counted from a late register and showed that hold met; the ECO stage now reads it again on extracted
+wires and sees the miss as sign-off does. The clock, global-route and shift-mode hold stages now do the same,
+so that hold is repaired before routing; the next pass from the clock tree on is to show it. Register-file timing rests on the kit's typical-only view, so
+every timing figure is an estimate.
+
+Run 13-full-pass, the same RTL without the ECO hooks, found the faults that run 15 no longer has: the ECO
+stage's resizer dropped the wires of 106 nets on swapped cells, its extraction dropped the router's 190,272
+patches before the database was saved, and the GDS stream cut five short wire ends. With the fixes, the sign-off
+command passed slack, electrical, drc, lvs, power, IR drop, equivalence, crossings and gate-level simulation on
+run 13's database, in a run that was not recorded because no single commit's flow made that database.
 
 The ECO revision (requirement 7: a device store that compares clean closes the checkpoint at once) is specified
 (specification section 14), modelled, and written as an RTL patch in `eco/` that `make eco-rtl` applies to a
-copy; its bench passes with zero mismatches. Its netlist ECO on the routed database is not yet made.
+copy; its bench passes with zero mismatches. Its netlist is the base netlist with the edit's eight gates and one
+flop (`make eco-synth`), proved equal to the patched RTL by `make eco-rtl-equiv`, and the sign-off equiv check
+proved the same edit on a placed database equal to that netlist (14,293 of 14,293 registers). The edit on the
+routed database (`make eco-gds`) is not yet run.
 
 The table gives the targets against the latest measured figures. Each figure names its run.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +2.8 ps extracted after the ECO stage (-18.0 ps before it) | 13-full-pass, flow extraction | met in the flow, not signed off |
-| Stall loop margin kept for the ECO | >= 60 ps | 90.0 ps extracted | 13-full-pass | met (flow extraction) |
-| Hold at SS and FF, both modes | slack >= 0 | func +13.2 and +4.3 ps extracted; shift met (the ECO stage found nothing); shift -19.2 ps at sign-off (previous RTL) | 13-full-pass; 11-full-pass, sign-off | met in the flow, not signed off |
-| Slew | <= 250 ps | 7 pins over on extracted wires (worst 337 ps) | 13-full-pass | open |
-| Routing on M1 to M7, no violation | 0 | 0 after seven router passes (frozen RTL); DRC (62 of 308 windows, as the tool samples) and LVS pass (previous RTL) | 13-full-pass; 11-full-pass, sign-off | met |
-| Global route overflow | 0 | 0 (41.5% of the capacity used) | 13-full-pass | met |
-| SLVT share of cells | <= 35% | 8.9% routed | 13-full-pass | met |
-| Static IR drop per rail | <= 3% | 0.84% (estimate: register-file power from Liberty; previous RTL) | 11-full-pass, sign-off | met |
+| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | met at every corner and mode; +0.3 ps in the flow's extraction after the ECO stage (-74.8 ps before it) | 15-full-pass, sign-off run without record | met, not signed off |
+| Stall loop margin kept for the ECO | >= 60 ps | 93.7 ps extracted | 15-full-pass | met (flow extraction) |
+| Hold at SS and FF, both modes | slack >= 0 | -8.7 ps at FF (138 endpoints), -5.1 ps at SS (4), -4.5 ps at TT (3), in both modes, all inputs into ingress registers | 15-full-pass, sign-off run without record | open |
+| Slew | <= 250 ps | electrical check passes; none over 240 ps after one SLVT swap (4 before) | 15-full-pass, sign-off run without record | met, not signed off |
+| Routing on M1 to M7, no violation | 0 | 0 after seven router passes; DRC 3 of 3 and LVS 7 of 7 | 15-full-pass, sign-off run without record | met, not signed off |
+| Global route overflow | 0 | 0 (41.7% of the capacity used) | 15-full-pass | met |
+| SLVT share of cells | <= 35% | 6.7% routed | 15-full-pass | met |
+| Static IR drop per rail | <= 3% | 0.84% (estimate: register-file power from Liberty; previous RTL); the ir check passes on run 15 | 11-full-pass, sign-off; 15-full-pass, sign-off run without record | met |
 | Die area | <= 31,333 um² | 31,332.3 um² | 10-release-rules | met |
 | Outline north-south / east-west | 1.6 | 1.598 (136.512 x 218.160 um core) | 10-release-rules | met |
 | Starting utilisation | 46% | 46.1% | 10-release-rules | met |
@@ -63,18 +76,21 @@ The table gives the targets against the latest measured figures. Each figure nam
 | Testbench against the reference model | zero mismatches | zero, 12 runs in each revision | function checks of this commit | met |
 | Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 10-release-rules, function checks | met |
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0%; survivor 94 proved equal, survivor 25 open | 10-release-rules, function checks | met |
-| Size | about 47,000 cells (estimate), ceiling 94,000 | 88,488 synthesised with the macros; ECO revision 88,534 | 10-release-rules | met ceiling |
+| Size | about 47,000 cells (estimate), ceiling 94,000 | 88,378 synthesised with the macros and the ECO hooks; ECO revision 88,387 (edited netlist) | 15-full-pass | met ceiling |
 | ECO revision: device store, compare to release at L2 | | 7 cycles isolated, 40 in the base revision (model, matched cycle by cycle by the bench) | function checks of this commit | met |
 
 Closed: specification, reference model, Murphi models, full-size RTL with the release and send rules, testbench
 with zero mismatches, directed runs for the restore worst case (66 cycles) and for store credits withheld over
 more than 128 bundles, coverage and mutants, constraints by mode, synthesis, scan, floorplan and frozen outline,
-placement, clock tree, global and detailed routing of the frozen RTL, GDS, and the ECO revision at RTL level. Open:
-F4; slew at 7 pins of the frozen RTL's extracted wires, the sign-off run and its record (`runs/signoff.csv`); the netlist ECO of the ECO revision and its
-sign-off; mutant 25, which no run can tell apart (the counter it affects is cleared in the cycle after every
-reset, before any pop) and whose proof did not close; and the rtl check, which was killed for memory at 43 GB
+placement, clock tree, global and detailed routing of the frozen RTL, timing and slew on extracted wires
+(runs 13 and 15), GDS, and the ECO revision at RTL level with its netlist and proof path (the edited netlist against
+the patched RTL and the placed ECO trial). Open: F4; hold at the input ports (above); the whole
+sign-off run of the base revision's final database and its record (`runs/signoff.csv`); the netlist ECO on a routed database and its sign-off; mutant 25, which no run can tell apart (it sends the reset clear of filter counter 424 to counter 168, and
+every counter is rewritten in the first cycle after reset, while the store lanes are empty) and whose proof did
+not close; and the rtl check, which was killed for memory at 43 GB
 and for which `make rtl-equiv` (the RTL against the synthesised netlist, beside the command's passing equiv
-check) stands in. The open sign-off items stand in `signoff/pending`.
+check) stands in. The open sign-off items stand in `signoff/pending`. The layout figures are those of run
+15-full-pass, made by the flow of commit 9de9f37; the function figures are those of this commit's checks.
 
 ## Tools
 
@@ -114,7 +130,8 @@ and takes seconds.
     make equiv-mutants  # proofs of surviving mutants (and equiv-mutants-bad)
     make scan-sim       # scan shift simulation through every chain (SCAN_DB= the database)
 
-Every stage is run at a fixed thread count (`THREADS`, 4 unless given; the runs in `runs/` name theirs), because
+Every stage is run at a fixed thread count (`THREADS`, 8 unless given, and `DROUTE_THREADS`, 11 unless given, for
+detailed routing; the runs in `runs/` name theirs), because
 the tools give the same result only at the same count.
 
 `build/` is a scratch folder; every stage is redone when the content of its inputs changes.
