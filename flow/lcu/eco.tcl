@@ -175,6 +175,82 @@ if {$mode eq "func"} {
   puts "eco: [slew_swaps $block] slew swaps, [llength [slew_violators]] pins over the limit after them"
 }
 
+# ------------------------------------------------------------------------------
+# Hold by threshold swaps
+# ------------------------------------------------------------------------------
+
+# A hold buffer needs new wires, a slower flavour of a cell on the path does
+# not. Each combinational cell on a path that misses hold takes the next
+# slower flavour (SLVT to LVT, LVT to RVT) and keeps it only while every pin
+# of the cell keeps positive setup slack, for at most four rounds. Registers
+# and clock gates keep their flavour, since they load the clock tree.
+proc slower_flavour {cell} {
+  if {[regsub {_ASAP7_75t_SL$} $cell {_ASAP7_75t_L} slower]} {
+    return $slower
+  }
+  if {[regsub {_ASAP7_75t_L$} $cell {_ASAP7_75t_R} slower]} {
+    return $slower
+  }
+  return ""
+}
+
+proc setup_slack_of {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc hold_swaps {} {
+  set swaps 0
+  for {set round 0} {$round < 4} {incr round} {
+
+    # Paths are gone once a cell changes, so the cells are listed first
+    set cells [dict create]
+    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
+    foreach path_end $ends {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          set cell [get_cells -of_objects $pin]
+          dict set cells [get_full_name $cell] $cell
+        }
+      }
+    }
+    set end_count [llength $ends]
+    unset ends
+
+    set round_swaps 0
+    dict for {name cell} $cells {
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} [get_property $cell ref_name]]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set old [$inst getMaster]
+      set master [[ord::get_db] findMaster [slower_flavour [$old getName]]]
+      if {$master eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $master
+      if {[setup_slack_of $cell] < 0} {
+        $inst swapMaster $old
+        continue
+      }
+      incr round_swaps
+    }
+    puts "eco: hold round $round, $end_count endpoints under 0, $round_swaps swapped to a slower flavour"
+    incr swaps $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+
 # Setup is repaired by threshold swaps alone. Any other move needs new wires,
 # and detailed routing of a routed block of this size takes as long and as
 # much memory as the first routing: in run 13-full-pass a reroute for four
@@ -192,6 +268,7 @@ if {$mode eq "func"} {
   repair_timing -setup -sequence vt_swap -repair_tns 100
   unset_dont_touch $hold_buffers
 }
+puts "eco: [hold_swaps] hold swaps"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
 repair_timing -hold -hold_margin 0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_*]

@@ -47,8 +47,11 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+# Hold at FF lost 8 ps from here to the extracted wires in run 15-full-pass
+# (+9.1 to +1.1 ps), and a hold buffer after routing needs a whole-block
+# reroute, so the margin here is 15 ps
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_*]
 # A hold buffer is a weak driver: in run 13-full-pass one that hold repair had
 # put on a long net drove it at 336 ps of slew once routed, the worst pin of
