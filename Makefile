@@ -235,20 +235,33 @@ check-wire-ends:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff signoff-own signoff-own-eco
+.PHONY: signoff signoff-base signoff-eco signoff-own signoff-own-eco
 
 # From a clean checkout: synthesis to GDS of both revisions, the project's own
 # checks of what the sign-off command does not measure, the hand-off views,
 # then the sign-off command on each revision. Outside CI, since routing alone
-# takes hours.
-SIGNOFF_ECO := signoff run signoff/lcu_eco.toml
+# takes hours. The base revision is signed off before the ECO is built, so a
+# stop during the ECO's routing leaves the base revision's results.
+SIGNOFF_ECO   := signoff run signoff/lcu_eco.toml
+SIGNOFF_FLAGS ?=
 
-signoff: gds eco-gds
-	$(MAKE) --no-print-directory -k signoff-own signoff-own-eco views
-	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_BUILD)
+signoff:
 	@status=0; \
-	  $(SIGNOFF) --out $(BUILD_DIR)/signoff || status=1; \
-	  $(SIGNOFF_ECO) --out $(ECO_BUILD)/signoff || status=1; \
+	  $(MAKE) --no-print-directory signoff-base || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	  exit $$status
+
+signoff-base: gds
+	@status=0; \
+	  $(MAKE) --no-print-directory -k signoff-own views || status=1; \
+	  $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff || status=1; \
+	  exit $$status
+
+signoff-eco: eco-gds
+	@status=0; \
+	  $(MAKE) --no-print-directory -k signoff-own-eco || status=1; \
+	  $(MAKE) --no-print-directory views BUILD_DIR=$(ECO_BUILD) || status=1; \
+	  $(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff || status=1; \
 	  exit $$status
 
 signoff-own:

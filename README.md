@@ -123,7 +123,9 @@ and takes seconds.
                         # a reroute only where slew or hold repair added cells)
     make gds            # filler, final database, netlist, SPEF and SDC, and the GDS (ECO=0 skips the ECO stage)
     make views          # LEF, Liberty for SS, FF and TT, SDC by mode, SPEF and netlist, and their check
-    make signoff        # from a clean checkout: everything above, the own checks and signoff run (not yet run through)
+    make signoff        # from a clean checkout: both revisions to GDS, own checks, views and signoff run
+                        # (signoff-base signs off the base revision before signoff-eco builds the ECO;
+                        # SIGNOFF_FLAGS=--record adds the record)
     make model          # the Murphi models (outside CI, a few minutes)
     make eco-rtl        # the ECO revision's RTL: rtl/ copied to build/eco and eco/*.patch applied
     make rtl-equiv      # the RTL against the synthesised netlist (and rtl-equiv-bad, its failing case)
