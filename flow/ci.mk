@@ -6,14 +6,19 @@ CI_DIR ?= build/ci
 
 .PHONY: ci ci-function ci-flow
 
-# The bench checks need only the sources, so they run beside synthesis and
-# placement. Each step leaves its status in CI_DIR, and the summary counts them.
+# The bench checks and the mutant proofs need only the sources, so they run
+# beside synthesis and placement. Each step leaves its status in CI_DIR, and
+# the summary counts them.
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@( $(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status ) &
+	@( $(MAKE) --no-print-directory equiv-mutants equiv-mutants-bad EQUIV_DIR=$(CI_DIR)/equiv \
+	     > $(CI_DIR)/mutant-proofs.log 2>&1; echo $$? > $(CI_DIR)/mutant-proofs.status ) &
 	@$(MAKE) --no-print-directory -k ci-flow; true
-	@while [ ! -f $(CI_DIR)/function.status ]; do sleep 5; done
+	@while [ ! -f $(CI_DIR)/function.status ] || [ ! -f $(CI_DIR)/mutant-proofs.status ]; do sleep 5; done
+	@echo "== mutant-proofs"
+	@tail -15 $(CI_DIR)/mutant-proofs.log
 	@tail -40 $(CI_DIR)/function.log
 	@$(PYTHON) scripts/ci_summary.py $(CI_DIR)
 
@@ -36,4 +41,3 @@ ci-flow:
 	$(call ci_step,floorplan-bad,$(MAKE) --no-print-directory check-floorplan-bad)
 	$(call ci_step,views-bad,$(MAKE) --no-print-directory check-views-bad)
 	$(call ci_step,wire-ends,$(MAKE) --no-print-directory check-wire-ends)
-	$(call ci_step,mutant-proofs,$(MAKE) --no-print-directory equiv-mutants equiv-mutants-bad)

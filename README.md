@@ -75,19 +75,20 @@ The table gives the targets against the latest measured figures. Each figure nam
 | Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 | function checks of this commit | met |
 | Testbench against the reference model | zero mismatches | zero, 12 runs in each revision | function checks of this commit | met |
 | Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 10-release-rules, function checks | met |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0%; survivor 94 proved equal, survivor 25 open | 10-release-rules, function checks | met |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0%; both survivors proved equal (94, 25) | 10-release-rules, function checks | met |
 | Size | about 47,000 cells (estimate), ceiling 94,000 | 88,378 synthesised with the macros and the ECO hooks; ECO revision 88,387 (edited netlist) | 15-full-pass | met ceiling |
 | ECO revision: device store, compare to release at L2 | | 7 cycles isolated, 40 in the base revision (model, matched cycle by cycle by the bench) | function checks of this commit | met |
 
 Closed: specification, reference model, Murphi models, full-size RTL with the release and send rules, testbench
 with zero mismatches, directed runs for the restore worst case (66 cycles) and for store credits withheld over
-more than 128 bundles, coverage and mutants, constraints by mode, synthesis, scan, floorplan and frozen outline,
+more than 128 bundles, coverage and mutants with proofs of both survivors (survivor 25, whose reset clear of
+filter counter 0x1a8 lands on counter 0x0a8, is proved equal at the load queue's outputs by sequential
+equivalence in ABC, with the controller proved not to pop in the cycle after reset; both copies start from
+the zero state and have the read-return clock gates taken out), constraints by mode, synthesis, scan, floorplan and frozen outline,
 placement, clock tree, global and detailed routing of the frozen RTL, timing and slew on extracted wires
 (runs 13 and 15), GDS, and the ECO revision at RTL level with its netlist and proof path (the edited netlist against
 the patched RTL and the placed ECO trial). Open: F4; hold at the input ports (above); the whole
-sign-off run of the base revision's final database and its record (`runs/signoff.csv`); the netlist ECO on a routed database and its sign-off; mutant 25, which no run can tell apart (it sends the reset clear of filter counter 424 to counter 168, and
-every counter is rewritten in the first cycle after reset, while the store lanes are empty) and whose proof did
-not close; and the rtl check, which was killed for memory at 43 GB
+sign-off run of the base revision's final database and its record (`runs/signoff.csv`); the netlist ECO on a routed database and its sign-off; and the rtl check, which was killed for memory at 43 GB
 and for which `make rtl-equiv` (the RTL against the synthesised netlist, beside the command's passing equiv
 check) stands in. The open sign-off items stand in `signoff/pending`. The layout figures are those of run
 15-full-pass, made by the flow of commit 9de9f37; the function figures are those of this commit's checks.
@@ -109,10 +110,10 @@ It runs `signoff run signoff/lcu.toml --only lock,design,bench,coverage,mutants`
 failing case, synthesis, the flow through global placement with its gate (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies), the floorplan check, `signoff run --early` on the placed
 database, the scan-chain check, the failing cases of the floorplan and view checks, and the proofs of the
-surviving mutants with their failing case. Its last line counts the
-steps that passed and failed. A trial from a fresh clone of commit e0f5bff with an empty HOME passed all
-eight steps in 34 minutes on this machine, against an aim of 20; the ninth step, the mutant proofs, came later
-and takes seconds.
+surviving mutants with their failing cases. The function checks and the mutant proofs run beside synthesis and
+placement. Its last line counts the steps that passed and failed. A trial from a fresh clone of commit e0f5bff
+with an empty HOME passed all eight steps in 34 minutes on this machine, against an aim of 20; the mutant proofs
+came later and take about 7 minutes on their own (not yet timed inside a CI trial).
 
 ## Build
 
