@@ -1,0 +1,76 @@
+Run 16: full pass with the port budgets read on parasitics
+==========================================================
+
+The frozen RTL (commit 4bb2fe8, with the nets that the functional ECO taps kept) went from an empty build folder
+through the flow of commit 589ab88, every stage at eight threads and detailed routing at eleven. Against run 15
+the stages after the clock tree read the SDC again once parasitics exist, so that the port budgets count from
+the register that sign-off takes as reference, global route repairs hold to 15 ps instead of 10 ps, and the ECO
+stage tries slower threshold flavours on hold paths before it would need a hold buffer.
+
+Synthesis gave the same netlist as run 15 (88,378 cells, 13 minutes) and placement the same figures. The clock
+tree stage, which now reads the SDC again on its placement parasitics, came within 1.1 ps of run 15's hold.
+
+Stages before routing
+---------------------
+
+.. list-table:: Setup at SS (ideal clocks at placement), hold at SS and FF, size
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS / TNS
+     - Hold SS / FF
+     - Cells, utilisation, SLVT
+     - Run 15
+   * - placement
+     - 49 min
+     - -2.5 ps / -5.0 ps
+     - +7.5 / 0 ps (ideal)
+     - 103,578, 53.6%, 6.8%
+     - the same
+   * - clock tree
+     - 19 min
+     - -2.2 ps / -2.8 ps
+     - +17.0 / +8.7 ps
+     - 111,526, 57.0%, 6.5%
+     - -2.2 / -2.8 ps, +18.1 / +8.6 ps
+   * - global route, before repair
+     - 
+     - -53.8 ps / -6.11 ns
+     - -10.8 / -36.4 ps (3,057 endpoints)
+     - 
+     - -53.6 ps, -15.3 / -27.3 ps
+   * - global route, repaired
+     - 60 min
+     - +0.3 ps / 0
+     - +17.5 / +11.8 ps
+     - 114,320, 58.0%, 6.5%
+     - -1.6 ps, +23.4 / +9.1 ps
+   * - shift-mode hold
+     - 4 min
+     - 
+     - -56.1 / -40.4 to +34.4 / +14.4 ps (3 buffers)
+     - 114,323
+     - 6 buffers
+
+With the budgets of sign-off, global route found hold missed at 3,057 endpoints, nearly all inputs into the
+ingress registers, and repair added 2,783 hold buffers (run 15: about 800 cells in all at this stage). The
+worst path before repair:
+
+.. code-block:: text
+
+   216.99  216.99   clock network delay (propagated)
+     0.00  216.99 v input external delay
+     1.48  218.47 v lead_rb_data[405] (in)
+    41.66  260.13 v hold39199/Y (HB4xp67_ASAP7_75t_R)
+    12.42  272.55 v input36519/Y (BUFx2_ASAP7_75t_L)
+     0.14  272.68 v u_ingress.g_ingress[3].lead_slice[21]_reg/D (SDFHx1_ASAP7_75t_L)
+   295.91  295.91   clock network delay (propagated)
+     8.00  303.91   clock uncertainty
+     5.20  309.11   library hold time
+                    -36.43   slack (VIOLATED)
+
+At FF the global-route estimate clocks the ingress registers 79 ps after the reference register. In run 15's
+extraction the same two were 27 ps apart (184.5 and 211.2 ps at sign-off), so the estimate of the gated
+branches' clock wires is heavier than the extraction, and this repair is likely more than the routed block
+needs. Global route left no overflow (41.7% of the capacity used), and the stall loop keeps 108.8 ps.
