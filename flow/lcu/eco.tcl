@@ -205,30 +205,52 @@ proc setup_slack_of {cell} {
   return $worst
 }
 
-proc hold_swaps {} {
-  set swaps 0
-  for {set round 0} {$round < 4} {incr round} {
+proc faster_flavour {cell} {
+  if {[regsub {_ASAP7_75t_R$} $cell {_ASAP7_75t_L} faster]} {
+    return $faster
+  }
+  if {[regsub {_ASAP7_75t_L$} $cell {_ASAP7_75t_SL} faster]} {
+    return $faster
+  }
+  return ""
+}
 
-    # Paths are gone once a cell changes, so the cells are listed first
-    set cells [dict create]
-    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
-    foreach path_end $ends {
-      foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-          set cell [get_cells -of_objects $pin]
+proc hold_slack_of {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Combinational cells on the worst path of each endpoint under 0 ps. Paths
+# are gone once a cell changes, so the cells are listed first.
+proc path_cells {delay} {
+  set cells [dict create]
+  set ends [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
+  foreach path_end $ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} [get_property $cell ref_name]]} {
           dict set cells [get_full_name $cell] $cell
         }
       }
     }
-    set end_count [llength $ends]
-    unset ends
+  }
+  return [list [llength $ends] $cells]
+}
 
+proc hold_swaps {} {
+  set swaps 0
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [path_cells min] end_count cells
     set round_swaps 0
     dict for {name cell} $cells {
-      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} [get_property $cell ref_name]]} {
-        continue
-      }
       set inst [sta::sta_to_db_inst $cell]
       set old [$inst getMaster]
       set master [[ord::get_db] findMaster [slower_flavour [$old getName]]]
@@ -251,6 +273,40 @@ proc hold_swaps {} {
   return $swaps
 }
 
+# The resizer's threshold-swap sequence also sized up two cells in run
+# 16-full-pass and swapped the pins of a third, which the routed wires do not
+# follow. Setup swaps are therefore made here: each combinational cell on a
+# failing path takes the next faster flavour, kept only where its setup slack
+# improves and its hold slack stays positive.
+proc setup_swaps {} {
+  set swaps 0
+  for {set round 0} {$round < 8} {incr round} {
+    lassign [path_cells max] end_count cells
+    set round_swaps 0
+    dict for {name cell} $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      set old [$inst getMaster]
+      set master [[ord::get_db] findMaster [faster_flavour [$old getName]]]
+      if {$master eq "NULL"} {
+        continue
+      }
+      set before [setup_slack_of $cell]
+      $inst swapMaster $master
+      if {[setup_slack_of $cell] <= $before || [hold_slack_of $cell] < 0} {
+        $inst swapMaster $old
+        continue
+      }
+      incr round_swaps
+    }
+    puts "eco: setup round $round, $end_count endpoints under 0, $round_swaps swapped to a faster flavour"
+    incr swaps $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+
 # Setup is repaired by threshold swaps alone. Any other move needs new wires,
 # and detailed routing of a routed block of this size takes as long and as
 # much memory as the first routing: in run 13-full-pass a reroute for four
@@ -265,7 +321,7 @@ stall_reserve 1
 set hold_buffers [get_cells -quiet -filter "ref_name =~ HB*"]
 if {$mode eq "func"} {
   set_dont_touch $hold_buffers
-  repair_timing -setup -sequence vt_swap -repair_tns 100
+  puts "eco: [setup_swaps] setup swaps"
   unset_dont_touch $hold_buffers
 }
 puts "eco: [hold_swaps] hold swaps"
