@@ -74,3 +74,55 @@ At FF the global-route estimate clocks the ingress registers 79 ps after the ref
 extraction the same two were 27 ps apart (184.5 and 211.2 ps at sign-off), so the estimate of the gated
 branches' clock wires is heavier than the extraction, and this repair is likely more than the routed block
 needs. Global route left no overflow (41.7% of the capacity used), and the stall loop keeps 108.8 ps.
+
+Detailed route
+--------------
+
+Detailed routing at eleven threads converged to no violation after seven passes in 3 h 03 min, with a peak of
+38.1 GB (30,065, 4,386, 3,195, 64, 13, 13, 0; run 15: 29,783, 4,219, 3,112, 36, 6, 6, 0), and found no antenna
+violation. The 2,783 more hold buffers cost about 16 minutes of routing against run 15.
+
+ECO stage
+---------
+
+On extracted wires the routed database met hold in the functional mode at both corners (+6.3 ps at SS,
++3.7 ps at FF, with sign-off's port budgets), and missed setup by 20.9 ps at 18 endpoints (TNS -0.10 ns), all
+from the skid FIFO's ``side`` register into the load queue's order fields:
+
+.. code-block:: text
+
+                 32.22    2.10  355.41 ^ u_ingress.side[21]_reg/CLK (SDFHx1_ASAP7_75t_SL)
+    12   10.73  121.65   99.87  455.27 ^ u_ingress.side[21]_reg/QN (SDFHx1_ASAP7_75t_SL)
+     ...
+     1   17.95  196.04   88.45  864.39 ^ _088001_/Y (OR4x1_ASAP7_75t_SL)
+     ...
+                 21.28    0.12 1469.65 ^ u_ldq.second_at_order_reg/D (SDFHx1_ASAP7_75t_L)
+                                -20.86   slack (VIOLATED)
+
+The first ECO stage stopped with an error: the resizer's threshold-swap sequence also sized up two cells
+(``_087935_`` and ``u_ingress.side[21]_reg``) and swapped the pins of a third, and the stage refuses any change
+that the routed wires do not follow. The stage now makes its own swaps (commit aa286da): each combinational
+cell on a failing path takes the next faster flavour where its setup slack improves and its hold slack stays
+positive. 98 such swaps in two rounds and one SLVT swap for slew closed the functional mode with no wire moved.
+
+.. list-table:: Run 16, extracted wires, functional mode
+   :header-rows: 1
+
+   * - Figure
+     - Routed database
+     - After the functional swaps
+   * - setup WNS / TNS at SS
+     - -20.9 ps / -0.10 ns (18 endpoints)
+     - +2.2 ps / 0
+   * - hold WNS at SS / FF
+     - +6.3 / +3.7 ps
+     - +6.3 / +3.7 ps
+   * - stall loop slack (60 ps kept)
+     - 112.8 ps
+     - 112.8 ps
+   * - pins over 240 ps of slew
+     - 1
+     - 0
+   * - cells, utilisation, SLVT
+     - 114,323, 58.0%, 6.5%
+     - 114,323, 58.0%, 6.5%
