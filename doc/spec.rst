@@ -1313,35 +1313,35 @@ stays below the specification's ceiling of 94,000 cells. The difference from the
 16.5 Timing and Size Results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the figures of the latest runs against their limits. Both took the frozen RTL through
-routing, extraction and the ECO stage, with the wire model calibrated against run 11's extraction (run
-12-wire-calibration). Run 15-full-pass adds the nets that the functional ECO taps, kept through synthesis, and
-the clock and ECO-stage changes that run 13 led to; its final database is the base revision's. The sign-off
-command's slack, electrical, drc and lvs checks pass on run 13's final database. The register files are timed
-by their typical-only view with a 10% derate, so every figure is an estimate.
+The table gives the figures of the latest runs against their limits. Both took the frozen RTL, with the nets
+that the functional ECO taps kept through synthesis, through routing, extraction and the ECO stage, with the
+wire model calibrated against run 11's extraction (run 12-wire-calibration). Run 16-full-pass reads the SDC
+again once parasitics exist, so that its port budgets are sign-off's, and repairs hold to 15 ps at global
+route; its final database is the base revision's. The register files are timed by their typical-only view
+with a 10% derate, so every figure is an estimate.
 
 ========================  ==================  ======================================  =================================
-Figure                    Limit               Run 13-full-pass, extracted             Run 15-full-pass, extracted
+Figure                    Limit               Run 15-full-pass, extracted             Run 16-full-pass, extracted
 ========================  ==================  ======================================  =================================
-cells with the macros     94,000              88,488 (synthesis), 114,074             88,378 (synthesis), 112,356
-SLVT share                35%                 8.9%                                    6.7%
+cells with the macros     94,000              88,378 (synthesis), 112,356             88,378 (synthesis), 114,323
+SLVT share                35%                 6.7%                                    6.5%
 core                      aspect 1.6          136.512 um x 218.160 um (1.598)         136.512 um x 218.160 um (1.598)
-utilization               46% at floorplan    46.1%, 57.8% routed                     46.1%, 57.3% routed
-setup WNS at SS           0 ps                +0.01 ps (-18.0 before ECO stage)       +0.3 ps (-74.8 before ECO stage)
-setup TNS at SS           0 ns                0 ns (-0.505 ns before)                 0 ns (-12.4 ns before)
-stall loop slack at SS    60 ps               89.9 ps (79.7 at global route)          93.7 ps (112.8 at global route)
-hold WNS at SS and FF     0 ps                +13.2 ps, +4.2 ps in func;              +9.5 ps, +1.1 ps in func;
-                                              +13.2 ps, +7.3 ps in shift              +19.2 ps, +8.3 ps in shift
-pins over 250 ps slew     0                   0 (7 before ECO stage)                  0 (4 before ECO stage)
+utilization               46% at floorplan    46.1%, 57.3% routed                     46.1%, 58.0% routed
+setup WNS at SS           0 ps                +0.3 ps (-74.8 before ECO stage)        +2.2 ps (-20.9 before ECO stage)
+setup TNS at SS           0 ns                0 ns (-12.4 ns before)                  0 ns (-0.10 ns before)
+stall loop slack at SS    60 ps               93.7 ps (112.8 at global route)         112.8 ps (108.8 at global route)
+hold WNS at SS and FF     0 ps                +9.5 ps, +1.1 ps in func;               +6.3 ps, +3.7 ps in func;
+                                              +19.2 ps, +8.3 ps in shift              +19.0 ps, +10.8 ps in shift
+pins over 250 ps slew     0                   0 (4 before ECO stage)                  0 (1 before ECO stage)
 routing violations        0                   0                                       0
 ========================  ==================  ======================================  =================================
 
-On run 13's extracted wires the worst setup paths ran from the log's bank counter into its unread and live bits
-and from the L2 read id into the outstanding-id table. On run 15's they all start at the L2 read id, through a
-hold buffer that the shift-mode hold stage added after global route, which times only the shift mode. In both
-runs the ECO stage closed setup by threshold swaps (37 and 68) and the slew pins by SLVT swaps of their drivers,
-without moving a wire. Run 11-full-pass, of the RTL before the freeze, missed setup by 52.7 ps on extracted
-wires with the platform's wire model.
+Run 15's hold figures rest on port budgets counted from a register that the routed tree clocks late, and
+sign-off found hold missed by 8.7 ps at FF on its database; run 16's are counted as sign-off counts them. On
+run 15's extracted wires the worst setup paths started at the L2 read id, through a hold buffer that the
+shift-mode hold stage added after global route. On run 16's they run from the skid FIFO's side register into
+the load queue's order fields. In both runs the ECO stage closed setup by threshold swaps (68 and 98) and the
+slew pins by SLVT swaps of their drivers, without moving a wire.
 
 17 Performance and Verification
 -------------------------------

@@ -126,3 +126,61 @@ positive. 98 such swaps in two rounds and one SLVT swap for slew closed the func
    * - cells, utilisation, SLVT
      - 114,323, 58.0%, 6.5%
      - 114,323, 58.0%, 6.5%
+
+The shift-mode sessions of the ECO stage found hold met (+19.0 ps at SS, +10.8 ps at FF) and made no swap. The
+finish stage's extraction gave the same figures as the ECO stage's.
+
+Sign-off command on the final database
+--------------------------------------
+
+The whole sign-off run (``signoff run signoff/lcu.toml --record -j 15``) ran on the final database of this
+run from commit 1c2cb94. It was alone on the machine until well after the rtl check had ended; the project's
+own floorplan and scan checks ran beside its last checks.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 131 s
+   PASS  equiv        6 of 6 items passed, 263 s
+   OPEN  rtl          0 of 1 items passed, 377 s
+           error run: read_slang: yosys exited with -9: no output; ...
+   PASS  lvs          7 of 7 items passed, 825 s
+   PASS  gatesim      24 of 24 items passed, 948 s
+   PASS  drc          3 of 3 items passed, 1241 s
+   PASS  electrical   19 of 19 items passed, 1257 s
+   FAIL  slack        36 of 37 items passed, 1262 s
+           fail pending/*: nothing fails under the pending row lcu:slack: remove the row
+   PASS  ir           2 of 2 items passed, 1659 s
+   PASS  mutants      2 of 2 items passed, 1769 s
+   PASS  routing      6 of 6 items passed, 2598 s
+
+Timing at sign-off, worst slack of each scene:
+
+.. list-table:: Sign-off slack of run 16's final database
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - func
+     - +2.2 / +156.2 / +234.3 ps
+     - +6.5 / +5.9 / +3.7 ps
+   * - shift
+     - +974.3 / +1041.0 / +1076.5 ps
+     - +6.5 / +5.9 / +3.7 ps
+
+Every item that judges the design passed. The slack check failed on one item only: the pending row that listed
+run 15's hold miss was still in place, and the command fails a row under which nothing fails. The row is now
+removed. The rtl check's Yosys was killed by the kernel for memory at 13.4 GB while the command ran its other
+checks beside it on the 15 cores; the check stays a 'tool:' row, and ``make rtl-equiv`` stands in. The mutants
+check's own proof of the survivors was killed for memory the same way; the project's proofs of both survivors
+(``make equiv-mutants``) pass. Static IR drop is 0.78% on VDD and 0.60% on VSS (an estimate, since register-file
+power comes from Liberty).
+
+Own checks on the final database: floorplan 17 of 17; scan-chain check (16 chains, 939 or 940 flops, and 212 on
+``ring_clk``) and shift simulation through all 16 chains (284 s) pass. On the synthesised netlist
+``make rtl-equiv`` passes (630 s) and its one-gate case fails, the four-state reset check passes and its failing
+case fails, and ``make eco-rtl-equiv`` and its failing case behave alike.
+
+``make views`` on the final database built the LEF abstract, the netlist, Liberty for SS, FF and TT (each corner
+in a session of its own), the SDC of both modes and the SPEF, and its check passed all ten views, in 9 minutes
+at 2.1 GB.

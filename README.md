@@ -9,9 +9,9 @@ state back to them. A second mismatch within one checkpoint interval raises the 
 flat ASAP7 design at 850 MHz (SS, 0.63 V, 100 C) with nine register files, hardened once and placed four times on
 the die.
 
-<img src="runs/15-full-pass/layout.png" alt="routed lcu" width="240">
+<img src="runs/16-full-pass/layout.png" alt="routed lcu" width="240">
 
-*Routed block of the frozen RTL, run 15-full-pass: flops light blue, other cells dark blue, register files grey,
+*Routed block of the frozen RTL, run 16-full-pass: flops light blue, other cells dark blue, register files grey,
 the M7 band kept for the top level green.*
 
 ## Status
@@ -28,25 +28,22 @@ load's data reaches the committed state (review rows K1 to K3). The rule therefo
 specification and the RTL until that interface question is answered (run 14-committed-loads, review record
 rows F4, S4 and section 7).
 
-The frozen RTL went from synthesis to a routed GDS in run 15-full-pass (flow of commit 9de9f37, eight threads,
-detailed routing at eleven), with the nets that the functional ECO taps kept through synthesis. Detailed
-routing converged with no violation. On extracted wires setup missed by 74.8 ps, all on input paths from
-`l2_rd_id` through a hold buffer that the shift-mode hold stage had added; the ECO stage's 68 threshold swaps
-closed it to +0.3 ps with no wire moved, and one SLVT swap cleared the 4 slew pins. Hold is met in both modes,
-the stall loop keeps 93.7 ps for the ECO term, and the floorplan, scan-chain and scan-shift checks pass. The
-sign-off command ran on this database with every check but rtl and mutants (not recorded, since it was not a
-whole run): all pass, drc and lvs included, but slack, which finds hold missed by 8.7 ps at FF on 138 input
-endpoints (4 at SS, -5.1 ps) in both modes. The flow had read the SDC before any parasitics, so its port
-budgets counted from a late register and showed that hold met; the ECO stage now reads it again on extracted
-wires and sees the miss as sign-off does. The clock, global-route and shift-mode hold stages now do the same,
-so that hold is repaired before routing; the next pass from the clock tree on is to show it. Register-file timing rests on the kit's typical-only view, so
-every timing figure is an estimate.
+The frozen RTL went from an empty build folder to a routed GDS in run 16-full-pass (flow of commit aa286da,
+eight threads, detailed routing at eleven), with the nets that the functional ECO taps kept through synthesis.
+Every stage after the clock tree now reads the SDC again once parasitics exist, so the port budgets are counted
+as sign-off counts them, and global route repaired 3,057 input hold misses with 2,783 hold buffers. Detailed
+routing converged with no violation in 3 h 03 min. On extracted wires hold is met in both modes (+3.7 ps at
+FF), and the ECO stage's 99 threshold swaps took setup from -20.9 ps to +2.2 ps with no wire moved; the stall
+loop keeps 112.8 ps for the ECO term. The whole sign-off run on this database (recorded in `runs/signoff.csv`)
+passed every check that judged the design, slack, drc and lvs included. It did not end in SIGNOFF PASS: the
+slack check failed only because the pending row for the hold miss of run 15 was still listed, and the rtl
+check's Yosys was killed for memory while the command ran other checks beside it (a 'tool:' row; `make
+rtl-equiv` stands in). The floorplan (17 of 17), scan-chain and scan-shift checks pass on the final database.
+Register-file timing rests on the kit's typical-only view, so every timing figure is an estimate.
 
-Run 13-full-pass, the same RTL without the ECO hooks, found the faults that run 15 no longer has: the ECO
-stage's resizer dropped the wires of 106 nets on swapped cells, its extraction dropped the router's 190,272
-patches before the database was saved, and the GDS stream cut five short wire ends. With the fixes, the sign-off
-command passed slack, electrical, drc, lvs, power, IR drop, equivalence, crossings and gate-level simulation on
-run 13's database, in a run that was not recorded because no single commit's flow made that database.
+Run 15-full-pass, of the flow before the budget fix, missed hold at sign-off by 8.7 ps at FF on 138 input
+endpoints, and run 13-full-pass found the faults of the ECO stage and the GDS stream that later runs no longer
+have (dropped wires of swapped cells, dropped router patches, cut wire ends).
 
 The ECO revision (requirement 7: a device store that compares clean closes the checkpoint at once) is specified
 (specification section 14), modelled, and written as an RTL patch in `eco/` that `make eco-rtl` applies to a
@@ -59,14 +56,14 @@ The table gives the targets against the latest measured figures. Each figure nam
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | met at every corner and mode; +0.3 ps in the flow's extraction after the ECO stage (-74.8 ps before it) | 15-full-pass, sign-off run without record | met, not signed off |
-| Stall loop margin kept for the ECO | >= 60 ps | 93.7 ps extracted | 15-full-pass | met (flow extraction) |
-| Hold at SS and FF, both modes | slack >= 0 | -8.7 ps at FF (138 endpoints), -5.1 ps at SS (4), -4.5 ps at TT (3), in both modes, all inputs into ingress registers | 15-full-pass, sign-off run without record | open |
-| Slew | <= 250 ps | electrical check passes; none over 240 ps after one SLVT swap (4 before) | 15-full-pass, sign-off run without record | met, not signed off |
-| Routing on M1 to M7, no violation | 0 | 0 after seven router passes; DRC 3 of 3 and LVS 7 of 7 | 15-full-pass, sign-off run without record | met, not signed off |
-| Global route overflow | 0 | 0 (41.7% of the capacity used) | 15-full-pass | met |
-| SLVT share of cells | <= 35% | 6.7% routed | 15-full-pass | met |
-| Static IR drop per rail | <= 3% | 0.84% (estimate: register-file power from Liberty; previous RTL); the ir check passes on run 15 | 11-full-pass, sign-off; 15-full-pass, sign-off run without record | met |
+| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +2.2 ps at SS, +156 ps at TT, +234 ps at FF (-20.9 ps before the ECO stage's threshold swaps) | 16-full-pass, whole sign-off run | met, not signed off |
+| Stall loop margin kept for the ECO | >= 60 ps | 112.8 ps extracted | 16-full-pass | met (flow extraction) |
+| Hold at SS and FF, both modes | slack >= 0 | +6.5 ps at SS, +3.7 ps at FF, +5.9 ps at TT, in both modes | 16-full-pass, whole sign-off run | met, not signed off |
+| Slew | <= 250 ps | electrical check passes; none over 240 ps after one SLVT swap (1 before) | 16-full-pass, whole sign-off run | met, not signed off |
+| Routing on M1 to M7, no violation | 0 | 0 after seven router passes; DRC 3 of 3 and LVS 7 of 7 | 16-full-pass, whole sign-off run | met, not signed off |
+| Global route overflow | 0 | 0 (41.7% of the capacity used) | 16-full-pass | met |
+| SLVT share of cells | <= 35% | 6.5% routed | 16-full-pass | met |
+| Static IR drop per rail | <= 3% | 0.78% VDD, 0.60% VSS (estimate: register-file power from Liberty) | 16-full-pass, whole sign-off run | met |
 | Die area | <= 31,333 um² | 31,332.3 um² | 10-release-rules | met |
 | Outline north-south / east-west | 1.6 | 1.598 (136.512 x 218.160 um core) | 10-release-rules | met |
 | Starting utilisation | 46% | 46.1% | 10-release-rules | met |
@@ -76,7 +73,7 @@ The table gives the targets against the latest measured figures. Each figure nam
 | Testbench against the reference model | zero mismatches | zero, 12 runs in each revision | function checks of this commit | met |
 | Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 10-release-rules, function checks | met |
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0%; both survivors proved equal (94, 25) | 10-release-rules, function checks | met |
-| Size | about 47,000 cells (estimate), ceiling 94,000 | 88,378 synthesised with the macros and the ECO hooks; ECO revision 88,387 (edited netlist) | 15-full-pass | met ceiling |
+| Size | about 47,000 cells (estimate), ceiling 94,000 | 88,378 synthesised with the macros and the ECO hooks (114,323 placed cells routed); ECO revision 88,387 (edited netlist) | 16-full-pass | met ceiling |
 | ECO revision: device store, compare to release at L2 | | 7 cycles isolated, 40 in the base revision (model, matched cycle by cycle by the bench) | function checks of this commit | met |
 
 Closed: specification, reference model, Murphi models, full-size RTL with the release and send rules, testbench
@@ -85,13 +82,18 @@ more than 128 bundles, coverage and mutants with proofs of both survivors (survi
 filter counter 0x1a8 lands on counter 0x0a8, is proved equal at the load queue's outputs by sequential
 equivalence in ABC, with the controller proved not to pop in the cycle after reset; both copies start from
 the zero state and have the read-return clock gates taken out), constraints by mode, synthesis, scan, floorplan and frozen outline,
-placement, clock tree, global and detailed routing of the frozen RTL, timing and slew on extracted wires
-(runs 13 and 15), GDS, and the ECO revision at RTL level with its netlist and proof path (the edited netlist against
-the patched RTL and the placed ECO trial). Open: F4; hold at the input ports (above); the whole
-sign-off run of the base revision's final database and its record (`runs/signoff.csv`); the netlist ECO on a routed database and its sign-off; and the rtl check, which was killed for memory at 43 GB
-and for which `make rtl-equiv` (the RTL against the synthesised netlist, beside the command's passing equiv
-check) stands in. The open sign-off items stand in `signoff/pending`. The layout figures are those of run
-15-full-pass, made by the flow of commit 9de9f37; the function figures are those of this commit's checks.
+placement, clock tree, global and detailed routing of the frozen RTL, setup, hold and slew at sign-off (run 16),
+GDS with DRC and LVS, IR drop, the base revision's hand-off views (`make views` on run 16: ten views built and
+checked in 9 minutes), and the ECO revision at RTL level with its netlist and proof path (the edited
+netlist against the patched RTL and the placed ECO trial). Open: F4; a sign-off run that ends in SIGNOFF PASS,
+which needs the stale pending row removed (done after run 16's record) and the rtl check, killed for memory in
+every whole run so far and listed as a 'tool:' row, for which `make rtl-equiv` (the RTL against the synthesised
+netlist, beside the command's passing equiv check) stands in; the netlist ECO on the routed database, its
+sign-off and its hand-off views; release 1.0; and `make signoff` through from a clean checkout in one
+command, which takes longer than one working session here (run 16 alone took about six hours from an empty
+build folder to the GDS). The open
+sign-off items stand in `signoff/pending`. The layout figures are those of run 16-full-pass, made by the flow of
+commit aa286da; the function figures are those of this commit's checks.
 
 ## Tools
 
