@@ -152,6 +152,16 @@ own floorplan and scan checks ran beside its last checks.
    PASS  ir           2 of 2 items passed, 1659 s
    PASS  mutants      2 of 2 items passed, 1769 s
    PASS  routing      6 of 6 items passed, 2598 s
+   PASS  exceptions   3 of 3 items passed, 4169 s
+   PASS  constrained  19 of 19 items passed, 4169 s
+   FAIL  clocks       14 of 16 items passed, 4169 s
+           fail slew/func/TT: 65.388 ps (at most 60), u_ingress.g_entry[0].g_group[3].slice[102]_reg/CLK; 8 of 14298 pins over
+           fail slew/shift/TT: 65.388 ps (at most 60), ...
+   PASS  sdc          21 of 21 items passed, 4172 s
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row lcu:record: remove the row
+           note: 16 figures were written to runs/signoff.csv, not compared
 
 Timing at sign-off, worst slack of each scene:
 
@@ -168,9 +178,14 @@ Timing at sign-off, worst slack of each scene:
      - +974.3 / +1041.0 / +1076.5 ps
      - +6.5 / +5.9 / +3.7 ps
 
-Every item that judges the design passed. The slack check failed on one item only: the pending row that listed
+The run took 70 minutes and wrote its figures to ``runs/signoff.csv``. Every item that judges the design passed
+but one: the clock slew at TT is 65.4 ps against a limit of 60 ps at 8 of 14,298 clock pins, all on the leaf net
+that ``clkbuf_4_5__f_u_ingress.g_entry[0].g_group[3].entry_clk`` (BUFx12f_ASAP7_75t_L, 15 sinks) drives behind an
+ingress clock gate. No flow stage looks at clock slew at TT, and the tree was built to the data nets' slew
+margin. The fix planned is an SLVT flavour for such leaf drivers in the ECO stage, which keeps the footprint and
+every wire, with the timing read again; it is not yet made. The slack check failed on one item only: the pending row that listed
 run 15's hold miss was still in place, and the command fails a row under which nothing fails. The row is now
-removed. The rtl check's Yosys was killed by the kernel for memory at 13.4 GB while the command ran its other
+removed, as is the row that waited for the first record. The rtl check's Yosys was killed by the kernel for memory at 13.4 GB while the command ran its other
 checks beside it on the 15 cores; the check stays a 'tool:' row, and ``make rtl-equiv`` stands in. The mutants
 check's own proof of the survivors was killed for memory the same way; the project's proofs of both survivors
 (``make equiv-mutants``) pass. Static IR drop is 0.78% on VDD and 0.60% on VSS (an estimate, since register-file

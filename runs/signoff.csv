@@ -1,0 +1,17 @@
+name,figure,value
+lcu,bench_bundles_per_kcycle,1000
+lcu,bench_restore_cycles,53
+lcu,bench_stall_latency_cycles,4
+lcu,cell_area_um2,14673.7
+lcu,core_area_um2,29781.5
+lcu,die_area_um2,31332.3
+lcu,excepted_endpoints,508
+lcu,exceptions,14
+lcu,hold_slack_ns,0.003719
+lcu,max_delays_ns,1.176
+lcu,period_ns,1.176
+lcu,power_mw,95.4345
+lcu,setup_slack_ns,0.002212
+lcu,synth_cells,88369
+lcu,timed_endpoints,61032
+lcu,wire_length_um,807401

@@ -34,11 +34,14 @@ Every stage after the clock tree now reads the SDC again once parasitics exist, 
 as sign-off counts them, and global route repaired 3,057 input hold misses with 2,783 hold buffers. Detailed
 routing converged with no violation in 3 h 03 min. On extracted wires hold is met in both modes (+3.7 ps at
 FF), and the ECO stage's 99 threshold swaps took setup from -20.9 ps to +2.2 ps with no wire moved; the stall
-loop keeps 112.8 ps for the ECO term. The whole sign-off run on this database (recorded in `runs/signoff.csv`)
-passed every check that judged the design, slack, drc and lvs included. It did not end in SIGNOFF PASS: the
-slack check failed only because the pending row for the hold miss of run 15 was still listed, and the rtl
-check's Yosys was killed for memory while the command ran other checks beside it (a 'tool:' row; `make
-rtl-equiv` stands in). The floorplan (17 of 17), scan-chain and scan-shift checks pass on the final database.
+loop keeps 112.8 ps for the ECO term. The whole sign-off run on this database (70 minutes, recorded in
+`runs/signoff.csv`) passed slack, drc, lvs, electrical, IR drop, routing, equivalence, gate-level simulation,
+crossings, constraints and goals, and did not end in SIGNOFF PASS. The clocks check found the clock slew at TT
+65.4 ps against 60 ps at 8 of 14,298 clock pins, all on one leaf net behind an ingress clock gate; that miss is
+open, with its fix planned in the ECO stage. The slack and record checks failed only on pending rows that the
+run itself made stale (run 15's hold miss and the missing record), which are now removed. The rtl check's
+Yosys was killed for memory while the command ran its other checks beside it (a 'tool:' row; `make rtl-equiv`
+stands in). The floorplan (17 of 17), scan-chain and scan-shift checks pass on the final database.
 Register-file timing rests on the kit's typical-only view, so every timing figure is an estimate.
 
 Run 15-full-pass, of the flow before the budget fix, missed hold at sign-off by 8.7 ps at FF on 138 input
@@ -60,6 +63,7 @@ The table gives the targets against the latest measured figures. Each figure nam
 | Stall loop margin kept for the ECO | >= 60 ps | 112.8 ps extracted | 16-full-pass | met (flow extraction) |
 | Hold at SS and FF, both modes | slack >= 0 | +6.5 ps at SS, +3.7 ps at FF, +5.9 ps at TT, in both modes | 16-full-pass, whole sign-off run | met, not signed off |
 | Slew | <= 250 ps | electrical check passes; none over 240 ps after one SLVT swap (1 before) | 16-full-pass, whole sign-off run | met, not signed off |
+| Clock slew at the sinks (sign-off rule) | <= 60 ps at TT | 65.4 ps at TT on 8 of 14,298 clock pins (one leaf net behind an ingress clock gate) | 16-full-pass, whole sign-off run | open |
 | Routing on M1 to M7, no violation | 0 | 0 after seven router passes; DRC 3 of 3 and LVS 7 of 7 | 16-full-pass, whole sign-off run | met, not signed off |
 | Global route overflow | 0 | 0 (41.7% of the capacity used) | 16-full-pass | met |
 | SLVT share of cells | <= 35% | 6.5% routed | 16-full-pass | met |
@@ -86,8 +90,8 @@ placement, clock tree, global and detailed routing of the frozen RTL, setup, hol
 GDS with DRC and LVS, IR drop, the base revision's hand-off views (`make views` on run 16: ten views built and
 checked in 9 minutes), and the ECO revision at RTL level with its netlist and proof path (the edited
 netlist against the patched RTL and the placed ECO trial). Open: F4; a sign-off run that ends in SIGNOFF PASS,
-which needs the stale pending row removed (done after run 16's record) and the rtl check, killed for memory in
-every whole run so far and listed as a 'tool:' row, for which `make rtl-equiv` (the RTL against the synthesised
+which needs the clock slew at TT (above) and the rtl check, killed for memory in every whole run so far and
+listed as a 'tool:' row, for which `make rtl-equiv` (the RTL against the synthesised
 netlist, beside the command's passing equiv check) stands in; the netlist ECO on the routed database, its
 sign-off and its hand-off views; release 1.0; and `make signoff` through from a clean checkout in one
 command, which takes longer than one working session here (run 16 alone took about six hours from an empty
