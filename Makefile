@@ -136,12 +136,21 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash | $(BUILD_DIR)/5_1_grt_shift
 # its own because the two modes' constraints cannot share one. Each mode
 # finds its threshold swaps in one session and applies them to the routed
 # database in the next, where no router can drop a wire.
+# Clock slew at the typical corner comes first, since a moved leaf driver
+# changes the clock arrival at its sinks: measured, mended, measured again.
+# A move routes the block again, at the routing stage's thread count.
 $(BUILD_DIR)/5_2_eco.hash: $(BUILD_DIR)/5_route.hash FORCE
-	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco.tcl flow/lib/wires.tcl constraints/lcu_shift.sdc,$(STAGE_SETTINGS))
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_clock.tcl flow/lcu/eco.tcl flow/lib/wires.tcl constraints/lcu_shift.sdc,$(STAGE_SETTINGS) droute=$(DROUTE_THREADS)/$(DROUTE_ITER))
 
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.hash | $(BUILD_DIR)/5_route.odb
-	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_route FLOW_ECO_TO=5_2_eco_func)
-	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_route FLOW_ECO_TO=5_2_eco_func)
+	$(call run_stage,flow/lcu/eco_clock.tcl,5_2_eco_clock_measure,FLOW_ECO_STEP=measure FLOW_ECO_FROM=5_route FLOW_ECO_TO=5_2_eco_clock)
+	@echo "flow/lcu/eco_clock.tcl -> $(BUILD_DIR)/logs/5_2_eco_clock.log"
+	@$(STAGE_ENV) FLOW_ECO_STEP=move FLOW_ECO_FROM=5_route FLOW_ECO_TO=5_2_eco_clock FLOW_DROUTE_ITER=$(DROUTE_ITER) \
+	  timeout 14400 openroad -exit -no_init -threads $(DROUTE_THREADS) flow/lcu/eco_clock.tcl \
+	  > $(BUILD_DIR)/logs/5_2_eco_clock.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/5_2_eco_clock.log; exit 1; }
+	$(call run_stage,flow/lcu/eco_clock.tcl,5_2_eco_clock_check,FLOW_ECO_STEP=measure FLOW_ECO_FROM=5_2_eco_clock)
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_2_eco_clock FLOW_ECO_TO=5_2_eco_func)
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_2_eco_clock FLOW_ECO_TO=5_2_eco_func)
 	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_2_eco_func FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
 	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_2_eco_func FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
 

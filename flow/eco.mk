@@ -103,18 +103,23 @@ eco-rtl-equiv-bad: $(ECO_DIR)/patched.txt $(ECO_BUILD)/1_synth.v
 
 ECO_ENV := FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SCAN=$(SCAN)
 
+# The edit on the routed database routes the block again, at the routing
+# stage's thread count
+ECO_THREADS = $(DROUTE_THREADS)
+
 # $(call eco_edit,INPUT DATABASE,RESULT NAME)
 define eco_edit
 @mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 @echo "flow/lcu/eco_device.tcl $(1) -> $(ECO_BUILD)/logs/$(2).log"
-@$(ECO_ENV) FLOW_ECO_BASE=$(1) FLOW_ECO_TO=$(2) timeout 14400 $(OPENROAD) flow/lcu/eco_device.tcl \
+@$(ECO_ENV) FLOW_ECO_BASE=$(1) FLOW_ECO_TO=$(2) FLOW_DROUTE_ITER=$(DROUTE_ITER) timeout 18000 \
+  openroad -exit -no_init -threads $(ECO_THREADS) flow/lcu/eco_device.tcl \
   > $(ECO_BUILD)/logs/$(2).log 2>&1 || { tail -20 $(ECO_BUILD)/logs/$(2).log; exit 1; }
 endef
 
 eco-gds: $(ECO_BUILD)/6_final.gds
 
 $(ECO_BUILD)/6_final.hash: $(BUILD_DIR)/6_final.hash FORCE
-	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_device.tcl flow/lib/wires.tcl,$(STAGE_SETTINGS))
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_device.tcl flow/lib/wires.tcl,$(STAGE_SETTINGS) droute=$(DROUTE_THREADS)/$(DROUTE_ITER))
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.hash | $(BUILD_DIR)/6_final.odb
 	$(call eco_edit,$(BUILD_DIR)/6_final.odb,6_final)
@@ -125,5 +130,6 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb scripts/def_wire_ends.py
 # The same edit on the globally placed database, without routing, gives a
 # netlist for the equivalence check long before a routed database exists
 eco-place: ECO_ENV += FLOW_ECO_PLACED=1
+eco-place: ECO_THREADS = $(THREADS)
 eco-place: $(BUILD_DIR)/3_place_gp.odb
 	$(call eco_edit,$<,3_place_eco)

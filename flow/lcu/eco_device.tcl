@@ -383,14 +383,25 @@ foreach net [list $close_request $spare_tie] {
 puts "eco_device: [llength $used] gates and 1 flop rewired, $cells_added cells added, $cells_moved moved,\
   [dict size $touched] nets to route"
 
+# The touched nets get new guides. The router's incremental mode, which keeps
+# the other wires, stopped in run 17-clock-slew ten minutes into its first
+# pass on a pin that the edit had not touched (DRT-1231, no access point),
+# having walked the whole block as a full route does. Every wire is therefore
+# removed and the block routed again from its guides, as the routing stage
+# does; cells, places, clock tree and pins stay as frozen.
 if {$routed} {
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
+  global_route -end_incremental
+  set wires 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr wires
     }
   }
-  global_route -end_incremental
-  detailed_route -output_drc $build/reports/eco_device_drc.rpt -droute_end_iter 64 -verbose 1
+  puts "eco_device: wires of $wires nets removed, [dict size $touched] of them touched by the edit"
+  detailed_route -output_drc $build/reports/eco_device_drc.rpt \
+    -droute_end_iter [flow_env FLOW_DROUTE_ITER 64] -drc_report_iter_step 5 -verbose 1
+  check_antennas -report_file $build/reports/eco_device_antennas.rpt
   if {$fillers_removed} {
     set fillers {}
     foreach vt {L R SL} {
