@@ -15,8 +15,8 @@ pins away from the south and are not used.
 
 The outline was fixed at RTL freeze: the core is 136.512 um wide and 218.160 um tall (Lockstep Compare Unit
 Specification, section 15.1), and the die adds 2.16 um on each side, 140.832 um by 222.480 um. The abstract of
-the first routed pass (run 11-full-pass) has the outline of the RTL before the freeze, 136.512 um by 216.000 um;
-the abstract of the frozen RTL is not yet built.
+the base revision's final database (run 17-clock-slew, ``make views``) has that outline, 2,789 signal pins and
+2 supply pins. The ECO revision's abstract is not yet built.
 
 2 Pins and Edges
 ----------------
@@ -47,7 +47,8 @@ north-south in ASAP7, so the band suits the top's buses directly.
 
 The band covers the middle third of the die width at full height, with both ends on the 64 nm M7 grid. At the
 floorplan of run 03-placement it runs from x = 45.504 um to x = 91.008 um of the die, which gives the top 711 of
-the 2,133 M7 tracks over the block. The band's coordinates in the final abstract are not yet measured. South pins
+the 2,133 M7 tracks over the block. In the abstract of run 17-clock-slew the band runs from x = 46.912 um to x = 93.888 um of the die, and the
+view check finds no M7 shape of the block inside it. South pins
 inside the band are on M5. No power via of the block (V6 or V7) lies in the band, the block's M7 power straps stand
 only in the west and east thirds, and its M8 and M9 straps cross above the band.
 

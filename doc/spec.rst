@@ -1317,31 +1317,32 @@ The table gives the figures of the latest runs against their limits. Both took t
 that the functional ECO taps kept through synthesis, through routing, extraction and the ECO stage, with the
 wire model calibrated against run 11's extraction (run 12-wire-calibration). Run 16-full-pass reads the SDC
 again once parasitics exist, so that its port budgets are sign-off's, and repairs hold to 15 ps at global
-route; its final database is the base revision's. The register files are timed by their typical-only view
-with a 10% derate, so every figure is an estimate.
+route. Run 17-clock-slew takes run 16's routed database through the ECO stage's clock-slew step, which moved
+one ingress leaf buffer to its sinks and routed the block again, and then through the same threshold swaps;
+its final database is the base revision's. The register files are timed by their typical-only view with a 10%
+derate, so every figure is an estimate.
 
 ========================  ==================  ======================================  =================================
-Figure                    Limit               Run 15-full-pass, extracted             Run 16-full-pass, extracted
+Figure                    Limit               Run 16-full-pass, extracted             Run 17-clock-slew, extracted
 ========================  ==================  ======================================  =================================
-cells with the macros     94,000              88,378 (synthesis), 112,356             88,378 (synthesis), 114,323
-SLVT share                35%                 6.7%                                    6.5%
+cells with the macros     94,000              88,378 (synthesis), 114,323             88,378 (synthesis), 114,323
+SLVT share                35%                 6.5%                                    6.5%
 core                      aspect 1.6          136.512 um x 218.160 um (1.598)         136.512 um x 218.160 um (1.598)
-utilization               46% at floorplan    46.1%, 57.3% routed                     46.1%, 58.0% routed
-setup WNS at SS           0 ps                +0.3 ps (-74.8 before ECO stage)        +2.2 ps (-20.9 before ECO stage)
-setup TNS at SS           0 ns                0 ns (-12.4 ns before)                  0 ns (-0.10 ns before)
-stall loop slack at SS    60 ps               93.7 ps (112.8 at global route)         112.8 ps (108.8 at global route)
-hold WNS at SS and FF     0 ps                +9.5 ps, +1.1 ps in func;               +6.3 ps, +3.7 ps in func;
-                                              +19.2 ps, +8.3 ps in shift              +19.0 ps, +10.8 ps in shift
-pins over 250 ps slew     0                   0 (4 before ECO stage)                  0 (1 before ECO stage)
+utilization               46% at floorplan    46.1%, 58.0% routed                     46.1%, 58.0% routed
+setup WNS at SS           0 ps                +2.2 ps (-20.9 before ECO stage)        +0.4 ps (-26.1 before swaps)
+setup TNS at SS           0 ns                0 ns (-0.10 ns before)                  0 ns (-0.17 ns before)
+stall loop slack at SS    60 ps               112.8 ps (108.8 at global route)        114.4 ps
+hold WNS at SS and FF     0 ps                +6.3 ps, +3.7 ps in func;               +6.6 ps, +2.4 ps in func;
+                                              +19.0 ps, +10.8 ps in shift             +18.2 ps, +10.7 ps in shift
+clock slew at TT          60 ps               65.4 ps (sign-off)                      48.6 ps
+pins over 250 ps slew     0                   0 (1 before ECO stage)                  0 (1 before swaps)
 routing violations        0                   0                                       0
 ========================  ==================  ======================================  =================================
 
-Run 15's hold figures rest on port budgets counted from a register that the routed tree clocks late, and
-sign-off found hold missed by 8.7 ps at FF on its database; run 16's are counted as sign-off counts them. On
-run 15's extracted wires the worst setup paths started at the L2 read id, through a hold buffer that the
-shift-mode hold stage added after global route. On run 16's they run from the skid FIFO's side register into
-the load queue's order fields. In both runs the ECO stage closed setup by threshold swaps (68 and 98) and the
-slew pins by SLVT swaps of their drivers, without moving a wire.
+On run 16's extracted wires the worst setup paths ran from the skid FIFO's side register into the load queue's
+order fields, as they do on run 17's. In both runs the ECO stage closed setup by threshold swaps (98 and 126)
+and the slew pin by an SLVT swap of its driver, without moving a wire; run 17's second routing of the block
+moved the worst setup slack before the swaps from -20.9 to -26.1 ps.
 
 17 Performance and Verification
 -------------------------------

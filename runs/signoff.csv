@@ -7,11 +7,11 @@ lcu,core_area_um2,29781.5
 lcu,die_area_um2,31332.3
 lcu,excepted_endpoints,508
 lcu,exceptions,14
-lcu,hold_slack_ns,0.003719
+lcu,hold_slack_ns,0.002439
 lcu,max_delays_ns,1.176
 lcu,period_ns,1.176
-lcu,power_mw,95.4345
-lcu,setup_slack_ns,0.002212
+lcu,power_mw,95.4372
+lcu,setup_slack_ns,0.000434
 lcu,synth_cells,88369
 lcu,timed_endpoints,61032
-lcu,wire_length_um,807401
+lcu,wire_length_um,807343

@@ -64,3 +64,70 @@ The TT measurement of the result (``5_2_eco_clock_check``) found no clock net ov
 
    clock slew at tt on 5_2_eco_clock: 14371 clock pins, worst 48.6 ps at u_ingress.g_entry[3].g_group[3].slice[41]_reg/CLK
    threshold 54.0 ps: 0 nets over it
+
+ECO stage and finish
+--------------------
+
+.. list-table:: Run 17, extracted wires, functional mode
+   :header-rows: 1
+
+   * - Figure
+     - Routed again
+     - After the functional swaps
+   * - setup WNS / TNS at SS
+     - -26.1 ps / -0.17 ns (26 endpoints; u_ldq.second_at_order_reg/D worst)
+     - +0.4 ps / 0
+   * - hold WNS at SS / FF
+     - +6.6 / +2.4 ps
+     - +6.6 / +2.4 ps
+   * - stall loop slack (60 ps kept)
+     - 114.4 ps
+     - 114.4 ps
+   * - cells, utilisation, SLVT
+     - 114,323, 58.0%, 6.5%
+     - 114,323, 58.0%, 6.5%
+
+126 setup swaps in two rounds and one SLVT swap for slew; the shift-mode sessions found hold met (+18.2 ps at
+SS, +10.7 ps at FF) and made no swap. ``make gds`` took 3 h 15 min in all from run 16's routed database.
+
+Sign-off command on the final database
+--------------------------------------
+
+``signoff run signoff/lcu.toml --record -j 15`` from commit 2160ba1, 85 minutes; the project's floorplan and
+scan checks and ``make views`` ran beside it.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1156 s
+   PASS  drc          3 of 3 items passed, 1185 s
+   PASS  lvs, gatesim, equiv, electrical, ir, routing, crossings, constrained, sdc, goals
+   OPEN  rtl          0 of 1 items passed, 392 s
+           error run: read_slang: yosys exited with -9: no output; ...
+   FAIL  clocks       16 of 17 items passed, 5073 s
+           fail pending/*: nothing fails under the pending row lcu:clocks: remove the row
+   SIGNOFF FAIL lcu (not signed off): 26 passed; failed: clocks; open: rtl
+
+   slew/func/TT: 48.609 ps (at most 60), u_ingress.g_entry[3].g_group[3].slice[41]_reg/CLK; 0 of 14298 pins over
+
+.. list-table:: Sign-off slack of run 17's final database
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - func
+     - +0.4 / +155.0 / +235.8 ps
+     - +7.5 / +6.3 / +2.4 ps
+   * - shift
+     - +974.6 / +1041.1 / +1076.5 ps
+     - +7.5 / +6.3 / +2.4 ps
+
+The only failed item is the pending row of the clock slew, which the run made stale; it is removed. The rtl
+check's Yosys was killed for memory again beside the other checks. IR drop 0.78% on VDD and 0.60% on VSS
+(estimate). Own checks on the final database: floorplan 17 of 17, scan chains (16 chains, 939 or 940 flops, 212
+on ``ring_clk``) and shift simulation through all 16 chains pass, and the shift simulation's failing case fails;
+``make views`` built and checked all ten views.
+
+Open from this run: the tree builder's placement of leaf buffers behind the ingress clock gates (181 drivers
+more than 5 um outside their sinks' box), to be mended in the clock stage of the next full pass, which would
+make the second routing unnecessary.

@@ -9,9 +9,9 @@ state back to them. A second mismatch within one checkpoint interval raises the 
 flat ASAP7 design at 850 MHz (SS, 0.63 V, 100 C) with nine register files, hardened once and placed four times on
 the die.
 
-<img src="runs/16-full-pass/layout.png" alt="routed lcu" width="240">
+<img src="runs/17-clock-slew/layout.png" alt="routed lcu" width="240">
 
-*Routed block of the frozen RTL, run 16-full-pass: flops light blue, other cells dark blue, register files grey,
+*Routed block of the frozen RTL, run 17-clock-slew: flops light blue, other cells dark blue, register files grey,
 the M7 band kept for the top level green.*
 
 ## Status
@@ -30,19 +30,27 @@ rows F4, S4 and section 7).
 
 The frozen RTL went from an empty build folder to a routed GDS in run 16-full-pass (flow of commit aa286da,
 eight threads, detailed routing at eleven), with the nets that the functional ECO taps kept through synthesis.
-Every stage after the clock tree now reads the SDC again once parasitics exist, so the port budgets are counted
-as sign-off counts them, and global route repaired 3,057 input hold misses with 2,783 hold buffers. Detailed
-routing converged with no violation in 3 h 03 min. On extracted wires hold is met in both modes (+3.7 ps at
-FF), and the ECO stage's 99 threshold swaps took setup from -20.9 ps to +2.2 ps with no wire moved; the stall
-loop keeps 112.8 ps for the ECO term. The whole sign-off run on this database (70 minutes, recorded in
-`runs/signoff.csv`) passed slack, drc, lvs, electrical, IR drop, routing, equivalence, gate-level simulation,
-crossings, constraints and goals, and did not end in SIGNOFF PASS. The clocks check found the clock slew at TT
-65.4 ps against 60 ps at 8 of 14,298 clock pins, all on one leaf net behind an ingress clock gate; that miss is
-open, with its fix planned in the ECO stage. The slack and record checks failed only on pending rows that the
-run itself made stale (run 15's hold miss and the missing record), which are now removed. The rtl check's
-Yosys was killed for memory while the command ran its other checks beside it (a 'tool:' row; `make rtl-equiv`
-stands in). The floorplan (17 of 17), scan-chain and scan-shift checks pass on the final database.
-Register-file timing rests on the kit's typical-only view, so every timing figure is an estimate.
+Every stage after the clock tree reads the SDC again once parasitics exist, so the port budgets are counted as
+sign-off counts them; global route repaired 3,057 input hold misses with 2,783 hold buffers, and detailed
+routing converged with no violation. Its whole sign-off run found one miss in the design: clock slew at TT of
+65.4 ps against 60 ps on the 15 sinks of one ingress leaf net, whose buffer the tree builder had left 20 um
+south of them, joined by a 630-ohm M3 wire; an SLVT flavour of the buffer gave 64.2 ps.
+
+Run 17-clock-slew (flow of commit 2160ba1) took run 16's routed database through a new first step of the ECO
+stage, which measures clock slew at TT alone, moves the leaf buffer of any clock net over 54 ps to its sinks'
+centre and routes the block again from its guides (the router's incremental mode stopped on an untouched pin,
+DRT-1231). Routing converged with no violation in 2 h 27 min at 38.9 GB, the worst clock slew at TT is now
+48.6 ps, and 127 threshold swaps took setup on extracted wires from -26.1 ps to +0.4 ps with no wire moved; the
+stall loop keeps 114.4 ps for the ECO term. The whole sign-off run on this database (from commit 2160ba1, 85 minutes, recorded in
+`runs/signoff.csv`) passed every check that judges the design: clocks (clock slew at TT 48.6 ps, none of 14,298
+pins over 60), slack (setup +0.4 ps at SS, hold +2.4 ps at FF, both modes), drc, lvs, electrical, IR drop,
+routing, equivalence, gate-level simulation, crossings, constraints and goals. Its verdict was FAIL only because
+the pending row of the clock slew, now stale, was still in place (removed since), and the rtl check stays OPEN
+under its 'tool:' row: run alone, the check's own Python was killed by the kernel at 49.0 GB; `make rtl-equiv`
+stands in. With the row removed, the base revision's open item is that 'tool:' row alone, so it is still not
+signed off. The floorplan (17 of 17),
+scan-chain and scan-shift checks pass on the final database. Register-file timing rests on the kit's
+typical-only view, so every timing figure is an estimate.
 
 Run 15-full-pass, of the flow before the budget fix, missed hold at sign-off by 8.7 ps at FF on 138 input
 endpoints, and run 13-full-pass found the faults of the ECO stage and the GDS stream that later runs no longer
@@ -53,21 +61,23 @@ The ECO revision (requirement 7: a device store that compares clean closes the c
 copy; its bench passes with zero mismatches. Its netlist is the base netlist with the edit's eight gates and one
 flop (`make eco-synth`), proved equal to the patched RTL by `make eco-rtl-equiv`, and the sign-off equiv check
 proved the same edit on a placed database equal to that netlist (14,293 of 14,293 registers). The edit on the
-routed database (`make eco-gds`) is not yet run.
+routed database (`make eco-gds`) is not yet run. Since the router's incremental mode stopped on an untouched pin in
+run 17, the edit's script routes the block again from its guides, as run 17's clock-slew step did (2 h 27 min of
+routing at eleven threads there).
 
 The table gives the targets against the latest measured figures. Each figure names its run.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +2.2 ps at SS, +156 ps at TT, +234 ps at FF (-20.9 ps before the ECO stage's threshold swaps) | 16-full-pass, whole sign-off run | met, not signed off |
-| Stall loop margin kept for the ECO | >= 60 ps | 112.8 ps extracted | 16-full-pass | met (flow extraction) |
-| Hold at SS and FF, both modes | slack >= 0 | +6.5 ps at SS, +3.7 ps at FF, +5.9 ps at TT, in both modes | 16-full-pass, whole sign-off run | met, not signed off |
-| Slew | <= 250 ps | electrical check passes; none over 240 ps after one SLVT swap (1 before) | 16-full-pass, whole sign-off run | met, not signed off |
-| Clock slew at the sinks (sign-off rule) | <= 60 ps at TT | 65.4 ps at TT on 8 of 14,298 clock pins (one leaf net behind an ingress clock gate) | 16-full-pass, whole sign-off run | open |
-| Routing on M1 to M7, no violation | 0 | 0 after seven router passes; DRC 3 of 3 and LVS 7 of 7 | 16-full-pass, whole sign-off run | met, not signed off |
+| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +0.4 ps at SS, +155 ps at TT, +236 ps at FF (-26.1 ps before the ECO stage's threshold swaps) | 17-clock-slew, whole sign-off run | met, not signed off |
+| Stall loop margin kept for the ECO | >= 60 ps | 114.4 ps extracted | 17-clock-slew | met (flow extraction) |
+| Hold at SS and FF, both modes | slack >= 0 | +7.5 ps at SS, +2.4 ps at FF, +6.3 ps at TT, in both modes | 17-clock-slew, whole sign-off run | met, not signed off |
+| Slew | <= 250 ps | electrical check passes; none over 240 ps after one SLVT swap (1 before) | 17-clock-slew, whole sign-off run | met, not signed off |
+| Clock slew at the sinks (sign-off rule) | <= 60 ps at TT | 48.6 ps at TT, 0 of 14,298 clock pins over (65.4 ps in run 16, one leaf buffer 20 um from its sinks) | 17-clock-slew, whole sign-off run | met, not signed off |
+| Routing on M1 to M7, no violation | 0 | 0 after seven router passes; DRC 3 of 3 and LVS 7 of 7 | 17-clock-slew, whole sign-off run | met, not signed off |
 | Global route overflow | 0 | 0 (41.7% of the capacity used) | 16-full-pass | met |
-| SLVT share of cells | <= 35% | 6.5% routed | 16-full-pass | met |
-| Static IR drop per rail | <= 3% | 0.78% VDD, 0.60% VSS (estimate: register-file power from Liberty) | 16-full-pass, whole sign-off run | met |
+| SLVT share of cells | <= 35% | 6.5% routed | 17-clock-slew | met |
+| Static IR drop per rail | <= 3% | 0.78% VDD, 0.60% VSS (estimate: register-file power from Liberty) | 17-clock-slew, whole sign-off run | met |
 | Die area | <= 31,333 um² | 31,332.3 um² | 10-release-rules | met |
 | Outline north-south / east-west | 1.6 | 1.598 (136.512 x 218.160 um core) | 10-release-rules | met |
 | Starting utilisation | 46% | 46.1% | 10-release-rules | met |
@@ -86,18 +96,19 @@ more than 128 bundles, coverage and mutants with proofs of both survivors (survi
 filter counter 0x1a8 lands on counter 0x0a8, is proved equal at the load queue's outputs by sequential
 equivalence in ABC, with the controller proved not to pop in the cycle after reset; both copies start from
 the zero state and have the read-return clock gates taken out), constraints by mode, synthesis, scan, floorplan and frozen outline,
-placement, clock tree, global and detailed routing of the frozen RTL, setup, hold and slew at sign-off (run 16),
-GDS with DRC and LVS, IR drop, the base revision's hand-off views (`make views` on run 16: ten views built and
-checked in 9 minutes), and the ECO revision at RTL level with its netlist and proof path (the edited
+placement, clock tree, global and detailed routing of the frozen RTL, setup, hold, slew and clock slew at
+sign-off (run 17),
+GDS with DRC and LVS, IR drop, the base revision's hand-off views (`make views` on run 17: ten views built and
+checked), and the ECO revision at RTL level with its netlist and proof path (the edited
 netlist against the patched RTL and the placed ECO trial). Open: F4; a sign-off run that ends in SIGNOFF PASS,
-which needs the clock slew at TT (above) and the rtl check, killed for memory in every whole run so far and
+which needs the rtl check, killed for memory in every run so far, alone too, and
 listed as a 'tool:' row, for which `make rtl-equiv` (the RTL against the synthesised
 netlist, beside the command's passing equiv check) stands in; the netlist ECO on the routed database, its
 sign-off and its hand-off views; release 1.0; and `make signoff` through from a clean checkout in one
 command, which takes longer than one working session here (run 16 alone took about six hours from an empty
-build folder to the GDS). The open
-sign-off items stand in `signoff/pending`. The layout figures are those of run 16-full-pass, made by the flow of
-commit aa286da; the function figures are those of this commit's checks.
+build folder to the GDS, and run 17's clock-slew step, which routes the block a second time, adds about three). The open
+sign-off items stand in `signoff/pending`. The layout figures are those of run 17-clock-slew, made by the flow of
+commit 2160ba1 from run 16's routed database; the function figures are those of this commit's checks.
 
 ## Tools
 
