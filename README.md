@@ -129,16 +129,17 @@ that match nothing, illegal macros, unconnected supplies), the floorplan check, 
 database, the scan-chain check, the failing cases of the floorplan and view checks, and the proofs of the
 surviving mutants with their failing cases. The function checks and the mutant proofs run beside synthesis and
 placement. Its last line counts the steps that passed and failed. A trial from a fresh clone of commit e0f5bff
-with an empty HOME passed all eight steps in 34 minutes on this machine, against an aim of 20; the mutant proofs
-came later and take about 7 minutes on their own (not yet timed inside a CI trial).
+with an empty HOME passed all eight steps in 34 minutes on this machine, against an aim of 20; with the mutant
+proofs added, continuous integration passed on commit 2f4885d in 62 minutes.
 
 ## Build
 
     make synth          # build/lcu/1_synth.v and the cell report
     make place          # floorplan, power grid, scan, placement and repair; build/lcu/layout.png
     make cts groute     # clock tree and hold repair, global route and repair
-    make route eco      # shift-mode hold repair, detailed route, then repair on extracted wires (threshold swaps;
-                        # a reroute only where slew or hold repair added cells)
+    make route eco      # shift-mode hold repair, detailed route, then the ECO stage: clock slew at TT (a leaf
+                        # buffer over 54 ps moves to its sinks and the block is routed again), then
+                        # threshold swaps on extracted wires
     make gds            # filler, final database, netlist, SPEF and SDC, and the GDS (ECO=0 skips the ECO stage)
     make views          # LEF, Liberty for SS, FF and TT, SDC by mode, SPEF and netlist, and their check
     make signoff        # from a clean checkout: both revisions to GDS, own checks, views and signoff run
