@@ -128,6 +128,14 @@ check's Yosys was killed for memory again beside the other checks. IR drop 0.78%
 on ``ring_clk``) and shift simulation through all 16 chains pass, and the shift simulation's failing case fails;
 ``make views`` built and checked all ten views.
 
+With that row removed, a second whole run with ``--record`` on the same database, from commit 469bc1f (80
+minutes, alone on the machine), ended::
+
+   OPEN  rtl          0 of 1 items passed, 398 s
+   SIGNOFF OPEN lcu (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote the same figures to ``runs/signoff.csv``.
+
 Open from this run: the tree builder's placement of leaf buffers behind the ingress clock gates (181 drivers
 more than 5 um outside their sinks' box), to be mended in the clock stage of the next full pass, which would
 make the second routing unnecessary.

@@ -47,8 +47,8 @@ pins over 60), slack (setup +0.4 ps at SS, hold +2.4 ps at FF, both modes), drc,
 routing, equivalence, gate-level simulation, crossings, constraints and goals. Its verdict was FAIL only because
 the pending row of the clock slew, now stale, was still in place (removed since), and the rtl check stays OPEN
 under its 'tool:' row: run alone, the check's own Python was killed by the kernel at 49.0 GB; `make rtl-equiv`
-stands in. With the row removed, the base revision's open item is that 'tool:' row alone, so it is still not
-signed off. The floorplan (17 of 17),
+stands in. A second whole run, from commit 469bc1f with the row removed, ended in SIGNOFF OPEN: 27 checks
+passed and the rtl 'tool:' row is the only open item, so the base revision is still not signed off. The floorplan (17 of 17),
 scan-chain and scan-shift checks pass on the final database. Register-file timing rests on the kit's
 typical-only view, so every timing figure is an estimate.
 
