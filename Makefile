@@ -279,7 +279,7 @@ signoff-own:
 	$(MAKE) --no-print-directory scan-check scan-sim scan-sim-bad SCAN_DB=$(BUILD_DIR)/6_final.odb
 
 signoff-own-eco:
-	$(MAKE) --no-print-directory eco-rtl-equiv eco-rtl-equiv-bad
+	$(MAKE) --no-print-directory eco-xcheck eco-rtl-equiv eco-rtl-equiv-bad
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(ECO_BUILD)/6_final
 	$(MAKE) --no-print-directory scan-check scan-sim SCAN_DB=$(ECO_BUILD)/6_final.odb SCAN_DIR=$(ECO_BUILD)/scan/6_final
 

@@ -57,25 +57,26 @@ only in the west and east thirds, and its M8 and M9 straps cross above the band.
 
 The block's supply pins VDD and VSS are full-height M9 straps 1.16 um wide, at a pitch of 4.32 um between two
 straps of one net, and M8 and M9 carry only power. The top connects to them from its bumps or its own grid above
-the block. Each SRAM is budgeted at 2 mW, which is 18 mW for the nine macros of one instance. On the netlist of run
-02-first-clock-tree, with the clock tree built and an input activity of 0.2, the standard cells drew 57 mW at the
-typical corner, 75 mW with the SRAMs. That figure is an estimate, and the power at the activity of the sustained
-workload is not yet measured.
+the block. Each SRAM is budgeted at 2 mW, which is 18 mW for the nine macros of one instance. The whole sign-off
+run of the base revision's final database (run 17-clock-slew, from commit 469bc1f) gave 95.4 mW at the typical
+corner over the bench's workload: 60.7 mW in the register files, 8.8 mW in the clock network and 1.3 mW of
+leakage. The register files' share comes from their typical-only timing view, far above the 2 mW budget each, so
+the total is an estimate; the standard cells drew about 35 mW of it.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. The block keeps
 1.5% per rail for its own grid, from its M9 pins down, and the top keeps the other 1.5% for its grid up to those
-pins. The database of run 02-first-clock-tree gave 1.36% on VDD and 1.73% on VSS at the typical corner, so VSS is
-0.2 points over the block's share (Lockstep Compare Unit Specification, section 15.5). The drop of the final block
-is not yet measured.
+pins (Lockstep Compare Unit Specification, section 15.5). The same sign-off run gave 0.78% on VDD (5.5 mV) and
+0.60% on VSS, inside the block's share. Those figures also rest on the register files' typical-only view and are
+estimates.
 
 5 Clocks, Resets and Test
 -------------------------
 
 ``core_clk`` runs at 850 MHz and ``ring_clk`` at 200 MHz, asynchronous to each other. Both run at 100 MHz in scan
 shift. The clock latency of the block's tree, which the top balances against its own registers, is given by the
-block's timing model. It is not yet measured on the final block. The first clock tree, built on an earlier netlist
-in run 02-first-clock-tree, put the flop clock pins between 351 ps and 375 ps at SS, and the port registers between
-351 ps and 389 ps around a mean of 363 ps.
+block's timing models. In the whole sign-off run of run 17-clock-slew the mean clock arrival at the block's
+registers was 338 ps at SS, 248 ps at TT and 199 ps at FF on ``core_clk``, and 93, 68 and 54 ps on ``ring_clk``;
+the skew between registers was 79 ps and the worst clock slew 48.6 ps at TT. The ECO revision keeps the same tree.
 
 ``rst_n`` and ``ring_rst_n`` may be asserted asynchronously and are synchronized inside the block. At power-up
 ``ring_rst_n`` is held low for at least three ``ring_clk`` cycles before ``rst_n`` is released, and every

@@ -89,7 +89,11 @@ $(ECO_BUILD)/reports/resynth_cells.rpt: $(ECO_BUILD)/1_resynth.v flow/synth/cell
 ECO_EQUIV := RTL_EQUIV_RTL="$(ECO_RTL_FILES)" RTL_EQUIV_NETLIST=$(ECO_BUILD)/1_synth.v \
              RTL_EQUIV_DIR=$(ECO_BUILD)/rtl_equiv RTL_EQUIV_CASE_DIR=tests/cases/rtl_equiv_eco
 
-.PHONY: eco-rtl-equiv eco-rtl-equiv-bad
+.PHONY: eco-rtl-equiv eco-rtl-equiv-bad eco-xcheck
+
+# Four-state simulation of the patched RTL from reset, as xcheck runs the base
+eco-xcheck: $(ECO_DIR)/patched.txt
+	timeout 120 $(PYTHON) scripts/reset_xcheck.py --design eco/design.json --work $(ECO_BUILD)/xcheck
 
 eco-rtl-equiv: $(ECO_DIR)/patched.txt $(ECO_BUILD)/1_synth.v
 	@$(MAKE) --no-print-directory rtl-equiv $(ECO_EQUIV)

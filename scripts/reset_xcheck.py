@@ -56,8 +56,8 @@ class CheckError(Exception):
 # Sources
 # ------------------------------------------------------------------------------
 
-def read_design():
-    path = ROOT / "design.json"
+def read_design(name):
+    path = ROOT / name
     try:
         design = json.loads(path.read_text())
         files = design["files"]
@@ -67,7 +67,7 @@ def read_design():
         raise CheckError(f"cannot read {path}: {error}")
     for port in ("core_clk", "ring_clk"):
         if not clocks.get(port):
-            raise CheckError(f"design.json gives no period for {port}")
+            raise CheckError(f"{name} gives no period for {port}")
     return files, clocks, bench_files
 
 
@@ -357,6 +357,8 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of the RTL from reset.")
     parser.add_argument("--work", default="build/xcheck", help="folder for the runs")
     parser.add_argument("--case", help="name of a patch in tests/cases/xcheck to apply to a copy of the RTL")
+    parser.add_argument("--design", default="design.json",
+                        help="design file that lists the RTL, relative to the project's root")
     args = parser.parse_args()
 
     if args.case is not None and not re.fullmatch(r"\w[\w-]*", args.case):
@@ -368,7 +370,7 @@ def main():
     try:
         if shutil.which("iverilog") is None or shutil.which("vvp") is None:
             raise CheckError("iverilog and vvp must be installed")
-        rtl_files, clocks, bench_files = read_design()
+        rtl_files, clocks, bench_files = read_design(args.design)
         missing = [name for name in rtl_files if not (ROOT / name).is_file()]
         if missing:
             raise CheckError(f"missing design files: {' '.join(missing)}")
