@@ -122,11 +122,36 @@ endef
 
 eco-gds: $(ECO_BUILD)/6_final.gds
 
-$(ECO_BUILD)/6_final.hash: $(BUILD_DIR)/6_final.hash FORCE
+$(ECO_BUILD)/5_3_device.hash: $(BUILD_DIR)/6_final.hash FORCE
 	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_device.tcl flow/lib/wires.tcl,$(STAGE_SETTINGS) droute=$(DROUTE_THREADS)/$(DROUTE_ITER))
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.hash | $(BUILD_DIR)/6_final.odb
-	$(call eco_edit,$(BUILD_DIR)/6_final.odb,6_final)
+$(ECO_BUILD)/5_3_device.odb: $(ECO_BUILD)/5_3_device.hash | $(BUILD_DIR)/6_final.odb
+	$(call eco_edit,$(BUILD_DIR)/6_final.odb,5_3_device)
+
+# The new route moves wires all over the block, so the base revision's
+# threshold swaps on extracted wires run again, by the same script and in the
+# same order: func, then shift. They add and move no cell.
+$(ECO_BUILD)/5_3_eco.hash: $(ECO_BUILD)/5_3_device.hash FORCE
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco.tcl flow/lib/wires.tcl constraints/lcu_shift.sdc,$(STAGE_SETTINGS))
+
+# $(call eco_stage,SCRIPT,LOG,EXTRA ENVIRONMENT)
+define eco_stage
+@echo "$(1) -> $(ECO_BUILD)/logs/$(2).log"
+@$(ECO_ENV) $(3) timeout 14400 $(OPENROAD) $(1) > $(ECO_BUILD)/logs/$(2).log 2>&1 \
+  || { tail -20 $(ECO_BUILD)/logs/$(2).log; exit 1; }
+endef
+
+$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/5_3_eco.hash | $(ECO_BUILD)/5_3_device.odb
+	$(call eco_stage,flow/lcu/eco.tcl,5_3_eco_func,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_3_device FLOW_ECO_TO=5_3_eco_func)
+	$(call eco_stage,flow/lcu/eco.tcl,5_3_eco_func_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_3_device FLOW_ECO_TO=5_3_eco_func)
+	$(call eco_stage,flow/lcu/eco.tcl,5_3_eco_shift,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_3_eco_func FLOW_ECO_TO=5_3_eco FLOW_SDC=constraints/lcu_shift.sdc)
+	$(call eco_stage,flow/lcu/eco.tcl,5_3_eco_shift_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_3_eco_func FLOW_ECO_TO=5_3_eco FLOW_SDC=constraints/lcu_shift.sdc)
+
+$(ECO_BUILD)/6_final.hash: $(ECO_BUILD)/5_3_eco.hash FORCE
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/finish.tcl,$(STAGE_SETTINGS) from=5_3_eco)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.hash | $(ECO_BUILD)/5_3_eco.odb
+	$(call eco_stage,flow/lcu/finish.tcl,6_final,FLOW_FINISH_FROM=5_3_eco)
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb scripts/def_wire_ends.py
 	$(call stream_gds,$(ECO_BUILD))
