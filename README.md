@@ -59,11 +59,17 @@ have (dropped wires of swapped cells, dropped router patches, cut wire ends).
 The ECO revision (requirement 7: a device store that compares clean closes the checkpoint at once) is specified
 (specification section 14), modelled, and written as an RTL patch in `eco/` that `make eco-rtl` applies to a
 copy; its bench passes with zero mismatches. Its netlist is the base netlist with the edit's eight gates and one
-flop (`make eco-synth`), proved equal to the patched RTL by `make eco-rtl-equiv`, and the sign-off equiv check
-proved the same edit on a placed database equal to that netlist (14,293 of 14,293 registers). The edit on the
-routed database (`make eco-gds`) is not yet run. Since the router's incremental mode stopped on an untouched pin in
-run 17, the edit's script routes the block again from its guides, as run 17's clock-slew step did (2 h 27 min of
-routing at eleven threads there).
+flop (`make eco-synth`), proved equal to the patched RTL by `make eco-rtl-equiv`. Run 18-eco (`make eco-gds`,
+flow of commit 6249db5) made the edit on run 17's final database from spare gates and one spare flop, which is
+already a clock leaf and a scan link: 0 cells added, 0 moved, clock tree untouched. The block was routed again
+from its guides (0 violations, 2 h 24 min at eleven threads, 41.9 GB), and the base revision's threshold swaps
+then mended one setup miss of -4.0 ps away from the edit and a 318 ps slew on the longest tap (11 swaps, no cell
+moved): setup +5.2 ps at SS and hold +1.8 ps at FF on the flow's extraction, stall loop with the new term 109.4 ps.
+Its own checks (four-state reset check of the patched RTL, floorplan, scan chains, shift simulation of all 16
+chains) pass. **The ECO revision is not signed off either:** its whole sign-off run started from commit 6249db5
+and its result is in run 18's record once it ends; the rtl check stands under the same 'tool:' row
+(`lcu_eco:rtl`). Release 1.0 (`signoff run --release` on both configurations) was not run: with the rtl row
+open, the command fails a release by its rules, and there was no time left for the two runs in this session.
 
 The table gives the targets against the latest measured figures. Each figure names its run.
 
@@ -89,6 +95,9 @@ The table gives the targets against the latest measured figures. Each figure nam
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0%; both survivors proved equal (94, 25) | 10-release-rules, function checks | met |
 | Size | about 47,000 cells (estimate), ceiling 94,000 | 88,378 synthesised with the macros and the ECO hooks (114,323 placed cells routed); ECO revision 88,387 (edited netlist) | 16-full-pass | met ceiling |
 | ECO revision: device store, compare to release at L2 | | 7 cycles isolated, 40 in the base revision (model, matched cycle by cycle by the bench) | function checks of this commit | met |
+| ECO revision: cells added plus moved, tree frozen | <= 250 | 0 added, 0 moved, 8 spare gates and 1 spare flop rewired, 11 threshold swaps | 18-eco | met (flow report; sign-off run open) |
+| ECO revision: setup at SS, hold at FF | slack >= 0 | +5.2 ps, +1.8 ps (flow extraction) | 18-eco | met on the flow's extraction, not signed off |
+| ECO revision: stall loop with the new term | slack >= 0 | 109.4 ps extracted (114.4 before the edit) | 18-eco | met |
 
 Closed: specification, reference model, Murphi models, full-size RTL with the release and send rules, testbench
 with zero mismatches, directed runs for the restore worst case (66 cycles) and for store credits withheld over
@@ -103,8 +112,7 @@ checked), and the ECO revision at RTL level with its netlist and proof path (the
 netlist against the patched RTL and the placed ECO trial). Open: F4; a sign-off run that ends in SIGNOFF PASS,
 which needs the rtl check, killed for memory in every run so far, alone too, and
 listed as a 'tool:' row, for which `make rtl-equiv` (the RTL against the synthesised
-netlist, beside the command's passing equiv check) stands in; the netlist ECO on the routed database, its
-sign-off and its hand-off views; release 1.0; and `make signoff` through from a clean checkout in one
+netlist, beside the command's passing equiv check) stands in; the ECO revision's sign-off run (started, run 18-eco) and its hand-off views; release 1.0; and `make signoff` through from a clean checkout in one
 command, which takes longer than one working session here (run 16 alone took about six hours from an empty
 build folder to the GDS, and run 17's clock-slew step, which routes the block a second time, adds about three). The open
 sign-off items stand in `signoff/pending`. The layout figures are those of run 17-clock-slew, made by the flow of
@@ -141,6 +149,8 @@ proofs added, continuous integration passed on commit 2f4885d in 62 minutes.
                         # buffer over 54 ps moves to its sinks and the block is routed again), then
                         # threshold swaps on extracted wires
     make gds            # filler, final database, netlist, SPEF and SDC, and the GDS (ECO=0 skips the ECO stage)
+    make eco-gds        # ECO revision: the edit on build/lcu/6_final.odb with the block routed again, the
+                        # threshold swaps, finish and GDS into build/lcu_eco
     make views          # LEF, Liberty for SS, FF and TT, SDC by mode, SPEF and netlist, and their check
     make signoff        # from a clean checkout: both revisions to GDS, own checks, views and signoff run
                         # (signoff-base signs off the base revision before signoff-eco builds the ECO;
