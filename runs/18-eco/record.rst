@@ -106,3 +106,25 @@ Sign-off command on the final database
 ``signoff run signoff/lcu_eco.toml --record -j 13`` from commit 6249db5 with the ``lcu_eco:rtl`` pending row.
 A first attempt with ``--release --record`` was refused by the command (a release compares with the record, which
 must be written in a run of its own).
+It ran 71 minutes and ended:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  slack, electrical, clocks, drc, lvs, ir, routing, gatesim, crossings, bench, coverage, mutants, goals
+   OPEN  rtl          0 of 1 items passed
+   SIGNOFF OPEN lcu_eco (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels,
+   faults, record
+   figures: setup_slack_ns=0.005227 hold_slack_ns=0.001765 power_mw=95.437 eco_cells_changed=0
+
+Every check that judges the design passes: the edit is equal to the ECO netlist (equiv), the clock tree, ports,
+pins, pin order and outline are as frozen from run 17's database, cells added plus moved is 0 of 250, setup
++5.2 ps at SS and hold +1.8 ps at FF. The rtl check stays open under its 'tool:' row (``lcu_eco:rtl``), so the
+ECO revision is not signed off. Figures are in ``runs/signoff.csv``.
+
+Not done in this run: ``make views BUILD_DIR=build/lcu_eco`` was started beside the sign-off run and stopped,
+because with that folder it rebuilt the base flow's stages from synthesis there (its final database has no rule
+of its own in the views' Makefile); the ECO netlist was rebuilt by ``make eco-synth`` afterwards. The ECO
+revision's hand-off views are therefore not built, and ``make signoff-eco`` has the same fault. Release 1.0
+(``signoff run --release``) was not run on either configuration.

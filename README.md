@@ -66,9 +66,11 @@ from its guides (0 violations, 2 h 24 min at eleven threads, 41.9 GB), and the b
 then mended one setup miss of -4.0 ps away from the edit and a 318 ps slew on the longest tap (11 swaps, no cell
 moved): setup +5.2 ps at SS and hold +1.8 ps at FF on the flow's extraction, stall loop with the new term 109.4 ps.
 Its own checks (four-state reset check of the patched RTL, floorplan, scan chains, shift simulation of all 16
-chains) pass. **The ECO revision is not signed off either:** its whole sign-off run started from commit 6249db5
-and its result is in run 18's record once it ends; the rtl check stands under the same 'tool:' row
-(`lcu_eco:rtl`). Release 1.0 (`signoff run --release` on both configurations) was not run: with the rtl row
+chains) pass. **The ECO revision is not signed off either:** its whole sign-off run (from commit accd3e6, 71 minutes,
+recorded) ended in SIGNOFF OPEN with 28 checks passed, among them equiv, frozen (0 of 250 cells added or moved)
+and slack (setup +5.2 ps, hold +1.8 ps); the rtl check stands under the same 'tool:' row (`lcu_eco:rtl`). Its
+hand-off views are not built: `make views BUILD_DIR=build/lcu_eco` rebuilds the base flow in that folder, a
+fault of the Makefile still open. Release 1.0 (`signoff run --release` on both configurations) was not run: with the rtl row
 open, the command fails a release by its rules, and there was no time left for the two runs in this session.
 
 The table gives the targets against the latest measured figures. Each figure names its run.
@@ -95,8 +97,8 @@ The table gives the targets against the latest measured figures. Each figure nam
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0%; both survivors proved equal (94, 25) | 10-release-rules, function checks | met |
 | Size | about 47,000 cells (estimate), ceiling 94,000 | 88,378 synthesised with the macros and the ECO hooks (114,323 placed cells routed); ECO revision 88,387 (edited netlist) | 16-full-pass | met ceiling |
 | ECO revision: device store, compare to release at L2 | | 7 cycles isolated, 40 in the base revision (model, matched cycle by cycle by the bench) | function checks of this commit | met |
-| ECO revision: cells added plus moved, tree frozen | <= 250 | 0 added, 0 moved, 8 spare gates and 1 spare flop rewired, 11 threshold swaps | 18-eco | met (flow report; sign-off run open) |
-| ECO revision: setup at SS, hold at FF | slack >= 0 | +5.2 ps, +1.8 ps (flow extraction) | 18-eco | met on the flow's extraction, not signed off |
+| ECO revision: cells added plus moved, tree frozen | <= 250 | 0 added, 0 moved, 8 spare gates and 1 spare flop rewired, 11 threshold swaps | 18-eco, whole sign-off run | met, not signed off |
+| ECO revision: setup at SS, hold at FF | slack >= 0 | +5.2 ps, +1.8 ps | 18-eco, whole sign-off run | met, not signed off |
 | ECO revision: stall loop with the new term | slack >= 0 | 109.4 ps extracted (114.4 before the edit) | 18-eco | met |
 
 Closed: specification, reference model, Murphi models, full-size RTL with the release and send rules, testbench
