@@ -66,7 +66,7 @@ from its guides (0 violations, 2 h 24 min at eleven threads, 41.9 GB), and the b
 then mended one setup miss of -4.0 ps away from the edit and a 318 ps slew on the longest tap (11 swaps, no cell
 moved): setup +5.2 ps at SS and hold +1.8 ps at FF on the flow's extraction, stall loop with the new term 109.4 ps.
 Its own checks (four-state reset check of the patched RTL, floorplan, scan chains, shift simulation of all 16
-chains) pass. **The ECO revision is not signed off either:** its whole sign-off run (from commit accd3e6, 71 minutes,
+chains) pass. **The ECO revision is not signed off either:** its whole sign-off run (from commit 6249db5, 71 minutes,
 recorded) ended in SIGNOFF OPEN with 28 checks passed, among them equiv, frozen (0 of 250 cells added or moved)
 and slack (setup +5.2 ps, hold +1.8 ps); the rtl check stands under the same 'tool:' row (`lcu_eco:rtl`). Its
 hand-off views are not built: `make views BUILD_DIR=build/lcu_eco` rebuilds the base flow in that folder, a
