@@ -204,7 +204,7 @@ check-gate:
 	$(PYTHON) scripts/check_gate.py --odb $(PLACED).odb --sdc $(FLOW_SDC) --build $(BUILD_DIR)
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --record $(BUILD_DIR)/reports/floorplan.json \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --record $(dir $(PLACED))reports/floorplan.json \
 	  --lef-dir $(PLATFORM_DIR)/lef
 
 early: $(PLACED).odb
@@ -269,7 +269,7 @@ signoff-base: gds
 signoff-eco: eco-gds
 	@status=0; \
 	  $(MAKE) --no-print-directory -k signoff-own-eco || status=1; \
-	  $(MAKE) --no-print-directory views BUILD_DIR=$(ECO_BUILD) || status=1; \
+	  $(MAKE) --no-print-directory eco-views || status=1; \
 	  $(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff || status=1; \
 	  exit $$status
 

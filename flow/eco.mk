@@ -47,7 +47,7 @@ $(ECO_DIR)/patched.txt: $(ECO_DIR)/rtl.hash
 ECO_BUILD     ?= $(BUILD_DIR)_eco
 ECO_RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
 
-.PHONY: eco-synth eco-resynth eco-place eco-gds
+.PHONY: eco-synth eco-resynth eco-place eco-gds eco-views
 
 eco-synth: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/reports/synth_cells.rpt
 
@@ -155,6 +155,11 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.hash | $(ECO_BUILD)/5_3_eco.odb
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb scripts/def_wire_ends.py
 	$(call stream_gds,$(ECO_BUILD))
+
+# The hand-off views of the ECO revision, by the rules of views.mk on the ECO
+# folder's database
+eco-views: $(ECO_BUILD)/6_final.odb
+	@$(MAKE) --no-print-directory views VIEW_BUILD=$(ECO_BUILD)
 
 # The same edit on the globally placed database, without routing, gives a
 # netlist for the equivalence check long before a routed database exists

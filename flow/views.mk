@@ -8,11 +8,16 @@ BUILD_DIR    ?= build/lcu
 THREADS      ?= 8
 PYTHON       ?= python3
 
-VIEW_DIR     := $(BUILD_DIR)/views
+# VIEW_BUILD is the folder of the finished database. The ECO revision's views
+# are made with VIEW_BUILD set to its folder and BUILD_DIR left at the base
+# revision's, so that its database comes from the ECO rules (make eco-views)
+# and never from the base flow's rules run in the ECO folder.
+VIEW_BUILD   ?= $(BUILD_DIR)
+VIEW_DIR     := $(VIEW_BUILD)/views
 VIEW_CORNERS := ss ff tt
 VIEW_MODES   := func shift
 VIEW_TIMEOUT := 3600
-FINAL        := $(BUILD_DIR)/6_final
+FINAL        := $(VIEW_BUILD)/6_final
 
 # VIEW_SPEF=0 is for trials on a placed database copied in as 6_final.odb. It
 # has no SPEF, so the models are written without parasitics and the SPEF views
@@ -49,7 +54,7 @@ define run_view
 @mkdir -p $(VIEW_DIR)/logs
 @echo "$(1) -> $(VIEW_DIR)/logs/$(2).log"
 @rm -f $@ $@.partial
-@FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD_DIR) FLOW_VIEW_SPEF=$(VIEW_SPEF) FLOW_VIEW_FILE=$@.partial $(3) \
+@FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(VIEW_BUILD) FLOW_VIEW_SPEF=$(VIEW_SPEF) FLOW_VIEW_FILE=$@.partial $(3) \
   timeout $(VIEW_TIMEOUT) openroad -exit -no_init -threads $(THREADS) $(1) > $(VIEW_DIR)/logs/$(2).log 2>&1 \
   || { tail -20 $(VIEW_DIR)/logs/$(2).log; exit 1; }
 @if grep -E '^(\[ERROR|Error)' $(VIEW_DIR)/logs/$(2).log; then echo "$(2): errors in the log"; exit 1; fi

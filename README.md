@@ -154,6 +154,7 @@ proofs added, continuous integration passed on commit 2f4885d in 62 minutes.
     make eco-gds        # ECO revision: the edit on build/lcu/6_final.odb with the block routed again, the
                         # threshold swaps, finish and GDS into build/lcu_eco
     make views          # LEF, Liberty for SS, FF and TT, SDC by mode, SPEF and netlist, and their check
+    make eco-views      # the same views of the ECO revision, into build/lcu_eco/views
     make signoff        # from a clean checkout: both revisions to GDS, own checks, views and signoff run
                         # (signoff-base signs off the base revision before signoff-eco builds the ECO;
                         # SIGNOFF_FLAGS=--record adds the record)
