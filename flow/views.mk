@@ -5,8 +5,10 @@
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR    ?= build/lcu
-THREADS      ?= 8
 PYTHON       ?= python3
+# The views' sessions take their own thread count: THREADS is part of every
+# flow stage's hash, so changing it here would rebuild the block
+VIEW_THREADS ?= 8
 
 # VIEW_BUILD is the folder of the finished database. The ECO revision's views
 # are made with VIEW_BUILD set to its folder and BUILD_DIR left at the base
@@ -55,7 +57,7 @@ define run_view
 @echo "$(1) -> $(VIEW_DIR)/logs/$(2).log"
 @rm -f $@ $@.partial
 @FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(VIEW_BUILD) FLOW_VIEW_SPEF=$(VIEW_SPEF) FLOW_VIEW_FILE=$@.partial $(3) \
-  timeout $(VIEW_TIMEOUT) openroad -exit -no_init -threads $(THREADS) $(1) > $(VIEW_DIR)/logs/$(2).log 2>&1 \
+  timeout $(VIEW_TIMEOUT) openroad -exit -no_init -threads $(VIEW_THREADS) $(1) > $(VIEW_DIR)/logs/$(2).log 2>&1 \
   || { tail -20 $(VIEW_DIR)/logs/$(2).log; exit 1; }
 @if grep -E '^(\[ERROR|Error)' $(VIEW_DIR)/logs/$(2).log; then echo "$(2): errors in the log"; exit 1; fi
 @test -s $@.partial || { echo "$(2): $(notdir $@) was not written"; exit 1; }
