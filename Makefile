@@ -204,7 +204,7 @@ check-gate:
 	$(PYTHON) scripts/check_gate.py --odb $(PLACED).odb --sdc $(FLOW_SDC) --build $(BUILD_DIR)
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --record $(dir $(PLACED))reports/floorplan.json \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --record $(BUILD_DIR)/reports/floorplan.json \
 	  --lef-dir $(PLATFORM_DIR)/lef
 
 early: $(PLACED).odb
@@ -266,7 +266,7 @@ signoff-base: gds
 	  $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff || status=1; \
 	  exit $$status
 
-signoff-eco: eco-gds
+signoff-eco: eco-gds eco-rtl
 	@status=0; \
 	  $(MAKE) --no-print-directory -k signoff-own-eco || status=1; \
 	  $(MAKE) --no-print-directory eco-views || status=1; \

@@ -15,8 +15,10 @@ pins away from the south and are not used.
 
 The outline was fixed at RTL freeze: the core is 136.512 um wide and 218.160 um tall (Lockstep Compare Unit
 Specification, section 15.1), and the die adds 2.16 um on each side, 140.832 um by 222.480 um. The abstract of
-the base revision's final database (run 17-clock-slew, ``make views``) has that outline, 2,789 signal pins and
-2 supply pins. The ECO revision's abstract is not yet built.
+the base revision's final database (run 17-clock-slew, built again in run 19-rebuild, ``make views``) has that
+outline, 2,789 signal pins and 2 supply pins. The ECO revision's abstract (run 19-rebuild, ``make eco-views``) has
+the same outline, the same pins at the same places and the same M7 band; only its obstructions below M8 differ,
+where the ECO's routing moved wires (388 M7 rectangles against 386, none in the band).
 
 2 Pins and Edges
 ----------------
@@ -47,8 +49,8 @@ north-south in ASAP7, so the band suits the top's buses directly.
 
 The band covers the middle third of the die width at full height, with both ends on the 64 nm M7 grid. At the
 floorplan of run 03-placement it runs from x = 45.504 um to x = 91.008 um of the die, which gives the top 711 of
-the 2,133 M7 tracks over the block. In the abstract of run 17-clock-slew the band runs from x = 46.912 um to x = 93.888 um of the die, and the
-view check finds no M7 shape of the block inside it. South pins
+the 2,133 M7 tracks over the block. In the abstracts of both revisions (run 19-rebuild) the band runs from x = 46.912 um to x = 93.888 um of the die,
+and the view check finds no M7 shape of the block inside it. South pins
 inside the band are on M5. No power via of the block (V6 or V7) lies in the band, the block's M7 power straps stand
 only in the west and east thirds, and its M8 and M9 straps cross above the band.
 
@@ -139,7 +141,7 @@ its port, and with only its own corner loaded, because the fast model otherwise 
 The models hold the func mode, with ``scan_en`` and ``test_mode`` at 0, so those two ports have no arcs, and no
 model of the shift mode is written. The kit has one extraction model, so the SPEF of every corner is the same
 extraction. The ECO revision's views are written by the same rules into ``build/lcu_eco/views``
-(``make views BUILD_DIR=build/lcu_eco``, run by ``make signoff``).
+(``make eco-views``, run by ``make signoff``).
 
 8 Revisions
 -----------
