@@ -68,10 +68,15 @@ moved): setup +5.2 ps at SS and hold +1.8 ps at FF on the flow's extraction, sta
 Its own checks (four-state reset check of the patched RTL, floorplan, scan chains, shift simulation of all 16
 chains) pass. **The ECO revision is not signed off either:** its whole sign-off run (from commit 6249db5, 71 minutes,
 recorded) ended in SIGNOFF OPEN with 28 checks passed, among them equiv, frozen (0 of 250 cells added or moved)
-and slack (setup +5.2 ps, hold +1.8 ps); the rtl check stands under the same 'tool:' row (`lcu_eco:rtl`). Its
-hand-off views are not built: `make views BUILD_DIR=build/lcu_eco` rebuilds the base flow in that folder, a
-fault of the Makefile still open. Release 1.0 (`signoff run --release` on both configurations) was not run: with the rtl row
-open, the command fails a release by its rules, and there was no time left for the two runs in this session.
+and slack (setup +5.2 ps, hold +1.8 ps); the rtl check stands under the same 'tool:' row (`lcu_eco:rtl`).
+
+Run 19-rebuild rebuilt both revisions from an empty build folder on a new machine (flow of commit 1e84f09, the
+same thread counts), after the build folder of runs 16 to 18 was lost: every stage repeated the figures of runs
+16, 17 and 18 exactly, the base revision took 3 h 43 min from synthesis to the GDS and the ECO stage 1 h 21 min.
+The own checks of both databases pass again, and `make views` and the new `make eco-views` built and checked the
+ten hand-off views of each revision (same outline, pins and M7 band). Release 1.0 (`signoff run --release` on both
+configurations) was started on these databases; with the rtl rows open the command fails a release by its
+rules, so neither revision is released as signed off. Results are in `runs/19-rebuild/record.rst`.
 
 The table gives the targets against the latest measured figures. Each figure names its run.
 
@@ -109,14 +114,16 @@ equivalence in ABC, with the controller proved not to pop in the cycle after res
 the zero state and have the read-return clock gates taken out), constraints by mode, synthesis, scan, floorplan and frozen outline,
 placement, clock tree, global and detailed routing of the frozen RTL, setup, hold, slew and clock slew at
 sign-off (run 17),
-GDS with DRC and LVS, IR drop, the base revision's hand-off views (`make views` on run 17: ten views built and
-checked), and the ECO revision at RTL level with its netlist and proof path (the edited
-netlist against the patched RTL and the placed ECO trial). Open: F4; a sign-off run that ends in SIGNOFF PASS,
+GDS with DRC and LVS, IR drop, the hand-off views of both revisions (`make views` and `make eco-views`, run
+19-rebuild: ten views each, built and checked), the ECO revision at RTL level with its netlist and proof path,
+and the ECO on the routed database (run 18-eco, rebuilt in run 19-rebuild). Open: F4; a sign-off run that ends in SIGNOFF PASS,
 which needs the rtl check, killed for memory in every run so far, alone too, and
 listed as a 'tool:' row, for which `make rtl-equiv` (the RTL against the synthesised
-netlist, beside the command's passing equiv check) stands in; the ECO revision's sign-off run (started, run 18-eco) and its hand-off views; release 1.0; and `make signoff` through from a clean checkout in one
-command, which takes longer than one working session here (run 16 alone took about six hours from an empty
-build folder to the GDS, and run 17's clock-slew step, which routes the block a second time, adds about three). The open
+netlist, beside the command's passing equiv check) stands in; a release that passes (release 1.0 fails by the command's rules while the rtl rows are open); and
+`make signoff` through from a clean checkout in one command: run 19-rebuild made every step of it in one working
+session, as separate commands with the two revisions' work side by side, but the command itself, which runs
+them one after another (base revision to GDS 3 h 43 min, ECO stage 1 h 21 min, each sign-off run about an hour
+and more), has not been run through. The open
 sign-off items stand in `signoff/pending`. The layout figures are those of run 17-clock-slew, made by the flow of
 commit 2160ba1 from run 16's routed database; the function figures are those of this commit's checks.
 
@@ -164,6 +171,7 @@ proofs added, continuous integration passed on commit 2f4885d in 62 minutes.
     make equiv-mutants  # proofs of surviving mutants (and equiv-mutants-bad)
     make scan-sim       # scan shift simulation through every chain (SCAN_DB= the database)
 
+The views' sessions take `VIEW_THREADS` (8 unless given), which no stage hash holds.
 Every stage is run at a fixed thread count (`THREADS`, 8 unless given, and `DROUTE_THREADS`, 11 unless given, for
 detailed routing; the runs in `runs/` name theirs), because
 the tools give the same result only at the same count.
