@@ -75,3 +75,36 @@ The ECO revision's own checks on its final database: four-state reset check of t
 the base revision's outline, 2,789 signal pins, 2 supply pins and M7 band). A first ``make signoff-own-eco`` stopped
 at the floorplan check, whose record path a change of this run had wrongly moved to the ECO folder (the ECO has no
 floorplan stage of its own, so the check reads the base floorplan's record); the path was put back (commit de5f3c2).
+
+Release runs
+------------
+
+A first ``signoff run signoff/lcu.toml --release`` started beside the ECO's routing was stopped after 15 minutes,
+when the two together used 45 of the 48 GB. The runs that count were made with the command's processes marked
+as the kernel's first choice to kill for memory, so that no flow stage could be killed in their place.
+
+``signoff run signoff/lcu.toml --release -j 7 --out build/lcu/signoff-release``, from commit 0651620, on the
+rebuilt base database, with the ECO's threshold swaps and finish stage beside it for its first 15 minutes and
+the ECO revision's release run beside it from minute 33:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  record       18 of 18 items passed
+   PASS  lock, size, placement, structure, grid, bench, design, crossings, coverage, equiv, lvs, macros,
+         parasitics, electrical, corners, power, gatesim, mutants, drc, ir, routing, constrained, exceptions,
+         sdc, goals
+   ERROR rtl          0 of 1 items passed, 213 s
+           error run: read_slang: yosys exited with -9: no output; ...; read_verilog: yosys exited with 1:
+           rtl/lcu_pkg.sv:78: ERROR: syntax error, unexpected TOK_ID
+   SIGNOFF FAIL lcu (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels,
+   faults
+   figures: setup_slack_ns=0.000434 hold_slack_ns=0.002439 power_mw=95.437 synth_cells=88369 ...
+
+Every check that judges the design passed, and the record check found every main figure within 2% of run 17's
+row in ``runs/signoff.csv``, which confirms that the rebuilt database is run 17's. A release allows no open item,
+so the rtl check under its 'tool:' row fails the release: its Yosys was killed for memory after 213 s, this time
+with the other checks and the second release run beside it, and the fallback reader of the command does not
+parse the package's SystemVerilog. The base revision is not signed off, and release 1.0 of it is not a
+signed-off release.

@@ -75,8 +75,11 @@ same thread counts), after the build folder of runs 16 to 18 was lost: every sta
 16, 17 and 18 exactly, the base revision took 3 h 43 min from synthesis to the GDS and the ECO stage 1 h 21 min.
 The own checks of both databases pass again, and `make views` and the new `make eco-views` built and checked the
 ten hand-off views of each revision (same outline, pins and M7 band). Release 1.0 (`signoff run --release` on both
-configurations) was started on these databases; with the rtl rows open the command fails a release by its
-rules, so neither revision is released as signed off. Results are in `runs/19-rebuild/record.rst`.
+configurations) ran on these databases. The base revision's release run (from commit 0651620) ended in SIGNOFF
+FAIL: 28 checks passed, the record check among them (every main figure within 2% of run 17's), and the rtl check,
+open under its 'tool:' row, failed the release, which allows nothing open; its Yosys was killed for memory again.
+The ECO revision's release run was still running when this was written. Neither revision is signed off. Results
+are in `runs/19-rebuild/record.rst`.
 
 The table gives the targets against the latest measured figures. Each figure names its run.
 
