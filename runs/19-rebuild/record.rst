@@ -108,3 +108,11 @@ so the rtl check under its 'tool:' row fails the release: its Yosys was killed f
 with the other checks and the second release run beside it, and the fallback reader of the command does not
 parse the package's SystemVerilog. The base revision is not signed off, and release 1.0 of it is not a
 signed-off release.
+
+``signoff run signoff/lcu_eco.toml --release -j 6 --out build/lcu_eco/signoff-release``, from commit 0651620, on
+the rebuilt ECO database, begun again once the ECO's own checks had finished (a first start found the patched
+RTL folder being rebuilt by them). The machine was stopped before the run ended, and its report went with it.
+The last progress read, 29 minutes into the run: 21 checks passed, frozen (0 cells changed), equiv, slack,
+gatesim and ir among them; the rtl check had ended in ERROR after 238 s, its Yosys killed for memory as in the
+base revision's run; mutants, drc, routing, clocks, sdc, constrained, exceptions, record and goals were still
+running. A release allows nothing open, so the verdict could not have been a pass.

@@ -14,9 +14,89 @@ the die.
 *Routed block of the frozen RTL, run 17-clock-slew: flops light blue, other cells dark blue, register files grey,
 the M7 band kept for the top level green.*
 
-## Status
+## Targets and results
 
-**The block is not signed off, and neither revision is.** The RTL is frozen at commit 4bb2fe8, with the outline
+**Neither revision is signed off.** Every check of the sign-off command that judges the design passes on both
+revisions, but the command's rtl check cannot finish on this 48 GB machine (a 'tool:' row in `signoff/pending`,
+for which `make rtl-equiv` stands in), so the whole runs end in SIGNOFF OPEN and the release runs in SIGNOFF FAIL.
+The layout figures are those of run 17-clock-slew (base revision, flow of commit 2160ba1) and run 18-eco (ECO
+revision, flow of commit 6249db5); run 19-rebuild rebuilt both databases from an empty build folder with the
+flow of commit 1e84f09 and repeated every figure. The function figures are those of this commit's checks. The
+register files have a typical-only timing view, so every timing and power figure is an estimate.
+
+| Target (specification) | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +0.4 ps at SS, +155 ps at TT, +236 ps at FF (-26.1 ps before the ECO stage's threshold swaps) | 17-clock-slew, whole sign-off run | met, not signed off |
+| Stall loop margin kept for the ECO | >= 60 ps | 114.4 ps extracted | 17-clock-slew | met (flow extraction) |
+| Hold at SS and FF, both modes | slack >= 0 | +7.5 ps at SS, +2.4 ps at FF, +6.3 ps at TT, in both modes | 17-clock-slew, whole sign-off run | met, not signed off |
+| Slew | <= 250 ps | electrical check passes; none over 240 ps after one SLVT swap (1 before) | 17-clock-slew, whole sign-off run | met, not signed off |
+| Clock slew at the sinks (sign-off rule) | <= 60 ps at TT | 48.6 ps at TT, 0 of 14,298 clock pins over (65.4 ps in run 16, one leaf buffer 20 um from its sinks) | 17-clock-slew, whole sign-off run | met, not signed off |
+| Routing on M1 to M7, no violation | 0 | 0 after seven router passes; DRC 3 of 3 and LVS 7 of 7 | 17-clock-slew, whole sign-off run | met, not signed off |
+| Global route overflow | 0 | 0 (41.7% of the capacity used) | 16-full-pass | met |
+| SLVT share of cells | <= 35% | 6.5% routed | 17-clock-slew | met |
+| Static IR drop per rail | <= 3% | 0.78% VDD, 0.60% VSS (estimate: register-file power from Liberty) | 17-clock-slew, whole sign-off run | met |
+| Die area | <= 31,333 um² | 31,332.3 um² | 10-release-rules | met |
+| Outline north-south / east-west | 1.6 | 1.598 (136.512 x 218.160 um core) | 10-release-rules | met |
+| Starting utilisation | 46% | 46.1% | 10-release-rules | met |
+| Mismatch to both stall pins | <= 5 cycles | 4 cycles | function checks of this commit | met |
+| Rollback, first cycle to last trailing beat | <= 72 cycles | 66 cycles (worst case, both apply passes pending) | function checks of this commit | met |
+| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 | function checks of this commit | met |
+| Testbench against the reference model | zero mismatches | zero, 12 runs in each revision | function checks of this commit | met |
+| Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 10-release-rules, function checks | met |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0%; both survivors proved equal (94, 25) | 10-release-rules, function checks | met |
+| Size | about 47,000 cells (estimate), ceiling 94,000 | 88,378 synthesised with the macros and the ECO hooks (114,323 placed cells routed); ECO revision 88,387 (edited netlist) | 16-full-pass | met ceiling |
+| ECO revision: device store, compare to release at L2 | | 7 cycles isolated, 40 in the base revision (model, matched cycle by cycle by the bench) | function checks of this commit | met |
+| ECO revision: cells added plus moved, tree frozen | <= 250 | 0 added, 0 moved, 8 spare gates and 1 spare flop rewired, 11 threshold swaps | 18-eco, whole sign-off run | met, not signed off |
+| ECO revision: setup at SS, hold at FF | slack >= 0 | +5.2 ps, +1.8 ps | 18-eco, whole sign-off run | met, not signed off |
+| ECO revision: stall loop with the new term | slack >= 0 | 109.4 ps extracted (114.4 before the edit) | 18-eco | met |
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF OPEN in both: base 27 checks pass (run 17), ECO 28 (run 18); rtl open under its 'tool:' row | 17-clock-slew, 18-eco | open |
+| Sign-off command, release run | SIGNOFF PASS | base: SIGNOFF FAIL, 28 checks pass, rtl fails; ECO: see Release 1.0 | 19-rebuild | open |
+| Hand-off views of both revisions | GDS, netlist, LEF, Liberty SS/FF/TT, SPEF, SDC by mode | ten views of each revision built and checked | 19-rebuild | met |
+
+## Release 1.0
+
+Release 1.0 is made from the files of commit 0651620 (the base revision's release run) and of the commit that
+adds this section (the ECO revision's), which differ only in documents, run records and the sign-off targets of
+the Makefile. Its RTL is the RTL frozen at commit 4bb2fe8 with the ECO patch of `eco/`, and its databases are
+those that run 19-rebuild built from an empty build folder, each stage repeating runs 16 to 18.
+`signoff run --release` was run on both configurations:
+
+- base revision (`signoff/lcu.toml`, from commit 0651620): SIGNOFF FAIL. 28 checks pass, the record check among
+  them (every main figure within 2% of run 17's row), and the rtl check fails: its Yosys was killed for memory
+  after 213 s.
+- ECO revision (`signoff/lcu_eco.toml`): the first release run, on the first rebuild of run 19, was stopped with
+  its machine before its verdict; by then 21 checks had passed (frozen, equiv, slack, gatesim and ir among them)
+  and the rtl check had failed (Yosys killed for memory after 238 s), so its verdict could not be a pass.
+
+**Release 1.0 is not a signed-off release**, and neither revision is signed off: a release allows nothing open,
+and the rtl check of each revision is open under its 'tool:' row. The records are in `runs/19-rebuild/record.rst`.
+
+Closed in release 1.0: specification, reference model, Murphi models, full-size RTL with the release and send
+rules, testbench with zero mismatches in both revisions, directed runs for the restore worst case (66 cycles) and
+for store credits withheld over more than 128 bundles, coverage and mutants with proofs of both survivors
+(survivor 25, whose reset clear of filter counter 0x1a8 lands on counter 0x0a8, is proved equal at the load
+queue's outputs by sequential equivalence in ABC, with the controller proved not to pop in the cycle after reset;
+both copies start from the zero state and have the read-return clock gates taken out), constraints by mode,
+synthesis, scan, floorplan and frozen outline, placement, clock tree, global and detailed routing, setup, hold,
+slew and clock slew at sign-off (run 17), GDS with DRC and LVS, IR drop, the ECO revision at RTL level with its
+netlist and proof path, the ECO on the routed database within 250 cells with the tree frozen (run 18-eco), and
+the hand-off views of both revisions (`make views` and `make eco-views`, run 19-rebuild).
+
+Open in release 1.0:
+
+- the rtl check of both revisions (`lcu:rtl`, `lcu_eco:rtl` in `signoff/pending`, reason 'tool:'): killed for
+  memory in every run so far, alone too; `make rtl-equiv` and `make eco-rtl-equiv` (the RTL against the
+  synthesised netlist, beside the command's passing equiv check) stand in. Because of it no run ends in SIGNOFF
+  PASS and no release run passes.
+- fault F4 (high severity, below): committed loads still outstanding at a rollback are lost.
+- `make signoff` run through from a clean checkout as one command: run 19-rebuild made every one of its steps
+  from an empty build folder, as separate commands with the two revisions' work side by side, but the command
+  itself, which runs them one after another (base revision to GDS 3 h 43 min, ECO stage 1 h 21 min, each
+  sign-off run about an hour and more), has not been run through.
+
+## Closure history
+
+The RTL is frozen at commit 4bb2fe8, with the outline
 fixed at commit f4e0d5b: core 136.512 x 218.160 um, die 140.832 x 222.480 um (31,332.3 um², now also a locked
 goal), sized for 46% utilisation at an aspect of 1.6 (run 10-release-rules).
 
@@ -74,61 +154,7 @@ Run 19-rebuild rebuilt both revisions from an empty build folder on a new machin
 same thread counts), after the build folder of runs 16 to 18 was lost: every stage repeated the figures of runs
 16, 17 and 18 exactly, the base revision took 3 h 43 min from synthesis to the GDS and the ECO stage 1 h 21 min.
 The own checks of both databases pass again, and `make views` and the new `make eco-views` built and checked the
-ten hand-off views of each revision (same outline, pins and M7 band). Release 1.0 (`signoff run --release` on both
-configurations) ran on these databases. The base revision's release run (from commit 0651620) ended in SIGNOFF
-FAIL: 28 checks passed, the record check among them (every main figure within 2% of run 17's), and the rtl check,
-open under its 'tool:' row, failed the release, which allows nothing open; its Yosys was killed for memory again.
-The ECO revision's release run was still running when this was written. Neither revision is signed off. Results
-are in `runs/19-rebuild/record.rst`.
-
-The table gives the targets against the latest measured figures. Each figure names its run.
-
-| Target (specification) | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +0.4 ps at SS, +155 ps at TT, +236 ps at FF (-26.1 ps before the ECO stage's threshold swaps) | 17-clock-slew, whole sign-off run | met, not signed off |
-| Stall loop margin kept for the ECO | >= 60 ps | 114.4 ps extracted | 17-clock-slew | met (flow extraction) |
-| Hold at SS and FF, both modes | slack >= 0 | +7.5 ps at SS, +2.4 ps at FF, +6.3 ps at TT, in both modes | 17-clock-slew, whole sign-off run | met, not signed off |
-| Slew | <= 250 ps | electrical check passes; none over 240 ps after one SLVT swap (1 before) | 17-clock-slew, whole sign-off run | met, not signed off |
-| Clock slew at the sinks (sign-off rule) | <= 60 ps at TT | 48.6 ps at TT, 0 of 14,298 clock pins over (65.4 ps in run 16, one leaf buffer 20 um from its sinks) | 17-clock-slew, whole sign-off run | met, not signed off |
-| Routing on M1 to M7, no violation | 0 | 0 after seven router passes; DRC 3 of 3 and LVS 7 of 7 | 17-clock-slew, whole sign-off run | met, not signed off |
-| Global route overflow | 0 | 0 (41.7% of the capacity used) | 16-full-pass | met |
-| SLVT share of cells | <= 35% | 6.5% routed | 17-clock-slew | met |
-| Static IR drop per rail | <= 3% | 0.78% VDD, 0.60% VSS (estimate: register-file power from Liberty) | 17-clock-slew, whole sign-off run | met |
-| Die area | <= 31,333 um² | 31,332.3 um² | 10-release-rules | met |
-| Outline north-south / east-west | 1.6 | 1.598 (136.512 x 218.160 um core) | 10-release-rules | met |
-| Starting utilisation | 46% | 46.1% | 10-release-rules | met |
-| Mismatch to both stall pins | <= 5 cycles | 4 cycles | function checks of this commit | met |
-| Rollback, first cycle to last trailing beat | <= 72 cycles | 66 cycles (worst case, both apply passes pending) | function checks of this commit | met |
-| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 | function checks of this commit | met |
-| Testbench against the reference model | zero mismatches | zero, 12 runs in each revision | function checks of this commit | met |
-| Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 10-release-rules, function checks | met |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0%; both survivors proved equal (94, 25) | 10-release-rules, function checks | met |
-| Size | about 47,000 cells (estimate), ceiling 94,000 | 88,378 synthesised with the macros and the ECO hooks (114,323 placed cells routed); ECO revision 88,387 (edited netlist) | 16-full-pass | met ceiling |
-| ECO revision: device store, compare to release at L2 | | 7 cycles isolated, 40 in the base revision (model, matched cycle by cycle by the bench) | function checks of this commit | met |
-| ECO revision: cells added plus moved, tree frozen | <= 250 | 0 added, 0 moved, 8 spare gates and 1 spare flop rewired, 11 threshold swaps | 18-eco, whole sign-off run | met, not signed off |
-| ECO revision: setup at SS, hold at FF | slack >= 0 | +5.2 ps, +1.8 ps | 18-eco, whole sign-off run | met, not signed off |
-| ECO revision: stall loop with the new term | slack >= 0 | 109.4 ps extracted (114.4 before the edit) | 18-eco | met |
-
-Closed: specification, reference model, Murphi models, full-size RTL with the release and send rules, testbench
-with zero mismatches, directed runs for the restore worst case (66 cycles) and for store credits withheld over
-more than 128 bundles, coverage and mutants with proofs of both survivors (survivor 25, whose reset clear of
-filter counter 0x1a8 lands on counter 0x0a8, is proved equal at the load queue's outputs by sequential
-equivalence in ABC, with the controller proved not to pop in the cycle after reset; both copies start from
-the zero state and have the read-return clock gates taken out), constraints by mode, synthesis, scan, floorplan and frozen outline,
-placement, clock tree, global and detailed routing of the frozen RTL, setup, hold, slew and clock slew at
-sign-off (run 17),
-GDS with DRC and LVS, IR drop, the hand-off views of both revisions (`make views` and `make eco-views`, run
-19-rebuild: ten views each, built and checked), the ECO revision at RTL level with its netlist and proof path,
-and the ECO on the routed database (run 18-eco, rebuilt in run 19-rebuild). Open: F4; a sign-off run that ends in SIGNOFF PASS,
-which needs the rtl check, killed for memory in every run so far, alone too, and
-listed as a 'tool:' row, for which `make rtl-equiv` (the RTL against the synthesised
-netlist, beside the command's passing equiv check) stands in; a release that passes (release 1.0 fails by the command's rules while the rtl rows are open); and
-`make signoff` through from a clean checkout in one command: run 19-rebuild made every step of it in one working
-session, as separate commands with the two revisions' work side by side, but the command itself, which runs
-them one after another (base revision to GDS 3 h 43 min, ECO stage 1 h 21 min, each sign-off run about an hour
-and more), has not been run through. The open
-sign-off items stand in `signoff/pending`. The layout figures are those of run 17-clock-slew, made by the flow of
-commit 2160ba1 from run 16's routed database; the function figures are those of this commit's checks.
+ten hand-off views of each revision (same outline, pins and M7 band). Release 1.0 is described above.
 
 ## Tools
 
@@ -148,9 +174,9 @@ failing case, synthesis, the flow through global placement with its gate (uncons
 that match nothing, illegal macros, unconnected supplies), the floorplan check, `signoff run --early` on the placed
 database, the scan-chain check, the failing cases of the floorplan and view checks, and the proofs of the
 surviving mutants with their failing cases. The function checks and the mutant proofs run beside synthesis and
-placement. Its last line counts the steps that passed and failed. A trial from a fresh clone of commit e0f5bff
-with an empty HOME passed all eight steps in 34 minutes on this machine, against an aim of 20; with the mutant
-proofs added, continuous integration passed on commit 2f4885d in 62 minutes.
+placement. Its last line counts the steps that passed and failed. A trial from a fresh clone of commit 927345b,
+with an empty HOME, passed all ten steps in 63 minutes, against an aim of 20 (the
+mutant proofs and the function checks set the time).
 
 ## Build
 
