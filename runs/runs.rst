@@ -200,11 +200,20 @@ Each run has a record in its folder.
      - 0
      - 0, the same router passes as runs 16, 17 and 18
      - 114,323 cells, 58.0%
+   * - 20-release
+     - 4bb2fe8, and with ``eco/device_close.patch``
+     - both revisions a third time from an empty build folder; release run of the ECO revision
+     - +0.4 and +5.2 extracted, equal to runs 17 to 19
+     - 0
+     - equal to runs 17 to 19
+     - 0
+     - 0, the same router passes as runs 16 to 19
+     - 114,323 cells, 58.0%
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
 1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are
-clocked, which the present flow scripts keep. Runs 07, 08, 11, 13, 15, 16, 17, 18 and 19 ran every stage at eight threads, but detailed routing at fourteen in run 08
-and at eleven in runs 11, 13, 15, 16, 17, 18 and 19.
+clocked, which the present flow scripts keep. Runs 07, 08, 11, 13, 15, 16, 17, 18, 19 and 20 ran every stage at eight threads, but detailed routing at fourteen in run 08
+and at eleven in runs 11, 13, 15, 16, 17, 18, 19 and 20.
 
 The RTL is frozen at commit 4bb2fe8, with the outline that 46% utilisation gives for it fixed at commit
 f4e0d5b: core 136.512 x 218.160 um, die 140.832 x 222.480 um (31,332.3 um2). Runs 07, 08 and 11 are of the
