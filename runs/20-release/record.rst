@@ -79,4 +79,28 @@ lvs, ir, electrical, grid, bench and coverage among them), and does not count.
 
 ``make eco-synth`` (4 s) wrote the netlist, and a second run,
 ``signoff run signoff/lcu_eco.toml --release -j 6 --out build/lcu_eco/signoff-release-2`` from commit dfedcf3,
-was started at 04:13 with nothing else on the machine.
+was started at 04:13 with nothing else on the machine. It ended at 04:55, after 42 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  record       19 of 19 items passed
+   PASS  lock, size, placement, bench, structure, design, coverage, lvs, grid, crossings, parasitics,
+         electrical, corners, macros, power, gatesim, ir, drc, routing, mutants, exceptions, constrained, sdc,
+         goals
+   ERROR rtl          0 of 1 items passed, 399 s
+           error run: read_slang: yosys exited with -9: no output; ...; read_verilog: yosys exited with 1:
+           build/eco/rtl/lcu_pkg.sv:78: ERROR: syntax error, unexpected TOK_ID
+   SIGNOFF FAIL lcu_eco (not signed off): 29 passed; failed: rtl; not applicable: antenna, rebuilt, levels,
+   faults
+   figures: setup_slack_ns=0.005227 hold_slack_ns=0.001765 power_mw=95.437 synth_cells=88378
+            eco_cells_changed=0 ...
+
+Every check that judges the design passed, with frozen (0 cells changed, clock tree, pins, pin order and outline
+kept) and the record check (every main figure within 2% of run 18's row in ``runs/signoff.csv``). The rtl check,
+open under its 'tool:' row, fails the release, which allows nothing open: its Yosys was killed for memory after
+399 s, and the command's fallback reader does not parse the package's SystemVerilog. The ECO revision is not
+signed off, and release 1.0 of it is not a signed-off release.

@@ -50,26 +50,26 @@ register files have a typical-only timing view, so every timing and power figure
 | ECO revision: setup at SS, hold at FF | slack >= 0 | +5.2 ps, +1.8 ps | 18-eco, whole sign-off run | met, not signed off |
 | ECO revision: stall loop with the new term | slack >= 0 | 109.4 ps extracted (114.4 before the edit) | 18-eco | met |
 | Sign-off command, whole run | SIGNOFF PASS | SIGNOFF OPEN in both: base 27 checks pass (run 17), ECO 28 (run 18); rtl open under its 'tool:' row | 17-clock-slew, 18-eco | open |
-| Sign-off command, release run | SIGNOFF PASS | base: SIGNOFF FAIL, 28 checks pass, rtl fails; ECO: see Release 1.0 | 19-rebuild | open |
+| Sign-off command, release run | SIGNOFF PASS | SIGNOFF FAIL in both, only rtl failing: base 28 checks pass (run 19), ECO 29 (run 20) | 19-rebuild, 20-release | open |
 | Hand-off views of both revisions | GDS, netlist, LEF, Liberty SS/FF/TT, SPEF, SDC by mode | ten views of each revision built and checked | 19-rebuild | met |
 
 ## Release 1.0
 
-Release 1.0 is made from the files of commit 0651620 (the base revision's release run) and of the commit that
-adds this section (the ECO revision's), which differ only in documents, run records and the sign-off targets of
-the Makefile. Its RTL is the RTL frozen at commit 4bb2fe8 with the ECO patch of `eco/`, and its databases are
-those that run 19-rebuild built from an empty build folder, each stage repeating runs 16 to 18.
+Release 1.0 is commit dfedcf3. Its RTL is the RTL frozen at commit 4bb2fe8 with the ECO patch of `eco/`, and
+its flow that of commit 0651620, from which the base revision's release run was made (the commits between change
+only documents, run records and the sign-off targets of the Makefile). Its databases were built from an empty
+build folder, in run 19-rebuild and again in run 20-release, each stage repeating runs 16 to 18 figure for figure.
 `signoff run --release` was run on both configurations:
 
-- base revision (`signoff/lcu.toml`, from commit 0651620): SIGNOFF FAIL. 28 checks pass, the record check among
+- base revision (`signoff/lcu.toml`, from commit 0651620, run 19-rebuild): SIGNOFF FAIL. 28 checks pass, the record check among
   them (every main figure within 2% of run 17's row), and the rtl check fails: its Yosys was killed for memory
   after 213 s.
-- ECO revision (`signoff/lcu_eco.toml`): the first release run, on the first rebuild of run 19, was stopped with
-  its machine before its verdict; by then 21 checks had passed (frozen, equiv, slack, gatesim and ir among them)
-  and the rtl check had failed (Yosys killed for memory after 238 s), so its verdict could not be a pass.
+- ECO revision (`signoff/lcu_eco.toml`, from commit dfedcf3, run 20-release): SIGNOFF FAIL. 29 checks pass,
+  frozen (0 cells changed), equiv and the record check (every main figure within 2% of run 18's row) among them,
+  and the rtl check fails: its Yosys was killed for memory after 399 s.
 
 **Release 1.0 is not a signed-off release**, and neither revision is signed off: a release allows nothing open,
-and the rtl check of each revision is open under its 'tool:' row. The records are in `runs/19-rebuild/record.rst`.
+and the rtl check of each revision is open under its 'tool:' row. The records are in `runs/19-rebuild/record.rst` and `runs/20-release/record.rst`.
 
 Closed in release 1.0: specification, reference model, Murphi models, full-size RTL with the release and send
 rules, testbench with zero mismatches in both revisions, directed runs for the restore worst case (66 cycles) and
@@ -89,7 +89,7 @@ Open in release 1.0:
   synthesised netlist, beside the command's passing equiv check) stand in. Because of it no run ends in SIGNOFF
   PASS and no release run passes.
 - fault F4 (high severity, below): committed loads still outstanding at a rollback are lost.
-- `make signoff` run through from a clean checkout as one command: run 19-rebuild made every one of its steps
+- `make signoff` run through from a clean checkout as one command: runs 19-rebuild and 20-release made every one of its steps
   from an empty build folder, as separate commands with the two revisions' work side by side, but the command
   itself, which runs them one after another (base revision to GDS 3 h 43 min, ECO stage 1 h 21 min, each
   sign-off run about an hour and more), has not been run through.
