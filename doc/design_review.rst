@@ -321,6 +321,21 @@ The table gives the findings of the testbench runs and the results that miss the
        at placement; repair from the clock tree on holds the stall register to 60 ps more uncertainty, and the
        loop kept 60.2 ps at global route. Open until measured on extracted wires.
      - run 03-placement, before the fix; runs 07-clock-tree and 08-route
+   * - P4
+     - The sign-off command's rtl check reads the RTL as written and collects every unpacked array into one
+       memory. The filter's 1,024 three-bit counters, one unpacked array written from 1,024 ``always_ff``
+       blocks, became one memory of 1,024 words with 1,024 read ports and 3,072 write ports, which memory
+       mapping expanded port against word: a 13.2 GB netlist, and the check was killed for memory in every run
+       from 11-full-pass to 20-release, on this 48 GB machine alone too.
+     - high
+     - Fixed in the RTL (run 21-rtl-memory). The counters are one packed vector, so no tool collects them into a
+       memory; the function is unchanged, which a sequential equivalence of the load queue before and after
+       shows. The check's first run on the new RTL also found that synthesis named the second word of the
+       two-word parity array of the committed state after the first, so that 96 flops had no partner; that
+       array is packed too, proved equal in the same way. The other four arrays that Yosys collects have at
+       most 256 words and two write ports.
+     - run 21-rtl-memory (the rtl check alone on both revisions, and the equivalence); every whole sign-off
+       run after it
 
 7 Findings on a Proposed Rule for Loads at a Rollback
 -----------------------------------------------------

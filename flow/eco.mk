@@ -83,23 +83,14 @@ $(ECO_BUILD)/reports/resynth_cells.rpt: $(ECO_BUILD)/1_resynth.v flow/synth/cell
 	$(PYTHON) flow/synth/cell_report.py $< --package $(ECO_DIR)/rtl/lcu_pkg.sv --output $@
 
 # ------------------------------------------------------------------------------
-# Equivalence of the patched RTL and the ECO netlist
+# Reset check of the patched RTL
 # ------------------------------------------------------------------------------
 
-ECO_EQUIV := RTL_EQUIV_RTL="$(ECO_RTL_FILES)" RTL_EQUIV_NETLIST=$(ECO_BUILD)/1_synth.v \
-             RTL_EQUIV_DIR=$(ECO_BUILD)/rtl_equiv RTL_EQUIV_CASE_DIR=tests/cases/rtl_equiv_eco
-
-.PHONY: eco-rtl-equiv eco-rtl-equiv-bad eco-xcheck
+.PHONY: eco-xcheck
 
 # Four-state simulation of the patched RTL from reset, as xcheck runs the base
 eco-xcheck: $(ECO_DIR)/patched.txt
 	timeout 120 $(PYTHON) scripts/reset_xcheck.py --design eco/design.json --work $(ECO_BUILD)/xcheck
-
-eco-rtl-equiv: $(ECO_DIR)/patched.txt $(ECO_BUILD)/1_synth.v
-	@$(MAKE) --no-print-directory rtl-equiv $(ECO_EQUIV)
-
-eco-rtl-equiv-bad: $(ECO_DIR)/patched.txt $(ECO_BUILD)/1_synth.v
-	@$(MAKE) --no-print-directory rtl-equiv-bad $(ECO_EQUIV)
 
 # ------------------------------------------------------------------------------
 # Edit of the frozen database
@@ -107,8 +98,8 @@ eco-rtl-equiv-bad: $(ECO_DIR)/patched.txt $(ECO_BUILD)/1_synth.v
 
 ECO_ENV := FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SCAN=$(SCAN)
 
-# The edit on the routed database routes the block again, at the routing
-# stage's thread count
+# The edit on the routed database routes the nets it changed, with every
+# other wire kept, at the routing stage's thread count
 ECO_THREADS = $(DROUTE_THREADS)
 
 # $(call eco_edit,INPUT DATABASE,RESULT NAME)
@@ -125,12 +116,36 @@ eco-gds: $(ECO_BUILD)/6_final.gds
 $(ECO_BUILD)/5_3_device.hash: $(BUILD_DIR)/6_final.hash FORCE
 	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_device.tcl flow/lib/wires.tcl,$(STAGE_SETTINGS) droute=$(DROUTE_THREADS)/$(DROUTE_ITER))
 
+# The route keeps every wire that the edit did not touch. The router stops a
+# session on a pin without an access point (DRT-1231) only at the end of its
+# first pass over the block, so make stops the session as soon as the error
+# is printed and starts another with that pin's net unrouted as well, up to
+# five sessions.
 $(ECO_BUILD)/5_3_device.odb: $(ECO_BUILD)/5_3_device.hash | $(BUILD_DIR)/6_final.odb
-	$(call eco_edit,$(BUILD_DIR)/6_final.odb,5_3_device)
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@pins=""; for session in 1 2 3 4 5; do \
+	  log=$(ECO_BUILD)/logs/5_3_device_session_$$session.log; \
+	  echo "flow/lcu/eco_device.tcl $(BUILD_DIR)/6_final.odb -> $$log"; \
+	  $(ECO_ENV) FLOW_ECO_BASE=$(BUILD_DIR)/6_final.odb FLOW_ECO_TO=5_3_device FLOW_ECO_EXTRA_PINS="$$pins" \
+	    FLOW_DROUTE_ITER=$(DROUTE_ITER) timeout 18000 openroad -exit -no_init -threads $(ECO_THREADS) \
+	    flow/lcu/eco_device.tcl > $$log 2>&1 & \
+	  job=$$!; \
+	  while kill -0 $$job 2>/dev/null; do \
+	    if grep -q 'DRT-1231\]' $$log; then kill $$job; fi; \
+	    sleep 10; \
+	  done; \
+	  status=0; wait $$job || status=$$?; \
+	  if [ $$status -eq 0 ]; then cp $$log $(ECO_BUILD)/logs/5_3_device.log; exit 0; fi; \
+	  pin=$$(grep -m1 -oP 'DRT-1231\] Pin \K\S+(?= does not have access point)' $$log || true); \
+	  if [ -z "$$pin" ] || [[ " $$pins " == *" $$pin "* ]]; then tail -20 $$log; exit 1; fi; \
+	  echo "eco-gds: session $$session stopped at pin $$pin without access point; its net is unrouted too"; \
+	  pins="$$pins $$pin"; \
+	done; \
+	echo "eco-gds: five sessions stopped on pins without access points"; exit 1
 
-# The new route moves wires all over the block, so the base revision's
-# threshold swaps on extracted wires run again, by the same script and in the
-# same order: func, then shift. They add and move no cell.
+# The tapped nets carry new loads and the new nets new wires, so the base
+# revision's threshold swaps on extracted wires run again, by the same script
+# and in the same order: func, then shift. They add and move no cell.
 $(ECO_BUILD)/5_3_eco.hash: $(ECO_BUILD)/5_3_device.hash FORCE
 	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco.tcl flow/lib/wires.tcl constraints/lcu_shift.sdc,$(STAGE_SETTINGS))
 

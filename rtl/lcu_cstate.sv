@@ -92,7 +92,11 @@ module lcu_cstate
   // Committed-state macros and parity
   // ----------------------------------------------------------------------------
 
-  logic [BANK_REGS-1:0] parity [2];
+  // The parity bits are one packed vector, so that synthesis and the
+  // sign-off command name each bit alike; as an unpacked array, synthesis
+  // widened it into one memory word and named the second bank's bits after
+  // the first
+  logic [1:0][BANK_REGS-1:0] parity;
   logic [1:0][63:0]     read_data;
   logic [1:0]           pick_found;
   logic [1:0][5:0]      pick_address;

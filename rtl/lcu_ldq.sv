@@ -66,8 +66,10 @@ module lcu_ldq
 
   // A counter holds the number of buffered bundles with a store in its line and
   // saturates at 7. A cycle that starts with both lanes empty clears every counter,
-  // and the pop of that cycle adds its stores to the cleared filter.
-  logic [2:0]       filter_count [LINES];
+  // and the pop of that cycle adds its stores to the cleared filter. The
+  // counters are one packed vector, so that no tool collects them into a memory
+  // of 1,024 words with a write port for each counter.
+  logic [LINES-1:0][2:0] filter_count;
   logic [LINES-1:0] filter_nonzero;
   logic [LINES-1:0] filter_up;
   logic [LINES-1:0] filter_down;

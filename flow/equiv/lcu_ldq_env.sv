@@ -54,7 +54,7 @@ module lcu_ldq_env
   output logic [LOAD_ID_WIDTH-1:0]      lead_rd_id,
   output logic [READ_WIDTH-1:0]         lead_rd_data,
 
-  output logic [2:0]                    filter_view [1024]
+  output logic [1023:0][2:0]            filter_view
 );
 
   // lanes_empty from a free lane term or reset, a superset of lcu_stbuf

@@ -148,6 +148,67 @@ dict for {macro root_name} $macro_clocks {
 }
 
 # ------------------------------------------------------------------------------
+# Leaf buffers behind the ingress clock gates
+# ------------------------------------------------------------------------------
+
+# The tree builder can leave a leaf buffer of a gated branch far from its
+# sinks. In run 16-full-pass one behind an ingress clock gate stood 20 um south
+# of its 15 sinks, and the routed 20 um M3 wire of 630 ohm between them gave
+# 65.4 ps of clock slew at TT, over the limit of 60. Every leaf buffer of the
+# trees below the ingress clock gates therefore goes to the centre of its
+# sinks' box, which halves its longest branch, and the detailed placement
+# below legalises it. A leaf driven by the gate itself keeps the gate where it
+# is.
+proc sinks_centre {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc driver_offset {net} {
+  set inst [[$net getFirstOutput] getInst]
+  set box [$inst getBBox]
+  lassign [sinks_centre $net] x y
+  set dx [expr {([$box xMin] + [$box xMax]) / 2 - $x}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2 - $y}]
+  return [expr {hypot($dx, $dy) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set ingress_gates [insts_matching u_ingress.*.u_icg]
+if {[llength $ingress_gates] == 0} {
+  error "clock: no ingress clock gate found"
+}
+set ingress_leaves {}
+foreach gate $ingress_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    error "clock: [$gate getName] drives no net"
+  }
+  foreach net [leaf_nets $gated] {
+    set driver [[$net getFirstOutput] getInst]
+    if {$driver eq $gate} {
+      continue
+    }
+    set master [$driver getMaster]
+    lassign [sinks_centre $net] x y
+    dict set ingress_leaves [$net getName] [driver_offset $net]
+    $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $driver setPlacementStatus PLACED
+  }
+}
+if {[dict size $ingress_leaves] == 0} {
+  error "clock: no leaf buffer below the [llength $ingress_gates] ingress clock gates"
+}
+
+# ------------------------------------------------------------------------------
 # Constraints with the built tree
 # ------------------------------------------------------------------------------
 
@@ -156,6 +217,21 @@ dict for {macro root_name} $macro_clocks {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 detailed_placement
+
+# Each ingress leaf buffer's distance from its sinks' centre, as the tree
+# builder left it and as legalised
+set out [open $build/reports/cts_ingress_leaves.rpt w]
+set worst_before 0.0
+set worst_after 0.0
+dict for {name before} $ingress_leaves {
+  set after [driver_offset [$block findNet $name]]
+  set worst_before [expr {max($worst_before, $before)}]
+  set worst_after [expr {max($worst_after, $after)}]
+  puts $out [format "%-70s %7.2f %7.2f" $name $before $after]
+}
+close $out
+puts [format "clock: %d ingress leaf buffers at their sinks' centre, farthest %.1f um before and %.1f um after" \
+  [dict size $ingress_leaves] $worst_before $worst_after]
 estimate_parasitics -placement
 source [flow_env FLOW_SDC]
 flow_margins

@@ -167,6 +167,24 @@ puts "eco_device: [llength $spare_gates] spare gates and [llength $spare_flops] 
 # Every master and place is kept, so that cells added and moved are counted
 # against the database as it was read
 set before [dict create]
+# Each signal net's pins, so that the nets whose pins the edit changes are
+# found after it
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
@@ -368,8 +386,23 @@ foreach inst [$block getInsts] {
     lappend rewired $inst
   }
 }
+# A net is routed again when the edit gave it other pins (the new nets among
+# them), or when one of its cells moved. The clock, scan enable and scan nets
+# of the rewired flop keep their pins and their wires.
 set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 foreach inst $rewired {
+  if {$inst in $used || $inst eq $flop} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -377,30 +410,79 @@ foreach inst $rewired {
     }
   }
 }
-foreach net [list $close_request $spare_tie] {
-  dict set touched [$net getName] $net
+foreach name [lsort [dict keys $touched]] {
+  set net [dict get $touched $name]
+  puts "eco_device: net $name, [llength [$net getITerms]] pins, routed again"
 }
 puts "eco_device: [llength $used] gates and 1 flop rewired, $cells_added cells added, $cells_moved moved,\
   [dict size $touched] nets to route"
 
-# The touched nets get new guides. The router's incremental mode, which keeps
-# the other wires, stopped in run 17-clock-slew ten minutes into its first
-# pass on a pin that the edit had not touched (DRT-1231, no access point),
-# having walked the whole block as a full route does. Every wire is therefore
-# removed and the block routed again from its guides, as the routing stage
-# does; cells, places, clock tree and pins stay as frozen.
-if {$routed} {
-  global_route -end_incremental
-  set wires 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr wires
+# The touched nets get new guides and lose their wires; every other wire is
+# kept. A full route of the block for a functional ECO changes the parasitics
+# of every net, which a top-level owner does not accept as a late change.
+#
+# The router computes pin access again for the whole block, now with the kept
+# wires in place. In run 17-clock-slew, and in run 21-rtl-memory on run 20's
+# database, that left one pin of an untouched net without an access point
+# (DRT-1231, u_ring.ring_holding[4]_reg/SE), and the router stopped. A
+# pin_access of the session's own ahead of a route with -no_pin_access stopped
+# on the same pin (run 21); the routing stage's access points alone cannot
+# serve either, since the spares' outputs had no net then and so no access
+# point. With that pin's net unrouted as well, the route went past it (run
+# 21). A pin that the router reports without an access point therefore has
+# its net's wires removed too, in a new session that make starts with the
+# pins so far in FLOW_ECO_EXTRA_PINS (flow/eco.mk).
+set rerouted [dict create]
+
+# The router prints a pin as INSTANCE/PIN with escaped brackets; the database
+# may hold the name with or without the escapes
+proc pin_net {pin} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin]
+  set name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set plain [string map {\\ {}} $name]
+    foreach candidate [$block getInsts] {
+      if {[string map {\\ {}} [$candidate getName]] eq $plain} {
+        set inst $candidate
+        break
+      }
     }
   }
-  puts "eco_device: wires of $wires nets removed, [dict size $touched] of them touched by the edit"
+  if {$inst eq "NULL"} {
+    error "eco_device: no instance for pin $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_device: pin $pin has no net"
+  }
+  return [$iterm getNet]
+}
+proc unroute {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set ::rerouted [$net getName] 1
+}
+
+if {$routed} {
+  global_route -end_incremental
+  dict for {name net} $touched {
+    unroute $net
+  }
+  foreach pin [flow_env FLOW_ECO_EXTRA_PINS none] {
+    if {$pin eq "none"} {
+      continue
+    }
+    set net [pin_net $pin]
+    puts "eco_device: pin $pin given, net [$net getName] loses its wires too"
+    unroute $net
+  }
+  puts "eco_device: wires of [dict size $rerouted] nets removed, every other net keeps its wires"
   detailed_route -output_drc $build/reports/eco_device_drc.rpt \
     -droute_end_iter [flow_env FLOW_DROUTE_ITER 64] -drc_report_iter_step 5 -verbose 1
+  puts "eco_device: nets_rerouted [dict size $rerouted]"
   check_antennas -report_file $build/reports/eco_device_antennas.rpt
   if {$fillers_removed} {
     set fillers {}
@@ -463,6 +545,12 @@ puts $out "input          [flow_env FLOW_ECO_BASE]"
 puts $out "routed         $routed"
 puts $out "cells_added    $cells_added"
 puts $out "cells_moved    $cells_moved"
+if {$routed} {
+  puts $out "nets_rerouted  [dict size $rerouted]"
+  foreach name [lsort [dict keys $rerouted]] {
+    puts $out "rerouted       $name"
+  }
+}
 puts $out "device_close   [$flop getName]"
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $rewired] {
   puts $out "rewired        [$inst getName] [[$inst getMaster] getName]"
