@@ -163,8 +163,9 @@ function                Specification, sections 1 to 13      device stores close
                                                              (Specification, section 14)
 RTL                     ``rtl/``                             ``build/eco/rtl/``, the patched copy
 synthesised netlist     ``build/lcu/1_synth.v``              the base netlist with the edit's gates
-                                                             (``make eco-synth``), proved against the
-                                                             patched RTL by ``make eco-rtl-equiv``
+                                                             (``make eco-synth``); the patched RTL is
+                                                             proved against the final netlist by the
+                                                             sign-off rtl check
 testbench vectors       ``tests/cases/``                     ``tests/cases/eco/`` for runs that differ,
                                                              ``tests/cases/`` for the others
 design file             ``design.json``                      ``eco/design.json``

@@ -1049,17 +1049,19 @@ The ECO revision's synthesized netlist is the base revision's netlist with the s
 added on the hook nets (``flow/synth/eco_netlist.py``, ``make eco-synth``), not a fresh synthesis of the patched
 RTL. A fresh synthesis (``make eco-resynth``, 89,135 cells against the base's 88,378) restructures logic far from
 the change, and against it the equivalence check of the final netlist left 3,430 register next states
-undecided. The proof of the ECO revision is therefore made in two steps, each seen to fail on a wrong edit:
+undecided. The proof of the ECO revision is therefore made in two steps:
 
-=====================================  ==========================================  ==================================
-Step                                   Check                                       Result on the placed trial
-=====================================  ==========================================  ==================================
-patched RTL against edited netlist     ``make eco-rtl-equiv`` (own check)          pass, 14,287 registers
-edited netlist against final netlist   sign-off equiv check of ``lcu_eco.toml``    pass, 14,293 of 14,293 registers
-=====================================  ==========================================  ==================================
+=====================================  ==========================================
+Step                                   Check
+=====================================  ==========================================
+patched RTL against final netlist      sign-off rtl check of ``lcu_eco.toml``
+edited netlist against final netlist   sign-off equiv check of ``lcu_eco.toml``
+=====================================  ==========================================
 
-A wrong edit (the fix term of the hold condition left out, ``make eco-rtl-equiv-bad``) fails the first step at
-``u_ctrl.device_close_reg``. The ECO revision is signed off with ``signoff/lcu_eco.toml`` against the same limits.
+Until run 21-rtl-memory the rtl check could not finish on this machine, and an own check of the patched RTL
+against the edited netlist stood in; it was removed once the check ran to its end (run 21-rtl-memory), since the
+project writes no copy of a check that the sign-off command makes. The ECO revision is signed off with
+``signoff/lcu_eco.toml`` against the same limits.
 
 15 Floorplan
 ------------

@@ -79,8 +79,12 @@ two copies of the macro behave alike:
    that writes each parity bit
    inverted (~^write_data):            Output 0 of miter "cstate_bad" was asserted in frame 2.
                                        Networks are not equivalent.
+   lcu_ldq, frozen against the new
+   RTL with the mutant
+   filter_reset_stale applied:         Output 0 of miter "ldq_bad" was asserted in frame 494.
+                                       Networks are NOT EQUIVALENT after simulation.  (abc 486 s)
 
-The last line is the miter on a bad input, which it must fail. The mutant proofs (``make equiv-mutants
+The last two are the miter on bad inputs, which it must fail. The mutant proofs (``make equiv-mutants
 equiv-mutants-bad``) pass on the new load queue and environment: three proved equal, two failing with a
 counterexample as expected, in 3 min 33 s at a peak of 2.5 GB. Both mutant patches of the filter apply to the new
 RTL unchanged (their lines moved by two), and ``eco/device_close.patch`` applies with no fuzz (``make eco-rtl``).
@@ -118,3 +122,98 @@ The synthesised netlist is not the same as the frozen one, so every later stage 
 The frozen RTL reached the counters' flops through Yosys's memory passes, the new RTL through its process and
 flop passes, and ABC maps the result into 4,728 more cells (1.4% more area); which gates grew was not traced
 further. The count stays under the specification's ceiling, with 894 cells to spare.
+
+The sign-off command's rtl check alone
+--------------------------------------
+
+``signoff run signoff/lcu.toml --only rtl`` and the same for ``lcu_eco.toml``, each with its own ``--out``, on the
+new RTL against run 20's final databases (frozen RTL), side by side (signoff 1.6d):
+
+.. code-block:: text
+
+   lcu      OPEN  rtl   4 of 6 items passed, 2955 s   (49 min 22 s, peak 3.6 GB)
+   lcu_eco  OPEN  rtl   4 of 6 items passed, 3036 s   (50 min 43 s, peak 3.6 GB)
+     ports      pass  the same port bits as the RTL
+     outputs    pass  1177 of 1177 outputs proved equal to the RTL
+     clocks     pass  11166 of 11166 registers' clocks and edges proved equal to the RTL
+     resets     pass  11166 of 11166 registers' resets and sets proved equal to the RTL
+     registers  fail  684 of 11166 registers' next states differ from the RTL (base; 1,368 in the ECO)
+     macros     error 62 of 1310 macro inputs are undecided, with differences elsewhere
+     note: 3126 registers of the RTL have no partner: u_ldq.filter_count[1], u_ldq.filter_count[0], ...
+     note: every difference comes through those registers: rebuild if the RTL changed; ...
+
+The check now runs to its end at 3.6 GB, where it had been killed at 49 GB. Its failures are those of a layout
+older than the RTL: the counters are named by bit in the new RTL (``filter_count[0]`` to ``[3071]``) and by word
+and bit in the frozen layout, so none of the 3,072 finds a partner, and the 96 parity flops of the committed state
+are named differently by the two sides, as the equivalence section says. The full pass builds a layout from the
+new RTL, on which the whole runs judge the check.
+
+A trial of the check on a layout database of the new RTL came before the full pass: the floorplan stage's
+database of the new netlist, with the nets that share an instance's name renamed as the finish stage renames them
+(the command's netlist reader stopped on ``spare_tie_ctrl`` otherwise), judged by a configuration outside the
+repository that differs from ``signoff/lcu.toml`` only in its files. ``--only rtl``, 13 min 5 s, peak 2.7 GB:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 780 s
+     ports      pass  the same port bits as the RTL
+     outputs    pass  1177 of 1177 outputs proved equal to the RTL
+     registers  pass  10680 of 14292 registers' next states proved equal to the RTL
+     clocks     pass  14286 of 14286 registers' clocks and edges proved equal to the RTL
+     resets     pass  14286 of 14286 registers' resets and sets proved equal to the RTL
+     macros     pass  1254 of 1310 macro inputs proved equal to the RTL
+     random     pass  0 differences from the RTL in 64 random runs of 20000 cycles
+     note: not a full proof: 3668 of 45351 compare points rest on 20000 random cycles
+           (u_wblog.u_log2.u_macro/raddr_in[0], ... and 3665 more)
+
+So the check passes on a database of the new RTL; the whole runs of the full pass judge it on the final
+databases. 3,668 of its 45,351 compare points rest on the random runs rather than on a proof, as the command
+allows for this check.
+
+Clock stage: ingress leaf buffers at their sinks
+------------------------------------------------
+
+``flow/lcu/clock.tcl`` now moves every leaf buffer of the trees below the 53 ingress clock gates to the centre of
+its sinks' box right after the tree is built, and the detailed placement that follows legalises them. A trial of
+the stage on run 20's placement (frozen RTL, six threads) gave:
+
+.. code-block:: text
+
+   clock: 448 ingress leaf buffers at their sinks' centre, farthest 41.2 um before and 4.3 um after
+
+188 of the 448 had stood more than 5 um from their sinks' centre, none did after legalisation. The stage's timing
+stayed as in run 20 (setup -2.2 ps SS, hold +10.7 ps SS and +8.5 ps FF, against -2.2, +17.0 and +8.7), in 599 s.
+The TT clock-slew measurement of the ECO stage stays in the flow as a check; its move-and-route step keeps the
+database as it is unless a net is over its threshold of 54 ps.
+
+ECO revision: routing only the changed nets
+-------------------------------------------
+
+The edit of ``flow/lcu/eco_device.tcl`` now finds the nets whose pins it changed (by the pins of every signal net
+before and after the edit), removes only their wires and routes with every other wire kept. On run 20's final
+database it finds 19 nets (the whole route of run 18 listed 22, since it also counted the rewired flop's clock,
+scan-enable and scan-in nets, whose pins do not change). Three attempts, all at eight threads on run 20's final
+database:
+
+1. Incremental route as the router runs it, with its own pin access: after 5 min 41 s of pin access for the whole
+   block (62,013 groups), the first pass stopped on a pin that the edit had not touched, as in run 17::
+
+      [ERROR DRT-1231] Pin u_ring.ring_holding\[4\]_reg/SE does not have access point
+
+   The router went on with its pass after printing the error; the session was stopped at 20% of the pass, at
+   35.5 GB.
+2. A ``pin_access`` of the session's own before the route, and the route with ``-no_pin_access``: the same error
+   on the same pin. The routing stage's access points cannot serve alone either: the spare gates' outputs had no
+   net at the routing stage and hold no access point in the database (0 of the spares' outputs, against every
+   connected pin).
+3. The net of that pin (``net35745``, a branch of the scan-enable tree) unrouted as well: the first pass went past
+   the pin with no error and ended after 20 min 35 s with 409 violations, at a peak of 39.7 GB. The session was
+   stopped there, at the start of the second pass, because the full pass had started and its placement needed
+   the memory; whether the later passes clear the 409 and how many of the kept wires they move is for the full
+   pass to show.
+
+The flow takes attempt 3: make runs the edit in a session that it stops as soon as the router prints DRT-1231,
+and starts another with that pin's net unrouted as well, up to five sessions (``flow/eco.mk``). The stage's report
+gives ``nets_rerouted``. The incremental route peaks near a whole route's memory, so ``make signoff`` now runs the
+ECO stage alone, after the base revision's GDS, and the two revisions' checks, views and sign-off runs side by
+side after it.
