@@ -209,6 +209,15 @@ Each run has a record in its folder.
      - 0
      - 0, the same router passes as runs 16 to 19
      - 114,323 cells, 58.0%
+   * - 21-rtl-memory
+     - 6c22754 (filter counters and parity bits packed), and with ``eco/device_close.patch``
+     - ``make signoff`` from a clean checkout as one command: both revisions, own checks, views, whole runs
+     - +2.9 and +2.3 extracted (flow)
+     - 0
+     - +6.6 SS, +7.0 FF (flow), both revisions
+     - 0
+     - 0 after seven passes (base); ECO: 20 nets routed again, other wires kept
+     - 119,437 cells, 58.7%
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
 1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are

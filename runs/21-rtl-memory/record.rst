@@ -217,3 +217,55 @@ and starts another with that pin's net unrouted as well, up to five sessions (``
 gives ``nets_rerouted``. The incremental route peaks near a whole route's memory, so ``make signoff`` now runs the
 ECO stage alone, after the base revision's GDS, and the two revisions' checks, views and sign-off runs side by
 side after it.
+
+Full pass (``make signoff SIGNOFF_FLAGS=--record``)
+---------------------------------------------------
+
+From a fresh clone of commit 6c22754 with an empty build folder, started 07:13. The rtl trial above and the third
+ECO routing attempt ran beside its first 10 minutes (synthesis and floorplan) and the start of its placement, and
+were then stopped or had ended; from 07:23 nothing else ran on the machine.
+
+.. list-table:: Base revision, run 21 (run 20: frozen RTL)
+   :header-rows: 1
+
+   * - Stage
+     - Finished, time (run 20)
+     - Figures
+   * - synthesis
+     - 07:18, 5 min (5 min)
+     - 92,859 cells, the netlist identical to the trial's
+   * - placement
+     - 07:48, 29 min (47 min beside CI)
+     - setup +0.7 ps, hold +7.5 ps at SS; 108,387 cells, 54.2%
+   * - clock tree
+     - 07:57, 9 min (9 min)
+     - 448 ingress leaf buffers at their sinks' centre, farthest 19.4 um before and 6.1 um after; setup -4.1 ps,
+       hold -18.1 ps SS and -14.0 ps FF (input paths into ``u_ldq.return_id``, left for global route)
+   * - global route and repair
+     - 08:32, 34 min (27 min)
+     - overflow 0 (42.4% of capacity); 2,016 hold buffers; setup +0.2 ps, hold +13.1 ps SS, +4.6 ps FF
+   * - shift-mode hold
+     - 08:34, 2 min
+     - 2 hold buffers
+   * - detailed route, eleven threads
+     - 09:36, 1 h 02 min (1 h 07 min), peak about 39.6 GB
+     - 32,242, 4,577, 3,417, 72, 5, 5, 0 violations
+   * - clock slew at TT
+     - 09:40, 4 min (1 h 06 min with the reroute)
+     - worst 47.7 ps, 0 nets over 54 ps: nothing moved, no second route
+   * - threshold swaps (func, then shift)
+     - 09:53, 13 min
+     - 2 slew and 12 setup swaps; setup +2.9 ps, hold +6.6 ps SS, +7.0 ps FF
+   * - finish and GDS
+     - 09:56, 3 min
+     - 119,437 cells, 58.7%
+
+From the empty build folder to the base GDS took 2 h 43 min, against 3 h 58 min in run 20.
+
+ECO stage, alone: the first session's route stopped in its third pass (406, 220 violations) on
+``[ERROR DRT-1231] Pin u_wblog.q_data\[51\]_reg/SE does not have access point``; make stopped it and the second
+session, with that pin's net unrouted too, converged to 0 violations (``nets_rerouted 20``; stage 2,310 s). The
+threshold swaps then made 1 slew swap, with 1 pin still over the limit after it, and no setup or hold swap:
+setup +2.3 ps, hold +6.6 ps SS and +7.0 ps FF on the flow's extraction.
+
+The two revisions' checks, views and whole sign-off runs were running side by side when this record was written.

@@ -16,13 +16,18 @@ the M7 band kept for the top level green.*
 
 ## Targets and results
 
-**Neither revision is signed off.** Every check of the sign-off command that judges the design passes on both
-revisions, but the command's rtl check cannot finish on this 48 GB machine (a 'tool:' row in `signoff/pending`,
-for which `make rtl-equiv` stands in), so the whole runs end in SIGNOFF OPEN and the release runs in SIGNOFF FAIL.
-The layout figures are those of run 17-clock-slew (base revision, flow of commit 2160ba1) and run 18-eco (ECO
-revision, flow of commit 6249db5); run 19-rebuild rebuilt both databases from an empty build folder with the
-flow of commit 1e84f09 and repeated every figure. The function figures are those of this commit's checks. The
-register files have a typical-only timing view, so every timing and power figure is an estimate.
+**Neither revision is signed off yet.** Run 21-rtl-memory found why the sign-off command's rtl check never
+finished here: the RTL declared the filter's 1,024 counters as one unpacked array, which the check collects into
+one memory of 1,024 words with 3,072 write ports and expands to a 13.2 GB netlist. The counters, and the
+committed-state parity bits, whose names synthesis and the check gave differently, are now packed vectors (an
+RTL change after freeze, proved equal to the frozen RTL module by module), and on a database of the new RTL the
+check passes alone (7 of 7 items, 13 min, 2.7 GB). The 'tool:' rows and the stand-in `make rtl-equiv` are
+removed. Run 21's `make signoff SIGNOFF_FLAGS=--record`, one command from a clean checkout of commit 6c22754,
+started at 07:13: base revision to GDS in 2 h 43 min (setup +2.9 ps at SS, hold +6.6 ps at SS and +7.0 ps at FF,
+clock slew at TT 47.7 ps with no leaf buffer moved, 0 router violations after seven passes), ECO stage with only
+20 nets routed again; its whole sign-off runs were still running when this commit was made, and the table below
+still gives the figures of runs 17 to 20 (frozen RTL) until they end. `runs/21-rtl-memory/record.rst` has the
+run. The register files have a typical-only timing view, so every timing and power figure is an estimate.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -183,20 +188,20 @@ mutant proofs and the function checks set the time).
     make synth          # build/lcu/1_synth.v and the cell report
     make place          # floorplan, power grid, scan, placement and repair; build/lcu/layout.png
     make cts groute     # clock tree and hold repair, global route and repair
-    make route eco      # shift-mode hold repair, detailed route, then the ECO stage: clock slew at TT (a leaf
-                        # buffer over 54 ps moves to its sinks and the block is routed again), then
+    make route eco      # shift-mode hold repair, detailed route, then the ECO stage: clock slew at TT as a
+                        # check (a leaf buffer over 54 ps would move to its sinks and the block be routed
+                        # again; the clock stage already puts the ingress leaf buffers there), then
                         # threshold swaps on extracted wires
     make gds            # filler, final database, netlist, SPEF and SDC, and the GDS (ECO=0 skips the ECO stage)
-    make eco-gds        # ECO revision: the edit on build/lcu/6_final.odb with the block routed again, the
-                        # threshold swaps, finish and GDS into build/lcu_eco
+    make eco-gds        # ECO revision: the edit on build/lcu/6_final.odb, with only the nets it changed
+                        # routed again, the threshold swaps, finish and GDS into build/lcu_eco
     make views          # LEF, Liberty for SS, FF and TT, SDC by mode, SPEF and netlist, and their check
     make eco-views      # the same views of the ECO revision, into build/lcu_eco/views
-    make signoff        # from a clean checkout: both revisions to GDS, own checks, views and signoff run
-                        # (signoff-base signs off the base revision before signoff-eco builds the ECO;
-                        # SIGNOFF_FLAGS=--record adds the record)
+    make signoff        # from a clean checkout: base revision to GDS, then the ECO stage alone, then both
+                        # revisions' own checks, views and signoff runs side by side
+                        # (SIGNOFF_FLAGS=--record adds the record; SIGNOFF_JOBS, 7 unless given, each run's cores)
     make model          # the Murphi models (outside CI, a few minutes)
     make eco-rtl        # the ECO revision's RTL: rtl/ copied to build/eco and eco/*.patch applied
-    make rtl-equiv      # the RTL against the synthesised netlist (and rtl-equiv-bad, its failing case)
     make equiv-mutants  # proofs of surviving mutants (and equiv-mutants-bad)
     make scan-sim       # scan shift simulation through every chain (SCAN_DB= the database)
 
