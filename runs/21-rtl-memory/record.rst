@@ -268,4 +268,33 @@ session, with that pin's net unrouted too, converged to 0 violations (``nets_rer
 threshold swaps then made 1 slew swap, with 1 pin still over the limit after it, and no setup or hold swap:
 setup +2.3 ps, hold +6.6 ps SS and +7.0 ps FF on the flow's extraction.
 
-The two revisions' checks, views and whole sign-off runs were running side by side when this record was written.
+Then the two lanes side by side. The own checks pass on both final databases (four-state reset check and its
+failing case, floorplan 17 of 17, scan chains, scan shift simulation and its failing case), and ``make views``
+and ``make eco-views`` built and checked ten views of each revision. The whole sign-off runs (``-j 7`` each,
+``--record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS lcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL lcu_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt,
+                levels, faults, record
+     lcu and lcu_eco: PASS rtl 7 of 7 items (976 s and 897 s), PASS slack 36 of 36, PASS clocks, drc, lvs, equiv
+     lcu_eco: PASS frozen 5 of 5 (cells_added 0, cells_moved 0, cells_resized 1, nets_rerouted 227)
+     lcu_eco: FAIL electrical 17 of 19: slew/func/SS and slew/shift/SS, 1 pin over;
+              worst spare_g_ctrl_ao22x1_0/B2 0.2935 ns (at most 0.25)
+
+``make signoff SIGNOFF_FLAGS=--record`` ran through as one command in 4 h 58 min 41 s (07:13 to 12:12), exit
+status 2 because the ECO revision's run failed; peak machine memory 43.8 GB (the ECO stage's route; the largest
+single process 44.1 GB resident by ``time -v``, the same route). ``runs/signoff.csv`` is that run's record.
+
+Figures of the sign-off runs: base setup +2.947 ps at SS, hold +6.787 ps at SS and +7.011 ps at FF, clock slew
+40.3 ps, power 95.70 mW, 92,850 synthesised cells, 113,922 placed, 58.7%; ECO setup +2.281 ps, hold +6.989 ps.
+
+The ECO revision's one miss is the class met in run 18: the edit taps ``head_st_attr[1]`` far from the spares
+(143 um in run 18), and the tap's long branch on the driver's net gives the spare AO22's B2 input 293 ps of slew.
+The threshold swap stage made its one SLVT swap of the driver and could do no more without a new cell. The
+router's second session routed 20 nets, and the command counts 227 nets with changed wires, so the router moved
+207 neighbours' wires while keeping the rest of the block's 110,000 nets. The cause to mend is in the edit: the
+tap needs a driver of its own near the far end (a spare buffer, or a pair of spare inverters), not a stronger
+flavour of the existing driver. That fix, the ECO stage again and its sign-off run, and both release runs, are
+the next work.

@@ -9,25 +9,26 @@ state back to them. A second mismatch within one checkpoint interval raises the 
 flat ASAP7 design at 850 MHz (SS, 0.63 V, 100 C) with nine register files, hardened once and placed four times on
 the die.
 
-<img src="runs/17-clock-slew/layout.png" alt="routed lcu" width="240">
+<img src="runs/21-rtl-memory/layout.png" alt="routed lcu" width="240">
 
-*Routed block of the frozen RTL, run 17-clock-slew: flops light blue, other cells dark blue, register files grey,
+*Routed block, run 21-rtl-memory: flops light blue, other cells dark blue, register files grey,
 the M7 band kept for the top level green.*
 
 ## Targets and results
 
-**Neither revision is signed off yet.** Run 21-rtl-memory found why the sign-off command's rtl check never
-finished here: the RTL declared the filter's 1,024 counters as one unpacked array, which the check collects into
-one memory of 1,024 words with 3,072 write ports and expands to a 13.2 GB netlist. The counters, and the
-committed-state parity bits, whose names synthesis and the check gave differently, are now packed vectors (an
-RTL change after freeze, proved equal to the frozen RTL module by module), and on a database of the new RTL the
-check passes alone (7 of 7 items, 13 min, 2.7 GB). The 'tool:' rows and the stand-in `make rtl-equiv` are
-removed. Run 21's `make signoff SIGNOFF_FLAGS=--record`, one command from a clean checkout of commit 6c22754,
-started at 07:13: base revision to GDS in 2 h 43 min (setup +2.9 ps at SS, hold +6.6 ps at SS and +7.0 ps at FF,
-clock slew at TT 47.7 ps with no leaf buffer moved, 0 router violations after seven passes), ECO stage with only
-20 nets routed again; its whole sign-off runs were still running when this commit was made, and the table below
-still gives the figures of runs 17 to 20 (frozen RTL) until they end. `runs/21-rtl-memory/record.rst` has the
-run. The register files have a typical-only timing view, so every timing and power figure is an estimate.
+**The base revision is signed off; the ECO revision is not, and release 1.1 is not yet made.** Run
+21-rtl-memory found why the sign-off command's rtl check never finished here: the RTL declared the filter's 1,024
+counters as one unpacked array, which the check collects into one memory of 1,024 words with 3,072 write ports
+and expands to a 13.2 GB netlist. The counters, and the committed-state parity bits, whose names synthesis and
+the check gave differently, are now packed vectors (an RTL change after freeze, proved equal to the frozen RTL
+module by module). The 'tool:' rows and the stand-in `make rtl-equiv` are removed. Run 21's
+`make signoff SIGNOFF_FLAGS=--record` ran through from a clean checkout of commit 6c22754 as one command in
+4 h 59 min at a peak of 43.8 GB: **SIGNOFF PASS** for the base revision (28 checks, rtl among them, 7 of 7
+items), and SIGNOFF FAIL for the ECO revision, with 28 checks passed (rtl, frozen and equiv among them) and one
+miss: slew of 293 ps against 250 ps at one pin of the edit's longest tap (`spare_g_ctrl_ao22x1_0/B2`). The
+release runs of both revisions have not been run on these databases yet. The table below gives the figures of
+runs 17 to 20 (frozen RTL) except where a row names run 21; `runs/21-rtl-memory/record.rst` has the run. The
+register files have a typical-only timing view, so every timing and power figure is an estimate.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -54,8 +55,8 @@ run. The register files have a typical-only timing view, so every timing and pow
 | ECO revision: cells added plus moved, tree frozen | <= 250 | 0 added, 0 moved, 8 spare gates and 1 spare flop rewired, 11 threshold swaps | 18-eco, whole sign-off run | met, not signed off |
 | ECO revision: setup at SS, hold at FF | slack >= 0 | +5.2 ps, +1.8 ps | 18-eco, whole sign-off run | met, not signed off |
 | ECO revision: stall loop with the new term | slack >= 0 | 109.4 ps extracted (114.4 before the edit) | 18-eco | met |
-| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF OPEN in both: base 27 checks pass (run 17), ECO 28 (run 18); rtl open under its 'tool:' row | 17-clock-slew, 18-eco | open |
-| Sign-off command, release run | SIGNOFF PASS | SIGNOFF FAIL in both, only rtl failing: base 28 checks pass (run 19), ECO 29 (run 20) | 19-rebuild, 20-release | open |
+| Sign-off command, whole run | SIGNOFF PASS | base: SIGNOFF PASS, 28 checks; ECO: SIGNOFF FAIL, 28 passed, electrical failed (one tap at 293 ps slew) | 21-rtl-memory | base met; ECO open |
+| Sign-off command, release run | SIGNOFF PASS | not yet run on run 21's databases; on the frozen RTL (runs 19, 20) SIGNOFF FAIL, only rtl failing | 19-rebuild, 20-release | open |
 | Hand-off views of both revisions | GDS, netlist, LEF, Liberty SS/FF/TT, SPEF, SDC by mode | ten views of each revision built and checked | 19-rebuild | met |
 
 ## Release 1.0
