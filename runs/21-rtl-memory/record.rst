@@ -298,3 +298,17 @@ router's second session routed 20 nets, and the command counts 227 nets with cha
 tap needs a driver of its own near the far end (a spare buffer, or a pair of spare inverters), not a stronger
 flavour of the existing driver. That fix, the ECO stage again and its sign-off run, and both release runs, are
 the next work.
+
+Release run of the base revision
+--------------------------------
+
+``signoff run signoff/lcu.toml --release -j 13 --out build/lcu/signoff-release`` from commit 1172d17 (flow files
+those of commit 6c22754; the commits between change documents and ``runs/signoff.csv``), on the pass's
+databases, alone on the machine, 29 min 17 s, largest process 13.5 GB:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 811 s
+   PASS  clocks       16 of 16 items passed, 1745 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -16,7 +16,7 @@ the M7 band kept for the top level green.*
 
 ## Targets and results
 
-**The base revision is signed off; the ECO revision is not, and release 1.1 is not yet made.** Run
+**The base revision is signed off, at the release bars too; the ECO revision is not, and release 1.1 is not yet made.** Run
 21-rtl-memory found why the sign-off command's rtl check never finished here: the RTL declared the filter's 1,024
 counters as one unpacked array, which the check collects into one memory of 1,024 words with 3,072 write ports
 and expands to a 13.2 GB netlist. The counters, and the committed-state parity bits, whose names synthesis and
@@ -25,8 +25,10 @@ module by module). The 'tool:' rows and the stand-in `make rtl-equiv` are remove
 `make signoff SIGNOFF_FLAGS=--record` ran through from a clean checkout of commit 6c22754 as one command in
 4 h 59 min at a peak of 43.8 GB: **SIGNOFF PASS** for the base revision (28 checks, rtl among them, 7 of 7
 items), and SIGNOFF FAIL for the ECO revision, with 28 checks passed (rtl, frozen and equiv among them) and one
-miss: slew of 293 ps against 250 ps at one pin of the edit's longest tap (`spare_g_ctrl_ao22x1_0/B2`). The
-release runs of both revisions have not been run on these databases yet. The table below gives the figures of
+miss: slew of 293 ps against 250 ps at one pin of the edit's longest tap (`spare_g_ctrl_ao22x1_0/B2`). The base
+revision's release run (`signoff run signoff/lcu.toml --release`, from commit 1172d17 on run 21's databases, 29
+min) ends in **SIGNOFF PASS**: 29 checks, the record check among them. The ECO revision's release run waits for
+the fix of its slew miss. The table below gives the figures of
 runs 17 to 20 (frozen RTL) except where a row names run 21; `runs/21-rtl-memory/record.rst` has the run. The
 register files have a typical-only timing view, so every timing and power figure is an estimate.
 
@@ -56,7 +58,7 @@ register files have a typical-only timing view, so every timing and power figure
 | ECO revision: setup at SS, hold at FF | slack >= 0 | +5.2 ps, +1.8 ps | 18-eco, whole sign-off run | met, not signed off |
 | ECO revision: stall loop with the new term | slack >= 0 | 109.4 ps extracted (114.4 before the edit) | 18-eco | met |
 | Sign-off command, whole run | SIGNOFF PASS | base: SIGNOFF PASS, 28 checks; ECO: SIGNOFF FAIL, 28 passed, electrical failed (one tap at 293 ps slew) | 21-rtl-memory | base met; ECO open |
-| Sign-off command, release run | SIGNOFF PASS | not yet run on run 21's databases; on the frozen RTL (runs 19, 20) SIGNOFF FAIL, only rtl failing | 19-rebuild, 20-release | open |
+| Sign-off command, release run | SIGNOFF PASS | base: SIGNOFF PASS, 29 checks (from commit 1172d17); ECO: not run on run 21's databases | 21-rtl-memory | base met; ECO open |
 | Hand-off views of both revisions | GDS, netlist, LEF, Liberty SS/FF/TT, SPEF, SDC by mode | ten views of each revision built and checked | 19-rebuild | met |
 
 ## Release 1.0
