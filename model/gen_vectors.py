@@ -16,7 +16,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.lcu_env import CORE_PERIOD_PS, Environment, ProtocolError  # noqa: E402
 from model.lcu_model import LcuModel  # noqa: E402
-from model.lcu_scenarios import ECO_SCENARIOS, SCENARIOS  # noqa: E402
+from model.lcu_scenarios import ECO_SCENARIOS, SCENARIOS, WORKLOAD_SEEDS, Workload  # noqa: E402
 
 SIZE_LIMIT = 8 * 1024 * 1024
 ROW_LIMIT = 1 << 16
@@ -97,14 +97,13 @@ def core_line(inputs, out, flags, bundles, reads, beats):
         beats.index(out["lead_rs_data1"] << 64 | out["lead_rs_data0"]),
         beats.index(out["trail_rs_data1"] << 64 | out["trail_rs_data0"]),
     )
-    return ("C %04x %04x %04x %02x %04x %04x %02x %02x %04x %04x %04x %04x %04x %04x %029x %029x %013x %013x"
-            % (fields + tuple(stores) + tuple(loads)))
+    return "C " + " ".join("%x" % value for value in fields + tuple(stores) + tuple(loads))
 
 
 def ring_line(inputs, out, flags):
     control = inputs["ring_rst_n"] | inputs["ring_in_valid"] << 1 | int(flags["compare"]) << 4
-    return "R %02x %04x %02x %02x %04x" % (control, inputs["ring_in_data"], inputs["ring_node_id"],
-                                          out["ring_out_valid"], out["ring_out_data"])
+    return "R %x %x %x %x %x" % (control, inputs["ring_in_data"], inputs["ring_node_id"],
+                                 out["ring_out_valid"], out["ring_out_data"])
 
 
 def vector_text(name, scenario, env, stagger, eco):
@@ -121,14 +120,54 @@ def vector_text(name, scenario, env, stagger, eco):
                                        len(bundles.values), len(reads.values), len(beats.values),
                                        len(env.flip_log)),
     ]
-    lines += ["B %0160x" % value for value in bundles.values]
-    lines += ["D %064x" % value for value in reads.values]
-    lines += ["S %032x" % value for value in beats.values]
+    if scenario.rate_floor is not None:
+        lines.append("W %d %d" % scenario.rate_floor)
+    lines += ["B %x" % value for value in bundles.values]
+    lines += ["D %x" % value for value in reads.values]
+    lines += ["S %x" % value for value in beats.values]
     lines += ["F %d u_%s %x %016x" % flip for flip in env.flip_log]
     lines += core_lines
     lines += ring_lines
     lines.append("E")
     return "\n".join(lines) + "\n"
+
+
+def rate_shortfall(scenario, env):
+    """Message when the window rates fall below the run's floor, else None."""
+    if scenario.rate_floor is None:
+        return None
+    figures = env.figures()
+    bundles, stores = scenario.rate_floor
+    first, end = scenario.window
+    if figures["bundles_per_kcycle"] >= bundles and figures["stores_per_kcycle"] >= stores:
+        return None
+    return ("%d bundles and %d stores per 1,000 cycles over cycles %d to %d, below %d and %d"
+            % (figures["bundles_per_kcycle"], figures["stores_per_kcycle"], first, end - 1, bundles, stores))
+
+
+def measure_seeds(names, stagger):
+    """The workload run with other seeds, measured against its floor and written nowhere."""
+    failed = False
+    for seed in WORKLOAD_SEEDS:
+        name = "seed%d" % seed
+        if names and name not in names:
+            continue
+        started = time.time()
+        scenario = Workload()
+        env = Environment(LcuModel(stagger=stagger), scenario, seed=seed, stagger=stagger)
+        try:
+            env.run()
+        except ProtocolError as error:
+            print("%-11s FAILED at core cycle %d: %s" % (name, env.row, error))
+            failed = True
+            continue
+        shortfall = rate_shortfall(scenario, env)
+        figures = " ".join("%s=%s" % item for item in sorted(env.figures().items()))
+        print("%-11s %5d cycles   measured %5.1f s  %s" % (name, scenario.cycles, time.time() - started, figures))
+        if shortfall:
+            print("%-11s FAILED: %s" % (name, shortfall))
+            failed = True
+    return failed
 
 
 def without_header(text):
@@ -228,6 +267,11 @@ def main():
                 print("            %s" % note)
             failed = True
             continue
+        shortfall = rate_shortfall(scenario, env)
+        if shortfall:
+            print("%-11s FAILED: %s" % (scenario.name, shortfall))
+            failed = True
+            continue
 
         # the base revision has no vectors of the ECO runs, so they are only measured there
         name = "%s.vec" % scenario.name
@@ -258,6 +302,9 @@ def main():
                  len(env.events["flush"]), len(env.events["alarm"]), figures, shared))
         for note in scenario.notes:
             print("            %s" % note)
+
+    if not args.eco:
+        failed = measure_seeds(args.only, stagger) or failed
 
     # Vectors of runs that now share the base run's, or that no longer exist
     if args.eco and not args.only and not failed:

@@ -2,6 +2,7 @@
 # lcu_env.py : cores, L2, ring master and resets around the model
 # ----------------------------------------------------------------------------
 
+import bisect
 import heapq
 import random
 
@@ -16,6 +17,8 @@ EMPTY_SLOT = 127
 PC_SLOT = 96
 STATUS_SLOT = 97
 SKID_BUNDLES = 3
+COUNT_SHIFT = 32
+STATUS_MASK = 0xFFFFFFFF
 LINK_CREDITS = 16
 
 SIDES = ("lead", "trail")
@@ -90,6 +93,7 @@ class Program:
         self.next_pc = 0
         self.next_load_id = 0
         self.stores = []
+        self.store_positions = []
         self.faults = {}
         self.busy_ids = None
 
@@ -130,6 +134,7 @@ class Program:
                 parts.update({"st%d_en" % slot: 1, "st%d_attr" % slot: attr, "st%d_be" % slot: byte_enable,
                               "st%d_addr" % slot: address, "st%d_data" % slot: data})
                 self.stores.append((position, slot, address, data, byte_enable, attr))
+                self.store_positions.append(position)
                 self.memory.record_store(position, address, data, byte_enable)
 
         loads = []
@@ -181,15 +186,18 @@ class Program:
 # ----------------------------------------------------------------------------
 
 class LoadRecord:
-    __slots__ = ("position", "slot", "address", "size", "attr", "checked")
+    __slots__ = ("ident", "position", "slot", "address", "size", "attr", "checked", "kept", "sent_row")
 
-    def __init__(self, position, slot, address, size, attr, checked):
+    def __init__(self, ident, position, slot, address, size, attr, checked):
+        self.ident = ident
         self.position = position
         self.slot = slot
         self.address = address
         self.size = size
         self.attr = attr
         self.checked = checked
+        self.kept = False
+        self.sent_row = None
 
 
 class Core:
@@ -214,6 +222,7 @@ class Core:
         self.outstanding = {}
         self.cancelled = {}
         self.beats = {}
+        self.answered = {}
 
     def start(self):
         self.mode = "run"
@@ -236,7 +245,7 @@ class Core:
             return 0, self.last_value
         if self.mode == "reset":
             self.start()
-        if self.mode != "run":
+        if self.mode != "run" or row - self.delay in env.core_pauses:
             return 0, self.last_value
         if self.wait > 0:
             self.wait -= 1
@@ -264,7 +273,9 @@ class Core:
             if ident in self.outstanding:
                 raise ProtocolError("%s core: load id %#x reused while outstanding (row %d)"
                                     % (self.side, ident, row))
-            self.outstanding[ident] = LoadRecord(position, slot, address, size, attr, checked)
+            self.outstanding[ident] = LoadRecord(ident, position, slot, address, size, attr, checked)
+            if self.side == "lead":
+                env.issued[ident] = (position, occurrence)
         self.delivered_row[(position, occurrence)] = row
         self.position = position + 1
         self.wait = program.bundle(self.position).gap
@@ -283,6 +294,7 @@ class Core:
             ident = out[side + "_rd_id"]
             record = self.outstanding.pop(ident, None)
             if record is not None:
+                self.answered.setdefault((record.position, record.slot), []).append(row)
                 if record.checked:
                     expected = self.env.program.memory.block_at(record.address, record.position)
                     if out[side + "_rd_data"] != expected:
@@ -292,20 +304,33 @@ class Core:
                                                expected))
             elif ident in self.cancelled:
                 del self.cancelled[ident]
+            elif ident in self.env.issued and self.env.issued[ident] not in self.delivered_row:
+                # a load of a leading bundle whose own copy this core never delivered before a flush
+                pass
             else:
                 raise ProtocolError("%s core row %d: read return for id %#x, which is not outstanding"
                                     % (side, row, ident))
 
+        # Every return at the L2 pins reaches each core that waits for it
+        returned = self.env.l2.returned_at.get(row - 2 - self.delay)
+        if returned in self.outstanding:
+            record = self.outstanding[returned]
+            raise ProtocolError("%s core row %d: the return of id %#x (bundle %d) at the L2 pins in row %d "
+                                "never reached the core" % (side, row, returned, record.position,
+                                                            row - 2 - self.delay))
+
         if out[side + "_rs_flush"]:
             self.mode = "flushed"
-            self.cancelled.update(self.outstanding)
-            self.outstanding = {}
             self.beats = {}
 
         if out[side + "_rs_valid"]:
             if self.mode != "flushed":
                 raise ProtocolError("%s core row %d: restore beat without a flush" % (side, row))
             self._take_beat(row, out)
+
+        # Once the stall pin is low after a restore, no return of a given-up load can follow
+        elif self.cancelled and self.mode == "run" and not out[side + "_stall"]:
+            self.cancelled = {}
 
     def _take_beat(self, row, out):
         side = self.side
@@ -329,12 +354,17 @@ class Core:
                                     % (side, row, parity, index))
             self.beats[index] = data
 
-    def _resume(self, row, pc, status):
+    def _resume(self, row, pc, word):
         side = self.side
         program = self.env.program
+        count = word >> COUNT_SHIFT
+        status = word & STATUS_MASK
         position = program.pc_position.get(pc)
         if position is None or position > len(program.bundles):
             raise ProtocolError("%s core row %d: resume PC %#x is not in the program" % (side, row, pc))
+        if count != position:
+            raise ProtocolError("%s core row %d: resume count %d, but the resume PC %#x follows bundle %d"
+                                % (side, row, count, pc, position - 1))
         expected = program.registers_at(position)
         for index in range(REGISTERS):
             if index not in self.beats:
@@ -346,12 +376,28 @@ class Core:
         if status != program.status_at(position):
             raise ProtocolError("%s core row %d: resume status %#x, expected %#x"
                                 % (side, row, status, program.status_at(position)))
+        # Bundles are numbered by program position, so the resume count names the first one replayed. Loads
+        # of the bundles before it stay outstanding until their data arrives, the others are given up.
+        for ident, record in list(self.outstanding.items()):
+            if record.position >= count:
+                self.cancelled[ident] = self.outstanding.pop(ident)
+            else:
+                record.kept = True
         self.env.note_restore(side, row, position)
         self.mode = "run"
         self.position = position
         self.wait = program.bundle(position).gap
-        self.cancelled = {}
         self.beats = {}
+
+    def check_kept(self, l2):
+        for record in self.outstanding.values():
+            if record.kept:
+                returned = l2.return_rows.get(record.ident)
+                raise ProtocolError("%s core: the load of committed bundle %d (id %#x, link %d) never reached it; "
+                                    "at the L2 pins %s, returned %s"
+                                    % (self.side, record.position, record.ident, record.slot,
+                                       "never" if record.sent_row is None else "in row %d" % record.sent_row,
+                                       "never" if returned is None else "in row %d" % returned))
 
 
 # ----------------------------------------------------------------------------
@@ -406,6 +452,10 @@ class L2:
         self.store_pointer = 0
         self.corrupt_stores = set()
         self.store_rows = {}
+        self.device_loads = {}
+        self.device_spacing = []
+        self.return_rows = {}
+        self.returned_at = {}
         self.last_data = 0
 
     def read_block(self, address):
@@ -427,6 +477,8 @@ class L2:
             # A load holds its credit until its data leaves on the single return port
             _, _, ident, data, link = heapq.heappop(self.returns)
             self.load_links[link].release(row)
+            self.return_rows[ident] = row
+            self.returned_at[row] = ident
             read = (ident, data)
         return store_credits, load_credits, read
 
@@ -441,10 +493,12 @@ class L2:
         if self.in_reset:
             self.in_reset = False
             self.store_pointer = 0
+            self.device_loads = {}
             for link in self.store_links + self.load_links:
                 link.pending = [row + 2 + credit for credit in range(LINK_CREDITS)]
 
         blocks = set()
+        stores_before = self.store_pointer
         for k in (0, 1):
             prefix = "l2_st%d_" % k
             if not out[prefix + "valid"]:
@@ -470,7 +524,7 @@ class L2:
             ident = out[prefix + "id"]
             if address & ~31 in blocks:
                 raise ProtocolError("L2 row %d: load and store to block %#x in one cycle" % (row, address & ~31))
-            self._check_load(row, k, ident, address, out[prefix + "size"], out[prefix + "attr"])
+            self._check_load(row, k, ident, address, out[prefix + "size"], out[prefix + "attr"], stores_before)
             low, high = self.latency
             due = row + env.rng.randint(low, high)
             heapq.heappush(self.returns, (due, self.return_order, ident, self.read_block(address), k))
@@ -492,20 +546,49 @@ class L2:
             raise ProtocolError("L2 row %d: store on link %d is not the next in program order "
                                 "(bundle %d lane %d expected)" % (row, link, position, slot))
 
-    def _check_load(self, row, link, ident, address, size, attr):
+    def _check_load(self, row, link, ident, address, size, attr, stores_before):
         lead = self.env.cores[0]
         # A load decided before the flush may still leave in the rollback cycle
         record = lead.outstanding.get(ident) or lead.cancelled.get(ident)
         if record is None or (record.address, record.size, record.attr, record.slot) != (address, size, attr, link):
             raise ProtocolError("L2 row %d: load id %#x on link %d was not issued by the leading core"
                                 % (row, ident, link))
+        record.sent_row = row
         if attr & 1:
-            program = self.env.program
-            occurrence = lead.occurrence.get(record.position, 0)
-            compared = self.env.cores[1].delivered_row.get((record.position, occurrence))
-            if compared is None or row <= compared + 3:
-                raise ProtocolError("L2 row %d: device load of bundle %d left before its bundle compared"
-                                    % (row, record.position))
+            self._check_device_load(row, record, stores_before)
+
+    def _check_device_load(self, row, record, stores_before):
+        program = self.env.program
+        lead = self.env.cores[0]
+        position = record.position
+        occurrence = lead.occurrence.get(position, 0)
+        compared = self.env.cores[1].delivered_row.get((position, occurrence))
+        if compared is None or row <= compared + 3:
+            raise ProtocolError("L2 row %d: device load of bundle %d left before its bundle compared"
+                                % (row, position))
+
+        # A device read reaches the L2 once, whatever rollbacks come between
+        key = (position, record.slot)
+        if key in self.device_loads:
+            raise ProtocolError("L2 row %d: device load of bundle %d link %d reached the L2 a second time "
+                                "(first in row %d)" % (row, position, record.slot, self.device_loads[key]))
+        self.device_loads[key] = row
+
+        # Every older store is at the pins in an earlier cycle, whatever its line, and no younger one
+        older = bisect.bisect_left(program.store_positions, position)
+        if stores_before < older:
+            store_position, slot = program.stores[stores_before][:2]
+            arrived = self.store_rows.get((store_position, slot))
+            raise ProtocolError("L2 row %d: device load of bundle %d link %d at the pins %s the older store of "
+                                "bundle %d lane %d" % (row, position, record.slot,
+                                                       "with" if arrived == row else "before",
+                                                       store_position, slot))
+        if self.store_pointer > older:
+            store_position, slot = program.stores[older][:2]
+            raise ProtocolError("L2 row %d: device load of bundle %d link %d at the pins after the younger store "
+                                "of bundle %d lane %d" % (row, position, record.slot, store_position, slot))
+        if older:
+            self.device_spacing.append((position, row - self.store_rows[program.stores[older - 1][:2]]))
 
 
 # ----------------------------------------------------------------------------
@@ -631,6 +714,8 @@ class Environment:
         self.test_mode = []
         self.flips = {}
         self.flip_log = []
+        self.core_pauses = set()
+        self.issued = {}
         self.reset_noise = scenario.reset_noise
         self.program = None
         self.epochs = []
@@ -658,6 +743,10 @@ class Environment:
     def ring_reset(self, ring_row, length):
         self.ring_resets.append((ring_row, ring_row + length))
 
+    def pause_cores(self, first, last):
+        # The leading core delivers nothing in these rows, the trailing core STAGGER rows later
+        self.core_pauses.update(range(first, last + 1))
+
     def flip(self, row, tag, address, mask):
         self.flips.setdefault(row, []).append((tag, address, mask))
 
@@ -678,6 +767,7 @@ class Environment:
     def start_epoch(self, row):
         self.program = Program(self.program_rng, self.scenario.maker, dict(self.l2.memory))
         self.program.busy_ids = self.busy_ids
+        self.issued = {}
         self.epochs.append(row)
 
     def busy_ids(self):
@@ -724,6 +814,8 @@ class Environment:
                 self.ring_row += 1
                 ring_inputs = self._prepare_ring(self.ring_row)
         scenario.finish(self)
+        for core in self.cores:
+            core.check_kept(self.l2)
         if self.pending_markers:
             raise ProtocolError("mismatching bundles at rows %s never stalled both cores" % self.pending_markers)
 

@@ -29,7 +29,7 @@ CODE_PROTOCOL = 7
 LANE_ENTRIES = 128
 LOG_ENTRIES = 128
 SKID_ENTRIES = 4
-DQ_ENTRIES = 8
+DQ_ENTRIES = 10
 DQ_STALL = 2
 QUEUE_ENTRIES = 4
 FILTER_FIELDS = ((6, 1024),)
@@ -46,6 +46,7 @@ ALL_REGISTERS = (1 << REGISTERS) - 1
 EVEN_REGISTERS = int("01" * (REGISTERS // 2), 2)
 ODD_REGISTERS = ALL_REGISTERS ^ EVEN_REGISTERS
 
+MASK32 = (1 << 32) - 1
 MASK40 = (1 << 40) - 1
 MASK64 = (1 << 64) - 1
 BUNDLE_MASK = (1 << 640) - 1
@@ -179,6 +180,8 @@ class LcuModel:
         self.open_last = 0
         self.resume_pc = 0
         self.resume_status = 0
+        self.bundle_count = 0
+        self.resume_count = 0
 
         # log and apply; a pass is [log start, log end, unread live entries, PEND]
         self.log_alloc = 0
@@ -248,6 +251,7 @@ class LcuModel:
 
         # configuration copy and handshake, core side
         self.req = 0
+        self.copy_primed = 0
         self.copy_regs = RW_RESET
         self.copy_bad = False
 
@@ -455,6 +459,7 @@ class LcuModel:
         n_open = self.n_open
         closing = self.closing
         seq_pop = self.seq_pop
+        bundle_count = self.bundle_count
 
         fix = False
         if closing is None and open_count and taking:
@@ -507,6 +512,18 @@ class LcuModel:
         if pop and (load0 or load1):
             fresh = [None, None]
             deferred = []
+
+            # A load id that the block still holds can only come from a faulty core, and its return would
+            # reach a kept load of the same id, so the clash raises PROTOCOL in the next cycle
+            held = self.outstanding | self.stale
+            for entry in dq:
+                held |= 1 << entry[DQ_ID]
+            ident0 = (head >> 507) & 255
+            ident1 = (head >> 560) & 255
+            if ((load0 and (held >> ident0) & 1) or (load1 and (held >> ident1) & 1)
+                    or (load0 and load1 and ident0 == ident1)):
+                found.add(CODE_PROTOCOL)
+
             for slot, lsb in ((0, 502), (1, 555)):
                 if (head >> lsb) & 1:
                     load = head >> lsb
@@ -514,9 +531,10 @@ class LcuModel:
                     addr = (load >> 13) & MASK40
                     if attr & 1 or self.may_match(addr >> 6):
                         # A clear load may go out right after the release of the last older bundle with
-                        # stores, which reaches L2 beside it, so it must miss both of their line indices
+                        # stores, which reaches L2 beside it, so it must miss both of their line indices.
+                        # A device load never does, because device accesses keep program order.
                         last = self.last_stores
-                        clear = last is not None and (addr >> 6) & LINE_INDEX not in last
+                        clear = last is not None and not attr & 1 and (addr >> 6) & LINE_INDEX not in last
                         deferred.append([self.order_tail, slot, addr, (load >> 3) & 3, attr, (load >> 5) & 255,
                                          1, 0, int(clear)])
                     else:
@@ -531,6 +549,7 @@ class LcuModel:
                 "order": self.order_tail,
                 "written": self.open_written,
                 "last": self.open_last,
+                "count": bundle_count,
             }
 
         # ----------------------------------------------------------------------------
@@ -580,7 +599,7 @@ class LcuModel:
                     self.restore_sent = sent
                     restore_next = (0, idx0, data0, idx1, data1, bad)
             elif not self.restore_pc_issued:
-                restore_next = (1, 96, self.resume_pc, 97, self.resume_status, False)
+                restore_next = (1, 96, self.resume_pc, 97, self.resume_count << 32 | self.resume_status, False)
                 self.restore_pc_issued = 1
 
         # ----------------------------------------------------------------------------
@@ -588,6 +607,7 @@ class LcuModel:
         # ----------------------------------------------------------------------------
 
         cs_writes = None
+        draining = bool(passes) and not passes[0][2]
         pass_ended = False
         if passes:
             current = passes[0]
@@ -686,7 +706,7 @@ class LcuModel:
                 self.stale &= ~bit
             else:
                 self.outstanding &= ~bit
-                rd_next = (ident, pins["l2_rd_data"])
+            rd_next = (ident, pins["l2_rd_data"])
 
         # ----------------------------------------------------------------------------
         # Skid FIFO
@@ -751,6 +771,7 @@ class LcuModel:
         if pop:
             figures["pops"] += 1
             self.seq_pop = (seq_pop + 1) & 255
+            self.bundle_count = (bundle_count + 1) & MASK32
             if has_wb:
                 writebacks = head >> 128
                 entry_index = self.log_alloc
@@ -870,7 +891,7 @@ class LcuModel:
         commit = False
         if closing is not None and taking and seq_ge(self.seq_clean, closing["end"]):
             if not passes or (len(passes) == 1
-                              and closing["log_end"] - closing["log_start"] <= QUEUE_ENTRIES):
+                              and (closing["log_end"] - closing["log_start"] <= QUEUE_ENTRIES or draining)):
                 commit = True
 
         if pass_ended:
@@ -901,6 +922,7 @@ class LcuModel:
             self.resume_pc = (closing["last"] >> 64) & MASK64
             self.resume_status = (closing["last"] >> 608) & 0xFFFFFFFF
             self.seq_committed = closing["end"]
+            self.resume_count = closing["count"]
             self.second_flag = 0
             self.closing = None
 
@@ -1058,10 +1080,14 @@ class LcuModel:
                 self.rollback_cycle = None
 
         # handshake, core side
+        # The first handshake after a reset only starts a fresh one, because the ring side
+        # loaded its holding register before the reset and would miss writes made during it
         if handshake:
-            regs, parities = ring.hold
-            self.copy_regs = regs
-            self.copy_bad = parity_bad(regs, parities)
+            if self.copy_primed:
+                regs, parities = ring.hold
+                self.copy_regs = regs
+                self.copy_bad = parity_bad(regs, parities)
+            self.copy_primed = 1
             self.core_hold = hold_values
             self.req ^= 1
 
@@ -1080,14 +1106,19 @@ class LcuModel:
         self.open_count = 0
         self.closing = None
         self.n_open = interval_of(control)
+        # deferred loads of committed bundles stay queued and are sent later
+        kept = [entry for entry in self.dq if entry[DQ_COMMITTED]]
         for entry in self.dq:
-            self.ld_credit[entry[DQ_SLOT]] = (self.ld_credit[entry[DQ_SLOT]] + 1) & 31
+            if not entry[DQ_COMMITTED]:
+                self.ld_credit[entry[DQ_SLOT]] = (self.ld_credit[entry[DQ_SLOT]] + 1) & 31
         self.dq.clear()
+        self.dq.extend(kept)
         self.last_stores = None
         self.last_writer = {}
         self.stale |= self.outstanding
         self.outstanding = 0
         self.seq_pop = self.seq_committed
+        self.bundle_count = self.resume_count
         self.seq_clean = self.seq_committed
         self.seq_start = self.seq_committed
         self.skid.clear()

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 from model.lcu_env import ProtocolError, REGISTERS, RING_PERIOD_PS, RING_OFFSET_PS, CORE_PERIOD_PS
-from model.lcu_model import FILTER_MAX, ODD_REGISTERS, ROLLBACK
+from model.lcu_model import DQ_ATTR, DQ_COMMITTED, FILTER_MAX, ODD_REGISTERS, ROLLBACK
 
 # Ring register map
 CONTROL = 0x00
@@ -23,6 +23,8 @@ REGISTER_MAP = (CONTROL, INJ_MASK, INJ_BIT, INJ_PERIOD, FIRST_ERROR, FIRST_SEQ, 
 INTERVAL_16 = 0
 INTERVAL_32 = 1
 INTERVAL_48 = 2
+RUN_STATE = 1
+HOLD_STATE = 2
 HOLD = 1 << 2
 CLOSE = 1 << 3
 INJECT = 1 << 4
@@ -104,6 +106,8 @@ class Scenario:
     title = ""
     cycles = 2000
     window = None
+    rate_floor = None
+    first_reset = 16
     node_id = 0x15
     junk_rate = 0.125
     reset_noise = False
@@ -123,7 +127,7 @@ class Scenario:
         # The core domain leaves reset only after the ring reset has acted, because the
         # ring side's parity error crosses into the core domain from power-up on
         env.ring_reset(0, 3)
-        env.core_reset(0, 16)
+        env.core_reset(0, self.first_reset)
 
     def script(self, env):
         return None
@@ -194,8 +198,12 @@ class Scenario:
         self.note("fault in the trailing copy of bundle %d" % position)
         return position
 
-    def recover(self, cause=None):
-        # Read every register once the snapshot has caught up, then a core reset clears the alarm
+    @property
+    def first_r0(self):
+        return self.first_reset + 2
+
+    def read_registers(self, cause=None):
+        # Every register once the snapshot has caught up
         env = self.env
         yield from self.wait_rows(40)
         if cause is None:
@@ -206,10 +214,20 @@ class Scenario:
         for address in REGISTER_MAP:
             env.ring.read(address, time_ps=env.row * CORE_PERIOD_PS)
         yield from self.wait_until(lambda: env.ring.idle())
+
+    def recover(self, cause=None):
+        # Read every register, then a core reset clears the alarm
+        env = self.env
+        yield from self.read_registers(cause)
         yield from self.wait_rows(20)
         env.core_reset(env.row + 1, 4)
         yield from self.wait_rows(8)
         yield from self.wait_until(lambda: env.cores[0].mode == "run" and env.cores[0].position > 20)
+
+    @staticmethod
+    def core_row_of_ring_edge(ring_row):
+        # First core row that starts after the edge that ends ring cycle ring_row
+        return (ring_row * RING_PERIOD_PS + RING_OFFSET_PS) // CORE_PERIOD_PS + 1
 
     @staticmethod
     def ring_row_after(row):
@@ -240,10 +258,17 @@ class Workload(Scenario):
     title = "sustained traffic at interval 48"
     cycles = 3000
     window = (800, 2800)
+    rate_floor = (990, 1980)
 
     def __init__(self):
         super().__init__()
         self.l2 = {"store_delay": 3, "load_delay": 3, "latency": (8, 24)}
+
+
+# Seeds of the workload run that are measured against its rate floor without vectors. The first nine are
+# every seed from 1 to 200 that falls below 990 bundles per 1,000 cycles when each deferred-load send costs
+# a release cycle, so they load the send rules hardest.
+WORKLOAD_SEEDS = (63, 77, 97, 102, 107, 123, 124, 199, 200, 1, 2, 3)
 
 
 class Interval16(Workload):
@@ -251,6 +276,7 @@ class Interval16(Workload):
     title = "sustained traffic at interval 16, then changes of the interval in mid-traffic"
     cycles = 2100
     window = (500, 1500)
+    rate_floor = None
 
     def setup(self, env):
         super().setup(env)
@@ -360,7 +386,11 @@ class Rollback(Scenario):
         rng = program.rng
         bundle = full_bundle(rng, load_slot=0 if position >= 280 else None)
         if self.both_loads is not None and position >= self.both_loads:
-            bundle["ld"] = (load(rng), load(rng))
+            # Stores keep address bit 13 low and loads keep it high, so no load waits in the deferred-load
+            # queue, where a rollback would keep it unsent and its id would miss the stale table
+            bundle["st"] = tuple((attr, byte_enable, address & ~(1 << 13), data)
+                                 for attr, byte_enable, address, data in bundle["st"])
+            bundle["ld"] = tuple(load(rng, address=rng.getrandbits(40) | 1 << 13) for _ in range(2))
         if 96 <= position < 144 or 240 <= position < 288:
             bank = 0 if position < 144 else 1
             step = 2 * (position % 48)
@@ -664,13 +694,24 @@ class Ecc(Scenario):
 
 class Reset(Scenario):
     name = "reset"
-    title = "core and ring resets alone in mid-traffic"
-    cycles = 1600
+    title = ("core and ring resets alone in mid-traffic, then configuration writes during core resets: "
+             "the repair of a parity error, early and late in the reset, and a hold request")
+    cycles = 2600
     reset_noise = True
+    alarms = 2
+
+    # The ring side reloads its holding register for the falling req 12 to 15 cycles after rst_n falls, so
+    # the early repair lands before that reload and the late one after it
+    repair_delays = (7, 16)
+    write_hold = 20
+    settle = 30
 
     def __init__(self):
         super().__init__()
         self.l2 = {"store_delay": 5, "load_delay": 4, "latency": (20, 40)}
+        self.quiet_from = None
+        self.hold_from = None
+        self.hold_until = None
 
     def maker(self, program, position):
         return full_bundle(program.rng, load_slot=position % 2)
@@ -693,9 +734,75 @@ class Reset(Scenario):
         env.test_mode.append((1330, 1360))
         env.core_reset(1340, 6)
 
+    def script(self, env):
+        ring = env.ring
+        lead = env.cores[0]
+        model = env.model
+        yield from self.wait_until(lambda: env.row >= 1560 and lead.mode == "run" and lead.position > 20)
+
+        # A bad parity bit raises CFGPARITY, and the repair is written during the core reset that follows
+        for delay in self.repair_delays:
+            ring.write(INJ_BIT, 1, time_ps=env.row * CORE_PERIOD_PS, bad_parity=True)
+            yield from self.wait_alarm(env.row)
+            yield from self.read_registers(CFGPARITY)
+            r0 = yield from self.reset_with_write(INJ_BIT, 1, delay)
+            self.quiet_from = r0
+            yield from self.wait_until(lambda: env.row >= r0 + 48 + self.settle)
+            if model.copy_regs[INJ_BIT] != 1 or model.copy_bad:
+                raise ProtocolError("reset: the core copy holds INJ_BIT %d%s after INIT, not the repair written "
+                                    "during the reset" % (model.copy_regs[INJ_BIT], " with bad parity"
+                                                          if model.copy_bad else ""))
+            ring.read(INJ_BIT, time_ps=env.row * CORE_PERIOD_PS, expect=1)
+            ring.read(STATUS, time_ps=env.row * CORE_PERIOD_PS, expect=lambda value: value & 0xF == RUN_STATE)
+            yield from self.wait_until(lambda: ring.idle())
+            self.quiet_from = None
+            yield from self.wait_rows(40)
+
+        # A hold request written during a core reset holds the block from the end of INIT
+        r0 = yield from self.reset_with_write(CONTROL, INTERVAL_48 | HOLD, self.repair_delays[-1])
+        self.hold_from = r0 + 48 + 2
+        yield from self.wait_until(lambda: env.row >= r0 + 48 + self.settle)
+        if not model.copy_regs[CONTROL] & HOLD:
+            raise ProtocolError("reset: the hold request written during the reset is not in the core copy "
+                                "after INIT")
+        ring.read(STATUS, time_ps=env.row * CORE_PERIOD_PS, expect=lambda value: value & 0xF == HOLD_STATE)
+        ring.read(CONTROL, time_ps=env.row * CORE_PERIOD_PS, expect=INTERVAL_48 | HOLD)
+        yield from self.wait_until(lambda: ring.idle())
+        self.hold_until = env.row
+        ring.write(CONTROL, INTERVAL_48, time_ps=env.row * CORE_PERIOD_PS)
+        start = lead.position
+        yield from self.wait_until(lambda: lead.position > start + 20)
+        self.notes.append("traffic resumed after the hold in row %d" % env.row)
+
+    def reset_with_write(self, address, value, delay):
+        # rst_n falls in row start and the data flit is taken by the first ring edge at least delay rows later.
+        # The packet is planned ahead, because its header leaves a ring cycle before that edge.
+        env = self.env
+        for start in range(env.row + 10, env.row + 20):
+            edge = -(-((start + delay - 1) * CORE_PERIOD_PS - RING_OFFSET_PS) // RING_PERIOD_PS)
+            written = self.core_row_of_ring_edge(edge)
+            if written - start == delay:
+                break
+        env.ring.write(address, value, ring_row=edge - 1)
+        env.core_reset(start, written - start + self.write_hold)
+        self.note("rst_n low from cycle %d for %d cycles, register %#x written %d cycles after it fell"
+                  % (start, written - start + self.write_hold, address, written - start))
+        r0 = written + self.write_hold + 2
+        yield from self.wait_until(lambda: env.row >= r0)
+        return r0
+
+    def core_observe(self, env, row, out):
+        if self.quiet_from is not None and row >= self.quiet_from and out["alarm_p"]:
+            raise ProtocolError("reset: alarm (cause %d) in R0+%d after a core reset during which the "
+                                "configuration was repaired" % (env.model.alarm_code, row - self.quiet_from))
+        if self.hold_from is not None and row >= self.hold_from and self.hold_until is None \
+                and not out["lead_stall"]:
+            raise ProtocolError("reset: lead_stall low in R0+%d under a hold request written during the reset"
+                                % (row - self.hold_from + 48 + 2))
+
     def finish(self, env):
         super().finish(env)
-        if len(env.epochs) < 4:
+        if len(env.epochs) < 7:
             raise ProtocolError("reset: a core reset did not start a new epoch")
 
 
@@ -781,15 +888,31 @@ class Hold(Scenario):
 
 class Order(Scenario):
     name = "order"
-    title = "loads against held stores, device accesses, idle close"
+    title = ("a device load after a device store to another line, loads against held stores, device accesses, "
+             "idle close, random device traffic")
     cycles = 1500
     idle_store = 520
     idle_bound = 120
 
+    # Bundles 0 to 5 after the first reset, leading bundle 0 at R0+52, trailing copies one cycle later
+    device_pair = (1, 2)
+    device_first = 52
+    device_quiet = 40
+    random_device = (600, 800)
+    device_base = 0x40_0001_0000
+
     def __init__(self):
         super().__init__()
+        # each store credit comes back one cycle after its store
+        self.l2 = {"store_delay": 1, "load_delay": 3, "latency": (6, 14)}
         self.plan = None
         self.deepest_queue = 0
+
+    def setup(self, env):
+        super().setup(env)
+        # The leading core is ready at R0+51, one cycle before the case wants bundle 0
+        pause = self.first_r0 + self.device_first - 1
+        env.pause_cores(pause, pause)
 
     def core_observe(self, env, row, out):
         self.deepest_queue = max(self.deepest_queue, len(env.model.dq))
@@ -802,17 +925,44 @@ class Order(Scenario):
             parts = dict(self.plan[position])
             parts.setdefault("wb", (writeback(rng), None))
             return parts
+        if self.random_device[0] <= position < self.random_device[1]:
+            return self.device_bundle(rng)
         # Filler with writebacks and stores far from the addresses under test; address bit 15
         # stays low, so the filler never shares a filter line with the saturation cases
         filler = 0x80_0000_0000 | rng.getrandbits(20) << 3
         return {"wb": (writeback(rng), writeback(rng)),
                 "st": (store(rng, address=filler & ~(1 << 15)), None),
-                "gap": rng.choice((0, 0, 0, 1))}
+                "gap": self.device_quiet if position == 6 else rng.choice((0, 0, 0, 1))}
+
+    def device_bundle(self, rng):
+        # Device stores and device loads in 64 lines, mostly in different lines, among ordinary traffic
+        stores = [None, None]
+        loads = [None, None]
+        roll = rng.random()
+        if roll < 0.35:
+            address = self.device_base + (rng.randrange(64) << 6) + (rng.randrange(8) << 3)
+            stores[rng.randrange(2)] = store(rng, attr=1 | rng.randrange(2) << 1, address=address)
+        elif roll < 0.6:
+            stores[rng.randrange(2)] = store(rng, address=0x80_0000_0000 | rng.getrandbits(20) << 3)
+        roll = rng.random()
+        if roll < 0.35:
+            address = self.device_base + (rng.randrange(64) << 6) + rng.randrange(64)
+            loads[rng.randrange(2)] = load(rng, attr=1 | rng.randrange(2) << 1, address=address)
+        elif roll < 0.45:
+            loads[rng.randrange(2)] = load(rng)
+        return {"wb": (writeback(rng), None), "st": tuple(stores), "ld": tuple(loads),
+                "gap": rng.choice((0, 0, 0, 1, 2))}
 
     def _plan(self, rng):
         base = 0x12_3456_7000
         device = 0x40_0000_1000
         plan = {}
+        # Device load to the line after a device store, with nothing else enabled around them
+        empty = {"wb": (None, None)}
+        for position in range(6):
+            plan[position] = dict(empty)
+        plan[1]["st"] = (None, (1, 0xFF, 0x06_0000_0000, rng.getrandbits(64)))
+        plan[2]["ld"] = (None, (1, 3, 0x06_0000_0040))
         # Store then load to one address inside an interval
         plan[70] = {"st": (store(rng, address=base), None)}
         plan[71] = {"ld": (load(rng, address=base, size=3), None)}
@@ -857,6 +1007,14 @@ class Order(Scenario):
 
     def finish(self, env):
         super().finish(env)
+        self.finish_device_pair(env)
+        l2 = env.l2
+        spacing = [cycles for position, cycles in l2.device_spacing if self.random_device[0] <= position]
+        self.notes.append("random device traffic: %d device loads, %d of them one cycle after the last older store"
+                          % (len(spacing), spacing.count(1)))
+        if spacing.count(1) < 5:
+            raise ProtocolError("order: random traffic sent fewer than five device loads right behind a store")
+
         delivered = env.cores[0].delivered_row.get((self.idle_store, 1))
         arrived = env.l2.store_rows.get((self.idle_store, 0))
         if delivered is None or arrived is None:
@@ -867,6 +1025,22 @@ class Order(Scenario):
             raise ProtocolError("order: the idle close took %d cycles" % (arrived - delivered))
         if self.deepest_queue < 4:
             raise ProtocolError("order: the deferred-load queue never filled")
+
+    def finish_device_pair(self, env):
+        lead, trail = env.cores
+        r0 = self.first_r0
+        stored, loaded = self.device_pair
+        timing = [lead.delivered_row.get((0, 1)), trail.delivered_row.get((0, 1)),
+                  lead.delivered_row.get((loaded, 1))]
+        want = [r0 + self.device_first, r0 + self.device_first + env.stagger, r0 + self.device_first + loaded]
+        if timing != want:
+            raise ProtocolError("order: bundles 0 and %d at rows %s instead of %s" % (loaded, timing, want))
+        store_row = env.l2.store_rows.get((stored, 1))
+        for rows in (lead.answered.get((loaded, 1)), trail.answered.get((loaded, 1))):
+            if not rows:
+                raise ProtocolError("order: the device load of bundle %d never returned" % loaded)
+        self.notes.append("device store of bundle %d at the L2 pins in R0+%d, device load of bundle %d in R0+%d"
+                          % (stored, store_row - r0, loaded, env.l2.device_loads[(loaded, 1)] - r0))
 
 
 # ----------------------------------------------------------------------------
@@ -1110,7 +1284,8 @@ class RestoreWorst(Rollback):
     # even registers). The pause before B lets A commit as Z's pass ends, two cycles before the
     # mismatch of M, which is the latest start of a running pass that still leaves a cycle each for
     # the fix and the commit of B (eight more even registers). B closes by its device loads, and
-    # they fill the deferred-load queue, so M waits in the skid FIFO outside every interval.
+    # they fill the deferred-load queue, so M waits in the skid FIFO outside every interval. Each
+    # bundle that B needs beyond four to fill the queue delays M, and the pause is two cycles shorter.
     worst_gap = 3
 
     def __init__(self):
@@ -1137,8 +1312,14 @@ class RestoreWorst(Rollback):
                 "ld": tuple(load(rng, attr=1, address=device + 0x100 * step + 0x40 * slot, size=3)
                             for slot in (0, 1)),
             }
-        plan[queued]["gap"] = self.worst_gap
-        faulty = queued + 4
+        # Bundles with device loads alone fill the rest of the queue without adding log entries
+        filled = queued + 4
+        for step in range((self.env.model.dq_entries - 8) // 2):
+            plan[filled] = {"ld": tuple(load(rng, attr=1, address=device + 0x400 + 0x100 * step + 0x40 * slot,
+                                             size=3) for slot in (0, 1))}
+            filled += 1
+        plan[queued]["gap"] = self.worst_gap - 2 * (filled - queued - 4)
+        faulty = filled
         plan[faulty] = {"wb": ((0, rng.getrandbits(64)), None), "ld": (load(rng), None)}
         return plan, {"z": zone, "a": first, "b": queued, "m": faulty}
 
@@ -1195,6 +1376,116 @@ class RestoreWorst(Rollback):
                           % (state["running"], state["queued"], lead))
         if state["running"] != (48, 48, 0) or state["queued"] != (4, 8, 0) or lead != 2:
             raise ProtocolError("rollback: the restore worst case was not built (%s)" % state)
+
+
+# ----------------------------------------------------------------------------
+# Loads of committed bundles at a rollback
+# ----------------------------------------------------------------------------
+
+class RollbackCommitted(RestoreWorst):
+    """Restore run, then after a core reset a slow load and a device load of committed bundles at a rollback."""
+
+    title = ("rollback after a close, in a closing interval and with slow loads outstanding, "
+             "then a restore beside two pending apply passes in one bank, "
+             "then a slow load and a device load of committed bundles at a rollback")
+    cycles = 3000
+
+    # Bundles 0 to 47 commit, the load of bundle 5 is still at the L2 when bundle 60 fails
+    slow_load = 5
+    slow_latency = 150
+    slow_fault = 60
+    slow_resume = 48
+    # Bundle 111 has a device load behind the store of bundle 110, which no store credit lets out
+    held_store = 110
+    device_load = 111
+    device_address = 0x40_0000_6000
+
+    def __init__(self):
+        super().__init__()
+        self.earlier_program = None
+        self.epoch_start = None
+        self.credit_hold = None
+        self.rollback_rows = []
+
+    def committed_bundle(self, rng, position):
+        bundle = {"wb": (writeback(rng), None)}
+        if position == self.slow_load:
+            bundle["ld"] = (load(rng), None)
+        elif position == self.held_store:
+            bundle["st"] = (store(rng), None)
+        elif position == self.device_load:
+            bundle["ld"] = (None, load(rng, attr=1, address=self.device_address, size=3))
+        return bundle
+
+    def maker(self, program, position):
+        if self.earlier_program is not None and program is not self.earlier_program:
+            return self.committed_bundle(program.rng, position)
+        return super().maker(program, position)
+
+    def script(self, env):
+        yield from super().script(env)
+        lead, trail = env.cores
+        model = env.model
+        l2 = env.l2
+        yield from self.wait_rows(40)
+
+        # New epoch: no store credit on link 0 until the device load has been held at a rollback
+        self.earlier_program = env.program
+        start = env.row + 1
+        link = l2.store_links[0]
+        link.held.append((start, 1 << 40))
+        self.credit_hold = (link, len(link.held) - 1, start)
+        env.core_reset(start, 20)
+        l2.latency = (self.slow_latency, self.slow_latency)
+        yield from self.wait_until(lambda: env.program is not self.earlier_program and lead.position > 8)
+        l2.latency = (6, 14)
+        self.epoch_start = env.epochs[-1]
+        env.program.add_fault("trail", self.slow_fault, 1 << (PC0_BIT + 11))
+        self.flushes += 1
+        self.note("bundle %d fails while the load of bundle %d is at the L2" % (self.slow_fault, self.slow_load))
+        yield from self.wait_until(lambda: trail.position > self.slow_fault)
+        yield from self.wait_resume(env.row)
+
+        # The device load's bundle commits, and its load waits behind the store of bundle 110
+        yield from self.wait_until(lambda: any(entry[DQ_ATTR] & 1 and entry[DQ_COMMITTED] for entry in model.dq))
+        yield from self.wait_trail_delivery()
+        self.trail_fault(1 << (PC0_BIT + 12))
+        self.flushes += 1
+        yield from self.wait_resume(env.row)
+        link, index, first = self.credit_hold
+        link.held[index] = (first, env.row)
+        self.note("store credits of link 0 return")
+        released = env.row
+        yield from self.wait_until(lambda: (self.device_load, 1) in trail.answered or env.row > released + 300)
+        yield from self.wait_until(lambda: lead.position > 200)
+
+    def core_observe(self, env, row, out):
+        super().core_observe(env, row, out)
+        if out["lead_rs_flush"]:
+            self.rollback_rows.append(row)
+
+    def finish(self, env):
+        super().finish(env)
+        lead, trail = env.cores
+        resumes = [(row, position) for side, row, position in env.events["resume"]
+                   if side == "lead" and row > self.epoch_start]
+        if [position for _, position in resumes][:1] != [self.slow_resume]:
+            raise ProtocolError("rollback: the rollback of bundle %d resumed at %s, not at bundle %d"
+                                % (self.slow_fault, resumes[:1], self.slow_resume))
+        for position, slot in ((self.slow_load, 0), (self.device_load, 1)):
+            for core in (lead, trail):
+                rows = core.answered.get((position, slot), [])
+                if len(rows) != 1:
+                    raise ProtocolError("rollback: the load of committed bundle %d reached the %s core %d times"
+                                        % (position, core.side, len(rows)))
+            self.notes.append("load of committed bundle %d at the %s pins in row %d and %d, %d cycles after the "
+                              "flush before it" % (position, "lead_rd and trail_rd", lead.answered[(position, slot)][0],
+                                                   trail.answered[(position, slot)][0],
+                                                   lead.answered[(position, slot)][0]
+                                                   - max(row for row in self.rollback_rows
+                                                         if row < lead.answered[(position, slot)][0])))
+        sent = env.l2.device_loads.get((self.device_load, 1))
+        self.notes.append("device load of bundle %d at the L2 pins once, in row %s" % (self.device_load, sent))
 
 
 # ----------------------------------------------------------------------------
@@ -1455,6 +1746,6 @@ class Device(Scenario):
                                     % (case, cycles, self.bounds[case]))
 
 
-SCENARIOS = (Workload, Interval16, Latency, RestoreWorst, SelfTest, Ecc, Reset, Hold, Order, CreditWithheld, Protocol,
-             Filter)
+SCENARIOS = (Workload, Interval16, Latency, RollbackCommitted, SelfTest, Ecc, Reset, Hold, Order, CreditWithheld,
+             Protocol, Filter)
 ECO_SCENARIOS = (Device,)

@@ -324,6 +324,8 @@ module lcu
   logic [5:0] init_index;
   logic       stall_set_all;
 
+  logic [SEQ_WIDTH-1:0] commit_size;
+
   logic       log_room_if_pop;
   logic       log_room_if_keep;
   logic [1:0] lane_room_if_pop;
@@ -337,6 +339,7 @@ module lcu
   logic       apply_ready;
   logic       deferred_open;
   logic       stale_any;
+  logic       load_id_clash;
   logic       filter_pending;
   logic       beats_done;
   logic       store_dbe;
@@ -381,11 +384,13 @@ module lcu
     .beats_done           (beats_done),
     .store_dbe            (store_dbe),
     .log_dbe              (log_dbe),
+    .load_id_clash        (load_id_clash),
     .restore_parity_error (restore_parity_error),
     .pop                  (pop),
     .accept               (accept),
     .fix                  (fix),
     .commit               (commit),
+    .commit_size          (commit_size),
     .rollback             (rollback),
     .restore              (restore),
     .init_write           (init_write),
@@ -526,6 +531,7 @@ module lcu
     .queue_room_if_keep  (queue_room_if_keep),
     .deferred_open       (deferred_open),
     .stale_any           (stale_any),
+    .load_id_clash       (load_id_clash),
     .filter_pending      (filter_pending),
     .l2_ld_valid         (l2_ld_valid),
     .l2_ld_addr          (l2_ld_addr),
@@ -593,6 +599,7 @@ module lcu
     .head_flags           (head_flags),
     .fix                  (fix),
     .commit               (commit),
+    .commit_size          (commit_size),
     .rollback             (rollback),
     .restore              (restore),
     .lead_rs_valid        (lead_rs_valid),

@@ -40,6 +40,7 @@ module lcu_cfg_core
   logic                       ack_sync;
   logic                       ring_error_sync;
   logic                       update;
+  logic                       primed;
   logic [CONTROL_BITS-1:0]    control;
   logic                       control_parity;
   logic                       inj_mask_parity;
@@ -59,6 +60,17 @@ module lcu_cfg_core
   // Request and configuration copy
   // ----------------------------------------------------------------------------
 
+  // The first update after a reset only starts a new handshake, because the ring
+  // side may have loaded its holding register before the reset and would then
+  // miss the writes made during it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      primed <= 1'b0;
+    end else if (update) begin
+      primed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       core_req          <= 1'b0;
@@ -70,12 +82,17 @@ module lcu_cfg_core
       inj_bit_parity    <= ^RESET_INJ_BIT;
       inj_period        <= RESET_INJ_PERIOD;
       inj_period_parity <= ^RESET_INJ_PERIOD;
-    end else if (update) begin
-      core_req <= ~core_req;
-      {inj_period_parity, inj_period,
-       inj_bit_parity,    inj_bit,
-       inj_mask_parity,   inj_mask,
-       control_parity,    control} <= ring_holding;
+    end else begin
+      if (update) begin
+        core_req <= ~core_req;
+      end
+
+      if (update & primed) begin
+        {inj_period_parity, inj_period,
+         inj_bit_parity,    inj_bit,
+         inj_mask_parity,   inj_mask,
+         control_parity,    control} <= ring_holding;
+      end
     end
   end
 

@@ -21,6 +21,7 @@ module lcu_cstate
   input  logic [FLAGS_WIDTH-1:0] head_flags,
   input  logic                   fix,
   input  logic                   commit,
+  input  logic [SEQ_WIDTH-1:0]   commit_size,
   input  logic                   rollback,
   input  logic                   restore,
 
@@ -48,6 +49,8 @@ module lcu_cstate
   logic [FLAGS_WIDTH-1:0] resume_status;
   logic                   resume_pc_parity;
   logic                   resume_status_parity;
+  logic [31:0]            resume_count;
+  logic [31:0]            resume_count_next;
 
   logic last_clk;
   logic closing_clk;
@@ -74,17 +77,23 @@ module lcu_cstate
     closing_resume <= last_popped;
   end
 
+  // The resume count is the number of bundles committed since the reset, and a
+  // restore continues the numbering from it
+  assign resume_count_next = resume_count + {{(32-SEQ_WIDTH){1'b0}}, commit_size};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       resume_pc            <= '0;
       resume_status        <= '0;
+      resume_count         <= 32'd0;
       resume_pc_parity     <= 1'b0;
       resume_status_parity <= 1'b0;
     end else if (commit) begin
       resume_pc            <= closing_resume[PC_WIDTH-1:0];
       resume_status        <= closing_resume[RESUME_BITS-1:PC_WIDTH];
+      resume_count         <= resume_count_next;
       resume_pc_parity     <= ^closing_resume[PC_WIDTH-1:0];
-      resume_status_parity <= ^closing_resume[RESUME_BITS-1:PC_WIDTH];
+      resume_status_parity <= ^{resume_count_next, closing_resume[RESUME_BITS-1:PC_WIDTH]};
     end
   end
 
@@ -242,7 +251,8 @@ module lcu_cstate
 
   assign parity_fail[0] = beat_found[0] & (^read_data[0] ^ beat_parity[0]);
   assign parity_fail[1] = beat_found[1] & (^read_data[1] ^ beat_parity[1]);
-  assign resume_fail    = beat_pc & ((^resume_pc ^ resume_pc_parity) | (^resume_status ^ resume_status_parity));
+  assign resume_fail    = beat_pc & ((^resume_pc ^ resume_pc_parity)
+                                   | (^{resume_count, resume_status} ^ resume_status_parity));
 
   assign restore_parity_error = |parity_fail | resume_fail;
 
@@ -259,7 +269,7 @@ module lcu_cstate
       lead_rs_idx0  <= 7'd96;
       lead_rs_data0 <= resume_pc;
       lead_rs_idx1  <= 7'd97;
-      lead_rs_data1 <= {32'd0, resume_status};
+      lead_rs_data1 <= {resume_count, resume_status};
     end else begin
       lead_rs_idx0  <= beat_found[0] ? {beat_address[0], 1'b0} : 7'd127;
       lead_rs_data0 <= beat_found[0] ? read_data[0] : 64'd0;

@@ -47,12 +47,14 @@ module lcu_ctrl
   input  logic                   beats_done,
   input  logic                   store_dbe,
   input  logic                   log_dbe,
+  input  logic                   load_id_clash,
   input  logic                   restore_parity_error,
 
   output logic                   pop,
   output logic                   accept,
   output logic                   fix,
   output logic                   commit,
+  output logic [SEQ_WIDTH-1:0]   commit_size,
   output logic                   rollback,
   output logic                   restore,
   output logic                   init_write,
@@ -135,6 +137,7 @@ module lcu_ctrl
   assign fix = results_taken & ~closing_valid & ~open_empty & (open_full | close_request);
 
   assign clean_ahead = clean_seq - closing_end;
+  assign commit_size = closing_end - committed_seq;
   assign commit      = results_taken & closing_valid & ~clean_ahead[SEQ_WIDTH-1] & apply_ready;
 
   // ----------------------------------------------------------------------------
@@ -191,16 +194,19 @@ module lcu_ctrl
   logic store_dbe_late;
   logic log_dbe_late;
   logic parity_error_late;
+  logic clash_late;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       store_dbe_late    <= 1'b0;
       log_dbe_late      <= 1'b0;
       parity_error_late <= 1'b0;
+      clash_late        <= 1'b0;
     end else begin
       store_dbe_late    <= store_dbe;
       log_dbe_late      <= log_dbe;
       parity_error_late <= restore_parity_error;
+      clash_late        <= load_id_clash;
     end
   end
 
@@ -216,7 +222,7 @@ module lcu_ctrl
   assign cause_protocol = overflow_if_keep & ~pop;
 
   // Every cause but the skid overflow is independent of the pop
-  assign alarm_base = cause_second | selftest_fail | cause_dbe | parity_error_late | cfg_parity_error;
+  assign alarm_base = cause_second | selftest_fail | cause_dbe | parity_error_late | cfg_parity_error | clash_late;
   assign alarm_now  = alarm_base | cause_protocol;
 
   assign first_mismatch = unexpected & ~second_flag;

@@ -42,6 +42,7 @@ module lcu_ldq
   output logic [1:0]                    queue_room_if_keep,
   output logic                          deferred_open,
   output logic                          stale_any,
+  output logic                          load_id_clash,
   output logic                          filter_pending,
 
   output logic [1:0]                    l2_ld_valid,
@@ -57,7 +58,7 @@ module lcu_ldq
 
   localparam int LINES      = 1024;
   localparam int IDS        = 1 << LOAD_ID_WIDTH;
-  localparam int QUEUE      = 8;
+  localparam int QUEUE      = 10;
   localparam int LOAD_BITS  = LD_WIDTH - 1;
 
   // ----------------------------------------------------------------------------
@@ -166,7 +167,8 @@ module lcu_ldq
   // Last bundle with stores
   // ----------------------------------------------------------------------------
 
-  // A bundle with one store keeps its line in both indices
+  // A bundle with one store keeps its line in both indices. A device load never
+  // goes out beside those stores, because device accesses keep program order.
   logic            last_stores_valid;
   logic [1:0][9:0] last_stores_line;
   logic            store_pop;
@@ -191,6 +193,7 @@ module lcu_ldq
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_clear
     assign load_clear[slot] = last_stores_valid
+                            & ~head_load_device[slot]
                             & (head_load_line[slot] != last_stores_line[0])
                             & (head_load_line[slot] != last_stores_line[1]);
   end
@@ -207,16 +210,28 @@ module lcu_ldq
   logic [QUEUE-1:0]     queue_clear;
   logic [LOAD_BITS-1:0] queue_load [QUEUE];
   logic [8:0]           queue_order [QUEUE];
-  logic [2:0]           queue_read;
-  logic [2:0]           queue_write;
+  logic [3:0]           queue_read;
+  logic [3:0]           queue_write;
 
   logic [3:0]           queue_count;
+  logic [3:0]           kept_count;
   logic [LOAD_BITS-1:0] first_load;
 
+  function automatic logic [3:0] place_after(input logic [3:0] place, input logic [3:0] step);
+    logic [4:0] sum;
+
+    sum = {1'b0, place} + {1'b0, step};
+    return (sum >= 5'(QUEUE)) ? 4'(sum - 5'(QUEUE)) : sum[3:0];
+  endfunction
+
+  // Entries of committed bundles survive a rollback, and they are always the
+  // oldest ones
   always_comb begin
     queue_count = 4'd0;
+    kept_count  = 4'd0;
     for (int entry = 0; entry < QUEUE; entry++) begin
       queue_count = queue_count + {3'd0, queue_valid[entry]};
+      kept_count  = kept_count + {3'd0, queue_valid[entry] & queue_committed[entry]};
     end
   end
 
@@ -250,7 +265,7 @@ module lcu_ldq
   // ----------------------------------------------------------------------------
 
   logic [1:0]       push_count;
-  logic [2:0]       second_write;
+  logic [3:0]       second_write;
   logic             first_push_slot;
   logic [8:0]       order_head_next;
   logic             tail_at_order;
@@ -259,7 +274,7 @@ module lcu_ldq
   logic [QUEUE-1:0] sent;
 
   assign push_count      = {1'b0, defer[0]} + {1'b0, defer[1]};
-  assign second_write    = queue_write + 3'd1;
+  assign second_write    = place_after(queue_write, 4'd1);
   assign first_push_slot = ~defer[0];
   assign order_head_next = release_now ? order_head + 9'd1 : order_head;
   assign tail_at_order   = order_tail == order_head_next;
@@ -277,12 +292,13 @@ module lcu_ldq
   for (genvar entry = 0; entry < QUEUE; entry++) begin : g_next
     logic pushed;
 
-    assign push_first[entry]  = pop & |defer & (queue_write == entry[2:0]);
-    assign push_second[entry] = pop & &defer & (second_write == entry[2:0]);
-    assign sent[entry]        = send & (queue_read == entry[2:0]);
+    assign push_first[entry]  = pop & |defer & (queue_write == entry[3:0]);
+    assign push_second[entry] = pop & &defer & (second_write == entry[3:0]);
+    assign sent[entry]        = send & (queue_read == entry[3:0]);
     assign pushed             = push_first[entry] | push_second[entry];
 
-    assign valid_next[entry]     = ~rollback & ((queue_valid[entry] & ~sent[entry]) | pushed);
+    assign valid_next[entry]     = ((queue_valid[entry] & ~sent[entry]) | pushed)
+                                 & ~(rollback & ~queue_committed[entry]);
     assign slot_next[entry]      = pushed ? (push_second[entry] | first_push_slot) : queue_slot[entry];
     assign device_next[entry]    = pushed ? head_load_device[slot_next[entry]] : queue_device[entry];
     assign clear_next[entry]     = pushed ? load_clear[slot_next[entry]] : queue_clear[entry];
@@ -297,21 +313,24 @@ module lcu_ldq
                              & (~device_next[entry] | committed_next[entry]);
   end
 
-  logic [2:0] first_next;
-  logic [2:0] second_next;
+  logic [3:0] first_next;
+  logic [3:0] second_next;
 
-  assign first_next  = queue_read + {2'd0, send};
-  assign second_next = first_next + 3'd1;
+  assign first_next  = place_after(queue_read, {3'd0, send});
+  assign second_next = place_after(first_next, 4'd1);
 
+  // No load is sent in the ROLLBACK cycle, so the read place stands
   always_ff @(posedge clk) begin
-    if (reset | rollback) begin
-      queue_read  <= 3'd0;
-      queue_write <= 3'd0;
+    if (reset) begin
+      queue_read  <= 4'd0;
+      queue_write <= 4'd0;
+    end else if (rollback) begin
+      queue_write <= place_after(queue_read, kept_count);
     end else begin
       queue_read <= first_next;
 
       if (pop) begin
-        queue_write <= queue_write + {1'b0, push_count};
+        queue_write <= place_after(queue_write, {2'd0, push_count});
       end
     end
   end
@@ -356,8 +375,8 @@ module lcu_ldq
   logic [3:0]      occupied_if_keep;
   logic [3:0][1:0] room_by_match;
 
-  assign occupied_if_keep   = rollback ? 4'd0 : queue_count - {3'd0, send};
-  assign queue_room_if_keep = {occupied_if_keep < 4'd7, occupied_if_keep < 4'd8};
+  assign occupied_if_keep   = rollback ? kept_count : queue_count - {3'd0, send};
+  assign queue_room_if_keep = {occupied_if_keep < 4'(QUEUE - 1), occupied_if_keep < 4'(QUEUE)};
 
   for (genvar outcome = 0; outcome < 4; outcome++) begin : g_room
     logic [1:0] outcome_defer;
@@ -366,7 +385,7 @@ module lcu_ldq
     assign outcome_defer = load_enable & (head_load_device | outcome[1:0]);
     assign occupied      = queue_count - {3'd0, send} + {3'd0, outcome_defer[0]} + {3'd0, outcome_defer[1]};
 
-    assign room_by_match[outcome] = {occupied < 4'd7, occupied < 4'd8};
+    assign room_by_match[outcome] = {occupied < 4'(QUEUE - 1), occupied < 4'(QUEUE)};
   end
 
   assign queue_room_if_pop = room_by_match[may_match];
@@ -382,7 +401,7 @@ module lcu_ldq
     always_comb begin
       returned = 4'd0;
       for (int entry = 0; entry < QUEUE; entry++) begin
-        returned = returned + {3'd0, queue_valid[entry] & (queue_slot[entry] == slot[0])};
+        returned = returned + {3'd0, queue_valid[entry] & ~queue_committed[entry] & (queue_slot[entry] == slot[0])};
       end
     end
 
@@ -438,11 +457,12 @@ module lcu_ldq
 
   logic [IDS-1:0] outstanding;
   logic [IDS-1:0] stale;
+  logic [IDS-1:0] id_held;
   logic           returning;
-  logic           forward;
 
+  // An id outstanding at a rollback stays stale until its return, which is still
+  // forwarded, because its load may belong to a committed bundle
   assign returning = l2_rd_valid & ~reset;
-  assign forward   = returning & ~stale[l2_rd_id];
   assign stale_any = |stale;
 
   // The sends of a cycle are taken into the table one cycle later from the release
@@ -457,6 +477,7 @@ module lcu_ldq
     assign sent_before   = (l2_ld_valid[0] & (l2_ld_id[0] == id[LOAD_ID_WIDTH-1:0]))
                          | (l2_ld_valid[1] & (l2_ld_id[1] == id[LOAD_ID_WIDTH-1:0]));
     assign held          = outstanding[id] | sent_before;
+    assign id_held[id]   = held | stale[id];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -470,6 +491,30 @@ module lcu_ldq
   end
 
   // ----------------------------------------------------------------------------
+  // Load id clash
+  // ----------------------------------------------------------------------------
+
+  // A popped load whose id the block still holds can only come from a faulty
+  // core, and its return would reach a kept load of that id. The controller
+  // takes the clash as PROTOCOL one cycle later.
+  logic [1:0][LOAD_ID_WIDTH-1:0] head_id;
+  logic [1:0]                    id_busy;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_clash
+    logic [QUEUE-1:0] queued;
+
+    assign head_id[slot] = head_load[slot][LD_ID +: LOAD_ID_WIDTH];
+
+    for (genvar entry = 0; entry < QUEUE; entry++) begin : g_entry
+      assign queued[entry] = queue_valid[entry] & (queue_load[entry][LD_ID-1 +: LOAD_ID_WIDTH] == head_id[slot]);
+    end
+
+    assign id_busy[slot] = load_enable[slot] & (id_held[head_id[slot]] | |queued);
+  end
+
+  assign load_id_clash = pop & (|id_busy | (&load_enable & (head_id[0] == head_id[1])));
+
+  // ----------------------------------------------------------------------------
   // Read return toward the leading core
   // ----------------------------------------------------------------------------
 
@@ -480,7 +525,7 @@ module lcu_ldq
   logic [READ_WIDTH-1:0]    return_data;
 
   always_ff @(posedge clk) begin
-    return_valid <= forward;
+    return_valid <= returning;
     return_id    <= l2_rd_id;
   end
 

@@ -248,7 +248,9 @@ module lcu_wblog
   assign start_queued = pass_end & queue_valid;
   assign issue        = run_valid & any_unread & (~m_valid | m_move);
 
-  assign apply_ready = ~run_valid | (~queue_valid & (closing_count <= 8'd4));
+  // A record queues behind a running pass when it is short or when that pass has
+  // read its last entry, so the commit never waits for the drain of the pipeline
+  assign apply_ready = ~run_valid | (~queue_valid & ((closing_count <= 8'd4) | ~any_unread));
   assign pending     = pending_run | pending_queue;
 
   always_ff @(posedge clk) begin

@@ -165,6 +165,8 @@ module lcu_tb;
   int     window_cycles;
   int     window_bundles;
   int     window_stores;
+  int     floor_bundles;
+  int     floor_stores;
   bit     lead_stall_seen [];
   int     pending_markers [$];
   int     latency_worst;
@@ -267,6 +269,13 @@ module lcu_tb;
           ring_rows    = new[ring_count];
           $display("vectors %s: stagger %0d, %0d core cycles, %0d ring cycles, %0d flips", path,
                    stagger, core_count, ring_count, flips);
+        end
+        "W": begin
+          code = $fscanf(fd, "%d %d", floor_bundles, floor_stores);
+          if (code != 2) begin
+            $display("ERROR %s: bad W line", path);
+            return;
+          end
         end
         "B": begin
           code = $fscanf(fd, "%h", wide);
@@ -590,6 +599,8 @@ module lcu_tb;
     window_cycles  = 0;
     window_bundles = 0;
     window_stores  = 0;
+    floor_bundles  = -1;
+    floor_stores   = -1;
     latency_worst  = -1;
     latency_count  = 0;
     flush_cycle    = -1;
@@ -666,6 +677,20 @@ module lcu_tb;
     if (window_cycles > 0) begin
       $display("FIGURE bundles_per_kcycle %0d", window_bundles * 1000 / window_cycles);
       $display("stores released per 1000 cycles: %0d", window_stores * 1000 / window_cycles);
+    end
+
+    // Rate floor of the sustained workload, measured at the pins
+    if (floor_bundles >= 0) begin
+      if (window_cycles == 0) begin
+        $display("ERROR the run has a rate floor but no window");
+        errors++;
+      end else if (window_bundles * 1000 / window_cycles < floor_bundles
+                   || window_stores * 1000 / window_cycles < floor_stores) begin
+        $display("ERROR %0d bundles and %0d stores per 1000 cycles, below the floor of %0d and %0d",
+                 window_bundles * 1000 / window_cycles, window_stores * 1000 / window_cycles,
+                 floor_bundles, floor_stores);
+        errors++;
+      end
     end
     if (latency_count > 0)
       $display("FIGURE stall_latency_cycles %0d", latency_worst);

@@ -149,7 +149,19 @@ foreach pattern $logic_dont_use {
 # The platform flow's delay script restructures in five rounds. On this design
 # it met the period with ideal clocks where the yosys default script missed by
 # 324 ps, for 6% more cells.
-set abc_script $::env(PLATFORM_DIR)/../../scripts/abc_speed.script
+#
+# Placement removes every synthesis buffer and buffers again from the placed
+# wires, so the script runs here without its fanout buffering step.
+set platform_script [open $::env(PLATFORM_DIR)/../../scripts/abc_speed.script]
+set abc_script [file join $report_dir abc_speed.script]
+set handle [open $abc_script w]
+foreach line [split [read $platform_script] "\n"] {
+  if {![string match "buffer *" $line]} {
+    puts $handle $line
+  }
+}
+close $handle
+close $platform_script
 
 # ABC would fold the close request into its readers and leave the kept net
 # without loads. The gate that drives it is mapped in a run of its own, so
