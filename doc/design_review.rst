@@ -8,8 +8,9 @@ The plan was reviewed before any design work against the requirements alone. The
 through the plan in three passes (ordinary operation, limits and mode changes, budgets) and reported only faults
 that it could show, and the plan was then fixed. A second review of the micro-architecture found six more cases
 (S1 to S6). Later findings came from working the rules of the specification through concrete cases (D), from the
-model checks (F), from the testbench (R2-1 and R2-2), from the synthesis and placement runs (P), and from
-the review of a proposed rule for loads at a rollback (K).
+model checks (F), from the testbench (R2-1 and R2-2), from the synthesis and placement runs (P), from the review
+of a proposed rule for loads at a rollback (K1 to K3), and from the review of the changes that followed (K4 to
+K13).
 
 Each row gives the failing case, its severity, its status with the fix or the reason for none, and the test or run
 that covers it. Sections named are those of the Lockstep Compare Unit Specification. A test is named as the
@@ -48,13 +49,15 @@ The table gives the findings of the plan's review.
        are never released.
      - high
      - Fixed. An interval closes after 16 cycles without a pop (section 6.2).
-     - test=order (65 cycles measured, bound 120)
+     - test=order (63 cycles measured, bound 120)
    * - L1
      - After a rollback a reissued load with the same id takes the return of the old load, and the compare
        passes on wrong data.
      - high
-     - Fixed. Outstanding ids become stale at a rollback, stale returns are dropped, and RESTORE ends only when
-       no id is stale (section 9.5).
+     - Fixed. Outstanding ids become stale at a rollback, and RESTORE ends only when no id is stale, so a load
+       reissued after the restore never meets an old return (section 9.5). Every return is forwarded to both
+       cores, which take those of the loads that they keep (F4), and a leading load whose id the block still
+       holds raises PROTOCOL (section 7.4, K6).
      - test=rollback, make model (lcu_msgs)
    * - L2
      - With the stall set in the cycle of a failed pop, the failing bundle, the bundle at the pins and three
@@ -89,13 +92,14 @@ The table gives the findings of the plan's review.
    * - B2
      - The restore waited for the pending apply and then streamed, about 105 cycles against 72.
      - high
-     - Fixed. The restore runs beside the pending apply, and the interval is at most 48 bundles (section 11).
+     - Fixed for passes within the bound of section 10.2. The restore runs beside the pending apply, and the
+       interval is at most 48 bundles (section 11). The write patterns of K4 still exceed 72 cycles (open).
      - test=rollback, goal bench_max_restore_cycles (66, with both passes pending)
    * - B3
      - At intervals of 16 and 32 the apply took longer than the interval.
      - medium
      - Fixed. The rate of 990 is required at the default of 48, and the lower rates are stated (section 17.1).
-     - test=interval16 (706), test=workload
+     - test=interval16 (738), test=workload
    * - B4
      - The cell estimate left out about 3,000 hold buffers, so the choice of STAGGER rested on a wrong total.
      - low
@@ -134,18 +138,20 @@ The table gives the cases of the second review.
    * - S4
      - A device load reaches L2 before its bundle is compared, and a rollback reads the device twice.
      - high
-     - Partly fixed. Device loads wait for their bundle's commit (section 9.1). The replay of load data after a
-       later rollback is open (F4).
-     - test=order for the fixed part
+     - Fixed. Device loads wait for their bundle's commit (section 9.1), and a later rollback keeps the loads of
+       committed bundles, so a committed device load is sent exactly once and its data reaches both cores (F4).
+     - test=order, test=rollback (a committed device load in the deferred-load queue at a rollback)
    * - S5
      - With the ECO a device store closes its interval at once, but the commit still waits for the previous
        apply.
      - medium
      - Fixed. A close of at most four log entries may commit as a queued pass, and the restore bound is
-       derived with both passes pending (sections 6.3 and 11.4). The worst case has the running pass read
-       first two cycles before ROLLBACK, since a later start leaves no cycle for the queued pass to close
-       and commit. With 48 even writes running and eight queued it measures 66 cycles against 72.
-     - test=filter (queued passes, then a rollback), test=rollback (worst case, goal
+       derived with both passes pending (sections 6.3 and 11.4). The worst case has the running pass make its
+       first read one cycle before ROLLBACK, after it was itself queued behind a pass that had read its last
+       entry. With 48 even writes running and eight queued the bound is 67 cycles at STAGGER = 1 and 69 at
+       STAGGER = 3 (K5), and run rollback, whose running pass reads first two cycles before ROLLBACK, measures
+       66.
+     - test=filter (queued passes, then a rollback), test=rollback (both passes pending, goal
        bench_max_restore_cycles)
    * - S6
      - Self-test inverts bits of a real bundle, so a real fault in an injected field is hidden.
@@ -157,7 +163,8 @@ The table gives the cases of the second review.
 4 Later Findings
 ----------------
 
-The table gives the findings from working the specification's rules through concrete cases.
+The table gives the findings from working the specification's rules through concrete cases, at the ports and
+in the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +179,9 @@ The table gives the findings from working the specification's rules through conc
      - An interval writes the odd registers in its first 24 bundles and the even ones in its last 24. Read
        newest first, each entry fills one bank queue, the pass takes about 97 cycles, and the restore about 100.
      - high
-     - Fixed. The apply reads the oldest entry with a live slot in the less busy bank, so a pass of 48 bundles
-       ends within about 52 cycles (section 10.2).
+     - Partly fixed. The apply reads the oldest entry with a live slot in the less busy bank, so a pass of 48
+       bundles in which no entry has both live slots in one bank ends within about 52 cycles (section 10.2).
+       The failing case still takes 76 cycles (K4, open).
      - test=rollback, with 48 live writes in one bank (56 cycles), and with a queued pass of eight more in
        the same bank (66 cycles)
    * - D2
@@ -187,7 +195,7 @@ The table gives the findings from working the specification's rules through conc
      - With 256 filter lines about half the loads were deferred, each forced an early close, and the workload
        ran at about 700.
      - high
-     - Partly fixed. The filter has 1,024 lines, the queue eight entries, and only device loads close early
+     - Partly fixed. The filter has 1,024 lines, the queue ten entries, and only device loads close early
        (sections 6.2, 9.2 and 9.4). The rest is P1.
      - test=workload, test=order, test=filter
    * - D5
@@ -210,6 +218,37 @@ The table gives the findings from working the specification's rules through conc
      - Fixed as an integration rule. ``ring_rst_n`` acts for at least three ``ring_clk`` cycles before ``rst_n``
        is released.
      - every run, which starts in this order
+   * - D11
+     - Bundle 1 stores to device address 0x06_0000_0000 and bundle 2 loads from device address
+       0x06_0000_0040, with nothing else held. The device load's clear flag was set, because its line differs
+       from the store's, so it left the deferred-load queue in the cycle after the store's release was decided,
+       and both reached the L2 pins in R0+61, where the L2 sees no order between them.
+     - high
+     - Fixed. A device load never takes the clear flag, so it reaches the L2 pins at least one cycle after every
+       older store (section 9.2, Interface sections 4.2, 7.1 and 7.3).
+     - test=order (the case in the first bundles after reset, store in R0+62 and load in R0+63, then random
+       traffic in which 48 of 78 device loads follow the last older store by one cycle)
+   * - D12
+     - INJ_BIT is written with a wrong parity bit and raises CFGPARITY. The repair is written 4 to 8 cycles
+       into the core reset that follows. The copy taken at R0 held the ring holding register loaded when req
+       fell at the start of the reset, before the repair, so CFGPARITY came back in INIT. A hold request
+       written during a core reset was likewise missing from the copy until the second handshake.
+     - medium
+     - Fixed. The first update after a core-domain reset leaves the copy at its reset values, and the copy
+       loads from the second update on (section 13, Interface section 7.12).
+     - test=reset (repairs taken 7 and 16 cycles into a core reset, and a hold request written during one)
+   * - D13
+     - The sustained workload with seeds other than the run's. Nine of the seeds 1 to 200 gave 980 to 989
+       bundles and 1,970 to 1,987 stores per 1,000 cycles over cycles 800 to 2799 in the reference model, which
+       the RTL follows cycle by cycle. The model showed the cause: the closing interval waited to commit until
+       the running apply pass had drained, so the release caught up with the commit point, the held stores
+       grew and deferred loads waited longer, and bursts of deferred loads filled the queue of eight entries.
+     - high
+     - Fixed. A closing record queues behind a running pass that has read its last entry (section 6.3), and
+       the deferred-load queue has ten entries (section 9.2). Seeds 1 to 200 give 1,000 bundles and at least
+       1,987 stores per 1,000 cycles (section 17.1).
+     - test=workload (floor of 990 bundles and 1,980 stores), with twelve more seeds that the generator
+       measures against the same floor, goal bench_bundles_per_kcycle
 
 5 Model-Checking Findings
 -------------------------
@@ -236,8 +275,8 @@ finding above describes the same fault, its ID is given in parentheses.
    * - F2
      - A return at L2 in the decision or ROLLBACK cycle is forwarded and reaches the core after its flush.
      - medium
-     - Fixed as an interface rule. The core discards its loads at the flush and ignores returns for ids it
-       does not hold (section 9.5).
+     - Fixed as an interface rule. The core takes the returns of the loads that it keeps through the flush and
+       ignores a return whose id it holds no load for (section 9.5, Interface sections 3.2 and 3.3).
      - test=rollback, whose core model follows the rule
    * - F3 (D6)
      - A deferred load sent in the ROLLBACK cycle is neither outstanding nor stale afterwards, so its return
@@ -249,14 +288,15 @@ finding above describes the same fault, its ID is given in parentheses.
      - A load of a committed bundle still deferred or at L2 at a rollback is discarded or made stale, and the
        cores never receive its data.
      - high
-     - Open. A rule that keeps the deferred and outstanding loads of committed bundles through the rollback
-       and makes stale only those of discarded bundles was written into the reference model and the message
-       model, which then passed, and was reviewed before any RTL (run 14-committed-loads). The review found
-       that the documents do not say how a load's data reaches the committed state, nor how a core names the
-       bundle it resumes at (K1 to K3), so the rule is not in this specification and the RTL is unchanged.
-       Holding the commit back until the interval's loads return was rejected, because a load deferred behind
-       a store of its own interval, and every device load, would wait for that commit.
-     - none in the testbench. Run 14-committed-loads keeps the model runs of the three cases.
+     - Fixed. At the end of the ROLLBACK cycle the deferred-load queue keeps the entries of committed
+       bundles, device loads included, and sends them later under the usual rules. Every return is forwarded
+       to both cores, and stale ids still hold RESTORE (sections 9.1 to 9.5 and 11.1). The final beat carries
+       the resume count, by which the cores keep the loads of committed bundles, and the cores write load data
+       only through a later writeback (Interface section 3.3, K1 to K3). Holding the commit back until the
+       interval's loads return was rejected, because a load deferred behind a store of its own interval, and
+       every device load, would wait for that commit.
+     - test=rollback (a load of committed bundle 5 at L2 over a rollback, and a committed device load in the
+       deferred-load queue at a rollback, each reaching both cores once), make model (lcu_msgs)
    * - F5
      - A core that retires after its last restore beat while RESTORE waits for a stale load loses the bundle.
      - medium
@@ -285,7 +325,7 @@ The table gives the findings of the testbench runs and the results that miss the
        (section 9.4). In the reference model the rate no longer falls with the length of the run (section
        17.1).
      - test=workload for its window, test=filter for the hold at 7 in every line, test=order, the reference model
-       for long runs (992 to 997)
+       for long runs (section 17.1)
    * - R2-2
      - Each deferred-load send costs two store-release cycles on a release path that the workload loads fully,
        so the held stores grow.
@@ -300,8 +340,8 @@ The table gives the findings of the testbench runs and the results that miss the
      - The workload runs at 936 bundles per 1,000 cycles against 990.
      - high
      - Fixed in the specification and the RTL. The rules of R2-1 and R2-2 add 1,056 flops, and the testbench
-       measures 1,000 in its window on the RTL (run 10-release-rules). The reference model gives 992 to 997 over
-       cycles 10,000 to 19,999, so the margin late in a run is thin (section 17.1, run 09-release-study).
+       measures 1,000 in its window on the RTL (run 10-release-rules). Other seeds still fell below 990, which
+       D13 fixed.
      - test=workload, goal bench_bundles_per_kcycle
    * - P2 (D7)
      - The committed RTL synthesizes to 88,488 cells, about 1.9 times the planned 47,000, mostly for the filter,
@@ -343,7 +383,8 @@ The table gives the findings of the testbench runs and the results that miss the
 The rule of run 14-committed-loads keeps the deferred and outstanding loads of committed bundles through a
 rollback (F4 and S4). It was worked through concrete cases before any RTL. Restore timing, the stall loop, the
 load credits, device loads and the fix and commit edge cases gave no failing case. The faults found lie in what
-the rule asks of the cores, and the table gives them. None is in this specification, since the rule is not.
+the rule asks of the cores, and the table gives them. The rules of the Lockstep Compare Unit Interface, section
+3.3, close them.
 
 .. list-table::
    :header-rows: 1
@@ -361,10 +402,12 @@ the rule asks of the cores, and the table gives them. None is in this specificat
        bundles at or after the resume PC names all four or none. A core that gives up 0x10 may reuse the id and
        take the kept return, as in L1. A core that keeps 0x12 waits for a return that never comes.
      - high
-     - Open. The resume point must be named as a bundle count, because a PC does not name a bundle (for example
-       a count of accepted bundles in the unused bits 63:32 of slot 1 of the final beat). The count must be
-       wider than the age of the oldest kept load, which can lie more than 128 bundles back.
-     - none
+     - Fixed. The final beat carries in bits 63:32 of slot 1 the resume count, the number of bundles committed
+       since the core-domain reset, and the cores number their bundles the same way and give up only the loads
+       of bundles at or above it (section 11.2, Interface section 3.3). The comparison is modulo 2^32 with a
+       bound on the age of a kept load (K7).
+     - test=rollback, whose core model checks the count at every final beat and keeps and gives up its loads
+       by it
    * - K2
      - Committed bundle j loads r5 with id 0x30, and a mismatch is taken in cycle 3. A return in cycle 3 reaches
        the leading core after its flush and counts as a kept load's data. A return in cycle 2 is at ``lead_rd``
@@ -372,15 +415,127 @@ the rule asks of the cores, and the table gives them. None is in this specificat
        committed value, which holds no load data, because the log takes only bundle writebacks and a load field
        names no register. One cycle of L2 latency decides whether r5 keeps the load's data.
      - high
-     - Open. The core interface must state how the data of a committed bundle's load reaches the committed state,
-       or survives the restore, for a return before, with and after the flush. This is the decision that F4
-       waits for.
-     - none
+     - Fixed by a core rule (Interface section 3.3). A core writes a load's data into a register only through a
+       writeback of a later bundle, so the data reaches the committed state through the log. A kept load's
+       data, whenever it arrives, is written back by a bundle delivered after the restore, so no beat carries
+       it or overwrites it.
+     - test=rollback for the delivery of kept loads after the flush. The write-back is a rule of the cores.
    * - K3
      - Committed bundle j loads r5 with id 0x20, still at L2 at a rollback, and the younger committed bundle j+1
        writes r5 = 9 through wb0. The beat of r5 carries 9, but a rule that no beat may overwrite kept load data
        leaves r5 with the load's data where program order gives 9. Both cores do the same, so no compare sees it.
      - medium
-     - Open. The interface must forbid a core to retire a writeback to the register of an older load still at
-       L2, or let the beat win in that case.
+     - Fixed by a core rule (Interface section 3.3). A core never delivers a writeback to the destination
+       register of an older load whose writeback it has not yet delivered.
+     - none, a rule of the cores
+
+8 Findings on the Changes for Loads, Commit and Configuration
+-------------------------------------------------------------
+
+The changes for F4, D11, D12 and D13 were worked through concrete cases by a review that had no part in them. They
+keep the loads of committed bundles through a rollback and name the resume point by a bundle count, let a closing
+record queue behind a pass that has read its last entry (section 6.3), give the deferred-load queue ten entries,
+keep device loads from the clear flag, and take the first configuration copy after a core reset at the second
+update. The review found no fault in these areas:
+
+* the answers of the new rules to K1 to K3, device loads, credits, the stall loop, a second rollback with kept
+  loads, core resets, the ECO close, interval changes, HOLD, alarms in ROLLBACK, id reuse by fault-free cores, the
+  trailing core at STAGGER 1 to 3, and the order of the kept entries
+* for the commit rule, the number of pending passes, the log capacity and the readiness of registers for a restore
+* the deferred-load queue of ten entries and the device-load clear flag
+* for the configuration copy, the CFGPARITY timing, the INIT length, a ring reset during or after a core reset, a
+  write in the first ring cycle after a reset, and the read-back
+
+The table gives the faults that it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Status and fix
+     - Covered by
+   * - K4
+     - Bundle k < 24 of an interval writes r4k and r4k+2 and bundle 24+k writes r4k+1 and r4k+3, so each
+       register is written once. The read choice sees the bank-queue occupancy two stages late and reads runs
+       of entries that push two writes into one bank, and Q holds until that queue has room. The pass takes 76
+       cycles, where the bound of section 10.2 gives 52. As the running pass beside a queued pass of eight even
+       writes, it makes the restore 91 cycles at STAGGER = 1 and 93 at STAGGER = 3 (90 and 92 with its first
+       read two cycles before ROLLBACK), against 72. Both revisions have the fault at every STAGGER.
+     - high
+     - Open. Sections 10.2 and 11.4 state the limit. A read choice that counts the writes in M and Q and picks
+       by slot class cut the longest pass found to 56 to 58 cycles in a copy of the pipeline, still above the
+       55 cycles that a restore within 72 cycles allows at STAGGER = 3.
+     - none in the testbench. The reference model gives the figures with the failing case.
+   * - K5
+     - Under the commit rule of section 6.3 a record of 48 entries queues in cycle 3 behind a running pass that
+       has read its last entry. Sections 11.4 and 14.3 still derived the bound for a queued pass of at most
+       four entries.
+     - medium
+     - Fixed. Section 11.4 derives both kinds of queued pass, D + 10 + STAGGER for a large one, with D its own
+       length, and D + 14 + STAGGER for a short one, with D the running pass's length. The short case is one
+       cycle longer than before, because a running pass that was itself queued behind a pass with its last
+       entry read makes its first read one cycle before ROLLBACK. With D = 52 the bound is 67 cycles at
+       STAGGER = 1 and 69 at STAGGER = 3. Longer passes are K4.
+     - test=rollback (66, with the running pass's first read two cycles before ROLLBACK), test=eco/device (64)
+   * - K6
+     - Committed bundle 5 has a load with id 0x21 at L2 with a latency of 150 cycles. A faulty leading bundle
+       58 carries a load with id 0x21 to another address, returned after 10 cycles. Leading loads go to L2 at
+       the pop, before the compare, so that return is forwarded to both cores, which take it as bundle 5's
+       data, and it clears the stale bit, so RESTORE can end while bundle 5's load is still at L2.
+     - high
+     - Fixed. A popped load whose id the block still holds (outstanding, stale or in the deferred-load queue),
+       or two loads of one bundle with one id, raise PROTOCOL one cycle later (section 7.4, Interface sections
+       3.2 and 5.3). A fault-free core uses an id again only after its return.
+     - test=protocol (an outstanding id, two loads of one bundle with one id, an id in the deferred-load
+       queue and the id of a load kept through a rollback, each raising PROTOCOL one cycle after its pop)
+   * - K7
+     - A kept load of bundle n and a resume count R lie on either side of the 2^32 wrap of the count. A plain
+       comparison names the load's bundle discarded, and the core gives up a load whose return will come.
+     - medium
+     - Fixed. Bundle n lies below R when (R - n) mod 2^32 is in the range 1 to 2^31 - 1, and the data of every
+       load reaches the cores within 2^31 cycles of its bundle (Interface sections 3.3 and 9).
+     - none, since no run reaches 2^31 bundles
+   * - K8
+     - Sections 11.4, 14.1, 14.2 and 14.3 still stated the old commit rule, and section 14.2 gave 52 cycles for
+       the device store of bundle 155, which run device measures at 48 in both revisions.
+     - medium
+     - Fixed in those sections.
+     - test=eco/device
+   * - K9
+     - Section 17.3 said that the core model discards its loads at a flush, section 17.4 named that discard
+       among the rules, and rows L1, F2, S4, F4 and K1 to K3 described the old rule or stood open.
+     - low
+     - Fixed in those places.
+     - none
+   * - K10
+     - Section 13 said that the copy loads at every update, which it does not at the first update after a core
+       reset, and Interface section 8.1 said that the copy is refreshed at the first handshake.
+     - low
+     - Fixed. Section 13 states the exception, and Interface section 8.1 refers to section 7.12 of that
+       document.
+     - test=reset
+   * - K11
+     - A repair of a wrong configuration parity taken 2 to 5 core cycles before R0 still raises CFGPARITY in R0,
+       because the ring-side error reaches the controller through a ``ring_clk`` register and two ``core_clk``
+       flops. The block behaved so before the changes.
+     - low
+     - Stated. Interface sections 7.12 and 8.3 give the latency, cycle w+6 at the latest after the write, and
+       the alarm for a repair with w fewer than six cycles before R0.
+     - none in the testbench, whose repairs are taken 7 and 16 cycles into the reset
+   * - K12
+     - Interface section 2.2 did not name the resume count for ``rs_last`` and ``rs_idx1``, Interface section
+       3.3 did not give the count with no commit since the reset, section 1.2 gave the deferred-load queue
+       eight entries and the committed state no count, section 6.3 did not say how the count is formed, and
+       section 12.2 gave no reset value.
+     - low
+     - Fixed in those sections. The count adds E - K at each commit and is 0 after a core-domain reset.
+     - test=rollback, whose core model checks the count at every final beat
+   * - K13
+     - The bundle numbering assumes that the cores are reset with the block's core domain, and no integration
+       rule said so.
+     - low
+     - Fixed as an integration rule (Interface section 9).
      - none

@@ -106,12 +106,14 @@ Rule                                                            Checked in
 ``rst_n`` low for at least four ``ring_clk`` cycles             reset controller of the die
 ``rst_n`` released after three ``ring_clk`` cycles of reset     reset controller of the die
 L2 credit ends reset by the block's ``rst_n``                   top netlist
+both cores reset with the block's core domain, never without    reset controller of the die
 no credit pulse before R0, at most 16 credits per link          L2 configuration and the top's testbench
 accesses ordered by their cycle at the L2 pins, link 0 first    L2 design
 every accepted load returned once                               L2 design
+load data at the cores within 2^31 cycles of its bundle         L2 design and core integration
 ``ring_node_id`` tied off, unique on its ring                   top netlist
 ``scan_en`` and ``test_mode`` low in functional mode            top constraints
-cores follow the skid, flush, return and restart rules          core integration and the top's testbench
+cores follow the skid, flush, load, id and restart rules        core integration and the top's testbench
 ==============================================================  ========================================
 
 7 Hand-off Views

@@ -64,10 +64,10 @@ lead_rd_id      out  8      core_clk  470 ps  load id of the return
 lead_rd_data    out  256    core_clk  470 ps  read data
 lead_rs_flush   out  1      core_clk  470 ps  flush, high for one cycle at a rollback
 lead_rs_valid   out  1      core_clk  470 ps  restore beat valid
-lead_rs_last    out  1      core_clk  470 ps  final beat, which carries the resume PC and status
+lead_rs_last    out  1      core_clk  470 ps  final beat, which carries the resume PC, status and count
 lead_rs_idx0    out  7      core_clk  470 ps  slot 0 index, an even register, 96 for the resume PC, or 127 for an empty slot
 lead_rs_data0   out  64     core_clk  470 ps  slot 0 value
-lead_rs_idx1    out  7      core_clk  470 ps  slot 1 index, an odd register, 97 for the resume status, or 127 for an empty slot
+lead_rs_idx1    out  7      core_clk  470 ps  slot 1 index, an odd register, 97 for the resume status and count, or 127 for an empty slot
 lead_rs_data1   out  64     core_clk  470 ps  slot 1 value
 ==============  ===  =====  ========  ======  ===========================================================================
 
@@ -166,11 +166,12 @@ been active for one full cycle.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each core delivers at most one bundle per cycle on ``rb_valid`` and ``rb_data``. A core may deliver a bundle in
-cycle t only if its stall pin was low in cycle t-3, so it delivers at most three bundles after its stall pin
-rises. The block accepts every bundle that the core delivers under this rule. A leading bundle at the pins in
-cycle t is dropped if the state in cycle t+1 is INIT, ROLLBACK or RESTORE, which discards the bundles that a core
-skids after a flush. After ``rs_flush`` a core presents no valid bundle until its stall pin has been low, also once
-it holds the final restore beat, because RESTORE can last beyond that beat while a stale load is still at L2.
+cycle t only if its stall pin was low in cycle t-3, so it delivers at most three bundles after its stall pin rises.
+The block accepts every bundle that the core delivers under this rule. A leading bundle at the pins in cycle t is
+dropped if the state in cycle t+1 is INIT, ROLLBACK or RESTORE. Bundles that the skid rule allows in the flush
+cycle and the two cycles after it are dropped. After them, a core presents no valid bundle until its stall pin has
+been low, also once it holds the final restore beat, because RESTORE can last beyond that beat while a stale load
+is still at L2.
 
 ``trail_stall`` repeats ``lead_stall`` STAGGER cycles later, except at a mismatch that leads to a rollback and at
 an alarm. Both stall pins are then high in the same cycle, at the latency given in the Specification, section 5.5.
@@ -179,22 +180,41 @@ an alarm. Both stall pins are then high in the same cycle, at the latency given 
 ~~~~~~~~~~~~~~~
 
 A return at the L2 pins in cycle t appears on ``lead_rd_valid``, ``lead_rd_id`` and ``lead_rd_data`` in cycle t+2,
-and on the trailing ports STAGGER cycles later, unless its id is stale (section 7.8). A return is not
-flow-controlled, and the core must take it in the cycle it appears.
+and on the trailing ports STAGGER cycles later. A return is not flow-controlled, and the core must take it in the
+cycle it appears. Returns reach a core before, with and after its ``rs_flush``, and the core ignores a return whose
+id it holds no load for.
 
-Returns can reach a core up to two cycles after its ``rs_flush``. The core discards every outstanding load at the
-flush and ignores a return whose id it holds no load for, so such a return never reaches its state.
+A core gives the two loads of one bundle different ids, and uses an id again only after the return of its previous
+load with that id has reached it, or after it has given that load up at a final restore beat (section 3.3). The
+block raises PROTOCOL on a leading load that breaks this rule (section 5.3).
 
 3.3 Flush and Restore
 ~~~~~~~~~~~~~~~~~~~~~
 
-At a rollback ``rs_flush`` is high for one cycle. The core then discards its work in flight and waits for the
-restore. Each of the 96 registers arrives exactly once in a beat, in an order chosen by the block, and the beats
-need not be in consecutive cycles. Slot 0 carries even registers and slot 1 odd registers. The final beat has
-``rs_last`` set and carries index 96 with the resume PC in slot 0 and index 97 with the resume status (the retire
-status of the last committed bundle, zero-extended) in slot 1. The core resumes at the resume PC once its stall
-pin falls. The resume PC is the next PC of the last committed bundle, or 0, the reset vector, when no interval has
-committed since the last core-domain reset.
+At a rollback ``rs_flush`` is high for one cycle. The core then discards its work in flight, keeps its outstanding
+loads and waits for the restore. Each of the 96 registers arrives exactly once in a beat, in an order chosen by the
+block, and the beats need not be in consecutive cycles. Slot 0 carries even registers and slot 1 odd registers.
+The final beat has ``rs_last`` set and carries index 96 with the resume PC in slot 0, and index 97 in slot 1 with
+the resume status (the retire status of the last committed bundle) in bits 31:0 and the resume count in bits
+63:32. The core resumes at the resume PC once its stall pin falls. The resume PC is the next PC of the last
+committed bundle, or 0, the reset vector, when no interval has committed since the last core-domain reset.
+
+Each core numbers the bundles that it delivers and that are not dropped (section 3.1), from 0 after a core-domain
+reset, modulo 2^32. The resume count is the number of the first bundle after the last committed bundle, or 0 when
+no interval has committed since the last core-domain reset, and the core numbers the bundles that it delivers after
+the restore from it. A PC does not name a bundle, since a loop retires the same PCs again, so the cores must use the
+count. Bundle n lies below the resume count R when (R - n) mod 2^32 is in the range 1 to 2^31 - 1, and at or above
+it otherwise. The load age rule of section 9 makes this comparison exact for every load that a core holds at a
+final beat. The block keeps the loads of committed bundles through a rollback (section 7.3), and a core follows
+these rules:
+
+* At the final beat it gives up the loads of bundles at or above the resume count and keeps the others until their
+  data arrives, whether that return came before, with or after the flush.
+* It writes a load's data into a register only through a writeback of a later bundle, so the data reaches the
+  committed state through the writeback log. A kept load's data is written back by a bundle delivered after the
+  restore, so no restore beat carries it or overwrites it.
+* It never delivers a writeback to the destination register of an older load whose writeback it has not yet
+  delivered, so a kept load's writeback never passes a younger write to the same register.
 
 4 L2 Interface
 --------------
@@ -214,7 +234,8 @@ the alarm pins rise in the next cycle.
 A load is released on link k when its valid is high, and each load takes one load credit of its link, reserved
 when its bundle is popped. A fresh load is at the pins in the cycle after its bundle is popped. A deferred load is
 at the pins at least one cycle after every older store to its line and before every younger store (section 7). A
-device load (attr bit 0 set) is released only after its bundle has committed.
+device load (attr bit 0 set) is released only after its bundle has committed, and at least one cycle after every
+older store.
 
 A load and a store to the same address never reach the L2 pins in the same cycle, so the L2 sees their order from
 the cycles of arrival alone.
@@ -245,8 +266,8 @@ trailing copy of its bundle is at the core pins, and each older bundle with stor
 The cores see the shorter intervals in two ways. A rollback resumes after the last committed bundle, which is
 often a device store that has just compared clean, so less work is replayed. When device stores are frequent, the
 apply falls behind the short intervals and ``lead_stall`` rises more often (Specification, section 14.2, gives the
-rates). The skid, flush, restore and read-return rules are unchanged, and a restore still completes within 72
-cycles.
+rates). The skid, flush, restore and read-return rules are unchanged, and the restore bound is that of the base
+revision with both apply passes pending (Specification, section 11.4).
 
 5 Ring Interface
 ----------------
@@ -293,7 +314,7 @@ Address  Name             Access  Reset   Fields
 0x01     INJ_MASK         rw      0       [8:0] mask of fields 0 to 8
 0x02     INJ_BIT          rw      0       [4:0] bit index within each selected field
 0x03     INJ_PERIOD       rw      0       [15:0] injection period in core_clk cycles, 0 for none
-0x08     STATUS           ro              [2:0] controller state, [3] alarm, [7:4] alarm cause code
+0x08     STATUS           ro              [2:0] controller state, [3] alarm, [7:4] cause of the first alarm since the core-domain reset, 0 while no alarm is raised
 0x09     FIRST_ERROR      ro      0       [3:0] code of the first error of any code after reset, [13:4] its field mismatch vector (fields 0 to 9)
 0x0A     FIRST_SEQ        ro      0       [15:0] valid, non-injected results taken before the cycle in which the first error is recorded, wrapping
 0x0B     MISMATCH_COUNT   ro      0       unexpected mismatches, the alarming second one included, saturating
@@ -315,7 +336,7 @@ Code  Name       Cause
 4     DBE        double-bit error in a store release or in a log read
 5     CPARITY    parity error of the committed state read for a restore
 6     CFGPARITY  parity error of a configuration register or of its core-domain copy
-7     PROTOCOL   skid FIFO overflow
+7     PROTOCOL   skid FIFO overflow, or a popped load whose id the block still holds or that shares its id with the other load of its bundle (Specification, section 7.4)
 ====  =========  ===================================================================================
 
 6 Alarm
@@ -332,9 +353,9 @@ alarm_p  alarm_n  Meaning
 1        1        fault of the alarm path
 =======  =======  ====================================
 
-An alarm taken in cycle t shows at the pins from t+1 and stays until a core-domain reset. DBE and CPARITY are taken
-in the cycle after the check that finds them, so they show at the pins two cycles after the check, and they are
-recorded in the cycle in which they are taken.
+An alarm taken in cycle t shows at the pins from t+1 and stays until a core-domain reset. DBE, CPARITY and PROTOCOL
+on a load id are taken in the cycle after the check that finds them (the pop for a load id), so they show at the
+pins two cycles after the check, and they are recorded in the cycle in which they are taken.
 
 7 Requests That Meet
 --------------------
@@ -347,11 +368,11 @@ is free.
 
 A load whose line may hold a store that the block still holds is deferred. It is sent only when every older store
 has been released, and it reaches the L2 pins at least one cycle after every older store to its 64-byte line. The
-stores of the last older bundle with stores can reach the pins in the same cycle as the load when each of them
-differs from the load in addr[15:6], and their order against the load is free. A load whose line holds no store in the block is sent
-at once, and it may pass older stores to other lines, whose order against it is free. Because the L2 answers a load
-with the newest store before it at its pins (section 9), every load returns the newest older store to its address.
-Loads of one bundle never need that bundle's stores, which are younger.
+stores of the last older bundle with stores can reach the pins in the same cycle as a load that is not a device load
+when each of them differs from the load in addr[15:6], and their order against the load is free. A load whose line
+holds no store in the block is sent at once, and it may pass older stores to other lines, whose order against it is
+free. Because the L2 answers a load with the newest store before it at its pins (section 9), every load returns the
+newest older store to its address. Loads of one bundle never need that bundle's stores, which are younger.
 
 7.2 A Deferred Load Against a Younger Store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,12 +383,15 @@ be released in the cycle in which the load is sent, and its stores reach the L2 
 7.3 Device Loads
 ~~~~~~~~~~~~~~~~
 
-A device load waits until its bundle has committed and every older store has been released. Device loads leave the
-deferred-load queue one per cycle in program order, so device loads and device stores reach the L2 in program
-order. A rollback never reissues a device load. A rollback discards every deferred load, those of committed
-bundles included, and marks every outstanding load stale, and the block sends neither again. The data of a load
-that has not reached the cores at a rollback is therefore lost to them, and no replay of it is built (Lockstep
-Compare Unit Design Review, S4 and F4).
+A device load waits until its bundle has committed and every older store has been released, and it reaches the
+L2 pins at least one cycle after every older store. Device loads leave the deferred-load queue one per cycle in
+program order, so device loads and device stores reach the L2 in program order.
+
+A rollback keeps the deferred loads of committed bundles, device loads included, and sends each of them later,
+exactly once. It discards the deferred loads of the other bundles. The returns of every load outstanding at the
+rollback are forwarded to both cores (section 7.8), and the cores keep the loads of committed bundles (section
+3.3), so the data of every load of a committed bundle reaches both cores. A rollback never reissues a device
+load.
 
 7.4 The Two Store Links in One Cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,17 +426,18 @@ reset (section 9), so the counts on both sides agree.
 7.8 A Read Return Against a Rollback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every id outstanding at the end of the ROLLBACK cycle becomes stale. A return whose id is stale in the cycle in
-which it is at the L2 pins is dropped toward both cores. A return at the pins up to and including the ROLLBACK
-cycle is still forwarded and clears its id, which then does not become stale. It reaches the leading core up to
-two cycles after the flush pulse (the trailing core likewise, STAGGER cycles later), and the core drops a return
-for a load that it has flushed. A load sent and a return of the same id in one cycle leave the id outstanding.
+Every id outstanding at the end of the ROLLBACK cycle becomes stale. Every return is forwarded to both cores,
+whether its id is outstanding, stale or neither, and clears the id. A return at the pins up to and including the
+ROLLBACK cycle clears its id before it can become stale. The core takes the returns of the loads that it keeps
+(section 3.3) and drops the others. A load sent and a return of the same id in one cycle leave the id
+outstanding.
 
 7.9 A Reissued Load Against an Old Return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 RESTORE ends only when no id is stale, which is when the L2 has returned every load outstanding at the rollback. A
-load reissued after the restore can therefore never take an old return, even with the same id.
+load reissued after the restore can therefore never take an old return, even with the same id. A kept deferred
+load is sent after the rollback as an ordinary load, and its core holds its id until the return.
 
 7.10 Store Release Against a Rollback or an Alarm
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,9 +455,17 @@ the register's committed value.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ring keeps running while the core domain is in reset. A write to a configuration register is taken at once in
-the ring domain and reaches the core domain at the first handshake after the reset. A read of a read-only register
-during the reset returns values from before the reset, and the first handshake after the reset brings the reset
-values.
+the ring domain and reaches the core domain at the first handshake after the reset. That handshake is started by the
+core domain after the reset, and the core copy takes the holding register that the ring side loads in answer to it,
+so the copy holds every write made during the reset. Until then the copy keeps its reset values. A read of a
+read-only register during the reset returns values from before the reset, and the first handshake after the reset
+brings the reset values.
+
+After a ring write, the ring-side parity check of the written register reaches the controller by cycle w+6 at the
+latest, with w the first ``core_clk`` cycle after the write (section 8.3), and the controller takes CFGPARITY in
+every cycle from R0 on. A write that repairs a parity error with w fewer than six cycles before R0 can therefore
+still raise CFGPARITY in R0, with the alarm pins high from R0+1. A repair with w six or more cycles before R0 raises
+none.
 
 7.13 A Mismatch Against a Commit, a Hold Request or an Alarm
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,8 +498,8 @@ returns to its defaults. The ring domain keeps running (section 7.12).
 
 After the reset the controller spends 48 cycles in INIT, writing zero to all 96 registers of the committed state,
 and enters RUN. ``lead_stall`` then falls as soon as the counters can cover a worst-case bundle, which needs at
-least one credit on each load link, and ``trail_stall`` falls STAGGER cycles later. The configuration copy is
-refreshed from the ring at the first handshake.
+least one credit on each load link, and ``trail_stall`` falls STAGGER cycles later. The configuration copy keeps
+its defaults until the first handshake after the reset (section 7.12).
 
 8.2 Ring-Domain Reset Alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,6 +526,7 @@ leading bundle accepted                 at the pins in R0+47, the last INIT cycl
 ``trail_stall`` low                     STAGGER cycles after ``lead_stall``
 first bundle from a core                three cycles after its stall pin is first low
 ring flit taken after a ring reset      at the pins in the ring domain's cycle R0
+register parity at the controller       w+6 at the latest after a ring write, with w the first ``core_clk`` cycle that starts after the ``ring_clk`` edge that takes its data flit
 ======================================  ==================================================================
 
 9 Integration Rules
@@ -514,8 +548,16 @@ The rules below bind the logic around the block.
 * ``ring_node_id`` is tied off at the die level to a number that is unique on its ring, and is timed as a ring
   input.
 * ``scan_en`` and ``test_mode`` are held low in functional operation.
-* Each core follows the skid rule of section 3.1, discards its work in flight and its outstanding loads on
-  ``rs_flush``, ignores a return whose id it holds no load for, and presents no bundle after a flush until its
+* Each core follows the skid rule of section 3.1, discards its work in flight on ``rs_flush``, keeps and gives up
+  its outstanding loads by the resume count and writes load data back as section 3.3 states, gives its loads ids
+  as section 3.2 states, and ignores a return whose id it holds no load for. Bundles that the skid rule allows in
+  the flush cycle and the two cycles after it are dropped. After them, a core presents no valid bundle until its
   stall pin has been low.
+* Both cores are reset whenever the block's core domain is reset and never without it, so that they number their
+  bundles from 0 from the same bundle as the block (section 3.3).
+* The data of every load reaches the cores fewer than 2^31 ``core_clk`` cycles (about 2.5 s) after the cycle in
+  which its bundle was delivered. A core delivers at most one bundle per cycle, so the bundle of every load that it
+  holds at a final beat then lies fewer than 2^31 bundles below the resume count, as the comparison of section 3.3
+  needs.
 * The M7 band over the middle third of the block is left to the top level. Its coordinates are given in the
   Lockstep Compare Unit Integration Notes, section 3.

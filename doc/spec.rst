@@ -66,9 +66,9 @@ Stagger            lcu_stagger, lcu_delay    STAGGER stages of the leading bundl
 Compare            lcu_compare, lcu_trc      operand stage, two-rail trees, field mismatch register
 Controller         lcu_ctrl                  state, sequence numbers, interval record, counters, stall and alarm flops
 Store buffer       lcu_stbuf                 4 x fakeregfile_128x64, 256-entry order FIFO in flops
-Load queue         lcu_ldq                   8-entry deferred-load queue, last-stores index register, 1,024-line address filter, outstanding and stale id tables
+Load queue         lcu_ldq                   10-entry deferred-load queue, last-stores index register, 1,024-line address filter, outstanding and stale id tables
 Writeback log      lcu_wblog                 3 x fakeregfile_128x64, live bits, last-writer table, written masks, apply pipeline
-Committed state    lcu_cstate                2 x fakeregfile_64x64, 96 parity flops, resume PC and status
+Committed state    lcu_cstate                2 x fakeregfile_64x64, 96 parity flops, resume PC, status and count
 Ring node          lcu_ring                  ring hop, configuration registers with parity, ring side of the handshake
 Configuration      lcu_cfg_core              core-domain configuration copy, core side of the handshake
 Error recorder     lcu_recorder              first-error record, saturating counters
@@ -331,12 +331,13 @@ device store    DEVICE_CLOSE is set, in the ECO revision only (section 14.1)
 ==============  ==============================================================================================
 
 The idle counter is cleared by a pop and while the open interval is empty. The idle term keeps stores from waiting
-on retirement that has stopped. With no apply pass running, no older store waiting and credits available, the
-store of the last popped bundle reaches the L2 pins 20 + B cycles after its pop, where B is the number of bundles
-with stores in its interval up to and including its own (16 idle cycles, the fix, the commit, then one bundle per
-cycle and two cycles to the pins). A running apply pass delays the commit by its remaining cycles. The testbench
-measures 65 cycles from the last pop to the store at the pins in run order, where retirement stops right after a
-store, and checks a bound of 120.
+on retirement that has stopped. With no apply pass running, no older store waiting and credits available, the store
+of the last popped bundle reaches the L2 pins 20 + B cycles after its pop, where B is the number of bundles with
+stores in its interval up to and including its own (16 idle cycles, the fix, the commit, then one bundle per cycle
+and two cycles to the pins). A running apply pass delays the commit of a record of more than four log entries until
+it has read its last entry, and a queued pass delays any commit until the running pass ends (section 6.3). The
+testbench measures 63 cycles from the delivery of the last bundle to the store at the pins in run order, where
+retirement stops right after a store, and checks a bound of 120.
 
 A normal deferred load requests no close. It waits for its older stores, which are released after the interval
 closes by its size or by the idle term. Only a device load, which also needs its own bundle committed, closes the
@@ -347,16 +348,19 @@ interval early.
 
 The closing interval commits in cycle t when a closing record exists, C >= E, the state is RUN or HOLD by ring,
 and the apply accepts it. The apply accepts a record when no pass is running, or when a pass is running, no pass
-is queued and the record holds at most four log entries. At the end of t:
+is queued, and either the record holds at most four log entries or the running pass starts t with no unread live
+entry, so that only its pipeline and bank queues remain. At the end of t:
 
 * the stores of bundles before E become releasable (the lane and order-FIFO commit positions advance)
 * the log range becomes an apply pass, running or queued, with the record's mask as its pending mask
-* the resume PC and resume status registers, each with a parity bit, take the record's values
+* the resume PC and resume status registers take the record's values, and the resume count register adds E - K
 * K becomes E, the second-mismatch flag is cleared and the closing record is released
 
-A commit while a pass runs was added for the change of section 14. A device store closes its interval at once,
-often while the previous interval is being applied, and without the queued pass that close would wait for the
-apply and hold the device write anyway. The restore bound is derived with both passes pending in section 14.3.
+A pass of 48 entries takes about as long as an interval of 48 bundles (section 10.2), so a commit that waited for
+the end of the running pass would often come late. The store release, which runs at the rate that the sustained
+workload offers, would then idle and never catch up. A record therefore queues as soon as the running pass has read
+its last entry. A short record may queue earlier, because a device store closes its interval at once in the ECO
+revision (section 14). The restore bound with both passes pending is derived in section 11.4.
 
 7 Controller
 ------------
@@ -366,15 +370,16 @@ apply and hold the device write anyway. The restore bound is derived with both p
 
 The controller has five states in a 3-bit encoding. HOLD carries a cause bit, ring or alarm.
 
-==========  ====  ==================================================  ==========================================
-State       Code  Entered                                             Left
-==========  ====  ==================================================  ==========================================
-INIT        0     after each core-domain reset                        to RUN after 48 cycles
-RUN         1     from INIT, RESTORE, or HOLD by ring                 on a mismatch, an alarm or a hold request
-HOLD        2     on an alarm, or on a ring hold request in RUN       by core reset (alarm), to RUN (ring)
-ROLLBACK    3     on an unexpected mismatch                           to RESTORE after exactly one cycle
-RESTORE     4     from ROLLBACK                                       to RUN by the rule of section 11.3
-==========  ====  ==================================================  ==========================================
+==========  ====  ===================================================  ==============================================
+State       Code  Entered                                              Left
+==========  ====  ===================================================  ==============================================
+INIT        0     after each core-domain reset                         to RUN after 48 cycles
+RUN         1     from INIT, RESTORE, or HOLD by ring                  on a mismatch, an alarm or a hold request
+HOLD        2     on an alarm, or on a ring hold request in RUN        by core reset (alarm); to RUN, or to ROLLBACK
+                                                                       on an unexpected mismatch (ring)
+ROLLBACK    3     on an unexpected mismatch in RUN or in HOLD by ring  to RESTORE after exactly one cycle
+RESTORE     4     from ROLLBACK                                        to RUN by the rule of section 11.3
+==========  ====  ===================================================  ==============================================
 
 7.2 Compare Results
 ~~~~~~~~~~~~~~~~~~~
@@ -400,27 +405,30 @@ other states results are ignored.
      - alarm SECOND
 
 A first mismatch in the cycle of a commit still sets the second-mismatch flag, because the mismatching bundle
-belongs to the new interval. The flag set by a rollback is cleared by the first commit after it, which can come some
-cycles after RESTORE has ended, so a second mismatch in the replayed bundles before that commit raises the alarm. A
-rollback decision takes precedence over a ring hold request in the same cycle, and an alarm takes precedence over
-both, so an alarm in the cycle of a rollback decision enters HOLD and issues no flush. This holds for DBE and
-CPARITY in the cycle in which they are taken, one cycle after their check (section 7.4).
+belongs to the new interval. The flag set by a rollback is cleared by the first commit after it, which can come
+some cycles after RESTORE has ended, so a second mismatch in the replayed bundles before that commit raises the
+alarm. A mismatch taken while the flag is set raises SECOND, also for a bundle of the next interval compared in the
+cycle of the commit that clears the flag or before it. A rollback decision takes precedence over a ring hold
+request in the same cycle, and an alarm takes precedence over both, so an alarm in the cycle of a rollback decision
+enters HOLD and issues no flush. This holds for DBE and CPARITY in the cycle in which they are taken, one cycle
+after their check (section 7.4).
 
 7.3 Self-Test Injection
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Self-test is set up through CONTROL[4] (inject enable), INJ_MASK[8:0], INJ_BIT[4:0] and INJ_PERIOD[15:0]. A period
-counter runs while inject enable is set and the state is RUN. In a cycle in which the counter is equal to or above
-a non-zero INJ_PERIOD the injection is armed and the counter restarts from 0, so an arm comes every INJ_PERIOD+1
-such cycles, and lowering INJ_PERIOD below the running count arms at once. The counter keeps counting while armed,
-and clearing inject enable does not clear an arm. An armed injection fires in the first RUN cycle in which both
-compare operands are invalid (TIN and the last stagger stage both hold no bundle). In that cycle bit INJ_BIT above
-the field's LSB of the trailing operand is inverted in each field that INJ_MASK selects, the result carries the
-injected tag, and the arm is cleared. The result is checked against INJ_MASK as configured in the result cycle.
+counter runs while inject enable is set and the state is RUN. The period counter is 16 bits wide and wraps. In a
+cycle in which the counter is equal to or above a non-zero INJ_PERIOD the injection is armed and the counter
+restarts from 0, so an arm comes every INJ_PERIOD+1 such cycles, and lowering INJ_PERIOD below the running count
+arms at once. The counter keeps counting while armed, and clearing inject enable does not clear an arm. An armed
+injection fires in the first RUN cycle in which both compare operands are invalid (TIN and the last stagger stage
+both hold no bundle). In that cycle bit INJ_BIT above the field's LSB of the trailing operand is inverted in each
+field that INJ_MASK selects, the result carries the injected tag, and the arm is cleared. The result is checked
+against INJ_MASK as configured in the result cycle.
 
 If the counter reaches INJ_PERIOD again while the injection is still armed, the self-test stall request rises and
-stays until the injection fires. When the counter reaches INJ_PERIOD in the cycle in which the injection fires, a
-new arm is set and no stall request rises.
+stays until the injection fires or a rollback clears it. When the counter reaches INJ_PERIOD in the cycle in which
+the injection fires, a new arm is set and no stall request rises.
 
 In a fault-free block an injected result always equals INJ_MASK. SELFTEST can therefore be raised from the pins
 only by changing INJ_MASK between an injection (cycle 1) and the check of its result (cycle 3), which the testbench
@@ -435,10 +443,17 @@ a gap.
 ~~~~~~~~~
 
 The alarm is raised on a second unexpected mismatch before the next clean close (SECOND), on a wrong self-test
-result (SELFTEST), on a double-bit error in a store release or a log read (DBE), on a parity error of the
-committed state read for a restore (CPARITY), on a parity error of a configuration register or of its core-domain
-copy (CFGPARITY), and on a skid FIFO overflow (PROTOCOL). The error codes are listed in the Lockstep Compare Unit
-Interface, section 5.3.
+result (SELFTEST), on a double-bit error in a store release or a log read (DBE), on a parity error of the committed
+state read for a restore (CPARITY), on a parity error of a configuration register or of its core-domain copy
+(CFGPARITY), and on a skid FIFO overflow or a load-id clash (PROTOCOL). The error codes are listed in the Lockstep
+Compare Unit Interface, section 5.3.
+
+A load-id clash is a pop of a bundle with an enabled load whose id the block still holds, outstanding or stale
+(section 9.5) or in a DQ entry, or with two enabled loads of one id. A fault-free core uses an id again only after
+the return of its previous load has reached it (Lockstep Compare Unit Interface, section 3.2), which comes after
+the block has cleared the id, so only a faulty leading core makes a clash. Its load could otherwise take the return
+meant for a load that a core keeps through a rollback, and clear its stale bit while that load is still at L2. The
+popped bundle is handled as usual.
 
 On an alarm in cycle t the state becomes HOLD by alarm at the end of t, both stall pins are high from t+1, and
 ``alarm_p`` and ``alarm_n`` are 1 and 0 from t+1 until a core-domain reset. The two outputs come from two separate
@@ -446,16 +461,17 @@ flops. In HOLD by alarm no result is taken and no interval commits, while commit
 apply keeps running. Alarms are taken in every state, INIT included, and an alarm ends INIT. A commit in the cycle
 of an alarm still takes place, and the state then becomes HOLD by alarm.
 
-DBE and CPARITY are taken one cycle after the check that finds them, because each check's error passes a register
-before the controller. An error found in cycle t therefore moves the state to HOLD by alarm at the end of t+1, and
-the alarm pins and both stall pins are high from t+2. An error found in the cycle that decides a rollback does not
-stop it. ROLLBACK follows with its flush and discards, and at the end of the ROLLBACK cycle the state becomes HOLD
-by alarm instead of RESTORE. The other causes are taken in the cycle in which they occur.
+DBE, CPARITY and a load-id clash are taken one cycle after the check that finds them (the pop for a clash), because
+each check's result passes a register before the controller. An error found in cycle t therefore moves the state to
+HOLD by alarm at the end of t+1, and the alarm pins and both stall pins are high from t+2. An error found in the
+cycle that decides a rollback does not stop it. ROLLBACK follows with its flush and discards, and at the end of the
+ROLLBACK cycle the state becomes HOLD by alarm instead of RESTORE. The other causes are taken in the cycle in which
+they occur.
 
 When several errors occur in one cycle, STATUS shows the lowest alarm code, and the recorder takes MISMATCH if a
-first mismatch is among them, else the lowest alarm code. A DBE or CPARITY error counts here in the cycle in which
-it is taken, and FIRST_SEQ then holds the compared-bundle count at the start of that cycle. A field vector is
-recorded for MISMATCH, SECOND and SELFTEST only.
+first mismatch is among them, else the lowest alarm code. A DBE, CPARITY or load-id error counts here in the cycle
+in which it is taken, and FIRST_SEQ then holds the compared-bundle count at the start of that cycle. A field vector
+is recorded for MISMATCH, SECOND and SELFTEST only.
 
 7.5 Hold by Ring
 ~~~~~~~~~~~~~~~~
@@ -539,15 +555,15 @@ Every device load is deferred until its bundle has committed. A device read issu
 be repeated by a rollback. With the wait for the commit, a rollback never reissues a device read, and a device
 read from a wrong address of a faulty core is caught by the compare first.
 
-At a rollback every deferred load is discarded, those of committed bundles included, and every outstanding load
-becomes stale. A load whose data has not reached the cores when a rollback happens is therefore lost to them,
-because the cores resume after its bundle when that bundle has committed, and the restore carries no load data.
-This weakness is open (Lockstep Compare Unit Design Review, S4 and F4).
+A rollback keeps the loads of committed bundles. Their deferred loads stay in the DQ and are sent later under the
+usual rules, and the returns of their outstanding loads are forwarded to both cores, which keep those loads through
+the flush (Lockstep Compare Unit Interface, section 3.3). The deferred loads of discarded bundles are dropped. A
+committed device load is therefore sent exactly once.
 
 9.2 Deferred-Load Queue
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The deferred-load queue (DQ) is a FIFO of eight entries, with dq_free = 8 - occupancy. Within one pop ld0 is
+The deferred-load queue (DQ) is a FIFO of ten entries, with dq_free = 10 - occupancy. Within one pop ld0 is
 pushed before ld1. Each entry holds the load (slot, addr, size, attr, id) and four marks, which the table lists.
 
 ==============  ==================================================================================================
@@ -556,7 +572,7 @@ Mark            Value
 position        the order-FIFO tail at the push, taken before the same pop appends its own stores
 open flag       set at the push, cleared at the next fix
 committed flag  set by a commit for every entry whose open flag is clear
-clear flag      set at the push when LSI is valid and the load's addr[15:6] differs from both indices in LSI
+clear flag      set at the push when LSI is valid, the load is not a device load and its addr[15:6] differs from both indices in LSI
 ==============  ==================================================================================================
 
 The last-stores index register (LSI) holds two 10-bit line indices and a valid bit. At the end of every pop of a
@@ -572,7 +588,7 @@ The head is sent in cycle c when all of these hold:
   decided in c-1 or earlier
 * no store release was decided in c-1, or the entry's clear flag is set
 * a device load's committed flag is set
-* the state is not ROLLBACK, whose end discards every entry
+* the state is not ROLLBACK
 * ``lead_stall`` is high in c, or the head bundle of section 5.1 has no enabled load on the entry's link (an empty
   head has none)
 
@@ -580,10 +596,11 @@ The head goes to the ``l2_ld`` link of its slot and is at the pins in c+1. At mo
 and a load deferred in cycle c is not sent from the DQ in the same cycle. Every condition reads registers only,
 so the send does not depend on the pop or the release of the same cycle.
 
-A release decided in c-1 is at the L2 pins in c+1, beside the load. With the first condition true, that release
-can only be of the last bundle with stores popped before the load's bundle, whose indices LSI held at the push.
-The clear flag therefore lets the load go out beside it only when its line differs from both of that bundle's
-stores, and every earlier release is at the pins by c. LSI is cleared wherever the order FIFO is cut back, so it
+A release decided in c-1 is at the L2 pins in c+1, beside the load. With the first condition true, that release can
+only be of the last bundle with stores popped before the load's bundle, whose indices LSI held at the push. The
+clear flag therefore lets the load go out beside it only when its line differs from both of that bundle's stores,
+and every earlier release is at the pins by c. A device load waits for a cycle after the release, so it reaches the
+pins after every older store, device stores included. LSI is cleared wherever the order FIFO is cut back, so it
 never names a bundle that was discarded.
 
 The recorded position lets the order rule below hold back younger stores. Without it a deferred load could be sent
@@ -595,8 +612,10 @@ after a younger store to its address and return that store's value.
 The order-FIFO head is not released in cycle c once it has reached the position recorded by the oldest DQ entry
 that is not sent in c, so no younger store passes an older deferred load. When the DQ head is sent in c, the
 second entry's position is the one that holds the release back, and the order-FIFO head may be released in the
-cycle of the send. Its stores are then at the pins in c+2, one cycle after the load. At a rollback every DQ entry
-is discarded and its load credit returned.
+cycle of the send. Its stores are then at the pins in c+2, one cycle after the load. At the end of the ROLLBACK
+cycle every entry whose committed flag is clear is discarded and its load credit returned. The kept entries are
+the oldest ones, and their recorded positions lie before the order-FIFO commit position, so they keep their
+order against the stores that remain.
 
 9.4 Address Filter
 ~~~~~~~~~~~~~~~~~~
@@ -625,19 +644,17 @@ whose saturated lines accumulated (Lockstep Compare Unit Design Review, R2-1).
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block keeps an outstanding table and a stale table of 256 bits each, indexed by load id. A load that is sent,
-fresh or from the DQ, sets its outstanding bit at the end of its send decision cycle. A return with
-``l2_rd_valid`` in cycle t whose id is stale is dropped toward both cores and clears the stale bit. Any other
-return clears the outstanding bit and is forwarded, with ``lead_rd`` at the pins in t+2 and ``trail_rd`` STAGGER
-cycles later. A return whose id is neither outstanding nor stale is forwarded too. The stale lookup uses the
+fresh or from the DQ, sets its outstanding bit at the end of its send decision cycle. Every return
+with ``l2_rd_valid`` in cycle t is forwarded, with ``lead_rd`` at the pins in t+2 and ``trail_rd`` STAGGER cycles
+later, and clears the outstanding and stale bits of its id. The stale lookup uses the
 start-of-cycle table, and a send and a return of one id in one cycle leave the id outstanding. At the end of the
-ROLLBACK cycle every outstanding id becomes stale and the outstanding table is cleared. RESTORE returns to RUN only
-when no id is stale, so a reissued load never takes an old return.
+ROLLBACK cycle every outstanding id becomes stale and the outstanding table is cleared. A stale load may belong to
+a committed bundle, whose core keeps it, so its return is still forwarded. RESTORE returns to RUN only when no id
+is stale, so a load reissued after the restore never meets an old return.
 
-A return at the L2 pins in the decision cycle or in the ROLLBACK cycle is still forwarded and clears its
-outstanding bit, so it reaches the leading core up to two cycles after ``lead_rs_flush``, and the trailing core
-likewise. The core discards every outstanding load at the flush and ignores a return whose id it holds no load for
-(Lockstep Compare Unit Interface, section 3.2). Dropping these returns inside the block instead would need the
-stale marking one cycle earlier and a clear of both return stages.
+Returns therefore reach the cores before, with and after ``lead_rs_flush``. The core takes those of the loads that
+it keeps and ignores a return whose id it holds no load for (Lockstep Compare Unit Interface, sections 3.2 and
+3.3).
 
 10 Writeback Log and Apply
 --------------------------
@@ -682,9 +699,9 @@ register once. In every R-stage cycle it reads the oldest unread entry, in range
 entry, that has a live slot in the preferred bank, or else the oldest unread entry with a live slot in the other
 bank. The preferred bank is the odd bank when the even bank queue holds more writes than the odd one at the start
 of the cycle, and the even bank otherwise. Because each register has one live slot per pass, the read order does
-not change the result, and this order keeps both bank queues busy. A pass with L live entries, E live slots in the
-even bank and O in the odd bank ends within about max(L, E, O) + 4 cycles of its first read, which is at most
-about 52 cycles for an interval of 48 bundles. The table gives the pipeline.
+not change the result. A pass with L live entries, E live slots in the even bank and O in the odd bank, in which no
+entry has both live slots in one bank, ends within about max(L, E, O) + 4 cycles of its first read in the reference
+model, at most 52 cycles for an interval of 48 bundles. The table gives the pipeline.
 
 =====  =====  ===================================================================================================
 Stage  Cycle  Action
@@ -702,6 +719,12 @@ at the end of the first cycle that starts with no unread live entry, M and Q emp
 Its entries are freed then, and a queued pass becomes the running pass with its first read in the next cycle. The
 apply runs in every state except reset, and a rollback does not stop it.
 
+For entries with both live slots in one bank the bound does not hold. The read choice sees the bank-queue occupancy
+two stages late, so it can read a run of such entries for one bank, and Q then holds until that bank queue has room.
+An interval whose bundle k < 24 writes r4k and r4k+2 and whose bundle 24+k writes r4k+1 and r4k+3 writes each
+register once, and its pass takes 76 cycles from its first read. The restore of section 11.4 can then exceed 72
+cycles. This is open (Lockstep Compare Unit Design Review, K4).
+
 Register r is ready for a restore in cycle c when PEND[r] is clear in both the running and the queued pass.
 
 11 Rollback and Restore
@@ -716,9 +739,10 @@ high in cycle 4 only, and ``trail_rs_flush`` STAGGER cycles later. At the end of
 
 * the open and closing intervals are discarded (lane allocation and order FIFO back to commit, log allocation back
   to the committed end, written masks cleared)
-* the DQ is discarded with its credits returned, and every outstanding id becomes stale
-* P, C and S take the value of K, SKID is emptied, and the idle counter and the self-test arm and period counter
-  are cleared
+* the DQ entries of uncommitted bundles are discarded with their credits returned, and every outstanding id
+  becomes stale
+* P, C and S take the value of K, SKID is emptied, and the idle counter, the self-test arm and period counter, and
+  the self-test stall request are cleared
 * the state becomes RESTORE, or HOLD by alarm if an alarm is taken in the ROLLBACK cycle (section 7.4)
 
 The apply passes, running and queued, are kept.
@@ -732,11 +756,14 @@ beat is issued. The ``lead_rs`` registers load at the end of the next cycle, wit
 parity checked (an error is taken as CPARITY in the cycle after the check). Slot 0 carries the even register and
 slot 1 the odd one, and a slot with no register carries idx 127 and data 0. After all 96 registers are sent, one
 more beat carries idx0 = 96 with the resume PC and idx1 = 97 with the resume status (the flags of the last committed
-bundle, zero-extended), and sets ``lead_rs_last``. The ``trail_rs`` outputs repeat the ``lead_rs`` outputs STAGGER
-cycles later.
+bundle) in bits 31:0 and the resume count in bits 63:32, and sets ``lead_rs_last``. The ``trail_rs`` outputs repeat
+the ``lead_rs`` outputs STAGGER cycles later.
 
-Without the final beat the cores would have no PC to resume from. It gives them the resume PC, defined as pc1 of
-the last committed bundle (its next PC), and that bundle's status.
+Without the final beat the cores would have no PC to resume from. It gives them the resume PC, defined as pc1 of the
+last committed bundle (its next PC), and that bundle's status. A PC does not name a bundle, so the beat also gives
+the resume count, the number of bundles committed since the core-domain reset, modulo 2^32 (sections 6.3 and 12.2).
+The cores number their bundles the same way and use the count to tell the loads of committed bundles from those of
+discarded ones (Lockstep Compare Unit Interface, section 3.3).
 
 11.3 End of Restore
 ~~~~~~~~~~~~~~~~~~~
@@ -766,19 +793,36 @@ Cycle                  Event
 55 + STAGGER           final beat at the trailing pins
 =====================  =============================================================
 
-The restore figure is then 52 + STAGGER cycles. With an apply pending, a register that the pass writes in cycle w
+The restore figure is then 52 + STAGGER cycles. With an apply pending, a register that a pass writes in cycle w
 (counted as above) is ready in w+1, and if it is the last register to become ready the figure is w + 1 + STAGGER.
-At a rollback at most two passes are pending, a running pass of up to 48 entries and a queued pass of at most
-four entries. The running pass starts its reads no later than two cycles before ROLLBACK when a queued pass is
-also pending, because the queued interval needs a cycle to close and one to commit after it. With the read order
-of section 10.2 and all 48 live writes of the running pass in one bank, that pass ends in about cycle 56, and
-the queued pass's eight writes to the same bank follow, so the last register is ready in cycle 64 and the figure
-is 65 + STAGGER = 66 cycles at STAGGER = 1.
+The last write of a pass is in the cycle before it ends, so when the last register to become ready is the last
+write of a pass that ends in cycle e, the figure is e + STAGGER.
 
-The testbench measures 53 cycles with no apply pending (runs latency, ecc and filter), 56 cycles where the
-restore runs beside the whole apply of an interval whose 48 live writes all fall in the even bank, and
-66 cycles in the worst case above, which run rollback builds and checks at ROLLBACK. A sweep of the pause
-before the queued interval, from 0 to 8 cycles, gave 53 to 66 cycles, the worst at a pause of 3.
+At a rollback at most two passes are pending, a running pass P and a queued pass Q (section 6.3). No interval
+commits in ROLLBACK or RESTORE, so Q committed in cycle 3 at the latest, and at the start of that cycle P was
+running and no pass was queued. With D the length of a pass from its first read to its end, both cycles included,
+the two kinds of Q give these bounds.
+
+* Q holds at most four log entries. P makes its first read in cycle 3 at the latest, which it does when it was
+  itself queued and the pass before it ended in cycle 2. P ends in cycle D + 2 and Q makes its first read in cycle
+  D + 3. With Q's eight writes all in one bank, that bank queue writes them in cycles D + 6 to D + 13, and Q ends
+  in cycle D + 14. The figure is D + 14 + STAGGER.
+* Q holds more than four log entries. P started cycle 3 with no unread live entry, so at most seven of its writes
+  remain, in M, in Q and in one bank queue, and that queue writes them by cycle 9. P ends in cycle 10 at the
+  latest, Q makes its first read in cycle 11 and ends in cycle D + 10. The figure is D + 10 + STAGGER.
+
+With the pass bound of section 10.2, D = 52, the first case gives 66 + STAGGER cycles, 67 at STAGGER = 1 and 69 at
+STAGGER = 3, and the second 62 + STAGGER cycles, 63 and 65. Both lie within the 72 cycles of section 17.2. For
+entries with both live slots in one bank section 10.2 gives no bound, and the restore can exceed 72 cycles. With
+the interval of section 10.2 whose pass takes 76 cycles as P in the first case, the reference model gives 91
+cycles at STAGGER = 1 and 93 at STAGGER = 3. This is open (Lockstep Compare Unit Design Review, K4).
+
+The testbench measures 53 cycles with no apply pending (runs latency, ecc and filter), 56 cycles where the restore
+runs beside the whole apply of an interval whose 48 live writes all fall in the even bank, and 66 cycles in run
+rollback. That run builds the first case with 48 even writes in P and eight in Q, but with P's first read in cycle
+2, one cycle before the latest, and checks that case at ROLLBACK. With a shorter pause before Q's interval, P makes
+its first read in cycle 3 and the reference model gives the 67 cycles of the bound at STAGGER = 1 and 69 at
+STAGGER = 3.
 
 12 Committed State
 ------------------
@@ -788,16 +832,16 @@ before the queued interval, from 0 to 8 cycles, gave 53 to 66 cycles, the worst 
 
 The 96 registers are kept in two 64x64 macros, register r at address r >> 1 of ``u_cs_even`` for even r and of
 ``u_cs_odd`` for odd r. One even-parity flop per register is written with every committed-state write and checked
-on each restore read. The resume PC and resume status registers carry a parity bit each, checked when the final
-beat is read, and a parity error of either raises CPARITY.
+on each restore read. The resume PC register carries a parity bit, and the resume status and resume count share
+one. Both are checked when the final beat is read, and a parity error of either raises CPARITY.
 
 12.2 Initialization
 ~~~~~~~~~~~~~~~~~~~
 
 After each core-domain reset the state is INIT for exactly 48 cycles, R0 to R0+47. In cycle R0+i the macros write
-registers 2i and 2i+1 at address i with the value 0, and their parity flops are set to match. The resume PC and
-resume status are 0, and the cores treat a restore of PC 0 as their reset vector. Both stall pins stay high
-through INIT, and RUN begins at R0+48.
+registers 2i and 2i+1 at address i with the value 0, and their parity flops are set to match. The resume PC, resume
+status and resume count are 0, and the cores treat a restore of PC 0 as their reset vector. Both stall pins stay
+high through INIT, and RUN begins at R0+48.
 
 Without INIT a rollback before the first commit would restore unknown values with unknown parity.
 
@@ -817,9 +861,14 @@ gives.
 =========  ===========================================  ==================================================
 Side       Acts when                                    Action
 =========  ===========================================  ==================================================
-core       synchronized ack equals req                  copy loads the ring holding register, core holding register loads recorder and status, req toggles
+core       synchronized ack equals req                  copy loads the ring holding register, except at the first update after a core-domain reset, core holding register loads recorder and status, req toggles
 ring       synchronized req differs from ack            snapshot loads the core holding register, ring holding register loads the configuration, ack takes the synchronized req
 =========  ===========================================  ==================================================
+
+At the first update after a core-domain reset the copy keeps its reset values, because the ring holding register
+may have been loaded before the reset or early in it. At the second update the ring side has loaded it in answer to
+a req toggled after the reset, so the first copy holds every write made during the reset. It arrives about one
+handshake after R0, inside INIT.
 
 Each holding register is stable whenever the other side samples it. Ring reads of the status and recorder
 registers return the snapshot. The ring-side parity error register loads at the end of every ``ring_clk`` cycle
@@ -897,8 +946,8 @@ outcome where the request meets another close or an apply pass.
      - the first ends its interval at once, the second pops in that fix cycle, and its interval is fixed in cycle
        5 of the first and commits once the bundles popped up to cycle 4 of the first have compared clean
    * - apply pass running, none queued
-     - a record of at most four log entries commits as the queued pass, and a larger one waits for the running
-       pass to end
+     - a record of at most four log entries commits as the queued pass, and a larger one does so once the running
+       pass has read its last entry
    * - apply pass queued
      - the record waits until the running pass ends and the queued pass starts, and then follows the row above
 
@@ -908,19 +957,20 @@ outcome where the request meets another close or an apply pass.
 With no older store held and store credits available, the release of a device store is decided in cycle 5 and its
 store is at the L2 pins in cycle 7 (section 8.2), 4 cycles after the compare result. Each older bundle with stores
 that is still held adds one cycle, because the order FIFO releases one bundle per cycle in program order. The
-second of two device stores in consecutive bundles commits in cycle 7 + STAGGER of the first, once the last bundle
-popped before its fix has compared clean. At STAGGER = 1 that record holds four bundles and commits as the queued
-pass, and its store is at the pins in cycle 10 of its own count.
+second of two device stores in consecutive bundles commits once the last bundle popped before its fix has compared
+clean, in cycle 7 + STAGGER of the first when the core keeps retiring after it. At STAGGER = 1 that record then
+holds four bundles and commits as the queued pass, and its store is at the pins in cycle 10 of its own count. With
+nothing popped after the second device store, the same rules give cycle 8.
 
-A device store whose interval holds more than four log entries while a pass of the previous interval runs waits for
-that pass, up to 52 cycles from its first read (section 10.2), and its release is then no earlier than in the base
-revision. In run ``device`` such a store comes eight bundles after an interval of 48 entries, whose pass makes its
-first read in cycle -3 of the device store and ends in cycle 48. The record then commits in cycle 49 and the store
-is at the pins in cycle 52.
+A device store whose interval holds more than four log entries while a pass of the previous interval is still
+reading waits until that pass has read its last entry (section 6.3), and its release is then no earlier than in
+the base revision. In run ``device`` such a store comes eight bundles after an interval of 48 entries, whose pass
+reads one entry per cycle from cycle -3 of the device store to cycle 44. The record then commits in cycle 45 and
+the store is at the pins in cycle 48.
 
 The table gives the cycles from the trailing copy of the bundle at the pins to its device store at the L2 pins, in
 run ``device`` (section 14.4) of the reference model at STAGGER = 1, for both revisions with the same stimulus. The
-ECO column is also the limit that the model checks in that run.
+model checks the ECO column as a limit in that run, with 52 cycles for bundle 155.
 
 ======================================================================  ======  =========  ===
 Case                                                                    Bundle  Base       ECO
@@ -929,7 +979,7 @@ after an idle close, no older store held                                20      
 mid-traffic, 20 older bundles with stores in its interval               60      60         27
 first of two device stores in consecutive bundles                       80      40         7
 second of the two                                                       81      40         10
-eight log entries behind a running pass of 48 entries                   155     52         52
+eight log entries behind a running pass of 48 entries                   155     48         48
 four log entries behind a running pass of 48 entries, queued            227     43 (a)     7
 ======================================================================  ======  =========  ===
 
@@ -947,9 +997,9 @@ against 1,000 bundles per 1,000 cycles in the base revision for every n.
 n        Bundles per kcycle
 =======  ==================
 48       1,000
-16       965
-4        965
-1        951
+16       961
+4        966
+1        957
 =======  ==================
 
 14.3 Apply Passes and Restore Bound
@@ -957,29 +1007,18 @@ n        Bundles per kcycle
 
 At most one interval waits for its apply in the ECO revision too (Lockstep Compare Unit Design Review, S5). The
 commit rule of section 6.3 admits a closing record only while no pass is queued, and a record of more than four log
-entries only while no pass runs. A short interval closed by a device store therefore adds no third pass. While a
-pass is queued the closing record waits, and while it waits the open interval cannot close, because only one
-closing record exists. At a rollback at most two passes are pending, a running pass of up to 48 entries and a
-queued pass of up to four entries, and the closing record and the open interval are discarded.
+entries only while no pass runs or once the running pass has read its last entry. A short interval closed by a
+device store therefore adds no third pass. While a pass is queued the closing record waits, and while it waits the
+open interval cannot close, because only one closing record exists. At a rollback at most two passes are pending,
+and the closing record and the open interval are discarded.
 
-The device store makes this case common, so the restore bound is derived with both passes pending, with cycles
-counted as in section 11.4 from the mismatching bundle (ROLLBACK in cycle 4).
-
-* No interval commits in ROLLBACK or RESTORE, so the queued pass commits in cycle 3 at the latest.
-* Its record was fixed at least one cycle before its commit, and only after the running pass had committed, so the
-  running pass committed by cycle 1 and makes its first read by cycle 2.
-* A pass of 48 entries ends within 52 cycles of its first read (section 10.2), here at the end of cycle 53.
-* The queued pass makes its first read in cycle 54. With its eight writes all in one bank, that bank queue writes
-  them from cycle 57 to cycle 64.
-* The last register is ready in cycle 65 and the final beat is selected in cycle 66. It is at the leading pins in
-  cycle 68 and at the trailing pins in cycle 68 + STAGGER.
-
-The restore figure is therefore at most 65 + STAGGER cycles, 66 at STAGGER = 1 and 68 at STAGGER = 3, within the
-72 cycles of section 17.2. Run ``device`` reaches this case with a running pass that writes all 96 registers and
-starts its reads in cycle 0, and a queued pass of eight writes to even registers. It measures 64 cycles, two less
-than the bound because the running pass starts two cycles earlier. The base revision measures 53 cycles with the
-same stimulus, because its device store does not close the interval, and the only pending pass writes the registers
-in ascending order ahead of the beats.
+The device store makes a queued pass of at most four log entries common, so the first case of section 11.4 sets the
+restore bound: 67 cycles at STAGGER = 1 and 69 at STAGGER = 3 for passes within the bound of section 10.2, and more
+for the intervals for which section 10.2 gives none. Run ``device`` reaches this case with a running pass that writes
+all 96 registers and makes its first read in cycle 0, and a queued pass of eight writes to even registers. It
+measures 64 cycles, three less than the bound because the running pass starts three cycles earlier. The base
+revision measures 53 cycles with the same stimulus, because its device store does not close the interval, and the
+only pending pass writes the registers in ascending order ahead of the beats.
 
 14.4 Verification
 ~~~~~~~~~~~~~~~~~
@@ -1001,7 +1040,7 @@ device  900     device stores after an idle close, mid-traffic, in two consecuti
 
 Each segment of the run follows an idle gap of at least 40 cycles, which closes the open interval in both
 revisions, so each segment starts a new interval at the same bundle. The model checks each figure of section 14.2
-against its ECO column. The testbench compares every store at the L2 pins in every cycle against the vectors, so
+against its limit. The testbench compares every store at the L2 pins in every cycle against the vectors, so
 RTL that passes run ``device`` has exactly these figures. The testbench prints no figure of its own for them.
 
 The last segment tests the clear of DEVICE_CLOSE in the ROLLBACK cycle. Bundles 250 to 297 write all 96
@@ -1305,46 +1344,45 @@ lcu_stagger                   641     stagger line of the leading bundle
 
 The rules of sections 9.2 to 9.4 add 1,056 flops to lcu_ldq: 1,024 for the third bit of the filter counters, 21
 for the last-stores index register, 8 for the clear flags of the DQ entries and 4 for the registered send
-conditions, less one flop that the earlier send rule needed. With them the RTL synthesises to 88,488 cells and
-14,286 flops, about 4,300 of the added cells in the wider counter updates.
+conditions, less one flop that the earlier send rule needed. With them, and with the nets that the ECO taps kept
+through synthesis, the RTL synthesises to 92,850 cells and 14,286 flops, and the ECO revision's netlist has 92,859
+cells (run 21-rtl-memory).
 
-The block is therefore about 1.9 times the planned 47,000 cells. The planned figure was an estimate, and the count
+The block is therefore about twice the planned 47,000 cells. The planned figure was an estimate, and the count
 stays below the specification's ceiling of 94,000 cells. The difference from the plan is recorded as open
 (Lockstep Compare Unit Design Review, P2).
 
 16.5 Timing and Size Results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the figures of the latest runs against their limits. Both took the frozen RTL, with the nets
-that the functional ECO taps kept through synthesis, through routing, extraction and the ECO stage, with the
-wire model calibrated against run 11's extraction (run 12-wire-calibration). Run 16-full-pass reads the SDC
-again once parasitics exist, so that its port budgets are sign-off's, and repairs hold to 15 ps at global
-route. Run 17-clock-slew takes run 16's routed database through the ECO stage's clock-slew step, which moved
-one ingress leaf buffer to its sinks and routed the block again, and then through the same threshold swaps;
-its final database is the base revision's. The register files are timed by their typical-only view with a 10%
-derate, so every figure is an estimate.
+The table gives the figures of the final databases of both revisions against their limits. Both were built from
+a clean checkout by one ``make signoff`` run (run 21-rtl-memory), with the nets that the functional ECO taps kept
+through synthesis, and the figures are those of their whole sign-off runs unless the row says otherwise. "Not
+recorded" marks a limit that a check of that run passed without recording its figure, and "not measured" a figure
+that the run did not measure. The register files are timed by their typical-only view with a 10% derate, so every
+figure is an estimate.
 
-========================  ==================  ======================================  =================================
-Figure                    Limit               Run 16-full-pass, extracted             Run 17-clock-slew, extracted
-========================  ==================  ======================================  =================================
-cells with the macros     94,000              88,378 (synthesis), 114,323             88,378 (synthesis), 114,323
-SLVT share                35%                 6.5%                                    6.5%
-core                      aspect 1.6          136.512 um x 218.160 um (1.598)         136.512 um x 218.160 um (1.598)
-utilization               46% at floorplan    46.1%, 58.0% routed                     46.1%, 58.0% routed
-setup WNS at SS           0 ps                +2.2 ps (-20.9 before ECO stage)        +0.4 ps (-26.1 before swaps)
-setup TNS at SS           0 ns                0 ns (-0.10 ns before)                  0 ns (-0.17 ns before)
-stall loop slack at SS    60 ps               112.8 ps (108.8 at global route)        114.4 ps
-hold WNS at SS and FF     0 ps                +6.3 ps, +3.7 ps in func;               +6.6 ps, +2.4 ps in func;
-                                              +19.0 ps, +10.8 ps in shift             +18.2 ps, +10.7 ps in shift
-clock slew at TT          60 ps               65.4 ps (sign-off)                      48.6 ps
-pins over 250 ps slew     0                   0 (1 before ECO stage)                  0 (1 before swaps)
-routing violations        0                   0                                       0
-========================  ==================  ======================================  =================================
+========================  ==================  ========================================  ====================================
+Figure                    Limit               Base revision                             ECO revision
+========================  ==================  ========================================  ====================================
+cells with the macros     94,000              92,850 (synthesis), 113,922 placed        92,859 (synthesis)
+SLVT share                35%                 not recorded, floorplan check passes      not recorded, floorplan check passes
+core                      aspect 1.6          136.512 um x 218.160 um (1.598)           136.512 um x 218.160 um (1.598)
+utilization               46% at floorplan    not recorded, floorplan check passes;     not recorded, floorplan check passes
+                                              58.7% routed
+setup WNS at SS           0 ps                +2.947 ps                                 +2.281 ps
+setup TNS at SS           0 ns                0 ns                                      0 ns
+stall loop slack at SS    60 ps               not measured                              not measured
+hold WNS at SS and FF     0 ps                +6.787 ps at SS, +7.011 ps at FF          +6.989 ps
+clock slew at the sinks   60 ps at TT         40.3 ps (sign-off), 47.7 ps at TT (flow)  not recorded, clocks check passes
+pins over 250 ps slew     0                   0                                         1 (293 ps)
+routing violations        0                   0                                         0
+========================  ==================  ========================================  ====================================
 
-On run 16's extracted wires the worst setup paths ran from the skid FIFO's side register into the load queue's
-order fields, as they do on run 17's. In both runs the ECO stage closed setup by threshold swaps (98 and 126)
-and the slew pin by an SLVT swap of its driver, without moving a wire; run 17's second routing of the block
-moved the worst setup slack before the swaps from -20.9 to -26.1 ps.
+In the base revision the ECO stage found no clock net over 54 ps at TT, so no leaf buffer moved and the block was
+not routed again, and its threshold swaps (2 for slew, 12 for setup) closed setup on extracted wires. The ECO
+revision's edit routed again only the nets that it changed. Its one SLVT swap left 293 ps of slew at
+``spare_g_ctrl_ao22x1_0/B2``, on the edit's longest tap, which is the one miss of that revision's sign-off run.
 
 17 Performance and Verification
 -------------------------------
@@ -1353,34 +1391,36 @@ moved the worst setup slack before the swaps from -20.9 to -26.1 ps.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The sustained workload offers a bundle from each core in every cycle. Each bundle has two writebacks to uniformly
-random registers and two stores, and one bundle in four has a load, all at uniformly random addresses. The L2
-returns credits at the full release rate, and the interval is the default of 48. In it the block must accept at
-least 990 bundles per 1,000 cycles and release two stores per cycle.
+random registers and two stores, and every fourth bundle has one load, on a link chosen at random. All addresses are
+uniformly random. The L2 returns credits at the full release rate, and the interval is the default of 48. In it the
+block must accept at least 990 bundles per 1,000 cycles and release two stores per cycle.
 
-The reference model meets the target. Run workload gives 1,000 bundles and 2,000 stores per 1,000 cycles over
-cycles 800 to 2799. Late in a long run the margin is thin. Over cycles 10,000 to 19,999 of a run of 20,000 cycles
-the model gives the rates in the table, and every lost cycle is a stall on a full deferred-load queue.
+The store release path releases at most one bundle per cycle, exactly what the workload offers, so a release cycle
+lost is never recovered, and the held stores grow by it. More held stores defer more loads, and each deferred load
+waits longer for the older releases, so the deferred-load queue fills. Two rules keep the release fed. The commit
+of section 6.3 queues the closing record once the running pass has read its last entry, because a pass of 48
+entries takes about as long as the interval and a commit that waited for its last bank write made the release
+idle. The deferred-load queue has ten entries, which covers the bursts of deferred loads that a full queue of
+eight turned into stalls.
 
-====  =====================
-Seed  Bundles per kcycle
-====  =====================
-1000  996
-1     997
-2     992
-3     997
-====  =====================
+The table gives the rates of the reference model (run 22-four-faults) over cycles 800 to 2799 of runs of 3,000
+cycles and over cycles 10,000 to 19,999 of runs of 20,000 cycles, counted from the first cycle of the run, as the
+lowest figure over the seeds named. The variant draws a load for a random quarter of the bundles, returns each
+store credit one cycle after its store and each read after 5 to 20 cycles.
 
-The store release path releases at most one bundle per cycle, exactly what the workload offers, so every release
-cycle that a deferred load costs is lost for good. Three rules keep that cost low. The 3-bit filter counters
-(section 9.4) keep saturated lines from accumulating, so fewer loads are deferred. A deferred load whose line
-differs from the stores released just before it may leave in the next cycle (section 9.2), and the order-FIFO head
-may be released in the cycle of the send (section 9.3), so a send costs at most one release cycle, where it cost
-two before. The link rule on the leading stall (section 5.2) lets the send and the release depend on registers
-alone. With counters of 2 bits and the earlier send rules, the RTL and the model gave 936 in the testbench window
-and the model gave 852 late in a run (Lockstep Compare Unit Design Review, P1, run 09-release-study).
+==============================  ===========  ==========  ==================  =================
+Workload                        Window       Seeds       Bundles per kcycle  Stores per kcycle
+==============================  ===========  ==========  ==================  =================
+as above                        800-2799     1 to 200    1,000               1,987
+as above                        10000-19999  1 to 40     999                 1,997
+variant                         800-2799     1 to 100    994                 1,981
+==============================  ===========  ==========  ==================  =================
+
+Run workload measures the rates on the RTL over cycles 800 to 2799, and the generator of the testbench measures
+twelve further seeds against the same floor (section 17.3).
 
 At intervals of 16 and 32 the apply can take longer than the interval, so the rate there is lower. Run interval16
-measures 706 bundles per 1,000 cycles at an interval of 16 over cycles 500 to 1499, and the reference model gives
+measures 738 bundles per 1,000 cycles at an interval of 16 over cycles 500 to 1499, and the reference model gives
 about 875 at 32 without loads.
 
 17.2 Measured Figures
@@ -1397,7 +1437,7 @@ The table gives the figures that the testbench measures on the block's own outpu
      - Limit
      - Measured
    * - bench_bundles_per_kcycle
-     - leading bundles accepted per 1,000 cycles in the steady window of the sustained workload
+     - leading bundles accepted per 1,000 cycles over the window of run workload given in section 17.1
      - >= 990
      - 1,000 (run workload)
    * - bench_max_stall_latency_cycles
@@ -1416,25 +1456,26 @@ The self-checking testbench drives the block from vectors that the reference mod
 STAGGER of the package, and compares every core-domain and ring-domain output in every cycle from the third cycle
 after the first reset. While it writes the vectors, the generator also checks that every load returns the newest
 older store, that stores reach L2 once each in program order, that no link receives more requests than the credits
-it granted, that restores carry the committed registers, PC and status, and that read returns arrive only for
-outstanding ids. The core model of the testbench skids exactly three bundles, discards its outstanding loads at a
-flush and presents no bundle after a flush until its stall pin has been low. Every alarm is followed by a ring
-read of every register and a core reset. The table lists the runs.
+it granted, that restores carry the committed registers, PC, status and count, and that read returns arrive only for
+outstanding ids. The core model of the testbench skids exactly three bundles, keeps its outstanding loads at a
+flush, gives up at the final beat those of bundles at or above the resume count, checks that the data of every kept
+load arrives, and presents no bundle after a flush until its stall pin has been low. Every alarm is followed by a
+ring read of every register and a core reset. The table lists the runs.
 
 ==========  ======  ====================================================================================================
 Run         Cycles  Contents
 ==========  ======  ====================================================================================================
-workload    3,000   sustained workload at interval 48, rate over cycles 800 to 2799
+workload    3,000   sustained workload at interval 48, rate over cycles 800 to 2799 against a floor of 990 bundles and 1,980 stores per 1,000 cycles, which the generator also checks with seeds 63, 77, 97, 102, 107, 123, 124, 199, 200, 1, 2 and 3
 interval16  2,100   the same traffic at interval 16, rate over cycles 500 to 1499, then the interval changed every 97 cycles
 latency     1,600   rollbacks with 0 to 3 bundles in the skid FIFO, then a second mismatch in the first replayed bundle (SECOND)
-rollback    2,200   a mismatch right after a commit, a mismatch in the last bundle of a closing interval, a wrong load address with slow returns, then rollbacks until every load id has been stale once
+rollback    3,000   a mismatch right after a commit, a mismatch in the last bundle of a closing interval, a wrong load address with slow returns, rollbacks until every load id has been stale once, a restore beside both apply passes (section 11.4), then after a core reset a load of a committed bundle still at L2 at a rollback, and a committed device load held in the deferred-load queue at a rollback
 selftest    2,400   injections at several masks and bit indices, INJ_PERIOD lowered below the count, every bit into every field, INJ_MASK changed before a check (SELFTEST)
 ecc         2,600   single errors at every codeword bit of the store and log words, a store double error, index errors in a live log entry, CPARITY, CFGPARITY
-reset       1,600   a core reset alone in mid-traffic with noise on the inputs, a ring reset alone with a read in its first cycle, a core reset in test mode
+reset       2,600   a core reset alone in mid-traffic with noise on the inputs, a ring reset alone with a read in its first cycle, a core reset in test mode, then a write with wrong parity (CFGPARITY) repaired by a write taken 7 and 16 cycles into a core reset, and a hold request written during a core reset
 hold        1,300   every register read and written, packets for other nodes, two ring holds in one interval, close request, intervals 32 and 48
-order       1,500   store then load, device store then device load, a younger store after a deferred load, a full deferred-load queue, a line saturated by seven bundles, a line whose double stores count once, idle close
-credit      2,000   the log, each lane, each load link and the deferred-load queue run out in turn, then all at once
-protocol    700     both cores skid four bundles into a ring hold, so the skid FIFO overflows (PROTOCOL)
+order       1,500   a device load after a device store to another line in the first bundles after reset, store then load, device store then device load, a younger store after a deferred load, a full deferred-load queue, a line saturated by seven bundles, a line whose double stores count once, idle close, then random traffic with device stores and device loads
+credit      2,580   the log, each lane, each load link and the deferred-load queue run out in turn, then all at once, then store credits withheld until the order FIFO holds 256 bundles, 100 store-less bundles, and a drain
+protocol    1,700   both cores skid four bundles into a ring hold, so the skid FIFO overflows (PROTOCOL), then, each after a core reset, a leading load whose id is outstanding, two loads of one bundle with one id, a load whose id is in the deferred-load queue, and a load with the id of a load kept through a rollback (PROTOCOL each), beside a fault-free reuse of an id after its return
 filter      5,880   a load deferred on a held store in every one of the 1,024 filter lines, queued apply passes, a rollback, then every line saturated by seven held bundles and loaded from, one link at a time, after they are released
 ==========  ======  ====================================================================================================
 
@@ -1485,8 +1526,7 @@ flight twice, and that no stale return reaches a core. It leaves out the followi
   which covers both outcomes of the link rule of section 5.2.
 * Filter counts without saturation, which at this size never reach 7.
 * The model marks ids stale in the decision cycle and drops the returns already on their way to the core, so that
-  no return follows a flush. The block instead forwards those returns and the core drops them (section 9.5), which
-  the testbench checks.
+  no return follows a flush.
 
 The pipeline model, ``lcu_pipe``, follows sections 5.1 to 5.3 cycle by cycle, with the ingress register, the
 four-entry skid FIFO, the pop with its fit and interval terms, and the stall forecast, in RUN, HOLD by ring,
@@ -1502,5 +1542,5 @@ allows at most one controller event per cycle.
 The models found four faults in the rules as first written and one gap in the core's contract, which the Lockstep
 Compare Unit Design Review lists as F1 to F5 with their fixes. The rules that the models had to fix where the text
 was silent are stated in this specification and in the Lockstep Compare Unit Interface. These are the order of
-accesses at the L2 by the cycle in which they reach its pins, the core's discard of its loads at a flush, the
-filter clear taking priority over a decrement, and a deferred load never sent in the cycle of its deferral.
+accesses at the L2 by the cycle in which they reach its pins, the filter clear taking priority over a decrement, and
+a deferred load never sent in the cycle of its deferral.

@@ -46,7 +46,8 @@ def subfield_mask(field, sub):
 PAYLOAD_MASKS = {}
 for _name in ("wb0", "wb1", "st0", "st1", "ld0", "ld1"):
     PAYLOAD_MASKS[_name] = sum(subfield_mask(_name, sub) for sub in SUBFIELDS[_name] if sub != "en")
-LOAD_ID_MASK = subfield_mask("ld0", "id") | subfield_mask("ld1", "id")
+LOAD_ID_MASKS = (subfield_mask("ld0", "id"), subfield_mask("ld1", "id"))
+LOAD_ID_MASK = LOAD_ID_MASKS[0] | LOAD_ID_MASKS[1]
 
 
 # ----------------------------------------------------------------------------
@@ -142,8 +143,8 @@ class Program:
             if item is None:
                 loads.append(None)
                 continue
-            attr, size, address = item
-            ident = self._free_load_id()
+            attr, size, address = item[:3]
+            ident = self._free_load_id() if len(item) == 3 else item[3]
             loads.append((attr, size, address, ident))
             parts.update({"ld%d_en" % slot: 1, "ld%d_attr" % slot: attr, "ld%d_size" % slot: size,
                           "ld%d_id" % slot: ident, "ld%d_addr" % slot: address})
@@ -173,9 +174,14 @@ class Program:
         return self.bundles[position - 1].flags if position > 0 else 0
 
     def add_fault(self, side, position, mask, occurrence=1):
-        if mask & LOAD_ID_MASK:
-            raise ValueError("a fault must leave the load ids alone")
+        # The cores take returns by the leading core's ids, so a trailing copy with another id would
+        # wait for a return that never comes
+        if mask & LOAD_ID_MASK and side != "lead":
+            raise ValueError("only the leading core's load ids may be faulted")
         self.faults[(side, position, occurrence)] = mask
+
+    def id_fault(self, position, occurrence, slot):
+        return bool(self.faults.get(("lead", position, occurrence), 0) & LOAD_ID_MASKS[slot])
 
     def faulted(self, position, occurrence):
         return any((side, position, occurrence) in self.faults for side in SIDES)
@@ -220,6 +226,7 @@ class Core:
         self.wait = 0
         self.occurrence = {}
         self.outstanding = {}
+        self.doubled = {}
         self.cancelled = {}
         self.beats = {}
         self.answered = {}
@@ -270,10 +277,15 @@ class Core:
             size = field >> 3 & 3
             ident = field >> 5 & 0xFF
             address = field >> 13 & ((1 << 40) - 1)
-            if ident in self.outstanding:
+            record = LoadRecord(ident, position, slot, address, size, attr, checked)
+            if ident not in self.outstanding:
+                self.outstanding[ident] = record
+            elif program.id_fault(position, occurrence, slot):
+                env.double_id(ident)
+                self.doubled.setdefault(ident, []).append(record)
+            else:
                 raise ProtocolError("%s core: load id %#x reused while outstanding (row %d)"
                                     % (self.side, ident, row))
-            self.outstanding[ident] = LoadRecord(ident, position, slot, address, size, attr, checked)
             if self.side == "lead":
                 env.issued[ident] = (position, occurrence)
         self.delivered_row[(position, occurrence)] = row
@@ -293,6 +305,8 @@ class Core:
         if out[side + "_rd_valid"]:
             ident = out[side + "_rd_id"]
             record = self.outstanding.pop(ident, None)
+            if self.doubled.get(ident):
+                self.outstanding[ident] = self.doubled[ident].pop(0)
             if record is not None:
                 self.answered.setdefault((record.position, record.slot), []).append(row)
                 if record.checked:
@@ -304,6 +318,9 @@ class Core:
                                                expected))
             elif ident in self.cancelled:
                 del self.cancelled[ident]
+            elif ident in self.env.doubled_ids:
+                # the second return of an id that a faulty leading core gave twice
+                pass
             elif ident in self.env.issued and self.env.issued[ident] not in self.delivered_row:
                 # a load of a leading bundle whose own copy this core never delivered before a flush
                 pass
@@ -313,7 +330,7 @@ class Core:
 
         # Every return at the L2 pins reaches each core that waits for it
         returned = self.env.l2.returned_at.get(row - 2 - self.delay)
-        if returned in self.outstanding:
+        if returned in self.outstanding and returned not in self.env.doubled_ids:
             record = self.outstanding[returned]
             raise ProtocolError("%s core row %d: the return of id %#x (bundle %d) at the L2 pins in row %d "
                                 "never reached the core" % (side, row, returned, record.position,
@@ -388,6 +405,10 @@ class Core:
         self.position = position
         self.wait = program.bundle(position).gap
         self.beats = {}
+
+    def records(self, ident):
+        found = [self.outstanding.get(ident), self.cancelled.get(ident)] + self.doubled.get(ident, [])
+        return [record for record in found if record is not None]
 
     def check_kept(self, l2):
         for record in self.outstanding.values():
@@ -549,10 +570,12 @@ class L2:
     def _check_load(self, row, link, ident, address, size, attr, stores_before):
         lead = self.env.cores[0]
         # A load decided before the flush may still leave in the rollback cycle
-        record = lead.outstanding.get(ident) or lead.cancelled.get(ident)
-        if record is None or (record.address, record.size, record.attr, record.slot) != (address, size, attr, link):
+        matching = [record for record in lead.records(ident)
+                    if (record.address, record.size, record.attr, record.slot) == (address, size, attr, link)]
+        if not matching:
             raise ProtocolError("L2 row %d: load id %#x on link %d was not issued by the leading core"
                                 % (row, ident, link))
+        record = matching[0]
         record.sent_row = row
         if attr & 1:
             self._check_device_load(row, record, stores_before)
@@ -716,6 +739,7 @@ class Environment:
         self.flip_log = []
         self.core_pauses = set()
         self.issued = {}
+        self.doubled_ids = set()
         self.reset_noise = scenario.reset_noise
         self.program = None
         self.epochs = []
@@ -768,13 +792,22 @@ class Environment:
         self.program = Program(self.program_rng, self.scenario.maker, dict(self.l2.memory))
         self.program.busy_ids = self.busy_ids
         self.issued = {}
+        self.doubled_ids = set()
         self.epochs.append(row)
+
+    def double_id(self, ident):
+        # Two loads with one id take returns that cannot be told apart, so neither is checked
+        self.doubled_ids.add(ident)
+        for core in self.cores:
+            for record in core.records(ident):
+                record.checked = False
 
     def busy_ids(self):
         busy = set()
         for core in self.cores:
             busy.update(core.outstanding)
             busy.update(core.cancelled)
+            busy.update(core.doubled)
         return busy
 
     def junk(self, value):

@@ -515,7 +515,7 @@ class LcuModel:
 
             # A load id that the block still holds can only come from a faulty core, and its return would
             # reach a kept load of the same id, so the clash raises PROTOCOL in the next cycle
-            held = self.outstanding | self.stale
+            held = self.outstanding
             for entry in dq:
                 held |= 1 << entry[DQ_ID]
             ident0 = (head >> 507) & 255

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 from model.lcu_env import ProtocolError, REGISTERS, RING_PERIOD_PS, RING_OFFSET_PS, CORE_PERIOD_PS
-from model.lcu_model import DQ_ATTR, DQ_COMMITTED, FILTER_MAX, ODD_REGISTERS, ROLLBACK
+from model.lcu_model import DQ_ATTR, DQ_COMMITTED, DQ_ID, FILTER_MAX, ODD_REGISTERS, ROLLBACK, RUN
 
 # Ring register map
 CONTROL = 0x00
@@ -42,6 +42,7 @@ PC0_BIT = 0
 ST0_DATA_BIT = 272 + 51
 FLAGS_BIT = 608
 LD0_ADDR_BIT = 502 + 13
+LOAD_ID_BITS = (502 + 5, 555 + 5)
 
 
 # ----------------------------------------------------------------------------
@@ -215,11 +216,13 @@ class Scenario:
             env.ring.read(address, time_ps=env.row * CORE_PERIOD_PS)
         yield from self.wait_until(lambda: env.ring.idle())
 
-    def recover(self, cause=None):
+    def recover(self, cause=None, prepare=None):
         # Read every register, then a core reset clears the alarm
         env = self.env
         yield from self.read_registers(cause)
         yield from self.wait_rows(20)
+        if prepare is not None:
+            prepare(env.row + 1)
         env.core_reset(env.row + 1, 4)
         yield from self.wait_rows(8)
         yield from self.wait_until(lambda: env.cores[0].mode == "run" and env.cores[0].position > 20)
@@ -362,7 +365,214 @@ class Protocol(Scenario):
         for core in env.cores:
             core.skid = 3
         ring.write(CONTROL, INTERVAL_48, time_ps=env.row * CORE_PERIOD_PS)
-        yield from self.recover(PROTOCOL)
+        yield from self.recover(PROTOCOL, self.after_overflow)
+
+    def after_overflow(self, row):
+        pass
+
+
+# ----------------------------------------------------------------------------
+# Leading loads whose ids the block still holds
+# ----------------------------------------------------------------------------
+
+class HeldLoadIds(Protocol):
+    """Protocol run, then four epochs in each of which the leading core gives a load an id that is still held."""
+
+    title = ("skid FIFO overflow by a core pair that skids four bundles, then leading loads whose ids are "
+             "outstanding, doubled in one bundle, queued, or kept through a rollback")
+    cycles = 1700
+    alarms = 5
+    flushes = 1
+    slow_latency = 150
+
+    # Each case has its own epoch, started by the core reset after the alarm before it. The plain
+    # bundles store with address bit 13 low and the loads read with it high, so no load is deferred
+    # unless a case puts a store on its line.
+    cases = ("outstanding", "pair", "queued", "kept")
+    first = 30
+    kept_slow = 3
+    kept_store = 4
+    kept_load = 5
+    kept_fault = 60
+    kept_resume = 48
+    kept_reuse = 74
+    kept_clash = 76
+    line = 0x12_3456_6000
+
+    def __init__(self):
+        super().__init__()
+        self.case = None
+        self.clashes = {}
+        self.captured = {}
+        self.credit_hold = None
+        self.kept_at_rollback = None
+
+    @staticmethod
+    def plain_store(rng):
+        return store(rng, address=rng.getrandbits(37) << 3 & ~(1 << 13))
+
+    @staticmethod
+    def far_load(rng, address=None):
+        return load(rng, address=(rng.getrandbits(40) if address is None else address) | 1 << 13)
+
+    def case_bundle(self, program, position):
+        rng = program.rng
+        bundle = {"wb": (writeback(rng), None), "st": (self.plain_store(rng), None)}
+        case = self.case
+        first = self.first
+        if case == "outstanding" and position in (first, first + 4):
+            bundle["ld"] = (self.far_load(rng) + (0x5A + position - first,), None)
+        elif case == "pair" and position == first:
+            bundle["ld"] = (self.far_load(rng) + (0xA5,), self.far_load(rng) + (0x1E,))
+        elif case == "queued" and position == first:
+            bundle["st"] = (store(rng, address=self.line), None)
+        elif case == "queued" and position == first + 1:
+            bundle["ld"] = (load(rng, address=self.line, size=3) + (0xC3,), None)
+        elif case == "queued" and position == first + 3:
+            bundle["ld"] = (self.far_load(rng, address=self.line + 0x1000) + (0x2D,), None)
+        elif case == "kept" and position == self.kept_slow:
+            bundle["ld"] = (None, self.far_load(rng) + (0x3C,))
+        elif case == "kept" and position == self.kept_store:
+            bundle["st"] = (store(rng, address=self.line), None)
+        elif case == "kept" and position == self.kept_load:
+            bundle["ld"] = (load(rng, address=self.line, size=3) + (0x96,), None)
+        elif case == "kept" and position == self.kept_reuse:
+            # A fault-free core may take the id of the slow load again once its return has come
+            bundle["ld"] = (self.far_load(rng) + (0x3C,), None)
+        elif case == "kept" and position == self.kept_clash:
+            bundle["ld"] = (self.far_load(rng) + (0x69,), None)
+        return bundle
+
+    def maker(self, program, position):
+        if self.case is None:
+            return super().maker(program, position)
+        return self.case_bundle(program, position)
+
+    def clash(self, case, position, slot, ident, sources):
+        # The leading copy of the bundle's load takes the given id, the trailing copy keeps its own
+        env = self.env
+        lead = env.cores[0]
+        bundle = env.program.bundle(position)
+        occurrence = lead.occurrence.get(position, 0) + 1
+        env.program.add_fault("lead", position, (bundle.ld[slot][3] ^ ident) << LOAD_ID_BITS[slot], occurrence)
+        self.clashes[case] = (position, occurrence, ident, sources)
+        self.note("%s: the leading copy of bundle %d gives link %d id %#x" % (case, position, slot, ident))
+
+    def next_case(self, case, latency=(6, 14)):
+        def prepare(row):
+            self.case = case
+            self.env.l2.latency = latency
+        return prepare
+
+    def after_overflow(self, row):
+        self.next_case("outstanding", (self.slow_latency, self.slow_latency))(row)
+
+    def hold_link0(self, row):
+        self.next_case("kept", (self.slow_latency, self.slow_latency))(row)
+        link = self.env.l2.store_links[0]
+        link.held.append((row, 1 << 40))
+        self.credit_hold = (link, len(link.held) - 1, row)
+
+    def script(self, env):
+        lead = env.cores[0]
+        yield from super().script(env)
+
+        env.program.bundle(self.first + 4)
+        self.clash("outstanding", self.first + 4, 0, env.program.bundles[self.first].ld[0][3], ("outstanding",))
+        yield from self.wait_alarm(env.row)
+        yield from self.recover(PROTOCOL, self.next_case("pair"))
+
+        env.program.bundle(self.first)
+        pair = env.program.bundles[self.first]
+        self.clash("pair", self.first, 1, pair.ld[0][3], ())
+        yield from self.wait_alarm(env.row)
+        yield from self.recover(PROTOCOL, self.next_case("queued"))
+
+        env.program.bundle(self.first + 3)
+        self.clash("queued", self.first + 3, 0, env.program.bundles[self.first + 1].ld[0][3], ("queued",))
+        yield from self.wait_alarm(env.row)
+        yield from self.recover(PROTOCOL, self.hold_link0)
+
+        # Bundles 0 to 47 commit with the load of bundle 5 queued behind the store of bundle 4, which
+        # waits for a store credit, and the load of bundle 3 at the L2. Bundle 60 fails.
+        program = env.program
+        program.add_fault("trail", self.kept_fault, 1 << (PC0_BIT + 13))
+        self.note("kept: bundle %d fails with the load of bundle %d queued and that of bundle %d at the L2"
+                  % (self.kept_fault, self.kept_load, self.kept_slow))
+        yield from self.wait_until(lambda: env.events["flush"] and env.events["flush"][-1] > self.credit_hold[2])
+        link, index, start = self.credit_hold
+        link.held[index] = (start, env.row)
+        self.note("kept: store credits of link 0 return at the flush")
+        if lead.occurrence.get(self.kept_reuse) or lead.occurrence.get(self.kept_clash):
+            raise ProtocolError("protocol: bundles %d and %d must first be delivered after the rollback"
+                                % (self.kept_reuse, self.kept_clash))
+        self.clash("kept", self.kept_clash, 0, program.bundle(self.kept_load).ld[0][3], ("outstanding",))
+        yield from self.wait_alarm(env.row)
+        yield from self.recover(PROTOCOL, self.next_case(None))
+
+    def core_observe(self, env, row, out):
+        super().core_observe(env, row, out)
+        model = env.model
+        lead = env.cores[0]
+        if self.case == "kept" and model.state == ROLLBACK and self.kept_at_rollback is None:
+            program = env.program
+            slow = program.bundles[self.kept_slow].ld[1][3]
+            queued = program.bundles[self.kept_load].ld[0][3]
+            self.kept_at_rollback = (bool(model.outstanding >> slow & 1),
+                                     any(entry[DQ_ID] == queued and entry[DQ_COMMITTED] for entry in model.dq))
+        watched = list(self.clashes.items())
+        if self.case == "kept":
+            bundle = env.program.bundles[self.kept_reuse] if len(env.program.bundles) > self.kept_reuse else None
+            if bundle is not None:
+                watched.append(("reuse", (self.kept_reuse, lead.occurrence.get(self.kept_reuse, 0),
+                                          bundle.ld[0][3], ())))
+        for case, (position, occurrence, ident, _) in watched:
+            if case in self.captured or lead.delivered_row.get((position, occurrence)) != row - 1:
+                continue
+            # The bundle delivered in the last row pops in this one, and the check reads the tables here
+            sources = []
+            if model.outstanding >> ident & 1:
+                sources.append("outstanding")
+            if model.stale >> ident & 1:
+                sources.append("stale")
+            if any(entry[DQ_ID] == ident for entry in model.dq):
+                sources.append("queued")
+            popping = model.state == RUN and not model.skid and model.lin_valid and not model.lead_stall
+            record = lead.outstanding.get(ident)
+            kept = record is not None and record.kept
+            self.captured[case] = (row, tuple(sources), popping, kept)
+
+    def finish(self, env):
+        super().finish(env)
+        alarms = env.events["alarm"]
+        for case in self.cases + ("reuse",):
+            if case not in self.captured:
+                raise ProtocolError("protocol: the %s case never popped its bundle" % case)
+            row, sources, popping, kept = self.captured[case]
+            expected = self.clashes[case][3] if case in self.clashes else ()
+            if not popping or sources != expected:
+                raise ProtocolError("protocol: the %s case popped in row %d with the id %s, expected %s"
+                                    % (case, row, "held by %s" % ", ".join(sources) if sources else "free",
+                                       ", ".join(expected) or "free"))
+            alarm = [later for later in alarms if later > row]
+            self.notes.append("%s: bundle popped in cycle %d with its id %s, next alarm at the pins in cycle %s"
+                              % (case, row, "held by %s" % ", ".join(sources) if sources else "free",
+                                 alarm[0] if alarm else "never"))
+            if case != "reuse" and alarm[:1] != [row + 2]:
+                raise ProtocolError("protocol: no alarm two cycles after the %s pop" % case)
+        if self.kept_at_rollback != (True, True):
+            raise ProtocolError("protocol: at the rollback of bundle %d the load of bundle %d was not at the L2 or "
+                                "that of bundle %d not queued and committed (%s)"
+                                % (self.kept_fault, self.kept_slow, self.kept_load, self.kept_at_rollback))
+        reuse_row = self.captured["reuse"][0]
+        kept_row = self.captured["kept"][0]
+        if any(reuse_row < row <= kept_row for row in alarms) or not self.captured["kept"][3]:
+            raise ProtocolError("protocol: the reuse of a returned id raised the alarm, or bundle %d's load "
+                                "was not kept" % self.kept_load)
+        resumes = [position for side, row, position in env.events["resume"] if side == "lead"]
+        if resumes[-1:] != [self.kept_resume]:
+            raise ProtocolError("protocol: the rollback of bundle %d resumed at %s, not at bundle %d"
+                                % (self.kept_fault, resumes[-1:], self.kept_resume))
 
 
 # ----------------------------------------------------------------------------
@@ -1747,5 +1957,5 @@ class Device(Scenario):
 
 
 SCENARIOS = (Workload, Interval16, Latency, RollbackCommitted, SelfTest, Ecc, Reset, Hold, Order, CreditWithheld,
-             Protocol, Filter)
+             HeldLoadIds, Filter)
 ECO_SCENARIOS = (Device,)

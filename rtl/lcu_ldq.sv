@@ -477,7 +477,7 @@ module lcu_ldq
     assign sent_before   = (l2_ld_valid[0] & (l2_ld_id[0] == id[LOAD_ID_WIDTH-1:0]))
                          | (l2_ld_valid[1] & (l2_ld_id[1] == id[LOAD_ID_WIDTH-1:0]));
     assign held          = outstanding[id] | sent_before;
-    assign id_held[id]   = held | stale[id];
+    assign id_held[id]   = held;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -496,7 +496,8 @@ module lcu_ldq
 
   // A popped load whose id the block still holds can only come from a faulty
   // core, and its return would reach a kept load of that id. The controller
-  // takes the clash as PROTOCOL one cycle later.
+  // takes the clash as PROTOCOL one cycle later. No id is stale in RUN, so the
+  // stale table takes no part.
   logic [1:0][LOAD_ID_WIDTH-1:0] head_id;
   logic [1:0]                    id_busy;
 

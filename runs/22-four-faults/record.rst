@@ -1,0 +1,123 @@
+Run 22: four faults at the ports, and scan_en in the shift mode
+===============================================================
+
+Four faults seen at the block's ports were mended in the RTL, the reference model, the message model and the
+documents together, so that the block is laid out once more for both revisions. Each fault has a testbench case
+that fails on the RTL of commit 698cc0b and passes after the mend. A review that had no part in the change then
+worked the new rules through concrete cases (Lockstep Compare Unit Design Review, section 8), and its finding K6
+was mended in the same change.
+
+Device load beside an older device store
+----------------------------------------
+
+The clear flag of the deferred-load queue was set for device loads too, so a device load could leave in the
+cycle after the release of the last older bundle with stores and reach the L2 pins together with an older device
+store to another line. The L2 then served the load first. The flag is now never set for a device load.
+
+.. code-block:: text
+
+   before: L2 row 80: device load of bundle 2 link 1 at the pins with the older store of bundle 1 lane 1
+   bench on the old RTL, run order: MISMATCH core cycle 80 l2_ld1_valid: expected 0, got 1
+
+With the issue's input the store and the load were both at the pins in R0+62 (the input counts the release
+pipeline one cycle short), and the load is now at the pins in R0+63. Run order also carries random device stores
+and device loads (78 device loads, 48 of them one cycle after the last older store). In the ECO revision the
+exact input does not fail, because the device store closes its own interval, but the random traffic does.
+
+Configuration copy after a core-domain reset
+--------------------------------------------
+
+The core side copied the ring side's holding register at the first update after a reset. The ring side had
+loaded that register when the request fell at the start of the reset, before any write made during it, so a
+repaired INJ_BIT parity error came back in INIT. The first update after a reset now only starts a handshake, and
+the copy is taken from the next one. The ring side reloads its holding register 12 to 15 core cycles after
+``rst_n`` falls, so a repair written 4 to 8 cycles into the reset, as the input gave it, already reached the copy
+before the mend. Run reset keeps a repair at 7 cycles, which must keep working, and adds one at 16 cycles, which
+failed (``alarm (cause 6) in R0+2``), and a hold request written during a reset.
+
+Sustained rate on other seeds
+-----------------------------
+
+The reference model ran the workload of Specification 17.1 over seeds 1 to 200 (``rate_sweep.py`` in this
+folder). Over cycles 800 to 2799, 21 seeds fell below 990 bundles or 1,980 stores per 1,000 cycles. A count of
+the lost cycles by cause gave two causes.
+
+* The closing record could commit only once the running apply pass had ended. A pass of 48 entries takes 46.6
+  cycles on average and up to 55, against the interval of 48, so the commit often came late. The release runs at
+  exactly the offered rate, so it caught up with the commit point and idled, and the held stores grew. Every lost
+  release cycle in the stores figure was such a wait.
+* More held stores defer more loads for longer, and bursts of deferred loads filled the queue of eight entries.
+  Every lost bundle was a stall on a full queue.
+
+The cost of a deferred-load send in release cycles, which the input named, was measured with a rule that lets a
+load's own bundle pass it. It changed the lowest rate by one bundle, so that rule was dropped. The mend queues the
+closing record as soon as the running pass has read its last entry (Specification 6.3) and gives the queue ten
+entries. The table gives the lowest figures over the seeds.
+
+.. list-table:: Lowest rates of the reference model, bundles and stores per 1,000 cycles
+   :header-rows: 1
+
+   * - Rule
+     - Seeds 1 to 200, cycles 800 to 2799
+     - Variant, seeds 1 to 100
+     - Seeds 1 to 40, cycles 10,000 to 19,999
+   * - commit after the pass ends, queue of 8 (commit 698cc0b)
+     - 980, 1,968 (21 seeds below)
+     - 976, 1,954 (19 below)
+     - 992, 1,982
+   * - commit after the pass ends, queue of 10
+     - 997, 1,968 (9 below)
+     - 991, 1,959 (4 below)
+     - not run
+   * - commit once the pass has read its last entry, queue of 8
+     - 990, 1,980
+     - 988, 1,977 (1 below)
+     - not run
+   * - both, queue of 10 (this change)
+     - 1,000, 1,987
+     - 994, 1,981
+     - 999, 1,997
+
+The variant draws a load for a random quarter of the bundles, returns each store credit one cycle after its store
+and each read after 5 to 20 cycles. With the new commit rule a queued pass can be a whole interval, which changes
+the restore bound (Specification 11.4): 67 cycles at STAGGER 1 and 69 at STAGGER 3 for the worst case with a short
+queued pass, within 72. Run workload checks the floor on the RTL, and the generator measures twelve further seeds
+against it.
+
+Loads of committed bundles at a rollback
+----------------------------------------
+
+The open fault F4: at a rollback every deferred load was discarded and every outstanding id made stale, and stale
+returns were dropped, so the data of a committed bundle's load could never reach the cores. The interface now
+names the resume point by a count of committed bundles in the final restore beat, the cores keep the loads of
+bundles below it, and a core writes load data only through a writeback of a later bundle and never delivers a
+writeback that passes an older load's (Lockstep Compare Unit Interface, section 3.3). The block keeps the
+deferred loads of committed bundles and forwards every return. Run rollback carries the input (bundle 5's load at
+L2 for 150 cycles over the rollback at bundle 60) and a committed device load held in the queue at a rollback. On
+the old RTL it fails at cycle 230 (no resume count), 273 and 274 (the return dropped toward both cores) and 429
+(the device load never sent).
+
+The review then found K6: a faulty leading core could give a load the id of a kept load, whose return would
+reach both cores as committed data with no alarm. A popped load whose id the block still holds, or two loads of
+one bundle with one id, now raise PROTOCOL one cycle later. Run protocol has the four cases, and each fails on an
+RTL with the check removed.
+
+Other findings of the review stay open and are listed there: K4, a write pattern for which one apply pass takes
+76 cycles, so a restore can take 90 cycles at STAGGER 1 against 72, was already in the RTL of commit 698cc0b.
+
+Synthesis size
+--------------
+
+The RTL of this change synthesised to 94,170 cells with the macros, above the ceiling of 94,000, of which 7,961
+were buffers and ties. Placement removes every synthesis buffer and buffers again from placed wires, so synthesis
+now runs the platform's delay script without its fanout buffering step: 86,227 cells, 14,459 flops, 18 buffers
+and ties.
+
+Function checks
+---------------
+
+``signoff run signoff/lcu.toml -j 4 --only lock,design,bench,coverage,mutants`` on commit 02b20a9: design,
+coverage, bench and mutants pass in 7 min 7 s (the mutants check took 38 minutes in CI on the RTL before run 21).
+It left six survivors, each of which gets a test or a proof.
+
+Not run in this record: the layout and the sign-off runs of both revisions.
