@@ -111,8 +111,9 @@ set_output_delay {*}$ring -min 0    $ring_scan_out
 
 # With scan_en free, the flow would time it at the functional period into
 # every scan flop and clock gate, and into the ring_clk flops, two clocks
-# without a common period. scan_en is static in functional mode, and shift
-# mode times it at 10 ns on both clocks, so the flow keeps its hold checks only.
+# without a common period. scan_en is static in functional mode, and the shift
+# mode times its setup and hold at 10 ns against each clock, so here the flow
+# keeps only its hold checks into the core_clk registers.
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
   set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
   set_false_path -setup -from [get_ports scan_en]

@@ -20,10 +20,14 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode: every scan flop takes SI, the clock gates pass the clock, and the
-# reset synchronisers are bypassed so that the tester drives the resets
-set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronisers, so that the tester drives the
+# resets
 set_case_analysis 1 [get_ports test_mode]
+
+# scan_en has no case analysis here, so that its change between the last shift
+# edge and the capture edge is timed at the shift period into every scan flop
+# and every clock gate test enable. The scan muxes and the clock gates are then
+# not fixed, and the functional paths are timed at 10 ns as well.
 
 source constraints/lcu_environment.tcl
 
@@ -63,7 +67,36 @@ set_output_delay {*}$ring -max 3000 $ring_outputs
 set_output_delay {*}$ring -min 0    $ring_outputs
 
 # ------------------------------------------------------------------------------
+# scan_en between the clocks
+# ------------------------------------------------------------------------------
+
+# The tester gives the two clocks no fixed phase, so the registers of each
+# clock take scan_en against that clock's budget above. Into the registers of
+# the other clock it is a crossing, bounded to one shift period without a hold
+# check. These bounds stand ahead of the crossing file, because OpenSTA finds
+# no path for a -through filter that follows a filter without one, and
+# sign-off matches the exceptions to paths in the order of the file.
+set shift_period 10000
+
+# core_clk budget into the ring_clk registers
+set_max_delay $shift_period -ignore_clock_latency \
+  -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+
+# ring_clk budget into the core_clk registers
+set_max_delay $shift_period -ignore_clock_latency \
+  -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
 source constraints/lcu_crossings.tcl
+
+# The crossing bounds name their registers, so at the SE pins of those
+# registers they take precedence over the scan_en bounds above. scan_en is
+# bounded there to one shift period again, from the port, which also stands in
+# for the clocked setup check of those pins.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports scan_en] \
+  -to [concat $core_synchronisers $core_copy $ring_synchronisers $ring_snapshot]

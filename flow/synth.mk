@@ -39,8 +39,6 @@ $(BUILD_DIR)/reports/synth_cells.rpt: $(BUILD_DIR)/1_synth.v flow/synth/cell_rep
 # Constraints on the synthesized netlist
 # ------------------------------------------------------------------------------
 
-# OpenSTA stops the clock at a clock gate whose test enable is held at 1, so in
-# shift mode the registers behind the gates show as unconstrained here only
 SDC_DIR := $(BUILD_DIR)/sdc
 
 sdc-check: $(BUILD_DIR)/1_synth.v
@@ -51,9 +49,7 @@ sdc-check: $(BUILD_DIR)/1_synth.v
 	    log=$(SDC_DIR)/$$mode.$$corner.log; \
 	    SDC_CORNER=$$corner SDC_FILE=constraints/lcu_$$mode.sdc SYNTH_NETLIST=$< PLATFORM_DIR=$(PLATFORM_DIR) \
 	      timeout 900 $(STA) flow/synth/sdc_check.tcl > $$log 2>&1 || true; \
-	    allowed='^$$'; \
-	    if [ $$mode = shift ]; then allowed='unconstrained endpoints'; fi; \
-	    warnings=$$(grep -E '^(Warning|Error)' $$log | grep -vE "$$allowed" || true); \
+	    warnings=$$(grep -E '^(Warning|Error)' $$log || true); \
 	    if ! grep -q '^sdc_check: done' $$log; then \
 	      echo "sdc-check: $$mode $$corner did not finish, see $$log"; status=1; \
 	    elif [ -n "$$warnings" ]; then \

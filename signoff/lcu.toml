@@ -31,8 +31,9 @@ sdc  = ["constraints/lcu_shift.sdc"]
 # ------------------------------------------------------------------------------
 
 # The locked budgets name the scan ports in the shift mode only. In func the
-# scan enable is held at 0, so no path runs through them; they keep the
-# shift mode's rule of 30% of the period, here of core_clk.
+# scan enable is held at 0, but the scan flops keep their SI arcs, so the
+# chain ends are still timed. They keep the shift mode's rule of 30% of the
+# period, here of core_clk.
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
