@@ -149,19 +149,7 @@ foreach pattern $logic_dont_use {
 # The platform flow's delay script restructures in five rounds. On this design
 # it met the period with ideal clocks where the yosys default script missed by
 # 324 ps, for 6% more cells.
-#
-# Placement removes every synthesis buffer and buffers again from the placed
-# wires, so the script runs here without its fanout buffering step.
-set platform_script [open $::env(PLATFORM_DIR)/../../scripts/abc_speed.script]
-set abc_script [file join $report_dir abc_speed.script]
-set handle [open $abc_script w]
-foreach line [split [read $platform_script] "\n"] {
-  if {![string match "buffer *" $line]} {
-    puts $handle $line
-  }
-}
-close $handle
-close $platform_script
+set abc_script $::env(PLATFORM_DIR)/../../scripts/abc_speed.script
 
 # ABC would fold the close request into its readers and leave the kept net
 # without loads. The gate that drives it is mapped in a run of its own, so
@@ -171,6 +159,21 @@ yosys select -set close_gate w:u_ctrl.close_request %ci1 t:* %i
 yosys select -assert-count 1 @close_gate
 abc -D $::env(SYNTH_PERIOD_PS) -script $abc_script -constr $constraints {*}$abc_args * @close_gate %d
 abc -D $::env(SYNTH_PERIOD_PS) -script $abc_script -constr $constraints {*}$abc_args @close_gate
+
+# ABC sizes the gates against its own fanout buffers, which placement removes
+# before it buffers again from placed wires. They are taken out here, so that
+# the netlist holds only what placement keeps.
+set unbuffer [file join $report_dir unbuffer.v]
+set handle [open $unbuffer w]
+foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24} {
+  foreach vt {L R SL} {
+    puts $handle "module BUF${size}_ASAP7_75t_$vt (input A, output Y);"
+    puts $handle "  assign Y = A;"
+    puts $handle "endmodule"
+  }
+}
+close $handle
+techmap -map $unbuffer
 
 setundef -zero
 splitnets
