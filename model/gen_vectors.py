@@ -97,7 +97,11 @@ def core_line(inputs, out, flags, bundles, reads, beats):
         beats.index(out["lead_rs_data1"] << 64 | out["lead_rs_data0"]),
         beats.index(out["trail_rs_data1"] << 64 | out["trail_rs_data0"]),
     )
-    return "C " + " ".join("%x" % value for value in fields + tuple(stores) + tuple(loads))
+    # Zero fields at the end of the row are left out, and the testbench reads them as zero
+    values = list(fields + tuple(stores) + tuple(loads))
+    while len(values) > 1 and not values[-1]:
+        values.pop()
+    return "C " + " ".join("%x" % value for value in values)
 
 
 def ring_line(inputs, out, flags):

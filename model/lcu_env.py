@@ -467,6 +467,7 @@ class L2:
         self.store_links = [Link("store link %d" % k, store_delay) for k in (0, 1)]
         self.load_links = [Link("load link %d" % k, load_delay) for k in (0, 1)]
         self.latency = latency
+        self.latency_of = {}
         self.returns = []
         self.return_order = 0
         self.in_reset = True
@@ -546,7 +547,7 @@ class L2:
             if address & ~31 in blocks:
                 raise ProtocolError("L2 row %d: load and store to block %#x in one cycle" % (row, address & ~31))
             self._check_load(row, k, ident, address, out[prefix + "size"], out[prefix + "attr"], stores_before)
-            low, high = self.latency
+            low, high = self.latency_of.get(ident, self.latency)
             due = row + env.rng.randint(low, high)
             heapq.heappush(self.returns, (due, self.return_order, ident, self.read_block(address), k))
             self.return_order += 1

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 from model.lcu_env import ProtocolError, REGISTERS, RING_PERIOD_PS, RING_OFFSET_PS, CORE_PERIOD_PS
-from model.lcu_model import DQ_ATTR, DQ_COMMITTED, DQ_ID, FILTER_MAX, ODD_REGISTERS, ROLLBACK, RUN
+from model.lcu_model import DQ_ATTR, DQ_COMMITTED, DQ_ID, FILTER_MAX, ODD_REGISTERS, RESTORE, ROLLBACK, RUN
 
 # Ring register map
 CONTROL = 0x00
@@ -376,11 +376,12 @@ class Protocol(Scenario):
 # ----------------------------------------------------------------------------
 
 class HeldLoadIds(Protocol):
-    """Protocol run, then four epochs in each of which the leading core gives a load an id that is still held."""
+    """Protocol run, then four epochs in each of which the leading core gives a load an id that is still held,
+    and one in which every load takes an id one bit from a held one."""
 
     title = ("skid FIFO overflow by a core pair that skids four bundles, then leading loads whose ids are "
-             "outstanding, doubled in one bundle, queued, or kept through a rollback")
-    cycles = 1700
+             "outstanding, doubled in one bundle, queued, or kept through a rollback, then ids one bit from held ones")
+    cycles = 2260
     alarms = 5
     flushes = 1
     slow_latency = 150
@@ -399,6 +400,17 @@ class HeldLoadIds(Protocol):
     kept_clash = 76
     line = 0x12_3456_6000
 
+    # The last epoch gives loads ids next to held ones, which must raise nothing. The ids are
+    # words of a code with distance 4 and their neighbours, so no two of them are equal and no
+    # id is next to two held ones. A word and its complement cover each bit at both values.
+    pair_first = 10
+    pair_words = (0x0F, 0x33, 0x55, 0x69, 0xF0, 0x3C, 0x66, 0x96)
+    queue_rounds = ((0x0F, 0x33, 0x55, 0x66, 0x3C), (0x69, 0x00, 0x33, 0x55, 0x66),
+                    (0xF0, 0xCC, 0xAA, 0x99, 0xC3), (0x96, 0xFF, 0xCC, 0xAA, 0x99))
+    slow_words = (0x5A, 0xA5)
+    queue_line = 0x12_3456_4000
+    queue_places = 10
+
     def __init__(self):
         super().__init__()
         self.case = None
@@ -406,6 +418,12 @@ class HeldLoadIds(Protocol):
         self.captured = {}
         self.credit_hold = None
         self.kept_at_rollback = None
+        self.plan = None
+        self.near_start = None
+        self.near_seen = set()
+        self.near_places = []
+        self.near_pushes = 0
+        self.near_view = None
 
     @staticmethod
     def plain_store(rng):
@@ -443,9 +461,58 @@ class HeldLoadIds(Protocol):
             bundle["ld"] = (self.far_load(rng) + (0x69,), None)
         return bundle
 
+    def near_plan(self):
+        # Loads by position in the epoch, each as (link, id, kind). The L2 returns one load per
+        # cycle, so an id comes back at least 40 bundles after its last use.
+        plan = {}
+        for bit, word in enumerate(self.pair_words):
+            plan[self.pair_first + bit] = {"ld": ((0, word, "far"), (1, word ^ 1 << bit, "far"))}
+            plan[self.pair_first + 40 + bit] = {"ld": ((0, word ^ 1 << bit, "far"), (1, word, "far"))}
+
+        # Each round fills one interval: a store, five loads queued behind it, then two loads a
+        # bundle, every id next to a queued one once on each link. Two rounds fill the ten places.
+        for number, words in enumerate(self.queue_rounds):
+            first = 48 * (number + 2)
+            plan[first] = {"st": number % 2, "gap": 40}
+            for index, word in enumerate(words):
+                plan[first + 1 + index] = {"ld": ((index % 2, word, "queued"),)}
+            neighbours = [word ^ 1 << bit for word in words for bit in range(8)]
+            half = len(neighbours) // 2
+            for index, word in enumerate(neighbours):
+                plan[first + 6 + index] = {"ld": ((0, word, "far"),
+                                                  (1, neighbours[(index + half) % len(neighbours)], "far"))}
+
+        first = 48 * (len(self.queue_rounds) + 2)
+        low, high = self.slow_words
+        plan[first] = {"ld": ((0, low, "far"), (1, high, "far")), "gap": 20}
+        for bit in range(8):
+            plan[first + 4 + bit] = {"ld": ((0, low ^ 1 << bit, "far"), (1, high ^ 1 << bit, "far"))}
+            plan[first + 44 + bit] = {"ld": ((0, high ^ 1 << bit, "far"), (1, low ^ 1 << bit, "far"))}
+        return plan
+
+    def near_bundle(self, rng, position):
+        if self.plan is None:
+            self.plan = self.near_plan()
+        bundle = {"wb": (writeback(rng), None)}
+        planned = self.plan.get(position, {})
+        line = self.queue_line + 0x40 * (position // 48)
+        if "st" in planned:
+            stores = [None, None]
+            stores[planned["st"]] = store(rng, address=line)
+            bundle["st"] = tuple(stores)
+        loads = [None, None]
+        for link, ident, kind in planned.get("ld", ()):
+            item = load(rng, address=line, size=3) if kind == "queued" else self.far_load(rng)
+            loads[link] = item + (ident,)
+        bundle["ld"] = tuple(loads)
+        bundle["gap"] = planned.get("gap", 0)
+        return bundle
+
     def maker(self, program, position):
         if self.case is None:
             return super().maker(program, position)
+        if self.case == "near":
+            return self.near_bundle(program.rng, position)
         return self.case_bundle(program, position)
 
     def clash(self, case, position, slot, ident, sources):
@@ -508,12 +575,62 @@ class HeldLoadIds(Protocol):
                                 % (self.kept_reuse, self.kept_clash))
         self.clash("kept", self.kept_clash, 0, program.bundle(self.kept_load).ld[0][3], ("outstanding",))
         yield from self.wait_alarm(env.row)
-        yield from self.recover(PROTOCOL, self.next_case(None))
+        yield from self.recover(PROTOCOL, self.next_near)
+
+        # Ids one bit away from a held id, with nothing held twice
+        last = max(self.plan or self.near_plan())
+        yield from self.wait_until(lambda: env.program is not None and self.case == "near"
+                                   and lead.position > last + 10)
+        self.note("near: epoch ended at bundle %d" % lead.position)
+
+    def next_near(self, row):
+        self.next_case("near")(row)
+        self.plan = None
+        self.near_start = row
+        for word in self.slow_words:
+            self.env.l2.latency_of[word] = (80, 80)
+
+    def observe_near(self, model):
+        # Places of the queue entries, counted from the reset that started the epoch
+        places = []
+        for entry in model.dq:
+            for old, place in self.near_places:
+                if old is entry:
+                    break
+            else:
+                place = self.near_pushes % self.queue_places
+                self.near_pushes += 1
+            places.append((entry, place))
+        self.near_places = places
+
+        # The head seen before the last edge popped in it when the pop count moved
+        if self.near_view is not None and model.figures["pops"] > self.near_view[0]:
+            _, head, outstanding, queued = self.near_view
+            ids = [(head >> lsb) >> 5 & 0xFF if (head >> lsb) & 1 else None for lsb in (502, 555)]
+            if None not in ids and bin(ids[0] ^ ids[1]).count("1") == 1:
+                bit = (ids[0] ^ ids[1]).bit_length() - 1
+                self.near_seen.add(("pair", bit, ids[0] >> bit & 1))
+            for slot, ident in enumerate(ids):
+                if ident is None:
+                    continue
+                for held in range(256):
+                    if outstanding >> held & 1 and bin(held ^ ident).count("1") == 1:
+                        bit = (held ^ ident).bit_length() - 1
+                        self.near_seen.add(("outstanding", slot, bit, held >> bit & 1))
+                for place, held in queued:
+                    if bin(held ^ ident).count("1") == 1:
+                        bit = (held ^ ident).bit_length() - 1
+                        self.near_seen.add(("queued", place, slot, bit, held >> bit & 1))
+        head = model.skid[0] if model.skid else (model.lin_data if model.lin_valid else 0)
+        self.near_view = (model.figures["pops"], head, model.outstanding,
+                          [(place, entry[DQ_ID]) for entry, place in self.near_places])
 
     def core_observe(self, env, row, out):
         super().core_observe(env, row, out)
         model = env.model
         lead = env.cores[0]
+        if self.case == "near" and env.epochs[-1] > self.near_start:
+            self.observe_near(model)
         if self.case == "kept" and model.state == ROLLBACK and self.kept_at_rollback is None:
             program = env.program
             slow = program.bundles[self.kept_slow].ld[1][3]
@@ -574,6 +691,20 @@ class HeldLoadIds(Protocol):
             raise ProtocolError("protocol: the rollback of bundle %d resumed at %s, not at bundle %d"
                                 % (self.kept_fault, resumes[-1:], self.kept_resume))
 
+        # Every bit at both values, on both links, beside the other link, the outstanding table
+        # and every place of the queue
+        wanted = {("pair", bit, value) for bit in range(8) for value in (0, 1)}
+        wanted |= {("outstanding", slot, bit, value) for slot in (0, 1) for bit in range(8) for value in (0, 1)}
+        wanted |= {("queued", place, slot, bit, value) for place in range(self.queue_places) for slot in (0, 1)
+                   for bit in range(8) for value in (0, 1)}
+        missing = sorted(wanted - self.near_seen)
+        self.notes.append("near: %d of %d pops with an id one bit from a held one (pair, outstanding, queue place), "
+                          "no alarm after the reset" % (len(wanted & self.near_seen), len(wanted)))
+        if missing:
+            raise ProtocolError("protocol: no pop with an id one bit from a held one for %s" % missing[:8])
+        if any(row > self.near_start + 10 for row in alarms):
+            raise ProtocolError("protocol: an alarm in the epoch of ids next to held ones")
+
 
 # ----------------------------------------------------------------------------
 # Rollback right after a close, and with slow loads outstanding
@@ -581,26 +712,33 @@ class HeldLoadIds(Protocol):
 
 class Rollback(Scenario):
     name = "rollback"
-    title = "rollback after a close, in a closing interval and with slow loads outstanding"
-    cycles = 2200
+    title = ("rollback after a close, in a closing interval and with slow loads outstanding, "
+             "and for every load id a restore that ends with its return")
+    cycles = 20900
     flushes = 3
+
+    # Rollbacks that each end with the return of one load id, until every id has
+    last_latency = 64
+    last_gap = 6
+    last_rollbacks = 300
+    last_address = 0x23_4567_8900
 
     def __init__(self):
         super().__init__()
-        self.stale_ids = 0
-        self.both_loads = None
+        self.last_first = None
+        self.last_ids = set()
+        self.sent_rows = {}
+        self.in_table = 0
 
     def maker(self, program, position):
         # Each interval whose apply runs beside a restore writes every register of one bank,
         # so the first beats carry only the other bank while the apply starts
         rng = program.rng
+        if self.last_first is not None and position >= self.last_first:
+            loads = [None, None]
+            loads[position % 2] = load(rng, address=self.last_address, size=3)
+            return {"wb": (writeback(rng), None), "ld": tuple(loads), "gap": self.last_gap, "flags": 0}
         bundle = full_bundle(rng, load_slot=0 if position >= 280 else None)
-        if self.both_loads is not None and position >= self.both_loads:
-            # Stores keep address bit 13 low and loads keep it high, so no load waits in the deferred-load
-            # queue, where a rollback would keep it unsent and its id would miss the stale table
-            bundle["st"] = tuple((attr, byte_enable, address & ~(1 << 13), data)
-                                 for attr, byte_enable, address, data in bundle["st"])
-            bundle["ld"] = tuple(load(rng, address=rng.getrandbits(40) | 1 << 13) for _ in range(2))
         if 96 <= position < 144 or 240 <= position < 288:
             bank = 0 if position < 144 else 1
             step = 2 * (position % 48)
@@ -641,30 +779,55 @@ class Rollback(Scenario):
         yield from self.wait_resume(env.row)
         self.note("resumed at bundle %d" % env.events["resume"][-1][2])
 
-        # Rollbacks 16 bundles apart with two slow loads in every bundle, until every load id
-        # has been stale once. The close request is held, so each rollback discards only the
-        # bundles from the faulty one on.
+        # One load in every bundle and no store. Each bundle fails in its first trailing copy,
+        # and its replay closes its own interval under the held close request before the next
+        # bundle comes, so every mismatch is a first one. All loads return after the restore
+        # beats, the newest last, so each restore ends with the return of the failing bundle's
+        # load, whose id then is the only one stale. The stretch ends once every id has been.
         env.ring.write(CONTROL, INTERVAL_48 | CLOSE, time_ps=env.row * CORE_PERIOD_PS)
-        env.l2.latency = (60, 70)
-        self.both_loads = len(env.program.bundles)
-        yield from self.wait_rows(60)
-        while bin(self.stale_ids).count("1") < 256:
-            if self.flushes >= 16:
-                raise ProtocolError("rollback: load ids never stale: %s"
-                                    % [ident for ident in range(256) if not self.stale_ids >> ident & 1])
-            start = lead.position
-            yield from self.wait_until(lambda: lead.position >= start + 16)
+        # The stretch's bundles carry no status, no junk and one load address, which keeps its
+        # vectors small
+        env.l2.latency = (self.last_latency, self.last_latency)
+        yield from self.wait_rows(40)
+        self.last_first = len(env.program.bundles)
+        env.junk_rate = 0
+        first_flush = self.flushes
+        while len(self.last_ids) < 256:
+            if self.flushes - first_flush >= self.last_rollbacks:
+                raise ProtocolError("rollback: load ids never the last stale one: %s"
+                                    % sorted(set(range(256)) - self.last_ids)[:20])
             yield from self.wait_clean()
-            yield from self.wait_trail_delivery()
+            yield from self.wait_until(lambda: trail.position >= self.last_first
+                                       and trail.next_delivery(env.row) is not None
+                                       and not trail.occurrence.get(trail.position))
             self.trail_fault(1 << (PC0_BIT + 40))
             self.flushes += 1
             yield from self.wait_resume(env.row)
+        self.last_first = 1 << 30
+        self.note("every load id the last one stale at the end of a restore, in %d rollbacks"
+                  % (self.flushes - first_flush))
+        env.junk_rate = self.junk_rate
         env.ring.write(CONTROL, INTERVAL_48, time_ps=env.row * CORE_PERIOD_PS)
         env.l2.latency = (6, 12)
         self.note("%d rollbacks in all" % self.flushes)
 
     def core_observe(self, env, row, out):
-        self.stale_ids |= env.model.stale
+        # An id decides the end of a restore when it alone is stale once the beats are done and
+        # the filter is clear. It must have been in the outstanding table at the rollback, and
+        # not only in the load registers of the cycle before.
+        model = env.model
+        for link in (0, 1):
+            if out["l2_ld%d_valid" % link]:
+                self.sent_rows[out["l2_ld%d_id" % link]] = row
+        if model.state == ROLLBACK:
+            self.in_table = 0
+            for ident in range(256):
+                if model.outstanding >> ident & 1 and self.sent_rows.get(ident, row) < row:
+                    self.in_table |= 1 << ident
+        stale = model.stale
+        if (self.last_first is not None and model.state == RESTORE and model.restore_done
+                and not model.filter_pending and stale and not stale & (stale - 1) and stale & self.in_table):
+            self.last_ids.add(stale.bit_length() - 1)
 
 
 # ----------------------------------------------------------------------------
@@ -1257,20 +1420,92 @@ class Order(Scenario):
 # Every filter line
 # ----------------------------------------------------------------------------
 
+class FaultyCounters:
+    """Filter counters beside the model's, each with one operand bit of its step forced or inverted."""
+
+    kinds = tuple((step, bit, force) for step in ("count_up", "count_down") for bit in range(3)
+                  for force in ("stuck at 0", "stuck at 1", "inverted"))
+
+    def __init__(self, lines):
+        self.lines = lines
+        self.counts = {}
+        self.caught = [0] * lines
+        self.ups = set()
+        self.downs = set()
+        self.table = None
+
+    @staticmethod
+    def faulty_step(kind, count, up):
+        step, bit, force = kind
+        operand = count
+        if step == ("count_up" if up else "count_down"):
+            if force == "stuck at 0":
+                operand &= ~(1 << bit)
+            elif force == "stuck at 1":
+                operand |= 1 << bit
+            else:
+                operand ^= 1 << bit
+        return (operand + (1 if up else -1)) & 7
+
+    def hook(self, model):
+        count_lines = model.count_lines
+        may_match = model.may_match
+
+        def counted(lines_of_bundle, step):
+            (self.ups if step > 0 else self.downs).update(line & (self.lines - 1) for line in lines_of_bundle)
+            count_lines(lines_of_bundle, step)
+
+        def looked_up(line):
+            found = may_match(line)
+            index = line & (self.lines - 1)
+            counts = self.counts.get(index)
+            for number in range(len(self.kinds)):
+                faulty = counts[number] if counts else 0
+                if bool(faulty) != bool(found):
+                    self.caught[index] |= 1 << number
+            return found
+
+        model.count_lines = counted
+        model.may_match = looked_up
+
+    def cycle(self, model):
+        # Steps of the last core edge. A clear loads 1 or 0 without a step, so every copy takes it.
+        if model.filters[0] is not self.table:
+            self.table = model.filters[0]
+            self.counts = {line: [1] * len(self.kinds) for line in self.ups}
+        else:
+            for line in self.ups ^ self.downs:
+                counts = self.counts.setdefault(line, [0] * len(self.kinds))
+                for number, kind in enumerate(self.kinds):
+                    if counts[number] != 7:
+                        counts[number] = self.faulty_step(kind, counts[number], line in self.ups)
+        self.ups = set()
+        self.downs = set()
+
+    def missed(self, number):
+        return [line for line in range(self.lines) if not self.caught[line] >> number & 1]
+
+
 class Filter(Scenario):
     name = "filter"
-    title = "a load on a held store and on a saturated, drained line in every filter line, close request held"
-    cycles = 5880
+    title = ("a load on a held store and on a saturated, drained line in every filter line, then every line "
+             "stepped through 6 and back to 0, close request held")
+    cycles = 9200
     flushes = 1
     first = 30
     lines = 1024
     drain_pairs = 24
     depth = FILTER_MAX
+    step_depth = 6
+    step_lag = 4
+    quiet = 4
 
     def __init__(self):
         super().__init__()
         self.deferred_lines = set()
         self.sweep_first = None
+        self.step_first = None
+        self.faulty = FaultyCounters(self.lines)
         self.wrapping_counts = [0] * self.lines
         self.table = None
         self.counts_start = None
@@ -1283,6 +1518,8 @@ class Filter(Scenario):
 
     def maker(self, program, position):
         rng = program.rng
+        if self.step_first is not None and position >= self.step_first:
+            return self.step_bundle(rng, position - self.step_first)
         if self.sweep_first is not None and position >= self.sweep_first:
             return self.sweep_bundle(rng, position - self.sweep_first)
         step = position - self.first
@@ -1315,11 +1552,33 @@ class Filter(Scenario):
         slot = {0: 0, self.depth // 2: 1}.get(step % self.depth)
         if slot is not None and 0 <= loaded < pairs:
             loads[slot] = load(rng, address=self.line_address(rng, 2 * loaded + slot), size=2)
-        return {"st": stores, "ld": tuple(loads)}
+        return {"st": stores, "ld": tuple(loads), "flags": 0}
+
+    def step_bundle(self, rng, step):
+        # A few store-less bundles after a pause let the lanes drain, which clears the saturated
+        # counters. Then six bundles in a row store to lines 2i and 2i+1, so their counters step
+        # up through 4 to 6 and back to 0 as the stores leave. A load in each line while its
+        # stores leave, and one after they have all left, must find the counter of a held line
+        # nonzero and that of a drained line zero, while the next pairs keep the lanes busy.
+        if step < self.quiet:
+            return {"wb": (writeback(rng), None), "gap": 100 if step == 0 else 0}
+        pairs = self.lines // 2
+        pair, offset = divmod(step - self.quiet, self.step_depth)
+        if pair >= pairs + self.step_lag:
+            return workload_bundle(rng, step)
+        stored = pair % pairs
+        stores = tuple(store(rng, address=self.line_address(rng, 2 * stored + slot)) for slot in (0, 1))
+        loads = [None, None]
+        loaded = {0: pair - self.step_lag, 1: pair - 1, 3: pair - self.step_lag, 4: pair - 1}.get(offset)
+        if loaded is not None and 0 <= loaded < pairs:
+            slot = 0 if offset < 3 else 1
+            loads[slot] = load(rng, address=self.line_address(rng, 2 * loaded + slot), size=2)
+        return {"st": stores, "ld": tuple(loads), "flags": 0}
 
     def setup(self, env):
         super().setup(env)
         env.ring.write(CONTROL, INTERVAL_48 | CLOSE)
+        self.faulty.hook(env.model)
 
         # Counters that wrap instead of holding at the top are kept beside the model's, so the
         # run knows in which lines a counter that fails to hold would send a deferred load early
@@ -1345,15 +1604,26 @@ class Filter(Scenario):
         yield from self.wait_resume(env.row)
         yield from self.wait_rows(60)
 
-        # Every line saturated and drained while the lanes stay busy
+        # Every line saturated and drained while the lanes stay busy. The sweeps' bundles carry
+        # no status and no junk, which keeps their vectors small.
+        env.junk_rate = 0
         self.sweep_first = len(env.program.bundles)
         self.note("saturation sweep from bundle %d" % self.sweep_first)
         last = self.sweep_first + self.depth * (self.lines // 2 + self.drain_pairs)
         yield from self.wait_until(lambda: lead.position > last)
         yield from self.wait_rows(60)
 
+        # Every line stepped up through 4 to 6 and back while the lanes stay busy
+        self.step_first = len(env.program.bundles)
+        self.note("step sweep from bundle %d" % self.step_first)
+        last = self.step_first + self.quiet + self.step_depth * (self.lines // 2 + self.step_lag)
+        yield from self.wait_until(lambda: lead.position > last)
+        env.junk_rate = self.junk_rate
+        yield from self.wait_rows(60)
+
     def core_observe(self, env, row, out):
         model = env.model
+        self.faulty.cycle(model)
         for _, _, address, _, attr, *_ in model.dq:
             if not attr & 1:
                 self.deferred_lines.add((address >> 6) & (self.lines - 1))
@@ -1385,6 +1655,13 @@ class Filter(Scenario):
         if len(self.hold_lines) < self.lines:
             raise ProtocolError("filter: lines whose hold at %d no load tested: %s"
                                 % (self.depth, sorted(set(range(self.lines)) - self.hold_lines)[:20]))
+        missed = {kind: self.faulty.missed(number) for number, kind in enumerate(self.faulty.kinds)}
+        self.notes.append("a load sees each of %d faulty counter steps in %d of %d filter lines"
+                          % (len(missed), min(self.lines - len(lines) for lines in missed.values()), self.lines))
+        for (step, bit, force), lines in missed.items():
+            if lines:
+                raise ProtocolError("filter: count bit %d %s in %s seen by no load in lines %s"
+                                    % (bit, force, step, lines[:20]))
 
 
 # ----------------------------------------------------------------------------
@@ -1487,8 +1764,9 @@ class RestoreWorst(Rollback):
     """Rollback run, then a rollback with a running pass of 48 and a queued pass of 4 entries pending."""
 
     title = ("rollback after a close, in a closing interval and with slow loads outstanding, "
+             "and for every load id a restore that ends with its return, "
              "then a restore beside two pending apply passes in one bank")
-    cycles = 2330
+    cycles = 20920
 
     # Interval Z writes all 96 registers, and its pass holds back the commit of interval A (the 48
     # even registers). The pause before B lets A commit as Z's pass ends, two cycles before the
@@ -1596,9 +1874,10 @@ class RollbackCommitted(RestoreWorst):
     """Restore run, then after a core reset a slow load and a device load of committed bundles at a rollback."""
 
     title = ("rollback after a close, in a closing interval and with slow loads outstanding, "
+             "and for every load id a restore that ends with its return, "
              "then a restore beside two pending apply passes in one bank, "
              "then a slow load and a device load of committed bundles at a rollback")
-    cycles = 3000
+    cycles = 21800
 
     # Bundles 0 to 47 commit, the load of bundle 5 is still at the L2 when bundle 60 fails
     slow_load = 5

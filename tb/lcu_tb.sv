@@ -215,6 +215,31 @@ module lcu_tb;
   // Vector file reader
   // --------------------------------------------------------------------------
 
+  // Number of hexadecimal fields in a row, or -1 for any other character. The
+  // count is taken here because $sscanf may report a short row as end of input.
+  function automatic int hex_fields(input string text);
+    int  count;
+    bit  in_field;
+    byte letter;
+
+    count    = 0;
+    in_field = 1'b0;
+    for (int index = 0; index < text.len(); index++) begin
+      letter = text[index];
+      if (letter == " " || letter == "\t" || letter == "\n" || letter == "\r") begin
+        in_field = 1'b0;
+      end else if ((letter >= "0" && letter <= "9") || (letter >= "a" && letter <= "f")
+                   || (letter >= "A" && letter <= "F")) begin
+        if (!in_field)
+          count++;
+        in_field = 1'b1;
+      end else begin
+        return -1;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic load_vectors(input string path, output bit ok);
     int           fd;
     int           code;
@@ -234,6 +259,7 @@ module lcu_tb;
     logic [255:0] read_value;
     logic [127:0] beat_value;
     logic [31:0]  field [18];
+    int           count;
     longint       cycle;
     string        tag;
     int unsigned  address;
@@ -318,11 +344,19 @@ module lcu_tb;
           logic [113:0] store1;
           logic [51:0]  load0;
           logic [51:0]  load1;
-          code = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+          // Zero fields at the end of a row are left out of the file
+          field   = '{default: '0};
+          store0  = '0;
+          store1  = '0;
+          load0   = '0;
+          load1   = '0;
+          code = $fgets(line, fd);
+          count = hex_fields(line);
+          code = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                          field[0], field[1], field[2], field[3], field[4], field[5], field[6],
                          field[7], field[8], field[9], field[10], field[11], field[12], field[13],
                          store0, store1, load0, load1);
-          if (code != 18 || core_fill >= core_rows.size()) begin
+          if (count < 1 || count > 18 || core_fill >= core_rows.size()) begin
             $display("ERROR %s: bad C line %0d", path, core_fill);
             return;
           end

@@ -47,6 +47,7 @@ module lcu_ctrl_pair
   input  logic                      beats_done,
   input  logic                      store_dbe,
   input  logic                      log_dbe,
+  input  logic                      load_id_clash,
   input  logic                      restore_parity_error,
   input  logic [5:0]                corrected,
 
@@ -54,6 +55,7 @@ module lcu_ctrl_pair
   output logic                      accept,
   output logic                      fix,
   output logic                      commit,
+  output logic [SEQ_WIDTH-1:0]      commit_size,
   output logic                      rollback,
   output logic                      restore,
   output logic                      init_write,

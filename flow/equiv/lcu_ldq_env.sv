@@ -42,6 +42,7 @@ module lcu_ldq_env
   output logic [1:0]                    queue_room_if_keep,
   output logic                          deferred_open,
   output logic                          stale_any,
+  output logic                          load_id_clash,
   output logic                          filter_pending,
 
   output logic [1:0]                    l2_ld_valid,

@@ -63,17 +63,17 @@ type
     addr  : array [Link] of Addr;
   end;
 
-  -- A rollback clears current and undefines seq, because the reissued
-  -- bundles take the same numbers.
+  -- clear_flag is the mark of a deferred-load entry
   Load : record
     valid      : boolean;
     addr       : Addr;
     id         : Id;
     seq        : Seq;
-    current    : boolean;
-    other_line : boolean;
+    clear_flag : boolean;
   end;
 
+  -- A return is current while the core still waits for its load. The core
+  -- gives up the loads of discarded bundles at the final restore beat.
   ReadReturn : record
     valid   : boolean;
     id      : Id;
@@ -110,8 +110,9 @@ type
     stale          : array [Id] of boolean;
     rd_pipe        : array [0..1] of ReadReturn;
 
-    -- leading core
+    -- leading core, with the bundle of each load it waits for
     core_id        : array [Id] of boolean;
+    core_seq       : array [Id] of Seq;
 
     -- L2 and the pins from it
     l2_ld          : array [LdQIndex] of ReadReturn;
@@ -249,7 +250,7 @@ begin
       present[sys.dq[i].seq] := true;
     endif;
   endfor;
-  if sys.ld_out.valid & sys.ld_out.current then
+  if sys.ld_out.valid then
     present[sys.ld_out.seq] := true;
   endif;
 
@@ -277,9 +278,20 @@ begin
       renumber(sys.dq[i].seq, present, shift);
     endif;
   endfor;
-  if sys.ld_out.valid & sys.ld_out.current then
+  if sys.ld_out.valid then
     renumber(sys.ld_out.seq, present, shift);
   endif;
+
+  -- The core only needs to know which of its loads are committed.
+  for i: Id do
+    if sys.core_id[i] then
+      if sys.core_seq[i] >= shift then
+        sys.core_seq[i] := sys.core_seq[i] - shift;
+      else
+        sys.core_seq[i] := -1;
+      endif;
+    endif;
+  endfor;
   sys.open_start := sys.open_start - shift;
   sys.next_pop := sys.next_pop - shift;
 end;
@@ -311,20 +323,41 @@ begin
       "store reached L2 out of program order";
   endfor;
   for i: DqIndex do
-    assert !(i < sys.dq_count & sys.dq[i].current & sys.dq[i].addr = a
-             & sys.dq[i].seq <= s)
-      "younger store passed an older load";
+    if i < sys.dq_count then
+      assert !(sys.dq[i].addr = a & sys.dq[i].seq <= s)
+        "younger store passed an older load";
+      assert !(sys.dq[i].seq <= s)
+        "store younger than a waiting deferred load reached L2";
+    endif;
   endfor;
 end;
 
 -- Every older store to the load's address must have arrived in an earlier
--- cycle. A device load must come from a committed bundle, because a rollback
--- would repeat it.
+-- cycle, and no younger store may arrive with the load. A device load must
+-- come from a committed bundle, because a rollback would repeat it, and
+-- shares no cycle at L2 with an older store either. Store attributes take no
+-- part in the rules of the base revision, so the memory address also stands
+-- for a device store in another line.
 procedure check_load_arrival(sys: Model; load: Load; stores: Release);
 begin
   assert !(load.addr = DEVICE & load.seq >= 0)
     "device load reached L2 before its bundle committed";
+  if load.addr = DEVICE then
+    for j: Link do
+      for i: LaneIndex do
+        assert !(i < sys.lane[j].count & sys.lane[j].entry[i].seq < load.seq)
+          "device load reached L2 before an older store";
+      endfor;
+      assert !(sys.release_decode.valid & sys.release_decode.used[j]
+               & sys.release_decode.seq < load.seq)
+        "device load reached L2 before an older store";
+      assert !(stores.valid & stores.used[j] & stores.seq < load.seq)
+        "device load reached L2 in one cycle with an older store";
+    endfor;
+  endif;
   for j: Link do
+    assert !(stores.valid & stores.used[j] & stores.seq >= load.seq)
+      "load reached L2 in one cycle with a younger store";
     for i: LaneIndex do
       assert !(i < sys.lane[j].count & sys.lane[j].entry[i].addr = load.addr
                & sys.lane[j].entry[i].seq < load.seq)
@@ -349,7 +382,7 @@ begin
   assert sys.l2_ld_count < LD_CREDITS "load queue overflow at L2";
   sys.l2_ld[sys.l2_ld_count].valid := true;
   sys.l2_ld[sys.l2_ld_count].id := load.id;
-  sys.l2_ld[sys.l2_ld_count].current := load.current;
+  sys.l2_ld[sys.l2_ld_count].current := true;
   sys.l2_ld_count := sys.l2_ld_count + 1;
 end;
 
@@ -371,16 +404,90 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Loads the core waits for
+-- ----------------------------------------------------------------------------
+
+-- current copies of the load with id i, from the deferred queue to the core
+function copies(sys: Model; i: Id): 0..DQ_DEPTH+LD_CREDITS+4;
+var
+  n : 0..DQ_DEPTH+LD_CREDITS+4;
+begin
+  n := 0;
+  for j: DqIndex do
+    if j < sys.dq_count & sys.dq[j].id = i then
+      n := n + 1;
+    endif;
+  endfor;
+  if sys.ld_out.valid & sys.ld_out.id = i then
+    n := n + 1;
+  endif;
+  for j: LdQIndex do
+    if j < sys.l2_ld_count & sys.l2_ld[j].current & sys.l2_ld[j].id = i then
+      n := n + 1;
+    endif;
+  endfor;
+  if sys.pin_rd.valid & sys.pin_rd.current & sys.pin_rd.id = i then
+    n := n + 1;
+  endif;
+  for j: 0..1 do
+    if sys.rd_pipe[j].valid & sys.rd_pipe[j].current & sys.rd_pipe[j].id = i then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- Checked after every cycle, so the drain check reports a lost load by
+-- name. Only the loads of discarded bundles may vanish, between the end of
+-- the ROLLBACK cycle and the final beat.
+procedure check_loads(sys: Model);
+begin
+  for i: Id do
+    assert copies(sys, i) <= 1 "load in flight twice";
+    assert copies(sys, i) = 0 | sys.core_id[i] "load in flight that the core does not wait for";
+    assert !sys.core_id[i] | sys.core_seq[i] >= 0 | copies(sys, i) = 1
+      "load of a committed bundle lost";
+    assert !sys.core_id[i] | sys.state = RESTORE | copies(sys, i) = 1
+      "load lost outside a restore";
+  endfor;
+end;
+
+-- ----------------------------------------------------------------------------
 -- One cycle of the block
 -- ----------------------------------------------------------------------------
 
 procedure send_load(var sys: Model; load: Load);
 begin
   assert !sys.outstanding[load.id] & !sys.stale[load.id] "load id sent twice";
+  assert sys.core_id[load.id]
+         & (sys.core_seq[load.id] = load.seq | (sys.core_seq[load.id] < 0 & load.seq < 0))
+    "load sent that the core does not wait for";
   assert !sys.ld_out.valid "two loads on the link in one cycle";
   sys.ld_out := load;
-  undefine sys.ld_out.other_line;
+  undefine sys.ld_out.clear_flag;
   sys.outstanding[load.id] := true;
+end;
+
+-- At the final restore beat the core gives up the loads of bundles at or
+-- after the resume count, which is K, and their returns stop being current.
+procedure final_beat(var sys: Model);
+begin
+  for i: Id do
+    if sys.core_id[i] & sys.core_seq[i] >= 0 then
+      sys.core_id[i] := false;
+      undefine sys.core_seq[i];
+      for j: LdQIndex do
+        if j < sys.l2_ld_count & sys.l2_ld[j].id = i then
+          sys.l2_ld[j].current := false;
+        endif;
+      endfor;
+      for j: 0..1 do
+        if sys.rd_pipe[j].valid & sys.rd_pipe[j].id = i then
+          sys.rd_pipe[j].current := false;
+        endif;
+      endfor;
+    endif;
+  endfor;
 end;
 
 -- One call is one core_clk cycle. The L2 takes each store, and returns its
@@ -391,6 +498,7 @@ var
   ld_pins     : Load;
   lanes_empty : boolean;
   fix         : boolean;
+  restore_end : boolean;
   head        : OrderEntry;
   decide      : boolean;
   decided     : Release;
@@ -398,6 +506,8 @@ var
   load        : Load;
   seq         : Seq;
   dq_head     : Load;
+  at_position : boolean;
+  link_taken  : boolean;
   send        : boolean;
   waiting     : DqCount;
   shift       : Offset;
@@ -413,7 +523,7 @@ begin
       endif;
     endfor;
   endif;
-  if ld_pins.valid & ld_pins.current then
+  if ld_pins.valid then
     check_load_arrival(sys, ld_pins, st_pins);
   endif;
   undefine sys.ld_out;
@@ -421,26 +531,47 @@ begin
   lanes_empty := sys.lane[0].count = 0 & sys.lane[1].count = 0;
   fix := closing_fix(sys, idle);
 
+  -- RESTORE ends on start-of-cycle values, as in the block.
+  restore_end := sys.state = RESTORE & sys.restore_count <= 1 & sys.filter_cleared
+                 & forall i: Id do !sys.stale[i] endforall;
+
+  -- The core takes the return of every load it waits for, before, with and
+  -- after the flush. The last stale return can reach it in the first cycle in
+  -- which it may deliver a bundle again, so a return is matched only against
+  -- the loads of bundles delivered in earlier cycles, here before the pop.
+  rd := sys.rd_pipe[1];
+  if rd.valid then
+    if rd.current then
+      assert sys.core_id[rd.id] "read return for a load the core does not wait for";
+      sys.core_id[rd.id] := false;
+      undefine sys.core_seq[rd.id];
+    else
+      assert !sys.core_id[rd.id] "stale read return taken by the core";
+    endif;
+  endif;
+
   -- Deferred-load send, from the start-of-cycle state. A popped bundle with a
   -- load and a send share the one load link. The block gives the link to the
   -- pop while the stall is low and to the send while it is high, so here
   -- either may have it. A clear load may follow the release of the cycle
   -- before, whose stores are in other lines.
   send := false;
-  if sys.dq_count > 0 & sys.state = RUN then
+  link_taken := b != NO_BUNDLE & field(b, 2) != 0;
+  if sys.dq_count > 0 & sys.state != ROLLBACK then
     dq_head := sys.dq[0];
-    send := (!sys.release_decode.valid | dq_head.other_line)
-            & !(b != NO_BUNDLE & field(b, 2) != 0)
-            & !(dq_head.addr = DEVICE & dq_head.seq >= 0);
+    at_position := true;
     for i: OrderIndex do
       if i < sys.order_count & sys.order[i].seq < dq_head.seq then
-        send := false;
+        at_position := false;
       endif;
     endfor;
+    send := at_position & (!sys.release_decode.valid | dq_head.clear_flag)
+            & !link_taken
+            & !(dq_head.addr = DEVICE & dq_head.seq >= 0);
   endif;
 
   -- Store release decision. The oldest entry that is not sent in this cycle
-  -- holds back the younger stores.
+  -- holds back its own bundle's stores and the younger ones.
   waiting := send ? 1 : 0;
   decide := false;
   undefine decided;
@@ -517,14 +648,21 @@ begin
           load.id := i;
         endif;
       endfor;
+
+      -- The block raises PROTOCOL on a load id that it still holds. A core
+      -- that follows its rules never delivers one.
+      assert !sys.outstanding[load.id] & !sys.stale[load.id]
+             & !exists j: DqIndex do j < sys.dq_count & sys.dq[j].id = load.id endexists
+        "load id reused while the block holds it";
       sys.core_id[load.id] := true;
+      sys.core_seq[load.id] := seq;
       load.valid := true;
       load.addr := field(b, 2) - 1;
       load.seq := seq;
-      load.current := true;
       sys.ld_credit := sys.ld_credit - 1;
       if load.addr = DEVICE | sys.filter[load.addr] != 0 then
-        load.other_line := (sys.last_store[0] | sys.last_store[1]) & !sys.last_store[load.addr];
+        load.clear_flag := load.addr != DEVICE
+                           & (sys.last_store[0] | sys.last_store[1]) & !sys.last_store[load.addr];
         sys.dq[sys.dq_count] := load;
         sys.dq_count := sys.dq_count + 1;
       else
@@ -585,13 +723,8 @@ begin
     l2_take_load(sys, ld_pins);
   endif;
 
-  -- read return toward the core, which takes none in its flush cycle
-  rd := sys.rd_pipe[1];
-  if rd.valid & sys.state != ROLLBACK then
-    assert sys.core_id[rd.id] "read return for an id the core does not hold";
-    assert rd.current "stale read return taken by the core";
-    sys.core_id[rd.id] := false;
-  endif;
+  -- Read return toward the core. A stale return clears its stale bit and is
+  -- forwarded like any other.
   sys.rd_pipe[1] := sys.rd_pipe[0];
   undefine sys.rd_pipe[0];
   sys.rd_pipe[0].valid := false;
@@ -601,8 +734,8 @@ begin
     else
       assert sys.outstanding[sys.pin_rd.id] "read return for an id the block does not hold";
       sys.outstanding[sys.pin_rd.id] := false;
-      sys.rd_pipe[0] := sys.pin_rd;
     endif;
+    sys.rd_pipe[0] := sys.pin_rd;
   endif;
   undefine sys.pin_rd;
   sys.pin_rd.valid := false;
@@ -623,35 +756,8 @@ begin
         sys.closing_valid := false;
       endif;
       if outcome = MISMATCH | outcome = COMMIT_AND_MISMATCH then
-        -- Mark every id in flight stale and drop the returns on their way
-        -- to the core now, because the core flushes in the next cycle and
-        -- must see no return after its flush.
         sys.state := ROLLBACK;
         sys.rollbacks_left := sys.rollbacks_left - 1;
-        for i: Id do
-          sys.stale[i] := sys.stale[i] | sys.outstanding[i];
-          sys.outstanding[i] := false;
-        endfor;
-        for i: 0..1 do
-          undefine sys.rd_pipe[i];
-          sys.rd_pipe[i].valid := false;
-        endfor;
-
-        -- loads in flight
-        if sys.ld_out.valid then
-          sys.ld_out.current := false;
-          undefine sys.ld_out.seq;
-        endif;
-        for i: DqIndex do
-          if i < sys.dq_count then
-            sys.dq[i].current := false;
-          endif;
-        endfor;
-        for i: LdQIndex do
-          if i < sys.l2_ld_count then
-            sys.l2_ld[i].current := false;
-          endif;
-        endfor;
       endif;
 
     case ROLLBACK:
@@ -665,15 +771,24 @@ begin
         sys.order_count := sys.order_count - 1;
         undefine sys.order[sys.order_count];
       endwhile;
-      assert sys.ld_credit + sys.dq_count <= LD_CREDITS "load credit overflow";
-      sys.ld_credit := sys.ld_credit + sys.dq_count;
-      undefine sys.dq;
-      sys.dq_count := 0;
+
+      -- Deferred loads of committed bundles lead the queue and stay.
+      while sys.dq_count > 0 & sys.dq[sys.dq_count - 1].seq >= 0 do
+        sys.dq_count := sys.dq_count - 1;
+        undefine sys.dq[sys.dq_count];
+        assert sys.ld_credit < LD_CREDITS "load credit overflow";
+        sys.ld_credit := sys.ld_credit + 1;
+      endwhile;
       for a: Addr do
         sys.last_store[a] := false;
       endfor;
+
+      -- Every id in flight becomes stale, those of committed bundles too.
+      -- The outstanding table is cleared at the same edge, so a send of this
+      -- cycle would be neither outstanding nor stale.
       for i: Id do
-        sys.core_id[i] := false;
+        sys.stale[i] := sys.stale[i] | (sys.outstanding[i] & !(send & dq_head.id = i));
+        sys.outstanding[i] := false;
       endfor;
       sys.next_pop := 0;
       sys.open_start := 0;
@@ -682,15 +797,21 @@ begin
       sys.restore_count := RESTORE_MIN;
 
     case RESTORE:
+      -- final beat at the leading pins in the cycle that starts with 1
+      if sys.restore_count = 1 then
+        final_beat(sys);
+      endif;
       if sys.restore_count > 0 then
         sys.restore_count := sys.restore_count - 1;
-      elsif sys.filter_cleared & forall i: Id do !sys.stale[i] endforall then
+      endif;
+      if restore_end then
         sys.state := RUN;
         sys.filter_cleared := false;
       endif;
   endswitch;
 
   normalize(sys, shift);
+  check_loads(sys);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -703,7 +824,7 @@ begin
          & sys.dq_count = 0 & sys.l2_ld_count = 0
          & !sys.release_decode.valid & !sys.release_out.valid & !sys.ld_out.valid
          & !sys.pin_rd.valid & !sys.rd_pipe[0].valid & !sys.rd_pipe[1].valid
-         & forall i: Id do !sys.outstanding[i] & !sys.stale[i] endforall;
+         & forall i: Id do !sys.outstanding[i] & !sys.stale[i] & !sys.core_id[i] endforall;
 end;
 
 -- Runs from a copy of the state with no new bundles, every closing interval
@@ -864,3 +985,60 @@ invariant "load credits conserved"
 
 invariant "pipeline drains"
   drains(m);
+
+-- ----------------------------------------------------------------------------
+-- Collisions that must be reached
+-- ----------------------------------------------------------------------------
+
+function kept_deferred(sys: Model; a: Addr): boolean;
+begin
+  return exists j: DqIndex do
+    j < sys.dq_count & sys.dq[j].seq < 0 & sys.dq[j].addr = a
+  endexists;
+end;
+
+function kept_at_l2(sys: Model): boolean;
+begin
+  return exists j: LdQIndex do
+    j < sys.l2_ld_count & sys.core_id[sys.l2_ld[j].id] & sys.core_seq[sys.l2_ld[j].id] < 0
+  endexists;
+end;
+
+-- A run sized without a rollback has no rollback collision to reach.
+cover "rollback keeps a deferred load"
+  ROLLBACKS = 0 | (m.state = ROLLBACK & kept_deferred(m, 0));
+
+cover "rollback keeps a deferred device load"
+  ROLLBACKS = 0 | (m.state = ROLLBACK & kept_deferred(m, DEVICE));
+
+cover "rollback keeps a load at L2 and a deferred load"
+  ROLLBACKS = 0
+  | (m.state = ROLLBACK & kept_at_l2(m) & (kept_deferred(m, 0) | kept_deferred(m, DEVICE)));
+
+cover "kept load sent during the restore"
+  ROLLBACKS = 0 | (m.state = RESTORE & m.ld_out.valid);
+
+cover "kept device load sent during the restore"
+  ROLLBACKS = 0 | (m.state = RESTORE & m.ld_out.valid & m.ld_out.addr = DEVICE);
+
+cover "return of a kept load reaches the core after the flush"
+  ROLLBACKS = 0
+  | (m.state = RESTORE & m.rd_pipe[1].valid & m.rd_pipe[1].current
+     & m.core_seq[m.rd_pipe[1].id] < 0);
+
+cover "return of a given-up load reaches the core in RUN"
+  ROLLBACKS = 0 | (m.state = RUN & m.rd_pipe[1].valid & !m.rd_pipe[1].current);
+
+-- A fresh load belongs to the open interval, so this load was deferred.
+cover "clear load sent beside the release of the cycle before"
+  m.ld_out.valid & m.ld_out.seq < m.open_start
+  & m.release_out.valid & m.release_out.seq < m.ld_out.seq;
+
+cover "release decided in the cycle of the send it waited for"
+  m.ld_out.valid & m.release_decode.valid & m.release_decode.seq >= m.ld_out.seq;
+
+-- Only a lane with more entries than its link has credits reaches this.
+cover "committed bundle held back by a store credit"
+  ST_CREDITS >= LANE_DEPTH
+  | (m.order_count > 0 & m.order[0].seq < 0
+     & exists k: Link do m.order[0].used[k] & m.st_credit[k] = 0 endexists);
