@@ -289,6 +289,13 @@ signoff-own:
 	$(MAKE) --no-print-directory xcheck xcheck-bad check-floorplan-bad
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(BUILD_DIR)/6_final
 	$(MAKE) --no-print-directory scan-check scan-sim scan-sim-bad SCAN_DB=$(BUILD_DIR)/6_final.odb
+	$(MAKE) --no-print-directory restore-worst
+
+# The restore bound on the reference model's worst cases, which the bench runs
+# do not reach (about 20 s)
+.PHONY: restore-worst
+restore-worst:
+	$(PYTHON) scripts/restore_worst.py
 
 signoff-own-eco:
 	$(MAKE) --no-print-directory eco-xcheck

@@ -344,7 +344,7 @@ The table gives the findings of the testbench runs and the results that miss the
        D13 fixed.
      - test=workload, goal bench_bundles_per_kcycle
    * - P2 (D7)
-     - The committed RTL synthesizes to 88,488 cells, about 1.9 times the planned 47,000, mostly for the filter,
+     - The committed RTL synthesizes to 89,046 cells, about 1.9 times the planned 47,000, mostly for the filter,
        the live bits and the last-writer table.
      - medium
      - Open and recorded. The plan's figure is an estimate, and the count stays below the ceiling of 94,000

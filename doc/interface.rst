@@ -182,7 +182,9 @@ an alarm. Both stall pins are then high in the same cycle, at the latency given 
 A return at the L2 pins in cycle t appears on ``lead_rd_valid``, ``lead_rd_id`` and ``lead_rd_data`` in cycle t+2,
 and on the trailing ports STAGGER cycles later. A return is not flow-controlled, and the core must take it in the
 cycle it appears. Returns reach a core before, with and after its ``rs_flush``, and the core ignores a return whose
-id it holds no load for.
+id it holds no load for. A core matches a return only against the loads of bundles that it delivered in earlier
+cycles, because the last return of a load outstanding at a rollback can appear in the first cycle in which the core
+delivers again.
 
 A core gives the two loads of one bundle different ids, and uses an id again only after the return of its previous
 load with that id has reached it, or after it has given that load up at a final restore beat (section 3.3). The

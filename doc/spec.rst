@@ -1081,8 +1081,12 @@ rollback and reset of the controller, the head bundle's store enables and the de
 (``head_st_attr``). The driver of the close request is mapped on its own, so that every reader takes the request
 from that one net. The edit (``flow/lcu/eco_device.tcl``) finds these nets and the controller's spare group by
 name, builds the rule from spare gates and one spare flop, whose clock and scan connections stay as they are, and
-moves the close request's readers to the new term. On a placed trial database it used eight spare gates and one
-spare flop and added or moved no cell.
+moves the close request's readers to the new term. A spare input more than 30 um from every pin of its hook net
+gets its own buffers (one BUFx4 per 80 um of the way, the first beside the net's nearest pin), so that no long
+branch hangs on the hook net, which in run 21 left 293 ps of slew at the device-bit tap. On a placed trial
+database of commit 698cc0b it used eight spare gates and one spare flop, added four buffers on the two
+device-bit taps and moved no cell, and the slew at the far tap fell from 418.7 ps to 55.5 ps on the placement
+estimate.
 
 The ECO revision's synthesized netlist is the base revision's netlist with the same eight gates and one flop
 added on the hook nets (``flow/synth/eco_netlist.py``, ``make eco-synth``), not a fresh synthesis of the patched
@@ -1344,9 +1348,11 @@ lcu_stagger                   641     stagger line of the leading bundle
 
 The rules of sections 9.2 to 9.4 add 1,056 flops to lcu_ldq: 1,024 for the third bit of the filter counters, 21
 for the last-stores index register, 8 for the clear flags of the DQ entries and 4 for the registered send
-conditions, less one flop that the earlier send rule needed. With them, and with the nets that the ECO taps kept
-through synthesis, the RTL synthesises to 92,850 cells and 14,286 flops, and the ECO revision's netlist has 92,859
-cells (run 21-rtl-memory).
+conditions, less one flop that the earlier send rule needed. With them, with the mends of run 22-four-faults (a
+deferred-load queue of ten entries, the resume count and the load-id check among them) and with the nets that the
+ECO taps kept through synthesis, the RTL synthesises to 89,046 cells and 14,772 flops. Synthesis takes ABC's fanout
+buffers out of the netlist, because placement removes every synthesis buffer and buffers again from placed wires;
+with them the count was 94,170.
 
 The block is therefore about twice the planned 47,000 cells. The planned figure was an estimate, and the count
 stays below the specification's ceiling of 94,000 cells. The difference from the plan is recorded as open
@@ -1356,7 +1362,8 @@ stays below the specification's ceiling of 94,000 cells. The difference from the
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the figures of the final databases of both revisions against their limits. Both were built from
-a clean checkout by one ``make signoff`` run (run 21-rtl-memory), with the nets that the functional ECO taps kept
+a clean checkout of commit 6c22754, whose RTL predates the mends of run 22-four-faults, by one ``make signoff`` run
+(run 21-rtl-memory), with the nets that the functional ECO taps kept
 through synthesis, and the figures are those of their whole sign-off runs unless the row says otherwise. "Not
 recorded" marks a limit that a check of that run passed without recording its figure, and "not measured" a figure
 that the run did not measure. The register files are timed by their typical-only view with a 10% derate, so every
@@ -1485,48 +1492,107 @@ All twelve runs pass with zero mismatches against the reference model, with 99.7
 ~~~~~~~~~~~~~~~~~~~
 
 The ordering and replay rules of sections 5, 6, 9 and 11 were checked with two Murphi models before the RTL was
-written. ``make model`` generates, compiles and runs both with rumur, with 4 threads, stuttering deadlock detection
-and a time-out of 300 s per model, and it fails on a failed property, a deadlock, a time-out or a missing result.
-Progress is checked by an invariant that drives every reachable state back to an idle RUN state within a bound, with
-no new bundles and an environment that answers at once. ``make model-broken`` runs the pipeline model with the
-plan's three-entry skid FIFO and must fail with a skid FIFO overflow. The table gives the last results.
+written, and the models follow the rules as this specification states them. ``make model`` generates, compiles and
+runs them with rumur, with 4 threads, stuttering deadlock detection and a time-out of 300 s per run, and it fails
+on a failed property, a deadlock, a cover that is never reached, a time-out or a missing result. Progress is
+checked by an invariant that drives every reachable state back to an idle RUN state within a bound, with no new
+bundles and an environment that answers at once. The message model runs twice, at the size described below
+(``lcu_msgs``) and with the release path resized (``lcu_msgs_release``). ``make model-broken`` runs three copies
+of the models, each with one rule broken as in a fault that the Lockstep Compare Unit Design Review lists (L2,
+D11 and F4), and each copy must stop on its own failure. The table gives the last results.
 
-============================  ============  ===========  =====  ===============================
-Model                         States        Rules fired  Time   Result
-============================  ============  ===========  =====  ===============================
-lcu_msgs                      261,931       1,625,483    186 s  no error
-lcu_pipe                      278,089       9,131,121    85 s   no error
-lcu_pipe, 3-entry skid FIFO   about 10,000               1 s    skid FIFO overflow, as intended
-============================  ============  ===========  =====  ===============================
+====================================================  =======  ===========  =========  ==================================================
+Run                                                   States   Rules fired  Time       Result
+====================================================  =======  ===========  =========  ==================================================
+lcu_msgs                                              430,909  2,375,597    86 s       no error, every cover reached
+lcu_msgs_release                                      276,651  1,555,127    77 s       no error, every cover reached
+lcu_pipe                                              278,089  9,131,121    52 s       no error
+lcu_pipe, 3-entry skid FIFO (L2)                      25,398   165,877      1 s        skid FIFO overflow, as intended
+lcu_msgs, clear flag set for device loads (D11)       104      107          below 1 s  device load at L2 in one cycle with an older
+                                                                                       store, as intended
+lcu_msgs, DQ discarded, stale returns dropped (F4)    725      841          below 1 s  load of a committed bundle lost, as intended
+====================================================  =======  ===========  =========  ==================================================
 
-``make model`` takes about 3 minutes in all. The lcu_msgs figure is of a run with 2 threads instead of 4. Each of 17
-rules was also removed in turn on a copy of a model, and every removal was caught. A copy of lcu_msgs that sets
-every clear flag fails within 62 states with a store and a load to one address at L2 in one cycle.
+``make model`` takes about 4 minutes in all, and ``make model-broken`` about 30 s. With 4 threads the state count
+at which a broken copy stops varies from run to run.
+
+The rules of ``lcu_msgs`` were also broken one at a time on a copy, and each copy was run at both sizes where the
+size can reach the rule. The table gives the rule broken and the failure that stopped the run. Every broken rule
+was caught. The order rule that looks past a waiting entry needs two DQ entries, so only ``lcu_msgs`` catches it,
+and the store-credit term needs a lane with more entries than its link has credits, so only ``lcu_msgs_release``
+catches that one. Rules of the rollback are checked in ``lcu_msgs`` alone, because ``lcu_msgs_release`` has no
+rollback.
+
+============================================================  ========================  ===============================================
+Rule broken                                                   Run                       Failure
+============================================================  ========================  ===============================================
+clear flag set for device loads                               both                      device load reached L2 in one cycle with an
+                                                                                        older store
+clear flag set whatever LSI holds                             both                      store and load to one address reached L2 in
+                                                                                        one cycle
+send without the order-FIFO position term                     both                      load reached L2 before an older store to its
+                                                                                        address
+send without the term on a release decided in c-1             both                      store and load to one address reached L2 in
+                                                                                        one cycle
+device load sent before its bundle commits                    both                      device load reached L2 before its bundle
+                                                                                        committed
+order rule that releases the bundle of a waiting load         both                      younger store passed an older load
+order rule that looks past a DQ head that is not sent         lcu_msgs                  store younger than a waiting deferred load
+                                                                                        reached L2
+release without the store-credit term                         lcu_msgs_release          store credit counter written below zero
+whole DQ kept at a rollback                                   lcu_msgs                  load in flight that the core does not wait for
+no id marked stale at a rollback                              lcu_msgs                  read return for an id the block does not hold
+deferred load sent in the ROLLBACK cycle                      lcu_msgs                  read return for an id the block does not hold
+return of a stale id dropped                                  lcu_msgs                  load of a committed bundle lost
+no final beat, so the core gives up no load                   lcu_msgs                  load lost outside a restore
+RESTORE ends in the cycle of the last stale return            lcu_msgs                  stale read return taken by the core
+core matches a return against a bundle of the same cycle      lcu_msgs                  stale read return taken by the core
+============================================================  ========================  ===============================================
 
 The message model, ``lcu_msgs``, follows the block cycle by cycle through the store lanes, the order FIFO, the
 release decision and its two-stage pipeline, the store and load credits, the pop needs, the open and closing
 interval with a close request from the DQ and from idle, the filter, the DQ with its send conditions, clear flag,
-last-stores register and order rule, device loads, the outstanding and stale tables with the read-return path, and
-the ROLLBACK and RESTORE exit. It checks that stores reach L2 in program order, that every load sees every older
-store to its address and no younger one, that a device load leaves only from a committed bundle, that no credit,
-lane, FIFO or queue overflows, that the filter covers every held store and never goes below zero, that no id is in
-flight twice, and that no stale return reaches a core. It leaves out the following, to stay within the time-out.
+last-stores register, committed flag and order rule, device loads, the outstanding and stale tables with the
+read-return path, the ROLLBACK cycle that keeps the deferred loads of committed bundles, and the end of RESTORE. The
+leading core is modelled for its loads. It holds each load until the return arrives, takes every return before,
+with and after the flush, matches a return only against the loads of bundles that it delivered in earlier cycles,
+and at the final beat gives up the loads of the discarded bundles.
+
+The model checks that stores reach L2 in program order, that every load sees every older store to its address, that
+no younger store reaches L2 before or with a load, that a device load leaves only from a committed bundle and
+reaches L2 after every older store, that no credit, lane, FIFO or queue overflows, that the filter covers every held
+store and never goes below zero, that no id is in flight twice or delivered again while the block holds it, that the
+core takes no return that it does not wait for, and that every load of a committed bundle stays in flight across a
+rollback until its return reaches the core. Its covers show a rollback that keeps a deferred load, a deferred device
+load, and a load at L2 together with a deferred load, a kept load and a kept device load sent during RESTORE, the
+return of a kept load after the flush and of a given-up load in RUN, a clear load sent beside the release of the
+cycle before, a release decided in the cycle of the send that it waited for, and a committed bundle held back by a
+store credit. A cover that the size of a run cannot reach holds at once in that run.
+
+The model leaves out the following, to stay within the time-out.
 
 * Each lane has one entry and the order FIFO two, the ratio of the block's 256 entries to two lanes of 128. With
-  two-entry lanes the model passed 9 million states in 10 minutes.
-* One load slot and its link, one memory address and one device address, an interval of two bundles, and a DQ of
-  two entries.
-* The L2 takes each store and returns its credit at once. Only loads wait at L2 for an arbitrary time.
-* The compare and the apply are one commit event allowed whenever a closing interval exists, and a ring close
-  request acts like the idle request.
+  two-entry lanes and an order FIFO of four the model had explored 2.4 million states when it reached the time-out.
+* One load slot and its link, one memory address and one device address, an interval of two bundles, two load ids
+  and two load credits, and a DQ of two entries instead of ten.
+* The L2 takes each store and returns its credit at once, and credit pulses count in the cycle in which they
+  arrive, without the pin registers of section 8.3. Only loads wait at L2 for an arbitrary time. With one-entry
+  lanes a lane's next store then commits only after the credit of the store before it has returned, so no credit
+  ever holds a release back. ``lcu_msgs_release`` therefore has two-entry lanes, an order FIFO of four and one
+  store credit per link, with one load id, one load credit, a DQ of one entry and no rollback.
+* The compare and the apply are one commit event allowed whenever a closing interval exists, so every case of the
+  commit rule of section 6.3 lies inside the model, a record queued behind a pass that has only its pipeline left
+  included. A ring close request acts like the idle request.
 * RESTORE lasts at least 3 cycles instead of at least 49, which is longer than every pipeline in the model.
 * One rollback, no alarm, HOLD, reset or INIT, credit counters that start full, and no log, ECC, trailing core or
-  ECO term.
+  ECO term. A load id that the block still holds is a failed property instead of a PROTOCOL alarm.
 * No stall. When a popped bundle loads on the link of a ready send, either the pop or the send takes the link,
-  which covers both outcomes of the link rule of section 5.2.
+  which covers both outcomes of the link rule of section 5.2. A core delivers a bundle in the cycle of its pop, so
+  it can deliver one in the first RUN cycle after a restore, earlier than Lockstep Compare Unit Interface, section
+  3.1, allows.
 * Filter counts without saturation, which at this size never reach 7.
-* The model marks ids stale in the decision cycle and drops the returns already on their way to the core, so that
-  no return follows a flush.
+* The core keeps of each load's bundle number only whether the bundle has committed, because the model counts
+  bundles from the last commit.
 
 The pipeline model, ``lcu_pipe``, follows sections 5.1 to 5.3 cycle by cycle, with the ingress register, the
 four-entry skid FIFO, the pop with its fit and interval terms, and the stall forecast, in RUN, HOLD by ring,
@@ -1542,5 +1608,6 @@ allows at most one controller event per cycle.
 The models found four faults in the rules as first written and one gap in the core's contract, which the Lockstep
 Compare Unit Design Review lists as F1 to F5 with their fixes. The rules that the models had to fix where the text
 was silent are stated in this specification and in the Lockstep Compare Unit Interface. These are the order of
-accesses at the L2 by the cycle in which they reach its pins, the filter clear taking priority over a decrement, and
-a deferred load never sent in the cycle of its deferral.
+accesses at the L2 by the cycle in which they reach its pins, the filter clear taking priority over a decrement, a
+deferred load never sent in the cycle of its deferral, and a core matching a return only against the loads of
+bundles that it delivered in earlier cycles.

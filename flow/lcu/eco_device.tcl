@@ -51,6 +51,8 @@ proc report_timing_now {label} {
     estimate_parasitics -placement
   }
   report_stage_timing eco_device_$label
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::build/reports/eco_device_${label}_electrical.rpt
   report_checks -path_delay max -to [get_pins u_ctrl.lead_stall_reg/D] -format full \
     > $::build/reports/eco_device_${label}_stall.rpt
   set slack [get_property [get_pins u_ctrl.lead_stall_reg/D] slack_max]
@@ -230,17 +232,25 @@ proc take_spare {master} {
     return $best
   }
 
+  set name eco_device_${kind}_[llength $::added]
+  set inst [add_cell $master $name $::anchor_x $::anchor_y]
+  lappend ::used $inst
+  puts "eco_device: no free $kind spare, added $name"
+  return $inst
+}
+
+proc add_cell {master name x y} {
   if {$::routed && !$::fillers_removed} {
     remove_fillers
     set ::fillers_removed 1
   }
-  set name eco_device_${kind}_[llength $::added]
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  $inst setLocation [expr {round($::anchor_x * $::dbu)}] [expr {round($::anchor_y * $::dbu)}]
+  if {$inst eq "NULL"} {
+    error "eco_device: cell $name exists already"
+  }
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   lappend ::added $inst
-  lappend ::used $inst
-  puts "eco_device: no free $kind spare, added $name"
   return $inst
 }
 
@@ -352,6 +362,81 @@ foreach iterm $close_loads {
   $iterm disconnect
   $iterm connect $close_request_device
 }
+
+# ------------------------------------------------------------------------------
+# Long taps
+# ------------------------------------------------------------------------------
+
+# A spare input far from every pin of its hook net would hang a long branch
+# on that net. In run 21 the branch of head_st_attr[1] gave the spare AO22
+# 293 ps of slew against 250, even after its driver had taken the fastest
+# flavour. A branch longer than 30 um, which adds about 6 fF to the net or as
+# much as ten inverter inputs, gets buffers of its own instead. The first stands
+# beside the net's pin nearest the spare, so that the hook net gains one input
+# pin. On longer branches the wire alone sets the slew (on the placement
+# estimate a BUFx4 gave 84 ps at the end of 78 um and 283 ps at the end of
+# 162 um), so the buffers are spread evenly toward the spare, one per 80 um.
+set tap_limit  30.0
+set tap_span   80.0
+set tap_master BUFx4_ASAP7_75t_L
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+set hook_taps [list pop $pop fix $fix rollback $rollback reset $reset \
+  store_enable_0 [lindex $store_enable 0] store_device_0 [lindex $store_device 0] \
+  store_enable_1 [lindex $store_enable 1] store_device_1 [lindex $store_device 1]]
+set tap_buffers 0
+foreach {label net} $hook_taps {
+  set spare_pins {}
+  set net_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] in $used} {
+      lappend spare_pins $iterm
+    } else {
+      lappend net_pins $iterm
+    }
+  }
+  foreach spare_pin $spare_pins {
+    lassign [pin_point $spare_pin] x y
+    set nearest ""
+    foreach iterm $net_pins {
+      lassign [pin_point $iterm] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $iterm
+        set nearest_distance $distance
+      }
+    }
+    set spare_inst [$spare_pin getInst]
+    set spare_name "[$spare_inst getName]/[[$spare_pin getMTerm] getName]"
+    set nearest_name "[[$nearest getInst] getName]/[[$nearest getMTerm] getName]"
+    set branch "[format %.1f $nearest_distance] um from $nearest_name"
+    if {$nearest_distance <= $tap_limit} {
+      puts "eco_device: tap $spare_name on [$net getName], $branch"
+      continue
+    }
+
+    lassign [pin_point $nearest] start_x start_y
+    set count [expr {int(ceil($nearest_distance / $tap_span))}]
+    set source $net
+    for {set k 0} {$k < $count} {incr k} {
+      set step [expr {double($k) / $count}]
+      set buffer [add_cell $tap_master eco_device_tap_${label}_$k \
+        [expr {$start_x + ($x - $start_x) * $step}] [expr {$start_y + ($y - $start_y) * $step}]]
+      set tap_net [new_net u_ctrl.${label}_tap_$k]
+      connect_pins $buffer [list A $source Y $tap_net]
+      set source $tap_net
+    }
+    connect_pins $spare_inst [list [[$spare_pin getMTerm] getName] $source]
+    incr tap_buffers $count
+    puts "eco_device: tap $spare_name on [$net getName], $branch, buffered by $count x $tap_master"
+  }
+}
+puts "eco_device: $tap_buffers buffers on the hook taps longer than $tap_limit um"
 
 # ------------------------------------------------------------------------------
 # Placement and routing
@@ -540,6 +625,31 @@ report_checks -path_delay max -through [get_nets u_ctrl.close_request] -format f
 report_checks -path_delay max -to [get_pins [$flop getName]/D] -format full \
   > $build/reports/eco_device_flop.rpt
 
+# Slew and load on every net that the edit changed
+set nets_report $build/reports/eco_device_nets.rpt
+file delete $nets_report
+foreach name [lsort [dict keys $touched]] {
+  set net [dict get $touched $name]
+  set stream [open $nets_report a]
+  puts $stream "net [$net getName]"
+  close $stream
+  report_check_types -max_slew -max_capacitance -max_fanout -verbose \
+    -net [get_nets [$net getName]] >> $nets_report
+}
+set edit_pins {}
+foreach inst [lsort -unique [concat $used $added]] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne $spare_tie} {
+      lappend edit_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+foreach pin [lsort $edit_pins] {
+  set slew [get_property [get_pins $pin] slew_max]
+  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  puts "eco_device: slew at $pin [format %.1f $slew] ps, net $net"
+}
+
 set out [open $build/reports/eco_device_cells.rpt w]
 puts $out "input          [flow_env FLOW_ECO_BASE]"
 puts $out "routed         $routed"
@@ -554,6 +664,9 @@ if {$routed} {
 puts $out "device_close   [$flop getName]"
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $rewired] {
   puts $out "rewired        [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $added] {
+  puts $out "added          [$inst getName] [[$inst getMaster] getName]"
 }
 close $out
 report_stage_area eco_device

@@ -16,50 +16,55 @@ the M7 band kept for the top level green.*
 
 ## Targets and results
 
-**The base revision is signed off, at the release bars too; the ECO revision is not, and release 1.1 is not yet made.** Run
-21-rtl-memory found why the sign-off command's rtl check never finished here: the RTL declared the filter's 1,024
-counters as one unpacked array, which the check collects into one memory of 1,024 words with 3,072 write ports
-and expands to a 13.2 GB netlist. The counters, and the committed-state parity bits, whose names synthesis and
-the check gave differently, are now packed vectors (an RTL change after freeze, proved equal to the frozen RTL
-module by module). The 'tool:' rows and the stand-in `make rtl-equiv` are removed. Run 21's
-`make signoff SIGNOFF_FLAGS=--record` ran through from a clean checkout of commit 6c22754 as one command in
-4 h 59 min at a peak of 43.8 GB: **SIGNOFF PASS** for the base revision (28 checks, rtl among them, 7 of 7
-items), and SIGNOFF FAIL for the ECO revision, with 28 checks passed (rtl, frozen and equiv among them) and one
-miss: slew of 293 ps against 250 ps at one pin of the edit's longest tap (`spare_g_ctrl_ao22x1_0/B2`). The base
-revision's release run (`signoff run signoff/lcu.toml --release`, from commit 1172d17 on run 21's databases, 29
-min) ends in **SIGNOFF PASS**: 29 checks, the record check among them. The ECO revision's release run waits for
-the fix of its slew miss. The table below gives the figures of
-runs 17 to 20 (frozen RTL) except where a row names run 21; `runs/21-rtl-memory/record.rst` has the run. The
-register files have a typical-only timing view, so every timing and power figure is an estimate.
+**This commit is not signed off.** Its RTL mends four faults seen at the ports, fault F4 among them, and its
+shift-mode constraints time `scan_en` (run 22-four-faults): a device load no longer reaches the L2 beside an older
+device store, a configuration write made during a core-domain reset reaches the core copy, the sustained rate
+holds 990 bundles per 1,000 cycles over every seed measured, and the loads of committed bundles survive a
+rollback, with the resume count in the final restore beat. Both revisions' benches pass all twelve runs against
+the reference model at this commit, and the mutants check leaves no survivor. The layout of this RTL (run 22) has
+not completed, so no timing, routing or sign-off figure of it is given here.
 
-| Target (specification) | Limit | Measured | Run | State |
+The last signed-off database is the base revision of run 21-rtl-memory, built from commit 6c22754, whose RTL
+still has those four faults. Its whole run and its release run ended in **SIGNOFF PASS**. The ECO revision of run
+21 ended in SIGNOFF FAIL on one slew of 293 ps against 250 ps at `spare_g_ctrl_ao22x1_0/B2`, and release 1.1 was
+not made. Open at this commit:
+
+- the layout and the whole sign-off runs of both revisions of this RTL, and with them the ECO stage's slew fix;
+- `restore_worst` in `signoff/pending`: a running apply pass whose every entry writes two registers of one bank
+  takes 76 cycles, so a restore takes 90 cycles at STAGGER 1 (92 at 3) against 72 in the reference model
+  (`make restore-worst`, Design Review K4). The bench runs' worst case stays at 66 cycles.
+
+The table gives the figures of run 21's databases, from `runs/signoff.csv` and `runs/21-rtl-memory/record.rst`.
+"Not recorded" marks a limit that a check of run 21 passed without recording its figure, and "not measured" a
+figure that run 21 did not measure. The register files have a typical-only timing view, so every timing and power
+figure is an estimate.
+
+| Target (specification) | Limit | Base revision | ECO revision | State |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +0.4 ps at SS, +155 ps at TT, +236 ps at FF (-26.1 ps before the ECO stage's threshold swaps) | 17-clock-slew, whole sign-off run | met, not signed off |
-| Stall loop margin kept for the ECO | >= 60 ps | 114.4 ps extracted | 17-clock-slew | met (flow extraction) |
-| Hold at SS and FF, both modes | slack >= 0 | +7.5 ps at SS, +2.4 ps at FF, +6.3 ps at TT, in both modes | 17-clock-slew, whole sign-off run | met, not signed off |
-| Slew | <= 250 ps | electrical check passes; none over 240 ps after one SLVT swap (1 before) | 17-clock-slew, whole sign-off run | met, not signed off |
-| Clock slew at the sinks (sign-off rule) | <= 60 ps at TT | 48.6 ps at TT, 0 of 14,298 clock pins over (65.4 ps in run 16, one leaf buffer 20 um from its sinks) | 17-clock-slew, whole sign-off run | met, not signed off |
-| Routing on M1 to M7, no violation | 0 | 0 after seven router passes; DRC 3 of 3 and LVS 7 of 7 | 17-clock-slew, whole sign-off run | met, not signed off |
-| Global route overflow | 0 | 0 (41.7% of the capacity used) | 16-full-pass | met |
-| SLVT share of cells | <= 35% | 6.5% routed | 17-clock-slew | met |
-| Static IR drop per rail | <= 3% | 0.78% VDD, 0.60% VSS (estimate: register-file power from Liberty) | 17-clock-slew, whole sign-off run | met |
-| Die area | <= 31,333 um² | 31,332.3 um² | 10-release-rules | met |
-| Outline north-south / east-west | 1.6 | 1.598 (136.512 x 218.160 um core) | 10-release-rules | met |
-| Starting utilisation | 46% | 46.1% | 10-release-rules | met |
-| Mismatch to both stall pins | <= 5 cycles | 4 cycles | function checks of this commit | met |
-| Rollback, first cycle to last trailing beat | <= 72 cycles | 66 cycles (worst case, both apply passes pending) | function checks of this commit | met |
-| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 | function checks of this commit | met |
-| Testbench against the reference model | zero mismatches | zero, 12 runs in each revision | function checks of this commit | met |
-| Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 10-release-rules, function checks | met |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95.0%; both survivors proved equal (94, 25) | 10-release-rules, function checks | met |
-| Size | about 47,000 cells (estimate), ceiling 94,000 | 88,378 synthesised with the macros and the ECO hooks (114,323 placed cells routed); ECO revision 88,387 (edited netlist) | 16-full-pass | met ceiling |
-| ECO revision: device store, compare to release at L2 | | 7 cycles isolated, 40 in the base revision (model, matched cycle by cycle by the bench) | function checks of this commit | met |
-| ECO revision: cells added plus moved, tree frozen | <= 250 | 0 added, 0 moved, 8 spare gates and 1 spare flop rewired, 11 threshold swaps | 18-eco, whole sign-off run | met, not signed off |
-| ECO revision: setup at SS, hold at FF | slack >= 0 | +5.2 ps, +1.8 ps | 18-eco, whole sign-off run | met, not signed off |
-| ECO revision: stall loop with the new term | slack >= 0 | 109.4 ps extracted (114.4 before the edit) | 18-eco | met |
-| Sign-off command, whole run | SIGNOFF PASS | base: SIGNOFF PASS, 28 checks; ECO: SIGNOFF FAIL, 28 passed, electrical failed (one tap at 293 ps slew) | 21-rtl-memory | base met; ECO open |
-| Sign-off command, release run | SIGNOFF PASS | base: SIGNOFF PASS, 29 checks (from commit 1172d17); ECO: not run on run 21's databases | 21-rtl-memory | base met; ECO open |
-| Hand-off views of both revisions | GDS, netlist, LEF, Liberty SS/FF/TT, SPEF, SDC by mode | ten views of each revision built and checked | 19-rebuild | met |
+| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +2.947 ps | +2.281 ps | met, slack check 36 of 36 in both |
+| Hold at SS and FF, both modes | slack >= 0 | +6.787 ps at SS, +7.011 ps at FF | +6.989 ps | met, slack check 36 of 36 in both |
+| Stall loop margin kept for the ECO | >= 60 ps (base), slack >= 0 with the new term (ECO) | not measured | not measured | not measured in run 21 |
+| Slew | <= 250 ps | electrical check passes | 293 ps at one pin, `spare_g_ctrl_ao22x1_0/B2`; electrical check fails | base met; ECO failed |
+| Clock slew at the sinks (sign-off rule) | <= 60 ps at TT | 40.3 ps (sign-off), 47.7 ps at TT (flow) | not recorded; clocks check passes (same tree) | met |
+| Routing on M1 to M7, no violation | 0 | 0; drc and lvs checks pass | 0; drc and lvs checks pass | met |
+| Global route overflow | 0 | 0 (42.4% of the capacity used) | no global route of its own (only the changed nets routed again) | met |
+| SLVT share of cells | <= 35% | not recorded; floorplan check passes (17 of 17) | not recorded; floorplan check passes (17 of 17) | met, figure not recorded |
+| Static IR drop per rail | <= 3% | not recorded; ir check passes | not recorded; ir check passes | met, figure not recorded |
+| Die area | <= 31,333 um² | 31,332.3 um² | 31,332.3 um² | met |
+| Outline north-south / east-west | 1.6 | 1.598 (core 136.512 x 218.160 um, 29,781.5 um²) | the same | met |
+| Starting utilisation | 46% | not recorded; floorplan check passes | not recorded; floorplan check passes | met, figure not recorded |
+| Mismatch to both stall pins | <= 5 cycles | 4 cycles | 4 cycles | met |
+| Rollback, first cycle to last trailing beat | <= 72 cycles | 53 cycles as recorded; 66 in the worst case of run rollback (Specification, section 17.2) | the same | met |
+| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 | 1,000 | met |
+| Testbench against the reference model | zero mismatches | bench and gatesim checks pass | bench and gatesim checks pass | met |
+| Coverage, lines and branches | >= 90% | not recorded; coverage check passes | not recorded; coverage check passes | met, figure not recorded |
+| Mutants caught, all and control | >= 85%, >= 70% | not recorded; mutants check passes | not recorded; mutants check passes | met, figures not recorded |
+| Size | about 47,000 cells (estimate), ceiling 94,000 | 92,850 synthesised with the macros and the ECO hooks, 113,922 placed | 92,859 synthesised (the base netlist with the edit's cells) | met ceiling |
+| Device store, compare to release at L2 | | 40 cycles | 7 cycles | met (model figures, which the passing bench holds cycle by cycle) |
+| ECO revision: cells added plus moved, tree frozen | <= 250 | | 0 added, 0 moved, 1 resized; frozen check 5 of 5 | met |
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, rtl 7 of 7 among them | SIGNOFF FAIL: 28 passed, rtl, frozen and equiv among them; electrical failed | base met; ECO open |
+| Sign-off command, release run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (from commit 1172d17) | not run | base met; ECO open |
+| Hand-off views | GDS, netlist, LEF, Liberty SS/FF/TT, SPEF, SDC by mode | ten views built and checked | ten views built and checked | met |
 
 ## Release 1.0
 
@@ -76,8 +81,8 @@ build folder, in run 19-rebuild and again in run 20-release, each stage repeatin
   frozen (0 cells changed), equiv and the record check (every main figure within 2% of run 18's row) among them,
   and the rtl check fails: its Yosys was killed for memory after 399 s.
 
-**Release 1.0 is not a signed-off release**, and neither revision is signed off: a release allows nothing open,
-and the rtl check of each revision is open under its 'tool:' row. The records are in `runs/19-rebuild/record.rst` and `runs/20-release/record.rst`.
+**Release 1.0 is not a signed-off release**: a release allows nothing open, and in it the rtl check of each
+revision was open under its 'tool:' row. The records are in `runs/19-rebuild/record.rst` and `runs/20-release/record.rst`.
 
 Closed in release 1.0: specification, reference model, Murphi models, full-size RTL with the release and send
 rules, testbench with zero mismatches in both revisions, directed runs for the restore worst case (66 cycles) and
@@ -92,15 +97,15 @@ the hand-off views of both revisions (`make views` and `make eco-views`, run 19-
 
 Open in release 1.0:
 
-- the rtl check of both revisions (`lcu:rtl`, `lcu_eco:rtl` in `signoff/pending`, reason 'tool:'): killed for
-  memory in every run so far, alone too; `make rtl-equiv` and `make eco-rtl-equiv` (the RTL against the
-  synthesised netlist, beside the command's passing equiv check) stand in. Because of it no run ends in SIGNOFF
-  PASS and no release run passes.
+- the rtl check of both revisions (`lcu:rtl`, `lcu_eco:rtl`, then in `signoff/pending` with the reason 'tool:'):
+  killed for memory in every run of the release, alone too, with `make rtl-equiv` and `make eco-rtl-equiv` (the
+  RTL against the synthesised netlist, beside the command's passing equiv check) standing in. Because of it no run
+  of the release ended in SIGNOFF PASS.
 - fault F4 (high severity, below): committed loads still outstanding at a rollback are lost.
 - `make signoff` run through from a clean checkout as one command: runs 19-rebuild and 20-release made every one of its steps
   from an empty build folder, as separate commands with the two revisions' work side by side, but the command
   itself, which runs them one after another (base revision to GDS 3 h 43 min, ECO stage 1 h 21 min, each
-  sign-off run about an hour and more), has not been run through.
+  sign-off run about an hour and more), was not run through for the release.
 
 ## Closure history
 
@@ -108,13 +113,8 @@ The RTL is frozen at commit 4bb2fe8, with the outline
 fixed at commit f4e0d5b: core 136.512 x 218.160 um, die 140.832 x 222.480 um (31,332.3 um², now also a locked
 goal), sized for 46% utilisation at an aspect of 1.6 (run 10-release-rules).
 
-**Open high-severity fault F4.** A load of a committed bundle that is still deferred or outstanding at L2 when a
-rollback happens is discarded or made stale, and the cores resume past it, so its destination register never
-receives the data; a committed device load is lost alike. A rule that keeps such loads through the rollback
-passed the reference and message models, but its review found that the core interface does not say how a
-load's data reaches the committed state (review rows K1 to K3). The rule therefore stays out of the
-specification and the RTL until that interface question is answered (run 14-committed-loads, review record
-rows F4, S4 and section 7).
+Fault F4, the loss of a committed bundle's load at a rollback, stayed open until run 22-four-faults settled the
+core rule that it waited for (review rows K1 to K3) and mended the RTL after freeze.
 
 The frozen RTL went from an empty build folder to a routed GDS in run 16-full-pass (flow of commit aa286da,
 eight threads, detailed routing at eleven), with the nets that the functional ECO taps kept through synthesis.
