@@ -33,7 +33,10 @@ Cycles, sequence numbers and the internal resets are defined in the Lockstep Com
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock, reset and test ports are listed below. The budgets of the scan ports apply in shift mode, and in
-functional mode ``scan_en`` and ``test_mode`` are held low.
+functional mode ``scan_en`` and ``test_mode`` are held low. In shift mode ``scan_en`` is timed against the budget
+of each clock into that clock's scan flops and clock-gate test enables, for setup and hold, at the shift period,
+which covers its change between the last shift edge and the capture edge. Between the clocks it is bounded to one
+shift period without a hold check, because the tester sets no phase between them.
 
 ==========  ===  =====  ========  ========  ==================================================================
 Port        Dir  Width  Clock     Budget    Meaning

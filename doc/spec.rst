@@ -179,7 +179,7 @@ Full scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``, with ``scan_en`
 14 hold ``core_clk`` flops and chain 15 holds ``ring_clk`` flops, so no chain mixes clocks and no lockup latch is
 needed. No chain ends on the first stage of a synchronizer. The chains are stitched by location after placement,
 and the RTL ties ``scan_out`` low. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``lcu_clkgate``, with their
-test enable on ``scan_en``. They gate the data registers that load only with a valid bundle, read return or beat.
+test enable on ``scan_en``, which reaches every scan flop of both clocks and every clock gate. They gate the data registers that load only with a valid bundle, read return or beat.
 
 5 Ingress, Pop and the Stall Loop
 ---------------------------------
@@ -1316,7 +1316,7 @@ restore and read data out                470 ps              614 ps
 alarm out                                420 ps              664 ps
 ring in                                  2.5 ns              2.44 ns
 ring out                                 2.5 ns              2.41 ns
-scan in and out, shift mode              3.0 ns              6.9 ns
+scan ports and scan_en, shift mode      3.0 ns              6.9 ns
 =======================================  ==================  ===========
 
 Inputs driven with a minimum delay of zero need hold buffers on their paths, which the cell estimate includes.

@@ -105,19 +105,112 @@ RTL with the check removed.
 Other findings of the review stay open and are listed there: K4, a write pattern for which one apply pass takes
 76 cycles, so a restore can take 90 cycles at STAGGER 1 against 72, was already in the RTL of commit 698cc0b.
 
+scan_en in the shift mode
+-------------------------
+
+The functional mode holds ``scan_en`` at 0 and the shift mode held it at 1 by case analysis, so no path started at
+the port in any sign-off mode, and its budget of 3.0 ns in the shift mode rested on nothing. The shift
+constraints now leave ``scan_en`` free, so its change between the last shift edge and the capture edge is timed at
+the shift period into every scan flop and clock-gate test enable, on both clocks. Into the registers of the other
+clock it is bounded to one shift period without a hold check. With the scan muxes and clock gates free, the
+functional paths are timed at 10 ns in that mode as well. On the global-route database of a trial layout of commit
+698cc0b (OpenSTA, the flow's parasitic estimate):
+
+.. list-table:: Paths from ``scan_en`` in the shift mode, trial global-route database
+   :header-rows: 1
+
+   * - Constraints
+     - Setup endpoints
+     - Hold endpoints
+     - Worst setup slack at SS
+     - Worst hold slack
+   * - case analysis on ``scan_en`` (before)
+     - none
+     - none
+     - no path
+     - no path
+   * - ``scan_en`` free (after)
+     - 28,580
+     - 14,353
+     - 2,618 ps (core_clk scan flops), 2,766 ps (clock gates)
+     - 21.8 ps at FF, 64.4 ps at SS (``u_core_reset.stage2_reg/SE``)
+
+The scan-enable net is one chain of about 45 buffers, which takes about 3.9 ns at SS, so the setup margin is
+about 2.6 ns and no stage needs to repair it. Hold at FF is thin at +21.5 ps before any repair. The worst hold
+path of the whole shift mode on that database, -47.5 ps at SS at ``u_core_reset.stage1_reg/D`` from ``rst_n``, was
+-44.7 ps with the old constraints too, and three new functional endpoints into gated registers come under the
+repair margin of 10 ps with positive slack. The flow's shift-mode hold repair reads the same constraints and
+mends them in the next layout. The commit of the change named the -47.5 ps as exposed by it, which it is not. The
+sign-off runs of run 22's layout give the final figures.
+
+ECO taps
+--------
+
+Run 21's ECO revision failed on one slew of 293 ps at the spare AO22 that decodes the device bit of store 1,
+whose hook net ``head_st_attr[1]`` it tapped 143 um away. The edit now measures each tap's distance to the nearest
+pin of its hook net and buffers every tap over 30 um with a BUFx4 per 80 um. On a placed trial database of commit
+698cc0b, with placement estimates:
+
+.. list-table:: ECO edit on the placed trial database, SS
+   :header-rows: 1
+
+   * - Figure
+     - Before the edit
+     - Edit as in run 21
+     - Edit with buffered taps
+   * - slew at ``spare_g_ctrl_ao22x1_0/B2``
+     -
+     - 418.7 ps (162 um branch)
+     - 55.5 ps (3 buffers)
+   * - slew at the other readers of ``head_st_attr[1]``
+     - 68.7 ps
+     - 303.9 ps
+     - 73.1 ps
+   * - setup WNS / TNS
+     - +0.7 ps / 0
+     - -26.5 ps / -55.9 ps
+     - +0.7 ps / 0
+   * - cells added / moved
+     -
+     - 0 / 0
+     - 4 / 0
+
+The routed path of the edit with added cells (fillers removed, cells placed with every other cell locked, the
+changed nets routed) had not run before; run 22's ECO stage is its first run.
+
+Restore bound
+-------------
+
+Review finding K4: a running pass whose every entry writes two registers of one bank takes 76 cycles, because
+the read choice sees the bank queues two stages late, and the restore then takes 90 cycles at STAGGER 1 and 92 at
+STAGGER 3 against 72. The fault was in the RTL of commit 698cc0b already and is not mended here. The own check
+``make restore-worst`` runs run rollback's worst case alone on the reference model (66 and 68 cycles, pass) and
+the same case with that write pattern (90 and 92, fail), and the miss stands in ``signoff/pending``.
+
 Synthesis size
 --------------
 
-The RTL of this change synthesised to 94,170 cells with the macros, above the ceiling of 94,000, of which 7,961
-were buffers and ties. Placement removes every synthesis buffer and buffers again from placed wires, so synthesis
-now runs the platform's delay script without its fanout buffering step: 86,227 cells, 14,459 flops, 18 buffers
-and ties.
+The RTL of this change, before the load-id check, synthesised to 94,170 cells with the macros, above the ceiling
+of 94,000, of which 7,961 were buffers and ties. Placement removes every synthesis buffer and buffers again from
+placed wires, so synthesis now takes ABC's fanout buffers out of the netlist after mapping. A first try that ran
+the platform's delay script without its buffering step gave the same count but sized every gate against
+unbuffered fanout, 98% LVT. With the buffers taken out after ABC, the final RTL synthesises to 89,046 cells, 14,772
+flops and 18 buffers and ties, 75.4% RVT and 7.1% SLVT, as the earlier netlists were mixed.
 
 Function checks
 ---------------
 
 ``signoff run signoff/lcu.toml -j 4 --only lock,design,bench,coverage,mutants`` on commit 02b20a9: design,
 coverage, bench and mutants pass in 7 min 7 s (the mutants check took 38 minutes in CI on the RTL before run 21).
-It left six survivors, each of which gets a test or a proof.
+It left six survivors. Five change the outputs and now die to new stimulus: run rollback makes each of the 256 load
+ids the last stale id of a restore once, run protocol loads ids one bit away from every held id at every bit, and
+run filter steps every counter through 4 to 6 and back while the lanes stay busy. The sixth (the second-mismatch
+flag in the first-mismatch term) is the equal mutant that the proof ``first_mismatch_flag`` covers. On the updated
+tree the check left no survivor in its draw (3 min 47 s). A second draw (``--seed 2``) left three survivors of
+other kinds, which were not handled.
+
+The message model (``make model``, 4 min 2 s) passes with the mended rules, and each broken copy
+(``make model-broken``) stops on its intended failure, among them a device load with the clear flag and a rollback
+that drops committed loads.
 
 Not run in this record: the layout and the sign-off runs of both revisions.
