@@ -182,9 +182,9 @@ failing case, synthesis, the flow through global placement with its gate (uncons
 that match nothing, illegal macros, unconnected supplies), the floorplan check, `signoff run --early` on the placed
 database, the scan-chain check, the failing cases of the floorplan and view checks, and the proofs of the
 surviving mutants with their failing cases. The function checks and the mutant proofs run beside synthesis and
-placement. Its last line counts the steps that passed and failed. A trial from a fresh clone of commit 927345b,
-with an empty HOME, passed all ten steps in 63 minutes, against an aim of 20 (the
-mutant proofs and the function checks set the time).
+placement. Its last line counts the steps that passed and failed. A trial from a fresh clone of commit 6555621,
+with an empty HOME and at a lower priority beside a layout run, passed all ten steps in 31 minutes, against an aim
+of 20; the function checks took 5 minutes of it (mutants 196 s), and synthesis and global placement set the time.
 
 ## Build
 
