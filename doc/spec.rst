@@ -636,7 +636,7 @@ later.
 
 Under sustained traffic the lanes are never both empty, so the filter is never cleared and a saturated counter
 stays at 7 for the rest of the run. A line saturates only when seven held bundles store to it, which random
-traffic rarely gives. In the sustained workload of section 17.1 the reference model defers about 8% of the loads
+traffic rarely gives. In the sustained workload of section 17.1 the reference model defers about 7% of the loads
 over cycles 800 to 2799 and about 13% over cycles 10,000 to 19,999, against 18% and 32% with counters of 2 bits,
 whose saturated lines accumulated (Lockstep Compare Unit Design Review, R2-1).
 
@@ -1428,7 +1428,7 @@ twelve further seeds against the same floor (section 17.3).
 
 At intervals of 16 and 32 the apply can take longer than the interval, so the rate there is lower. Run interval16
 measures 738 bundles per 1,000 cycles at an interval of 16 over cycles 500 to 1499, and the reference model gives
-about 875 at 32 without loads.
+about 904 at 32 without loads (seed 1000, cycles 800 to 2799).
 
 17.2 Measured Figures
 ~~~~~~~~~~~~~~~~~~~~~
