@@ -218,6 +218,15 @@ Each run has a record in its folder.
      - 0
      - 0 after seven passes (base); ECO: 20 nets routed again, other wires kept
      - 119,437 cells, 58.7%
+   * - 22-four-faults
+     - 6555621 (four faults mended, load-id check, synthesis without ABC's fanout buffers)
+     - global route of the base revision (detailed route running when this row was written)
+     - -42.0 at global route (-17.6 placement, -3.2 clock tree)
+     - -0.19 at global route
+     - +15.2 SS, +5.8 FF (func), +13.3 FF (shift)
+     - 0 (44.4% of the capacity used)
+     - not run
+     - 89,046 synthesised; 125,730 cells, 61.3% at global route
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
 1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are

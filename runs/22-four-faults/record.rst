@@ -213,4 +213,49 @@ The message model (``make model``, 4 min 2 s) passes with the mended rules, and 
 (``make model-broken``) stops on its intended failure, among them a device load with the clear flag and a rollback
 that drops committed loads.
 
-Not run in this record: the layout and the sign-off runs of both revisions.
+Layout of the base revision
+---------------------------
+
+``make gds`` ran in a clean clone of commit 6555621 (eight threads, detailed routing at eleven), whose layout
+inputs later commits leave unchanged. A first start from commit cad91db was stopped in placement when synthesis
+was changed to take out ABC's buffers after mapping. The table gives the flow's own figures at SS with 5% OCV and
+the register files' typical view, so they are estimates.
+
+.. list-table:: Stages of run 22, base revision
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS
+     - Hold WNS SS / FF
+     - Cells, utilisation
+   * - placement
+     - -17.6 ps / -1.01 ns (from -194.2 ps before repair), stall loop +66.2 ps with ideal clocks
+     - +7.4 / -0.1 ps (ideal)
+     - 112,798
+   * - clock tree
+     - -3.2 ps / -4.8 ps
+     - +10.2 / +9.3 ps (6,160 hold buffers)
+     - 121,049
+   * - global route, repaired
+     - -42.0 ps / -0.19 ns (from -93.0 ps before repair, -82.6 ps after hold repair)
+     - +15.2 / +5.8 ps (4,304 hold buffers)
+     - 125,730, 61.3%
+   * - shift-mode hold
+     - 
+     - -41.7 / -24.6 ps before, +15.2 / +13.3 ps after
+     - 
+
+Global route has no overflow and uses 44.4% of the capacity. The worst setup paths at placement ran from a store
+macro's read through the SEC-DED decode of the released address into the filter counters' decrement, and at global
+route end at ``u_wblog.m_live[0]_reg`` and the deferred-load queue entries. These paths were not changed by the
+mends, and the stall loop kept its margin at placement. Global route leaves setup 42 ps short, where run 16 was
++0.3 ps at the same stage, so detailed routing and the threshold swaps of the ECO stage must recover it.
+
+The repairs added more cells than in run 21 (125,730 at global route against 119,435 in a trial of commit
+698cc0b), because the mended RTL synthesises to about 3,600 more cells than that netlist without its buffers and
+global route added 4,304 hold buffers where the trial added 2,016. Placed cells, taps and macros then fill about
+61% of the core, above the 60% that the project's floorplan check allows on the final database. That check was
+not run on this layout.
+
+Not run in this record: the layout past global route, the ECO revision's stage, the views and the sign-off runs
+of both revisions.
