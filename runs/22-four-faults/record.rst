@@ -248,7 +248,19 @@ the register files' typical view, so they are estimates.
 Global route has no overflow and uses 44.4% of the capacity. The worst setup paths at placement ran from a store
 macro's read through the SEC-DED decode of the released address into the filter counters' decrement, and at global
 route end at ``u_wblog.m_live[0]_reg`` and the deferred-load queue entries. These paths were not changed by the
-mends, and the stall loop kept its margin at placement. Global route leaves setup 42 ps short, where run 16 was
+mends, and the stall loop kept its margin at placement. The worst one at global route runs from the apply's bank
+count through the read choice of 128 entries into the M stage, and its registers are clocked 141 ps apart (launch
+517.5 ps, capture 376.7 ps on the global-route estimate), so the clock tree's skew, not the logic, costs the
+42 ps:
+
+.. code-block:: text
+
+   517.54  517.54   clock network delay (propagated)
+            565.22 v u_wblog.bank_count[0]_reg/QN (SDFHx4_ASAP7_75t_SL)
+   ...
+           1571.02 v u_wblog.m_live[0]_reg/D (SDFHx1_ASAP7_75t_L)
+   376.72 1552.72   clock network delay (propagated)
+                    -41.92   slack (VIOLATED) Global route leaves setup 42 ps short, where run 16 was
 +0.3 ps at the same stage, so detailed routing and the threshold swaps of the ECO stage must recover it.
 
 The repairs added more cells than in run 21 (125,730 at global route against 119,435 in a trial of commit

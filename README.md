@@ -22,14 +22,20 @@ device store, a configuration write made during a core-domain reset reaches the 
 holds 990 bundles per 1,000 cycles over every seed measured, and the loads of committed bundles survive a
 rollback, with the resume count in the final restore beat. Both revisions' benches pass all twelve runs against
 the reference model at this commit, and the mutants check leaves no survivor. The layout of this RTL (run 22) has
-not completed, so no timing, routing or sign-off figure of it is given here.
+not completed: the base revision reached global route with no overflow, setup 42 ps short and hold met on the
+flow's estimate, and its detailed routing was running when this README was written (`runs/22-four-faults/record.rst`).
+No sign-off figure of this RTL exists yet.
 
 The last signed-off database is the base revision of run 21-rtl-memory, built from commit 6c22754, whose RTL
 still has those four faults. Its whole run and its release run ended in **SIGNOFF PASS**. The ECO revision of run
 21 ended in SIGNOFF FAIL on one slew of 293 ps against 250 ps at `spare_g_ctrl_ao22x1_0/B2`, and release 1.1 was
 not made. Open at this commit:
 
-- the layout and the whole sign-off runs of both revisions of this RTL, and with them the ECO stage's slew fix;
+- the layout and the whole sign-off runs of both revisions of this RTL, and with them the ECO stage's slew fix,
+  which buffers long hook taps and has run only on a placed trial;
+- setup of run 22 at global route (-42.0 ps, 19 endpoints; the worst path has 141 ps of clock skew between two
+  registers of the apply), and its cell count: placed cells, taps and macros fill about 61% of the core against
+  the 60% that the floorplan check allows on the final database;
 - `restore_worst` in `signoff/pending`: a running apply pass whose every entry writes two registers of one bank
   takes 76 cycles, so a restore takes 90 cycles at STAGGER 1 (92 at 3) against 72 in the reference model
   (`make restore-worst`, Design Review K4). The bench runs' worst case stays at 66 cycles.
