@@ -220,7 +220,7 @@ Each run has a record in its folder.
      - 119,437 cells, 58.7%
    * - 22-four-faults
      - 6555621 (four faults mended, load-id check, synthesis without ABC's fanout buffers)
-     - global route of the base revision (detailed route running when this row was written)
+     - global route of the base revision; detailed route stopped in its fourth pass (3,920 violations after the third)
      - -42.0 at global route (-17.6 placement, -3.2 clock tree)
      - -0.19 at global route
      - +15.2 SS, +5.8 FF (func), +13.3 FF (shift)

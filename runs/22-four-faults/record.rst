@@ -269,5 +269,9 @@ global route added 4,304 hold buffers where the trial added 2,016. Placed cells,
 61% of the core, above the 60% that the project's floorplan check allows on the final database. That check was
 not run on this layout.
 
+Detailed routing started at 03:27 UTC and had left 35,075, 5,085 and 3,920 violations after its first three
+passes (run 21: 32,242, 4,577 and 3,417) when the session that ran it ended, in its fourth pass, at 04:37 UTC; it
+did not finish, and no routed figure exists.
+
 Not run in this record: the layout past global route, the ECO revision's stage, the views and the sign-off runs
 of both revisions.

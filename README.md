@@ -23,7 +23,7 @@ holds 990 bundles per 1,000 cycles over every seed measured, and the loads of co
 rollback, with the resume count in the final restore beat. Both revisions' benches pass all twelve runs against
 the reference model at this commit, and the mutants check leaves no survivor. The layout of this RTL (run 22) has
 not completed: the base revision reached global route with no overflow, setup 42 ps short and hold met on the
-flow's estimate, and its detailed routing was running when this README was written (`runs/22-four-faults/record.rst`).
+flow's estimate, and its detailed routing was stopped in its fourth pass at the end of the session (`runs/22-four-faults/record.rst`).
 No sign-off figure of this RTL exists yet.
 
 The last signed-off database is the base revision of run 21-rtl-memory, built from commit 6c22754, whose RTL
