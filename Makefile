@@ -40,6 +40,35 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# $(call route_sessions,SCRIPT,LOG,ENVIRONMENT,THREADS) runs a script that
+# routes the changed nets of a routed database (route_changed_nets in
+# flow/lib/wires.tcl). The router stops a session on a pin without an access
+# point (DRT-1231) only at the end of its first pass over the block, so the
+# session is stopped as soon as the error is printed, and another starts with
+# that pin's net unrouted as well, up to five sessions. The last session's log
+# is copied to LOG.
+define route_sessions
+@mkdir -p $(dir $(2))
+@pins=""; for session in 1 2 3 4 5; do \
+  log=$(basename $(2))_session_$$session.log; \
+  echo "$(1) -> $$log"; \
+  $(3) FLOW_ECO_EXTRA_PINS="$$pins" FLOW_DROUTE_ITER=$(DROUTE_ITER) timeout 18000 openroad -exit -no_init \
+    -threads $(4) $(1) > $$log 2>&1 & \
+  job=$$!; \
+  while kill -0 $$job 2>/dev/null; do \
+    if grep -q 'DRT-1231\]' $$log; then kill $$job; fi; \
+    sleep 10; \
+  done; \
+  status=0; wait $$job || status=$$?; \
+  if [ $$status -eq 0 ]; then cp $$log $(2); exit 0; fi; \
+  pin=$$(grep -m1 -oP 'DRT-1231\] Pin \K\S+(?= does not have access point)' $$log || true); \
+  if [ -z "$$pin" ] || [[ " $$pins " == *" $$pin "* ]]; then tail -20 $$log; exit 1; fi; \
+  echo "$(notdir $(1)): session $$session stopped at pin $$pin without access point; its net is unrouted too"; \
+  pins="$$pins $$pin"; \
+done; \
+echo "$(notdir $(1)): five sessions stopped on pins without access points"; exit 1
+endef
+
 include flow/synth.mk
 include flow/checks.mk
 include flow/ci.mk
@@ -139,7 +168,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash | $(BUILD_DIR)/5_1_grt_shift
 # changes the clock arrival at its sinks: measured, mended, measured again.
 # A move routes the block again, at the routing stage's thread count.
 $(BUILD_DIR)/5_2_eco.hash: $(BUILD_DIR)/5_route.hash FORCE
-	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_clock.tcl flow/lcu/eco.tcl flow/lib/wires.tcl constraints/lcu_shift.sdc,$(STAGE_SETTINGS) droute=$(DROUTE_THREADS)/$(DROUTE_ITER))
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_clock.tcl flow/lcu/eco.tcl flow/lcu/eco_size.tcl flow/lib/wires.tcl constraints/lcu_shift.sdc,$(STAGE_SETTINGS) droute=$(DROUTE_THREADS)/$(DROUTE_ITER))
 
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.hash | $(BUILD_DIR)/5_route.odb
 	$(call run_stage,flow/lcu/eco_clock.tcl,5_2_eco_clock_measure,FLOW_ECO_STEP=measure FLOW_ECO_FROM=5_route FLOW_ECO_TO=5_2_eco_clock)
@@ -150,8 +179,10 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.hash | $(BUILD_DIR)/5_route.odb
 	$(call run_stage,flow/lcu/eco_clock.tcl,5_2_eco_clock_check,FLOW_ECO_STEP=measure FLOW_ECO_FROM=5_2_eco_clock)
 	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_2_eco_clock FLOW_ECO_TO=5_2_eco_func)
 	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_2_eco_clock FLOW_ECO_TO=5_2_eco_func)
-	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_2_eco_func FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
-	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_2_eco_func FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
+	$(call route_sessions,flow/lcu/eco_size.tcl,$(BUILD_DIR)/logs/5_2_eco_size.log,$(STAGE_ENV) \
+	  FLOW_ECO_FROM=5_2_eco_func FLOW_ECO_TO=5_2_eco_size FLOW_ECO_SPEF=$(BUILD_DIR)/5_2_eco_func_after.spef,$(DROUTE_THREADS))
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_2_eco_size FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_2_eco_size FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
 
 # ECO=0 finishes the routed database as it is, leaving the ECO stage out
 ECO         ?= 1

@@ -116,32 +116,12 @@ eco-gds: $(ECO_BUILD)/6_final.gds
 $(ECO_BUILD)/5_3_device.hash: $(BUILD_DIR)/6_final.hash FORCE
 	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_device.tcl flow/lib/wires.tcl,$(STAGE_SETTINGS) droute=$(DROUTE_THREADS)/$(DROUTE_ITER))
 
-# The route keeps every wire that the edit did not touch. The router stops a
-# session on a pin without an access point (DRT-1231) only at the end of its
-# first pass over the block, so make stops the session as soon as the error
-# is printed and starts another with that pin's net unrouted as well, up to
-# five sessions.
+# The route keeps every wire that the edit did not touch (route_sessions in
+# the Makefile).
 $(ECO_BUILD)/5_3_device.odb: $(ECO_BUILD)/5_3_device.hash | $(BUILD_DIR)/6_final.odb
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@pins=""; for session in 1 2 3 4 5; do \
-	  log=$(ECO_BUILD)/logs/5_3_device_session_$$session.log; \
-	  echo "flow/lcu/eco_device.tcl $(BUILD_DIR)/6_final.odb -> $$log"; \
-	  $(ECO_ENV) FLOW_ECO_BASE=$(BUILD_DIR)/6_final.odb FLOW_ECO_TO=5_3_device FLOW_ECO_EXTRA_PINS="$$pins" \
-	    FLOW_DROUTE_ITER=$(DROUTE_ITER) timeout 18000 openroad -exit -no_init -threads $(ECO_THREADS) \
-	    flow/lcu/eco_device.tcl > $$log 2>&1 & \
-	  job=$$!; \
-	  while kill -0 $$job 2>/dev/null; do \
-	    if grep -q 'DRT-1231\]' $$log; then kill $$job; fi; \
-	    sleep 10; \
-	  done; \
-	  status=0; wait $$job || status=$$?; \
-	  if [ $$status -eq 0 ]; then cp $$log $(ECO_BUILD)/logs/5_3_device.log; exit 0; fi; \
-	  pin=$$(grep -m1 -oP 'DRT-1231\] Pin \K\S+(?= does not have access point)' $$log || true); \
-	  if [ -z "$$pin" ] || [[ " $$pins " == *" $$pin "* ]]; then tail -20 $$log; exit 1; fi; \
-	  echo "eco-gds: session $$session stopped at pin $$pin without access point; its net is unrouted too"; \
-	  pins="$$pins $$pin"; \
-	done; \
-	echo "eco-gds: five sessions stopped on pins without access points"; exit 1
+	@mkdir -p $(ECO_BUILD)/reports
+	$(call route_sessions,flow/lcu/eco_device.tcl,$(ECO_BUILD)/logs/5_3_device.log,$(ECO_ENV) \
+	  FLOW_ECO_BASE=$(BUILD_DIR)/6_final.odb FLOW_ECO_TO=5_3_device,$(ECO_THREADS))
 
 # The tapped nets carry new loads and the new nets new wires, so the base
 # revision's threshold swaps on extracted wires run again, by the same script

@@ -43,7 +43,8 @@ proc report_extracted {label} {
 }
 
 # A flavour swap keeps the layout: the three flavours of a cell share one
-# footprint and pin shapes, so every wire stays valid
+# footprint and pin shapes, so every wire stays valid. The swaps pass over
+# dont_touch cells (the spare gates), which the database refuses to change.
 proc layout_key {inst} {
   regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} cell
   return [list $cell {*}[$inst getLocation] [$inst getOrient]]
@@ -151,6 +152,9 @@ proc slew_swaps {block} {
     }
     set round_swaps 0
     dict for {name inst} $drivers {
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
       set cell [[$inst getMaster] getName]
       if {![regsub {_ASAP7_75t_(L|R)$} $cell {_ASAP7_75t_SL} fast]} {
         continue
@@ -252,6 +256,9 @@ proc hold_swaps {} {
     set round_swaps 0
     dict for {name cell} $cells {
       set inst [sta::sta_to_db_inst $cell]
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
       set old [$inst getMaster]
       set master [[ord::get_db] findMaster [slower_flavour [$old getName]]]
       if {$master eq "NULL"} {
@@ -285,6 +292,9 @@ proc setup_swaps {} {
     set round_swaps 0
     dict for {name cell} $cells {
       set inst [sta::sta_to_db_inst $cell]
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
       set old [$inst getMaster]
       set master [[ord::get_db] findMaster [faster_flavour [$old getName]]]
       if {$master eq "NULL"} {
@@ -314,15 +324,13 @@ proc setup_swaps {} {
 # violations after 11 minutes. Hold needs no margin here, since these
 # parasitics are the ones sign-off extracts. The shift mode has the same
 # wires and limits, so it repairs hold only.
-# The resizer counts a hold buffer (HB4xp67) and a plain buffer (BUFx4) as
-# threshold flavours of one cell, and swapped three hold buffers in run
-# 13-full-pass, which changes their layout. Hold buffers are kept as they are.
+# The swaps change only a cell's threshold suffix, so a hold buffer stays a
+# hold buffer of the same layout (the resizer's own swaps may turn one into a
+# plain buffer, and are not used). A hold buffer on a failing setup path is
+# swapped like any other cell, and kept only if hold stays met.
 stall_reserve 1
-set hold_buffers [get_cells -quiet -filter "ref_name =~ HB*"]
 if {$mode eq "func"} {
-  set_dont_touch $hold_buffers
   puts "eco: [setup_swaps] setup swaps"
-  unset_dont_touch $hold_buffers
 }
 puts "eco: [hold_swaps] hold swaps"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_*]

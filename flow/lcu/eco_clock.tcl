@@ -174,17 +174,7 @@ foreach {name x y} $moves {
     }
   }
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalise_cells $moved
 check_placement -verbose
 foreach inst $moved {
   puts "eco_clock: [$inst getName] placed at [$inst getLocation] [$inst getOrient]"

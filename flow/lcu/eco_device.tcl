@@ -444,17 +444,7 @@ puts "eco_device: $tap_buffers buffers on the hook taps longer than $tap_limit u
 
 # Only added cells are legalised. Every other cell is locked meanwhile.
 if {[llength $added]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalise_cells $added
 }
 check_placement -verbose
 
@@ -516,69 +506,10 @@ puts "eco_device: [llength $used] gates and 1 flop rewired, $cells_added cells a
 # point. With that pin's net unrouted as well, the route went past it (run
 # 21). A pin that the router reports without an access point therefore has
 # its net's wires removed too, in a new session that make starts with the
-# pins so far in FLOW_ECO_EXTRA_PINS (flow/eco.mk).
-set rerouted [dict create]
-
-# The router prints a pin as INSTANCE/PIN with escaped brackets; the database
-# may hold the name with or without the escapes
-proc pin_net {pin} {
-  set block [ord::get_db_block]
-  set slash [string last / $pin]
-  set name [string range $pin 0 [expr {$slash - 1}]]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set plain [string map {\\ {}} $name]
-    foreach candidate [$block getInsts] {
-      if {[string map {\\ {}} [$candidate getName]] eq $plain} {
-        set inst $candidate
-        break
-      }
-    }
-  }
-  if {$inst eq "NULL"} {
-    error "eco_device: no instance for pin $pin"
-  }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco_device: pin $pin has no net"
-  }
-  return [$iterm getNet]
-}
-proc unroute {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  dict set ::rerouted [$net getName] 1
-}
-
+# pins so far (route_changed_nets in flow/lib/wires.tcl, flow/eco.mk).
+set rerouted {}
 if {$routed} {
-  global_route -end_incremental
-  dict for {name net} $touched {
-    unroute $net
-  }
-  foreach pin [flow_env FLOW_ECO_EXTRA_PINS none] {
-    if {$pin eq "none"} {
-      continue
-    }
-    set net [pin_net $pin]
-    puts "eco_device: pin $pin given, net [$net getName] loses its wires too"
-    unroute $net
-  }
-  puts "eco_device: wires of [dict size $rerouted] nets removed, every other net keeps its wires"
-  detailed_route -output_drc $build/reports/eco_device_drc.rpt \
-    -droute_end_iter [flow_env FLOW_DROUTE_ITER 64] -drc_report_iter_step 5 -verbose 1
-  puts "eco_device: nets_rerouted [dict size $rerouted]"
-  check_antennas -report_file $build/reports/eco_device_antennas.rpt
-  if {$fillers_removed} {
-    set fillers {}
-    foreach vt {L R SL} {
-      lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-    }
-    filler_placement $fillers
-  }
-  global_connect
-
-  check_wires eco_device
+  set rerouted [route_changed_nets eco_device [dict values $touched] $fillers_removed]
 }
 
 # ------------------------------------------------------------------------------
@@ -656,8 +587,8 @@ puts $out "routed         $routed"
 puts $out "cells_added    $cells_added"
 puts $out "cells_moved    $cells_moved"
 if {$routed} {
-  puts $out "nets_rerouted  [dict size $rerouted]"
-  foreach name [lsort [dict keys $rerouted]] {
+  puts $out "nets_rerouted  [llength $rerouted]"
+  foreach name $rerouted {
     puts $out "rerouted       $name"
   }
 }
