@@ -40,16 +40,17 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# $(call route_sessions,SCRIPT,LOG,ENVIRONMENT,THREADS) runs a script that
-# routes the changed nets of a routed database (route_changed_nets in
+# $(call route_sessions,SCRIPT,LOG,ENVIRONMENT,THREADS,PINS) runs a script
+# that routes the changed nets of a routed database (route_changed_nets in
 # flow/lib/wires.tcl). The router stops a session on a pin without an access
 # point (DRT-1231) only at the end of its first pass over the block, so the
 # session is stopped as soon as the error is printed, and another starts with
-# that pin's net unrouted as well, up to five sessions. The last session's log
-# is copied to LOG.
+# that pin's net unrouted as well, up to five sessions. PINS are pins whose
+# nets are unrouted from the first session on: those that stopped an earlier
+# run of the same layout. The last session's log is copied to LOG.
 define route_sessions
 @mkdir -p $(dir $(2))
-@pins=""; for session in 1 2 3 4 5; do \
+@pins="$(strip $(5))"; for session in 1 2 3 4 5; do \
   log=$(basename $(2))_session_$$session.log; \
   echo "$(1) -> $$log"; \
   $(3) FLOW_ECO_EXTRA_PINS="$$pins" FLOW_DROUTE_ITER=$(DROUTE_ITER) timeout 18000 openroad -exit -no_init \
@@ -167,6 +168,11 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash | $(BUILD_DIR)/5_1_grt_shift
 # Clock slew at the typical corner comes first, since a moved leaf driver
 # changes the clock arrival at its sinks: measured, mended, measured again.
 # A move routes the block again, at the routing stage's thread count.
+# The scan-enable pins at which the sizing step's route of run 22 stopped
+# (DRT-1231) in its first two sessions; a pin that the database does not have
+# is passed over
+ECO_SIZE_PINS := u_wblog.unread\\[75\\]_reg/SE u_ldq.filter_count\\[437\\]_reg/SE
+
 $(BUILD_DIR)/5_2_eco.hash: $(BUILD_DIR)/5_route.hash FORCE
 	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_clock.tcl flow/lcu/eco.tcl flow/lcu/eco_size.tcl flow/lib/wires.tcl constraints/lcu_shift.sdc,$(STAGE_SETTINGS) droute=$(DROUTE_THREADS)/$(DROUTE_ITER))
 
@@ -180,7 +186,7 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.hash | $(BUILD_DIR)/5_route.odb
 	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_2_eco_clock FLOW_ECO_TO=5_2_eco_func)
 	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_2_eco_clock FLOW_ECO_TO=5_2_eco_func)
 	$(call route_sessions,flow/lcu/eco_size.tcl,$(BUILD_DIR)/logs/5_2_eco_size.log,$(STAGE_ENV) \
-	  FLOW_ECO_FROM=5_2_eco_func FLOW_ECO_TO=5_2_eco_size FLOW_ECO_SPEF=$(BUILD_DIR)/5_2_eco_func_after.spef,$(DROUTE_THREADS))
+	  FLOW_ECO_FROM=5_2_eco_func FLOW_ECO_TO=5_2_eco_size FLOW_ECO_SPEF=$(BUILD_DIR)/5_2_eco_func_after.spef,$(DROUTE_THREADS),$(ECO_SIZE_PINS))
 	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_2_eco_size FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
 	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_2_eco_size FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
 

@@ -43,7 +43,8 @@ proc check_wires {label} {
 # ------------------------------------------------------------------------------
 
 # The router prints a pin as INSTANCE/PIN with escaped brackets; the database
-# may hold the name with or without the escapes
+# may hold the name with or without the escapes. NULL if no instance has the
+# name.
 proc pin_net {pin} {
   set block [ord::get_db_block]
   set slash [string last / $pin]
@@ -59,7 +60,7 @@ proc pin_net {pin} {
     }
   }
   if {$inst eq "NULL"} {
-    error "wires: no instance for pin $pin"
+    return NULL
   }
   set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -83,6 +84,10 @@ proc route_changed_nets {label nets fillers_removed} {
   foreach pin [flow_env FLOW_ECO_EXTRA_PINS none] {
     if {$pin ne "none"} {
       set net [pin_net $pin]
+      if {$net eq "NULL"} {
+        puts "$label: pin $pin given, but the database has no such instance; passed over"
+        continue
+      }
       puts "$label: pin $pin given, net [$net getName] loses its wires too"
       lappend extra $net
     }

@@ -260,8 +260,9 @@ count through the read choice of 128 entries into the M stage, and its registers
    ...
            1571.02 v u_wblog.m_live[0]_reg/D (SDFHx1_ASAP7_75t_L)
    376.72 1552.72   clock network delay (propagated)
-                    -41.92   slack (VIOLATED) Global route leaves setup 42 ps short, where run 16 was
-+0.3 ps at the same stage, so detailed routing and the threshold swaps of the ECO stage must recover it.
+                    -41.92   slack (VIOLATED)
+
+Global route leaves setup 42 ps short, where run 16 was +0.3 ps at the same stage, so detailed routing and the threshold swaps of the ECO stage must recover it.
 
 The repairs added more cells than in run 21 (125,730 at global route against 119,435 in a trial of commit
 698cc0b), because the mended RTL synthesises to about 3,600 more cells than that netlist without its buffers and
@@ -269,9 +270,53 @@ global route added 4,304 hold buffers where the trial added 2,016. Placed cells,
 61% of the core, above the 60% that the project's floorplan check allows on the final database. That check was
 not run on this layout.
 
-Detailed routing started at 03:27 UTC and had left 35,075, 5,085 and 3,920 violations after its first three
-passes (run 21: 32,242, 4,577 and 3,417) when the session that ran it ended, in its fourth pass, at 04:37 UTC; it
-did not finish, and no routed figure exists.
+First build: detailed routing and the ECO stage
+-----------------------------------------------
 
-Not run in this record: the layout past global route, the ECO revision's stage, the views and the sign-off runs
-of both revisions.
+Detailed routing started at 03:27 UTC, was cut off in its fourth pass when its session ended, and was run again
+from the global-route database in the next session: 35,075, 5,085, 3,920, 102, 2 and 0 violations in six passes,
+1 h 14 min 48 s at eleven threads, peak 39.35 GB (run 21: 32,242, 4,577, 3,417, 72, 5, 5, 0 in 1 h 02 min).
+
+The ECO stage on that routed database:
+
+- clock slew at TT: worst 51.9 ps (``u_cstate.closing_resume[27]_reg/CLK``), no net over 54 ps, nothing moved;
+- the functional threshold swaps stopped on ``[ERROR ODB-0368]``. The swap step still wrapped the hold buffers in
+  ``set_dont_touch``, a leftover of the resizer's swap command that an own swap loop had replaced, and one setup
+  path ran through a hold buffer (``hold49519``). The wrap is gone; the swap loops skip only cells that the
+  database marks do-not-touch (the spare gates);
+- with that fix, before the swaps setup -29.4 ps (TNS -82.6 ps) at SS and hold +2.5 ps at SS, +7.4 ps at FF; 4
+  slew swaps and 62 setup swaps then left setup at -20.5 ps (TNS -36.4 ps) on two endpoints, hold +3.2 ps at SS
+  and +6.6 ps at FF. Both endpoints are the apply path of the global-route table above, from
+  ``u_wblog.bank_count[0]_reg`` to ``u_wblog.m_live[0]_reg`` (-20.47 ps) and ``m_live[1]_reg`` (-15.95 ps), SLVT
+  throughout, launched at 461 ps and captured at 337 ps of clock latency (124 ps of skew).
+
+Threshold swaps can do no more on an all-SLVT path. A trial of larger drive strengths alone (86 cells resized)
+reached -13.1 ps. The capture registers have hold slack to spare at their inputs (72.2 and 47.3 ps) and setup
+slack at their outputs (791.8 and 726.3 ps), so a new step of the ECO stage (``flow/lcu/eco_size.tcl``, between
+the functional swaps and the shift-mode swaps) clocks such registers later through a buffer in front of the clock
+pin, then takes larger drives of the same function and flavour for the cells of the paths still under a 5 ps
+margin, legalises only the added and resized cells and routes only their nets, keeping every other wire. On that
+database it skewed three registers (``m_live[0]``, ``m_live[1]``, ``u_ldq.first_ready[0]``, about 26 ps each),
+resized 45 cells (25 of them moved by legalisation) and reached +5.4 ps before the route, with 104 nets to
+route. Its route stopped twice on a pin without an access point (DRT-1231, at the SE pins of
+``u_wblog.unread[75]_reg`` and ``u_ldq.filter_count[437]_reg``, both untouched scan flops), and the third session
+was cut off when the machine was replaced. The build folder was lost with it.
+
+Second build, from an empty build folder
+----------------------------------------
+
+``make gds`` started again at 09:19 UTC on the new machine, from commit c0be8d3 (eight threads, detailed routing
+at eleven), whose layout inputs up to global route are those of the first build. Every figure through global
+route repeated the first build's exactly: placement -194.2 ps before repair, clock tree -3.2 / -4.8 ps and +10.2 /
++9.3 ps, global route -42.0 / -0.19 ns and +15.2 / +5.8 ps, shift-mode hold +13.3 ps at FF. Synthesis took 4
+minutes, placement 41, the clock tree 14, global route with its repairs 82 (4,926 s) and the shift-mode hold 4;
+detailed routing started at 11:44.
+
+The two pins at which the sizing step's route stopped in the first build are given to the stage
+(``ECO_SIZE_PINS``), so that their nets are routed again from the first session on, as in the third session of
+the first build.
+
+Beside placement, a continuous-integration trial from a fresh clone of commit c0be8d3 with an empty HOME passed
+all ten steps in 26 minutes at a lower priority.
+
+Detailed routing of this build was still running at this commit.

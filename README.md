@@ -200,7 +200,8 @@ of 20; the function checks took 5 minutes of it (mutants 196 s), and synthesis a
     make route eco      # shift-mode hold repair, detailed route, then the ECO stage: clock slew at TT as a
                         # check (a leaf buffer over 54 ps would move to its sinks and the block be routed
                         # again; the clock stage already puts the ingress leaf buffers there), then
-                        # threshold swaps on extracted wires
+                        # threshold swaps on extracted wires, then for endpoints still short useful skew
+                        # and larger drives with only the changed nets routed again, then shift-mode swaps
     make gds            # filler, final database, netlist, SPEF and SDC, and the GDS (ECO=0 skips the ECO stage)
     make eco-gds        # ECO revision: the edit on build/lcu/6_final.odb, with only the nets it changed
                         # routed again, the threshold swaps, finish and GDS into build/lcu_eco
