@@ -168,15 +168,19 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.hash | $(BUILD_DIR)/5_1_grt_shift
 # Clock slew at the typical corner comes first, since a moved leaf driver
 # changes the clock arrival at its sinks: measured, mended, measured again.
 # A move routes the block again, at the routing stage's thread count.
-# The scan-enable pins at which the sizing step's route of run 22 stopped
-# (DRT-1231) in its first two sessions; a pin that the database does not have
-# is passed over
-ECO_SIZE_PINS := u_wblog.unread\\[75\\]_reg/SE u_ldq.filter_count\\[437\\]_reg/SE
+# The stage has three parts, each with its own hash, so that a change to a
+# later part keeps the routed work of the earlier ones:
+# - 5_2_eco_func: clock slew, then the functional threshold swaps;
+# - 5_2_eco_size: useful skew and larger drives for endpoints still short,
+#   with only the changed nets routed again (route_sessions);
+# - 5_2_eco: the functional threshold swaps again, on the extraction of the
+#   new wires, then the shift mode's.
+$(BUILD_DIR)/5_2_eco_func.hash: $(BUILD_DIR)/5_route.hash FORCE
+	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_clock.tcl flow/lcu/eco.tcl flow/lib/wires.tcl,$(STAGE_SETTINGS) droute=$(DROUTE_THREADS)/$(DROUTE_ITER))
 
-$(BUILD_DIR)/5_2_eco.hash: $(BUILD_DIR)/5_route.hash FORCE
-	$(call stage_hash,$< $(STAGE_COMMON) flow/lcu/eco_clock.tcl flow/lcu/eco.tcl flow/lcu/eco_size.tcl flow/lib/wires.tcl constraints/lcu_shift.sdc,$(STAGE_SETTINGS) droute=$(DROUTE_THREADS)/$(DROUTE_ITER))
-
-$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.hash | $(BUILD_DIR)/5_route.odb
+# The functional swaps' extraction is kept as 5_2_eco_func.spef for the
+# sizing step, since the second functional pass writes the same report names
+$(BUILD_DIR)/5_2_eco_func.odb: $(BUILD_DIR)/5_2_eco_func.hash | $(BUILD_DIR)/5_route.odb
 	$(call run_stage,flow/lcu/eco_clock.tcl,5_2_eco_clock_measure,FLOW_ECO_STEP=measure FLOW_ECO_FROM=5_route FLOW_ECO_TO=5_2_eco_clock)
 	@echo "flow/lcu/eco_clock.tcl -> $(BUILD_DIR)/logs/5_2_eco_clock.log"
 	@$(STAGE_ENV) FLOW_ECO_STEP=move FLOW_ECO_FROM=5_route FLOW_ECO_TO=5_2_eco_clock FLOW_DROUTE_ITER=$(DROUTE_ITER) \
@@ -185,10 +189,28 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.hash | $(BUILD_DIR)/5_route.odb
 	$(call run_stage,flow/lcu/eco_clock.tcl,5_2_eco_clock_check,FLOW_ECO_STEP=measure FLOW_ECO_FROM=5_2_eco_clock)
 	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_2_eco_clock FLOW_ECO_TO=5_2_eco_func)
 	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_func_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_2_eco_clock FLOW_ECO_TO=5_2_eco_func)
+	cp $(BUILD_DIR)/5_2_eco_func_after.spef $(BUILD_DIR)/5_2_eco_func.spef
+
+# The pins at which the sizing step's route of run 22 stopped (DRT-1231) in
+# earlier sessions; a pin that the database does not have is passed over
+ECO_SIZE_PINS := u_wblog.unread\\[75\\]_reg/SE u_ldq.filter_count\\[437\\]_reg/SE \
+                 u_stagger.g_stage\\[1\\].g_gate\\[2\\].slice\\[27\\]_reg/D
+
+$(BUILD_DIR)/5_2_eco_size.hash: $(BUILD_DIR)/5_2_eco_func.hash FORCE
+	$(call stage_hash,$< flow/lcu/eco_size.tcl,$(STAGE_SETTINGS) droute=$(DROUTE_THREADS)/$(DROUTE_ITER) pins=$(ECO_SIZE_PINS))
+
+$(BUILD_DIR)/5_2_eco_size.odb: $(BUILD_DIR)/5_2_eco_size.hash | $(BUILD_DIR)/5_2_eco_func.odb
 	$(call route_sessions,flow/lcu/eco_size.tcl,$(BUILD_DIR)/logs/5_2_eco_size.log,$(STAGE_ENV) \
-	  FLOW_ECO_FROM=5_2_eco_func FLOW_ECO_TO=5_2_eco_size FLOW_ECO_SPEF=$(BUILD_DIR)/5_2_eco_func_after.spef,$(DROUTE_THREADS),$(ECO_SIZE_PINS))
-	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_2_eco_size FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
-	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_2_eco_size FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
+	  FLOW_ECO_FROM=5_2_eco_func FLOW_ECO_TO=5_2_eco_size FLOW_ECO_SPEF=$(BUILD_DIR)/5_2_eco_func.spef,$(DROUTE_THREADS),$(ECO_SIZE_PINS))
+
+$(BUILD_DIR)/5_2_eco.hash: $(BUILD_DIR)/5_2_eco_size.hash FORCE
+	$(call stage_hash,$< constraints/lcu_shift.sdc,$(STAGE_SETTINGS))
+
+$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.hash | $(BUILD_DIR)/5_2_eco_size.odb
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_resized,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_2_eco_size FLOW_ECO_TO=5_2_eco_resized)
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_resized_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_2_eco_size FLOW_ECO_TO=5_2_eco_resized)
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift,FLOW_ECO_STEP=repair FLOW_ECO_FROM=5_2_eco_resized FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
+	$(call run_stage,flow/lcu/eco.tcl,5_2_eco_shift_apply,FLOW_ECO_STEP=apply FLOW_ECO_FROM=5_2_eco_resized FLOW_ECO_TO=5_2_eco FLOW_SDC=constraints/lcu_shift.sdc)
 
 # ECO=0 finishes the routed database as it is, leaving the ECO stage out
 ECO         ?= 1

@@ -319,4 +319,56 @@ the first build.
 Beside placement, a continuous-integration trial from a fresh clone of commit c0be8d3 with an empty HOME passed
 all ten steps in 26 minutes at a lower priority.
 
-Detailed routing of this build was still running at this commit.
+Detailed routing converged as in the first build: 35,075, 5,085, 3,920, 102, 2 and 0 violations in six passes,
+1 h 05 min 25 s at eleven threads (11:44 to 12:50), peak 39.6 GB. The ECO stage then repeated the first build's
+figures: worst clock slew at TT 51.9 ps with nothing moved, functional swaps from -29.4 ps (TNS -82.6 ps) to
+-20.5 ps (TNS -36.4 ps) with 4 slew and 62 setup swaps, hold +3.2 ps at SS and +6.6 ps at FF.
+
+The sizing step found five endpoints under its 5 ps margin and made the same edit as in the first build: three
+registers skewed, 45 cells resized (25 moved), +5.4 ps before the route on the earlier extraction, 104 changed
+nets. Its first session, with the two known pins' nets unrouted too, stopped after 13 minutes at a third pin
+without access point, ``u_stagger.g_stage[1].g_gate[2].slice[27]_reg/D``; the second session, with 107 nets
+unrouted, converged in 34 min 3 s at a peak of 42.3 GB (895, 253, 232, 6, 2, 2, 0 violations). On the new
+extraction:
+
+.. list-table:: Sizing step of run 22, second build, flow figures at SS with 5% OCV (estimates)
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS / TNS
+     - Hold WNS SS / FF
+   * - before the step (functional swaps' extraction)
+     - -20.5 ps / -36.4 ps
+     - +3.2 / +6.6 ps
+   * - after the edit, before its route (same extraction)
+     - +5.4 ps
+     -
+   * - after the route, extracted again
+     - -16.5 ps / -30.4 ps
+     - +3.8 / +1.9 ps
+
+The estimate before the route was 22 ps too good. The worst path after the route starts at the other bank-count
+register:
+
+.. code-block:: text
+
+   461.33          ^ u_wblog.bank_count[1]_reg/CLK (SDFHx4_ASAP7_75t_SL)
+   ...
+   809.52          v _085646_/Y (OR3x1_ASAP7_75t_R)
+  1039.34          v _087630_/Y (NAND2x1_ASAP7_75t_R)
+  1091.67          v _087634_/Y (AO32x1_ASAP7_75t_R)
+  1527.09          v u_wblog.m_live[0]_reg/D (SDFHx1_ASAP7_75t_L)
+  1540.16          ^ eco_skew_0/Y (BUFx2_ASAP7_75t_R), 27.1 ps of added capture latency
+                    -16.47   slack (VIOLATED)
+
+It still has RVT cells, which a threshold swap can make faster without moving a wire, so the ECO stage now runs
+the functional threshold swaps once more on the sizing step's extraction before the shift mode's. The stage is
+split into three parts with a hash each (functional swaps, sizing step, second functional pass and shift), so
+that a change to a later part keeps the routed work of the earlier ones. For this build the hashes of the first
+two parts were written from the unchanged inputs that had made their databases, and those databases were kept;
+the third part runs from the sizing step's database.
+
+The cause of the 22 ps was not analysed further: the step judges its edits on the previous extraction, where
+moved cells keep their old wires' parasitics, and the router detoured some of the 107 nets.
+
+Second functional pass, shift swaps, finish and GDS were running at this commit.

@@ -9,10 +9,10 @@ state back to them. A second mismatch within one checkpoint interval raises the 
 flat ASAP7 design at 850 MHz (SS, 0.63 V, 100 C) with nine register files, hardened once and placed four times on
 the die.
 
-<img src="runs/21-rtl-memory/layout.png" alt="routed lcu" width="240">
+<img src="runs/22-four-faults/layout.png" alt="routed lcu" width="240">
 
-*Routed block, run 21-rtl-memory: flops light blue, other cells dark blue, register files grey,
-the M7 band kept for the top level green.*
+*Routed block, run 22-four-faults (detailed route of the base revision, before the ECO stage): flops light blue,
+other cells dark blue, register files grey, the M7 band kept for the top level green.*
 
 ## Targets and results
 
@@ -22,9 +22,11 @@ device store, a configuration write made during a core-domain reset reaches the 
 holds 990 bundles per 1,000 cycles over every seed measured, and the loads of committed bundles survive a
 rollback, with the resume count in the final restore beat. Both revisions' benches pass all twelve runs against
 the reference model at this commit, and the mutants check leaves no survivor. The layout of this RTL (run 22) has
-not completed: the base revision reached global route with no overflow, setup 42 ps short and hold met on the
-flow's estimate, and its detailed routing was stopped in its fourth pass at the end of the session (`runs/22-four-faults/record.rst`).
-No sign-off figure of this RTL exists yet.
+not completed. The base revision was rebuilt from an empty build folder on a new machine, repeating the first
+build's figures; it is routed with no violation, and its ECO stage left setup 16.5 ps short on the flow's
+extraction after the new sizing step (useful skew and larger drives on the routed database), so a second pass of
+threshold swaps was running at this commit (`runs/22-four-faults/record.rst`). No sign-off figure of this RTL
+exists yet.
 
 The last signed-off database is the base revision of run 21-rtl-memory, built from commit 6c22754, whose RTL
 still has those four faults. Its whole run and its release run ended in **SIGNOFF PASS**. The ECO revision of run
@@ -33,8 +35,9 @@ not made. Open at this commit:
 
 - the layout and the whole sign-off runs of both revisions of this RTL, and with them the ECO stage's slew fix,
   which buffers long hook taps and has run only on a placed trial;
-- setup of run 22 at global route (-42.0 ps, 19 endpoints; the worst path has 141 ps of clock skew between two
-  registers of the apply), and its cell count: placed cells, taps and macros fill about 61% of the core against
+- setup of run 22's base revision: -42.0 ps at global route, -20.5 ps after the threshold swaps on the routed
+  database (the apply path, all SLVT, with 124 ps of clock skew between its registers), -16.5 ps after the sizing
+  step; and its cell count: placed cells, taps and macros fill about 61% of the core against
   the 60% that the floorplan check allows on the final database;
 - `restore_worst` in `signoff/pending`: a running apply pass whose every entry writes two registers of one bank
   takes 76 cycles, so a restore takes 90 cycles at STAGGER 1 (92 at 3) against 72 in the reference model
@@ -201,7 +204,8 @@ of 20; the function checks took 5 minutes of it (mutants 196 s), and synthesis a
                         # check (a leaf buffer over 54 ps would move to its sinks and the block be routed
                         # again; the clock stage already puts the ingress leaf buffers there), then
                         # threshold swaps on extracted wires, then for endpoints still short useful skew
-                        # and larger drives with only the changed nets routed again, then shift-mode swaps
+                        # and larger drives with only the changed nets routed again, then threshold swaps
+                        # again on the new extraction, then shift-mode swaps
     make gds            # filler, final database, netlist, SPEF and SDC, and the GDS (ECO=0 skips the ECO stage)
     make eco-gds        # ECO revision: the edit on build/lcu/6_final.odb, with only the nets it changed
                         # routed again, the threshold swaps, finish and GDS into build/lcu_eco
