@@ -371,4 +371,15 @@ the third part runs from the sizing step's database.
 The cause of the 22 ps was not analysed further: the step judges its edits on the previous extraction, where
 moved cells keep their old wires' parasitics, and the router detoured some of the 107 nets.
 
-Second functional pass, shift swaps, finish and GDS were running at this commit.
+The second functional pass made 28 setup swaps and no hold swap: setup -7.2 ps (TNS -12.0 ps) at SS, hold +3.8 ps
+at SS and +1.9 ps at FF. Two endpoints stay short, both from ``u_wblog.bank_count[1]_reg``: ``m_live[0]`` by
+7.25 ps and ``m_live[1]`` by 4.75 ps. The pass could swap no more cells on them within its rules (hold kept, the
+block's worst slack not made worse). The shift-mode pass made no swap (setup +986.3 ps, hold +3.8 ps at SS and
++1.9 ps at FF). The finished database has 125,733 cells, 61.3% of the core with taps and macros (L 30.8%, R 57.6%,
+SL 11.7%), and setup -7.2 ps on the flow's extraction. Its GDS was written at 15:07.
+
+The base revision's sign-off run (``signoff run signoff/lcu.toml --record -j 10``) started at 15:07 on this
+database, with the own checks and the views beside it. With setup short on the flow's extraction, its slack
+check is expected to fail. What remains for setup is a larger delay in front of the two capture registers'
+clock pins (their inputs had 72 and 47 ps of hold slack before the step, and one BUFx2 adds 27 ps), or a launch
+register clocked earlier; neither was run.

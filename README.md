@@ -23,10 +23,11 @@ holds 990 bundles per 1,000 cycles over every seed measured, and the loads of co
 rollback, with the resume count in the final restore beat. Both revisions' benches pass all twelve runs against
 the reference model at this commit, and the mutants check leaves no survivor. The layout of this RTL (run 22) has
 not completed. The base revision was rebuilt from an empty build folder on a new machine, repeating the first
-build's figures; it is routed with no violation, and its ECO stage left setup 16.5 ps short on the flow's
-extraction after the new sizing step (useful skew and larger drives on the routed database), so a second pass of
-threshold swaps was running at this commit (`runs/22-four-faults/record.rst`). No sign-off figure of this RTL
-exists yet.
+build's figures; it is routed with no violation and has a GDS, but its ECO stage leaves setup 7.2 ps short on the
+flow's extraction (two endpoints of the apply path, after threshold swaps, useful skew of the capture registers
+and larger drives on the routed database), with hold met at +3.8 ps (SS) and +1.9 ps (FF). Its whole sign-off run
+was running at this commit, and the ECO revision's layout was not yet made (`runs/22-four-faults/record.rst`). No
+sign-off figure of this RTL exists yet.
 
 The last signed-off database is the base revision of run 21-rtl-memory, built from commit 6c22754, whose RTL
 still has those four faults. Its whole run and its release run ended in **SIGNOFF PASS**. The ECO revision of run
@@ -37,7 +38,7 @@ not made. Open at this commit:
   which buffers long hook taps and has run only on a placed trial;
 - setup of run 22's base revision: -42.0 ps at global route, -20.5 ps after the threshold swaps on the routed
   database (the apply path, all SLVT, with 124 ps of clock skew between its registers), -16.5 ps after the sizing
-  step; and its cell count: placed cells, taps and macros fill about 61% of the core against
+  step and -7.2 ps after a second pass of swaps; and its cell count: placed cells, taps and macros fill about 61% of the core against
   the 60% that the floorplan check allows on the final database;
 - `restore_worst` in `signoff/pending`: a running apply pass whose every entry writes two registers of one bank
   takes 76 cycles, so a restore takes 90 cycles at STAGGER 1 (92 at 3) against 72 in the reference model
