@@ -368,8 +368,13 @@ that a change to a later part keeps the routed work of the earlier ones. For thi
 two parts were written from the unchanged inputs that had made their databases, and those databases were kept;
 the third part runs from the sizing step's database.
 
-The cause of the 22 ps was not analysed further: the step judges its edits on the previous extraction, where
-moved cells keep their old wires' parasitics, and the router detoured some of the 107 nets.
+The path from ``bank_count[1]_reg`` to ``m_live[0]_reg/D``, reported alone on both databases with their own
+extractions (OpenSTA, SS), was -20.17 ps before the step and -16.47 ps after it, through another branch. Its
+first cells are the same in both; the step that grew is the arc into ``place34452/Y``, 37.90 ps before and
+59.65 ps after, with that buffer's own load only 1.7 fF larger (16.59 to 18.25 fF) and its input slew smaller.
+The 22 ps lie in the wire from ``place34460/Y`` to ``place34452/A``, which the step routed again: the step judges
+its edits on the previous extraction, where a rerouted net keeps its old wire, and the new wire of that net is
+slower. The new route of that net was not looked at in the layout.
 
 The second functional pass made 28 setup swaps and no hold swap: setup -7.2 ps (TNS -12.0 ps) at SS, hold +3.8 ps
 at SS and +1.9 ps at FF. Two endpoints stay short, both from ``u_wblog.bank_count[1]_reg``: ``m_live[0]`` by
