@@ -219,14 +219,15 @@ Each run has a record in its folder.
      - 0 after seven passes (base); ECO: 20 nets routed again, other wires kept
      - 119,437 cells, 58.7%
    * - 22-four-faults
-     - 6555621 (four faults mended, load-id check, synthesis without ABC's fanout buffers)
-     - global route of the base revision; detailed route stopped in its fourth pass (3,920 violations after the third)
-     - -42.0 at global route (-17.6 placement, -3.2 clock tree)
-     - -0.19 at global route
-     - +15.2 SS, +5.8 FF (func), +13.3 FF (shift)
+     - 6555621 (four faults mended, load-id check, synthesis without ABC's fanout buffers); rebuilt from an empty
+       folder with the flow of commit 4fba512 (ECO stage with the sizing step and a second swap pass)
+     - base revision to GDS and its whole sign-off run (slack fails); ECO revision not laid out
+     - -7.25 at sign-off (-42.0 global route, -20.5 after the first swaps, -16.5 after the sizing step)
+     - -0.012 at sign-off (2 endpoints)
+     - +3.9 SS, +1.9 FF at sign-off, both modes
      - 0 (44.4% of the capacity used)
-     - not run
-     - 89,046 synthesised; 125,730 cells, 61.3% at global route
+     - 0 after six passes; sizing step: 107 nets routed again, other wires kept
+     - 89,046 synthesised; 125,733 cells, 61.3%
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
 1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are

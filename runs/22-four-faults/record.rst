@@ -383,8 +383,56 @@ block's worst slack not made worse). The shift-mode pass made no swap (setup +98
 +1.9 ps at FF). The finished database has 125,733 cells, 61.3% of the core with taps and macros (L 30.8%, R 57.6%,
 SL 11.7%), and setup -7.2 ps on the flow's extraction. Its GDS was written at 15:07.
 
-The base revision's sign-off run (``signoff run signoff/lcu.toml --record -j 10``) started at 15:07 on this
-database, with the own checks and the views beside it. With setup short on the flow's extraction, its slack
-check is expected to fail. What remains for setup is a larger delay in front of the two capture registers'
-clock pins (their inputs had 72 and 47 ps of hold slack before the step, and one BUFx2 adds 27 ps), or a launch
-register clocked earlier; neither was run.
+What remains for setup is a larger delay in front of the two capture registers' clock pins (their inputs had 72
+and 47 ps of hold slack before the step, and one BUFx2 adds 27 ps), a launch register clocked earlier, or a
+better route of the slowed wire; none was run.
+
+Sign-off run of the base revision
+---------------------------------
+
+``signoff run signoff/lcu.toml --record -j 10 --out build/lcu/signoff`` started at 15:07 on the finished database
+from commit 26648f4 (flow files those of commit 4fba512), with the own checks and the views beside it at first.
+Checks as reported, by 16:05:
+
+.. code-block:: text
+
+   PASS  size, placement, design, structure, bench (16 of 16), grid, equiv (6 of 6), coverage, crossings (9 of 9),
+         lvs (7 of 7), gatesim (24 of 24), parasitics, electrical (19 of 19), corners, mutants, drc, power,
+         macros (11 of 11), ir, rtl (7 of 7, 1,642 s), routing (6 of 6)
+   FAIL  slack        35 of 36 items passed, 652 s
+         fail setup/func/SS: -0.00725 ns (at least 0), u_wblog.bank_count[1]_reg/QN to u_wblog.m_live[0]_reg/D;
+         2 of 30293 endpoints miss, by 0.012 ns in all
+
+The sign-off's setup figure equals the flow's (-7.25 ps). Hold, from its timing reports: functional mode +3.9 ps
+at SS (``l2_rd_data[26]`` into ``u_ldq.g_return[0].slice[26]_reg``) and +1.9 ps at FF (``u_ldq.first_ready[1]_reg``
+to ``first_ready[0]_reg``, the register that the sizing step clocks 27 ps later), met.
+
+``scan_en`` in the shift mode, from the same run's shift-mode reports (five worst paths per clock group):
+
+.. list-table:: Paths from ``scan_en``, shift mode, sign-off run of run 22's base revision
+   :header-rows: 1
+
+   * - Check
+     - core_clk
+     - ring_clk
+   * - setup at SS against the 3.0 ns budget
+     - +3.444 ns, worst of the group (into ``u_trail_restore.g_last[0].u_clkgate.u_icg``); scan flops from +3.508 ns
+     - +6.070 ns, worst of the group (into ``u_ring.u_sync.q_reg``)
+   * - setup at FF
+     - +4.981 ns
+     - not among the group's five worst
+   * - hold at FF
+     - not among the five worst, so above +9.6 ps (the group's fifth)
+     - not among the five worst, so above +14.8 ps
+
+The shift mode's slack items pass at both corners, with ``scan_en`` timed.
+
+Own checks on the finished database: four-state reset check passes and its failing case fails as intended; the
+floorplan check passes 16 of 17 items and fails ``placed utilisation`` (placed cells, taps and macros fill 61.3%
+of the core against its bound of 60%), and its failing case fails as intended; the scan-chain check passes (16
+chains, 212 to 972 flops), the scan shift simulation passes on all 16 chains with 0 wrong bits, and its failing
+case (a cut SI in chain 3) fails as intended; ``make views`` built the ten views and their check passes. The
+restore bound check (``make restore-worst``) was not run here; it stands in ``signoff/pending``.
+
+Not run in this record: the ECO revision's layout (``make eco-gds``), its own checks, views and sign-off run, and
+the release runs of both revisions.

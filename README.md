@@ -23,23 +23,27 @@ holds 990 bundles per 1,000 cycles over every seed measured, and the loads of co
 rollback, with the resume count in the final restore beat. Both revisions' benches pass all twelve runs against
 the reference model at this commit, and the mutants check leaves no survivor. The layout of this RTL (run 22) has
 not completed. The base revision was rebuilt from an empty build folder on a new machine, repeating the first
-build's figures; it is routed with no violation and has a GDS, but its ECO stage leaves setup 7.2 ps short on the
-flow's extraction (two endpoints of the apply path, after threshold swaps, useful skew of the capture registers
-and larger drives on the routed database), with hold met at +3.8 ps (SS) and +1.9 ps (FF). Its whole sign-off run
-was running at this commit, and the ECO revision's layout was not yet made (`runs/22-four-faults/record.rst`). No
-sign-off figure of this RTL exists yet.
+build's figures, and is routed with no violation. Its whole sign-off run (from commit 26648f4) had failed only on
+setup when this was written, with its clock checks still running: **-7.25 ps at SS on 2 of 30,293 endpoints** of the apply path (`u_wblog.bank_count[1]_reg` to
+`m_live[0]_reg` and `m_live[1]_reg`), after threshold swaps, useful skew of the capture registers and larger
+drives on the routed database; hold is met (+3.9 ps at SS, +1.9 ps at FF), and drc, lvs, rtl, equiv, bench,
+gatesim, electrical, ir and routing pass. In the shift mode `scan_en` is now timed against its 3.0 ns budget:
++3.444 ns at SS into core_clk and +6.070 ns into ring_clk. The ECO revision of this RTL has not been laid out
+(`runs/22-four-faults/record.rst`).
 
 The last signed-off database is the base revision of run 21-rtl-memory, built from commit 6c22754, whose RTL
 still has those four faults. Its whole run and its release run ended in **SIGNOFF PASS**. The ECO revision of run
 21 ended in SIGNOFF FAIL on one slew of 293 ps against 250 ps at `spare_g_ctrl_ao22x1_0/B2`, and release 1.1 was
 not made. Open at this commit:
 
-- the layout and the whole sign-off runs of both revisions of this RTL, and with them the ECO stage's slew fix,
-  which buffers long hook taps and has run only on a placed trial;
-- setup of run 22's base revision: -42.0 ps at global route, -20.5 ps after the threshold swaps on the routed
-  database (the apply path, all SLVT, with 124 ps of clock skew between its registers), -16.5 ps after the sizing
-  step and -7.2 ps after a second pass of swaps; and its cell count: placed cells, taps and macros fill about 61% of the core against
-  the 60% that the floorplan check allows on the final database;
+- setup of the base revision's layout (above), and then the layout and the whole sign-off run of the ECO
+  revision of this RTL, and with it the ECO stage's slew fix, which buffers long hook taps and has run only on a
+  placed trial; the release runs of both revisions;
+- how setup got there: -42.0 ps at global route, -20.5 ps after the threshold swaps on the routed database
+  (the apply path, all SLVT, with 124 ps of clock skew between its registers), -16.5 ps after the sizing step,
+  whose route slowed one wire of the path by 22 ps, and -7.25 ps after a second pass of swaps;
+- the floorplan check on the finished database: 16 of 17 items pass, and `placed utilisation` fails with placed
+  cells, taps and macros filling 61.3% of the core against its bound of 60%;
 - `restore_worst` in `signoff/pending`: a running apply pass whose every entry writes two registers of one bank
   takes 76 cycles, so a restore takes 90 cycles at STAGGER 1 (92 at 3) against 72 in the reference model
   (`make restore-worst`, Design Review K4). The bench runs' worst case stays at 66 cycles.
