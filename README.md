@@ -21,7 +21,7 @@ shift-mode constraints time `scan_en` (run 22-four-faults): a device load no lon
 device store, a configuration write made during a core-domain reset reaches the core copy, the sustained rate
 holds 990 bundles per 1,000 cycles over every seed measured, and the loads of committed bundles survive a
 rollback, with the resume count in the final restore beat. Both revisions' benches pass all twelve runs against
-the reference model at this commit, and the mutants check leaves no survivor. The layout of this RTL (run 22) has
+the reference model at this commit, and the mutants check leaves no survivor in its draw. The layout of this RTL (run 22) has
 not completed. The base revision was rebuilt from an empty build folder on a new machine, repeating the first
 build's figures, and is routed with no violation. Its whole sign-off run (from commit 26648f4) had failed only on
 setup when this was written, with its clock checks still running: **-7.25 ps at SS on 2 of 30,293 endpoints** of the apply path (`u_wblog.bank_count[1]_reg` to
@@ -44,6 +44,7 @@ not made. Open at this commit:
   whose route slowed one wire of the path by 22 ps, and -7.25 ps after a second pass of swaps;
 - the floorplan check on the finished database: 16 of 17 items pass, and `placed utilisation` fails with placed
   cells, taps and macros filling 61.3% of the core against its bound of 60%;
+- three survivors of a second draw of the mutants check (`--seed 2`), not yet given a better test;
 - `restore_worst` in `signoff/pending`: a running apply pass whose every entry writes two registers of one bank
   takes 76 cycles, so a restore takes 90 cycles at STAGGER 1 (92 at 3) against 72 in the reference model
   (`make restore-worst`, Design Review K4). The bench runs' worst case stays at 66 cycles.
