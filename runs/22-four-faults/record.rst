@@ -392,7 +392,7 @@ Sign-off run of the base revision
 
 ``signoff run signoff/lcu.toml --record -j 10 --out build/lcu/signoff`` started at 15:07 on the finished database
 from commit 26648f4 (flow files those of commit 4fba512), with the own checks and the views beside it at first.
-Checks as reported, by 16:05:
+It ended at 16:12 after 1 h 04 min 56 s (largest process 13.8 GB):
 
 .. code-block:: text
 
@@ -402,6 +402,15 @@ Checks as reported, by 16:05:
    FAIL  slack        35 of 36 items passed, 652 s
          fail setup/func/SS: -0.00725 ns (at least 0), u_wblog.bank_count[1]_reg/QN to u_wblog.m_live[0]_reg/D;
          2 of 30293 endpoints miss, by 0.012 ns in all
+   PASS  constrained (19 of 19), clocks (16 of 16), sdc (21 of 21), goals (4 of 4)
+   SIGNOFF FAIL lcu (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt,
+                levels, faults, record
+
+Its recorded figures: setup -0.00725 ns, hold +0.001945 ns, power 97.10 mW, cell area 15,668.9 um2, wire length
+867,889 um, 89,037 synthesised cells, 77,809 timed and 30,560 excepted endpoints under 18 exceptions (run 21:
+61,032 and 508 under 14; the shift mode now times ``scan_en``, with its bounds of one shift period between the
+clocks, 11.176 ns with the functional period, as the longest max delay). ``--record`` wrote them into
+``runs/signoff.csv``; the file is kept at run 21's figures, since this run failed.
 
 The sign-off's setup figure equals the flow's (-7.25 ps). Hold, from its timing reports: functional mode +3.9 ps
 at SS (``l2_rd_data[26]`` into ``u_ldq.g_return[0].slice[26]_reg``) and +1.9 ps at FF (``u_ldq.first_ready[1]_reg``

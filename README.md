@@ -23,11 +23,11 @@ holds 990 bundles per 1,000 cycles over every seed measured, and the loads of co
 rollback, with the resume count in the final restore beat. Both revisions' benches pass all twelve runs against
 the reference model at this commit, and the mutants check leaves no survivor in its draw. The layout of this RTL (run 22) has
 not completed. The base revision was rebuilt from an empty build folder on a new machine, repeating the first
-build's figures, and is routed with no violation. Its whole sign-off run (from commit 26648f4) had failed only on
-setup when this was written, with its clock checks still running: **-7.25 ps at SS on 2 of 30,293 endpoints** of the apply path (`u_wblog.bank_count[1]_reg` to
+build's figures, and is routed with no violation. Its whole sign-off run (from commit 26648f4) ends in **SIGNOFF FAIL**
+with 27 checks passed and only the slack check failing, on setup: **-7.25 ps at SS on 2 of 30,293 endpoints** of the apply path (`u_wblog.bank_count[1]_reg` to
 `m_live[0]_reg` and `m_live[1]_reg`), after threshold swaps, useful skew of the capture registers and larger
 drives on the routed database; hold is met (+3.9 ps at SS, +1.9 ps at FF), and drc, lvs, rtl, equiv, bench,
-gatesim, electrical, ir and routing pass. In the shift mode `scan_en` is now timed against its 3.0 ns budget:
+gatesim, electrical, clocks, ir and routing pass. In the shift mode `scan_en` is now timed against its 3.0 ns budget:
 +3.444 ns at SS into core_clk and +6.070 ns into ring_clk. The ECO revision of this RTL has not been laid out
 (`runs/22-four-faults/record.rst`).
 
