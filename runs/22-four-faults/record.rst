@@ -408,8 +408,8 @@ It ended at 16:12 after 1 h 04 min 56 s (largest process 13.8 GB):
 
 Its recorded figures: setup -0.00725 ns, hold +0.001945 ns, power 97.10 mW, cell area 15,668.9 um2, wire length
 867,889 um, 89,037 synthesised cells, 77,809 timed and 30,560 excepted endpoints under 18 exceptions (run 21:
-61,032 and 508 under 14; the shift mode now times ``scan_en``, with its bounds of one shift period between the
-clocks, 11.176 ns with the functional period, as the longest max delay). ``--record`` wrote them into
+61,032 and 508 under 14; the shift mode now times ``scan_en``), and a longest max delay of 11.176 ns (run 21:
+1.176 ns; its source was not looked up). ``--record`` wrote them into
 ``runs/signoff.csv``; the file is kept at run 21's figures, since this run failed.
 
 The sign-off's setup figure equals the flow's (-7.25 ps). Hold, from its timing reports: functional mode +3.9 ps
