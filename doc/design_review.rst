@@ -92,8 +92,7 @@ The table gives the findings of the plan's review.
    * - B2
      - The restore waited for the pending apply and then streamed, about 105 cycles against 72.
      - high
-     - Fixed for passes within the bound of section 10.2. The restore runs beside the pending apply, and the
-       interval is at most 48 bundles (section 11). The write patterns of K4 still exceed 72 cycles (open).
+     - Fixed. The restore runs beside the pending apply, and the interval is at most 48 bundles (section 11).
      - test=rollback, goal bench_max_restore_cycles (66, with both passes pending)
    * - B3
      - At intervals of 16 and 32 the apply took longer than the interval.
@@ -179,9 +178,8 @@ in the reference model.
      - An interval writes the odd registers in its first 24 bundles and the even ones in its last 24. Read
        newest first, each entry fills one bank queue, the pass takes about 97 cycles, and the restore about 100.
      - high
-     - Partly fixed. The apply reads the oldest entry with a live slot in the less busy bank, so a pass of 48
-       bundles in which no entry has both live slots in one bank ends within about 52 cycles (section 10.2).
-       The failing case still takes 76 cycles (K4, open).
+     - Fixed. The apply reads the oldest entry with a live slot in the bank that the rules of section 10.2
+       prefer, so a pass of 48 bundles ends within 53 cycles (K4).
      - test=rollback, with 48 live writes in one bank (56 cycles), and with a queued pass of eight more in
        the same bank (66 cycles)
    * - D2
@@ -465,10 +463,11 @@ The table gives the faults that it found.
        writes, it makes the restore 91 cycles at STAGGER = 1 and 93 at STAGGER = 3 (90 and 92 with its first
        read two cycles before ROLLBACK), against 72. Both revisions have the fault at every STAGGER.
      - high
-     - Open. Sections 10.2 and 11.4 state the limit. A read choice that counts the writes in M and Q and picks
-       by slot class cut the longest pass found to 56 to 58 cycles in a copy of the pipeline, still above the
-       55 cycles that a restore within 72 cycles allows at STAGGER = 3.
-     - none in the testbench. The reference model gives the figures with the failing case.
+     - Fixed. The read choice counts the writes in flight in each bank (its queue, Q and M), lets a bank with
+       four in flight yield, and otherwise reads for the bank with more waiting writes (section 10.2). The
+       failing pass takes 53 cycles, and a search over write patterns found none longer than 53, so the restore
+       bound of section 11.4 is 68 cycles at STAGGER = 1 and 70 at STAGGER = 3.
+     - test=restore, make restore-worst
    * - K5
      - Under the commit rule of section 6.3 a record of 48 entries queues in cycle 3 behind a running pass that
        has read its last entry. Sections 11.4 and 14.3 still derived the bound for a queued pass of at most
@@ -478,7 +477,7 @@ The table gives the faults that it found.
        length, and D + 14 + STAGGER for a short one, with D the running pass's length. The short case is one
        cycle longer than before, because a running pass that was itself queued behind a pass with its last
        entry read makes its first read one cycle before ROLLBACK. With D = 52 the bound is 67 cycles at
-       STAGGER = 1 and 69 at STAGGER = 3. Longer passes are K4.
+       STAGGER = 1 and 69 at STAGGER = 3, and with the pass bound of K4 (D = 53) 68 and 70.
      - test=rollback (66, with the running pass's first read two cycles before ROLLBACK), test=eco/device (64)
    * - K6
      - Committed bundle 5 has a load with id 0x21 at L2 with a latency of 150 cycles. A faulty leading bundle

@@ -271,8 +271,8 @@ trailing copy of its bundle is at the core pins, and each older bundle with stor
 The cores see the shorter intervals in two ways. A rollback resumes after the last committed bundle, which is
 often a device store that has just compared clean, so less work is replayed. When device stores are frequent, the
 apply falls behind the short intervals and ``lead_stall`` rises more often (Specification, section 14.2, gives the
-rates). The skid, flush, restore and read-return rules are unchanged, and the restore bound is that of the base
-revision with both apply passes pending (Specification, section 11.4).
+rates). The skid, flush, restore and read-return rules are unchanged, and a restore still completes within 72
+cycles, the bound of the base revision with both apply passes pending (Specification, section 11.4).
 
 5 Ring Interface
 ----------------

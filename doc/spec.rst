@@ -697,11 +697,28 @@ register (idx[0]).
 A pass reads only its entries that hold a live slot and skips the others at no cost, so it writes each pending
 register once. In every R-stage cycle it reads the oldest unread entry, in range order from the pass's first
 entry, that has a live slot in the preferred bank, or else the oldest unread entry with a live slot in the other
-bank. The preferred bank is the odd bank when the even bank queue holds more writes than the odd one at the start
-of the cycle, and the even bank otherwise. Because each register has one live slot per pass, the read order does
-not change the result. A pass with L live entries, E live slots in the even bank and O in the odd bank, in which no
-entry has both live slots in one bank, ends within about max(L, E, O) + 4 cycles of its first read in the reference
-model, at most 52 cycles for an interval of 48 bundles. The table gives the pipeline.
+bank. Because each register has one live slot per pass, the read order does not change the result.
+
+The preferred bank follows from two counts per bank at the start of the cycle. The writes in flight are those in
+the bank queue and the live slots in that bank of the entries in Q and M (by the bank bit kept with each live
+slot). The waiting writes are the live slots in that bank of the pass's unread entries. The rules below apply in
+order.
+
+=====  ===============================================================================================
+Rule   Preferred bank
+=====  ===============================================================================================
+1      the other bank, when one bank has four or more writes in flight and the other fewer than four
+2      the bank with more waiting writes
+3      the odd bank when the even bank has more writes in flight, and the even bank otherwise
+=====  ===============================================================================================
+
+A pass reads at most one entry a cycle and each bank queue writes one register a cycle. For an interval of 48
+bundles, with at most 48 live entries and 48 live slots in each bank, a search over write patterns found no pass
+longer than 53 cycles (``scripts/apply_search.py``, seeds 1 to 4, 300 starts of 400 steps each, on a copy of this
+pipeline). The longest is the interval of Lockstep Compare Unit Design Review, K4, whose entries all write two
+registers of one bank. The RTL makes the choice for every possible content of M a cycle ahead and selects it with
+M's slots, because the path from M's registers through the next read choice is the longest in the block. The table
+gives the pipeline.
 
 =====  =====  ===================================================================================================
 Stage  Cycle  Action
@@ -718,12 +735,6 @@ each bank, the start-of-cycle occupancy plus the pushes into it is at most four,
 at the end of the first cycle that starts with no unread live entry, M and Q empty, and both bank queues empty.
 Its entries are freed then, and a queued pass becomes the running pass with its first read in the next cycle. The
 apply runs in every state except reset, and a rollback does not stop it.
-
-For entries with both live slots in one bank the bound does not hold. The read choice sees the bank-queue occupancy
-two stages late, so it can read a run of such entries for one bank, and Q then holds until that bank queue has room.
-An interval whose bundle k < 24 writes r4k and r4k+2 and whose bundle 24+k writes r4k+1 and r4k+3 writes each
-register once, and its pass takes 76 cycles from its first read. The restore of section 11.4 can then exceed 72
-cycles. This is open (Lockstep Compare Unit Design Review, K4).
 
 Register r is ready for a restore in cycle c when PEND[r] is clear in both the running and the queued pass.
 
@@ -811,18 +822,16 @@ the two kinds of Q give these bounds.
   remain, in M, in Q and in one bank queue, and that queue writes them by cycle 9. P ends in cycle 10 at the
   latest, Q makes its first read in cycle 11 and ends in cycle D + 10. The figure is D + 10 + STAGGER.
 
-With the pass bound of section 10.2, D = 52, the first case gives 66 + STAGGER cycles, 67 at STAGGER = 1 and 69 at
-STAGGER = 3, and the second 62 + STAGGER cycles, 63 and 65. Both lie within the 72 cycles of section 17.2. For
-entries with both live slots in one bank section 10.2 gives no bound, and the restore can exceed 72 cycles. With
-the interval of section 10.2 whose pass takes 76 cycles as P in the first case, the reference model gives 91
-cycles at STAGGER = 1 and 93 at STAGGER = 3. This is open (Lockstep Compare Unit Design Review, K4).
+With the pass bound of section 10.2, D = 53, the first case gives 67 + STAGGER cycles, 68 at STAGGER = 1 and 70 at
+STAGGER = 3, and the second 63 + STAGGER cycles, 64 and 66. Both lie within the 72 cycles of section 17.2.
 
 The testbench measures 53 cycles with no apply pending (runs latency, ecc and filter), 56 cycles where the restore
 runs beside the whole apply of an interval whose 48 live writes all fall in the even bank, and 66 cycles in run
 rollback. That run builds the first case with 48 even writes in P and eight in Q, but with P's first read in cycle
 2, one cycle before the latest, and checks that case at ROLLBACK. With a shorter pause before Q's interval, P makes
-its first read in cycle 3 and the reference model gives the 67 cycles of the bound at STAGGER = 1 and 69 at
-STAGGER = 3.
+its first read in cycle 3 and the reference model gives 67 cycles at STAGGER = 1 and 69 at STAGGER = 3
+(``make restore-worst``, which also builds that case with a running pass whose every entry writes two registers of
+one bank).
 
 12 Committed State
 ------------------
@@ -1013,12 +1022,11 @@ open interval cannot close, because only one closing record exists. At a rollbac
 and the closing record and the open interval are discarded.
 
 The device store makes a queued pass of at most four log entries common, so the first case of section 11.4 sets the
-restore bound: 67 cycles at STAGGER = 1 and 69 at STAGGER = 3 for passes within the bound of section 10.2, and more
-for the intervals for which section 10.2 gives none. Run ``device`` reaches this case with a running pass that writes
-all 96 registers and makes its first read in cycle 0, and a queued pass of eight writes to even registers. It
-measures 64 cycles, three less than the bound because the running pass starts three cycles earlier. The base
-revision measures 53 cycles with the same stimulus, because its device store does not close the interval, and the
-only pending pass writes the registers in ascending order ahead of the beats.
+restore bound: 68 cycles at STAGGER = 1 and 70 at STAGGER = 3. Run ``device`` reaches this case with a running pass
+that writes all 96 registers and makes its first read in cycle 0, and a queued pass of eight writes to even
+registers. It measures 64 cycles, three less than the bound because the running pass starts three cycles earlier.
+The base revision measures 53 cycles with the same stimulus, because its device store does not close the interval,
+and the only pending pass writes the registers in ascending order ahead of the beats.
 
 14.4 Verification
 ~~~~~~~~~~~~~~~~~

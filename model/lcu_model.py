@@ -183,7 +183,7 @@ class LcuModel:
         self.bundle_count = 0
         self.resume_count = 0
 
-        # log and apply; a pass is [log start, log end, unread live entries, PEND]
+        # log and apply; a pass is [log start, log end, unread live entries, PEND, unread writes per bank]
         self.log_alloc = 0
         self.log_freed = 0
         self.log_committed = 0
@@ -191,7 +191,9 @@ class LcuModel:
         self.passes = []
         self.apply_m = None
         self.apply_m_events = None
+        self.apply_m_banks = (0, 0)
         self.apply_q = None
+        self.apply_q_banks = (0, 0)
         self.bank_queue = (deque(), deque())
 
         # store buffer, credits, loads
@@ -615,6 +617,7 @@ class LcuModel:
             queue0, queue1 = bank_queue
             apply_m = self.apply_m
             apply_q = self.apply_q
+            flight_banks = ((self.apply_q_banks, apply_q), (self.apply_m_banks, apply_m))
             unread = current[2]
             if not unread and apply_m is None and apply_q is None and not queue0 and not queue1:
                 pass_ended = True
@@ -656,18 +659,37 @@ class LcuModel:
                     if apply_q is None or q_consumed:
                         m_consumed = True
                         self.apply_q = apply_m
+                        self.apply_q_banks = self.apply_m_banks
                 if q_consumed and not m_consumed:
                     self.apply_q = None
 
                 # R: oldest unread live entry, preferred bank first
                 if unread and (apply_m is None or m_consumed):
-                    want = 2 if occupancy0 > occupancy1 else 1
+                    flight0 = occupancy0
+                    flight1 = occupancy1
+                    for entry_banks, held in flight_banks:
+                        if held is not None:
+                            flight0 += entry_banks[0]
+                            flight1 += entry_banks[1]
+                    waiting = current[4]
+                    if flight0 >= BANK_QUEUE_ENTRIES and flight1 < BANK_QUEUE_ENTRIES:
+                        want = 2
+                    elif flight1 >= BANK_QUEUE_ENTRIES and flight0 < BANK_QUEUE_ENTRIES:
+                        want = 1
+                    elif waiting[0] != waiting[1]:
+                        want = 2 if waiting[1] > waiting[0] else 1
+                    else:
+                        want = 2 if flight0 > flight1 else 1
                     pick = 0
                     for position, item in enumerate(unread):
                         if item[1] & want:
                             pick = position
                             break
-                    index = unread.pop(pick)[0] % LOG_ENTRIES
+                    item = unread.pop(pick)
+                    index = item[0] % LOG_ENTRIES
+                    self.apply_m_banks = item[2]
+                    waiting[0] -= item[2][0]
+                    waiting[1] -= item[2][1]
                     word0, error0, word1, error1 = self.log_mem[index]
                     fixed = 0
                     bad = 0
@@ -909,12 +931,16 @@ class LcuModel:
                 if live:
                     banks = log_banks[entry_index % LOG_ENTRIES]
                     mask = 0
-                    if live & 1:
-                        mask |= 1 << (banks & 1)
-                    if live & 2:
-                        mask |= 1 << ((banks >> 1) & 1)
-                    unread.append((entry_index, mask))
-            passes.append([closing["log_start"], closing["log_end"], unread, closing["written"]])
+                    counts = [0, 0]
+                    for slot in (0, 1):
+                        if live >> slot & 1:
+                            bank = banks >> slot & 1
+                            mask |= 1 << bank
+                            counts[bank] += 1
+                    unread.append((entry_index, mask, tuple(counts)))
+            pass_written = closing["written"]
+            waiting = [(pass_written & EVEN_REGISTERS).bit_count(), (pass_written & ODD_REGISTERS).bit_count()]
+            passes.append([closing["log_start"], closing["log_end"], unread, pass_written, waiting])
             for entry in dq:
                 if not entry[DQ_OPEN]:
                     entry[DQ_COMMITTED] = 1

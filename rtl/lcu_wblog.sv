@@ -236,6 +236,7 @@ module lcu_wblog
   logic                 start_queued;
   logic [1:0]           bank_empty;
   logic [1:0][2:0]      bank_count;
+  logic [1:0][2:0]      bank_count_next;
   logic                 m_valid;
   logic                 m_move;
   logic                 q_valid;
@@ -351,6 +352,7 @@ module lcu_wblog
   logic [ENTRIES-1:0] preferred;
   logic [ENTRIES-1:0] candidates;
   logic [ENTRIES-1:0] from_first;
+  logic               prefer_odd;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_live
     assign live_any[entry]  = |live[entry];
@@ -366,8 +368,7 @@ module lcu_wblog
   assign start_range = start_wraps ? (~below(start_first[6:0]) | below(start_last[6:0]))
                                    : (~below(start_first[6:0]) & below(start_last[6:0]));
 
-  // The odd bank is preferred when the even bank queue holds more entries
-  assign preferred  = unread & ((bank_count[0] > bank_count[1]) ? live_odd : live_even);
+  assign preferred  = unread & (prefer_odd ? live_odd : live_even);
   assign candidates = |preferred ? preferred : unread;
   assign from_first = candidates & ~below(free[6:0]);
   assign pick       = |from_first ? lowest(from_first) : lowest(candidates);
@@ -388,6 +389,8 @@ module lcu_wblog
 
   logic             m_first;
   logic [1:0]       m_live;
+  logic [1:0]       m_bank;
+  logic [1:0][1:0]  m_slots;
   logic [1:0][71:0] decoded;
   logic [1:0]       single_error;
   logic [1:0]       double_error;
@@ -403,7 +406,13 @@ module lcu_wblog
 
     if (issue) begin
       m_live <= live[pick];
+      m_bank <= bank[pick];
     end
+  end
+
+  for (genvar bank_index = 0; bank_index < 2; bank_index++) begin : g_m_slots
+    assign m_slots[bank_index] = {1'b0, m_valid & m_live[1] & (m_bank[1] == bank_index[0])}
+                               + {1'b0, m_valid & m_live[0] & (m_bank[0] == bank_index[0])};
   end
 
   lcu_secded_dec72 u_decode0 (
@@ -432,6 +441,7 @@ module lcu_wblog
   logic [1:0][6:0]  q_index;
   logic [1:0][63:0] q_data;
   logic [1:0]       q_push;
+  logic [1:0][1:0]  q_slots;
   logic [1:0][2:0]  bank_pushes;
 
   for (genvar bank_index = 0; bank_index < 2; bank_index++) begin : g_bank_pushes
@@ -468,6 +478,7 @@ module lcu_wblog
     q_data[1]  <= decoded[1][WB_DATA +: 64];
     q_push[0]  <= m_live[0] & (decoded[0][WB_IDX +: 7] < 7'd96);
     q_push[1]  <= m_live[1] & (decoded[1][WB_IDX +: 7] < 7'd96);
+    q_slots    <= m_slots;
   end
 
   // ----------------------------------------------------------------------------
@@ -504,13 +515,15 @@ module lcu_wblog
     assign first_slot = q_push[1] & (q_index[1][0] == bank_index[0]);
     assign second     = pushes == 3'd2;
 
+    assign bank_count_next[bank_index] = bank_count[bank_index] + pushes - {2'd0, ~bank_empty[bank_index]};
+
     always_ff @(posedge clk) begin
       if (reset) begin
         bank_count[bank_index] <= 3'd0;
         read_pointer           <= 2'd0;
         write_pointer          <= 2'd0;
       end else begin
-        bank_count[bank_index] <= bank_count[bank_index] + pushes - {2'd0, ~bank_empty[bank_index]};
+        bank_count[bank_index] <= bank_count_next[bank_index];
         read_pointer           <= read_pointer + {1'b0, ~bank_empty[bank_index]};
         write_pointer          <= write_pointer + pushes[1:0];
       end
@@ -548,6 +561,101 @@ module lcu_wblog
       assign entry_data[entry]    = data;
     end
   end
+
+  // ----------------------------------------------------------------------------
+  // Bank choice of the next read
+  // ----------------------------------------------------------------------------
+
+  // Writes in flight to a bank are those in its queue, in Q and in M, and the
+  // waiting writes are the live slots of the unread entries. The choice for
+  // each possible content of M is made a cycle ahead, because the read path
+  // from M's registers to the next pick is the longest in the block.
+  function automatic logic [5:0] bank_writes(input logic [REG_COUNT-1:0] mask, input int bank_index);
+    bank_writes = '0;
+    for (int address = 0; address < REG_COUNT / 2; address++) begin
+      bank_writes = bank_writes + {5'd0, mask[2*address + bank_index]};
+    end
+  endfunction
+
+  // A bank with four writes in flight yields to one with fewer, then the bank
+  // with more waiting writes is read, then the one with fewer in flight
+  function automatic logic choose_odd(input logic [1:0][2:0] flight_base, input logic [1:0][5:0] waiting_base,
+                                      input logic first, input logic [1:0][1:0] slots);
+    logic [1:0][3:0] flight;
+    logic [1:0][5:0] waiting;
+
+    for (int bank_index = 0; bank_index < 2; bank_index++) begin
+      flight[bank_index]  = {1'b0, flight_base[bank_index]} + {2'd0, slots[bank_index]};
+      waiting[bank_index] = waiting_base[bank_index] - (first ? {4'd0, slots[bank_index]} : 6'd0);
+    end
+
+    if ((flight[0] >= 4'd4) != (flight[1] >= 4'd4)) begin
+      choose_odd = flight[0] >= 4'd4;
+    end else if (waiting[0] != waiting[1]) begin
+      choose_odd = waiting[1] > waiting[0];
+    end else begin
+      choose_odd = flight[0] > flight[1];
+    end
+  endfunction
+
+  logic [1:0][5:0] waiting_reads;
+  logic [1:0][5:0] waiting_next;
+  logic [1:0][5:0] queue_waiting;
+  logic [1:0][2:0] flight_next;
+  logic            q_valid_next;
+  logic [1:0][1:0] q_slots_next;
+  logic [17:0]     prefer_odd_next;
+  logic [17:0]     prefer_odd_table;
+
+  assign q_valid_next = m_move | (q_valid & ~q_consume);
+  assign q_slots_next = m_move ? m_slots : q_slots;
+
+  for (genvar bank_index = 0; bank_index < 2; bank_index++) begin : g_flight
+    assign flight_next[bank_index] = bank_count_next[bank_index]
+                                   + (q_valid_next ? {1'b0, q_slots_next[bank_index]} : 3'd0);
+
+    always_comb begin
+      if (start_commit) begin
+        waiting_next[bank_index] = bank_writes(written_closing, bank_index);
+      end else if (start_queued) begin
+        waiting_next[bank_index] = queue_waiting[bank_index];
+      end else if (m_first) begin
+        waiting_next[bank_index] = waiting_reads[bank_index] - {4'd0, m_slots[bank_index]};
+      end else begin
+        waiting_next[bank_index] = waiting_reads[bank_index];
+      end
+    end
+  end
+
+  // Table index: M's first cycle, then M's slots in the even and the odd bank
+  for (genvar first = 0; first < 2; first++) begin : g_first
+    for (genvar even = 0; even < 3; even++) begin : g_even
+      for (genvar odd = 0; odd < 3; odd++) begin : g_odd
+        assign prefer_odd_next[9*first + 3*even + odd] = choose_odd(flight_next, waiting_next, first[0],
+                                                                    {odd[1:0], even[1:0]});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting_reads    <= '0;
+      prefer_odd_table <= '0;
+    end else begin
+      waiting_reads    <= waiting_next;
+      prefer_odd_table <= prefer_odd_next;
+    end
+
+    if (commit) begin
+      queue_waiting[0] <= bank_writes(written_closing, 0);
+      queue_waiting[1] <= bank_writes(written_closing, 1);
+    end
+  end
+
+  logic [4:0] table_index;
+
+  assign table_index = (m_first ? 5'd9 : 5'd0) + {2'd0, m_slots[0], 1'b0} + {3'd0, m_slots[0]} + {3'd0, m_slots[1]};
+  assign prefer_odd  = prefer_odd_table[table_index];
 
   // ----------------------------------------------------------------------------
   // Log room after this cycle
