@@ -349,10 +349,8 @@ module lcu_wblog
   logic [ENTRIES-1:0] live_any;
   logic [ENTRIES-1:0] live_even;
   logic [ENTRIES-1:0] live_odd;
-  logic [ENTRIES-1:0] preferred;
-  logic [ENTRIES-1:0] candidates;
-  logic [ENTRIES-1:0] from_first;
   logic               prefer_odd;
+  logic [1:0][6:0]    bank_pick;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_live
     assign live_any[entry]  = |live[entry];
@@ -368,10 +366,21 @@ module lcu_wblog
   assign start_range = start_wraps ? (~below(start_first[6:0]) | below(start_last[6:0]))
                                    : (~below(start_first[6:0]) & below(start_last[6:0]));
 
-  assign preferred  = unread & (prefer_odd ? live_odd : live_even);
-  assign candidates = |preferred ? preferred : unread;
-  assign from_first = candidates & ~below(free[6:0]);
-  assign pick       = |from_first ? lowest(from_first) : lowest(candidates);
+  // The pick for each preferred bank is searched in parallel, and the bank
+  // choice selects between them at the end, because it depends on M's
+  // registers through adders and comparators
+  for (genvar bank_index = 0; bank_index < 2; bank_index++) begin : g_pick
+    logic [ENTRIES-1:0] preferred;
+    logic [ENTRIES-1:0] candidates;
+    logic [ENTRIES-1:0] from_first;
+
+    assign preferred              = unread & (bank_index == 1 ? live_odd : live_even);
+    assign candidates             = |preferred ? preferred : unread;
+    assign from_first             = candidates & ~below(free[6:0]);
+    assign bank_pick[bank_index]  = |from_first ? lowest(from_first) : lowest(candidates);
+  end
+
+  assign pick = prefer_odd ? bank_pick[1] : bank_pick[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -567,9 +576,9 @@ module lcu_wblog
   // ----------------------------------------------------------------------------
 
   // Writes in flight to a bank are those in its queue, in Q and in M, and the
-  // waiting writes are the live slots of the unread entries. The choice for
-  // each possible content of M is made a cycle ahead, because the read path
-  // from M's registers to the next pick is the longest in the block.
+  // waiting writes are the live slots of the unread entries. Registers keep
+  // the queue and Q part and the waiting writes less the entry that M takes in
+  // its first cycle, and M's slots are added here.
   function automatic logic [5:0] bank_writes(input logic [REG_COUNT-1:0] mask, input int bank_index);
     bank_writes = '0;
     for (int address = 0; address < REG_COUNT / 2; address++) begin
@@ -601,11 +610,10 @@ module lcu_wblog
   logic [1:0][5:0] waiting_reads;
   logic [1:0][5:0] waiting_next;
   logic [1:0][5:0] queue_waiting;
+  logic [1:0][2:0] flight_queued;
   logic [1:0][2:0] flight_next;
   logic            q_valid_next;
   logic [1:0][1:0] q_slots_next;
-  logic [17:0]     prefer_odd_next;
-  logic [17:0]     prefer_odd_table;
 
   assign q_valid_next = m_move | (q_valid & ~q_consume);
   assign q_slots_next = m_move ? m_slots : q_slots;
@@ -627,23 +635,13 @@ module lcu_wblog
     end
   end
 
-  // Table index: M's first cycle, then M's slots in the even and the odd bank
-  for (genvar first = 0; first < 2; first++) begin : g_first
-    for (genvar even = 0; even < 3; even++) begin : g_even
-      for (genvar odd = 0; odd < 3; odd++) begin : g_odd
-        assign prefer_odd_next[9*first + 3*even + odd] = choose_odd(flight_next, waiting_next, first[0],
-                                                                    {odd[1:0], even[1:0]});
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      waiting_reads    <= '0;
-      prefer_odd_table <= '0;
+      waiting_reads <= '0;
+      flight_queued <= '0;
     end else begin
-      waiting_reads    <= waiting_next;
-      prefer_odd_table <= prefer_odd_next;
+      waiting_reads <= waiting_next;
+      flight_queued <= flight_next;
     end
 
     if (commit) begin
@@ -652,10 +650,7 @@ module lcu_wblog
     end
   end
 
-  logic [4:0] table_index;
-
-  assign table_index = (m_first ? 5'd9 : 5'd0) + {2'd0, m_slots[0], 1'b0} + {3'd0, m_slots[0]} + {3'd0, m_slots[1]};
-  assign prefer_odd  = prefer_odd_table[table_index];
+  assign prefer_odd = choose_odd(flight_queued, waiting_reads, m_first, m_slots);
 
   // ----------------------------------------------------------------------------
   // Log room after this cycle
