@@ -2,8 +2,9 @@
 # lcu_scenarios.py : testbench runs of the lockstep compare unit
 # ----------------------------------------------------------------------------
 
-from model.lcu_env import ProtocolError, REGISTERS, RING_PERIOD_PS, RING_OFFSET_PS, CORE_PERIOD_PS
-from model.lcu_model import DQ_ATTR, DQ_COMMITTED, DQ_ID, FILTER_MAX, ODD_REGISTERS, RESTORE, ROLLBACK, RUN
+from model.lcu_env import LINK_CREDITS, ProtocolError, REGISTERS, RING_PERIOD_PS, RING_OFFSET_PS, CORE_PERIOD_PS
+from model.lcu_model import (ALL_REGISTERS, DQ_ATTR, DQ_COMMITTED, DQ_ID, FILTER_MAX, ODD_REGISTERS, RESTORE,
+                             ROLLBACK, RUN)
 
 # Ring register map
 CONTROL = 0x00
@@ -1978,6 +1979,187 @@ class RollbackCommitted(RestoreWorst):
 
 
 # ----------------------------------------------------------------------------
+# Restores beside a running pass whose entries each write one bank twice
+# ----------------------------------------------------------------------------
+
+class Restore(Scenario):
+    """Restores beside a running pass of 48 entries that each write two registers of one bank."""
+
+    name = "restore"
+    title = ("restores beside a running apply pass whose every entry writes two registers of one bank and a "
+             "queued pass of four entries, after pauses of 0 to 8 cycles and at the latest start of the running pass")
+    cycles = 2480
+    junk_rate = 0
+    limit = 72
+
+    # Each case starts after a pause long enough for the tail of the case before to close by idle
+    # and for its pass to end, so every case starts from an idle block
+    idle_gap = 36
+    pauses = tuple(range(9))
+
+    # In the last cases the running pass waits behind a pass of all 96 registers, so it makes its
+    # first read as late as the commit of the short interval allows. Each entry gives the pause
+    # before the short interval and the cycles from that first read to ROLLBACK.
+    late_cases = ((3, 3), (2, 2), (1, 1))
+
+    tail = 8
+    device_address = 0x40_0000_8000
+
+    def __init__(self):
+        super().__init__()
+        self.cases = []
+        position = 0
+        for pause in self.pauses:
+            self.cases.append(self.layout(position, pause, None))
+            position = self.cases[-1]["end"]
+        for pause, lead in self.late_cases:
+            self.cases.append(self.layout(position, pause, lead))
+            position = self.cases[-1]["end"]
+        self.flushes = len(self.cases)
+        self.head = None
+        self.starts = {}
+        self.rollbacks = []
+
+    def layout(self, first, pause, lead):
+        running = first if lead is None else first + 48
+        short = running + 48
+        fault = short + 4
+        return {"first": first, "running": running, "short": short, "fault": fault, "end": fault + self.tail,
+                "pause": pause, "lead": lead}
+
+    def maker(self, program, position):
+        case = next((case for case in self.cases if case["first"] <= position < case["end"]), None)
+        if case is None:
+            # The cores deliver nothing after the last case
+            return {"gap": 1 << 30}
+        rng = program.rng
+        if position < case["running"]:
+            step = position - case["first"]
+            registers = (2 * step, 2 * step + 1)
+        elif position < case["running"] + 24:
+            step = position - case["running"]
+            registers = (4 * step, 4 * step + 2)
+        elif position < case["short"]:
+            step = position - case["running"] - 24
+            registers = (4 * step + 1, 4 * step + 3)
+        elif position < case["fault"]:
+            step = position - case["short"]
+            registers = (8 * step, 8 * step + 2)
+        else:
+            registers = (rng.randrange(REGISTERS),)
+        writes = [(register, rng.getrandbits(64)) for register in registers]
+        bundle = {"wb": tuple(writes + [None] * (2 - len(writes)))}
+
+        # Only the last bundle of the short interval carries a status, which the final beat returns.
+        # The others carry none, which keeps the vectors small.
+        if position != case["fault"] - 1:
+            bundle["flags"] = 0
+        if position == case["first"]:
+            bundle["gap"] = self.idle_gap
+        if position == case["short"]:
+            bundle["gap"] = case["pause"]
+        if position == case["fault"] - 1:
+            # The device load closes the short interval at once
+            bundle["ld"] = (load(rng, attr=1, address=self.device_address + 0x40 * self.cases.index(case), size=3),
+                            None)
+        if position == case["fault"]:
+            program.add_fault("trail", position, 1 << (PC0_BIT + 23))
+        return bundle
+
+    def script(self, env):
+        trail = env.cores[1]
+        yield from self.wait_until(lambda: len(self.rollbacks) == len(self.cases))
+        yield from self.wait_resume(env.row)
+        yield from self.wait_until(lambda: not trail.stalls[-1])
+
+    @staticmethod
+    def busy(model):
+        found = []
+        if model.state != RUN:
+            found.append("state %d" % model.state)
+        if model.passes:
+            found.append("%d apply passes" % len(model.passes))
+        if model.closing is not None or model.open_count:
+            found.append("an interval")
+        if model.skid or model.dq:
+            found.append("bundles or loads waiting")
+        if model.outstanding or model.stale:
+            found.append("load ids")
+        if model.st_credit != [LINK_CREDITS] * 2 or model.ld_credit != [LINK_CREDITS] * 2:
+            found.append("credits %s %s" % (model.st_credit, model.ld_credit))
+        return found
+
+    def core_observe(self, env, row, out):
+        model = env.model
+        lead = env.cores[0]
+        passes = model.passes
+        if passes and (self.head is None or passes[0] is not self.head[1]):
+            self.head = (row, passes[0])
+        for index, case in enumerate(self.cases):
+            if index not in self.starts and lead.delivered_row.get((case["first"], 1)) == row:
+                self.starts[index] = (row, self.busy(model))
+        if model.state == ROLLBACK:
+            running, queued = (passes + [None, None])[:2]
+            self.rollbacks.append({
+                "row": row,
+                "first_read": None if running is None else self.head[0],
+                "running": None if running is None else (running[0], running[1], running[3]),
+                "queued": None if queued is None else (queued[0], queued[1], queued[3]),
+            })
+
+    def finish(self, env):
+        super().finish(env)
+        restores = env.events["restore"]
+        resumes = [(row, position) for side, row, position in env.events["resume"] if side == "trail"]
+        count = len(self.cases)
+        if len(self.rollbacks) != count or len(restores) != count or len(resumes) != count:
+            raise ProtocolError("restore: %d rollbacks, %d restores and %d resumes for %d cases"
+                                % (len(self.rollbacks), len(restores), len(resumes), count))
+
+        # Every bundle has a writeback, so the log entry of a bundle is numbered by its position
+        short_mask = sum(1 << (8 * step + offset) for step in range(4) for offset in (0, 2))
+        for index, case in enumerate(self.cases):
+            if case["lead"] is None:
+                label = "pause %d" % case["pause"]
+            else:
+                label = "late start, pause %d" % case["pause"]
+            _, busy = self.starts.get(index, (None, ["no first bundle"]))
+            rollback = self.rollbacks[index]
+            running = rollback["running"]
+            queued = rollback["queued"]
+            lead = None if running is None else rollback["row"] - rollback["first_read"]
+            self.notes.append("%-20s ROLLBACK in cycle %4d, running pass of entries %s with %s registers pending "
+                              "and its first read %s cycles before, queued pass of entries %s with %s, "
+                              "restore %d cycles"
+                              % (label, rollback["row"], running and "%d to %d" % (running[0], running[1] - 1),
+                                 running and bin(running[2]).count("1"), lead,
+                                 queued and "%d to %d" % (queued[0], queued[1] - 1),
+                                 queued and bin(queued[2]).count("1"), restores[index]))
+            if busy:
+                raise ProtocolError("restore: the case at %s started with %s" % (label, ", ".join(busy)))
+            if index + 1 < count and self.starts.get(index + 1, (0,))[0] <= resumes[index][0]:
+                raise ProtocolError("restore: the case at %s did not resume before the next one" % label)
+            if resumes[index][1] != case["fault"]:
+                raise ProtocolError("restore: the case at %s resumed at bundle %d, not %d"
+                                    % (label, resumes[index][1], case["fault"]))
+            if running is None or running[:2] != (case["running"], case["short"]) or not running[2] \
+                    or queued != (case["short"], case["fault"], short_mask):
+                raise ProtocolError("restore: the case at %s did not have the pass of bundles %d to %d running "
+                                    "and that of bundles %d to %d queued at ROLLBACK (%s)"
+                                    % (label, case["running"], case["short"] - 1, case["short"], case["fault"] - 1,
+                                       rollback))
+            if case["lead"] is not None and (lead != case["lead"] or running[2] != ALL_REGISTERS):
+                raise ProtocolError("restore: the case at %s made the first read of its running pass %d cycles "
+                                    "before ROLLBACK with %d registers pending, planned %d cycles and 96"
+                                    % (label, lead, bin(running[2]).count("1"), case["lead"]))
+
+        over = [figure for figure in restores if figure > self.limit]
+        if over:
+            raise ProtocolError("restore: %d of %d restores take more than %d cycles, the longest %d"
+                                % (len(over), count, self.limit, max(over)))
+
+
+# ----------------------------------------------------------------------------
 # Store credits withheld over both full lanes
 # ----------------------------------------------------------------------------
 
@@ -2236,5 +2418,5 @@ class Device(Scenario):
 
 
 SCENARIOS = (Workload, Interval16, Latency, RollbackCommitted, SelfTest, Ecc, Reset, Hold, Order, CreditWithheld,
-             HeldLoadIds, Filter)
+             HeldLoadIds, Filter, Restore)
 ECO_SCENARIOS = (Device,)
