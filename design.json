@@ -79,7 +79,8 @@
       "+test=order",
       "+test=credit",
       "+test=protocol",
-      "+test=filter"
+      "+test=filter",
+      "+test=restore"
     ]
   },
   "spec": "doc/spec.rst",

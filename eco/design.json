@@ -79,7 +79,8 @@
       "+test=eco/order",
       "+test=credit",
       "+test=filter",
-      "+test=eco/device"
+      "+test=eco/device",
+      "+test=restore"
     ]
   },
   "spec": "doc/spec.rst",
