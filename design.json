@@ -79,8 +79,7 @@
       "+test=order",
       "+test=credit",
       "+test=protocol",
-      "+test=filter",
-      "+test=restore"
+      "+test=filter"
     ]
   },
   "spec": "doc/spec.rst",

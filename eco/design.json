@@ -79,8 +79,7 @@
       "+test=eco/order",
       "+test=credit",
       "+test=filter",
-      "+test=eco/device",
-      "+test=restore"
+      "+test=eco/device"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1982,53 +1982,65 @@ class RollbackCommitted(RestoreWorst):
 # Restores beside a running pass whose entries each write one bank twice
 # ----------------------------------------------------------------------------
 
-class Restore(Scenario):
-    """Restores beside a running pass of 48 entries that each write two registers of one bank."""
+class RestorePauses(RollbackCommitted):
+    """Rollback run, then twelve restores beside a running pass whose entries each write one bank twice."""
 
-    name = "restore"
-    title = ("restores beside a running apply pass whose every entry writes two registers of one bank and a "
+    title = ("rollback after a close, in a closing interval and with slow loads outstanding, "
+             "and for every load id a restore that ends with its return, "
+             "then a restore beside two pending apply passes in one bank, "
+             "then a slow load and a device load of committed bundles at a rollback, "
+             "then restores beside a running apply pass whose every entry writes two registers of one bank and a "
              "queued pass of four entries, after pauses of 0 to 8 cycles and at the latest start of the running pass")
-    cycles = 2480
-    junk_rate = 0
-    limit = 72
+    cycles = 23680
+    restore_limit = 72
 
-    # Each case starts after a pause long enough for the tail of the case before to close by idle
+    # The first case waits for the last interval of the committed bundles to close by idle and for its
+    # pass of up to 48 entries to end
+    restore_lead_in = 80
+
+    # Each later case starts after a pause long enough for the tail of the case before to close by idle
     # and for its pass to end, so every case starts from an idle block
-    idle_gap = 36
-    pauses = tuple(range(9))
+    restore_gap = 36
+    restore_pause_range = tuple(range(9))
 
     # In the last cases the running pass waits behind a pass of all 96 registers, so it makes its
     # first read as late as the commit of the short interval allows. Each entry gives the pause
     # before the short interval and the cycles from that first read to ROLLBACK.
-    late_cases = ((3, 3), (2, 2), (1, 1))
+    restore_late_cases = ((3, 3), (2, 2), (1, 1))
 
-    tail = 8
-    device_address = 0x40_0000_8000
+    restore_tail = 8
+    restore_device_address = 0x40_0000_8000
 
     def __init__(self):
         super().__init__()
-        self.cases = []
-        position = 0
-        for pause in self.pauses:
-            self.cases.append(self.layout(position, pause, None))
-            position = self.cases[-1]["end"]
-        for pause, lead in self.late_cases:
-            self.cases.append(self.layout(position, pause, lead))
-            position = self.cases[-1]["end"]
-        self.flushes = len(self.cases)
-        self.head = None
-        self.starts = {}
-        self.rollbacks = []
+        self.restore_cases = None
+        self.restore_program = None
+        self.restore_events = None
+        self.restore_head = None
+        self.restore_starts = {}
+        self.restore_rollbacks = []
 
-    def layout(self, first, pause, lead):
+    def restore_plan(self, start):
+        cases = []
+        position = start
+        for pause in self.restore_pause_range:
+            cases.append(self.restore_layout(position, pause, None))
+            position = cases[-1]["end"]
+        for pause, lead in self.restore_late_cases:
+            cases.append(self.restore_layout(position, pause, lead))
+            position = cases[-1]["end"]
+        return cases
+
+    def restore_layout(self, first, pause, lead):
         running = first if lead is None else first + 48
         short = running + 48
         fault = short + 4
-        return {"first": first, "running": running, "short": short, "fault": fault, "end": fault + self.tail,
+        return {"first": first, "running": running, "short": short, "fault": fault, "end": fault + self.restore_tail,
                 "pause": pause, "lead": lead}
 
-    def maker(self, program, position):
-        case = next((case for case in self.cases if case["first"] <= position < case["end"]), None)
+    def restore_bundle(self, program, position):
+        cases = self.restore_cases
+        case = next((case for case in cases if case["first"] <= position < case["end"]), None)
         if case is None:
             # The cores deliver nothing after the last case
             return {"gap": 1 << 30}
@@ -2055,20 +2067,34 @@ class Restore(Scenario):
         if position != case["fault"] - 1:
             bundle["flags"] = 0
         if position == case["first"]:
-            bundle["gap"] = self.idle_gap
+            bundle["gap"] = self.restore_lead_in if case is cases[0] else self.restore_gap
         if position == case["short"]:
             bundle["gap"] = case["pause"]
         if position == case["fault"] - 1:
             # The device load closes the short interval at once
-            bundle["ld"] = (load(rng, attr=1, address=self.device_address + 0x40 * self.cases.index(case), size=3),
-                            None)
+            address = self.restore_device_address + 0x40 * cases.index(case)
+            bundle["ld"] = (load(rng, attr=1, address=address, size=3), None)
         if position == case["fault"]:
             program.add_fault("trail", position, 1 << (PC0_BIT + 23))
         return bundle
 
+    def maker(self, program, position):
+        if program is self.restore_program and position >= self.restore_cases[0]["first"]:
+            return self.restore_bundle(program, position)
+        return super().maker(program, position)
+
     def script(self, env):
+        yield from super().script(env)
         trail = env.cores[1]
-        yield from self.wait_until(lambda: len(self.rollbacks) == len(self.cases))
+        program = env.program
+        start = len(program.bundles) + 1
+        self.restore_cases = self.restore_plan(start)
+        self.restore_program = program
+        self.restore_events = (len(env.events["restore"]), len(env.events["resume"]))
+        self.flushes += len(self.restore_cases)
+        env.junk_rate = 0
+        self.note("restores beside one-bank passes planned from bundle %d" % start)
+        yield from self.wait_until(lambda: len(self.restore_rollbacks) == len(self.restore_cases))
         yield from self.wait_resume(env.row)
         yield from self.wait_until(lambda: not trail.stalls[-1])
 
@@ -2090,45 +2116,51 @@ class Restore(Scenario):
         return found
 
     def core_observe(self, env, row, out):
+        super().core_observe(env, row, out)
+        if self.restore_cases is None:
+            return
         model = env.model
         lead = env.cores[0]
         passes = model.passes
-        if passes and (self.head is None or passes[0] is not self.head[1]):
-            self.head = (row, passes[0])
-        for index, case in enumerate(self.cases):
-            if index not in self.starts and lead.delivered_row.get((case["first"], 1)) == row:
-                self.starts[index] = (row, self.busy(model))
+        if passes and (self.restore_head is None or passes[0] is not self.restore_head[1]):
+            self.restore_head = (row, passes[0])
+        for index, case in enumerate(self.restore_cases):
+            if index not in self.restore_starts and lead.delivered_row.get((case["first"], 1)) == row:
+                self.restore_starts[index] = (row, self.busy(model))
         if model.state == ROLLBACK:
             running, queued = (passes + [None, None])[:2]
-            self.rollbacks.append({
+            self.restore_rollbacks.append({
                 "row": row,
-                "first_read": None if running is None else self.head[0],
+                "first_read": None if running is None else self.restore_head[0],
                 "running": None if running is None else (running[0], running[1], running[3]),
                 "queued": None if queued is None else (queued[0], queued[1], queued[3]),
             })
 
     def finish(self, env):
         super().finish(env)
-        restores = env.events["restore"]
-        resumes = [(row, position) for side, row, position in env.events["resume"] if side == "trail"]
-        count = len(self.cases)
-        if len(self.rollbacks) != count or len(restores) != count or len(resumes) != count:
-            raise ProtocolError("restore: %d rollbacks, %d restores and %d resumes for %d cases"
-                                % (len(self.rollbacks), len(restores), len(resumes), count))
+        cases = self.restore_cases
+        first_restore, first_resume = self.restore_events
+        restores = env.events["restore"][first_restore:]
+        resumes = [(row, position) for side, row, position in env.events["resume"][first_resume:]
+                   if side == "trail"]
+        count = len(cases)
+        if len(self.restore_rollbacks) != count or len(restores) != count or len(resumes) != count:
+            raise ProtocolError("rollback: %d rollbacks, %d restores and %d resumes for %d restore cases"
+                                % (len(self.restore_rollbacks), len(restores), len(resumes), count))
 
-        # Every bundle has a writeback, so the log entry of a bundle is numbered by its position
+        # Every bundle of the epoch has a writeback, so the log entry of a bundle is numbered by its position
         short_mask = sum(1 << (8 * step + offset) for step in range(4) for offset in (0, 2))
-        for index, case in enumerate(self.cases):
+        for index, case in enumerate(cases):
             if case["lead"] is None:
                 label = "pause %d" % case["pause"]
             else:
                 label = "late start, pause %d" % case["pause"]
-            _, busy = self.starts.get(index, (None, ["no first bundle"]))
-            rollback = self.rollbacks[index]
+            _, busy = self.restore_starts.get(index, (None, ["no first bundle"]))
+            rollback = self.restore_rollbacks[index]
             running = rollback["running"]
             queued = rollback["queued"]
             lead = None if running is None else rollback["row"] - rollback["first_read"]
-            self.notes.append("%-20s ROLLBACK in cycle %4d, running pass of entries %s with %s registers pending "
+            self.notes.append("%-20s ROLLBACK in cycle %5d, running pass of entries %s with %s registers pending "
                               "and its first read %s cycles before, queued pass of entries %s with %s, "
                               "restore %d cycles"
                               % (label, rollback["row"], running and "%d to %d" % (running[0], running[1] - 1),
@@ -2136,27 +2168,27 @@ class Restore(Scenario):
                                  queued and "%d to %d" % (queued[0], queued[1] - 1),
                                  queued and bin(queued[2]).count("1"), restores[index]))
             if busy:
-                raise ProtocolError("restore: the case at %s started with %s" % (label, ", ".join(busy)))
-            if index + 1 < count and self.starts.get(index + 1, (0,))[0] <= resumes[index][0]:
-                raise ProtocolError("restore: the case at %s did not resume before the next one" % label)
+                raise ProtocolError("rollback: the restore case at %s started with %s" % (label, ", ".join(busy)))
+            if index + 1 < count and self.restore_starts.get(index + 1, (0,))[0] <= resumes[index][0]:
+                raise ProtocolError("rollback: the restore case at %s did not resume before the next one" % label)
             if resumes[index][1] != case["fault"]:
-                raise ProtocolError("restore: the case at %s resumed at bundle %d, not %d"
+                raise ProtocolError("rollback: the restore case at %s resumed at bundle %d, not %d"
                                     % (label, resumes[index][1], case["fault"]))
             if running is None or running[:2] != (case["running"], case["short"]) or not running[2] \
                     or queued != (case["short"], case["fault"], short_mask):
-                raise ProtocolError("restore: the case at %s did not have the pass of bundles %d to %d running "
-                                    "and that of bundles %d to %d queued at ROLLBACK (%s)"
+                raise ProtocolError("rollback: the restore case at %s did not have the pass of bundles %d to %d "
+                                    "running and that of bundles %d to %d queued at ROLLBACK (%s)"
                                     % (label, case["running"], case["short"] - 1, case["short"], case["fault"] - 1,
                                        rollback))
             if case["lead"] is not None and (lead != case["lead"] or running[2] != ALL_REGISTERS):
-                raise ProtocolError("restore: the case at %s made the first read of its running pass %d cycles "
-                                    "before ROLLBACK with %d registers pending, planned %d cycles and 96"
+                raise ProtocolError("rollback: the restore case at %s made the first read of its running pass %d "
+                                    "cycles before ROLLBACK with %d registers pending, planned %d cycles and 96"
                                     % (label, lead, bin(running[2]).count("1"), case["lead"]))
 
-        over = [figure for figure in restores if figure > self.limit]
+        over = [figure for figure in restores if figure > self.restore_limit]
         if over:
-            raise ProtocolError("restore: %d of %d restores take more than %d cycles, the longest %d"
-                                % (len(over), count, self.limit, max(over)))
+            raise ProtocolError("rollback: %d of %d restores beside one-bank passes take more than %d cycles, "
+                                "the longest %d" % (len(over), count, self.restore_limit, max(over)))
 
 
 # ----------------------------------------------------------------------------
@@ -2417,6 +2449,6 @@ class Device(Scenario):
                                     % (case, cycles, self.bounds[case]))
 
 
-SCENARIOS = (Workload, Interval16, Latency, RollbackCommitted, SelfTest, Ecc, Reset, Hold, Order, CreditWithheld,
-             HeldLoadIds, Filter, Restore)
+SCENARIOS = (Workload, Interval16, Latency, RestorePauses, SelfTest, Ecc, Reset, Hold, Order, CreditWithheld,
+             HeldLoadIds, Filter)
 ECO_SCENARIOS = (Device,)
