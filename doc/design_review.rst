@@ -467,7 +467,8 @@ The table gives the faults that it found.
        four in flight yield, and otherwise reads for the bank with more waiting writes (section 10.2). The
        failing pass takes 53 cycles, and a search over write patterns found none longer than 53, so the restore
        bound of section 11.4 is 68 cycles at STAGGER = 1 and 70 at STAGGER = 3.
-     - test=restore, make restore-worst
+     - test=rollback (twelve restores beside this pass and a queued pass of eight even writes, 57 to 68
+       cycles), make restore-worst
    * - K5
      - Under the commit rule of section 6.3 a record of 48 entries queues in cycle 3 behind a running pass that
        has read its last entry. Sections 11.4 and 14.3 still derived the bound for a queued pass of at most
@@ -478,7 +479,8 @@ The table gives the faults that it found.
        cycle longer than before, because a running pass that was itself queued behind a pass with its last
        entry read makes its first read one cycle before ROLLBACK. With D = 52 the bound is 67 cycles at
        STAGGER = 1 and 69 at STAGGER = 3, and with the pass bound of K4 (D = 53) 68 and 70.
-     - test=rollback (66, with the running pass's first read two cycles before ROLLBACK), test=eco/device (64)
+     - test=rollback (66, with the running pass's first read two cycles before ROLLBACK, and 68 with the pass
+       of K4 reading first one cycle before ROLLBACK), test=eco/device (64)
    * - K6
      - Committed bundle 5 has a load with id 0x21 at L2 with a latency of 150 cycles. A faulty leading bundle
        58 carries a load with id 0x21 to another address, returned after 10 cycles. Leading loads go to L2 at

@@ -826,12 +826,28 @@ With the pass bound of section 10.2, D = 53, the first case gives 67 + STAGGER c
 STAGGER = 3, and the second 63 + STAGGER cycles, 64 and 66. Both lie within the 72 cycles of section 17.2.
 
 The testbench measures 53 cycles with no apply pending (runs latency, ecc and filter), 56 cycles where the restore
-runs beside the whole apply of an interval whose 48 live writes all fall in the even bank, and 66 cycles in run
-rollback. That run builds the first case with 48 even writes in P and eight in Q, but with P's first read in cycle
-2, one cycle before the latest, and checks that case at ROLLBACK. With a shorter pause before Q's interval, P makes
-its first read in cycle 3 and the reference model gives 67 cycles at STAGGER = 1 and 69 at STAGGER = 3
+runs beside the whole apply of an interval whose 48 live writes all fall in the even bank, and 66 cycles where run
+rollback builds the first case with 48 even writes in P and eight in Q, but with P's first read in cycle 2, one
+cycle before the latest. It checks that case at ROLLBACK. With a shorter pause before Q's interval, P makes its
+first read in cycle 3 and the reference model gives 67 cycles at STAGGER = 1 and 69 at STAGGER = 3
 (``make restore-worst``, which also builds that case with a running pass whose every entry writes two registers of
 one bank).
+
+Run rollback ends with twelve more restores of the first case, each from an idle block. Every entry of P writes
+two registers of one bank, as in the longest pass of section 10.2, and Q holds four entries with eight even
+writes. In nine cases the pause before Q's interval runs from 0 to 8 cycles. In the last three, P waits behind a
+pass of all 96 registers, so that its first read comes 3, 2 and 1 cycles before ROLLBACK. The run checks both
+passes at each ROLLBACK and that each of these restores ends within 72 cycles. The table gives the figures at
+STAGGER = 1. The last case reaches the bound of the first case.
+
+==========================================  ======================================  ==============
+Case                                        Cycles from P's first read to ROLLBACK  Restore figure
+==========================================  ======================================  ==============
+pause of 0 to 8 cycles before Q's interval  4 to 12                                 65 to 57
+P behind a full pass, pause of 3 cycles     3                                       66
+P behind a full pass, pause of 2 cycles     2                                       67
+P behind a full pass, pause of 1 cycle      1                                       68
+==========================================  ======================================  ==============
 
 12 Committed State
 ------------------
@@ -1462,7 +1478,7 @@ The table gives the figures that the testbench measures on the block's own outpu
    * - bench_max_restore_cycles
      - first cycle of ROLLBACK to the final beat at the trailing pins, both included
      - <= 72
-     - 66 (run rollback, both passes pending), 53 with no apply pending
+     - 68 (run rollback, both passes pending), 53 with no apply pending
 
 17.3 Testbench
 ~~~~~~~~~~~~~~
@@ -1483,7 +1499,7 @@ Run         Cycles  Contents
 workload    3,000   sustained workload at interval 48, rate over cycles 800 to 2799 against a floor of 990 bundles and 1,980 stores per 1,000 cycles, which the generator also checks with seeds 63, 77, 97, 102, 107, 123, 124, 199, 200, 1, 2 and 3
 interval16  2,100   the same traffic at interval 16, rate over cycles 500 to 1499, then the interval changed every 97 cycles
 latency     1,600   rollbacks with 0 to 3 bundles in the skid FIFO, then a second mismatch in the first replayed bundle (SECOND)
-rollback    3,000   a mismatch right after a commit, a mismatch in the last bundle of a closing interval, a wrong load address with slow returns, rollbacks until every load id has been stale once, a restore beside both apply passes (section 11.4), then after a core reset a load of a committed bundle still at L2 at a rollback, and a committed device load held in the deferred-load queue at a rollback
+rollback    23,680  a mismatch right after a commit, a mismatch in the last bundle of a closing interval, a wrong load address with slow returns, rollbacks until every load id has been stale once, a restore beside both apply passes (section 11.4), then after a core reset a load of a committed bundle still at L2 at a rollback, a committed device load held in the deferred-load queue at a rollback, and twelve restores beside a running pass whose every entry writes two registers of one bank and a queued pass of four entries (section 11.4)
 selftest    2,400   injections at several masks and bit indices, INJ_PERIOD lowered below the count, every bit into every field, INJ_MASK changed before a check (SELFTEST)
 ecc         2,600   single errors at every codeword bit of the store and log words, a store double error, index errors in a live log entry, CPARITY, CFGPARITY
 reset       2,600   a core reset alone in mid-traffic with noise on the inputs, a ring reset alone with a read in its first cycle, a core reset in test mode, then a write with wrong parity (CFGPARITY) repaired by a write taken 7 and 16 cycles into a core reset, and a hold request written during a core reset

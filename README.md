@@ -69,7 +69,7 @@ figure is an estimate.
 | Outline north-south / east-west | 1.6 | 1.598 (core 136.512 x 218.160 um, 29,781.5 um²) | the same | met |
 | Starting utilisation | 46% | not recorded; floorplan check passes | not recorded; floorplan check passes | met, figure not recorded |
 | Mismatch to both stall pins | <= 5 cycles | 4 cycles | 4 cycles | met |
-| Rollback, first cycle to last trailing beat | <= 72 cycles | 53 cycles as recorded; 66 in the worst case of run rollback (Specification, section 17.2) | the same | met |
+| Rollback, first cycle to last trailing beat | <= 72 cycles | 53 cycles as recorded; 68 in the worst case of run rollback (Specification, section 17.2) | the same | met |
 | Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 | 1,000 | met |
 | Testbench against the reference model | zero mismatches | bench and gatesim checks pass | bench and gatesim checks pass | met |
 | Coverage, lines and branches | >= 90% | not recorded; coverage check passes | not recorded; coverage check passes | met, figure not recorded |
