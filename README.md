@@ -16,38 +16,32 @@ other cells dark blue, register files grey, the M7 band kept for the top level g
 
 ## Targets and results
 
-**This commit is not signed off.** Its RTL mends four faults seen at the ports, fault F4 among them, and its
-shift-mode constraints time `scan_en` (run 22-four-faults): a device load no longer reaches the L2 beside an older
-device store, a configuration write made during a core-domain reset reaches the core copy, the sustained rate
-holds 990 bundles per 1,000 cycles over every seed measured, and the loads of committed bundles survive a
-rollback, with the resume count in the final restore beat. Both revisions' benches pass all twelve runs against
-the reference model at this commit, and the mutants check leaves no survivor in its draw. The layout of this RTL (run 22) has
-not completed. The base revision was rebuilt from an empty build folder on a new machine, repeating the first
-build's figures, and is routed with no violation. Its whole sign-off run (from commit 26648f4) ends in **SIGNOFF FAIL**
-with 27 checks passed and only the slack check failing, on setup: **-7.25 ps at SS on 2 of 30,293 endpoints** of the apply path (`u_wblog.bank_count[1]_reg` to
-`m_live[0]_reg` and `m_live[1]_reg`), after threshold swaps, useful skew of the capture registers and larger
-drives on the routed database; hold is met (+3.9 ps at SS, +1.9 ps at FF), and drc, lvs, rtl, equiv, bench,
-gatesim, electrical, clocks, ir and routing pass. In the shift mode `scan_en` is now timed against its 3.0 ns budget:
-+3.444 ns at SS into core_clk and +6.070 ns into ring_clk. The ECO revision of this RTL has not been laid out
-(`runs/22-four-faults/record.rst`).
+**This commit is not signed off.** Its RTL mends five faults, and its shift-mode constraints time `scan_en`
+against its 3.0 ns budget. Four faults were seen at the ports (run 22-four-faults): a device load no longer
+reaches the L2 beside an older device store, a configuration write made during a core-domain reset reaches the
+core copy, the sustained rate holds 990 bundles per 1,000 cycles over every seed measured, and the loads of
+committed bundles survive a rollback (fault F4), with the resume count in the final restore beat. The fifth is the
+restore bound (Design Review K4): the apply's read choice now counts the writes in flight and the waiting writes
+of each bank, so no pass of 48 bundles found takes more than 53 cycles and every restore ends within 72 cycles
+(68 at most in run rollback, 67 and 69 at STAGGER 1 and 3 in `make restore-worst`). Both revisions' benches pass
+all twelve runs against the reference model at this commit, and the mutants check's draw leaves one survivor, the
+equal mutant that `make equiv-mutants` proves (`first_mismatch_flag`).
+
+The layout of this RTL is run 23, which is not complete at this commit. Run 22 laid out the RTL before the fifth
+mend: its base revision ended in SIGNOFF FAIL with 27 checks passed and only setup failing (-7.25 ps at SS on 2
+of 30,293 endpoints of the apply's read path), and measured `scan_en` in the shift mode at +3.444 ns at SS into
+core_clk and +6.070 ns into ring_clk (`runs/22-four-faults/record.rst`).
 
 The last signed-off database is the base revision of run 21-rtl-memory, built from commit 6c22754, whose RTL
-still has those four faults. Its whole run and its release run ended in **SIGNOFF PASS**. The ECO revision of run
+still has the five faults. Its whole run and its release run ended in **SIGNOFF PASS**. The ECO revision of run
 21 ended in SIGNOFF FAIL on one slew of 293 ps against 250 ps at `spare_g_ctrl_ao22x1_0/B2`, and release 1.1 was
 not made. Open at this commit:
 
-- setup of the base revision's layout (above), and then the layout and the whole sign-off run of the ECO
-  revision of this RTL, and with it the ECO stage's slew fix, which buffers long hook taps and has run only on a
-  placed trial; the release runs of both revisions;
-- how setup got there: -42.0 ps at global route, -20.5 ps after the threshold swaps on the routed database
-  (the apply path, all SLVT, with 124 ps of clock skew between its registers), -16.5 ps after the sizing step,
-  whose route slowed one wire of the path by 22 ps, and -7.25 ps after a second pass of swaps;
-- the floorplan check on the finished database: 16 of 17 items pass, and `placed utilisation` fails with placed
-  cells, taps and macros filling 61.3% of the core against its bound of 60%;
-- three survivors of a second draw of the mutants check (`--seed 2`), not yet given a better test;
-- `restore_worst` in `signoff/pending`: a running apply pass whose every entry writes two registers of one bank
-  takes 76 cycles, so a restore takes 90 cycles at STAGGER 1 (92 at 3) against 72 in the reference model
-  (`make restore-worst`, Design Review K4). The bench runs' worst case stays at 66 cycles.
+- the layout and the whole sign-off runs of both revisions of this RTL (run 23), with the ECO stage's slew fix,
+  which buffers long hook taps and has run only on a placed trial, and the release runs of both revisions;
+- the floorplan check on run 22's finished database: 16 of 17 items pass, and `placed utilisation` fails with
+  placed cells, taps and macros filling 61.3% of the core against its bound of 60%;
+- three survivors of a second draw of the mutants check (`--seed 2`), not yet given a better test.
 
 The table gives the figures of run 21's databases, from `runs/signoff.csv` and `runs/21-rtl-memory/record.rst`.
 "Not recorded" marks a limit that a check of run 21 passed without recording its figure, and "not measured" a
@@ -69,8 +63,8 @@ figure is an estimate.
 | Outline north-south / east-west | 1.6 | 1.598 (core 136.512 x 218.160 um, 29,781.5 um²) | the same | met |
 | Starting utilisation | 46% | not recorded; floorplan check passes | not recorded; floorplan check passes | met, figure not recorded |
 | Mismatch to both stall pins | <= 5 cycles | 4 cycles | 4 cycles | met |
-| Rollback, first cycle to last trailing beat | <= 72 cycles | 53 cycles as recorded; 68 in the worst case of run rollback (Specification, section 17.2) | the same | met |
-| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 | 1,000 | met |
+| Rollback, first cycle to last trailing beat | <= 72 cycles | 53 cycles as recorded; 66 in the worst case of run rollback at the time | the same | not met by run 21's RTL: a running pass whose entries each write two registers of one bank makes a restore 90 cycles (Design Review K4) |
+| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 in the workload run | 1,000 | not met by run 21's RTL on other seeds of the workload (980 for seeds 63, 107 and 124) |
 | Testbench against the reference model | zero mismatches | bench and gatesim checks pass | bench and gatesim checks pass | met |
 | Coverage, lines and branches | >= 90% | not recorded; coverage check passes | not recorded; coverage check passes | met, figure not recorded |
 | Mutants caught, all and control | >= 85%, >= 70% | not recorded; mutants check passes | not recorded; mutants check passes | met, figures not recorded |
@@ -116,7 +110,12 @@ Open in release 1.0:
   killed for memory in every run of the release, alone too, with `make rtl-equiv` and `make eco-rtl-equiv` (the
   RTL against the synthesised netlist, beside the command's passing equiv check) standing in. Because of it no run
   of the release ended in SIGNOFF PASS.
-- fault F4 (high severity, below): committed loads still outstanding at a rollback are lost.
+- fault F4 (high severity): the load of a committed bundle still at the L2, or a committed device load still in
+  the deferred-load queue, at a rollback was dropped, and the cores resumed past its bundle without its data
+  (Design Review K1 to K3);
+- faults found after the release: the restore bound (a restore of up to 91 cycles, Design Review K4), the
+  sustained rate on other seeds of the workload, a device load at the L2 beside an older device store, and a
+  configuration write during a core-domain reset that missed the first handshake.
 - `make signoff` run through from a clean checkout as one command: runs 19-rebuild and 20-release made every one of its steps
   from an empty build folder, as separate commands with the two revisions' work side by side, but the command
   itself, which runs them one after another (base revision to GDS 3 h 43 min, ECO stage 1 h 21 min, each
