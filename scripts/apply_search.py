@@ -57,7 +57,7 @@ def pass_length(entries, rule):
                 full = [count >= QUEUE_DEPTH for count in flight]
                 if full[0] != full[1]:
                     odd = full[0]
-                elif waiting[0] != waiting[1]:
+                elif rule == "current" and waiting[0] != waiting[1]:
                     odd = waiting[1] > waiting[0]
                 else:
                     odd = flight[0] > flight[1]
@@ -96,7 +96,7 @@ def mutate(rng, entries, most):
 
 def main():
     parser = argparse.ArgumentParser(description="hill-climbing search for the longest apply pass")
-    parser.add_argument("--rule", choices=("current", "previous"), default="current")
+    parser.add_argument("--rule", choices=("current", "flight", "previous"), default="current")
     parser.add_argument("--entries", type=int, default=48, help="most log entries of a pass")
     parser.add_argument("--registers", type=int, default=96)
     parser.add_argument("--starts", type=int, default=200)
