@@ -9,7 +9,7 @@
 # of which need new wires:
 # - useful skew: a capture register whose input has hold slack to spare and
 #   whose output has setup slack to spare is clocked later, through a buffer
-#   in front of its clock pin;
+#   chain in front of its clock pin;
 # - larger drive strengths of the same function and flavour for the cells on
 #   the paths still under the margin.
 # Added and resized cells are legalised with every other cell locked, and the
@@ -33,8 +33,9 @@ set_max_transition 240 [current_design]
 define_process_corner -ext_model_index 0 X
 
 # Setup margin in ps, so that the rerouted nets' new parasitics do not take
-# the endpoints under zero again
-set margin 5.0
+# the endpoints under zero again. In run 22 the route of the edited nets made
+# one wire of a path 22 ps slower than its estimate.
+set margin 10.0
 
 # ------------------------------------------------------------------------------
 # Parasitics of the input database
@@ -145,13 +146,18 @@ if {$end_count} {
   remove_fillers
 }
 
-# Useful skew. The buffer delays the register's clock by about 30 ps at SS
-# and less at FF, so the register's input needs 40 ps of hold slack and its
-# outputs 100 ps of setup slack. Each endpoint's own register is skewed only
-# once; the checks after the route report the result.
+# Useful skew. Each buffer delays the register's clock by about 27 ps at SS
+# and less at FF. A chain of up to two buffers covers the endpoint's
+# shortfall under the margin, as far as the register's input keeps 15 ps of
+# hold slack and its outputs 40 ps of setup slack after 25 ps and 30 ps a
+# buffer. Each endpoint's own register is skewed only once; the checks after
+# the route report the result.
 set skew_master [$db findMaster BUFx2_ASAP7_75t_R]
-set skew_hold_ps 40.0
-set skew_setup_ps 100.0
+set skew_step_ps 25.0
+set skew_hold_ps 15.0
+set skew_output_step_ps 30.0
+set skew_setup_ps 40.0
+set skew_most 2
 if {$end_count} {
   # The path ends are gone once the netlist changes, so their pins come first
   set end_pins [lmap path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 \
@@ -163,9 +169,11 @@ if {$end_count} {
       continue
     }
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst in $skewed || [get_property $pin slack_min] < $skew_hold_ps} {
+    if {$inst in $skewed} {
       continue
     }
+    set hold_before [get_property $pin slack_min]
+    set setup_before [get_property $pin slack_max]
     set outputs_slack 1e30
     foreach out [get_pins -of_objects $cell -filter "direction == output"] {
       set slack [get_property $out slack_max]
@@ -173,27 +181,34 @@ if {$end_count} {
         set outputs_slack $slack
       }
     }
-    if {$outputs_slack < $skew_setup_ps} {
+    set stages [expr {min(int(ceil(($margin - $setup_before) / $skew_step_ps)),
+                          int(floor(($hold_before - $skew_hold_ps) / $skew_step_ps)),
+                          int(floor(($outputs_slack - $skew_setup_ps) / $skew_output_step_ps)),
+                          $skew_most)}]
+    if {$stages < 1} {
       continue
     }
-    set hold_before [get_property $pin slack_min]
     set clock_pin [$inst findITerm CLK]
     set leaf [$clock_pin getNet]
     set k [llength $skewed]
-    set buffer [odb::dbInst_create $block $skew_master eco_skew_$k]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block eco_skew_${k}_clk]
-    $net setSigType CLOCK
     $clock_pin disconnect
-    $clock_pin connect $net
-    [$buffer findITerm A] connect $leaf
-    [$buffer findITerm Y] connect $net
+    set from $leaf
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $skew_master eco_skew_${k}_$stage]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block eco_skew_${k}_${stage}_clk]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $from
+      [$buffer findITerm Y] connect $net
+      lappend added $buffer
+      set from $net
+    }
+    $clock_pin connect $from
     lappend skewed $inst
-    lappend added $buffer
-    puts "eco_size: [$inst getName] clocked through eco_skew_$k from [$leaf getName],\
-      hold slack at [get_full_name $pin] [format %.1f $hold_before] ps before and\
-      [format %.1f [get_property $pin slack_min]] ps after, outputs [format %.1f $outputs_slack] ps"
+    puts "eco_size: [$inst getName] clocked through $stages buffers eco_skew_${k}_* from [$leaf getName],\
+      setup [format %.1f $setup_before] ps, hold slack at [get_full_name $pin] [format %.1f $hold_before] ps before\
+      and [format %.1f [get_property $pin slack_min]] ps after, outputs [format %.1f $outputs_slack] ps"
   }
 }
 
