@@ -4,6 +4,9 @@
 
 module lcu_ldq_env
   import lcu_pkg::*;
+#(
+  parameter logic [9:0] PATCHED_LINE
+)
 (
   input  logic                          clk,
   input  logic                          reset,
@@ -74,12 +77,12 @@ module lcu_ldq_env
     .*
   );
 
-  // Counter 0x1a8 is compared only outside the cycles that follow a reset
-  // cycle, because a reset that skips it leaves the old count there until the
-  // first cycle after reset rewrites it
+  // The counter whose reset the patch changes is compared only outside the
+  // cycles that follow a reset cycle, because a reset that skips or misloads it
+  // leaves a count there until the first cycle after reset rewrites it
   always_comb begin
-    filter_view          = u_ldq.filter_count;
-    filter_view[10'h1a8] = reset_delayed ? 3'd0 : u_ldq.filter_count[10'h1a8];
+    filter_view               = u_ldq.filter_count;
+    filter_view[PATCHED_LINE] = reset_delayed ? 3'd0 : u_ldq.filter_count[PATCHED_LINE];
   end
 
 endmodule

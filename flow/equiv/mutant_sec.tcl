@@ -8,12 +8,18 @@ set top     $::env(EQUIV_TOP)
 set wrapper $::env(EQUIV_WRAPPER)
 set modules $::env(EQUIV_MODULES)
 
+set overrides {}
+foreach parameter $::env(EQUIV_PARAMETERS) {
+  lappend overrides -G $parameter
+}
+
 # The clock gates are black boxes from the kit Liberty and are then removed, so
 # the flops behind them load in every cycle. Both copies get the same cut, which
 # no output can see because a gated slice is read only in the cycle after a load.
 foreach {side folder} [list gold $::env(EQUIV_GOLD) gate $::env(EQUIV_GATE)] {
   read_liberty -lib $::env(EQUIV_LIBERTY)
-  read_slang {*}[lmap module $modules {file join $folder $module}] $wrapper --top $top --no-implicit-memories
+  read_slang {*}[lmap module $modules {file join $folder $module}] $wrapper --top $top {*}$overrides \
+    --no-implicit-memories
   hierarchy -check -top $top
   yosys proc
   flatten
