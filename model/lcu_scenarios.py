@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 from model.lcu_env import LINK_CREDITS, ProtocolError, REGISTERS, RING_PERIOD_PS, RING_OFFSET_PS, CORE_PERIOD_PS
-from model.lcu_model import (ALL_REGISTERS, DQ_ATTR, DQ_COMMITTED, DQ_ID, FILTER_MAX, ODD_REGISTERS, RESTORE,
-                             ROLLBACK, RUN)
+from model.lcu_model import (ALL_REGISTERS, DQ_ATTR, DQ_COMMITTED, DQ_ENTRIES, DQ_ID, FILTER_MAX, ODD_REGISTERS,
+                             RESTORE, ROLLBACK, RUN)
 
 # Ring register map
 CONTROL = 0x00
@@ -1210,6 +1210,11 @@ class Hold(Scenario):
         ring.write(STATUS, 0x00FF, time_ps=early)
         for address in (INJ_MASK, INJ_BIT, INJ_PERIOD, 0x05, STATUS):
             ring.read(address, time_ps=early)
+
+        # INJ_PERIOD also takes a value of odd parity, so its parity bit is seen to follow a write
+        ring.write(INJ_PERIOD, 0x8000, time_ps=early)
+        ring.read(INJ_PERIOD, time_ps=early)
+
         ring.write(INJ_MASK, 0, time_ps=early)
         ring.write(INJ_BIT, 0, time_ps=early)
         ring.write(INJ_PERIOD, 0, time_ps=early)
@@ -1281,6 +1286,9 @@ class Order(Scenario):
         self.l2 = {"store_delay": 1, "load_delay": 3, "latency": (6, 14)}
         self.plan = None
         self.deepest_queue = 0
+        self.queue_seen = []
+        self.queue_pushes = 0
+        self.wrapped_pairs = 0
 
     def setup(self, env):
         super().setup(env)
@@ -1289,7 +1297,16 @@ class Order(Scenario):
         env.pause_cores(pause, pause)
 
     def core_observe(self, env, row, out):
-        self.deepest_queue = max(self.deepest_queue, len(env.model.dq))
+        queue = env.model.dq
+        self.deepest_queue = max(self.deepest_queue, len(queue))
+
+        # Queue places follow the pushes since reset, because the run has no rollback
+        seen = {id(entry) for entry in self.queue_seen}
+        pushed = sum(1 for entry in queue if id(entry) not in seen)
+        if pushed == 2 and self.queue_pushes % DQ_ENTRIES == DQ_ENTRIES - 1:
+            self.wrapped_pairs += 1
+        self.queue_pushes += pushed
+        self.queue_seen = list(queue)
 
     def maker(self, program, position):
         rng = program.rng
@@ -1377,6 +1394,9 @@ class Order(Scenario):
         # Retirement stops right after a store
         plan[self.idle_store] = {"st": (store(rng, address=base + 0x3000), None)}
         plan[self.idle_store + 1] = {"gap": 200}
+        # One more deferred load, so that two pairs of deferred loads wrap from the last queue place to the first
+        plan[340] = {"st": (store(rng, address=base + 0x3400), None)}
+        plan[341] = {"ld": (None, load(rng, address=base + 0x3400, size=3))}
         return plan
 
     def finish(self, env):
@@ -1399,6 +1419,8 @@ class Order(Scenario):
             raise ProtocolError("order: the idle close took %d cycles" % (arrived - delivered))
         if self.deepest_queue < 4:
             raise ProtocolError("order: the deferred-load queue never filled")
+        if not self.wrapped_pairs:
+            raise ProtocolError("order: no pop deferred two loads across the end of the deferred-load queue")
 
     def finish_device_pair(self, env):
         lead, trail = env.cores
