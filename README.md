@@ -24,8 +24,10 @@ committed bundles survive a rollback (fault F4), with the resume count in the fi
 restore bound (Design Review K4): the apply's read choice now counts the writes in flight and the waiting writes
 of each bank, so no pass of 48 bundles found takes more than 53 cycles and every restore ends within 72 cycles
 (68 at most in run rollback, 67 and 69 at STAGGER 1 and 3 in `make restore-worst`). Both revisions' benches pass
-all twelve runs against the reference model at this commit, and the mutants check's draw leaves one survivor, the
-equal mutant that `make equiv-mutants` proves (`first_mismatch_flag`).
+all twelve runs against the reference model at this commit. Each of the mutants check's two draws leaves one
+survivor, an equal mutant that `make equiv-mutants` proves: `first_mismatch_flag` in the default draw, and in the
+draw of `--seed 2` a reset value of 4 in filter counter 0x2f8, which the first cycle after reset always overwrites
+(`filter_reset_value`).
 
 The layout of this RTL is run 23, which is not complete at this commit. Run 22 laid out the RTL before the fifth
 mend: its base revision ended in SIGNOFF FAIL with 27 checks passed and only setup failing (-7.25 ps at SS on 2
