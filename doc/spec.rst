@@ -1506,8 +1506,8 @@ reset       2,600   a core reset alone in mid-traffic with noise on the inputs, 
 hold        1,300   every register read and written, INJ_PERIOD also with a value of odd parity, packets for other nodes, two ring holds in one interval, close request, intervals 32 and 48
 order       1,500   a device load after a device store to another line in the first bundles after reset, store then load, device store then device load, a younger store after a deferred load, a full deferred-load queue, two pairs of deferred loads that wrap from the last queue place to the first, a line saturated by seven bundles, a line whose double stores count once, idle close, then random traffic with device stores and device loads
 credit      2,580   the log, each lane, each load link and the deferred-load queue run out in turn, then all at once, then store credits withheld until the order FIFO holds 256 bundles, 100 store-less bundles, and a drain
-protocol    1,700   both cores skid four bundles into a ring hold, so the skid FIFO overflows (PROTOCOL), then, each after a core reset, a leading load whose id is outstanding, two loads of one bundle with one id, a load whose id is in the deferred-load queue, and a load with the id of a load kept through a rollback (PROTOCOL each), beside a fault-free reuse of an id after its return
-filter      5,880   a load deferred on a held store in every one of the 1,024 filter lines, queued apply passes, a rollback, then every line saturated by seven held bundles and loaded from, one link at a time, after they are released
+protocol    2,260   both cores skid four bundles into a ring hold, so the skid FIFO overflows (PROTOCOL), then, each after a core reset, a leading load whose id is outstanding, two loads of one bundle with one id, a load whose id is in the deferred-load queue, and a load with the id of a load kept through a rollback (PROTOCOL each), beside a fault-free reuse of an id after its return
+filter      9,200   a load deferred on a held store in every one of the 1,024 filter lines, queued apply passes, a rollback, then every line saturated by seven held bundles and loaded from, one link at a time, after they are released
 ==========  ======  ====================================================================================================
 
 All twelve runs pass with zero mismatches against the reference model, with 99.7% of lines and branches covered.

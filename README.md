@@ -41,9 +41,9 @@ not made. Open at this commit:
 
 - the layout and the whole sign-off runs of both revisions of this RTL (run 23), with the ECO stage's slew fix,
   which buffers long hook taps and has run only on a placed trial, and the release runs of both revisions;
-- the floorplan check on run 22's finished database: 16 of 17 items pass, and `placed utilisation` fails with
-  placed cells, taps and macros filling 61.3% of the core against its bound of 60%;
-- three survivors of a second draw of the mutants check (`--seed 2`), not yet given a better test.
+- the project's floorplan check: the five mends bring the synthesised cells and macros to 47.7% of the frozen
+  core, and `outline utilisation` fails against its band of 45% to 47% (run 23's placement); on run 22's
+  finished database `placed utilisation` failed with 61.3% against its bound of 60%.
 
 The table gives the figures of run 21's databases, from `runs/signoff.csv` and `runs/21-rtl-memory/record.rst`.
 "Not recorded" marks a limit that a check of run 21 passed without recording its figure, and "not measured" a
