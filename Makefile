@@ -263,7 +263,7 @@ check-gate:
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --record $(BUILD_DIR)/reports/floorplan.json \
-	  --lef-dir $(PLATFORM_DIR)/lef
+	  --lef-dir $(PLATFORM_DIR)/lef --pending signoff/pending
 
 early: $(PLACED).odb
 	$(SIGNOFF) --early $< --out $(BUILD_DIR)/signoff-early

@@ -455,6 +455,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--record", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--pending", help="open items, one row each: floorplan_ITEM and its reason")
     args = parser.parse_args()
     try:
         if not os.path.isfile(args.record):
@@ -467,14 +468,46 @@ def main():
         sizes, vias = read_lefs(args.lef_dir)
         design = read_def(args.def_file, sizes, vias)
         results = check(design, record, sizes)
-    except (Failure, ValueError, KeyError, IndexError) as error:
+        pending = read_pending(args.pending) if args.pending else set()
+    except (Failure, ValueError, KeyError, IndexError, OSError) as error:
         print(f"check_floorplan: FAIL: {error}")
         return 1
+
+    # A listed item that fails is open; one that passes leaves a stale row, which fails
+    failed = []
+    opened = []
     for name, ok, detail in results:
-        print(f"{'PASS' if ok else 'FAIL'}  {name:24s} {detail}")
-    failed = [name for name, ok, _ in results if not ok]
-    print(f"check_floorplan: {'FAIL' if failed else 'PASS'} ({len(results) - len(failed)} of {len(results)} passed)")
+        listed = "floorplan_" + name.replace(" ", "_") in pending
+        if ok and listed:
+            failed.append(name)
+            print(f"FAIL  {name:24s} {detail}; its row in the open items no longer fails")
+        elif listed:
+            opened.append(name)
+            print(f"OPEN  {name:24s} {detail}")
+        else:
+            if not ok:
+                failed.append(name)
+            print(f"{'PASS' if ok else 'FAIL'}  {name:24s} {detail}")
+    unknown = pending - {"floorplan_" + name.replace(" ", "_") for name, _, _ in results}
+    for key in sorted(unknown):
+        failed.append(key)
+        print(f"FAIL  {key:24s} open item names no item of this check")
+    passed = len(results) - len(opened) - len([name for name in failed if name not in unknown])
+    verdict = "FAIL" if failed else "OPEN" if opened else "PASS"
+    print(f"check_floorplan: {verdict} ({passed} of {len(results)} passed, {len(opened)} open)")
     return 1 if failed else 0
+
+
+def read_pending(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith("floorplan_"):
+                if len(fields) < 2 or not fields[1].strip():
+                    raise Failure(f"{path}: row {fields[0]} gives no reason")
+                keys.add(fields[0])
+    return keys
 
 
 if __name__ == "__main__":
