@@ -228,6 +228,16 @@ Each run has a record in its folder.
      - 0 (44.4% of the capacity used)
      - 0 after six passes; sizing step: 107 nets routed again, other wires kept
      - 89,046 synthesised; 125,733 cells, 61.3%
+   * - 23-restore-bound
+     - 05df50b (apply read choice counting the writes in flight and the waiting writes per bank, picks searched
+       in parallel); flow of commit 00e98c2 from the shift-mode hold repair on (ECO sizing step of 1de50f4)
+     - base revision through detailed route and the ECO stage's threshold swaps; rest of the run open
+     - -29.4 after detailed route (0.0 at placement and global route, -2.4 after the clock tree)
+     - -0.083 after detailed route (7 endpoints)
+     - +2.5 SS, +7.4 FF after detailed route
+     - 0 (45.9% of the capacity used)
+     - 0 after seven passes
+     - 91,175 synthesised; 121,023 cells
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
 1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are

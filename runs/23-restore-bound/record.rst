@@ -1,0 +1,125 @@
+Run 23: restore bound, and the layout of the five mends
+=======================================================
+
+The apply's read choice was mended so that a restore ends within 72 cycles for every write pattern (Lockstep
+Compare Unit Design Review, K4), and the block was laid out again with that RTL and the four mends of run 22.
+
+Restore bound
+-------------
+
+The R stage of the apply chose the bank from the bank-queue occupancy at the start of the cycle alone. The writes
+of the entries in M and Q were not seen, so an interval whose bundle k < 24 writes r4k and r4k+2 and whose bundle
+24+k writes r4k+1 and r4k+3 was read in runs for one bank, and Q held until that queue had room. The pass took 76
+cycles from its first read, and beside a queued pass of four entries a restore took 80 to 91 cycles against 72.
+
+The read choice now counts two figures per bank at the start of the cycle: the writes in flight (bank queue, and
+the live slots of the entries in Q and M) and the waiting writes (live slots of the unread entries). A bank with
+four or more writes in flight yields to one with fewer, else the bank with more waiting writes is read, else the
+one with fewer in flight (Specification, section 10.2). The reference model follows the same rules cycle by cycle.
+
+A search over write patterns of up to 48 entries, on a copy of the pipeline of section 10.2
+(``scripts/apply_search.py``, hill climbing from 300 random starts of 400 steps, seeds 1 to 4), gives the longest
+pass under each rule. A rule that counted only the writes in flight, without the waiting writes, was tried first in
+the same search and was dropped.
+
+.. list-table:: Longest apply pass from its first read, cycles
+   :header-rows: 1
+
+   * - Read choice
+     - One-bank pairs (K4)
+     - Longest found
+   * - bank-queue occupancy only (before)
+     - 76
+     - 76 (``--rule previous --limit 53`` fails, as intended)
+   * - writes in flight only (tried, ``--rule flight``, seed 1)
+     - 53
+     - 64
+   * - writes in flight, then waiting writes (this change)
+     - 53
+     - 53
+
+With D = 53 the restore bound of section 11.4 is 68 cycles at STAGGER 1 and 70 at STAGGER 3. ``make
+restore-worst`` gives 66 and 67 cycles at STAGGER 1 and 68 and 69 at STAGGER 3 for run rollback's worst case and
+the same case with the one-bank pattern (90 and 92 before), so ``restore_worst`` left ``signoff/pending``.
+
+Run rollback now ends with twelve restores of that pattern beside a queued pass of four entries, each from an idle
+block: pauses of 0 to 8 cycles before the short interval, and three cases in which the running pass makes its
+first read 3, 2 and 1 cycles before ROLLBACK. The bench cannot take a thirteenth run, so the cases joined run
+rollback. On the RTL before the change the run fails in both revisions:
+
+.. code-block:: text
+
+   before: test rollback: 23680 core cycles, 5570 ring cycles, 7754 mismatches
+           FIGURE restore_cycles 91
+   after:  test rollback: 0 mismatches, FIGURE restore_cycles 68
+
+The twelve restores take 65 to 57 cycles at pauses 0 to 8 and 66, 67 and 68 at the late starts; the last one is
+at the bound. Every vector file whose apply order changed was written again, and both revisions' benches pass all
+twelve runs. The mutants check's draw leaves one survivor, 97 in ``lcu_ctrl``, the equal mutant that the proof
+``first_mismatch_flag`` covers.
+
+Read path
+---------
+
+The first form of the RTL made the bank choice for every possible content of M one cycle ahead and selected it
+through an adder from M's registers, ahead of the 128-entry search. Placement began its timing repair at -302.5 ps
+into ``u_wblog.m_bank[1]_reg/D``, against -194.2 ps in run 22, and was stopped. The pick for each preferred bank
+is now searched in parallel from the unread mask, and the choice, which comes from M's registers through adders and
+comparators, selects between the two picks at the end. Placement then began its last repair at -78.6 ps and ended
+at +0.1 ps with ideal clocks (run 22: -17.6 ps).
+
+Synthesis gives 91,175 cells with the macros (run 22: 89,037), 14,205 um² of cells and macros. In the frozen
+outline that is 47.7% of the core, and the project's floorplan check, which holds the synthesised area within one
+point of the 46% that sized the outline, fails ``outline utilisation``. The die is fixed by the locked die-area
+goal, so the item stays open.
+
+Layout of the base revision
+---------------------------
+
+``make gds`` ran in the checkout from commit 05df50b for synthesis to global route and was started again from
+the shift-mode hold repair on at commit 00e98c2, whose ECO sizing step (commit 1de50f4) judges at a margin of 10
+ps and skews with chains of up to two buffers; the commits between change no stage before it. Stages ran at eight
+threads, detailed routing and the ECO stage's routes at eleven. The table gives the flow's own
+figures at SS with 5% OCV and the register files' typical view, so they are estimates.
+
+.. list-table:: Stages of run 23, base revision
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS
+     - Hold WNS SS / FF
+     - Cells
+   * - placement
+     - 0.0 ps / 0 (from -78.6 ps before the last repair)
+     - +7.9 / 0.0 ps (ideal clocks)
+     - 109,422
+   * - clock tree
+     - -2.4 ps / -3.5 ps
+     - +11.5 / +9.0 ps (5,961 hold buffers)
+     - 117,457
+   * - global route, repaired
+     - 0.0 ps / 0 (from -56.6 ps before repair, -58.2 ps after hold repair)
+     - +16.7 / +10.8 ps (535 hold buffers)
+     - 121,020
+   * - shift-mode hold
+     -
+     - +16.7 / +10.8 ps after (3 cells)
+     - 121,023
+   * - detailed route, extracted
+     - -29.4 ps / -82.6 ps (7 endpoints)
+     - +2.5 / +7.4 ps
+     - 121,023
+   * - threshold swaps on the routed database
+     - 2 endpoints under 0 after 62 setup swaps (4 slew swaps, no hold swap)
+     -
+     -
+
+Global route has no overflow and uses 45.9% of the capacity (run 22: 44.4%), 1,095,708 um of wire. It took
+94 minutes, most of it in hold repair. Run 22 reached global route at -42.0 ps, with its worst path from the bank
+count through the read choice into ``m_live``; with the choice off the head of that path the repaired global route
+meets setup.
+
+Detailed routing converged with no violation after seven passes (35,341, 4,904, 3,910, 88, 8, 8, 0), in 1 h 44
+min at eleven threads with a peak of 40.2 GB, 890,986 um of wire and 1,286,973 vias. The clock-slew step of the
+ECO stage measured 54.0 ps at TT at its worst pin (``u_cstate.last_popped[74]_reg/CLK``), not over its threshold of
+54.0 ps, so no clock buffer moved and the routed database was kept.
