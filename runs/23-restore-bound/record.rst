@@ -106,13 +106,9 @@ figures at SS with 5% OCV and the register files' typical view, so they are esti
      - +16.7 / +10.8 ps after (3 cells)
      - 121,023
    * - detailed route, extracted
-     - -29.4 ps / -82.6 ps (7 endpoints)
-     - +2.5 / +7.4 ps
+     - -45.4 ps / -0.377 ns
+     - +18.1 / +3.9 ps
      - 121,023
-   * - threshold swaps on the routed database
-     - 2 endpoints under 0 after 62 setup swaps (4 slew swaps, no hold swap)
-     -
-     -
 
 Global route has no overflow and uses 45.9% of the capacity (run 22: 44.4%), 1,095,708 um of wire. It took
 94 minutes, most of it in hold repair. Run 22 reached global route at -42.0 ps, with its worst path from the bank
