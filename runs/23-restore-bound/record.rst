@@ -109,6 +109,10 @@ figures at SS with 5% OCV and the register files' typical view, so they are esti
      - -45.4 ps / -0.377 ns
      - +18.1 / +3.9 ps
      - 121,023
+   * - threshold swaps, extracted again
+     - +1.6 ps / 0 (2 slew and 330 setup swaps, no cell added or moved)
+     - +18.1 / +3.9 ps
+     - 121,023
 
 Global route has no overflow and uses 45.9% of the capacity (run 22: 44.4%), 1,095,708 um of wire. It took
 94 minutes, most of it in hold repair. Run 22 reached global route at -42.0 ps, with its worst path from the bank
@@ -119,3 +123,8 @@ Detailed routing converged with no violation after seven passes (35,341, 4,904, 
 min at eleven threads with a peak of 40.2 GB, 890,986 um of wire and 1,286,973 vias. The clock-slew step of the
 ECO stage measured 54.0 ps at TT at its worst pin (``u_cstate.last_popped[74]_reg/CLK``), not over its threshold of
 54.0 ps, so no clock buffer moved and the routed database was kept.
+
+On extracted wires the worst path after detailed routing ran from ``u_wblog.g_entry[53].entry_live[0]_reg``
+through the 128-entry search into ``u_wblog.m_bank[1]_reg`` (-45.4 ps), with its capture register clocked 63 ps
+before its launch register. The estimate at global route had given 0.0 ps. The threshold swaps of the ECO stage
+took setup to +1.6 ps; the sizing step then works on the endpoints under its margin of 10 ps.
