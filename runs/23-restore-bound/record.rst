@@ -113,6 +113,10 @@ figures at SS with 5% OCV and the register files' typical view, so they are esti
      - +1.6 ps / 0 (2 slew and 330 setup swaps, no cell added or moved)
      - +18.1 / +3.9 ps
      - 121,023
+   * - sizing step, changed nets routed, extracted
+     - +10.5 ps / 0 (9 capture registers skewed by one buffer, 12 cells resized)
+     - +17.4 / +3.3 ps
+     - 121,032
 
 Global route has no overflow and uses 45.9% of the capacity (run 22: 44.4%), 1,095,708 um of wire. It took
 94 minutes, most of it in hold repair. Run 22 reached global route at -42.0 ps, with its worst path from the bank
@@ -128,3 +132,8 @@ On extracted wires the worst path after detailed routing ran from ``u_wblog.g_en
 through the 128-entry search into ``u_wblog.m_bank[1]_reg`` (-45.4 ps), with its capture register clocked 63 ps
 before its launch register. The estimate at global route had given 0.0 ps. The threshold swaps of the ECO stage
 took setup to +1.6 ps; the sizing step then works on the endpoints under its margin of 10 ps.
+The sizing step found 10 endpoints under 10 ps (``m_live``, ``m_bank`` and five filter counters among them), gave
+nine capture registers one skew buffer each (the shortfall needed no second one) and resized 12 cells, for +10.6 ps
+on the estimate. Its route of 53 nets, the three pins of run 22 included, converged in one session with no
+violation after five passes (521, 237, 233, 2, 0) in 55 minutes, and the extraction gives +10.5 ps: unlike run 22,
+the route took nothing back.

@@ -34,8 +34,9 @@ revision at this commit. With the read choice off the head of the apply's read p
 meet setup with the flow's estimates (0.0 ps, against -42.0 ps at global route in run 22), global route has no
 overflow at 45.9% of the capacity, and detailed routing converged with no violation. On extracted wires setup is
 -45.4 ps (TNS -0.377 ns) after detailed routing and +1.6 ps after the ECO stage's 332 threshold swaps (hold
-+18.1 ps at SS and +3.9 ps at FF, the flow's extraction); its sizing step and second pass of swaps were running,
-to be followed by the GDS and the whole sign-off runs. Run 22 laid out the RTL before the
++18.1 ps at SS and +3.9 ps at FF, the flow's extraction), and +10.5 ps after its sizing step (nine skewed capture
+registers, 12 resized cells, 53 nets routed again with no violation; hold +17.4 ps at SS, +3.3 ps at FF). Its
+second pass of swaps, the GDS and the whole sign-off runs follow. Run 22 laid out the RTL before the
 fifth mend: its base revision ended in SIGNOFF FAIL with 27 checks passed and only setup failing (-7.25 ps at SS on 2
 of 30,293 endpoints of the apply's read path), and measured `scan_en` in the shift mode at +3.444 ns at SS into
 core_clk and +6.070 ns into ring_clk (`runs/22-four-faults/record.rst`).
