@@ -231,7 +231,7 @@ Each run has a record in its folder.
    * - 23-restore-bound
      - 05df50b (apply read choice counting the writes in flight and the waiting writes per bank, picks searched
        in parallel); flow of commit 00e98c2 from the shift-mode hold repair on (ECO sizing step of 1de50f4)
-     - base revision through detailed route and the ECO stage's sizing step (+10.5 ps); the rest open
+     - base revision to GDS (+10.5 ps, hold +17.4 SS / +3.3 FF, flow figures); sign-off runs and ECO revision open
      - -45.4 after detailed route (0.0 at placement and global route, -2.4 after the clock tree)
      - -0.377 after detailed route
      - +18.1 SS, +3.9 FF after detailed route

@@ -137,3 +137,13 @@ nine capture registers one skew buffer each (the shortfall needed no second one)
 on the estimate. Its route of 53 nets, the three pins of run 22 included, converged in one session with no
 violation after five passes (521, 237, 233, 2, 0) in 55 minutes, and the extraction gives +10.5 ps: unlike run 22,
 the route took nothing back.
+
+The second pass of threshold swaps on the new extraction and the shift mode's pass found nothing to swap, and the
+finished database gives setup +10.5 ps and hold +17.4 ps at SS and +3.3 ps at FF in both modes' flow reports. It
+was streamed to GDS at 00:38 of the run's day, 6 h 20 min after synthesis started. The project's floorplan check
+on the finished database passes 15 of 17 items: ``outline utilisation`` is open (47.7%, listed in
+``signoff/pending``), and ``placed utilisation`` fails with placed cells, taps and macros filling 62.4% of the
+core against its bound of 60% (run 22: 61.3%). That bound is also checked on the globally placed database in CI,
+where it passes (57.7%), so it is not listed as open there and stays failing on the finished database. The whole
+sign-off runs and the ECO revision of this RTL were not run; ``layout.png`` in this folder shows the finished
+base revision (flops light blue, other cells dark blue, register files grey, the M7 band green).

@@ -9,10 +9,10 @@ state back to them. A second mismatch within one checkpoint interval raises the 
 flat ASAP7 design at 850 MHz (SS, 0.63 V, 100 C) with nine register files, hardened once and placed four times on
 the die.
 
-<img src="runs/22-four-faults/layout.png" alt="routed lcu" width="240">
+<img src="runs/23-restore-bound/layout.png" alt="routed lcu" width="240">
 
-*Routed block, run 22-four-faults (detailed route of the base revision, before the ECO stage): flops light blue,
-other cells dark blue, register files grey, the M7 band kept for the top level green.*
+*Finished base revision of run 23-restore-bound: flops light blue, other cells dark blue, register files grey,
+the M7 band kept for the top level green.*
 
 ## Targets and results
 
@@ -35,8 +35,9 @@ meet setup with the flow's estimates (0.0 ps, against -42.0 ps at global route i
 overflow at 45.9% of the capacity, and detailed routing converged with no violation. On extracted wires setup is
 -45.4 ps (TNS -0.377 ns) after detailed routing and +1.6 ps after the ECO stage's 332 threshold swaps (hold
 +18.1 ps at SS and +3.9 ps at FF, the flow's extraction), and +10.5 ps after its sizing step (nine skewed capture
-registers, 12 resized cells, 53 nets routed again with no violation; hold +17.4 ps at SS, +3.3 ps at FF). Its
-second pass of swaps, the GDS and the whole sign-off runs follow. Run 22 laid out the RTL before the
+registers, 12 resized cells, 53 nets routed again with no violation; hold +17.4 ps at SS, +3.3 ps at FF). The
+base revision is finished and streamed to GDS with those figures; its whole sign-off run, the ECO revision and
+their sign-off runs have not run. Run 22 laid out the RTL before the
 fifth mend: its base revision ended in SIGNOFF FAIL with 27 checks passed and only setup failing (-7.25 ps at SS on 2
 of 30,293 endpoints of the apply's read path), and measured `scan_en` in the shift mode at +3.444 ns at SS into
 core_clk and +6.070 ns into ring_clk (`runs/22-four-faults/record.rst`).
@@ -49,8 +50,8 @@ not made. Open at this commit:
 - the layout and the whole sign-off runs of both revisions of this RTL (run 23), with the ECO stage's slew fix,
   which buffers long hook taps and has run only on a placed trial, and the release runs of both revisions;
 - the project's floorplan check: the five mends bring the synthesised cells and macros to 47.7% of the frozen
-  core, and `outline utilisation` fails against its band of 45% to 47% (run 23's placement); on run 22's
-  finished database `placed utilisation` failed with 61.3% against its bound of 60%.
+  core, and `outline utilisation` is open against its band of 45% to 47%; on run 23's finished database
+  `placed utilisation` fails with 62.4% against its bound of 60% (61.3% in run 22).
 
 The table gives the figures of run 21's databases, from `runs/signoff.csv` and `runs/21-rtl-memory/record.rst`.
 "Not recorded" marks a limit that a check of run 21 passed without recording its figure, and "not measured" a
