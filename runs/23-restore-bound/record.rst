@@ -147,3 +147,12 @@ core against its bound of 60% (run 22: 61.3%). That bound is also checked on the
 where it passes (57.7%), so it is not listed as open there and stays failing on the finished database. The whole
 sign-off runs and the ECO revision of this RTL were not run; ``layout.png`` in this folder shows the finished
 base revision (flops light blue, other cells dark blue, register files grey, the M7 band green).
+
+The sign-off command's slack check alone (``signoff run signoff/lcu.toml --only slack``, from commit 89a312f,
+7 min 33 s) passes on the finished base revision, both modes at SS and FF with 5% OCV; the register files' paths
+are estimates from their typical view:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 453 s
+   figures: period_ns=1.176 setup_slack_ns=0.010472 hold_slack_ns=0.003253

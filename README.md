@@ -36,8 +36,9 @@ overflow at 45.9% of the capacity, and detailed routing converged with no violat
 -45.4 ps (TNS -0.377 ns) after detailed routing and +1.6 ps after the ECO stage's 332 threshold swaps (hold
 +18.1 ps at SS and +3.9 ps at FF, the flow's extraction), and +10.5 ps after its sizing step (nine skewed capture
 registers, 12 resized cells, 53 nets routed again with no violation; hold +17.4 ps at SS, +3.3 ps at FF). The
-base revision is finished and streamed to GDS with those figures; its whole sign-off run, the ECO revision and
-their sign-off runs have not run. Run 22 laid out the RTL before the
+base revision is finished and streamed to GDS with those figures, and the sign-off command's slack check alone
+passes on it (36 of 36 items, setup +10.47 ps, hold +3.25 ps, `--only slack`, an estimate since the register files
+have a typical-only view); its whole sign-off run, the ECO revision and their sign-off runs have not run. Run 22 laid out the RTL before the
 fifth mend: its base revision ended in SIGNOFF FAIL with 27 checks passed and only setup failing (-7.25 ps at SS on 2
 of 30,293 endpoints of the apply's read path), and measured `scan_en` in the shift mode at +3.444 ns at SS into
 core_clk and +6.070 ns into ring_clk (`runs/22-four-faults/record.rst`).
