@@ -98,7 +98,7 @@ The table gives the findings of the plan's review.
      - At intervals of 16 and 32 the apply took longer than the interval.
      - medium
      - Fixed. The rate of 990 is required at the default of 48, and the lower rates are stated (section 17.1).
-     - test=interval16 (738), test=workload
+     - test=interval16 (782), test=workload
    * - B4
      - The cell estimate left out about 3,000 hold buffers, so the choice of STAGGER rested on a wrong total.
      - low
@@ -244,7 +244,7 @@ in the reference model.
      - high
      - Fixed. A closing record queues behind a running pass that has read its last entry (section 6.3), and
        the deferred-load queue has ten entries (section 9.2). Seeds 1 to 200 give 1,000 bundles and at least
-       1,987 stores per 1,000 cycles (section 17.1).
+       1,995 stores per 1,000 cycles (section 17.1).
      - test=workload (floor of 990 bundles and 1,980 stores), with twelve more seeds that the generator
        measures against the same floor, goal bench_bundles_per_kcycle
 

@@ -1012,19 +1012,20 @@ four log entries behind a running pass of 48 entries, queued            227     
 replayed copy.
 
 The sustained workload of section 17.1 holds no device store, so its rate is the same in both revisions. Frequent
-device stores make short intervals, and a pass takes about four cycles more than its live entries (section 10.2),
-so the apply falls behind as at an interval of 16 (section 17.1). The log then fills, and the leading stall rises
-on its log term and on its deferred-queue term while deferred loads wait for commits. The table gives the rate of
-the reference model over cycles 800 to 2799 of that workload with a device store in lane 0 of every n-th bundle,
-against 1,000 bundles per 1,000 cycles in the base revision for every n.
+device stores make short intervals. A pass reads at most one entry a cycle and ends only once its last writes have
+left M, Q and the bank queues (section 10.2), so a run of short intervals can keep the apply behind the commits, as
+at an interval of 16 (section 17.1). The log then fills for a few cycles at a time, and the leading stall rises on
+its log term. The table gives the rate of the reference model (run 23-restore-bound) over cycles 800 to 2799 of
+that workload, seed 1000, with the lane-0 store of every n-th bundle made a device store, against 1,000 bundles per
+1,000 cycles in the base revision for every n.
 
 =======  ==================
 n        Bundles per kcycle
 =======  ==================
 48       1,000
-16       961
-4        966
-1        957
+16       988
+4        994
+1        994
 =======  ==================
 
 14.3 Apply Passes and Restore Bound
@@ -1434,7 +1435,7 @@ entries takes about as long as the interval and a commit that waited for its las
 idle. The deferred-load queue has ten entries, which covers the bursts of deferred loads that a full queue of
 eight turned into stalls.
 
-The table gives the rates of the reference model (run 22-four-faults) over cycles 800 to 2799 of runs of 3,000
+The table gives the rates of the reference model (run 23-restore-bound) over cycles 800 to 2799 of runs of 3,000
 cycles and over cycles 10,000 to 19,999 of runs of 20,000 cycles, counted from the first cycle of the run, as the
 lowest figure over the seeds named. The variant draws a load for a random quarter of the bundles, returns each
 store credit one cycle after its store and each read after 5 to 20 cycles.
@@ -1442,17 +1443,18 @@ store credit one cycle after its store and each read after 5 to 20 cycles.
 ==============================  ===========  ==========  ==================  =================
 Workload                        Window       Seeds       Bundles per kcycle  Stores per kcycle
 ==============================  ===========  ==========  ==================  =================
-as above                        800-2799     1 to 200    1,000               1,987
+as above                        800-2799     1 to 200    1,000               1,995
 as above                        10000-19999  1 to 40     999                 1,997
-variant                         800-2799     1 to 100    994                 1,981
+variant                         800-2799     1 to 100    994                 1,983
 ==============================  ===========  ==========  ==================  =================
 
 Run workload measures the rates on the RTL over cycles 800 to 2799, and the generator of the testbench measures
 twelve further seeds against the same floor (section 17.3).
 
-At intervals of 16 and 32 the apply can take longer than the interval, so the rate there is lower. Run interval16
-measures 738 bundles per 1,000 cycles at an interval of 16 over cycles 500 to 1499, and the reference model gives
-about 904 at 32 without loads (seed 1000, cycles 800 to 2799).
+At intervals of 16 and 32 the apply can take longer than the interval, so the rate there is lower. In the reference
+model (run 23-restore-bound), run interval16 gives 782 bundles per 1,000 cycles at an interval of 16 over cycles
+500 to 1499 with its own stimulus and seed, and the workload at 32 without loads gives 949 (seed 1000, cycles 800
+to 2799).
 
 17.2 Measured Figures
 ~~~~~~~~~~~~~~~~~~~~~

@@ -58,6 +58,45 @@ at the bound. Every vector file whose apply order changed was written again, and
 twelve runs. The mutants check's draw leaves one survivor, 97 in ``lcu_ctrl``, the equal mutant that the proof
 ``first_mismatch_flag`` covers.
 
+Rates under the new read choice
+-------------------------------
+
+The read choice also shortens passes in ordinary traffic, so the rates that Specification 14.2 and 17.1 gave from
+the previous choice were measured again with the reference model (``rates.py`` in this folder, about 2 minutes at
+four processes). The same script with ``--tree`` on a checkout of commit fc76e2d, the last before the change,
+gives back the previous figures, so it measures the same workloads.
+
+.. list-table:: Reference-model rates, bundles (and stores) per 1,000 cycles, STAGGER 1
+   :header-rows: 1
+
+   * - Workload
+     - Previous choice (fc76e2d)
+     - This change
+   * - workload, seeds 1 to 200, cycles 800 to 2799, lowest
+     - 1,000 (1,987)
+     - 1,000 (1,995)
+   * - workload, seeds 1 to 40, cycles 10,000 to 19,999, lowest
+     - 999 (1,997)
+     - 999 (1,997)
+   * - variant, seeds 1 to 100, cycles 800 to 2799, lowest
+     - 994 (1,981)
+     - 994 (1,983)
+   * - run interval16, its own seed, cycles 500 to 1499
+     - 738
+     - 782
+   * - workload at interval 32 without loads, seed 1000
+     - 904
+     - 949
+   * - ECO revision, device store in lane 0 of every 16th / 4th / 1st bundle, seed 1000
+     - 957 / 957 / 957
+     - 988 / 994 / 994
+
+The device-store rows make the lane-0 store of the workload a device store and leave the stimulus otherwise the
+same; the earlier table of Specification 14.2 (961, 966 and 957) came from a workload of that description drawn
+differently, which this script does not rebuild. A probe on a copy of the model, not kept, counted the stall terms
+of those runs: only the log term raises the leading stall (4, 2 and 2 cycles for n = 16, 4 and 1, each followed by
+bundles held in the skid FIFO), and the deferred-queue term no longer does.
+
 Read path
 ---------
 
