@@ -344,11 +344,15 @@ signoff-eco-checks:
 	  $(SIGNOFF_ECO) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff || status=1; \
 	  exit $$status
 
+# Each line runs even when one before it failed, so that a failed check hides
+# no other, and the target fails if any failed
 signoff-own:
-	$(MAKE) --no-print-directory xcheck xcheck-bad check-floorplan-bad
-	$(MAKE) --no-print-directory check-floorplan PLACED=$(BUILD_DIR)/6_final
-	$(MAKE) --no-print-directory scan-check scan-sim scan-sim-bad SCAN_DB=$(BUILD_DIR)/6_final.odb
-	$(MAKE) --no-print-directory restore-worst
+	@status=0; \
+	  $(MAKE) --no-print-directory -k xcheck xcheck-bad check-floorplan-bad || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan PLACED=$(BUILD_DIR)/6_final || status=1; \
+	  $(MAKE) --no-print-directory -k scan-check scan-sim scan-sim-bad SCAN_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	  $(MAKE) --no-print-directory restore-worst || status=1; \
+	  exit $$status
 
 # The restore bound on the reference model's worst cases, which the bench runs
 # do not reach (about 20 s)
@@ -357,9 +361,12 @@ restore-worst:
 	$(PYTHON) scripts/restore_worst.py
 
 signoff-own-eco:
-	$(MAKE) --no-print-directory eco-xcheck
-	$(MAKE) --no-print-directory check-floorplan PLACED=$(ECO_BUILD)/6_final
-	$(MAKE) --no-print-directory scan-check scan-sim SCAN_DB=$(ECO_BUILD)/6_final.odb SCAN_DIR=$(ECO_BUILD)/scan/6_final
+	@status=0; \
+	  $(MAKE) --no-print-directory eco-xcheck || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan PLACED=$(ECO_BUILD)/6_final || status=1; \
+	  $(MAKE) --no-print-directory -k scan-check scan-sim SCAN_DB=$(ECO_BUILD)/6_final.odb SCAN_DIR=$(ECO_BUILD)/scan/6_final \
+	    || status=1; \
+	  exit $$status
 
 # ------------------------------------------------------------------------------
 # Testbench
