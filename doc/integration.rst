@@ -60,10 +60,10 @@ only in the west and east thirds, and its M8 and M9 straps cross above the band.
 The block's supply pins VDD and VSS are full-height M9 straps 1.16 um wide, at a pitch of 4.32 um between two
 straps of one net, and M8 and M9 carry only power. The top connects to them from its bumps or its own grid above
 the block. Each SRAM is budgeted at 2 mW, which is 18 mW for the nine macros of one instance. The whole sign-off
-run of the base revision's final database (run 17-clock-slew, from commit 469bc1f) gave 95.4 mW at the typical
-corner over the bench's workload: 60.7 mW in the register files, 8.8 mW in the clock network and 1.3 mW of
-leakage. The register files' share comes from their typical-only timing view, far above the 2 mW budget each, so
-the total is an estimate; the standard cells drew about 35 mW of it.
+run of the base revision's final database (run 23-restore-bound) gave 96.7 mW at the typical corner over the
+bench's workload: 60.6 mW in the register files, 9.2 mW in the clock network and 1.4 mW of leakage. The register
+files' share comes from their typical-only timing view, far above the 2 mW budget each, so the total is an
+estimate; the standard cells drew about 36 mW of it.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add. The block keeps
 1.5% per rail for its own grid, from its M9 pins down, and the top keeps the other 1.5% for its grid up to those

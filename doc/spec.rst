@@ -1108,10 +1108,10 @@ from that one net. The edit (``flow/lcu/eco_device.tcl``) finds these nets and t
 name, builds the rule from spare gates and one spare flop, whose clock and scan connections stay as they are, and
 moves the close request's readers to the new term. A spare input more than 30 um from every pin of its hook net
 gets its own buffers (one BUFx4 per 80 um of the way, the first beside the net's nearest pin), so that no long
-branch hangs on the hook net, which in run 21 left 293 ps of slew at the device-bit tap. On a placed trial
-database of commit 698cc0b it used eight spare gates and one spare flop, added four buffers on the two
-device-bit taps and moved no cell, and the slew at the far tap fell from 418.7 ps to 55.5 ps on the placement
-estimate.
+branch hangs on the hook net, which in run 21 left 293 ps of slew at the device-bit tap. On the routed database
+of run 23-restore-bound it used eight spare gates and one spare flop, added four buffers on the two device-bit
+taps (62.4 um and 164.9 um) and moved no cell; no pin of the ECO revision has more than 233.3 ps of slew in its
+sign-off run.
 
 The ECO revision's synthesized netlist is the base revision's netlist with the same eight gates and one flop
 added on the hook nets (``flow/synth/eco_netlist.py``, ``make eco-synth``), not a fresh synthesis of the patched
@@ -1375,9 +1375,9 @@ The rules of sections 9.2 to 9.4 add 1,056 flops to lcu_ldq: 1,024 for the third
 for the last-stores index register, 8 for the clear flags of the DQ entries and 4 for the registered send
 conditions, less one flop that the earlier send rule needed. With them, with the mends of run 22-four-faults (a
 deferred-load queue of ten entries, the resume count and the load-id check among them) and with the nets that the
-ECO taps kept through synthesis, the RTL synthesises to 89,046 cells and 14,772 flops. Synthesis takes ABC's fanout
-buffers out of the netlist, because placement removes every synthesis buffer and buffers again from placed wires;
-with them the count was 94,170.
+ECO taps kept through synthesis, the RTL synthesises to 91,175 cells with the macros and 14,808 flops (run
+23-restore-bound). Synthesis takes ABC's fanout buffers out of the netlist, because placement removes every
+synthesis buffer and buffers again from placed wires; with them the count of run 22's RTL was 94,170.
 
 The block is therefore about twice the planned 47,000 cells. The planned figure was an estimate, and the count
 stays below the specification's ceiling of 94,000 cells. The difference from the plan is recorded as open
@@ -1386,35 +1386,34 @@ stays below the specification's ceiling of 94,000 cells. The difference from the
 16.5 Timing and Size Results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the figures of the final databases of both revisions against their limits. Both were built from
-a clean checkout of commit 6c22754, whose RTL predates the mends of run 22-four-faults, by one ``make signoff`` run
-(run 21-rtl-memory), with the nets that the functional ECO taps kept
-through synthesis, and the figures are those of their whole sign-off runs unless the row says otherwise. "Not
-recorded" marks a limit that a check of that run passed without recording its figure, and "not measured" a figure
-that the run did not measure. The register files are timed by their typical-only view with a 10% derate, so every
-figure is an estimate.
+The table gives the figures of the final databases of both revisions against their limits (run 23-restore-bound).
+The base revision was synthesised from commit 05df50b and laid out by ``make gds`` with the flow of commit
+00e98c2, and the ECO revision was made from it by ``make eco-gds`` at commit 3e33309. The figures are those of
+their whole sign-off runs unless the row names the flow or the project's floorplan check. The register files are
+timed by their typical-only view with a 10% derate, so every figure is an estimate.
 
 ========================  ==================  ========================================  ====================================
 Figure                    Limit               Base revision                             ECO revision
 ========================  ==================  ========================================  ====================================
-cells with the macros     94,000              92,850 (synthesis), 113,922 placed        92,859 (synthesis)
-SLVT share                35%                 not recorded, floorplan check passes      not recorded, floorplan check passes
+cells with the macros     94,000              91,175 (synthesis), 121,032 placed        91,184 (synthesis), 121,036 placed
+SLVT share                35%                 9.5% (floorplan check)                    9.5% (floorplan check)
 core                      aspect 1.6          136.512 um x 218.160 um (1.598)           136.512 um x 218.160 um (1.598)
-utilization               46% at floorplan    not recorded, floorplan check passes;     not recorded, floorplan check passes
-                                              58.7% routed
-setup WNS at SS           0 ps                +2.947 ps                                 +2.281 ps
+utilization               46% at floorplan    47.7% synthesised (open, 45% to 47%);     the same
+                                              62.4% routed (floorplan check)
+setup WNS at SS           0 ps                +10.472 ps                                +9.259 ps
 setup TNS at SS           0 ns                0 ns                                      0 ns
-stall loop slack at SS    60 ps               not measured                              not measured
-hold WNS at SS and FF     0 ps                +6.787 ps at SS, +7.011 ps at FF          +6.989 ps
-clock slew at the sinks   60 ps at TT         40.3 ps (sign-off), 47.7 ps at TT (flow)  not recorded, clocks check passes
-pins over 250 ps slew     0                   0                                         1 (293 ps)
+stall loop slack at SS    60 ps               90.0 ps (flow)                            88.9 ps with the new term (flow)
+hold WNS at SS and FF     0 ps                +17.407 ps at SS, +3.253 ps at FF         +17.257 ps at SS, +3.106 ps at FF
+clock slew at the sinks   60 ps at TT         53.99 ps                                  53.99 ps
+pins over 250 ps slew     0                   0 (worst 233.3 ps)                        0 (worst 233.3 ps)
 routing violations        0                   0                                         0
 ========================  ==================  ========================================  ====================================
 
-In the base revision the ECO stage found no clock net over 54 ps at TT, so no leaf buffer moved and the block was
-not routed again, and its threshold swaps (2 for slew, 12 for setup) closed setup on extracted wires. The ECO
-revision's edit routed again only the nets that it changed. Its one SLVT swap left 293 ps of slew at
-``spare_g_ctrl_ao22x1_0/B2``, on the edit's longest tap, which is the one miss of that revision's sign-off run.
+In the base revision the ECO stage found no clock net over 54 ps at TT, so no leaf buffer moved. Its threshold
+swaps (2 for slew, 330 for setup) and its sizing step (nine capture registers skewed by one buffer, 12 cells
+resized, 53 nets routed again) closed setup on extracted wires. The ECO revision's edit routed again only the 23
+nets that it changed and buffered its two hook taps longer than 30 um with four added buffers, which keeps every
+slew of the revision within 250 ps.
 
 17 Performance and Verification
 -------------------------------

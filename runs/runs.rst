@@ -231,13 +231,14 @@ Each run has a record in its folder.
    * - 23-restore-bound
      - 05df50b (apply read choice counting the writes in flight and the waiting writes per bank, picks searched
        in parallel); flow of commit 00e98c2 from the shift-mode hold repair on (ECO sizing step of 1de50f4)
-     - base revision to GDS (+10.5 ps, hold +17.4 SS / +3.3 FF, flow figures); sign-off runs and ECO revision open
-     - -45.4 after detailed route (0.0 at placement and global route, -2.4 after the clock tree)
-     - -0.377 after detailed route
-     - +18.1 SS, +3.9 FF after detailed route
+     - both revisions to GDS and their whole sign-off runs: SIGNOFF PASS (base 28 checks, ECO 29, 4 cells added)
+     - +10.47 base, +9.26 ECO at sign-off (0.0 at placement and global route, -45.4 after detailed route, +1.6
+       after the swaps, +10.5 after the sizing step)
+     - 0 at sign-off (-0.377 after detailed route)
+     - +17.4 SS, +3.3 FF base; +17.3 SS, +3.1 FF ECO, at sign-off, both modes
      - 0 (45.9% of the capacity used)
-     - 0 after seven passes
-     - 91,175 synthesised; 121,023 cells
+     - 0 after seven passes; sizing step 53 nets and ECO edit 23 nets routed again, other wires kept
+     - 91,175 synthesised; 121,032 cells, 62.4%
 
 Runs 01 and 02 used an earlier RTL of the same design (61,236 cells, before the log live bits and the
 1024-line filter); they decided the macro arrangement, the strap pitches and how the register files are

@@ -183,9 +183,9 @@ was streamed to GDS at 00:38 of the run's day, 6 h 20 min after synthesis starte
 on the finished database passes 15 of 17 items: ``outline utilisation`` is open (47.7%, listed in
 ``signoff/pending``), and ``placed utilisation`` fails with placed cells, taps and macros filling 62.4% of the
 core against its bound of 60% (run 22: 61.3%). That bound is also checked on the globally placed database in CI,
-where it passes (57.7%), so it is not listed as open there and stays failing on the finished database. The whole
-sign-off runs and the ECO revision of this RTL were not run; ``layout.png`` in this folder shows the finished
-base revision (flops light blue, other cells dark blue, register files grey, the M7 band green).
+where it passes (57.7%), so it is not listed as open there and stays failing on the finished database.
+``layout.png`` in this folder shows the finished base revision (flops light blue, other cells dark blue, register
+files grey, the M7 band green).
 
 The sign-off command's slack check alone (``signoff run signoff/lcu.toml --only slack``, from commit 89a312f,
 7 min 33 s) passes on the finished base revision, both modes at SS and FF with 5% OCV; the register files' paths
@@ -195,3 +195,94 @@ are estimates from their typical view:
 
    PASS  slack        36 of 36 items passed, 453 s
    figures: period_ns=1.176 setup_slack_ns=0.010472 hold_slack_ns=0.003253
+
+ECO revision
+------------
+
+``make eco-rtl eco-synth eco-gds`` ran from commit 3e33309 on the finished base revision (68 min, routes at eleven
+threads, other steps at eight). The patch applies to the mended RTL with no fuzz, and the ECO netlist is the base
+netlist with the edit's gates (91,184 cells with the macros). The edit made the device-store close request from
+spare gates and one spare flop of the ``ctrl`` group, which is already a clock leaf and a scan link, and buffered
+the two hook taps longer than 30 um, the mend of run 21's slew miss: ``head_st_attr[0]`` (62.4 um, one BUFx4) and
+``head_st_attr[1]`` (164.9 um, three BUFx4).
+
+.. code-block:: text
+
+   eco_device: 4 buffers on the hook taps longer than 30.0 um
+   eco_device: 8 gates and 1 flop rewired, 4 cells added, 0 moved, 23 nets to route
+   eco_device: wires of 23 nets removed, every other net keeps its wires
+
+The route of the 23 nets converged in one session with no violation after four passes (251, 119, 107, 0) in 37
+minutes, peak 43.7 GB. The threshold swap passes of both modes found nothing to swap. On the flow's extraction
+setup is +8.8 ps, hold +17.3 ps at SS and +3.1 ps at FF, and the stall loop keeps 88.9 ps with the new term
+(base revision: 90.0 ps, reserve 60 ps).
+
+Own checks and views
+--------------------
+
+From commits 3e33309 and 10e94c4 on the finished databases. Base revision: the four-state reset check passes and
+its failing case fails as intended; the floorplan check passes 15 of 17 items, with ``outline utilisation`` open
+(47.7%) and ``placed utilisation`` failing (62.4% against 60%), and its failing case fails as intended; the
+scan-chain check passes (16 chains, 212 to 974 flops), the scan shift simulation passes on all 16 chains with 0
+wrong bits and its failing case (a cut SI in chain 3) fails as intended; ``make restore-worst`` passes (66 and 67
+cycles at STAGGER 1, 68 and 69 at STAGGER 3). ECO revision: the four-state reset check of the patched RTL passes,
+the floorplan check gives the same two items (62.4%, 121,036 cells, 9.5% SLVT), and the scan-chain check and the
+shift simulation pass. ``make views`` and ``make eco-views`` (``VIEW_THREADS=4``) built the ten views of each
+revision and their check passes.
+
+``make signoff-own`` had stopped at the first failing line, so the failing placed utilisation kept the scan checks
+and the restore bound from running; from commit 10e94c4 every line runs and the target fails at the end.
+
+Sign-off runs
+-------------
+
+``signoff run signoff/lcu.toml --record -j 8`` (from commit 3e33309 with the Makefile change of 10e94c4 not yet
+committed, 70 min 30 s, largest process 13.9 GB) and ``signoff run signoff/lcu_eco.toml --record -j 6`` (from
+commit 3e33309, beside it, 71 min 41 s, 15.1 GB):
+
+.. code-block:: text
+
+   SIGNOFF PASS lcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lcu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Figures of the sign-off runs (register files timed by their typical-only view: estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Base revision
+     - ECO revision
+   * - setup WNS at SS, func
+     - +10.472 ps (``u_st0_lo`` read data into ``u_ldq.filter_count[2435]_reg``)
+     - +9.259 ps (``l2_rd_valid`` into ``u_ldq.outstanding[41]_reg``)
+   * - hold WNS, SS / FF, both modes
+     - +17.407 / +3.253 ps
+     - +17.257 / +3.106 ps
+   * - clock slew at TT
+     - 53.99 ps at ``u_cstate.last_popped[74]_reg/CLK``, 0 of 14,820 pins over 60 ps
+     - 53.99 ps, the same pin
+   * - slew, capacitance, fanout
+     - 0 pins over; worst slew 233.3 ps at SS
+     - 0 pins over; worst slew 233.3 ps at SS
+   * - static IR drop, VDD / VSS
+     - 0.78% / 0.60%
+     - 0.78% / 0.60%
+   * - power, run workload at TT
+     - 96.73 mW
+     - 96.73 mW
+   * - wire length
+     - 890,992 um
+     - 891,310 um
+   * - frozen (cells added or moved, tree)
+     -
+     - 4 cells changed, clock tree, ports, pins and outline unchanged
+   * - restore bound on the bench
+     - 68 cycles (at most 72)
+     - 68 cycles
+
+``scan_en`` in the shift mode: the shift-mode setup report of the base run lists, among the five worst
+endpoints of the core_clk group, ``scan_en`` into ``u_ingress.g_entry[3].g_group[2].slice[104]_reg`` at +5.912 ns
+at SS, after four paths from ``rst_n`` into clock gates from +5.786 ns, so every path of that group from
+``scan_en`` has at least +5.786 ns against its 3.0 ns budget; in the ring_clk group the worst is +6.341 ns
+(``u_ring.inj_period[7]_reg``). The paths from ``scan_en`` bounded to one shift period across the clocks fall in
+the path-delay group, whose worst path is a configuration crossing at +0.937 ns. Run 22 measured +3.444 ns into a
+clock gate of ``u_trail_restore`` with the same constraints; the cause of the difference was not looked up. The ECO run gives the same paths within 2 ps.
