@@ -286,3 +286,20 @@ at SS, after four paths from ``rst_n`` into clock gates from +5.786 ns, so every
 (``u_ring.inj_period[7]_reg``). The paths from ``scan_en`` bounded to one shift period across the clocks fall in
 the path-delay group, whose worst path is a configuration crossing at +0.937 ns. Run 22 measured +3.444 ns into a
 clock gate of ``u_trail_restore`` with the same constraints; the cause of the difference was not looked up. The ECO run gives the same paths within 2 ps.
+
+Release runs
+------------
+
+``signoff run signoff/lcu.toml --release -j 7`` and ``signoff run signoff/lcu_eco.toml --release -j 7``, side by
+side from commit cfdd9b4 (its ``runs/signoff.csv`` holds the figures of the sign-off runs above) on the same
+databases, 73 min 22 s (13.9 GB) and 69 min 26 s (15.0 GB):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS lcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS lcu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not run in this record: ``make signoff`` as one command from a clean checkout (its steps ran as separate
+commands in one build folder), and a fresh synthesis of the patched RTL (``make eco-resynth``).

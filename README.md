@@ -16,75 +16,85 @@ the M7 band kept for the top level green.*
 
 ## Targets and results
 
-**This commit is not signed off.** Its RTL mends five faults, and its shift-mode constraints time `scan_en`
-against its 3.0 ns budget. Four faults were seen at the ports (run 22-four-faults): a device load no longer
-reaches the L2 beside an older device store, a configuration write made during a core-domain reset reaches the
-core copy, the sustained rate holds 990 bundles per 1,000 cycles over every seed measured, and the loads of
-committed bundles survive a rollback (fault F4), with the resume count in the final restore beat. The fifth is the
-restore bound (Design Review K4): the apply's read choice now counts the writes in flight and the waiting writes
-of each bank, so no pass of 48 bundles found takes more than 53 cycles and every restore ends within 72 cycles
-(68 at most in run rollback, 67 and 69 at STAGGER 1 and 3 in `make restore-worst`). Both revisions' benches pass
-all twelve runs against the reference model at this commit. Each of the mutants check's two draws leaves one
-survivor, an equal mutant that `make equiv-mutants` proves: `first_mismatch_flag` in the default draw, and in the
-draw of `--seed 2` a reset value of 4 in filter counter 0x2f8, which the first cycle after reset always overwrites
-(`filter_reset_value`).
+**Both revisions of this RTL are signed off.** The whole sign-off runs of the base revision (`signoff/lcu.toml`)
+and of the ECO revision (`signoff/lcu_eco.toml`) ended in **SIGNOFF PASS** (run 23-restore-bound, 28 and 29
+checks). The databases were laid out from the RTL of commit 05df50b by the flow of commit 00e98c2, and the ECO
+revision and both sign-off runs were made at commit 3e33309, whose RTL, constraints and flow are those of this
+commit. `runs/signoff.csv` is the record of those runs, and `runs/23-restore-bound/record.rst` gives every stage.
+The release runs (`signoff run --release`) of both revisions ended in **SIGNOFF PASS** as well (29 and 30 checks,
+the record check among them), from commit cfdd9b4 on the same databases: this is release 1.1.
 
-The layout of this RTL is run 23 (`runs/23-restore-bound/record.rst`), which had reached the ECO stage of the base
-revision at this commit. With the read choice off the head of the apply's read path, placement and global route
-meet setup with the flow's estimates (0.0 ps, against -42.0 ps at global route in run 22), global route has no
-overflow at 45.9% of the capacity, and detailed routing converged with no violation. On extracted wires setup is
--45.4 ps (TNS -0.377 ns) after detailed routing and +1.6 ps after the ECO stage's 332 threshold swaps (hold
-+18.1 ps at SS and +3.9 ps at FF, the flow's extraction), and +10.5 ps after its sizing step (nine skewed capture
-registers, 12 resized cells, 53 nets routed again with no violation; hold +17.4 ps at SS, +3.3 ps at FF). The
-base revision is finished and streamed to GDS with those figures, and the sign-off command's slack check alone
-passes on it (36 of 36 items, setup +10.47 ps, hold +3.25 ps, `--only slack`, an estimate since the register files
-have a typical-only view); its whole sign-off run, the ECO revision and their sign-off runs have not run. Run 22 laid out the RTL before the
-fifth mend: its base revision ended in SIGNOFF FAIL with 27 checks passed and only setup failing (-7.25 ps at SS on 2
-of 30,293 endpoints of the apply's read path), and measured `scan_en` in the shift mode at +3.444 ns at SS into
-core_clk and +6.070 ns into ring_clk (`runs/22-four-faults/record.rst`).
+The RTL mends five faults of the previous release. A device load no longer reaches the L2 beside an older device
+store, a configuration write made during a core-domain reset reaches the core copy, the sustained rate holds 990
+bundles per 1,000 cycles over every seed measured, the loads of committed bundles survive a rollback (fault F4),
+and the apply's read choice counts the writes in flight and the waiting writes of each bank, so that every restore
+ends within 72 cycles (Design Review K4). The shift-mode constraints time `scan_en` against its 3.0 ns budget:
+at least +5.786 ns at SS into core_clk and +6.341 ns into ring_clk in the base revision's sign-off run. Both
+revisions' benches pass all twelve runs against the reference model, and each of the mutants check's two draws
+leaves one survivor, an equal mutant that `make equiv-mutants` proves (`first_mismatch_flag` in the default draw,
+`filter_reset_value` in the draw of `--seed 2`).
 
-The last signed-off database is the base revision of run 21-rtl-memory, built from commit 6c22754, whose RTL
-still has the five faults. Its whole run and its release run ended in **SIGNOFF PASS**. The ECO revision of run
-21 ended in SIGNOFF FAIL on one slew of 293 ps against 250 ps at `spare_g_ctrl_ao22x1_0/B2`, and release 1.1 was
-not made. Open at this commit:
-
-- the layout and the whole sign-off runs of both revisions of this RTL (run 23), with the ECO stage's slew fix,
-  which buffers long hook taps and has run only on a placed trial, and the release runs of both revisions;
-- the project's floorplan check: the five mends bring the synthesised cells and macros to 47.7% of the frozen
-  core, and `outline utilisation` is open against its band of 45% to 47%; on run 23's finished database
-  `placed utilisation` fails with 62.4% against its bound of 60% (61.3% in run 22).
-
-The table gives the figures of run 21's databases, from `runs/signoff.csv` and `runs/21-rtl-memory/record.rst`.
-"Not recorded" marks a limit that a check of run 21 passed without recording its figure, and "not measured" a
-figure that run 21 did not measure. The register files have a typical-only timing view, so every timing and power
-figure is an estimate.
+The table gives the figures of run 23's final databases, from their sign-off runs unless the row says otherwise.
+The register files have a typical-only timing view, so every timing, power and IR figure is an estimate.
 
 | Target (specification) | Limit | Base revision | ECO revision | State |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +2.947 ps | +2.281 ps | met, slack check 36 of 36 in both |
-| Hold at SS and FF, both modes | slack >= 0 | +6.787 ps at SS, +7.011 ps at FF | +6.989 ps | met, slack check 36 of 36 in both |
-| Stall loop margin kept for the ECO | >= 60 ps (base), slack >= 0 with the new term (ECO) | not measured | not measured | not measured in run 21 |
-| Slew | <= 250 ps | electrical check passes | 293 ps at one pin, `spare_g_ctrl_ao22x1_0/B2`; electrical check fails | base met; ECO failed |
-| Clock slew at the sinks (sign-off rule) | <= 60 ps at TT | 40.3 ps (sign-off), 47.7 ps at TT (flow) | not recorded; clocks check passes (same tree) | met |
+| Clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +10.472 ps, TNS 0 | +9.259 ps, TNS 0 | met |
+| Hold at SS and FF, both modes | slack >= 0 | +17.407 ps at SS, +3.253 ps at FF | +17.257 ps at SS, +3.106 ps at FF | met |
+| Stall loop margin kept for the ECO | >= 60 ps (base), slack >= 0 with the new term (ECO) | 90.0 ps (flow) | 88.9 ps with the new term (flow) | met |
+| `scan_en`, shift mode | 3.0 ns budget, slack >= 0 | >= +5.786 ns into core_clk, +6.341 ns into ring_clk | the same paths within 2 ps | met |
+| Slew | <= 250 ps | worst 233.3 ps, electrical check 19 of 19 | worst 233.3 ps, electrical check 19 of 19 | met |
+| Clock slew at the sinks | <= 60 ps at TT | 53.99 ps, 0 of 14,820 pins over | 53.99 ps | met |
 | Routing on M1 to M7, no violation | 0 | 0; drc and lvs checks pass | 0; drc and lvs checks pass | met |
-| Global route overflow | 0 | 0 (42.4% of the capacity used) | no global route of its own (only the changed nets routed again) | met |
-| SLVT share of cells | <= 35% | not recorded; floorplan check passes (17 of 17) | not recorded; floorplan check passes (17 of 17) | met, figure not recorded |
-| Static IR drop per rail | <= 3% | not recorded; ir check passes | not recorded; ir check passes | met, figure not recorded |
+| Global route overflow | 0 | 0 (45.9% of the capacity, flow) | no global route of its own (23 nets routed again) | met |
+| SLVT share of cells | <= 35% | 9.5% (floorplan check) | 9.5% (floorplan check) | met |
+| Static IR drop per rail | <= 3% | 0.78% VDD, 0.60% VSS | 0.78% VDD, 0.60% VSS | met |
 | Die area | <= 31,333 um² | 31,332.3 um² | 31,332.3 um² | met |
-| Outline north-south / east-west | 1.6 | 1.598 (core 136.512 x 218.160 um, 29,781.5 um²) | the same | met |
-| Starting utilisation | 46% | not recorded; floorplan check passes | not recorded; floorplan check passes | met, figure not recorded |
+| Outline north-south / east-west | 1.6 | 1.598 (core 136.512 x 218.160 um) | the same | met |
+| Starting utilisation | 46% | 47.7% of the frozen core synthesised (floorplan check, band 45% to 47%) | the same | open |
+| Placed utilisation (project's bound) | <= 60% | 57.7% at global placement (CI); 62.4% on the finished database | 62.4% on the finished database | open on the finished database |
 | Mismatch to both stall pins | <= 5 cycles | 4 cycles | 4 cycles | met |
-| Rollback, first cycle to last trailing beat | <= 72 cycles | 53 cycles as recorded; 66 in the worst case of run rollback at the time | the same | not met by run 21's RTL: a running pass whose entries each write two registers of one bank makes a restore 90 cycles (Design Review K4) |
-| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 in the workload run | 1,000 | not met by run 21's RTL on other seeds of the workload (980 for seeds 63, 107 and 124) |
-| Testbench against the reference model | zero mismatches | bench and gatesim checks pass | bench and gatesim checks pass | met |
-| Coverage, lines and branches | >= 90% | not recorded; coverage check passes | not recorded; coverage check passes | met, figure not recorded |
-| Mutants caught, all and control | >= 85%, >= 70% | not recorded; mutants check passes | not recorded; mutants check passes | met, figures not recorded |
-| Size | about 47,000 cells (estimate), ceiling 94,000 | 92,850 synthesised with the macros and the ECO hooks, 113,922 placed | 92,859 synthesised (the base netlist with the edit's cells) | met ceiling |
+| Rollback, first cycle to last trailing beat | <= 72 cycles | 68 on the bench (run rollback); 67 and 69 at STAGGER 1 and 3 in `make restore-worst` | 68 on the bench | met |
+| Sustained rate, workload | >= 990 bundles per 1,000 cycles | 1,000 in the workload run; at least 1,000 over seeds 1 to 200 in the reference model | 1,000 | met |
+| Testbench against the reference model | zero mismatches | 12 of 12 runs; gatesim check passes | 12 of 12 runs; gatesim check passes | met |
+| Coverage, lines and branches | >= 90% | 99.76% lines, 99.70% branches | 99.76% lines, 99.70% branches | met |
+| Mutants caught, all and control | >= 85%, >= 70% | 30 of 30, 19 of 20 in the command's draw | 30 of 30, 19 of 20 | met; the control survivor is the equal mutant that `first_mismatch_flag` proves |
+| Size | about 47,000 cells (estimate), ceiling 94,000 | 91,175 synthesised with the macros, 121,032 placed | 91,184 synthesised, 121,036 placed | ceiling met; twice the plan (Design Review P2) |
+| Power at TT, run workload | | 96.73 mW (register files 60.6 mW) | 96.73 mW | estimate |
 | Device store, compare to release at L2 | | 40 cycles | 7 cycles | met (model figures, which the passing bench holds cycle by cycle) |
-| ECO revision: cells added plus moved, tree frozen | <= 250 | | 0 added, 0 moved, 1 resized; frozen check 5 of 5 | met |
-| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, rtl 7 of 7 among them | SIGNOFF FAIL: 28 passed, rtl, frozen and equiv among them; electrical failed | base met; ECO open |
-| Sign-off command, release run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (from commit 1172d17) | not run | base met; ECO open |
+| ECO revision: cells added plus moved, tree frozen | <= 250 | | 4 added, 0 moved; frozen check 5 of 5 | met |
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | met |
+| Sign-off command, release run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (from commit cfdd9b4) | SIGNOFF PASS, 30 checks (from commit cfdd9b4) | met |
 | Hand-off views | GDS, netlist, LEF, Liberty SS/FF/TT, SPEF, SDC by mode | ten views built and checked | ten views built and checked | met |
+
+Closed at this commit: the five mends in RTL, reference model, Murphi models, specification and interface, each
+with a bench run that fails on the previous RTL; `scan_en` timed in the shift mode; the ECO edit's long hook taps
+buffered (run 21's 293 ps slew miss); both revisions laid out, signed off, with their own checks and views.
+
+Open at this commit:
+
+- the project's floorplan check on the finished databases: `outline utilisation` is open (47.7% of the frozen
+  core against 45% to 47%, listed in `signoff/pending`; the die is fixed by the locked die-area goal), and
+  `placed utilisation` fails (62.4% against the project's bound of 60%, with the clock tree and about 6,500 hold
+  buffers placed), so `make signoff-own` and `make signoff` end with a failure although every sign-off check
+  passes;
+- the size, about twice the planned 47,000 cells, within the ceiling (Design Review P2);
+- `make signoff` as one command from a clean checkout was not run for this RTL: run 23 ran its steps as separate
+  commands in one build folder.
+## Release 1.1
+
+Release 1.1 is commit cfdd9b4. Its RTL is that of commit 05df50b, with the ECO patch of `eco/` for the ECO
+revision, and its flow that of commit 00e98c2 (the flow was restarted there from the shift-mode hold repair, and the
+commits between 05df50b and 00e98c2 change no stage before it; see the run record). The databases are those of run 23-restore-bound, and
+`signoff run --release` was run on both configurations from commit cfdd9b4, side by side at seven cores each:
+
+- base revision (`signoff/lcu.toml`, 73 min, largest process 13.9 GB): SIGNOFF PASS, 29 checks passed, the
+  record check among them (every figure within its band of the recorded run);
+- ECO revision (`signoff/lcu_eco.toml`, 69 min, 15.0 GB): SIGNOFF PASS, 30 checks passed, frozen (4 cells
+  added, 0 moved) and the record check among them.
+
+Nothing was open in either release run. The project's own floorplan check stays open outside the command, as
+listed above.
 
 ## Release 1.0
 
@@ -133,6 +143,13 @@ Open in release 1.0:
   sign-off run about an hour and more), was not run through for the release.
 
 ## Closure history
+
+Run 21-rtl-memory signed off the base revision of the frozen RTL (SIGNOFF PASS in its whole and release runs);
+its ECO revision failed on one slew of 293 ps at the edit's longest hook tap. Run 22-four-faults laid out the RTL
+with four mends and failed setup at sign-off by 7.25 ps on the apply's read path. Run 23-restore-bound took the
+bank choice off the head of that path (placement and global route then met setup on the flow's estimates),
+closed setup on extracted wires by threshold swaps and a sizing step with useful skew on the routed database,
+and made the ECO edit with buffered hook taps; both revisions pass their whole sign-off runs.
 
 The RTL is frozen at commit 4bb2fe8, with the outline
 fixed at commit f4e0d5b: core 136.512 x 218.160 um, die 140.832 x 222.480 um (31,332.3 um², now also a locked
@@ -207,9 +224,9 @@ failing case, synthesis, the flow through global placement with its gate (uncons
 that match nothing, illegal macros, unconnected supplies), the floorplan check, `signoff run --early` on the placed
 database, the scan-chain check, the failing cases of the floorplan and view checks, and the proofs of the
 surviving mutants with their failing cases. The function checks and the mutant proofs run beside synthesis and
-placement. Its last line counts the steps that passed and failed. A trial from a fresh clone of commit 6555621,
-with an empty HOME and at a lower priority beside a layout run, passed all ten steps in 31 minutes, against an aim
-of 20; the function checks took 5 minutes of it (mutants 196 s), and synthesis and global placement set the time.
+placement. Its last line counts the steps that passed and failed. A trial from a fresh clone of commit 00e98c2,
+with an empty HOME and beside a layout run, passed all ten steps in 35 minutes, against an aim of 20; synthesis
+and global placement set the time.
 
 ## Build
 
