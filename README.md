@@ -69,7 +69,9 @@ The register files have a typical-only timing view, so every timing, power and I
 
 Closed at this commit: the five mends in RTL, reference model, Murphi models, specification and interface, each
 with a bench run that fails on the previous RTL; `scan_en` timed in the shift mode; the ECO edit's long hook taps
-buffered (run 21's 293 ps slew miss); both revisions laid out, signed off, with their own checks and views.
+buffered (run 21's 293 ps slew miss); both revisions laid out, signed off, with their own checks and views. The
+mends were made by a new layout, not by a metal change, so no fault-specific ECO script or patch exists; the ECO
+revision's patch `eco/device_close.patch` applies to the mended RTL with no fuzz (`make eco-rtl`).
 
 Open at this commit:
 
