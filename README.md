@@ -226,9 +226,9 @@ failing case, synthesis, the flow through global placement with its gate (uncons
 that match nothing, illegal macros, unconnected supplies), the floorplan check, `signoff run --early` on the placed
 database, the scan-chain check, the failing cases of the floorplan and view checks, and the proofs of the
 surviving mutants with their failing cases. The function checks and the mutant proofs run beside synthesis and
-placement. Its last line counts the steps that passed and failed. A trial from a fresh clone of commit 00e98c2,
-with an empty HOME and beside a layout run, passed all ten steps in 35 minutes, against an aim of 20; synthesis
-and global placement set the time.
+placement. Its last line counts the steps that passed and failed. A trial from a fresh clone of commit e362672,
+with an empty HOME and the machine otherwise idle, passed all ten steps in 29 minutes, against an aim of 20;
+synthesis and global placement set the time.
 
 ## Build
 
